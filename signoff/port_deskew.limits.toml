@@ -1,0 +1,37 @@
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "rx_clk_*"
+modes = ["func"]
+period_ns = 1.2045
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
