@@ -1,0 +1,699 @@
+Interfaces
+==========
+
+``ingress_packer`` takes sixteen 64-bit lanes, four for each of four ports,
+and delivers each port's deskewed stream as 1024-bit words on one output bus
+under credit control from the FEC decoder. Each port is served by its own copy
+of the hardened partition ``port_deskew`` (``u_port0`` to ``u_port3``). This
+document gives what is seen at the ports and registers of both levels. The
+internal operation is described in the specification (Ingress packer
+specification).
+
+Conventions
+-----------
+
+Every signal is sampled at the rising edge of its clock. A signal is *high in
+cycle n* when it is high at the edge that ends cycle n, and a register loaded
+at that edge shows its new value in cycle n+1. All resets and enables are
+synchronous to their clock except the assertion of the three reset pins.
+Bit 0 is the least significant bit of every vector.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - clock
+     - period
+     - notes
+   * - ``clk_core``
+     - 1.000 ns
+     - Output bus, credits, write calendar, output FIFO and the deskew
+       controller. Each partition's ``clk_core`` pin receives its own gated
+       branch from the top.
+   * - ``rx_clk_0`` to ``rx_clk_15``
+     - 1.2045 ns
+     - One per lane (830.08 MHz up to +100 ppm), asynchronous to every other
+       clock. Partition pins are ``rx_clk_0`` to ``rx_clk_3``.
+   * - ``ring_clk``
+     - 10 ns
+     - Register ring, asynchronous.
+   * - ``scan_clk``
+     - 10 ns
+     - Scan shift only.
+
+In the functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode
+both are 1, every flop runs on ``scan_clk`` and every clock gate is held open.
+
+Top ports
+---------
+
+Lane ``N`` belongs to port ``p = N / 4`` as its physical lane ``l = N % 4``,
+and its pins lie on the south edge under ``u_portp``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 14 52
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     -
+     - Core clock, southwest corner.
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low.
+   * - ``rx_clk_N``
+     - in
+     -
+     - Lane clock, N = 0 to 15.
+   * - ``rx_rst_n_N``
+     - in
+     - async
+     - Lane reset, active low.
+   * - ``rx_valid_N``
+     - in
+     - ``rx_clk_N``
+     - The lane word on ``rx_data_N`` is valid. Input delay 60 ps to 420 ps
+       from the ``rx_clk_N`` pin.
+   * - ``rx_data_N[63:0]``
+     - in
+     - ``rx_clk_N``
+     - Lane word, same budget as ``rx_valid_N``.
+   * - ``out_valid``
+     - out
+     - ``clk_core``
+     - High for exactly one cycle per delivered word. Output delay 450 ps.
+   * - ``out_port[1:0]``
+     - out
+     - ``clk_core``
+     - Port of the word. Holds its last value while ``out_valid`` is 0.
+   * - ``out_data[1023:0]``
+     - out
+     - ``clk_core``
+     - Packed word (see Output word). Holds its last value while
+       ``out_valid`` is 0.
+   * - ``credit_return[3:0]``
+     - in
+     - ``clk_core``
+     - Bit ``p`` high in a cycle returns one credit for port ``p``. Input
+       delay 500 ps.
+   * - ``ring_clk``
+     - in
+     -
+     - Ring clock, southwest corner.
+   * - ``ring_rst_n``
+     - in
+     - async
+     - Ring reset, active low.
+   * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_ack``,
+       ``ring_in_node[2:0]``, ``ring_in_addr[5:0]``, ``ring_in_data[31:0]``
+     - in
+     - ``ring_clk``
+     - Ring packet in (see Register ring). Input delay 4 ns.
+   * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_ack``,
+       ``ring_out_node[2:0]``, ``ring_out_addr[5:0]``,
+       ``ring_out_data[31:0]``
+     - out
+     - ``ring_clk``
+     - Ring packet out. Output delay 4 ns.
+   * - ``scan_clk``
+     - in
+     -
+     - Shift clock.
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - static
+     - Test mode and shift enable.
+   * - ``scan_in_core[1:0]``, ``scan_out_core[1:0]``
+     - in, out
+     - ``scan_clk``
+     - The top's own ``clk_core`` chains.
+   * - ``scan_in_ring``, ``scan_out_ring``
+     - in, out
+     - ``scan_clk``
+     - The top's ``ring_clk`` chain.
+   * - ``scan_in_port[47:0]``, ``scan_out_port[47:0]``
+     - in, out
+     - ``scan_clk``
+     - Bits ``12p+11`` to ``12p`` go to ``u_portp`` as
+       ``{ring, rx[3:0], core[6:0]}``, so ``core[0]`` is bit ``12p``.
+
+Partition ports
+---------------
+
+``port_deskew`` has the same lane ports as the top for its four lanes
+(``rx_clk_l``, ``rx_rst_n_l``, ``rx_valid_l``, ``rx_data_l[63:0]``, l = 0 to 3)
+on its south edge, with the same budgets. Every partition output comes
+straight from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 14 42
+
+   * - port
+     - dir
+     - edge
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     - north
+     -
+     - The partition's gated branch of the core clock.
+   * - ``core_reset``
+     - in
+     - north
+     - ``clk_core``
+     - Core reset from the top, active high.
+   * - ``core_restart``
+     - in
+     - north
+     - ``clk_core``
+     - Restart window from the top, active high (see Gate opening and
+       closing).
+   * - ``pack_slot``
+     - in
+     - north
+     - ``clk_core``
+     - The top accepts a word in this cycle.
+   * - ``pack_valid``
+     - out
+     - north
+     - ``clk_core``
+     - ``pack_data`` holds a word.
+   * - ``pack_data[1023:0]``
+     - out
+     - north
+     - ``clk_core``
+     - Packed word, same layout as ``out_data``.
+   * - ``lane_lock[3:0]``
+     - out
+     - north
+     - ``rx_clk_l``
+     - Bit ``l`` is lane ``l``'s lock register, on its own lane clock.
+   * - ``ring_clk``, ``ring_reset``
+     - in
+     - west
+     -
+     - Ring clock and the top's registered ring reset, active high.
+   * - ``ring_in_*``
+     - in
+     - west
+     - ``ring_clk``
+     - Ring packet in, fields as at the top.
+   * - ``ring_out_*``
+     - out
+     - east
+     - ``ring_clk``
+     - Ring packet out.
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - in
+     - west
+     -
+     - As at the top.
+   * - ``scan_in_core[6:0]``, ``scan_in_rx[3:0]``, ``scan_in_ring``
+     - in
+     - west
+     - ``scan_clk``
+     - Chain inputs.
+   * - ``scan_out_core[6:0]``, ``scan_out_rx[3:0]``, ``scan_out_ring``
+     - out
+     - west
+     - ``scan_clk``
+     - Chain outputs. They are tied to 0 in the RTL and stitched by the flow.
+
+Lane words and lane lock
+------------------------
+
+A lane carries a stream of 64-bit words. Every ``I`` valid words (the marker
+period, ``I`` = ``MARKER_INTERVAL``) one is a marker, and the other ``I - 1``
+are payload. Cycles with ``rx_valid_N`` low carry no word and are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - bits
+     - marker word
+     - notes
+   * - [63:8]
+     - ``56'hA5_96_C3_3C_69_0F_F0``
+     - Marker pattern.
+   * - [7:2]
+     - ``6'b000000``
+     -
+   * - [1:0]
+     - logical lane number
+     - 0 to 3. The four lanes of a port must carry each number once.
+
+A word is a marker when bits [63:2] equal ``{56'hA596C33C690FF0, 6'b0}``.
+Payload must never match this, which the far end's scrambler ensures.
+
+Each lane looks for its markers on its own clock:
+
+* Out of lock, every valid marker word starts a candidate and replaces any
+  earlier one. A candidate fails when the word ``I`` valid words after its last
+  marker is not a marker.
+* The lane locks when ``LOCK_COUNT`` markers have followed the candidate's
+  first marker, each exactly ``I`` valid words after the one before.
+* In lock, the word at every expected position is checked. A marker is a hit
+  and clears the miss count, and any other word is a miss. ``UNLOCK_COUNT``
+  consecutive misses drop lock. Markers away from the expected position are
+  ignored.
+* ``SILENT_LIMIT`` consecutive ``rx_clk`` cycles with ``rx_valid`` low drop
+  lock.
+* A lane that loses lock hunts again from its next marker.
+
+``lane_lock[l]`` changes within 3 ``rx_clk_l`` cycles of the edge that samples
+the deciding word. Every valid word, markers included, is written into the
+lane FIFO while the lane is out of reset and its FIFO is not full, whether the
+lane is locked or not. A word that finds the FIFO full is lost and raises the
+lane's overrun until the FIFO has room again.
+
+Output word
+-----------
+
+A port's stream is cut into columns, one word from each of its four lanes in
+logical order. Marker columns are removed, and four payload columns make one
+1024-bit word with the earliest column in the low bits. Lane ``n`` of column
+``c`` is ``out_data[256c + 64n + 63 : 256c + 64n]``, so output slice ``s``
+(``out_data[64s + 63 : 64s]``) carries lane ``s % 4`` of column ``s / 4``.
+For example, the first word after an alignment carries payload columns 1 to 4
+of the marker period, and logical lane 2 of payload column 1 is in
+``out_data[191:128]``.
+
+Each port's words leave in the order they were packed. A marker period has
+``I - 1`` payload columns, and the gearbox keeps its phase across periods, so a
+word may hold columns of two periods.
+
+Partition to top handshake
+--------------------------
+
+The write calendar gives port ``p`` the cycles where the slot counter equals
+``p``, one in every four. ``pack_slot`` of ``u_portp`` is high in port ``p``'s
+slot when its output FIFO holds fewer than 16 words and ``core_reset`` is low.
+The count used is the registered count, so an entry freed by a read granted in
+the same cycle gives room only from the next cycle.
+
+A word moves in a cycle where ``pack_slot`` and ``pack_valid`` are both high.
+At the edge ending that cycle the top writes ``pack_data`` into the port's
+next FIFO entry and the partition loads its next word or clears
+``pack_valid``. Neither side advances in any other cycle. ``pack_valid`` and
+``pack_data`` hold until the word moves or a restart clears them.
+
+.. list-table:: Port 1 with two words waiting and room in its FIFO
+   :header-rows: 1
+
+   * - cycle
+     - slot
+     - ``pack_slot``
+     - ``pack_valid``
+     - ``pack_data``
+     - transfer
+   * - 0
+     - 0
+     - 0
+     - 1
+     - A
+     - no
+   * - 1
+     - 1
+     - 1
+     - 1
+     - A
+     - A
+   * - 2
+     - 2
+     - 0
+     - 1
+     - B
+     - no
+   * - 3
+     - 3
+     - 0
+     - 1
+     - B
+     - no
+   * - 4
+     - 0
+     - 0
+     - 1
+     - B
+     - no
+   * - 5
+     - 1
+     - 1
+     - 1
+     - B
+     - B
+   * - 6
+     - 2
+     - 0
+     - 0
+     - B
+     - no
+
+Credits and the output bus
+--------------------------
+
+The top keeps one credit counter per port. A credit register samples
+``credit_return`` at the north edge. In the next cycle the read scheduler
+grants at most one port, chosen round robin among the ports that have a word
+readable in the FIFO and a credit (a counter above 0 or a credit in the
+register). After a grant to port ``p`` the priority order is ``p+1``, ``p+2``,
+``p+3``, ``p``, modulo 4. The grant reads the word from the sixteen slices at
+the edge ending the grant cycle, and the output register loads it at the next
+edge. A grant uses one credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - credit counter after reset
+     - 0
+   * - credit counter maximum
+     - 15 per port
+   * - credit at the maximum
+     - A credit that would take the counter past 15 (counter at 15, a credit in
+       the register and no grant for that port in that cycle) is ignored and
+       sets ``TOP_ERROR[p]``.
+   * - latency, credit high in cycle n, word waiting
+     - ``out_valid`` in cycle n+3 when no other port is granted first
+   * - latency, ``k`` other ports granted first
+     - cycle n+3+k (k is at most 3)
+   * - word readable
+     - A word moved in cycle m is readable in cycle m+1 and reaches
+       ``out_valid`` in cycle m+3 at the earliest.
+
+The specification's limit is 5 cycles from a credit to ``out_valid`` for an
+uncontended credit, and the design takes 3. Because the bus carries one word
+per cycle, each port granted ahead adds one cycle. When all four ports return
+a credit in the same cycle with a word waiting, the last word leaves in cycle
+n+6.
+
+Register ring
+-------------
+
+The ring passes ``ring_in`` to the top node (node 0), then ``u_port0`` to
+``u_port3`` (nodes 1 to 4), and ``u_port3``'s registers drive ``ring_out``.
+A packet has these fields, each a separate port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - field
+     - meaning
+   * - ``valid``
+     - A packet is present. Other fields are ignored when it is 0.
+   * - ``write``
+     - 1 for a write, 0 for a read.
+   * - ``ack``
+     - Set by the node that executed the access. Software sends 0.
+   * - ``node[2:0]``
+     - Hops still to go. 0 addresses the next node.
+   * - ``addr[5:0]``
+     - Register address within the node.
+   * - ``data[31:0]``
+     - Write data, or the read value on return.
+
+Every node registers all fields in every ``ring_clk`` cycle. A node that
+receives ``valid`` with ``ack`` 0 and ``node`` 0 executes the access: a write
+stores ``data`` at ``addr``, and a read replaces ``data`` with the register's
+value. Either sets ``ack``. With ``ack`` 0 and ``node`` above 0 the node
+passes the packet on with ``node`` reduced by one. A packet with ``ack`` 1 is
+passed unchanged. Unknown addresses and reserved bits read 0 and ignore
+writes, and the access is still acknowledged. A packet for a node beyond
+node 4 comes back with ``ack`` 0 and its ``node`` field reduced by 5.
+
+A packet on ``ring_in`` in cycle n is on ``ring_out`` in cycle n+5, whatever
+its target. Software may send one packet every cycle. Packets execute in the
+order they were sent, so a read that follows a write to the same register sees
+the written value. No access waits on a lane or core clock, and a node answers
+in the same way when its partition's core clock is gated off.
+
+A written setting reaches the lane logic within 10 ``ring_clk`` cycles. The
+core logic takes it within 10 ``ring_clk`` cycles while its clock runs, and
+in every case at the end of its next restart. Status registers are copies in
+the ring domain and follow the lane and core logic within 10 ``ring_clk``
+cycles. Counters may count two events less than 50 ``clk_core`` cycles apart
+as one.
+
+Partition registers (nodes 1 to 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Values outside the ranges given are not supported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 14 50
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``MARKER_INTERVAL``
+     - rw
+     - 16384
+     - [15:0] ``I``, words per marker period including the marker, 16 to
+       65535.
+   * - 0x01
+     - ``LOCK_CONFIG``
+     - rw
+     - 0x0000_2443
+     - [3:0] ``LOCK_COUNT`` (1 to 15, 3), [7:4] ``UNLOCK_COUNT`` (1 to 15, 4),
+       [11:8] ``MISS_LIMIT`` (1 to 15, 4), [13:12] ``DRIFT_LIMIT`` (0 to 2,
+       2).
+   * - 0x02
+     - ``SILENT_LIMIT``
+     - rw
+     - 4096
+     - [15:0] ``rx_clk`` cycles without a valid word before a lane unlocks,
+       1 to 65535.
+   * - 0x08
+     - ``LOCK_STATUS``
+     - ro
+     - 0
+     - [3:0] ``lane_lock``, [4] aligned (controller in lock), [5] acquiring.
+   * - 0x09
+     - ``LANE_MAP``
+     - ro
+     - 0
+     - [2l+1:2l] logical lane number of physical lane ``l``, from the last
+       alignment.
+   * - 0x0A
+     - ``SKEW``
+     - ro
+     - 0
+     - [8l+7:8l] skew of physical lane ``l`` at the last alignment, in words
+       ahead of the latest lane.
+   * - 0x0B
+     - ``DROP_COUNT``
+     - rw1c-any
+     - 0
+     - [31:0] gearbox words dropped, saturating. Any write clears it.
+   * - 0x0C
+     - ``ERROR``
+     - rw1c
+     - 0
+     - [3:0] overrun of lane ``l``, [4] acquisition timeout, [5] drift beyond
+       ``DRIFT_LIMIT``, [6] lane numbers not a permutation, [7]
+       ``MISS_LIMIT`` marker misses in lock.
+   * - 0x0D
+     - ``RESTART_COUNT``
+     - ro
+     - 0
+     - [15:0] restarts of the deskew controller, saturating.
+   * - 0x0E
+     - ``REALIGN_COUNT``
+     - ro
+     - 0
+     - [15:0] realignments in lock, saturating.
+
+``SKEW`` counts column reads, so it gives the skew in words exactly. For
+example, with lane 2 arriving 37 words behind lane 0 and 5 behind lanes 1 and
+3, ``SKEW`` reads 37 for lane 0, 5 for lanes 1 and 3, and 0 for lane 2.
+``RESTART_COUNT`` counts every restart that a deskew error or a lane's loss of
+lock or overrun causes, and not those that ``core_reset`` or
+``core_restart`` causes. Only ``ring_reset`` clears the counters and error
+bits.
+
+Top registers (node 0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 14 50
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``PORT_ENABLE``
+     - rw
+     - 0
+     - [3:0] port enabled.
+   * - 0x08
+     - ``PORT_STATUS``
+     - ro
+     - 0
+     - [3:0] partition clock gate open, [7:4] all four lanes of port ``p``
+       locked.
+   * - 0x0C
+     - ``TOP_ERROR``
+     - rw1c
+     - 0
+     - [3:0] credit returned at the maximum, per port.
+
+Where an error bit is set and cleared by a write in the same ``ring_clk``
+cycle, it stays set. A ``DROP_COUNT`` write that meets a drop in the same
+cycle leaves a count of 1.
+
+Gate opening and closing
+------------------------
+
+Partition ``p``'s clock gate is open while ``core_reset`` is high, during its
+restart window, and while ``PORT_ENABLE[p]`` is set with all four of its lanes
+locked. When that last condition rises the gate opens and ``core_restart`` is
+high for the next 4 cycles. When it falls ``core_restart`` is high for 4
+cycles and the gate closes after them. A restart clears the partition's
+gearbox, so a closed partition never holds ``pack_valid`` high.
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. ``core_reset`` and ``ring_reset`` pass through
+one more register at the top before they reach the logic of both levels. In
+the table, the pin is first sampled low at the edge ending cycle ``a`` and
+first sampled high again at the edge ending cycle ``r``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 28 30
+
+   * - reset
+     - entry
+     - first accepted access
+     - cleared
+   * - ``core_rst_n``
+     - ``core_reset`` high from cycle a+1. Every ``clk_core`` register of the
+       top is cleared at the end of cycle a+1 and every partition's by the end
+       of cycle a+2. ``pack_slot`` is 0 from cycle a+1 and ``out_valid`` is 0
+       from cycle a+2.
+     - ``core_reset`` is low from cycle r+3. A credit or a word move in cycle
+       r+3 is accepted.
+     - Output FIFOs, credit counters, scheduler, calendar, every deskew
+       controller and gearbox, gate enables (held open during reset).
+   * - ``ring_rst_n``
+     - ``ring_reset`` high from cycle a+1. Every ring node drops the packets
+       it receives from then on, and ``ring_out_valid`` is 0 from cycle a+2.
+     - A packet on ``ring_in`` in cycle r+3 is executed.
+     - Every ring register returns to its reset value, and packets in flight
+       are lost.
+   * - ``rx_rst_n_N``
+     - The lane is in reset in cycle a. The word in cycle a is not written.
+     - The lane leaves reset in cycle r+2. A word in cycle r+2 is written.
+     - Lane lock, marker search, write pointer and overrun of lane ``N``.
+
+Each reset alone has these effects beyond its own domain:
+
+* A core reset leaves lane lock, the lane FIFO writers and every ring register
+  as they were. Every word held in the core domain is lost. Each enabled port
+  with its lanes locked acquires again and resumes with a new word, which
+  starts with payload column 1 of a marker period. Credits from cycle a to
+  cycle r+2 are lost, so the decoder resets its credit side with
+  ``core_rst_n`` (see Integration rules).
+* A ring reset returns every setting to its reset value, and the lane and core
+  logic take the new values like any write. ``PORT_ENABLE`` becomes 0, so all
+  four partition gates close after their restart windows and no port delivers
+  new words until software enables it again. Words already in the output FIFO
+  still leave against credits. A lane whose marker interval changed loses
+  lock.
+* A lane reset clears that lane's lock, so its port restarts and its gate
+  closes. The other lanes and ports run on. When the lane locks again, the
+  port acquires from a new marker. A lane reset during acquisition has the
+  same outcome.
+
+No port accepts a transfer while the logic behind it is in reset: a lane word,
+a ``pack_slot`` and ``pack_valid`` move, a credit and a ring packet are all
+refused in the cycles given above.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - A read and a write of one output FIFO entry
+     - Never in one cycle. A word is readable from the cycle after its write,
+       and an entry freed by a read takes a write at the earliest in the cycle
+       after the read. Reads and writes of different entries in one cycle are
+       independent.
+   * - Several ports with a word and a credit in one cycle
+     - One grant per cycle, round robin. Each port granted ahead adds one
+       cycle to the others' latency.
+   * - Credits from several ports in one cycle
+     - Every credit is counted. Latencies as in Credits and the output bus.
+   * - A credit and a grant for one port in one cycle
+     - Both apply and the counter keeps its value, also at 15.
+   * - A credit for a port with no word
+     - The counter rises. The credit is used by the port's next word, which
+       then reaches ``out_valid`` in cycle m+3 after its move in cycle m if no
+       other port is granted first.
+   * - A credit with the counter at 15 and no grant
+     - Ignored. ``TOP_ERROR[p]`` is set.
+   * - A word moved and a word read for one port in one cycle
+     - Both apply and the FIFO count keeps its value.
+   * - A gearbox word completes with no free entry (entries and output
+       register full, no move in that cycle)
+     - The completed word is dropped whole and ``DROP_COUNT`` counts it. The
+       next word starts with the next column, and alignment is kept.
+   * - A restart in a cycle where a word moves
+     - The move completes, and then the rest of the gearbox is cleared.
+   * - A lane word with the lane FIFO full
+     - The word is lost, the lane's overrun rises, and the port restarts and
+       sets ``ERROR[l]`` (see the controller's restart rules in the
+       specification).
+   * - A ring access to a partition whose core clock is gated off
+     - Answered in the normal 5 cycles. A write is stored and reaches the lane
+       logic at once and the core logic at the end of its next restart. A
+       read returns the ring-domain copy.
+   * - A ring access during ring reset
+     - Lost. ``ring_out_valid`` stays 0 for it.
+   * - A lane reset during acquisition
+     - The port's acquisition is abandoned, the gate closes, and acquisition
+       starts afresh after the lane locks again.
+   * - Two ring packets to one register in consecutive cycles
+     - Executed in order.
+   * - An error event and a clearing write in one ``ring_clk`` cycle
+     - The bit stays set.
+
+Integration rules
+-----------------
+
+The FEC decoder must reset its credit side with ``core_rst_n``. It returns one
+credit for each free entry of a port's buffer, holds at most 15 credits
+outstanding per port, and returns no credit before cycle r+3 of the Resets
+table, that is 4 ``clk_core`` cycles after ``core_rst_n`` is first sampled
+high. It takes a word in every cycle where ``out_valid`` is high.
+
+A lane clock must keep running while its lane is out of reset, because a
+stopped lane clock also stops the silent-lane count and the lane keeps its
+lock.
