@@ -263,10 +263,14 @@ Each lane looks for its markers on its own clock:
   marker is not a marker.
 * The lane locks when ``LOCK_COUNT`` markers have followed the candidate's
   first marker, each exactly ``I`` valid words after the one before.
-* In lock, the word at every expected position is checked. A marker is a hit
-  and clears the miss count, and any other word is a miss. ``UNLOCK_COUNT``
-  consecutive misses drop lock. Markers away from the expected position are
-  ignored.
+* In lock, each expected position is checked over a window of
+  ``DRIFT_LIMIT`` words on either side. A marker in the window is a hit. It
+  clears the miss count and becomes the new reference, so the next expected
+  position is ``I`` valid words after it. A window without a marker is a miss,
+  and ``UNLOCK_COUNT`` consecutive misses drop lock. Markers outside the
+  window are ignored. The window lets a lane that gains or loses up to
+  ``DRIFT_LIMIT`` words keep its lock while the deskew controller realigns
+  it.
 * ``SILENT_LIMIT`` consecutive ``rx_clk`` cycles with ``rx_valid`` low drop
   lock.
 * A lane that loses lock hunts again from its next marker.
@@ -575,9 +579,11 @@ gearbox, so a closed partition never holds ``pack_valid`` high.
 Resets
 ------
 
-Each reset pin is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. ``core_reset`` and ``ring_reset`` pass through
-one more register at the top before they reach the logic of both levels. In
+A reset pin may fall at any time. It is sampled by a two-flop synchronizer in
+its own domain, because ASAP7's scan flops have no asynchronous clear, and the
+flops behind it use synchronous reset. ``core_reset`` and ``ring_reset`` pass
+through one more register at the top before they reach the logic of both
+levels. In
 the table, the pin is first sampled low at the edge ending cycle ``a`` and
 first sampled high again at the edge ending cycle ``r``.
 
@@ -590,24 +596,28 @@ first sampled high again at the edge ending cycle ``r``.
      - first accepted access
      - cleared
    * - ``core_rst_n``
-     - ``core_reset`` high from cycle a+1. Every ``clk_core`` register of the
-       top is cleared at the end of cycle a+1 and every partition's by the end
-       of cycle a+2. ``pack_slot`` is 0 from cycle a+1 and ``out_valid`` is 0
-       from cycle a+2.
+     - ``core_reset`` is high by cycle a+3. Every ``clk_core`` register of
+       the top is cleared by the end of cycle a+3 and every partition's by the
+       end of cycle a+4. ``pack_slot`` is 0 by cycle a+3 and ``out_valid`` by
+       cycle a+4.
      - ``core_reset`` is low from cycle r+3. A credit or a word move in cycle
        r+3 is accepted.
      - Output FIFOs, credit counters, scheduler, calendar, every deskew
        controller and gearbox, gate enables (held open during reset).
    * - ``ring_rst_n``
-     - ``ring_reset`` high from cycle a+1. Every ring node drops the packets
-       it receives from then on, and ``ring_out_valid`` is 0 from cycle a+2.
+     - ``ring_reset`` is high by cycle a+3. Every ring node then drops the
+       packets it receives, and ``ring_out_valid`` is 0 by cycle a+4.
      - A packet on ``ring_in`` in cycle r+3 is executed.
      - Every ring register returns to its reset value, and packets in flight
        are lost.
    * - ``rx_rst_n_N``
-     - The lane is in reset in cycle a. The word in cycle a is not written.
+     - The lane is in reset by cycle a+2.
      - The lane leaves reset in cycle r+2. A word in cycle r+2 is written.
      - Lane lock, marker search, write pointer and overrun of lane ``N``.
+
+Words, credits and ring writes presented from cycle a on are lost, because
+the state they reach is cleared. The clocks must run while a reset pin is
+low.
 
 Each reset alone has these effects beyond its own domain:
 
@@ -691,8 +701,8 @@ Integration rules
 The FEC decoder must reset its credit side with ``core_rst_n``. It returns one
 credit for each free entry of a port's buffer, holds at most 15 credits
 outstanding per port, and returns no credit before cycle r+3 of the Resets
-table, that is 4 ``clk_core`` cycles after ``core_rst_n`` is first sampled
-high. It takes a word in every cycle where ``out_valid`` is high.
+table, the fourth ``clk_core`` cycle counted from the one that first samples
+``core_rst_n`` high. It takes a word in every cycle where ``out_valid`` is high.
 
 A lane clock must keep running while its lane is out of reset, because a
 stopped lane clock also stops the silent-lane count and the lane keeps its
