@@ -1,0 +1,556 @@
+Ingress packer specification
+============================
+
+``ingress_packer`` is the ingress deskew and packer of a 25.6 Tb/s Ethernet
+switch, which carries 32 of these blocks. Each block serves four 200GbE ports
+over sixteen 64-bit SerDes lanes at 830.08 MHz. For every port it removes the
+lane-to-lane skew, puts the lanes back in logical order, strips the alignment
+markers and packs the stream into 1024-bit words for the channelized FEC
+decoder. The block is built in ASAP7 at 1.0 GHz, with about 112,000 placed
+cells and 32 SRAM macros.
+
+Four copies of one hardened partition, ``port_deskew`` (``u_port0`` to
+``u_port3``, all R0), stand in a row along the south edge, where the lanes
+enter. The top holds the core clock root and its gate bank, the write
+calendar, the output FIFO of sixteen slice macros, the credit-gated read
+scheduler and the head of the register ring. Every figure is at SS 0.63 V
+100 C unless it says otherwise. Ports, registers and the cycle-level rules
+seen at them are given in the interface document (Interfaces).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 12 20 36
+
+   * - level
+     - module
+     - instances
+     - own cells (estimate)
+     - macros
+   * - top
+     - ``ingress_packer``
+     - 1
+     - 16,000
+     - 16 ``fakeregfile_64x64`` (8.36 x 28.0 um)
+   * - partition
+     - ``port_deskew``
+     - 4
+     - 24,000
+     - 4 ``fakeregfile_128x64`` (8.36 x 33.6 um)
+
+Both macros are the kit's two-clock register files with every pin on the left
+edge on M4. They ship only a typical Liberty view and no GDS, so we derate
+them by 10% and every figure that rests on them is an estimate. Their shipped
+Verilog has the wrong ports, so the project has its own models.
+
+Data flow
+---------
+
+Lanes
+~~~~~
+
+Each lane has its own ``rx_clk`` domain in its partition. ``lane_input``
+registers ``rx_data`` and ``rx_valid`` at the pins on a shallow branch of the
+lane clock, finds the lane's alignment markers and keeps ``lane_lock``. It
+writes every valid word, markers included, into its lane FIFO, one
+``fakeregfile_128x64`` (``lane_fifo_ram``) written on ``rx_clk`` and read on
+``clk_core``. The write pointer is 8 bits (7 address bits and a wrap bit) and
+crosses to the core as a Gray code. The writer compares against the
+synchronized read pointer and raises an overrun when the FIFO is full. The
+four lanes of one port carry one far-end transmitter's word rate, so they
+differ only in phase (static skew up to 100 words, drift up to two words),
+while ports may differ by 200 ppm.
+
+Deskew and packing
+~~~~~~~~~~~~~~~~~~
+
+The rest of the partition runs on ``clk_core``, which arrives gated by the
+partition's regional gate. ``deskew_control`` synchronizes the four write
+pointers and reads one word from every lane in the same cycle, a *column*.
+It aligns the four lanes on their marker column and then passes every payload
+column on, as described under Deskew controller below. ``lane_crossbar`` is a
+registered 4x4 reorder that puts the physical lanes in logical order, using
+the lane numbers carried by the markers. Marker removal drops the marker
+column. ``gearbox`` packs four 256-bit columns into one 1024-bit word, the
+first column in the low bits, and keeps ``GEARBOX_DEPTH`` full words (set to 2
+in ``port_deskew`` itself, never overridden) ahead of its output register.
+
+Top
+~~~
+
+``write_calendar`` gives port ``p`` one write slot in every four cycles and
+keeps each port's write pointer and word count. The write bus is two chained
+1024-bit mux buses, ports 0 and 1 from the west and ports 3 and 2 from the
+east, meeting at the cluster. Only one port writes in a cycle. ``output_fifo``
+is sixteen ``slice_ram`` wrappers of ``fakeregfile_64x64``, one 64-bit slice of
+the word each, addressed ``{port, entry}`` with 16 entries per port. Both
+macro clocks are on the cluster's gated clock, and a word is readable in the
+cycle after its write. ``read_scheduler`` registers ``credit_return`` at the
+north edge, keeps a credit counter per port, grants one port per cycle round
+robin and drives the slice read address straight from the grant. The slice
+data goes straight to the output register at the north edge.
+
+A word moves to the top only in its port's slot when the port's FIFO has
+room, and both sides advance on that cycle alone (Interfaces, Partition to top
+handshake). A partition therefore always knows whether its word was taken.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring runs on ``ring_clk`` from ``ring_in`` through the top node and the
+four partitions to ``ring_out``. A partition finds its address by its place on
+the ring, so the four copies stay identical. Settings live only in ring-domain
+registers. The lane and core logic take a new value through a synchronized
+change toggle, and the core logic reloads every setting at the end of each
+restart. Status is pushed into ring-domain copies. No ring access ever waits
+on a lane or core clock, which may be gated off.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+A lane carries 64 bits x 830.08 MHz = 53.125 Gb/s, so a port carries
+212.5 Gb/s (212.52 at +100 ppm). The core reads a column every cycle it has
+one, and 1000 / 830.16 MHz = 1.20, so it reads 20% faster than the fastest
+lane writes. A port makes at most 0.830 columns per core cycle, and four
+columns make a word, so it fills at most 0.2075 words per cycle (less its
+markers) against its slot rate of 0.25. The four ports together need 0.83 of
+the bus. The workload run measures the figure
+``port_gbps``, which must be at least 212.5 (see Test plan).
+
+Lane FIFO
+~~~~~~~~~
+
+A lane that leads the others by 100 words holds them in its FIFO while it
+waits. Drift adds 2 words. Pointer synchronization (two flops and the Gray
+register) and the read pipeline (address, SRAM read, flag register) add about
+6 more, so a lane needs 100 + 2 + 6 = 108 of the macro's 128 words. The 20
+spare words cover the writer's view of the read pointer, which lags by its
+own synchronization. The acquisition timeout of 104 column reads is the
+100-word skew plus drift plus the two-read flag latency.
+
+Output FIFO and buffering
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen 64x64 macros hold 64 words of 1024 bits, which is 16 entries for each
+port. At 0.2075 words per cycle a port fills them in 16 / 0.2075 = 77 cycles
+without credits. The gearbox's two entries and its output register add 3
+words, 92 cycles in all. After that the gearbox drops whole words, so the
+lane FIFOs never back up behind a credit stall. Sixteen entries also cover a
+decoder credit loop of up to 77 cycles at full rate.
+
+Credit latency
+~~~~~~~~~~~~~~
+
+The read takes three stages: the credit register, the grant with the slice
+read address, and the SRAM read into the output register. A credit therefore
+reaches ``out_valid`` 3 cycles after it arrives, against the specification's
+limit of 5. The bus carries one word per cycle, so each port granted ahead
+adds one cycle and four credits at once put the last word out after 6 cycles.
+
+Floorplan
+---------
+
+The outline is 3:1, about 470 x 157 um. A 20 um west column holds the clock
+root, the gate bank, the reset synchronizers and the ring head. The four
+partitions, about 102 x 90 um each, stand against the south edge with 12 um
+channels between them, which takes 20 + 4 x 102 + 3 x 12 = 464 um. A few rows
+along the south edge hold the top's port buffers. A partition at 54%
+utilization gives 0.54 x (102 x 90 - 4 x 8.36 x 33.6) = 4,350 um2 of cells,
+about 0.18 um2 for each of its 24,000 cells (estimate, corrected at the first
+synthesis).
+
+Inside a partition the four lane macros sit near the middle with
+``deskew_control`` between them, within 40 um of every address pin. The lane
+logic lies south of them, each lane in its own quarter of the width, and the
+crossbar and gearbox lie north toward the ``pack_data`` pins at the north
+edge.
+
+Bus strip
+~~~~~~~~~
+
+The strip above the partitions is 157 - 90 - 2 = 65 um high. Its horizontal
+layers give 65 / 0.048 = 1354 tracks on M4 and 65 / 0.064 = 1015 tracks on M6
+(the kit's pitches), 2369 in all. Each half of the write bus needs 1024 wires,
+and because the halves meet at the cluster no cross-section carries more, so
+the bus takes 43% of the tracks. The rest is left for power straps, the clock
+trunk and local routes. The sixteen slice macros sit at the middle of the
+strip in slice order under the ``out_data`` pins, paired back to back so that
+their pins face shared channels, and the output and ``credit_return``
+registers sit on the north edge above them.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route signals on M1 to M6 and bring power pins out on M6. The top
+routes on M1 to M7 and crosses the partitions on M7 only. M8 and M9 carry
+only power, from a bump grid on M9 at 40 um pitch. The static drop limit of
+3% per rail is shared as 0.6% inside a partition and 2.4% at the top, because
+the drops add. A 102 x 90 um partition lies under about six bumps of the
+40 um grid, so its current travels only a short way from its M6 pins, while
+the top's grid carries the whole block's current down from the bumps. For IR analysis each
+``fakeregfile_128x64`` draws 3 mW (12 mW a partition) and each
+``fakeregfile_64x64`` 2 mW (32 mW in the cluster).
+
+Clocking
+--------
+
+The ``clk_core`` root is in the west column: pin, input buffer, scan mux, then
+a gate bank of five ICGs and one free branch. Six branches run from it in the
+strip's lowest rows on double-width, double-spaced M6 with M5 jogs. G0 to G3
+feed each partition's ``clk_core`` pin at the middle of its north edge, GC
+feeds the output FIFO cluster, and F feeds the top's ungated registers. Each
+branch has a planned arrival at its tap, and nearer taps are padded to the
+far one's arrival. ``ring_clk`` has its own scan mux at the root, and each
+partition muxes its four ``rx_clk`` with ``scan_clk`` itself. Every gate's
+test enable is ``scan_en``.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The farthest tap, ``u_port3``, lies about 90 um up and 413 um across from the
+pin, about 510 um of trunk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - segment
+     - SS estimate
+   * - pin to gate bank output
+     - 80 ps
+   * - trunk to the ``u_port3`` tap, about 510 um
+     - 230 ps
+   * - partition tree from its pin
+     - 170 ps
+   * - total, against the specification's 600 ps
+     - 480 ps
+
+The top's own registers and macros, the gate bank's registers among them,
+hang on leaves balanced to the same 480 ps. Taps are planned within 10 ps of
+one another and each level's own spread at 40 ps. We carry 10 ps more for the
+gate bank, where an ICG and the free branch's buffer track differently across
+corners, so skew is planned at 60 ps across the block against 100 ps, and at
+40 ps within a partition or the top against 80 ps. Routed taps may land
+within 30 ps of plan. Two taps that land off in opposite directions may
+together use only the 40 ps left, so the skew script on the routed top, not
+the arrival tolerance, is the binding check. Each ``rx_clk`` tree stays within
+its lane's quarter of the partition, against 350 ps of insertion and 80 ps of
+skew.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every ``clk_core`` flop of a partition sits behind its regional gate, and the
+cluster's registers and macros sit behind GC. A partition has about 4,500
+``clk_core`` flops (two gearbox entries, the output register, the partial word
+and the crossbar column) and the top about 1,200 on F (output register,
+scheduler, calendar and clock root), so about 18,000 of 19,200 flops, 94%,
+are gated against the required 85% (estimate from the RTL's registers).
+
+Partition gate ``p`` is enabled by ``core_reset``, by its restart window, or
+by ``PORT_ENABLE[p]`` with all four of its lanes locked (lane lock
+synchronized at the root). That condition changes slowly, so it comes from a
+register beside the gate. The cluster gate is enabled in every cycle by
+``core_reset``, by a write in this cycle (the slot port's ``pack_valid`` with
+its ``pack_slot``) or by a read granted in this cycle, decoded at the gate.
+
+The gates sit at the root, where their clock arrives at about 80 ps, while
+every register that feeds them is clocked at about 480 ps. An enable has
+1000 + 80 - 30 (uncertainty) - 65 (ICG setup) - 480 - 90 (clock to output) =
+415 ps to reach its gate, and hold at FF is met by the 400 ps between the
+launch and the gate's clock. The partition enables need only a local wire.
+The cluster enable's inputs come from up to 520 um away, about 235 ps of
+buffered wire, which leaves about 140 ps at SS for the decode before derates.
+If it misses, the partitions add a next-slot valid and the decode is
+registered beside the gate one cycle earlier, which costs one cycle of credit
+latency (4 of 5).
+
+Critical paths
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - path
+     - budget at SS
+   * - lane pointer loop: flag register to SRAM address
+     - 1000 - 30 - 55 (macro setup with derate) - 90 = 825 ps for the
+       alignment decision, the read-pointer step and 40 um of wire
+   * - write bus: partition output register to slice ``wdata``
+     - about 350 ps (clock to output, about 300 um, two muxes and setup)
+   * - read: SRAM clock to output, 240 ps with derate, to the output register
+     - about 320 ps (estimate)
+   * - output register to ``out_*``
+     - 1000 - 450 - 30 = 520 ps
+   * - ``credit_return`` to its register
+     - 1000 - 500 - 30 = 470 ps, less setup
+   * - credit register to slice read address, through the grant
+     - 1000 - 30 - 55 - 90 = 825 ps
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing keeps a bound (a maximum delay without clock latency, with a
+false path for hold) and uses a two-flop synchronizer or a qualified word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - signal
+     - from, to
+     - method
+   * - lane write pointer
+     - ``rx_clk``, ``clk_core``
+     - Gray code, one synchronizer per bit
+   * - lane read pointer
+     - ``clk_core``, ``rx_clk``
+     - Gray code, one synchronizer per bit
+   * - overrun, ``lane_lock``
+     - ``rx_clk``, ``clk_core``
+     - level, synchronizer (in the partition and, for the gate, at the root)
+   * - ``PORT_ENABLE``
+     - ``ring_clk``, ``clk_core``
+     - level, synchronizer at the root
+   * - settings
+     - ``ring_clk``, ``rx_clk`` and ``clk_core``
+     - held value qualified by a synchronized change toggle
+   * - status and error events
+     - ``rx_clk`` and ``clk_core``, ``ring_clk``
+     - levels through synchronizers, counts and snapshots through a toggle
+
+Resets
+------
+
+Each domain has its own reset, synchronized in that domain, and the flops
+behind it use synchronous reset because ASAP7 scan flops have no asynchronous
+clear. The cycle-level timing is in the interface document (Interfaces,
+Resets).
+
+A core reset clears the whole core domain of both levels. While it lasts,
+every regional gate is held open so that the partitions see it. The lanes and
+the ring keep running, so lane lock and every setting survive, and each
+enabled port acquires again from its next markers. Words held anywhere in the
+core domain are lost, which is why the decoder's credit side resets with it.
+
+A ring reset returns every ring register to its reset value. The other
+domains take the default settings like any write, and ``PORT_ENABLE`` at 0
+closes every partition gate, so traffic stops until software enables the ports
+again. The output FIFO still drains against credits.
+
+A lane reset clears that lane's lock, marker search and write pointer. Its
+port restarts and its gate closes until the lane locks again, and the other
+lanes and ports run on. Because every acquisition reloads the read pointers
+from the synchronized write pointers, a write pointer that jumped back to 0
+leaves no stale words behind.
+
+Deskew controller
+-----------------
+
+The controller has three states: RESTART, ACQUIRE and LOCKED. It works on
+column reads. A column read happens in a cycle where every lane that is not
+held has at least one word (its synchronized write pointer differs from its
+read pointer). It reads all four lanes, and every lane that is not held steps
+its read pointer by one. The marker check is made on the read data (bits
+[63:2] equal the marker pattern), and for each lane a flag register records a
+marker together with the address it was read from. A flag is seen in the
+second cycle after its read was issued, when the next read has already left.
+
+Restart
+~~~~~~~
+
+The controller is in RESTART while any of these holds: ``core_reset``,
+``core_restart``, a lane not locked, or an overrun on any lane (each
+synchronized). In every RESTART cycle it loads each read pointer from its
+lane's synchronized write pointer, so every FIFO looks empty, clears the flags
+and the gearbox (partial word, entries and output register), and reloads every
+setting from the ring copies. It enters ACQUIRE in the first cycle where none
+of these holds.
+
+These events restart the controller from ACQUIRE or LOCKED:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - cause
+     - error bit
+     - counted
+   * - ``core_reset`` or ``core_restart``
+     -
+     - no
+   * - a lane loses lock
+     -
+     - yes
+   * - a lane overruns
+     - ``ERROR[l]``
+     - yes
+   * - acquisition timeout
+     - ``ERROR[4]``
+     - yes
+   * - a marker beyond ``DRIFT_LIMIT`` in lock
+     - ``ERROR[5]``
+     - yes
+   * - lane numbers at release not a permutation of 0 to 3
+     - ``ERROR[6]``
+     - yes
+   * - ``MISS_LIMIT`` consecutive missed marker columns
+     - ``ERROR[7]``
+     - yes
+
+An overrun still visible in RESTART is the writer catching up with the
+reloaded pointer, so it sets no error bit. A restart in a cycle where a word
+moves to the top lets the move complete.
+
+Acquisition
+~~~~~~~~~~~
+
+In ACQUIRE no column is passed on. When a lane's flag is seen, the lane is
+held with its read pointer at the flagged address + 1 and keeps its flag. This
+undoes the read that left before the flag was seen. The other lanes read on.
+When all four flags are set, all four lanes are released together:
+
+* The four marker lane numbers are captured for the crossbar and
+  ``LANE_MAP``. If they are not a permutation, the controller restarts.
+* For each lane, ``SKEW`` records the column reads between the read that
+  returned its marker and the read that returned the last one.
+* The next column read is payload column 1 of the marker period, and the
+  controller enters LOCKED.
+
+The timeout counts the column reads that follow the read returning the first
+marker. If a lane's marker is still missing when 104 have passed, the
+controller restarts. It does not release the held lanes, because they may
+hold markers of different periods, and after the restart's reload the next
+acquisition begins on fresh markers. Skews of up to 103 words are acquired.
+
+For example, take I = 1024 with lane 0 leading lane 3 by 100 words and
+acquisition armed 50 words after lane 0's marker. Lane 3's marker is found
+first, lane 0's next marker is 974 words away, and the timeout restarts the
+controller after 104 reads. The next acquisition finds lane 0's marker first,
+holds lane 0 for 100 reads, and releases with ``SKEW`` 100 for lane 0.
+
+Lock
+~~~~
+
+In LOCKED a column counter counts column reads modulo ``I``, with payload
+column 1 at count 1. The column at count 0 is the expected marker column. It
+is removed whether or not its flags are present, so a corrupted marker costs
+nothing but a miss. A marker period ends in one of three ways:
+
+* A hit has all four markers in the expected column.
+* A realignment finds every marker, some of them 1 to ``DRIFT_LIMIT``
+  columns off.
+* A miss leaves a lane's marker unfound within ``DRIFT_LIMIT`` columns.
+
+A hit or a realignment clears the miss count, and ``MISS_LIMIT`` consecutive
+misses restart the controller. A marker found more than ``DRIFT_LIMIT``
+columns from the expected column (and not at it) restarts it at once.
+
+A lane whose marker is read ``d`` columns early (at count ``I - d``) is held
+with its pointer at the flagged address + 1 until count 0 has been read, so
+its payload column 1 is read at count 1 with the others. A lane whose marker is
+read ``d`` columns late (at count ``d``) makes the other lanes hold for ``d``
+reads while it reads its payload columns 1 to ``d``. Those ``d`` reads are not
+counted and their columns are dropped, and the count resumes at ``d + 1`` with
+every lane at its own payload column ``d + 1``. Whatever a realignment does,
+exactly ``I - 1`` payload columns per marker period reach the gearbox, so the
+gearbox phase never changes. In a period with a realignment the columns from
+count ``I - DRIFT_LIMIT`` to count ``DRIFT_LIMIT`` around the marker column
+may be damaged, and every other column is exact. ``REALIGN_COUNT`` counts
+each realignment.
+
+Because reads wait for every lane, a wander of arrival time never changes
+alignment. Only a lane that gains or loses words shifts its FIFO position,
+and ``lane_input`` follows the same shift with its marker window, so the lane
+keeps its lock. This is the drift across read-clock quantization that
+"Re: Possible problem with deskew in byte striping" raises in its third
+question, and we absorb it in the core domain after the lanes have crossed
+into it. As the engineering note on LVDS link skew by Jamieson T. Olsen puts
+it (Introduction), the skew that a deskew tolerates grows with the resources
+and latency spent on it, and here the 128-word lane FIFOs set that bound.
+
+Gearbox
+~~~~~~~
+
+Columns pass through the crossbar, which puts physical lane ``l`` in the
+logical position its marker carried, and the marker column is removed. The
+gearbox packs four payload columns into one word, the first in time in bits
+255:0 and logical lane 0 in the low 64 bits of each column. After a restart,
+payload column 1 of the first released period starts a new word. With
+``I`` = 16, for example, a period passes 15 payload columns, so four periods
+make 15 words and every fourth period ends on a word boundary.
+
+When a word completes and no entry is free (every entry and the output
+register full, with no move to the top in that cycle), the completed word is
+dropped whole and ``DROP_COUNT`` counts it. The deskew never stalls, and the
+next word starts with the next column.
+
+Test plan
+---------
+
+The top testbench is written from this specification and the interface
+document, and checks against the reference model. Each run is selected with
+``+test=NAME`` and ends with ``BENCH PASS`` or prints ``BENCH FAIL``. The runs
+together take under 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - covers
+   * - ``+test=normal``
+     - Normal traffic on all four ports with permuted lane maps and credits
+       flowing, including the ``pack_slot`` and ``pack_valid`` handshake.
+   * - ``+test=skew_small``
+     - Static skews of 0, 1 and 2 words with read bubbles (``rx_valid``
+       gaps), one value per port.
+   * - ``+test=skew_large``
+     - Static skews of 50 and 100 words at a 1,024-word interval, with
+       acquisition armed between the lanes' markers, so the timeout restarts
+       and the next acquisition succeeds.
+   * - ``+test=wander``
+     - Two words of arrival-time wander in lock with no realignment, then word
+       slips of 1 and 2 on one lane, realigned with the gearbox phase kept.
+   * - ``+test=core_reset``
+     - ``core_rst_n`` alone in mid-traffic, with a credit and a word in the
+       first cycle after release.
+   * - ``+test=ring_reset``
+     - ``ring_rst_n`` alone in mid-traffic, with a ring access in the first
+       cycle after release.
+   * - ``+test=lane_reset``
+     - One ``rx_rst_n_N`` alone in mid-traffic and during acquisition, with a
+       word in the first cycle after release.
+   * - ``+test=lock_loss``
+     - Lock loss and relock, a silent lane (``rx_valid`` held low), and single
+       corrupted markers in lock, which must not restart the port.
+   * - ``+test=credit_stall``
+     - Credits withheld longer than all buffering, with drops counted,
+       alignment kept and in-order delivery afterwards; four credits at once
+       (3 cycles uncontended, one more for each port ahead); a credit for a
+       port with no word; a credit at the maximum.
+   * - ``+test=ring_gated``
+     - A ring write to a disabled, gated port, then enable, relock and
+       read-back, with the ring still answering for the partitions beyond.
+   * - ``+test=model_cases``
+     - Every counterexample of the Murphi models, replayed.
+   * - ``+test=workload``
+     - Sustained workload with every lane at 830.08 MHz up to +100 ppm;
+       prints ``FIGURE port_gbps`` and provides the activity for power.
+
+``port_gbps`` is the lowest over the four ports of lane bits delivered per ns.
+Its window is timed by marker arrivals at the lane pins, and it counts the
+bits of exactly those marker periods (payload words on the bus plus the
+marker words removed), so it carries no quantization from the bus. The bench
+runs with a 1 fs time precision and also checks that every offered word was
+delivered in order.
+
+The two Murphi models, of lane alignment with its markers and drift and of
+the deskew pointer pipeline, are described with their findings in Protocol
+models.
+
+This document states the plan. The figures marked as estimates stand until
+the first synthesis and the routed runs, whose records are kept in ``runs/``.
