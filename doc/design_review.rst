@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it. Every
+finding below has a failing case, and the plan was fixed before the RTL. A
+second review of the fixed plan added S1 to S5. Rows from the protocol models
+are added as the models report them (Protocol models).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Gate enable registers and the root synchronizers on the early root
+       clock (80 ps) against 480 ps elsewhere give 400 ps of skew in the top,
+       and ``core_reset`` launched early fails hold at FF in every partition
+       by about 100 ps.
+     - serious
+     - Every ``clock_root`` register hangs on a free-branch leaf balanced to
+       480 ps beside the gates. An enable then has 415 ps at SS, and the
+       400 ps offset meets hold at FF.
+     - clock skew and insertion script on the routed top and on flat timing,
+       gate-enable slack at SS and FF
+   * - R2
+     - Lane 0 leads lane 3 by 100 words at a 16,384 interval, and acquisition
+       starts between their markers. Lane 3 holds for 16,284 words, overruns,
+       and the release pairs marker k with k+1.
+     - serious
+     - A missing marker 104 column reads after the first one restarts
+       acquisition (see S5).
+     - ``+test=skew_large``, lane alignment model
+   * - R3
+     - The registered marker flag is seen one read late, so a hold acts a
+       word late. With one word of skew the flags never meet, and with read
+       bubbles about half of all acquisitions end a word off.
+     - serious
+     - The flag carries its read address, a held lane's pointer goes to that
+       address + 1 and keeps its flag, and columns read while a lane is held
+       are not passed on.
+     - deskew pipeline model, ``+test=skew_small``, ``+test=skew_large``
+   * - R4
+     - A core reset alone with 100 words of skew brings the read pointers out
+       at 0 while the writers run. Apparent occupancy reaches 157 of 128 and
+       stale words come out. A gate closed for microseconds does the same.
+     - serious
+     - Every acquisition loads each read pointer from its synchronized write
+       pointer, and the writer detects an overrun against the synchronized
+       read pointer, which restarts the port and sets an error bit.
+     - ``+test=core_reset``, ``+test=lane_reset``, ``+test=ring_gated``
+   * - R5
+     - A setting written while a port is gated waits on a handshake into the
+       stopped core domain, so the ring stops answering beyond it, and a value
+       that did land is cleared by ``core_restart``.
+     - serious
+     - Settings live only in the ring domain. The lane and core logic reload
+       them through a change toggle and at every restart, and status is
+       pushed into the ring domain.
+     - ``+test=ring_gated``
+   * - R6
+     - Credits withheld for about 120 cycles fill the output FIFO and the
+       gearbox, then overrun the earliest lane, so up to a marker period of
+       misaligned words goes out valid. A lane with ``rx_valid`` held low keeps
+       its lock and stalls the port unseen.
+     - serious
+     - With no free entry the gearbox drops whole words and counts them. A
+       lane unlocks after ``SILENT_LIMIT`` cycles without a valid word, and
+       overruns restart the port as in R4.
+     - ``+test=credit_stall``, ``+test=lock_loss``
+   * - R7
+     - Lane budgets counted from the top's clock tree fail hold at FF on all
+       1,040 lane inputs, while the partition view passes.
+     - serious
+     - Lane budgets count from the ``rx_clk_N`` pin at both levels, the input
+       registers sit on a shallow branch, and the partition pads the rest of
+       the hold itself.
+     - partition and top timing at FF, flat timing on the lane inputs
+   * - R8
+     - Four credits at once put the last word on the bus in cycle 7 with a
+       four-stage read.
+     - serious, fixed in part
+     - The read is three stages, so an uncontended credit takes 3 cycles
+       against 5. The bus sends one word per cycle, so four credits at once
+       still put the last word out in cycle 6. The specification states both
+       bounds.
+     - ``+test=credit_stall`` assertions on both bounds
+   * - R9
+     - A throughput window that ends on bus events moves by about 6 ns at each
+       end, more than the 2.3 ppm margin of 212.50048 Gb/s over the bound.
+     - minor
+     - The window is timed by marker arrivals at the lane pins and counts the
+       bits of whole marker periods, and the run checks that every offered
+       word was delivered.
+     - ``+test=workload`` (``FIGURE port_gbps``)
+   * - R10
+     - With the G3 tap 30 ps late and the cluster tap 30 ps early, the skew
+       across the block reaches the limit of 100 ps.
+     - minor
+     - Taps are planned within 10 ps of one another and each level's spread
+       at 40 ps, the trunk is planned from partition views written without a
+       driving cell, and the routed skew, not the 30 ps tap tolerance, is the
+       binding check.
+     - trunk plan's routed arrival comparison, clock skew script on the routed
+       top
+   * - S1
+     - A single corrupted marker in lock makes the marker column a mismatch,
+       which would restart the port.
+     - serious
+     - In lock the controller counts the marker period and removes the
+       expected marker column even with flags missing. Only ``MISS_LIMIT``
+       consecutive misses restart, and a lane is realigned only when its
+       marker is seen 1 to ``DRIFT_LIMIT`` words off.
+     - ``+test=lock_loss``
+   * - S2
+     - Credit counters had no reset value or maximum, and credits returned
+       around a core reset could leave the top and the decoder disagreeing.
+     - serious
+     - Counters reset to 0 and stop at 15, a credit at the maximum is ignored
+       and sets an error bit, credits during ``core_reset`` are ignored, and
+       the decoder resets its credit side with ``core_rst_n`` and starts
+       returning credits 4 cycles after its release.
+     - ``+test=core_reset``, ``+test=credit_stall``
+   * - S3
+     - A realignment adds or removes columns in its period, which shifts the
+       gearbox phase and misaligns every later word.
+     - serious
+     - Exactly ``I - 1`` payload columns per marker period reach the gearbox
+       during a realignment, and only that period's payload may be damaged.
+     - ``+test=wander``
+   * - S4
+     - A partition could not tell whether the top had accepted its word.
+     - serious
+     - ``pack_slot`` is high only in the port's slot when its FIFO has room,
+       and a word moves exactly when ``pack_slot`` and ``pack_valid`` are both
+       high.
+     - ``+test=credit_stall``, ``+test=normal``
+   * - S5
+     - Releasing the held lanes at the acquisition timeout leaves a backlog
+       of mismatched words behind the markers.
+     - serious
+     - The timeout restarts acquisition and reloads the read pointers from the
+       synchronized write pointers instead of releasing the held lanes.
+     - ``+test=skew_large``
