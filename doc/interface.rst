@@ -1,22 +1,21 @@
 Interfaces
 ==========
 
-``ingress_packer`` takes sixteen 64-bit lanes, four for each of four ports,
-and delivers each port's deskewed stream as 1024-bit words on one output bus
-under credit control from the FEC decoder. Each port is served by its own copy
-of the hardened partition ``port_deskew`` (``u_port0`` to ``u_port3``). This
-document gives what is seen at the ports and registers of both levels. The
-internal operation is described in the specification (Ingress packer
-specification).
+``ingress_packer`` takes sixteen 64-bit lanes, four for each of four ports, and
+delivers each port's deskewed stream as 1024-bit words on one output bus under
+credit control from the FEC decoder. Each port is served by a copy of the
+hardened partition ``port_deskew`` (``u_port0`` to ``u_port3``). This document
+gives what is seen at the ports and registers of both levels. The internal
+operation is described in the specification (Ingress packer specification).
 
 Conventions
 -----------
 
 Every signal is sampled at the rising edge of its clock. A signal is *high in
 cycle n* when it is high at the edge that ends cycle n, and a register loaded
-at that edge shows its new value in cycle n+1. All resets and enables are
-synchronous to their clock except the assertion of the three reset pins.
-Bit 0 is the least significant bit of every vector.
+at that edge shows its new value in cycle n+1. The three reset pins may change
+at any time, and the other inputs are synchronous to their clocks. Bit 0 is the
+least significant bit of each vector.
 
 Clocks
 ------
@@ -35,8 +34,8 @@ Clocks
        branch from the top.
    * - ``rx_clk_0`` to ``rx_clk_15``
      - 1.2045 ns
-     - One per lane (830.08 MHz up to +100 ppm), asynchronous to every other
-       clock. Partition pins are ``rx_clk_0`` to ``rx_clk_3``.
+     - One per lane (830.08 MHz up to +100 ppm), asynchronous to all other
+       clocks. Partition pins are ``rx_clk_0`` to ``rx_clk_3``.
    * - ``ring_clk``
      - 10 ns
      - Register ring, asynchronous.
@@ -44,8 +43,8 @@ Clocks
      - 10 ns
      - Scan shift only.
 
-In the functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode
-both are 1, every flop runs on ``scan_clk`` and every clock gate is held open.
+In the functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both
+are 1, all flops run on ``scan_clk`` and all clock gates are held open.
 
 Top ports
 ---------
@@ -150,8 +149,8 @@ Partition ports
 
 ``port_deskew`` has the same lane ports as the top for its four lanes
 (``rx_clk_l``, ``rx_rst_n_l``, ``rx_valid_l``, ``rx_data_l[63:0]``, l = 0 to 3)
-on its south edge, with the same budgets. Every partition output comes
-straight from a register.
+on its south edge, with the same budgets. All partition outputs come straight
+from registers.
 
 .. list-table::
    :header-rows: 1
@@ -254,11 +253,11 @@ are payload. Cycles with ``rx_valid_N`` low carry no word and are not counted.
      - 0 to 3. The four lanes of a port must carry each number once.
 
 A word is a marker when bits [63:2] equal ``{56'hA596C33C690FF0, 6'b0}``.
-Payload must never match this, which the far end's scrambler ensures.
+Payload must not match this, which the far end's scrambler ensures.
 
 Each lane looks for its markers on its own clock:
 
-* Out of lock, every valid marker word starts a candidate and replaces any
+* Out of lock, each valid marker word starts a candidate and replaces any
   earlier one. A candidate fails when the word ``I`` valid words after its last
   marker is not a marker.
 * The lane locks when ``LOCK_COUNT`` markers have followed the candidate's
@@ -276,10 +275,10 @@ Each lane looks for its markers on its own clock:
 * A lane that loses lock hunts again from its next marker.
 
 ``lane_lock[l]`` changes within 3 ``rx_clk_l`` cycles of the edge that samples
-the deciding word. Every valid word, markers included, is written into the
-lane FIFO while the lane is out of reset and its FIFO is not full, whether the
-lane is locked or not. A word that finds the FIFO full is lost and raises the
-lane's overrun until the FIFO has room again.
+the deciding word. Each valid word, markers included, is written into the lane
+FIFO while the lane is out of reset and its FIFO is not full, whether the lane
+is locked or not. A word that finds the FIFO full is lost and raises the lane's
+overrun until the FIFO has room again.
 
 Output word
 -----------
@@ -288,13 +287,13 @@ A port's stream is cut into columns, one word from each of its four lanes in
 logical order. Marker columns are removed, and four payload columns make one
 1024-bit word with the earliest column in the low bits. Lane ``n`` of column
 ``c`` is ``out_data[256c + 64n + 63 : 256c + 64n]``, so output slice ``s``
-(``out_data[64s + 63 : 64s]``) carries lane ``s % 4`` of column ``s / 4``.
-For example, the first word after an alignment carries payload columns 1 to 4
-of the marker period, and logical lane 2 of payload column 1 is in
+(``out_data[64s + 63 : 64s]``) carries lane ``s % 4`` of column ``s / 4``. For
+example, the first word after an alignment carries payload columns 1 to 4 of
+the marker period, and logical lane 2 of payload column 1 is in
 ``out_data[191:128]``.
 
-Each port's words leave in the order they were packed. A marker period has
-``I - 1`` payload columns, and the gearbox keeps its phase across periods, so a
+Each port's words leave in the order they were packed. A marker period has ``I
+- 1`` payload columns, and the gearbox keeps its phase across periods, so a
 word may hold columns of two periods.
 
 Partition to top handshake
@@ -307,10 +306,10 @@ The count used is the registered count, so an entry freed by a read granted in
 the same cycle gives room only from the next cycle.
 
 A word moves in a cycle where ``pack_slot`` and ``pack_valid`` are both high.
-At the edge ending that cycle the top writes ``pack_data`` into the port's
-next FIFO entry and the partition loads its next word or clears
-``pack_valid``. Neither side advances in any other cycle. ``pack_valid`` and
-``pack_data`` hold until the word moves or a restart clears them.
+At the edge ending that cycle the top writes ``pack_data`` into the port's next
+FIFO entry and the partition loads its next word or clears ``pack_valid``.
+Neither side advances in any other cycle. ``pack_valid`` and ``pack_data`` hold
+until the word moves or a restart clears them.
 
 .. list-table:: Port 1 with two words waiting and room in its FIFO
    :header-rows: 1
@@ -400,16 +399,16 @@ edge. A grant uses one credit.
 
 The specification's limit is 5 cycles from a credit to ``out_valid`` for an
 uncontended credit, and the design takes 3. Because the bus carries one word
-per cycle, each port granted ahead adds one cycle. When all four ports return
-a credit in the same cycle with a word waiting, the last word leaves in cycle
+per cycle, each port granted ahead adds one cycle. When all four ports return a
+credit in the same cycle with a word waiting, the last word leaves in cycle
 n+6.
 
 Register ring
 -------------
 
 The ring passes ``ring_in`` to the top node (node 0), then ``u_port0`` to
-``u_port3`` (nodes 1 to 4), and ``u_port3``'s registers drive ``ring_out``.
-A packet has these fields, each a separate port.
+``u_port3`` (nodes 1 to 4), and ``u_port3``'s registers drive ``ring_out``. A
+packet has these fields, each a separate port.
 
 .. list-table::
    :header-rows: 1
@@ -430,14 +429,14 @@ A packet has these fields, each a separate port.
    * - ``data[31:0]``
      - Write data, or the read value on return.
 
-Every node registers all fields in every ``ring_clk`` cycle. A node that
-receives ``valid`` with ``ack`` 0 and ``node`` 0 executes the access: a write
-stores ``data`` at ``addr``, and a read replaces ``data`` with the register's
-value. Either sets ``ack``. With ``ack`` 0 and ``node`` above 0 the node
-passes the packet on with ``node`` reduced by one. A packet with ``ack`` 1 is
-passed unchanged. Unknown addresses and reserved bits read 0 and ignore
-writes, and the access is still acknowledged. A packet for a node beyond
-node 4 comes back with ``ack`` 0 and its ``node`` field reduced by 5.
+Each node registers all fields in each ``ring_clk`` cycle. A node that receives
+``valid`` with ``ack`` 0 and ``node`` 0 executes the access: a write stores
+``data`` at ``addr``, and a read replaces ``data`` with the register's value.
+Either sets ``ack``. With ``ack`` 0 and ``node`` above 0 the node passes the
+packet on with ``node`` reduced by one. A packet with ``ack`` 1 is passed
+unchanged. Unknown addresses and reserved bits read 0 and ignore writes, and
+the access is still acknowledged. A packet for a node beyond node 4 comes back
+with ``ack`` 0 and its ``node`` field reduced by 5.
 
 A packet on ``ring_in`` in cycle n is on ``ring_out`` in cycle n+5, whatever
 its target. Software may send one packet every cycle. Packets execute in the
@@ -446,11 +445,10 @@ the written value. No access waits on a lane or core clock, and a node answers
 in the same way when its partition's core clock is gated off.
 
 A written setting reaches the lane logic within 10 ``ring_clk`` cycles. The
-core logic takes it within 10 ``ring_clk`` cycles while its clock runs, and
-in every case at the end of its next restart. Status registers are copies in
-the ring domain and follow the lane and core logic within 10 ``ring_clk``
-cycles. Counters may count two events less than 50 ``clk_core`` cycles apart
-as one.
+core logic takes it within 10 ``ring_clk`` cycles while its clock runs, and in
+every case at the end of its next restart. Status registers are copies in the
+ring domain and follow the lane and core logic within 10 ``ring_clk`` cycles.
+Counters may count two events less than 50 ``clk_core`` cycles apart as one.
 
 Partition registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,10 +526,9 @@ Values outside the ranges given are not supported.
 ``SKEW`` counts column reads, so it gives the skew in words exactly. For
 example, with lane 2 arriving 37 words behind lane 0 and 5 behind lanes 1 and
 3, ``SKEW`` reads 37 for lane 0, 5 for lanes 1 and 3, and 0 for lane 2.
-``RESTART_COUNT`` counts every restart that a deskew error or a lane's loss of
-lock or overrun causes, and not those that ``core_reset`` or
-``core_restart`` causes. Only ``ring_reset`` clears the counters and error
-bits.
+``RESTART_COUNT`` counts the restarts that a deskew error or a lane's loss of
+lock or overrun causes, and not those that ``core_reset`` or ``core_restart``
+causes. Only ``ring_reset`` clears the counters and error bits.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -563,8 +560,8 @@ Top registers (node 0)
      - [3:0] credit returned at the maximum, per port.
 
 Where an error bit is set and cleared by a write in the same ``ring_clk``
-cycle, it stays set. A ``DROP_COUNT`` write that meets a drop in the same
-cycle leaves a count of 1.
+cycle, it stays set. A ``DROP_COUNT`` write that meets a drop in the same cycle
+leaves a count of 1.
 
 Gate opening and closing
 ------------------------
@@ -572,9 +569,9 @@ Gate opening and closing
 Partition ``p``'s clock gate is open while ``core_reset`` is high, during its
 restart window, and while ``PORT_ENABLE[p]`` is set with all four of its lanes
 locked. When that last condition rises the gate opens and ``core_restart`` is
-high for the next 4 cycles. When it falls ``core_restart`` is high for 4
-cycles and the gate closes after them. A restart clears the partition's
-gearbox, so a closed partition never holds ``pack_valid`` high.
+high for the next 4 cycles. When it falls ``core_restart`` is high for 4 cycles
+and the gate closes after them. A restart clears the partition's gearbox, so a
+closed partition does not hold ``pack_valid`` high.
 
 Resets
 ------
@@ -583,9 +580,8 @@ A reset pin may fall at any time. It is sampled by a two-flop synchronizer in
 its own domain, because ASAP7's scan flops have no asynchronous clear, and the
 flops behind it use synchronous reset. ``core_reset`` and ``ring_reset`` pass
 through one more register at the top before they reach the logic of both
-levels. In
-the table, the pin is first sampled low at the edge ending cycle ``a`` and
-first sampled high again at the edge ending cycle ``r``.
+levels. In the table, the pin is first sampled low at the edge ending cycle
+``a`` and first sampled high again at the edge ending cycle ``r``.
 
 .. list-table::
    :header-rows: 1
@@ -596,28 +592,27 @@ first sampled high again at the edge ending cycle ``r``.
      - first accepted access
      - cleared
    * - ``core_rst_n``
-     - ``core_reset`` is high by cycle a+3. Every ``clk_core`` register of
-       the top is cleared by the end of cycle a+3 and every partition's by the
+     - ``core_reset`` is high by cycle a+3. The ``clk_core`` registers of
+       the top are cleared by the end of cycle a+3 and each partition's by the
        end of cycle a+4. ``pack_slot`` is 0 by cycle a+3 and ``out_valid`` by
        cycle a+4.
      - ``core_reset`` is low from cycle r+3. A credit or a word move in cycle
        r+3 is accepted.
-     - Output FIFOs, credit counters, scheduler, calendar, every deskew
+     - Output FIFOs, credit counters, scheduler, calendar, each deskew
        controller and gearbox, gate enables (held open during reset).
    * - ``ring_rst_n``
-     - ``ring_reset`` is high by cycle a+3. Every ring node then drops the
+     - ``ring_reset`` is high by cycle a+3. Each ring node then drops the
        packets it receives, and ``ring_out_valid`` is 0 by cycle a+4.
      - A packet on ``ring_in`` in cycle r+3 is executed.
-     - Every ring register returns to its reset value, and packets in flight
+     - The ring registers return to their reset values, and packets in flight
        are lost.
    * - ``rx_rst_n_N``
      - The lane is in reset by cycle a+2.
      - The lane leaves reset in cycle r+2. A word in cycle r+2 is written.
      - Lane lock, marker search, write pointer and overrun of lane ``N``.
 
-Words, credits and ring writes presented from cycle a on are lost, because
-the state they reach is cleared. The clocks must run while a reset pin is
-low.
+Words, credits and ring writes presented from cycle a on are lost, because the
+state they reach is cleared. The clocks must run while a reset pin is low.
 
 Each reset alone has these effects beyond its own domain:
 
@@ -694,6 +689,11 @@ Where requests meet
      - Executed in order.
    * - An error event and a clearing write in one ``ring_clk`` cycle
      - The bit stays set.
+   * - A ring read of a status register while its value changes
+     - The old or the new value is returned. The order is free.
+   * - Words of different ports on the bus
+     - Each port's words keep their order. Between ports the order follows
+       the grants.
 
 Integration rules
 -----------------
@@ -702,7 +702,8 @@ The FEC decoder must reset its credit side with ``core_rst_n``. It returns one
 credit for each free entry of a port's buffer, holds at most 15 credits
 outstanding per port, and returns no credit before cycle r+3 of the Resets
 table, the fourth ``clk_core`` cycle counted from the one that first samples
-``core_rst_n`` high. It takes a word in every cycle where ``out_valid`` is high.
+``core_rst_n`` high. It takes a word in every cycle where ``out_valid`` is
+high.
 
 A lane clock must keep running while its lane is out of reset, because a
 stopped lane clock also stops the silent-lane count and the lane keeps its

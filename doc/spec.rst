@@ -3,7 +3,7 @@ Ingress packer specification
 
 ``ingress_packer`` is the ingress deskew and packer of a 25.6 Tb/s Ethernet
 switch, which carries 32 of these blocks. Each block serves four 200GbE ports
-over sixteen 64-bit SerDes lanes at 830.08 MHz. For every port it removes the
+over sixteen 64-bit SerDes lanes at 830.08 MHz. For each port it removes the
 lane-to-lane skew, puts the lanes back in logical order, strips the alignment
 markers and packs the stream into 1024-bit words for the channelized FEC
 decoder. The block is built in ASAP7 at 1.0 GHz, with about 112,000 placed
@@ -11,11 +11,11 @@ cells and 32 SRAM macros.
 
 Four copies of one hardened partition, ``port_deskew`` (``u_port0`` to
 ``u_port3``, all R0), stand in a row along the south edge, where the lanes
-enter. The top holds the core clock root and its gate bank, the write
-calendar, the output FIFO of sixteen slice macros, the credit-gated read
-scheduler and the head of the register ring. Every figure is at SS 0.63 V
-100 C unless it says otherwise. Ports, registers and the cycle-level rules
-seen at them are given in the interface document (Interfaces).
+enter. The top holds the core clock root and its gate bank, the write calendar,
+the output FIFO of sixteen slice macros, the credit-gated read scheduler and
+the head of the register ring. Figures are at SS 0.63 V 100 C unless it says
+otherwise. Ports, registers and the cycle-level rules seen at them are given in
+the interface document (Interfaces).
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +37,10 @@ seen at them are given in the interface document (Interfaces).
      - 24,000
      - 4 ``fakeregfile_128x64`` (8.36 x 33.6 um)
 
-Both macros are the kit's two-clock register files with every pin on the left
-edge on M4. They ship only a typical Liberty view and no GDS, so we derate
-them by 10% and every figure that rests on them is an estimate. Their shipped
-Verilog has the wrong ports, so the project has its own models.
+Both macros are the kit's two-clock register files with all pins on the left
+edge on M4. They ship only a typical Liberty view and no GDS, so we derate them
+by 10% and figures that rest on them are estimates. Their shipped Verilog has
+the wrong ports, so the project has its own models.
 
 Data flow
 ---------
@@ -51,28 +51,28 @@ Lanes
 Each lane has its own ``rx_clk`` domain in its partition. ``lane_input``
 registers ``rx_data`` and ``rx_valid`` at the pins on a shallow branch of the
 lane clock, finds the lane's alignment markers and keeps ``lane_lock``. It
-writes every valid word, markers included, into its lane FIFO, one
+writes each valid word, markers included, into its lane FIFO, one
 ``fakeregfile_128x64`` (``lane_fifo_ram``) written on ``rx_clk`` and read on
 ``clk_core``. The write pointer is 8 bits (7 address bits and a wrap bit) and
 crosses to the core as a Gray code. The writer compares against the
-synchronized read pointer and raises an overrun when the FIFO is full. The
-four lanes of one port carry one far-end transmitter's word rate, so they
-differ only in phase (static skew up to 100 words, drift up to two words),
-while ports may differ by 200 ppm.
+synchronized read pointer and raises an overrun when the FIFO is full. The four
+lanes of one port carry one far-end transmitter's word rate, so they differ
+only in phase (static skew up to 100 words, drift up to two words), while ports
+may differ by 200 ppm.
 
 Deskew and packing
 ~~~~~~~~~~~~~~~~~~
 
 The rest of the partition runs on ``clk_core``, which arrives gated by the
 partition's regional gate. ``deskew_control`` synchronizes the four write
-pointers and reads one word from every lane in the same cycle, a *column*.
-It aligns the four lanes on their marker column and then passes every payload
-column on, as described under Deskew controller below. ``lane_crossbar`` is a
-registered 4x4 reorder that puts the physical lanes in logical order, using
-the lane numbers carried by the markers. Marker removal drops the marker
-column. ``gearbox`` packs four 256-bit columns into one 1024-bit word, the
-first column in the low bits, and keeps ``GEARBOX_DEPTH`` full words (set to 2
-in ``port_deskew`` itself, never overridden) ahead of its output register.
+pointers and reads one word from each lane in the same cycle, a *column*. It
+aligns the four lanes on their marker column and then passes the payload
+columns on, as described under Deskew controller below. ``lane_crossbar`` is a
+registered 4x4 reorder that puts the physical lanes in logical order, using the
+lane numbers carried by the markers. Marker removal drops the marker column.
+``gearbox`` packs four 256-bit columns into one 1024-bit word, the first column
+in the low bits, and keeps ``GEARBOX_DEPTH`` full words (set to 2 in
+``port_deskew`` itself and not overridden) ahead of its output register.
 
 Top
 ~~~
@@ -82,15 +82,15 @@ keeps each port's write pointer and word count. The write bus is two chained
 1024-bit mux buses, ports 0 and 1 from the west and ports 3 and 2 from the
 east, meeting at the cluster. Only one port writes in a cycle. ``output_fifo``
 is sixteen ``slice_ram`` wrappers of ``fakeregfile_64x64``, one 64-bit slice of
-the word each, addressed ``{port, entry}`` with 16 entries per port. Both
-macro clocks are on the cluster's gated clock, and a word is readable in the
-cycle after its write. ``read_scheduler`` registers ``credit_return`` at the
-north edge, keeps a credit counter per port, grants one port per cycle round
-robin and drives the slice read address straight from the grant. The slice
-data goes straight to the output register at the north edge.
+the word each, addressed ``{port, entry}`` with 16 entries per port. Both macro
+clocks are on the cluster's gated clock, and a word is readable in the cycle
+after its write. ``read_scheduler`` registers ``credit_return`` at the north
+edge, keeps a credit counter per port, grants one port per cycle round robin
+and drives the slice read address straight from the grant. The slice data goes
+straight to the output register at the north edge.
 
-A word moves to the top only in its port's slot when the port's FIFO has
-room, and both sides advance on that cycle alone (Interfaces, Partition to top
+A word moves to the top only in its port's slot when the port's FIFO has room,
+and both sides advance on that cycle alone (Interfaces, Partition to top
 handshake). A partition therefore always knows whether its word was taken.
 
 Register ring
@@ -100,9 +100,9 @@ The ring runs on ``ring_clk`` from ``ring_in`` through the top node and the
 four partitions to ``ring_out``. A partition finds its address by its place on
 the ring, so the four copies stay identical. Settings live only in ring-domain
 registers. The lane and core logic take a new value through a synchronized
-change toggle, and the core logic reloads every setting at the end of each
-restart. Status is pushed into ring-domain copies. No ring access ever waits
-on a lane or core clock, which may be gated off.
+change toggle, and the core logic reloads all settings at the end of each
+restart. Status is pushed into ring-domain copies. No ring access ever waits on
+a lane or core clock, which may be gated off.
 
 Sizes and margins
 -----------------
@@ -110,44 +110,50 @@ Sizes and margins
 Throughput
 ~~~~~~~~~~
 
-A lane carries 64 bits x 830.08 MHz = 53.125 Gb/s, so a port carries
-212.5 Gb/s (212.52 at +100 ppm). The core reads a column every cycle it has
-one, and 1000 / 830.16 MHz = 1.20, so it reads 20% faster than the fastest
-lane writes. A port makes at most 0.830 columns per core cycle, and four
-columns make a word, so it fills at most 0.2075 words per cycle (less its
-markers) against its slot rate of 0.25. The four ports together need 0.83 of
-the bus. The workload run measures the figure
-``port_gbps``, which must be at least 212.5 (see Test plan).
+A lane carries 64 bits x 830.08 MHz = 53.125 Gb/s, so a port carries 212.5 Gb/s
+(212.52 at +100 ppm). The core can read a column in each cycle it has one, and
+1000 / 830.16 MHz = 1.20, so it reads 20% faster than the fastest lane writes.
+A port makes at most 0.830 columns per core cycle, and four columns make a
+word, so it fills at most 0.2075 words per cycle (less its markers) against its
+slot rate of 0.25. The four ports together need 0.83 of the bus. The workload
+run measures the figure ``port_gbps``, which must be at least 212.5 (see Test
+plan).
 
 Lane FIFO
 ~~~~~~~~~
 
 A lane that leads the others by 100 words holds them in its FIFO while it
 waits. Drift adds 2 words. Pointer synchronization (two flops and the Gray
-register) and the read pipeline (address, SRAM read, flag register) add about
-6 more, so a lane needs 100 + 2 + 6 = 108 of the macro's 128 words. The 20
-spare words cover the writer's view of the read pointer, which lags by its
-own synchronization. The acquisition timeout of 104 column reads is the
-100-word skew plus drift plus the two-read flag latency.
+register) and the read pipeline (address, SRAM read, flag register) add about 6
+more, so a lane needs 100 + 2 + 6 = 108 of the macro's 128 words. The 20 spare
+words cover the writer's view of the read pointer, which lags by its own
+synchronization. The acquisition timeout of 104 column reads is the 100-word
+skew plus drift plus the two-read flag latency.
 
 Output FIFO and buffering
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sixteen 64x64 macros hold 64 words of 1024 bits, which is 16 entries for each
 port. At 0.2075 words per cycle a port fills them in 16 / 0.2075 = 77 cycles
-without credits. The gearbox's two entries and its output register add 3
-words, 92 cycles in all. After that the gearbox drops whole words, so the
-lane FIFOs never back up behind a credit stall. Sixteen entries also cover a
-decoder credit loop of up to 77 cycles at full rate.
+without credits. The gearbox's two entries and its output register add 3 words,
+92 cycles in all. After that the gearbox drops whole words, so the lane FIFOs
+do not back up behind a credit stall. The same 77 cycles bound the decoder's
+credit loop at full rate.
+
+Line rate does not depend on ``GEARBOX_DEPTH``, because a port completes a
+word at most every 4.82 cycles and has a slot every 4, so one entry and the
+output register keep up while credits flow. A depth of 1 to 3 moves only the
+credit pause absorbed before drops begin, from (16 + 2) / 0.2075 = 87 to
+(16 + 4) / 0.2075 = 96 cycles.
 
 Credit latency
 ~~~~~~~~~~~~~~
 
-The read takes three stages: the credit register, the grant with the slice
-read address, and the SRAM read into the output register. A credit therefore
-reaches ``out_valid`` 3 cycles after it arrives, against the specification's
-limit of 5. The bus carries one word per cycle, so each port granted ahead
-adds one cycle and four credits at once put the last word out after 6 cycles.
+The read takes three stages: the credit register, the grant with the slice read
+address, and the SRAM read into the output register. A credit therefore reaches
+``out_valid`` 3 cycles after it arrives, against the specification's limit of
+5. The bus carries one word per cycle, so each port granted ahead adds one
+cycle and four credits at once put the last word out after 6 cycles.
 
 Floorplan
 ---------
@@ -162,10 +168,9 @@ about 0.18 um2 for each of its 24,000 cells (estimate, corrected at the first
 synthesis).
 
 Inside a partition the four lane macros sit near the middle with
-``deskew_control`` between them, within 40 um of every address pin. The lane
+``deskew_control`` between them, within 40 um of all address pins. The lane
 logic lies south of them, each lane in its own quarter of the width, and the
-crossbar and gearbox lie north toward the ``pack_data`` pins at the north
-edge.
+crossbar and gearbox lie north toward the ``pack_data`` pins at the north edge.
 
 Bus strip
 ~~~~~~~~~
@@ -175,22 +180,22 @@ layers give 65 / 0.048 = 1354 tracks on M4 and 65 / 0.064 = 1015 tracks on M6
 (the kit's pitches), 2369 in all. Each half of the write bus needs 1024 wires,
 and because the halves meet at the cluster no cross-section carries more, so
 the bus takes 43% of the tracks. The rest is left for power straps, the clock
-trunk and local routes. The sixteen slice macros sit at the middle of the
-strip in slice order under the ``out_data`` pins, paired back to back so that
-their pins face shared channels, and the output and ``credit_return``
-registers sit on the north edge above them.
+trunk and local routes. The sixteen slice macros sit at the middle of the strip
+in slice order under the ``out_data`` pins, paired back to back so that their
+pins face shared channels, and the output and ``credit_return`` registers sit
+on the north edge above them.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
 
 Partitions route signals on M1 to M6 and bring power pins out on M6. The top
-routes on M1 to M7 and crosses the partitions on M7 only. M8 and M9 carry
-only power, from a bump grid on M9 at 40 um pitch. The static drop limit of
-3% per rail is shared as 0.6% inside a partition and 2.4% at the top, because
-the drops add. A 102 x 90 um partition lies under about six bumps of the
-40 um grid, so its current travels only a short way from its M6 pins, while
-the top's grid carries the whole block's current down from the bumps. For IR analysis each
-``fakeregfile_128x64`` draws 3 mW (12 mW a partition) and each
+routes on M1 to M7 and crosses the partitions on M7 only. M8 and M9 carry only
+power, from a bump grid on M9 at 40 um pitch. The static drop limit of 3% per
+rail is shared as 0.6% inside a partition and 2.4% at the top, because the
+drops add. A 102 x 90 um partition lies under about six bumps of the 40 um
+grid, so its current travels only a short way from its M6 pins, while the top's
+grid carries the whole block's current down from the bumps. For IR analysis
+each ``fakeregfile_128x64`` draws 3 mW (12 mW a partition) and each
 ``fakeregfile_64x64`` 2 mW (32 mW in the cluster).
 
 Clocking
@@ -201,10 +206,10 @@ a gate bank of five ICGs and one free branch. Six branches run from it in the
 strip's lowest rows on double-width, double-spaced M6 with M5 jogs. G0 to G3
 feed each partition's ``clk_core`` pin at the middle of its north edge, GC
 feeds the output FIFO cluster, and F feeds the top's ungated registers. Each
-branch has a planned arrival at its tap, and nearer taps are padded to the
-far one's arrival. ``ring_clk`` has its own scan mux at the root, and each
-partition muxes its four ``rx_clk`` with ``scan_clk`` itself. Every gate's
-test enable is ``scan_en``.
+branch has a planned arrival at its tap, and nearer taps are padded to the far
+one's arrival. ``ring_clk`` has its own scan mux at the root, and each
+partition muxes its four ``rx_clk`` with ``scan_clk`` itself. Each gate's test
+enable is ``scan_en``.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -227,48 +232,49 @@ pin, about 510 um of trunk.
    * - total, against the specification's 600 ps
      - 480 ps
 
-The top's own registers and macros, the gate bank's registers among them,
-hang on leaves balanced to the same 480 ps. Taps are planned within 10 ps of
-one another and each level's own spread at 40 ps. We carry 10 ps more for the
+The top's own registers and macros, the gate bank's registers among them, hang
+on leaves balanced to the same 480 ps. Taps are planned within 10 ps of one
+another and the spread within each level at 40 ps. We carry 10 ps more for the
 gate bank, where an ICG and the free branch's buffer track differently across
-corners, so skew is planned at 60 ps across the block against 100 ps, and at
-40 ps within a partition or the top against 80 ps. Routed taps may land
-within 30 ps of plan. Two taps that land off in opposite directions may
-together use only the 40 ps left, so the skew script on the routed top, not
-the arrival tolerance, is the binding check. Each ``rx_clk`` tree stays within
-its lane's quarter of the partition, against 350 ps of insertion and 80 ps of
-skew.
+corners, so skew is planned at 60 ps across the block against 100 ps, and at 40
+ps within a partition or the top against 80 ps. Routed taps may land within 30
+ps of plan. Two taps that land off in opposite directions may together use only
+the 40 ps left, so the skew script on the routed top, not the arrival
+tolerance, is the binding check. Each ``rx_clk`` tree stays within its lane's
+quarter of the partition, against 350 ps of insertion and 80 ps of skew.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Every ``clk_core`` flop of a partition sits behind its regional gate, and the
+All ``clk_core`` flops of a partition sit behind its regional gate, and the
 cluster's registers and macros sit behind GC. A partition has about 4,500
 ``clk_core`` flops (two gearbox entries, the output register, the partial word
 and the crossbar column) and the top about 1,200 on F (output register,
-scheduler, calendar and clock root), so about 18,000 of 19,200 flops, 94%,
-are gated against the required 85% (estimate from the RTL's registers).
+scheduler, calendar and clock root), so about 18,000 of 19,200 flops, 94%, are
+gated against the required 85% (estimate from the RTL's registers).
 
-Partition gate ``p`` is enabled by ``core_reset``, by its restart window, or
-by ``PORT_ENABLE[p]`` with all four of its lanes locked (lane lock
-synchronized at the root). That condition changes slowly, so it comes from a
-register beside the gate. The cluster gate is enabled in every cycle by
-``core_reset``, by a write in this cycle (the slot port's ``pack_valid`` with
-its ``pack_slot``) or by a read granted in this cycle, decoded at the gate.
+Partition gate ``p`` is enabled by ``core_reset``, by its restart window, or by
+``PORT_ENABLE[p]`` with all four of its lanes locked (lane lock synchronized at
+the root). That condition changes slowly, so it comes from a register beside
+the gate. The cluster gate is enabled cycle by cycle by ``core_reset``, by a
+write in this cycle (the slot port's ``pack_valid`` with its ``pack_slot``) or
+by a read granted in this cycle, decoded at the gate.
 
-The gates sit at the root, where their clock arrives at about 80 ps, while
-every register that feeds them is clocked at about 480 ps. An enable has
-1000 + 80 - 30 (uncertainty) - 65 (ICG setup) - 480 - 90 (clock to output) =
-415 ps to reach its gate, and hold at FF is met by the 400 ps between the
-launch and the gate's clock. The partition enables need only a local wire.
-The cluster enable's inputs come from up to 520 um away, about 235 ps of
-buffered wire, which leaves about 140 ps at SS for the decode before derates.
-If it misses, the partitions add a next-slot valid and the decode is
-registered beside the gate one cycle earlier, which costs one cycle of credit
-latency (4 of 5).
+The gates sit at the root, where their clock arrives at about 80 ps, while the
+registers that feed them are clocked at about 480 ps. An enable has 1000 + 80 -
+30 (uncertainty) - 65 (ICG setup) - 480 - 90 (clock to output) = 415 ps to
+reach its gate, and hold at FF is met by the 400 ps between the launch and the
+gate's clock. The partition enables need only a local wire. The cluster
+enable's inputs come from up to 520 um away, about 235 ps of buffered wire,
+which leaves about 140 ps at SS for the decode before derates. If it misses,
+the partitions add a next-slot valid and the decode is registered beside the
+gate one cycle earlier, which costs one cycle of credit latency (4 of 5).
 
 Critical paths
 ~~~~~~~~~~~~~~
+
+Paths that start or end at a macro rest on its typical-only view, so their
+figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +288,7 @@ Critical paths
    * - write bus: partition output register to slice ``wdata``
      - about 350 ps (clock to output, about 300 um, two muxes and setup)
    * - read: SRAM clock to output, 240 ps with derate, to the output register
-     - about 320 ps (estimate)
+     - about 320 ps
    * - output register to ``out_*``
      - 1000 - 450 - 30 = 520 ps
    * - ``credit_return`` to its register
@@ -293,7 +299,7 @@ Critical paths
 Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every crossing keeps a bound (a maximum delay without clock latency, with a
+Each crossing keeps a bound (a maximum delay without clock latency, with a
 false path for hold) and uses a two-flop synchronizer or a qualified word.
 
 .. list-table::
@@ -330,45 +336,45 @@ behind it use synchronous reset because ASAP7 scan flops have no asynchronous
 clear. The cycle-level timing is in the interface document (Interfaces,
 Resets).
 
-A core reset clears the whole core domain of both levels. While it lasts,
-every regional gate is held open so that the partitions see it. The lanes and
-the ring keep running, so lane lock and every setting survive, and each
-enabled port acquires again from its next markers. Words held anywhere in the
-core domain are lost, which is why the decoder's credit side resets with it.
+A core reset clears the whole core domain of both levels. While it lasts, all
+regional gates are held open so that the partitions see it. The lanes and the
+ring keep running, so lane lock and the settings survive, and each enabled port
+acquires again from its next markers. Words held anywhere in the core domain
+are lost, which is why the decoder's credit side resets with it.
 
-A ring reset returns every ring register to its reset value. The other
+A ring reset returns the ring registers to their reset values. The other
 domains take the default settings like any write, and ``PORT_ENABLE`` at 0
-closes every partition gate, so traffic stops until software enables the ports
-again. The output FIFO still drains against credits.
+closes all four partition gates, and traffic stops until software enables the
+ports again. The output FIFO still drains against credits.
 
-A lane reset clears that lane's lock, marker search and write pointer. Its
-port restarts and its gate closes until the lane locks again, and the other
-lanes and ports run on. Because every acquisition reloads the read pointers
-from the synchronized write pointers, a write pointer that jumped back to 0
-leaves no stale words behind.
+A lane reset clears that lane's lock, marker search and write pointer. Its port
+restarts and its gate closes until the lane locks again, and the other lanes
+and ports run on. Because each acquisition reloads the read pointers from the
+synchronized write pointers, a write pointer that jumped back to 0 leaves no
+stale words behind.
 
 Deskew controller
 -----------------
 
 The controller has three states: RESTART, ACQUIRE and LOCKED. It works on
-column reads. A column read happens in a cycle where every lane that is not
-held has at least one word (its synchronized write pointer differs from its
-read pointer). It reads all four lanes, and every lane that is not held steps
-its read pointer by one. The marker check is made on the read data (bits
-[63:2] equal the marker pattern), and for each lane a flag register records a
-marker together with the address it was read from. A flag is seen in the
-second cycle after its read was issued, when the next read has already left.
+column reads. A column read happens in a cycle where each lane that is not held
+has at least one word (its synchronized write pointer differs from its read
+pointer). It reads all four lanes, and each lane that is not held steps its
+read pointer by one. The marker check is made on the read data (bits [63:2]
+equal the marker pattern), and for each lane a flag register records a marker
+together with the address it was read from. A flag is seen in the second cycle
+after its read was issued, when the next read has already left.
 
 Restart
 ~~~~~~~
 
 The controller is in RESTART while any of these holds: ``core_reset``,
 ``core_restart``, a lane not locked, or an overrun on any lane (each
-synchronized). In every RESTART cycle it loads each read pointer from its
-lane's synchronized write pointer, so every FIFO looks empty, clears the flags
-and the gearbox (partial word, entries and output register), and reloads every
-setting from the ring copies. It enters ACQUIRE in the first cycle where none
-of these holds.
+synchronized). In each RESTART cycle it loads each read pointer from its lane's
+synchronized write pointer, so the FIFOs look empty, clears the flags and the
+gearbox (partial word, entries and output register), and reloads all settings
+from the ring copies. It enters ACQUIRE in the first cycle where none of these
+holds.
 
 These events restart the controller from ACQUIRE or LOCKED:
 
@@ -401,15 +407,15 @@ These events restart the controller from ACQUIRE or LOCKED:
      - ``ERROR[7]``
      - yes
 
-An overrun still visible in RESTART is the writer catching up with the
-reloaded pointer, so it sets no error bit. A restart in a cycle where a word
-moves to the top lets the move complete.
+An overrun still visible in RESTART is the writer catching up with the reloaded
+pointer, so it sets no error bit. A restart in a cycle where a word moves to
+the top lets the move complete.
 
 Acquisition
 ~~~~~~~~~~~
 
-In ACQUIRE no column is passed on. When a lane's flag is seen, the lane is
-held with its read pointer at the flagged address + 1 and keeps its flag. This
+In ACQUIRE no column is passed on. When a lane's flag is seen, the lane is held
+with its read pointer at the flagged address + 1 and keeps its flag. This
 undoes the read that left before the flag was seen. The other lanes read on.
 When all four flags are set, all four lanes are released together:
 
@@ -422,8 +428,8 @@ When all four flags are set, all four lanes are released together:
 
 The timeout counts the column reads that follow the read returning the first
 marker. If a lane's marker is still missing when 104 have passed, the
-controller restarts. It does not release the held lanes, because they may
-hold markers of different periods, and after the restart's reload the next
+controller restarts. It does not release the held lanes, because they may hold
+markers of different periods, and after the restart's reload the next
 acquisition begins on fresh markers. Skews of up to 103 words are acquired.
 
 For example, take I = 1024 with lane 0 leading lane 3 by 100 words and
@@ -436,41 +442,41 @@ Lock
 ~~~~
 
 In LOCKED a column counter counts column reads modulo ``I``, with payload
-column 1 at count 1. The column at count 0 is the expected marker column. It
-is removed whether or not its flags are present, so a corrupted marker costs
+column 1 at count 1. The column at count 0 is the expected marker column. It is
+removed whether or not its flags are present, so a corrupted marker costs
 nothing but a miss. A marker period ends in one of three ways:
 
 * A hit has all four markers in the expected column.
-* A realignment finds every marker, some of them 1 to ``DRIFT_LIMIT``
+* A realignment finds all four markers, some of them 1 to ``DRIFT_LIMIT``
   columns off.
 * A miss leaves a lane's marker unfound within ``DRIFT_LIMIT`` columns.
 
 A hit or a realignment clears the miss count, and ``MISS_LIMIT`` consecutive
-misses restart the controller. A marker found more than ``DRIFT_LIMIT``
-columns from the expected column (and not at it) restarts it at once.
+misses restart the controller. A marker found more than ``DRIFT_LIMIT`` columns
+from the expected column (and not at it) restarts it at once.
 
 A lane whose marker is read ``d`` columns early (at count ``I - d``) is held
-with its pointer at the flagged address + 1 until count 0 has been read, so
-its payload column 1 is read at count 1 with the others. A lane whose marker is
+with its pointer at the flagged address + 1 until count 0 has been read, so its
+payload column 1 is read at count 1 with the others. A lane whose marker is
 read ``d`` columns late (at count ``d``) makes the other lanes hold for ``d``
 reads while it reads its payload columns 1 to ``d``. Those ``d`` reads are not
 counted and their columns are dropped, and the count resumes at ``d + 1`` with
-every lane at its own payload column ``d + 1``. Whatever a realignment does,
+all lanes at their payload column ``d + 1``. Whatever a realignment does,
 exactly ``I - 1`` payload columns per marker period reach the gearbox, so the
-gearbox phase never changes. In a period with a realignment the columns from
-count ``I - DRIFT_LIMIT`` to count ``DRIFT_LIMIT`` around the marker column
-may be damaged, and every other column is exact. ``REALIGN_COUNT`` counts
-each realignment.
+gearbox phase does not change. In a period with a realignment the columns from
+count ``I - DRIFT_LIMIT`` to count ``DRIFT_LIMIT`` around the marker column may
+be damaged, and all other columns are exact. ``REALIGN_COUNT`` counts each
+realignment.
 
-Because reads wait for every lane, a wander of arrival time never changes
-alignment. Only a lane that gains or loses words shifts its FIFO position,
-and ``lane_input`` follows the same shift with its marker window, so the lane
-keeps its lock. This is the drift across read-clock quantization that
-"Re: Possible problem with deskew in byte striping" raises in its third
-question, and we absorb it in the core domain after the lanes have crossed
-into it. As the engineering note on LVDS link skew by Jamieson T. Olsen puts
-it (Introduction), the skew that a deskew tolerates grows with the resources
-and latency spent on it, and here the 128-word lane FIFOs set that bound.
+Because reads wait for all four lanes, a wander of arrival time does not change
+alignment. Only a lane that gains or loses words shifts its FIFO position, and
+``lane_input`` follows the same shift with its marker window, so the lane keeps
+its lock. This is the drift across read-clock quantization that "Re: Possible
+problem with deskew in byte striping" raises in its third question, and we
+absorb it in the core domain after the lanes have crossed into it. As the
+engineering note on LVDS link skew by Jamieson T. Olsen puts it (Introduction),
+the skew that a deskew tolerates grows with the resources and latency spent on
+it, and here the 128-word lane FIFOs set that bound.
 
 Gearbox
 ~~~~~~~
@@ -479,14 +485,14 @@ Columns pass through the crossbar, which puts physical lane ``l`` in the
 logical position its marker carried, and the marker column is removed. The
 gearbox packs four payload columns into one word, the first in time in bits
 255:0 and logical lane 0 in the low 64 bits of each column. After a restart,
-payload column 1 of the first released period starts a new word. With
-``I`` = 16, for example, a period passes 15 payload columns, so four periods
-make 15 words and every fourth period ends on a word boundary.
+payload column 1 of the first released period starts a new word. With ``I`` =
+16, for example, a period passes 15 payload columns, so four periods make 15
+words and each fourth period ends on a word boundary.
 
-When a word completes and no entry is free (every entry and the output
-register full, with no move to the top in that cycle), the completed word is
-dropped whole and ``DROP_COUNT`` counts it. The deskew never stalls, and the
-next word starts with the next column.
+When a word completes and no entry is free (all entries and the output register
+full, with no move to the top in that cycle), the completed word is dropped
+whole and ``DROP_COUNT`` counts it. The deskew does not stall, and the next
+word starts with the next column.
 
 Test plan
 ---------
@@ -536,21 +542,20 @@ together take under 40 s.
      - A ring write to a disabled, gated port, then enable, relock and
        read-back, with the ring still answering for the partitions beyond.
    * - ``+test=model_cases``
-     - Every counterexample of the Murphi models, replayed.
+     - The counterexamples of the Murphi models, replayed.
    * - ``+test=workload``
-     - Sustained workload with every lane at 830.08 MHz up to +100 ppm;
+     - Sustained workload with all lanes at 830.08 MHz up to +100 ppm;
        prints ``FIGURE port_gbps`` and provides the activity for power.
 
 ``port_gbps`` is the lowest over the four ports of lane bits delivered per ns.
-Its window is timed by marker arrivals at the lane pins, and it counts the
-bits of exactly those marker periods (payload words on the bus plus the
-marker words removed), so it carries no quantization from the bus. The bench
-runs with a 1 fs time precision and also checks that every offered word was
-delivered in order.
+Its window is timed by marker arrivals at the lane pins, and it counts the bits
+of exactly those marker periods (payload words on the bus plus the marker words
+removed), so it carries no quantization from the bus. The bench runs with a 1
+fs time precision and also checks that each offered word was delivered in
+order.
 
-The two Murphi models, of lane alignment with its markers and drift and of
-the deskew pointer pipeline, are described with their findings in Protocol
-models.
+The two Murphi models, of lane alignment with its markers and drift and of the
+deskew pointer pipeline, are described with their findings in Protocol models.
 
-This document states the plan. The figures marked as estimates stand until
-the first synthesis and the routed runs, whose records are kept in ``runs/``.
+This document states the plan. The figures marked as estimates stand until the
+first synthesis and the routed runs, whose records are kept in ``runs/``.
