@@ -265,9 +265,9 @@ Each lane looks for its markers on its own clock:
 * In lock, each expected position is checked over a window of
   ``DRIFT_LIMIT`` words on either side. A marker in the window is a hit. It
   clears the miss count and becomes the new reference, so the next expected
-  position is ``I`` valid words after it. A window without a marker is a miss,
-  and ``UNLOCK_COUNT`` consecutive misses drop lock. Markers outside the
-  window are ignored. The window lets a lane that gains or loses up to
+  position is ``I`` valid words after it. A window without a marker is a
+  miss and keeps the reference at the expected position. ``UNLOCK_COUNT``
+  consecutive misses drop lock, and markers outside the window are ignored. The window lets a lane that gains or loses up to
   ``DRIFT_LIMIT`` words keep its lock while the deskew controller realigns
   it.
 * ``SILENT_LIMIT`` consecutive ``rx_clk`` cycles with ``rx_valid`` low drop
