@@ -1,0 +1,26 @@
+// Lane FIFO storage: written on the lane clock, read on the core clock
+
+module lane_fifo_ram (
+  input  logic        wclk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        rclk,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_128x64 u_ram (
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .waddr_in  (waddr),
+    .wen_in    (wen),
+    .wclk      (wclk),
+    .raddr_in  (raddr),
+    .ren_in    (ren),
+    .rclk      (rclk),
+    .rdata_out (rdata)
+  );
+
+endmodule
