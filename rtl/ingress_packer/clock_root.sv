@@ -18,7 +18,7 @@ module clock_root (
   input  logic [15:0] lane_lock,
 
   input  logic [3:0]  pack_valid,
-  input  logic [3:0]  pack_slot,
+  input  logic [3:0]  slot_room,
   input  logic [3:0]  port_has_word,
   input  logic [3:0]  credit_available,
   input  logic [3:0]  credit_in,
@@ -155,7 +155,8 @@ module clock_root (
   logic cluster_write;
   logic cluster_read;
 
-  assign cluster_write = |(pack_valid & pack_slot);
+  // The slot is taken before its reset mask, which core_reset covers here
+  assign cluster_write = |(pack_valid & slot_room);
   assign cluster_read = |(port_has_word & (credit_available | credit_in));
 
   clock_gate u_cluster_gate (

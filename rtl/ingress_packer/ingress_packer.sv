@@ -128,6 +128,7 @@ module ingress_packer (
   logic [3:0]    port_enable;
 
   logic [3:0]    pack_slot;
+  logic [3:0]    slot_room;
   logic [3:0]    pack_valid;
   logic [1023:0] pack_data [4];
   logic [15:0]   lane_lock;
@@ -173,7 +174,7 @@ module ingress_packer (
     .port_enable      (port_enable),
     .lane_lock        (lane_lock),
     .pack_valid       (pack_valid),
-    .pack_slot        (pack_slot),
+    .slot_room        (slot_room),
     .port_has_word    (port_has_word),
     .credit_available (credit_available),
     .credit_in        (credit_in),
@@ -393,6 +394,7 @@ module ingress_packer (
     .pack_valid    (pack_valid),
     .read_grant    (read_grant),
     .pack_slot     (pack_slot),
+    .slot_room     (slot_room),
     .write_enable  (write_enable),
     .write_address (write_address),
     .select_port1  (select_port1),

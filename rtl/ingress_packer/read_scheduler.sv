@@ -27,12 +27,12 @@ module read_scheduler (
   localparam logic [3:0] CREDIT_MAX = 4'd15;
 
   logic [3:0] request;
-  logic [1:0] priority_port;
-  logic       grant_valid;
-  logic [1:0] grant_port;
+  logic [3:0] first_port;   // one-hot, first in the priority order
+  logic [3:0] grant_from [4];
   logic [3:0] read_pointer [4];
   logic       read_valid;
   logic [1:0] read_port;
+  logic [1:0] grant_port;
 
   // Credit register, cleared in reset so that such credits are ignored
   always_ff @(posedge clk) begin
@@ -80,28 +80,42 @@ module read_scheduler (
   // out_valid is held low, so out_data keeps the last word delivered.
   assign request = port_has_word & (credit_available | credit_in) & {4{~core_reset_next}};
 
-  // Round robin, starting after the last port granted
-
+  // Round robin. The grant is worked out for each of the four priority
+  // orders and the one-hot priority register picks one, which keeps the
+  // read address a few gates from the credit register.
   always_comb begin
-    grant_valid = 1'b0;
-    grant_port = priority_port;
-    for (int offset = 0; offset < 4; offset++) begin
-      if (!grant_valid && request[priority_port + 2'(offset)]) begin
-        grant_valid = 1'b1;
-        grant_port = priority_port + 2'(offset);
+    for (int first = 0; first < 4; first++) begin
+      logic [3:0] taken;
+      taken = 4'd0;
+      for (int offset = 0; offset < 4; offset++) begin
+        grant_from[first][(first + offset) % 4] = request[(first + offset) % 4] & ~|taken;
+        taken[(first + offset) % 4] = request[(first + offset) % 4];
       end
     end
   end
 
-  assign read_grant = grant_valid ? 4'b0001 << grant_port : 4'b0000;
-  assign read_enable = grant_valid;
-  assign read_address = {grant_port, read_pointer[grant_port]};
+  always_comb begin
+    read_grant = 4'd0;
+    for (int first = 0; first < 4; first++) begin
+      read_grant = read_grant | (grant_from[first] & {4{first_port[first]}});
+    end
+  end
+
+  always_comb begin
+    read_address = 6'd0;
+    for (int port = 0; port < 4; port++) begin
+      read_address = read_address | ({2'(port), read_pointer[port]} & {6{read_grant[port]}});
+    end
+  end
+
+  assign read_enable = |request;
+  assign grant_port = {read_grant[3] | read_grant[2], read_grant[3] | read_grant[1]};
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      priority_port <= 2'd0;
-    end else if (grant_valid) begin
-      priority_port <= grant_port + 2'd1;
+      first_port <= 4'b0001;
+    end else if (read_enable) begin
+      first_port <= {read_grant[2:0], read_grant[3]};
     end
   end
 
@@ -113,8 +127,8 @@ module read_scheduler (
       out_valid <= 1'b0;
       out_port <= 2'd0;
     end else begin
-      read_valid <= grant_valid;
-      if (grant_valid) begin
+      read_valid <= read_enable;
+      if (read_enable) begin
         read_port <= grant_port;
       end
       out_valid <= read_valid;

@@ -12,6 +12,7 @@ module write_calendar (
   input  logic [3:0] pack_valid,
   input  logic [3:0] read_grant,
   output logic [3:0] pack_slot,
+  output logic [3:0] slot_room,
   output logic       write_enable,
   output logic [5:0] write_address,
   output logic       select_port1,
@@ -24,7 +25,6 @@ module write_calendar (
 
   logic [1:0] slot;
   logic [1:0] slot_next;
-  logic [3:0] slot_room;
   logic [3:0] transfer;
   logic [3:0] write_pointer [4];
 
@@ -46,6 +46,7 @@ module write_calendar (
     end else begin
       slot <= slot_next;
       write_address <= {slot_next, write_pointer[slot_next]};
+      // Each bus select has its own register so that it can be placed at its mux
       select_port1 <= slot_next == 2'd1;
       select_port2 <= slot_next == 2'd2;
       select_east <= slot_next[1];
