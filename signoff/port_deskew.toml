@@ -1,0 +1,154 @@
+include = "signoff/port_deskew.limits.toml"
+design = "designs/port_deskew.json"
+
+[files]
+synth = "build/port_deskew/synth.v"
+def = "build/port_deskew/final.def"
+gds = "build/port_deskew/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/port_deskew.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/port_deskew.shift.sdc"]
+
+# Lane FIFO: the kit's abstract and typical timing, with our own model
+# because the shipped one has other ports
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/common/fakeregfile_128x64.sv"]
+
+# Port budgets of the partition, split from the top's cycle in the plan
+[[timing.port]]
+name = ["rx_data_*", "rx_valid_*"]
+modes = ["func"]
+input_ns = [0.060, 0.420]
+against = "pin"
+
+[[timing.port]]
+name = ["pack_slot", "core_reset", "core_restart"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["pack_valid", "pack_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["lane_lock*"]
+modes = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["ring_reset", "ring_in_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+# Scan ports, timed in functional mode on the clock of their chain
+[[timing.port]]
+name = ["scan_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+# In shift every port that is not a clock, mode pin or reset is timed on scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Every input is driven by a top buffer of this size and every output sees
+# a short wire and one buffer input at the top
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n_*"]
+modes = ["func"]
+reason = "each lane reset is asserted from outside and released through its own two-flop synchronizer on rx_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n_*"]
+modes = ["shift"]
+reason = "in shift every flop runs on scan_clk and scan_mode holds the synchronizer's output off, so the raw reset is only data to the first stage"
+
+# Lane FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.write_gray"]
+reason = "Gray-coded write pointer into clk_core, one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_deskew_control.read_gray*"]
+reason = "Gray-coded read pointer back into each lane for the full test"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.overrun"]
+reason = "overrun is a level held while the FIFO stays full"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.lane_lock"]
+reason = "lane lock is a slow level, synchronized into clk_core as a restart cause"
+
+# Settings from the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.settings_toggle"]
+reason = "settings change toggle into each lane and the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.marker_interval", "u_ring_node.lock_config", "u_ring_node.silent_limit"]
+reason = "settings are held in the ring domain and loaded only after the synchronized change toggle or at the end of a restart"
+
+# Status into the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_deskew_control.status_toggle"]
+reason = "status push toggle into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_deskew_control.status_*"]
+reason = "status snapshot held until the ring has taken it after the synchronized toggle"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the scan ports stand in the RTL with their outputs tied low"
+
+# Feed points on the M6 supply pins under the 40 um bump grid
+[power]
+sources.VDD = [
+  ["M6", 20.0, 20.0], ["M6", 60.0, 20.0], ["M6", 100.0, 20.0],
+  ["M6", 20.0, 60.0], ["M6", 60.0, 60.0], ["M6", 100.0, 60.0],
+]
+sources.VSS = [
+  ["M6", 40.0, 40.0], ["M6", 80.0, 40.0],
+  ["M6", 40.0, 80.0], ["M6", 80.0, 80.0],
+]
