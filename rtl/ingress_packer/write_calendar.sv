@@ -35,7 +35,8 @@ module write_calendar (
   assign transfer = pack_slot & pack_valid;
   assign write_enable = |transfer;
 
-  // Slot and bus selects for the next cycle
+  // Slot, write address and bus selects for the next cycle. Each bus select
+  // has its own register so that it can be placed at its mux.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       slot <= 2'd0;
@@ -46,7 +47,6 @@ module write_calendar (
     end else begin
       slot <= slot_next;
       write_address <= {slot_next, write_pointer[slot_next]};
-      // Each bus select has its own register so that it can be placed at its mux
       select_port1 <= slot_next == 2'd1;
       select_port2 <= slot_next == 2'd2;
       select_east <= slot_next[1];
