@@ -2,7 +2,7 @@ include = "signoff/ingress_packer.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/ingress_packer/synth.v"
+synth = "build/ingress_packer/synth/ingress_packer.v"
 def = "build/ingress_packer/final.def"
 gds = "build/ingress_packer/final.gds"
 

@@ -2,7 +2,7 @@ include = "signoff/port_deskew.limits.toml"
 design = "designs/port_deskew.json"
 
 [files]
-synth = "build/port_deskew/synth.v"
+synth = "build/port_deskew/synth/port_deskew.v"
 def = "build/port_deskew/final.def"
 gds = "build/port_deskew/final.gds"
 
