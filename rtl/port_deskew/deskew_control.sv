@@ -119,6 +119,7 @@ module deskew_control
   logic [15:0]     interval_last;
   logic [15:0]     interval_last2;
   logic [3:0]      miss_limit_core;
+  logic [7:0]      acquire_limit;
   logic            drift_one;
   logic            drift_two;
 
@@ -236,7 +237,7 @@ module deskew_control
   assign numbers_valid = &lane_number_seen;
 
   // Acquisition
-  assign timeout = state_acquire & any_flag & check_acquire & ((check_time - first_time) == 8'(ACQUIRE_LIMIT));
+  assign timeout = state_acquire & any_flag & check_acquire & ((check_time - first_time) == acquire_limit);
   assign release_lanes = state_acquire & all_flags & ~timeout;
   assign map_restart = release_lanes & ~numbers_valid;
 
@@ -326,13 +327,22 @@ module deskew_control
     end
   end
 
-  // Settings copies
+  // Settings copies. The acquisition limit is also kept below half the
+  // marker period, because a wider one can pair one lane's marker with the
+  // next period's marker of another lane when I is short.
+  logic [15:0] interval_minus_one;
+  logic [14:0] interval_half;
+
+  assign interval_minus_one = marker_interval - 16'd1;
+  assign interval_half = interval_minus_one[15:1];
+
   always_ff @(posedge clk) begin
     settings_seen <= settings_toggle_sync;
     if (state_restart | (settings_toggle_sync != settings_seen)) begin
-      interval_last <= marker_interval - 16'd1;
+      interval_last <= interval_minus_one;
       interval_last2 <= marker_interval - 16'd2;
       miss_limit_core <= miss_limit;
+      acquire_limit <= (interval_half < 15'(ACQUIRE_LIMIT)) ? interval_half[7:0] : 8'(ACQUIRE_LIMIT);
       drift_one <= |drift_limit;
       drift_two <= drift_limit[1];
     end

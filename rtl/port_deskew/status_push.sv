@@ -1,0 +1,101 @@
+// Core-side status sender: event counts and alignment results to the ring.
+//
+// Events are counted here until the ring side is free, then the counts and
+// the last alignment results are copied into a snapshot and the push toggle
+// flips. The snapshot holds until the ring side returns the toggle, so the
+// ring reads it as a stable word and never waits on the core clock.
+
+module status_push (
+  input  logic        clk,
+  input  logic        core_reset,
+
+  input  logic        alignment_event,
+  input  logic        restart_event,
+  input  logic        realign_event,
+  input  logic        drop_event,
+  input  logic [7:0]  error_event,
+  input  logic [7:0]  lane_map,
+  input  logic [31:0] skew,
+
+  input  logic        push_ack,
+  output logic        push_toggle,
+  output logic        push_alignment,
+  output logic [7:0]  push_lane_map,
+  output logic [31:0] push_skew,
+  output logic [7:0]  push_restarts,
+  output logic [7:0]  push_realigns,
+  output logic [7:0]  push_drops,
+  output logic [7:0]  push_errors
+);
+
+  logic       push_ack_sync;
+  logic       idle;
+  logic       pending_alignment;
+  logic [7:0] pending_restarts;
+  logic [7:0] pending_realigns;
+  logic [7:0] pending_drops;
+  logic [7:0] pending_errors;
+
+  synchronizer #(.WIDTH(1)) u_ack_sync (
+    .clk (clk),
+    .d   (push_ack),
+    .q   (push_ack_sync)
+  );
+
+  assign idle = push_ack_sync == push_toggle;
+
+  function automatic logic [7:0] count_up(input logic [7:0] count, input logic increment);
+    if (increment & (count != 8'hFF)) begin
+      return count + 8'd1;
+    end
+    return count;
+  endfunction
+
+  // A reset that flips the toggle also clears the snapshot in the same
+  // edge, so the ring side still reads it only while it is stable.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      push_toggle <= 1'b0;
+      if (push_toggle) begin
+        push_alignment <= 1'b0;
+        push_restarts <= 8'd0;
+        push_realigns <= 8'd0;
+        push_drops <= 8'd0;
+        push_errors <= 8'd0;
+      end
+    end else if (idle) begin
+      push_toggle <= ~push_toggle;
+      push_alignment <= pending_alignment;
+      push_lane_map <= lane_map;
+      push_skew <= skew;
+      push_restarts <= pending_restarts;
+      push_realigns <= pending_realigns;
+      push_drops <= pending_drops;
+      push_errors <= pending_errors;
+    end
+  end
+
+  // Counts since the last snapshot
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pending_alignment <= 1'b0;
+      pending_restarts <= 8'd0;
+      pending_realigns <= 8'd0;
+      pending_drops <= 8'd0;
+      pending_errors <= 8'd0;
+    end else if (idle) begin
+      pending_alignment <= alignment_event;
+      pending_restarts <= {7'd0, restart_event};
+      pending_realigns <= {7'd0, realign_event};
+      pending_drops <= {7'd0, drop_event};
+      pending_errors <= error_event;
+    end else begin
+      pending_alignment <= pending_alignment | alignment_event;
+      pending_restarts <= count_up(pending_restarts, restart_event);
+      pending_realigns <= count_up(pending_realigns, realign_event);
+      pending_drops <= count_up(pending_drops, drop_event);
+      pending_errors <= pending_errors | error_event;
+    end
+  end
+
+endmodule
