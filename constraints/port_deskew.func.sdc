@@ -119,6 +119,11 @@ foreach lane {0 1 2 3} {
     # No hold check between unrelated clocks
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_clk_$lane]
 
+    # Lane lock also reaches the ring node's status synchronizer, with the same bound.
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk_$lane] -to [get_clocks ring_clk]
+    # No hold check between unrelated clocks
+    set_false_path -hold -from [get_clocks rx_clk_$lane] -to [get_clocks ring_clk]
+
     # Lane settings stay in ring registers and are taken once their change
     # toggle has passed a synchronizer, so the bound keeps the data ahead of the toggle.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks rx_clk_$lane]

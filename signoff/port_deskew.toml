@@ -92,15 +92,15 @@ from = ["rx_rst_n_*"]
 modes = ["shift"]
 reason = "in shift every flop runs on scan_clk and scan_mode holds the synchronizer's output off, so the raw reset is only data to the first stage"
 
-# Lane FIFO pointers
+# Lane FIFO pointers and lane state into the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane*.write_gray"]
-reason = "Gray-coded write pointer into clk_core, one bit changes per word"
+from = ["u_lane*.write_pointer_gray"]
+reason = "Gray-coded write pointer, one bit changes for each word written"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_deskew_control.read_gray*"]
+from = ["u_deskew.free_pointer_gray"]
 reason = "Gray-coded read pointer back into each lane for the full test"
 
 [[crossing]]
@@ -111,7 +111,7 @@ reason = "overrun is a level held while the FIFO stays full"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane*.lane_lock"]
-reason = "lane lock is a slow level, synchronized into clk_core as a restart cause"
+reason = "lane lock is a slow level, taken by the core as a restart cause and by the ring as status"
 
 # Settings from the ring
 [[crossing]]
@@ -127,13 +127,23 @@ reason = "settings are held in the ring domain and loaded only after the synchro
 # Status into the ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_deskew_control.status_toggle"]
+from = ["u_status_push.push_toggle"]
 reason = "status push toggle into the ring domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.push_ack"]
+reason = "the ring returns the push toggle to the core once it has taken the snapshot"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_deskew_control.status_*"]
-reason = "status snapshot held until the ring has taken it after the synchronized toggle"
+from = ["u_status_push.push_alignment", "u_status_push.push_lane_map", "u_status_push.push_skew", "u_status_push.push_restarts", "u_status_push.push_realigns", "u_status_push.push_drops", "u_status_push.push_errors"]
+reason = "the snapshot holds from its toggle until the ring returns it, and the ring loads it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_deskew.state_acquire", "u_deskew.state_locked"]
+reason = "acquiring and aligned are slow levels read by software"
 
 # Scan
 [[inserted]]
