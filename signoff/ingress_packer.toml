@@ -64,13 +64,19 @@ load_ff = 5
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "ring_rst_n", "rx_rst_n_*"]
+from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted from outside and released through a two-flop synchronizer in its own domain, in the clock root or in the partition"
+reason = "each reset is asserted from outside and released through a two-flop synchronizer in the clock root"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ring_rst_n", "rx_rst_n_*"]
+from = ["rx_rst_n_*"]
+modes = ["func"]
+reason = "each lane reset goes straight to its partition pin, where its own synchronizer is checked at the partition's level"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in shift every flop runs on scan_clk and scan_mode holds each synchronizer's output off, so a raw reset is only data to the first stage"
 
@@ -88,7 +94,7 @@ reason = "acknowledge of the credit error request, back into clk_core"
 # Lanes to core
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane_lock"]
+from = ["u_port*.lane_lock"]
 reason = "lane lock leaves each partition from an rx register and is a slow level"
 
 # Core to ring
