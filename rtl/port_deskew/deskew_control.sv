@@ -55,7 +55,8 @@ module deskew_control
 
   // The writers see a free pointer that trails the read pointer by this many
   // words, because a hold or a realignment moves the read pointer back by up
-  // to five and a Gray pointer must only step forward.
+  // to five and a Gray pointer must only step forward. The step is decided a
+  // cycle ahead, which can cost one more word after a rewind, so 8 leaves 2.
   localparam logic [7:0] REWIND_RESERVE = 8'd8;
 
   // Cycles that RESTART lasts after its last cause. The free pointer jumps
@@ -117,17 +118,19 @@ module deskew_control
 
   logic            settings_seen;
   logic [15:0]     interval_last;
-  logic [15:0]     interval_last2;
+  logic [15:1]     interval_last2;
   logic [3:0]      miss_limit_core;
-  logic [7:0]      acquire_limit;
+  logic [6:0]      acquire_limit;
   logic            drift_one;
   logic            drift_two;
 
   logic [3:0][7:0] write_pointer;
   logic [3:0][7:0] read_pointer;
   logic [3:0][7:0] free_pointer;
+  logic [3:0]      free_behind;
 
   logic [15:0]     column_count;
+  logic [15:0]     column_next;
   logic [7:0]      column_time;
   logic [1:0]      drop_remaining;
   logic [3:0]      miss_count;
@@ -145,7 +148,10 @@ module deskew_control
   logic            check_valid;
   logic            check_acquire;
   logic [7:0]      check_time;
-  logic [4:0]      check_class;
+  logic            check_early2;
+  logic            check_early1;
+  logic            check_late1;
+  logic            check_late2;
   logic            check_window_last;
   logic            drift_seen;
 
@@ -212,7 +218,9 @@ module deskew_control
   end
 
   // Column class of the next read
-  assign count_early2 = column_count == interval_last2;
+  // I - 2 keeps only its upper bits, since its low bit is the inverse of I - 1's
+  assign column_next = column_count + 16'd1;
+  assign count_early2 = (column_count[15:1] == interval_last2) & (column_count[0] != interval_last[0]);
   assign count_early1 = column_count == interval_last;
   assign count_marker = column_count == 16'd0;
   assign count_late1 = column_count == 16'd1;
@@ -237,7 +245,7 @@ module deskew_control
   assign numbers_valid = &lane_number_seen;
 
   // Acquisition
-  assign timeout = state_acquire & any_flag & check_acquire & ((check_time - first_time) == acquire_limit);
+  assign timeout = state_acquire & any_flag & check_acquire & ((check_time - first_time) == {1'b0, acquire_limit});
   assign release_lanes = state_acquire & all_flags & ~timeout;
   assign map_restart = release_lanes & ~numbers_valid;
 
@@ -260,28 +268,30 @@ module deskew_control
     rewind_offset = 8'd1;
     resume_count = 16'd1;
     resume_drop = 2'd0;
-    if (check_class[EARLY2]) begin
+    if (check_early2) begin
       rewind_offset = 8'hFF;
       resume_count = interval_last;
-    end else if (check_class[EARLY1]) begin
+    end else if (check_early1) begin
       rewind_offset = 8'd0;
       resume_count = 16'd0;
-    end else if (check_class[LATE1]) begin
+    end else if (check_late1) begin
       resume_count = 16'd2;
       resume_drop = 2'd1;
-    end else if (check_class[LATE2]) begin
+    end else if (check_late2) begin
       resume_count = 16'd3;
       resume_drop = 2'd2;
     end
   end
 
-  // Read decision
+  // Read decision. A realignment does not stop the read in its own cycle,
+  // which keeps it off the enable pins: the pointer load wins and the read
+  // stage drops that read.
   always_comb begin
     read_column = 1'b0;
     if (state_acquire) begin
-      read_column = (&(flag | available)) & ~all_flags;
+      read_column = &(flag | available);
     end else if (state_locked) begin
-      read_column = (&available) & ~realign;
+      read_column = &available;
     end
     for (int l = 0; l < 4; l++) begin
       read_enable[l] = read_column & ~(state_acquire & flag[l]);
@@ -340,9 +350,9 @@ module deskew_control
     settings_seen <= settings_toggle_sync;
     if (state_restart | (settings_toggle_sync != settings_seen)) begin
       interval_last <= interval_minus_one;
-      interval_last2 <= marker_interval - 16'd2;
+      interval_last2 <= marker_interval[15:1] - 15'd1;
       miss_limit_core <= miss_limit;
-      acquire_limit <= (interval_half < 15'(ACQUIRE_LIMIT)) ? interval_half[7:0] : 8'(ACQUIRE_LIMIT);
+      acquire_limit <= (interval_half < 15'(ACQUIRE_LIMIT)) ? interval_half[6:0] : 7'(ACQUIRE_LIMIT);
       drift_one <= |drift_limit;
       drift_two <= drift_limit[1];
     end
@@ -353,7 +363,7 @@ module deskew_control
     for (int l = 0; l < 4; l++) begin
       if (core_reset | state_restart) begin
         free_next[l] = write_pointer[l];
-      end else if ((read_pointer[l] - free_pointer[l]) > REWIND_RESERVE) begin
+      end else if (free_behind[l]) begin
         free_next[l] = free_pointer[l] + 8'd1;
       end else begin
         free_next[l] = free_pointer[l];
@@ -365,6 +375,7 @@ module deskew_control
     for (int l = 0; l < 4; l++) begin
       write_pointer[l] <= gray_to_binary(write_pointer_gray_sync[l]);
       free_pointer[l] <= free_next[l];
+      free_behind[l] <= (read_pointer[l] - free_pointer[l]) > REWIND_RESERVE;
       free_pointer_gray[l] <= free_next[l] ^ (free_next[l] >> 1);
       if (core_reset | state_restart) begin
         read_pointer[l] <= write_pointer[l];
@@ -394,7 +405,7 @@ module deskew_control
         column_count <= resume_count;
         drop_remaining <= resume_drop;
       end else if (counted_read) begin
-        column_count <= count_early1 ? 16'd0 : column_count + 16'd1;
+        column_count <= count_early1 ? 16'd0 : column_next;
       end else if (read_column & state_locked) begin
         drop_remaining <= drop_remaining - 2'd1;
       end
@@ -408,9 +419,9 @@ module deskew_control
       read_in_acquire <= 1'b0;
       read_counted <= 1'b0;
     end else begin
-      read_issued <= read_enable;
+      read_issued <= read_enable & ~{4{realign}};
       read_in_acquire <= read_column & state_acquire;
-      read_counted <= counted_read;
+      read_counted <= counted_read & ~realign;
     end
     read_issued_address <= read_pointer;
     read_time <= column_time;
@@ -436,7 +447,10 @@ module deskew_control
       drift_seen <= read_counted & ~read_window & ~column_kill & (|marker_seen);
     end
     check_time <= read_time;
-    check_class <= read_class;
+    check_early2 <= read_class[EARLY2];
+    check_early1 <= read_class[EARLY1];
+    check_late1 <= read_class[LATE1];
+    check_late2 <= read_class[LATE2];
     check_window_last <= read_window_last;
   end
 

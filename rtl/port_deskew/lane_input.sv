@@ -91,27 +91,20 @@ module lane_input
 
   // Settings copies, reloaded in reset and on every change
   logic        settings_seen;
-  logic [16:0] interval;
+  logic [15:0] interval_last;
   logic [3:0]  lock_target;
   logic [3:0]  unlock_target;
   logic [15:0] silent_target;
-  logic [16:0] window_start;
-  logic [16:0] window_end;
-  logic [16:0] miss_position;
   logic [1:0]  drift;
-
-  assign drift = drift_limit[1] ? 2'd2 : {1'b0, drift_limit[0]};
 
   always_ff @(posedge clk) begin
     settings_seen <= settings_toggle_sync;
     if (reset | (settings_toggle_sync != settings_seen)) begin
-      interval <= {1'b0, marker_interval};
+      interval_last <= marker_interval - 16'd1;
       lock_target <= lock_count;
       unlock_target <= unlock_count;
       silent_target <= silent_limit;
-      window_start <= {1'b0, marker_interval} - {15'd0, drift};
-      window_end <= {1'b0, marker_interval} + {15'd0, drift};
-      miss_position <= {15'd0, drift} + 17'd1;
+      drift <= drift_limit[1] ? 2'd2 : {1'b0, drift_limit[0]};
     end
   end
 
@@ -128,8 +121,9 @@ module lane_input
     marker_word <= rx_data_pin[63:2] == MARKER_MATCH;
   end
 
-  // Marker search and lock
-  logic [16:0] position;
+  // Marker search and lock. The search counts down the valid words left to
+  // the expected marker, so the window checks need no subtraction.
+  logic [16:0] remaining;
   logic        candidate;
   logic [3:0]  marker_count;
   logic [15:0] silent_count;
@@ -138,9 +132,11 @@ module lane_input
   logic        window_done;
   logic        silent_expired;
 
-  assign at_interval = position == interval;
-  assign in_window = (position >= window_start) & (position <= window_end);
-  assign window_done = position == window_end;
+  assign at_interval = remaining == 17'd0;
+  assign in_window = at_interval
+                   | ((drift != 2'd0) & ((remaining == 17'd1) | (remaining == 17'h1FFFF)))
+                   | ((drift == 2'd2) & ((remaining == 17'd2) | (remaining == 17'h1FFFE)));
+  assign window_done = remaining == -{15'd0, drift};
   assign silent_expired = silent_count == silent_target;
 
   always_ff @(posedge clk) begin
@@ -148,11 +144,11 @@ module lane_input
       lane_lock <= 1'b0;
       candidate <= 1'b0;
       marker_count <= 4'd0;
-      position <= 17'd0;
+      remaining <= 17'd0;
     end else if (!lane_lock) begin
       if (valid_word) begin
         if (marker_word) begin
-          position <= 17'd1;
+          remaining <= {1'b0, interval_last};
           if (candidate & at_interval) begin
             if ((marker_count + 4'd1) >= lock_target) begin
               lane_lock <= 1'b1;
@@ -165,7 +161,7 @@ module lane_input
             marker_count <= 4'd0;
           end
         end else begin
-          position <= position + 17'd1;
+          remaining <= remaining - 17'd1;
           if (at_interval) begin
             candidate <= 1'b0;
           end
@@ -176,10 +172,10 @@ module lane_input
       candidate <= 1'b0;
     end else if (valid_word) begin
       if (marker_word & in_window) begin
-        position <= 17'd1;
+        remaining <= {1'b0, interval_last};
         marker_count <= 4'd0;
       end else if (window_done) begin
-        position <= miss_position;
+        remaining <= {1'b0, interval_last} - {15'd0, drift};
         if ((marker_count + 4'd1) >= unlock_target) begin
           lane_lock <= 1'b0;
           candidate <= 1'b0;
@@ -187,7 +183,7 @@ module lane_input
           marker_count <= marker_count + 4'd1;
         end
       end else begin
-        position <= position + 17'd1;
+        remaining <= remaining - 17'd1;
       end
     end
   end

@@ -162,19 +162,41 @@ module ring_node
     end
   end
 
-  // Status from the core. In ring reset the push is returned at once and
-  // its contents are dropped.
+  // Status from the core. The snapshot is first copied as it stands, and
+  // added to the counters in the next cycle. In ring reset the push is
+  // returned at once and its contents are dropped.
+  logic        push_taken;
+  logic        taken_alignment;
+  logic [7:0]  taken_lane_map;
+  logic [31:0] taken_skew;
+  logic [7:0]  taken_restarts;
+  logic [7:0]  taken_realigns;
+  logic [7:0]  taken_drops;
+  logic [7:0]  taken_errors;
   logic [32:0] drop_sum;
   logic [16:0] restart_sum;
   logic [16:0] realign_sum;
 
-  assign drop_sum = {1'b0, drop_count} + {25'd0, push_drops};
-  assign restart_sum = {1'b0, restart_count} + {9'd0, push_restarts};
-  assign realign_sum = {1'b0, realign_count} + {9'd0, push_realigns};
+  always_ff @(posedge ring_clk) begin
+    if (push_arrived) begin
+      taken_alignment <= push_alignment;
+      taken_lane_map <= push_lane_map;
+      taken_skew <= push_skew;
+      taken_restarts <= push_restarts;
+      taken_realigns <= push_realigns;
+      taken_drops <= push_drops;
+      taken_errors <= push_errors;
+    end
+  end
+
+  assign drop_sum = {1'b0, drop_count} + {25'd0, taken_drops};
+  assign restart_sum = {1'b0, restart_count} + {9'd0, taken_restarts};
+  assign realign_sum = {1'b0, realign_count} + {9'd0, taken_realigns};
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       push_ack <= push_toggle_sync;
+      push_taken <= 1'b0;
       lane_map <= 8'd0;
       skew <= 32'd0;
       drop_count <= 32'd0;
@@ -183,26 +205,27 @@ module ring_node
       realign_count <= 16'd0;
     end else begin
       push_ack <= push_toggle_sync;
-      if (push_arrived & push_alignment) begin
-        lane_map <= push_lane_map;
-        skew <= push_skew;
+      push_taken <= push_arrived;
+      if (push_taken & taken_alignment) begin
+        lane_map <= taken_lane_map;
+        skew <= taken_skew;
       end
 
       if (write_access & (ring_in_addr == ADDR_DROP_COUNT)) begin
-        drop_count <= push_arrived ? {24'd0, push_drops} : 32'd0;
-      end else if (push_arrived) begin
+        drop_count <= push_taken ? {24'd0, taken_drops} : 32'd0;
+      end else if (push_taken) begin
         drop_count <= drop_sum[32] ? 32'hFFFF_FFFF : drop_sum[31:0];
       end
 
-      if (push_arrived) begin
+      if (push_taken) begin
         restart_count <= restart_sum[16] ? 16'hFFFF : restart_sum[15:0];
         realign_count <= realign_sum[16] ? 16'hFFFF : realign_sum[15:0];
       end
 
       if (write_access & (ring_in_addr == ADDR_ERROR)) begin
-        error <= (error & ~ring_in_data[7:0]) | (push_errors & {8{push_arrived}});
-      end else if (push_arrived) begin
-        error <= error | push_errors;
+        error <= (error & ~ring_in_data[7:0]) | (taken_errors & {8{push_taken}});
+      end else if (push_taken) begin
+        error <= error | taken_errors;
       end
     end
   end

@@ -30,6 +30,11 @@ module status_push (
 
   logic       push_ack_sync;
   logic       idle;
+  logic       alignment_seen;
+  logic       restart_seen;
+  logic       realign_seen;
+  logic       drop_seen;
+  logic [7:0] error_seen;
   logic       pending_alignment;
   logic [7:0] pending_restarts;
   logic [7:0] pending_realigns;
@@ -50,6 +55,23 @@ module status_push (
     end
     return count;
   endfunction
+
+  // Events, registered to keep the controller's decisions off the counters
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      alignment_seen <= 1'b0;
+      restart_seen <= 1'b0;
+      realign_seen <= 1'b0;
+      drop_seen <= 1'b0;
+      error_seen <= 8'd0;
+    end else begin
+      alignment_seen <= alignment_event;
+      restart_seen <= restart_event;
+      realign_seen <= realign_event;
+      drop_seen <= drop_event;
+      error_seen <= error_event;
+    end
+  end
 
   // A reset that flips the toggle also clears the snapshot in the same
   // edge, so the ring side still reads it only while it is stable.
@@ -84,17 +106,17 @@ module status_push (
       pending_drops <= 8'd0;
       pending_errors <= 8'd0;
     end else if (idle) begin
-      pending_alignment <= alignment_event;
-      pending_restarts <= {7'd0, restart_event};
-      pending_realigns <= {7'd0, realign_event};
-      pending_drops <= {7'd0, drop_event};
-      pending_errors <= error_event;
+      pending_alignment <= alignment_seen;
+      pending_restarts <= {7'd0, restart_seen};
+      pending_realigns <= {7'd0, realign_seen};
+      pending_drops <= {7'd0, drop_seen};
+      pending_errors <= error_seen;
     end else begin
-      pending_alignment <= pending_alignment | alignment_event;
-      pending_restarts <= count_up(pending_restarts, restart_event);
-      pending_realigns <= count_up(pending_realigns, realign_event);
-      pending_drops <= count_up(pending_drops, drop_event);
-      pending_errors <= pending_errors | error_event;
+      pending_alignment <= pending_alignment | alignment_seen;
+      pending_restarts <= count_up(pending_restarts, restart_seen);
+      pending_realigns <= count_up(pending_realigns, realign_seen);
+      pending_drops <= count_up(pending_drops, drop_seen);
+      pending_errors <= pending_errors | error_seen;
     end
   end
 
