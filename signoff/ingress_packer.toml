@@ -74,12 +74,6 @@ from = ["rx_rst_n_*"]
 modes = ["func"]
 reason = "each lane reset goes straight to its partition pin, where its own synchronizer is checked at the partition's level"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift every flop runs on scan_clk and scan_mode holds each synchronizer's output off, so a raw reset is only data to the first stage"
-
 # Ring to core
 [[crossing]]
 scheme = "synchroniser"

@@ -92,12 +92,6 @@ from = ["rx_rst_n_*"]
 modes = ["func"]
 reason = "each lane reset is asserted from outside and released through its own two-flop synchronizer on rx_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["rx_rst_n_*"]
-modes = ["shift"]
-reason = "in shift every flop runs on scan_clk and scan_mode holds the synchronizer's output off, so the raw reset is only data to the first stage"
-
 # Lane FIFO pointers and lane state into the core
 [[crossing]]
 scheme = "synchroniser"
