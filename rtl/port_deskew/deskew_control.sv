@@ -1,15 +1,14 @@
 // Deskew controller on the core clock.
 //
-// We read one word from every lane FIFO in the same cycle (a column) and look
-// for markers in the read data. A marker sets a per-lane flag that keeps the
-// address it was read from. In ACQUIRE a flagged lane is held at that address
-// + 1 until all four lanes are flagged, then all are released together. In
-// LOCKED the column count predicts the marker column, and a lane that is up to
-// DRIFT_LIMIT columns off is realigned by resetting every read pointer from
-// the flags, so the gearbox always sees I - 1 payload columns per period.
+// We read one word from each lane FIFO per cycle (a column) and flag every
+// marker in the read data together with its address. In ACQUIRE a flagged
+// lane is held at that address + 1 until all four are flagged, and then all
+// are released together. In LOCKED the column count predicts the marker
+// column, and lanes up to DRIFT_LIMIT columns off are realigned from their
+// flags, so that every period still passes I - 1 payload columns.
 //
-// Flags are seen two cycles after the read was issued, so one further read may
-// already have left. The hold and the realignment both undo it by loading the
+// Flags are seen two cycles after the read was issued, so one further read
+// may already have left. Holds and realignments undo it by loading the
 // pointer from the flag, and a realignment also kills that read's column.
 
 module deskew_control
@@ -117,6 +116,8 @@ module deskew_control
   logic [2:0]      restart_hold;
 
   logic            settings_seen;
+  logic            settings_derive;
+  logic [15:0]     interval;
   logic [15:0]     interval_last;
   logic [15:1]     interval_last2;
   logic [3:0]      miss_limit_core;
@@ -136,7 +137,7 @@ module deskew_control
   logic [3:0]      miss_count;
 
   logic [3:0]      read_issued;
-  logic [3:0][7:0] read_issued_address;
+  logic [3:0][7:0] read_issued_next;
   logic [7:0]      read_time;
   logic            read_in_acquire;
   logic            read_counted;
@@ -147,21 +148,19 @@ module deskew_control
 
   logic            check_valid;
   logic            check_acquire;
-  logic [7:0]      check_time;
-  logic            check_early2;
-  logic            check_early1;
+  logic            check_early;
   logic            check_late1;
   logic            check_late2;
   logic            check_window_last;
   logic            drift_seen;
 
   logic [3:0]      flag;
-  logic [3:0][7:0] flag_address;
+  logic [3:0][7:0] flag_next_address;
   logic [3:0][1:0] flag_lane;
   logic [3:0][7:0] flag_time;
   logic [3:0]      flag_on_time;
   logic            resolved;
-  logic [7:0]      first_time;
+  logic [6:0]      acquire_span;
   logic [7:0]      last_time;
 
   // Decision signals
@@ -177,6 +176,7 @@ module deskew_control
   logic            release_lanes;
   logic            hit;
   logic            realign;
+  logic            all_early;
   logic            miss;
   logic            miss_restart;
   logic            drift_restart;
@@ -199,7 +199,6 @@ module deskew_control
   logic            window_first;
   logic            window_last;
 
-  logic [7:0]      rewind_offset;
   logic [15:0]     resume_count;
   logic [1:0]      resume_drop;
   logic [3:0][7:0] free_next;
@@ -245,14 +244,17 @@ module deskew_control
   assign numbers_valid = &lane_number_seen;
 
   // Acquisition
-  assign timeout = state_acquire & any_flag & check_acquire & ((check_time - first_time) == {1'b0, acquire_limit});
+  assign timeout = state_acquire & any_flag & check_acquire & (acquire_span == acquire_limit);
   assign release_lanes = state_acquire & all_flags & ~timeout;
   assign map_restart = release_lanes & ~numbers_valid;
 
   // Marker column in lock
   assign hit = state_locked & all_flags & (&flag_on_time);
-  assign realign = state_locked & all_flags & ~(&flag_on_time);
-  assign miss = state_locked & check_valid & check_window_last & ~all_flags & ~resolved;
+  // Markers that all come early count as a miss, because a slip of one
+  // lane always leaves another lane's marker in place.
+  assign all_early = state_locked & all_flags & ~(&flag_on_time) & check_early;
+  assign realign = state_locked & all_flags & ~(&flag_on_time) & ~check_early;
+  assign miss = (state_locked & check_valid & check_window_last & ~all_flags & ~resolved) | all_early;
   assign miss_restart = miss & (({1'b0, miss_count} + 5'd1) >= {1'b0, miss_limit_core});
   assign drift_restart = state_locked & drift_seen;
 
@@ -261,20 +263,13 @@ module deskew_control
   assign clear_flags = state_restart | release_lanes | hit | realign | miss;
 
   // Resume point after a realignment, from the class of the read that
-  // completed the flags: every lane restarts at its own payload column
-  // resume_count, and the columns a late lane still has to catch up on are
-  // read and dropped without being counted.
+  // completed the flags. Every lane goes back to its own payload column 1,
+  // and the columns up to that read are read again and dropped without being
+  // counted.
   always_comb begin
-    rewind_offset = 8'd1;
     resume_count = 16'd1;
     resume_drop = 2'd0;
-    if (check_early2) begin
-      rewind_offset = 8'hFF;
-      resume_count = interval_last;
-    end else if (check_early1) begin
-      rewind_offset = 8'd0;
-      resume_count = 16'd0;
-    end else if (check_late1) begin
+    if (check_late1) begin
       resume_count = 16'd2;
       resume_drop = 2'd1;
     end else if (check_late2) begin
@@ -301,10 +296,11 @@ module deskew_control
 
   assign counted_read = read_column & state_locked & (drop_remaining == 2'd0);
 
-  // Flag capture on the read data
+  // Flag capture on the read data. A clear takes priority over a capture in
+  // the flag itself, so the captured fields need not wait for the decision.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      flag_capture[l] = marker_seen[l] & ~flag[l] & ~clear_flags
+      flag_capture[l] = marker_seen[l] & ~flag[l]
                       & ((read_in_acquire & state_acquire)
                        | (read_counted & read_window & state_locked & (~resolved | read_window_first)));
     end
@@ -337,24 +333,30 @@ module deskew_control
     end
   end
 
-  // Settings copies. The acquisition limit is also kept below half the
-  // marker period, because a wider one can pair one lane's marker with the
-  // next period's marker of another lane when I is short.
+  // Settings copies. The ring words are copied as they stand and the limits
+  // are derived from the copy a cycle later. The acquisition limit is also
+  // kept below half the marker period, because a wider one can pair one
+  // lane's marker with the next period's marker of another lane when I is
+  // short.
   logic [15:0] interval_minus_one;
   logic [14:0] interval_half;
 
-  assign interval_minus_one = marker_interval - 16'd1;
+  assign interval_minus_one = interval - 16'd1;
   assign interval_half = interval_minus_one[15:1];
 
   always_ff @(posedge clk) begin
     settings_seen <= settings_toggle_sync;
+    settings_derive <= state_restart | (settings_toggle_sync != settings_seen);
     if (state_restart | (settings_toggle_sync != settings_seen)) begin
-      interval_last <= interval_minus_one;
-      interval_last2 <= marker_interval[15:1] - 15'd1;
+      interval <= marker_interval;
       miss_limit_core <= miss_limit;
-      acquire_limit <= (interval_half < 15'(ACQUIRE_LIMIT)) ? interval_half[6:0] : 7'(ACQUIRE_LIMIT);
       drift_one <= |drift_limit;
       drift_two <= drift_limit[1];
+    end
+    if (settings_derive) begin
+      interval_last <= interval_minus_one;
+      interval_last2 <= interval[15:1] - 15'd1;
+      acquire_limit <= (interval_half < 15'(ACQUIRE_LIMIT)) ? interval_half[6:0] : 7'(ACQUIRE_LIMIT);
     end
   end
 
@@ -379,10 +381,8 @@ module deskew_control
       free_pointer_gray[l] <= free_next[l] ^ (free_next[l] >> 1);
       if (core_reset | state_restart) begin
         read_pointer[l] <= write_pointer[l];
-      end else if (state_acquire & flag[l]) begin
-        read_pointer[l] <= flag_address[l] + 8'd1;
-      end else if (realign) begin
-        read_pointer[l] <= flag_address[l] + rewind_offset;
+      end else if ((state_acquire & flag[l]) | realign) begin
+        read_pointer[l] <= flag_next_address[l];
       end else if (read_enable[l]) begin
         read_pointer[l] <= read_pointer[l] + 8'd1;
       end
@@ -423,7 +423,9 @@ module deskew_control
       read_in_acquire <= read_column & state_acquire;
       read_counted <= counted_read & ~realign;
     end
-    read_issued_address <= read_pointer;
+    for (int l = 0; l < 4; l++) begin
+      read_issued_next[l] <= read_pointer[l] + 8'd1;
+    end
     read_time <= column_time;
     read_class <= {count_late2, count_late1, count_marker, count_early1, count_early2};
     read_window <= in_window;
@@ -446,9 +448,7 @@ module deskew_control
       check_acquire <= read_in_acquire;
       drift_seen <= read_counted & ~read_window & ~column_kill & (|marker_seen);
     end
-    check_time <= read_time;
-    check_early2 <= read_class[EARLY2];
-    check_early1 <= read_class[EARLY1];
+    check_early <= read_class[EARLY2] | read_class[EARLY1];
     check_late1 <= read_class[LATE1];
     check_late2 <= read_class[LATE2];
     check_window_last <= read_window_last;
@@ -461,14 +461,18 @@ module deskew_control
         flag[l] <= 1'b0;
       end else if (flag_capture[l]) begin
         flag[l] <= 1'b1;
-        flag_address[l] <= read_issued_address[l];
+      end
+      if (flag_capture[l]) begin
+        flag_next_address[l] <= read_issued_next[l];
         flag_lane[l] <= read_data[l][1:0];
         flag_time[l] <= read_time;
         flag_on_time[l] <= read_class[MARKER];
       end
     end
     if ((|flag_capture) & ~any_flag) begin
-      first_time <= read_time;
+      acquire_span <= 7'd0;
+    end else if (read_in_acquire) begin
+      acquire_span <= acquire_span + 7'd1;
     end
     if (|flag_capture) begin
       last_time <= read_time;

@@ -89,9 +89,13 @@ module lane_input
     end
   end
 
-  // Settings copies, reloaded in reset and on every change
+  // Settings copies, reloaded in reset and on every change. The ring words
+  // are copied as they stand and the reload values derived a cycle later.
   logic        settings_seen;
+  logic        settings_derive;
+  logic [15:0] interval;
   logic [15:0] interval_last;
+  logic [15:0] miss_reload;
   logic [3:0]  lock_target;
   logic [3:0]  unlock_target;
   logic [15:0] silent_target;
@@ -99,12 +103,17 @@ module lane_input
 
   always_ff @(posedge clk) begin
     settings_seen <= settings_toggle_sync;
+    settings_derive <= reset | (settings_toggle_sync != settings_seen);
     if (reset | (settings_toggle_sync != settings_seen)) begin
-      interval_last <= marker_interval - 16'd1;
+      interval <= marker_interval;
       lock_target <= lock_count;
       unlock_target <= unlock_count;
       silent_target <= silent_limit;
       drift <= drift_limit[1] ? 2'd2 : {1'b0, drift_limit[0]};
+    end
+    if (settings_derive) begin
+      interval_last <= interval - 16'd1;
+      miss_reload <= interval - 16'd1 - {14'd0, drift};
     end
   end
 
@@ -175,7 +184,7 @@ module lane_input
         remaining <= {1'b0, interval_last};
         marker_count <= 4'd0;
       end else if (window_done) begin
-        remaining <= {1'b0, interval_last} - {15'd0, drift};
+        remaining <= {1'b0, miss_reload};
         if ((marker_count + 4'd1) >= unlock_target) begin
           lane_lock <= 1'b0;
           candidate <= 1'b0;
