@@ -53,7 +53,7 @@ module port_deskew (
 );
 
   // Words held between the gearbox and the output register; 1 to 3
-  localparam int GEARBOX_DEPTH = 2;
+  localparam int GEARBOX_DEPTH = 3;
 
   // Scan chains are stitched after synthesis
   assign scan_out_core = 7'd0;
