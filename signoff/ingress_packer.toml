@@ -2,7 +2,7 @@ include = "signoff/ingress_packer.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/ingress_packer/synth/ingress_packer.v"
+synth = "build/ingress_packer/synth.v"
 def = "build/ingress_packer/final.def"
 gds = "build/ingress_packer/final.gds"
 
@@ -34,7 +34,7 @@ model = ["rtl/common/fakeregfile_128x64.sv"]
 name = "port_deskew"
 lef = "build/port_deskew/views/port_deskew.lef"
 gds = "build/port_deskew/views/port_deskew.gds"
-lib = { slow = "build/port_deskew/views/port_deskew_SS.lib", typical = "build/port_deskew/views/port_deskew_TT.lib", fast = "build/port_deskew/views/port_deskew_FF.lib" }
+lib = { slow = "build/port_deskew/views/port_deskew_slow.lib", typical = "build/port_deskew/views/port_deskew_typical.lib", fast = "build/port_deskew/views/port_deskew_fast.lib" }
 
 # Scan ports, timed in functional mode on the clock of their chain
 [[timing.port]]
@@ -109,30 +109,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the scan ports stand in the RTL with their outputs tied low"
 
-# Feed points on the M9 bump grid, 40 um for each rail
+# Bumps on a 40 um grid, VDD and VSS alternating, each fed into the M9
+# strap of its own rail that runs under it
 [power]
 sources.VDD = [
-  ["M9", 20.0, 20.0], ["M9", 60.0, 20.0], ["M9", 100.0, 20.0], ["M9", 140.0, 20.0],
-  ["M9", 180.0, 20.0], ["M9", 220.0, 20.0], ["M9", 260.0, 20.0], ["M9", 300.0, 20.0],
-  ["M9", 340.0, 20.0], ["M9", 380.0, 20.0], ["M9", 420.0, 20.0], ["M9", 460.0, 20.0],
-  ["M9", 20.0, 60.0], ["M9", 60.0, 60.0], ["M9", 100.0, 60.0], ["M9", 140.0, 60.0],
-  ["M9", 180.0, 60.0], ["M9", 220.0, 60.0], ["M9", 260.0, 60.0], ["M9", 300.0, 60.0],
-  ["M9", 340.0, 60.0], ["M9", 380.0, 60.0], ["M9", 420.0, 60.0], ["M9", 460.0, 60.0],
-  ["M9", 20.0, 100.0], ["M9", 60.0, 100.0], ["M9", 100.0, 100.0], ["M9", 140.0, 100.0],
-  ["M9", 180.0, 100.0], ["M9", 220.0, 100.0], ["M9", 260.0, 100.0], ["M9", 300.0, 100.0],
-  ["M9", 340.0, 100.0], ["M9", 380.0, 100.0], ["M9", 420.0, 100.0], ["M9", 460.0, 100.0],
-  ["M9", 20.0, 140.0], ["M9", 60.0, 140.0], ["M9", 100.0, 140.0], ["M9", 140.0, 140.0],
-  ["M9", 180.0, 140.0], ["M9", 220.0, 140.0], ["M9", 260.0, 140.0], ["M9", 300.0, 140.0],
-  ["M9", 340.0, 140.0], ["M9", 380.0, 140.0], ["M9", 420.0, 140.0], ["M9", 460.0, 140.0],
+  ["M9", 20.500, 20.000], ["M9", 100.500, 20.000], ["M9", 180.500, 20.000], ["M9", 260.500, 20.000],
+  ["M9", 340.500, 20.000], ["M9", 420.500, 20.000], ["M9", 60.500, 60.000], ["M9", 140.500, 60.000],
+  ["M9", 220.500, 60.000], ["M9", 300.500, 60.000], ["M9", 380.500, 60.000], ["M9", 460.500, 60.000],
+  ["M9", 20.500, 100.000], ["M9", 100.500, 100.000], ["M9", 180.500, 100.000], ["M9", 260.500, 100.000],
+  ["M9", 340.500, 100.000], ["M9", 420.500, 100.000], ["M9", 60.500, 140.000], ["M9", 140.500, 140.000],
+  ["M9", 220.500, 140.000], ["M9", 300.500, 140.000], ["M9", 380.500, 140.000], ["M9", 460.500, 140.000],
 ]
 sources.VSS = [
-  ["M9", 40.0, 40.0], ["M9", 80.0, 40.0], ["M9", 120.0, 40.0], ["M9", 160.0, 40.0],
-  ["M9", 200.0, 40.0], ["M9", 240.0, 40.0], ["M9", 280.0, 40.0], ["M9", 320.0, 40.0],
-  ["M9", 360.0, 40.0], ["M9", 400.0, 40.0], ["M9", 440.0, 40.0],
-  ["M9", 40.0, 80.0], ["M9", 80.0, 80.0], ["M9", 120.0, 80.0], ["M9", 160.0, 80.0],
-  ["M9", 200.0, 80.0], ["M9", 240.0, 80.0], ["M9", 280.0, 80.0], ["M9", 320.0, 80.0],
-  ["M9", 360.0, 80.0], ["M9", 400.0, 80.0], ["M9", 440.0, 80.0],
-  ["M9", 40.0, 120.0], ["M9", 80.0, 120.0], ["M9", 120.0, 120.0], ["M9", 160.0, 120.0],
-  ["M9", 200.0, 120.0], ["M9", 240.0, 120.0], ["M9", 280.0, 120.0], ["M9", 320.0, 120.0],
-  ["M9", 360.0, 120.0], ["M9", 400.0, 120.0], ["M9", 440.0, 120.0],
+  ["M9", 57.900, 20.000], ["M9", 137.900, 20.000], ["M9", 217.900, 20.000], ["M9", 297.900, 20.000],
+  ["M9", 377.900, 20.000], ["M9", 457.900, 20.000], ["M9", 17.900, 60.000], ["M9", 97.900, 60.000],
+  ["M9", 177.900, 60.000], ["M9", 257.900, 60.000], ["M9", 337.900, 60.000], ["M9", 417.900, 60.000],
+  ["M9", 57.900, 100.000], ["M9", 137.900, 100.000], ["M9", 217.900, 100.000], ["M9", 297.900, 100.000],
+  ["M9", 377.900, 100.000], ["M9", 457.900, 100.000], ["M9", 17.900, 140.000], ["M9", 97.900, 140.000],
+  ["M9", 177.900, 140.000], ["M9", 257.900, 140.000], ["M9", 337.900, 140.000], ["M9", 417.900, 140.000],
 ]

@@ -2,7 +2,7 @@ include = "signoff/port_deskew.limits.toml"
 design = "designs/port_deskew.json"
 
 [files]
-synth = "build/port_deskew/synth/port_deskew.v"
+synth = "build/port_deskew/synth.v"
 def = "build/port_deskew/final.def"
 gds = "build/port_deskew/final.gds"
 
@@ -152,13 +152,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the scan ports stand in the RTL with their outputs tied low"
 
-# Feed points on the M6 supply pins under the 40 um bump grid
+# The six bumps of the 40 um grid over the partition, VDD and VSS
+# alternating, each fed into the nearest M6 pin of its rail
 [power]
 sources.VDD = [
-  ["M6", 20.0, 20.0], ["M6", 60.0, 20.0], ["M6", 100.0, 20.0],
-  ["M6", 20.0, 60.0], ["M6", 60.0, 60.0], ["M6", 100.0, 60.0],
+  ["M6", 20.000, 18.177], ["M6", 100.000, 18.177], ["M6", 60.000, 61.377],
 ]
 sources.VSS = [
-  ["M6", 40.0, 40.0], ["M6", 80.0, 40.0],
-  ["M6", 40.0, 80.0], ["M6", 80.0, 80.0],
+  ["M6", 60.000, 17.793], ["M6", 20.000, 60.993], ["M6", 100.000, 60.993],
 ]
