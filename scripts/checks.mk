@@ -1,0 +1,84 @@
+# The project's own checks of the targets that sign-off does not measure
+
+PYTHON ?= python3
+CHECKS := build/checks
+
+# Inputs, by default the latest synthesis and placement of each level
+CHECK_NETLIST ?= synth
+CHECK_LAYOUT ?= placed
+PARTITION_NETLIST ?= build/port_deskew/$(CHECK_NETLIST).v
+TOP_NETLIST ?= build/ingress_packer/$(CHECK_NETLIST).v
+PARTITION_DEF ?= build/port_deskew/$(CHECK_LAYOUT).def
+TOP_DEF ?= build/ingress_packer/$(CHECK_LAYOUT).def
+CLOCK_ARRIVALS ?= build/ingress_packer/clock_arrivals.tsv
+CLOCK_TAP_PLAN ?= flow/ingress_packer/clock_taps.tsv
+XSTATE_RTL ?= rtl/ipk_pkg.sv $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/port_deskew/*.sv) \
+	$(wildcard rtl/ingress_packer/*.sv))
+
+# $(call run_check,log name,command): show the log and keep the command's status
+run_check = @mkdir -p $(CHECKS); status=0; $(2) > $(CHECKS)/$(1).log 2>&1 || status=$$?; \
+	cat $(CHECKS)/$(1).log; exit $$status
+
+.PHONY: check-targets check-gated-share check-vt-share check-channel-width check-clock-targets \
+	check-xstate check-scripts-selftest
+
+check-targets: check-gated-share check-vt-share check-channel-width check-clock-targets check-xstate
+
+check-gated-share:
+	$(call run_check,gated_share,$(PYTHON) scripts/gated_share.py $(TOP_NETLIST) $(PARTITION_NETLIST))
+
+check-vt-share:
+	$(call run_check,vt_share,$(PYTHON) scripts/vt_share.py $(TOP_NETLIST) $(PARTITION_NETLIST))
+
+check-channel-width:
+	$(call run_check,channel_width,$(PYTHON) scripts/channel_width.py $(TOP_DEF) $(PARTITION_DEF))
+
+check-clock-targets:
+	$(call run_check,clock_targets,$(PYTHON) scripts/clock_targets.py $(CLOCK_ARRIVALS) --plan $(CLOCK_TAP_PLAN))
+
+# Four-state reset check on the RTL
+check-xstate:
+	@mkdir -p $(CHECKS)/xstate
+	@printf '%s\n' $(XSTATE_RTL) tests/xstate/xstate_tb.sv > $(CHECKS)/xstate/sources.f
+	$(call run_check,xstate,$(call four_state_simulation,$(CHECKS)/xstate/sources.f,xstate_tb,1))
+	@grep -q '^XSTATE PASS' $(CHECKS)/xstate.log
+
+# Each script on inputs that must fail, and on a few that must pass
+SELFTEST := $(CHECKS)/selftest
+CASES := tests/cases
+
+# $(call expect,fail or pass,log name,line pattern,command)
+define expect
+	@mkdir -p $(SELFTEST)
+	@status=0; $(4) > $(SELFTEST)/$(2).log 2>&1 || status=$$?; \
+	if [ "$(1)" = fail ] && [ $$status -ne 0 ] && grep -q '$(3)' $(SELFTEST)/$(2).log; then \
+		echo "selftest: $(2) fails as it must: $$(grep -m1 '$(3)' $(SELFTEST)/$(2).log)"; \
+	elif [ "$(1)" = pass ] && [ $$status -eq 0 ] && grep -q '$(3)' $(SELFTEST)/$(2).log; then \
+		echo "selftest: $(2) passes as it must"; \
+	else \
+		cat $(SELFTEST)/$(2).log; echo "selftest: $(2) was expected to $(1) (exit $$status)"; exit 1; \
+	fi
+endef
+
+check-scripts-selftest:
+	$(call expect,fail,gated_share_ungated,^FAIL gated_share,$(PYTHON) scripts/gated_share.py \
+		$(CASES)/gated_share_top_ungated.v $(CASES)/gated_share_partition.v)
+	$(call expect,pass,gated_share_gated,^PASS gated_share,$(PYTHON) scripts/gated_share.py \
+		$(CASES)/gated_share_top_gated.v $(CASES)/gated_share_partition.v)
+	$(call expect,fail,gated_share_missing_partition,^FAIL gated_share,$(PYTHON) scripts/gated_share.py \
+		$(CASES)/gated_share_top_gated.v)
+	$(call expect,fail,vt_share_slvt,^FAIL vt_share,$(PYTHON) scripts/vt_share.py $(CASES)/vt_share_slvt.def)
+	$(call expect,fail,channel_width_wide,^FAIL channel_width: widest,$(PYTHON) scripts/channel_width.py \
+		$(CASES)/channel_top_wide.def $(CASES)/channel_partition.def)
+	$(call expect,fail,channel_width_dense,^FAIL channel_width: partition utilization,$(PYTHON) \
+		scripts/channel_width.py $(CASES)/channel_top.def $(CASES)/channel_partition_dense.def)
+	$(call expect,pass,channel_width,^PASS channel_width,$(PYTHON) scripts/channel_width.py \
+		$(CASES)/channel_top.def $(CASES)/channel_partition.def)
+	$(call expect,fail,clock_targets_skewed,^FAIL clock_targets,$(PYTHON) scripts/clock_targets.py \
+		$(CASES)/clock_arrivals_skewed.tsv --plan $(CASES)/clock_taps.tsv)
+	$(call expect,fail,clock_targets_unreadable,^FAIL clock_targets,$(PYTHON) scripts/clock_targets.py \
+		$(CASES)/clock_arrivals_unreadable.tsv --plan $(CASES)/clock_taps.tsv)
+	$(call expect,pass,clock_targets,^PASS clock_targets,$(PYTHON) scripts/clock_targets.py \
+		$(CASES)/clock_arrivals.tsv --plan $(CASES)/clock_taps.tsv)
+	@printf '%s\n' $(CASES)/xstate_bad.sv tests/xstate/xstate_tb.sv > $(SELFTEST)/xstate_bad.f
+	$(call expect,fail,xstate_bad,^XSTATE FAIL,$(call four_state_simulation,$(SELFTEST)/xstate_bad.f,xstate_tb,1))
