@@ -1,0 +1,13 @@
+# Simulator command lines for the four-state reset check
+
+SIMULATOR ?= poppy
+SIMULATION_THREADS ?= 2
+
+# The clock gate wrapper instantiates the kit's ICG cell, whose model comes
+# from the platform. It is read as a library so that none of its cells
+# becomes a top.
+KIT_SEQUENTIAL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# $(call four_state_simulation,source list,top,seed)
+four_state_simulation = $(SIMULATOR) sim -v $(KIT_SEQUENTIAL_MODELS) -f $(1) --top $(2) --seed $(3) \
+	--threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS)
