@@ -49,7 +49,6 @@ def main():
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--partitions", default="u_port[0-9]+", help="partition instances (regular expression)")
     parser.add_argument("--partition-count", type=int, default=4, help="0 for a table of one level")
-    parser.add_argument("--separator", default="/")
     parser.add_argument("--lane-clocks", default="rx_clk_[0-9]+")
     parser.add_argument("--lanes", type=int, default=16)
     parser.add_argument("--max-insertion-ps", type=float, default=600.0)
@@ -79,14 +78,15 @@ def main():
         raise CheckError(f"no arrivals at corner {args.corner} (found: {', '.join(sorted(corners)) or 'none'})")
 
     # Core clock sinks by level
-    partition = re.compile(args.partitions)
+    # A flattened netlist may join the partition's instance name to the rest
+    # with a dot instead of the hierarchy separator, so both are taken.
+    partition = re.compile(f"({args.partitions})[/.]")
     levels = defaultdict(list)
     for pin, value in arrivals.get(args.clock, {}).items():
         if pin in plan:
             continue
-        head = pin.split(args.separator, 1)[0]
-        inside = args.partition_count and partition.fullmatch(head) and args.separator in pin
-        levels[head if inside else "top"].append(value)
+        inside = partition.match(pin) if args.partition_count else None
+        levels[inside.group(1) if inside else "top"].append(value)
     if "top" not in levels:
         raise CheckError(f"no {args.clock} sinks of the top level")
     found = sorted(level for level in levels if level != "top")

@@ -6,8 +6,8 @@ import sys
 import threading
 from collections import Counter
 
-from netlist import (CheckError, is_clock_gate, is_flop, kit_lef_files, read_lef, read_verilog,
-                     run_check, top_modules)
+from netlist import (CheckError, is_clock_gate, is_flop, is_latch, kit_lef_files, read_lef,
+                     read_verilog, run_check, top_modules)
 
 NAME = "gated_share"
 
@@ -60,7 +60,7 @@ class Level:
 
         for port, direction in module.directions.items():
             if direction == "INPUT":
-                for bit in module.port_bits(port):
+                for bit in module.bits_of(port):
                     self.drive(bit, ("input", bit))
 
         for index, (cell_type, name, named, ordered) in enumerate(module.instances):
@@ -88,7 +88,7 @@ class Level:
                 for port, bits in pairs:
                     if port not in child.directions:
                         raise CheckError(f"{module.name}/{name}: {cell_type} has no port {port}")
-                    port_bits = child.port_bits(port)
+                    port_bits = child.bits_of(port)
                     if bits and len(bits) != len(port_bits):
                         raise CheckError(f"{module.name}/{name}: port {port} has {len(port_bits)} bits "
                                          f"but {len(bits)} are connected")
@@ -152,14 +152,14 @@ class ClockTrace:
         return self.sources[key]
 
     def through_cell(self, level, index):
-        cell_type, name, named, _ = level.module.instances[index]
+        cell_type = level.module.instances[index][0]
         cell = self.cells[cell_type]
         connection = level.connections[index]
         if is_clock_gate(cell_type):
             return {(origin, True) for origin, _ in self.trace(level, connection["CLK"])} \
                 if "CLK" in connection else {("unconnected gate", False)}
         inputs = [pin for pin, direction in cell.pins.items() if direction == "INPUT" and pin in connection]
-        if cell.is_block or is_flop(cell_type) or not inputs or cell_type.startswith(("DHL", "DLL")):
+        if cell.is_block or is_flop(cell_type) or is_latch(cell_type) or not inputs:
             return {("sequential or tie", False)}
         result = set()
         for pin in inputs:

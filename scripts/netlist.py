@@ -21,7 +21,11 @@ def run_check(name, main):
     except CheckError as error:
         fail(name, str(error))
     except OSError as error:
+        if error.filename is None:
+            raise
         fail(name, f"can't read {error.filename}: {error.strerror}")
+    except (ValueError, IndexError, KeyError) as error:
+        fail(name, f"unreadable input ({type(error).__name__}: {error})")
 
 
 # Kit cells
@@ -37,10 +41,6 @@ class Cell:
     @property
     def is_block(self):
         return self.kind.startswith("BLOCK")
-
-    @property
-    def is_physical_only(self):
-        return self.kind in ("CORE SPACER", "CORE WELLTAP")
 
     @property
     def area(self):
@@ -132,10 +132,6 @@ TOKEN = re.compile(
     re.VERBOSE,
 )
 
-KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign",
-            "supply0", "supply1", "tri", "reg", "logic", "wor", "wand"}
-
-
 def strip_comments(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
@@ -179,9 +175,6 @@ class Module:
             step = -1 if msb >= lsb else 1
             return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
         return [name]
-
-    def port_bits(self, name):
-        return self.bits_of(name)
 
 
 class VerilogParser:

@@ -43,9 +43,13 @@ set table [open $arrivals_path w]
 puts $table "pin\tclock\tarrival_ps\tcorner"
 set written 0
 foreach scene [sta::scenes] {
+  # Some builds list scenes as objects rather than names
   catch {set scene [$scene name]}
   dict for {name unused} $pins {
     set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
     if {$pin eq ""} {
       puts "clock arrivals: no pin $name"
       continue
