@@ -1,0 +1,151 @@
+Top floorplan
+=============
+
+The top, ``ingress_packer``, is a 3:1 strip. The four ``port_deskew``
+partitions stand in a row against the south edge, where the lanes enter, and
+the bus strip above them carries the write bus to the sixteen slice macros of
+the output FIFO. The output bus leaves on the north edge, straight above the
+slices. The clock root sits in a column on the west side, next to the
+southwest corner where ``clk_core`` and the ring enter. Everything here is
+derived by ``flow/ingress_packer/floorplan.py`` from the size of the
+partition's abstract, so a new partition size gives a new outline without
+hand edits. The figures below are for the partition as it is now,
+103.248 x 76.140 um.
+
+Outline
+-------
+
+The width is the partition row plus the two side columns and the die margin
+of four rows (1.08 um) on each side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - width (um)
+     - note
+   * - die margin, west and east
+     - 2 x 1.08
+     - four rows
+   * - west column
+     - 20
+     - clock root, gate bank, reset synchronizers, ring head
+   * - four partitions
+     - 4 x 103.248
+     - all R0
+   * - three channels
+     - 3 x 11.88
+     - at most 12
+   * - east column
+     - 4
+     - ring hop back to the west, at least
+   * - sum
+     - 474.79
+     -
+
+The height is a third of that, rounded up to whole rows, which gives
+475.47 x 158.49 um. The extra width from the rounding goes to the east column.
+Each partition's origin is then put on a 0.576 um step in x and 0.192 um in y,
+the smallest steps that keep its own M1, M3, M5 and M7 tracks (and M4 and M6)
+on the top's. That moves the west column to 20.23 um and makes every channel
+11.376 um, the east column 5.96 um, and puts the partitions at y = 1.152 um.
+
+Bus strip
+---------
+
+The strip above the partitions is 158.49 - 1.08 - 77.292 = 80.1 um high. Each
+side of the cluster carries one 1024-bit bus on the horizontal layers M4
+(0.048 um pitch) and M6 (0.064 um pitch), that is 20.8 + 15.6 = 36.5 tracks
+per um of height. We give the bus at most half of them, so the strip must be
+at least 1024 / (0.5 x 36.5) = 56.2 um high. The 3:1 outline gives more than
+that, so the outline is set by the aspect ratio and not by the bus.
+
+The write bus runs below the cluster, where the partitions' ``pack_data`` pins
+come up at 0.096 um pitch. The cluster therefore sits high in the strip, with
+20 rows (5.4 um) between its top and the core's top edge for the output
+registers. That leaves a band of 46.7 um under it, about 1700 M4 and M6
+tracks, for the bus. With the cluster at mid-height the band was 27 um and
+the trial global route overflowed by about 4000 tracks, all horizontal, in
+the band under the cluster. At 46.7 um it overflows by a few tens.
+
+The strip's lowest eight rows (2.16 um) are kept for the clock trunk: global
+placement keeps out of them, while repair buffers may still land there.
+
+Slice cluster
+-------------
+
+The sixteen ``fakeregfile_64x64`` slices (8.36 x 28 um) sit in slice order
+from west to east, centred on the partition row, so slice ``s`` lies under
+``out_data[64s+63:64s]``. They are paired back to back. The left slice of a
+pair is mirrored in y (MX) and has its pins on the west edge, and the right
+one is turned by 180 degrees (R180) and has its pins on the east edge. Both
+have their read data pins at the top, towards the output registers and pins,
+and their address and clock pins at the bottom, towards the trunk. The pin
+edges of neighbouring pairs face one shared channel of 10.8 um, and the
+outer edges of the first and last slice have 5.4 um. A shared channel takes
+the escapes of 2 x 208 pins and the hold buffers of two slices' inputs (about
+five per input). The cluster is 16 x 8.36 + 7 x 10.8 + 2 x 5.4 = 220.2 um wide.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 10 46
+
+   * - pins
+     - edge
+     - layer
+     - order
+   * - ``rx_clk_N``, ``rx_rst_n_N``, ``rx_valid_N``, ``rx_data_N``
+     - south
+     - M5
+     - straight under the lane pin of ``u_portp`` that it feeds, N = 4p + l
+   * - ``out_data``
+     - north
+     - M5
+     - 64 pins over the span of each slice, in slice order
+   * - ``out_valid``, ``out_port``, ``credit_return``
+     - north
+     - M5
+     - in the middle of the central channel of the cluster
+   * - ``clk_core``, ``core_rst_n``, ``ring_*``, ``scan_*``
+     - west
+     - M4
+     - up from the southwest corner, ``clk_core`` lowest, 0.192 um pitch
+
+The lane pins have no port buffers. They go straight into the partitions,
+which register them, and there are no rows between the partitions and the
+south edge.
+
+Clock root
+----------
+
+The west column beside ``u_port0`` is a placement region for ``clock_root``.
+Its group holds every cell of ``u_clock_root`` (the five ICGs of the gate
+bank, the reset synchronizers, the enable and lock synchronizers and the
+partition gate enable registers) and the two root muxes, which synthesis
+flattens outside ``clock_root`` and which are found as the drivers of the
+gates' clock pins. The region is inclusive, so the ring head and the scan
+ports' logic may share the column.
+
+Power grid
+----------
+
+The top's grid has the M1 and M2 rails and M5 and M6 straps (5.4 um pitch) in
+the strip, the channels and the west column. M7 straps (0.544 um wide, 10.8 um
+pitch) run over the whole die and pick up the partitions' M6 power pins, which
+is the only connection to the partitions. M8 and M9 carry power only, from a
+bump grid of 40 um pitch with its first bump at (20, 20) um. Each bump row
+has an M8 pair and each bump column an M9 pair of 1.6 um straps, 1 um apart,
+VDD first, centred on the bump line. A VDD bump lands on the VDD strap of its
+pair and a VSS bump on the VSS strap. The slices' M4 power pins join the M5
+straps that cross them.
+
+Two via rules differ from the kit's LEF. The deck wants 45 nm between V6 cuts
+where the LEF allows 34, so M6 to M7 vias have a cut pitch of 0.34 x 0.08 um.
+M8 to M9 vias have a cut pitch of 0.114 um, without which the GDS fails its
+wire check. The platform gives M8 and M9 no resistance, which stops the drop
+analysis, so the grid sets them to 8.4e-3 and 8.9e-3 (the extraction rules'
+values).
