@@ -1,4 +1,4 @@
-# Picture of a layout from its DEF
+# Picture of a layout from its DEF, without the power grid
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -6,7 +6,5 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M7" visible true
-save_image -resolution 0.25 $::env(PICTURE_FILE)
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_FILE)
