@@ -1,0 +1,183 @@
+// FEC decoder model on the output bus: buffers words and returns credits
+
+module credit_decoder (
+  input  logic       clk_core,
+  input  logic       core_rst_n,
+  input  logic       out_valid,
+  input  logic [1:0] out_port,
+  output logic [3:0] credit_return
+);
+
+  import ingress_packer_tb_pkg::*;
+
+  localparam int CREDIT_MAX = 15;
+
+  // Settings that a run may change
+  int  depth[4] = '{8, 8, 8, 8};
+  int  latency_min = 0;
+  int  latency_max = 3;
+  bit  hold[4];
+  bit  stray_credits_in_reset = 0;
+
+  // Decoder state
+  int  free_entries[4];
+  int  owed[4];
+  longint release_cycle[4][$];
+  bit  forced[4];
+
+  // The design's credit count as this side expects it
+  int  outstanding[4];
+  int  extra_credits[4];
+
+  longint cycle = 0;
+  longint reset_low_cycle = 0;
+  longint reset_high_cycle = -1;
+  bit  pin_high = 0;
+  bit  started = 0;
+
+  longint words[4];
+  longint credits_accepted[4];
+  longint bus_cycle[$];
+  int     bus_port[$];
+  bit     logging = 0;
+
+  bit trace = 0;
+
+  initial begin
+    credit_return = '0;
+    trace = $test$plusargs("trace_bus");
+  end
+
+  function automatic bit credit_refused(longint at_cycle);
+    if (reset_high_cycle < reset_low_cycle) begin
+      return 1;
+    end
+    return at_cycle >= reset_low_cycle && at_cycle <= reset_high_cycle + 2;
+  endfunction
+
+  function automatic bit in_reset_window(longint at_cycle);
+    if (reset_high_cycle < reset_low_cycle) begin
+      return at_cycle >= reset_low_cycle + 2;
+    end
+    return at_cycle >= reset_low_cycle + 2 && at_cycle <= reset_high_cycle + 2;
+  endfunction
+
+  // Sample the bus and the credits the design saw in this cycle
+  always @(posedge clk_core) begin
+    cycle = cycle + 1;
+
+    if (core_rst_n !== 1'b1 && pin_high) begin
+      reset_low_cycle = cycle;
+    end
+    if (core_rst_n === 1'b1 && !pin_high) begin
+      reset_high_cycle = cycle;
+      started = 1;
+    end
+    pin_high = (core_rst_n === 1'b1);
+
+    for (int p = 0; p < 4; p++) begin
+      if (credit_return[p] === 1'b1 && !credit_refused(cycle)) begin
+        if (outstanding[p] < CREDIT_MAX) begin
+          outstanding[p]++;
+          credits_accepted[p]++;
+        end
+      end
+    end
+
+    if (started && !in_reset_window(cycle) && out_valid !== 1'b0 && out_valid !== 1'b1) begin
+      fail($sformatf("out_valid unknown in cycle %0d", cycle));
+    end
+
+    if (out_valid === 1'b1 && started) begin
+      int p;
+      p = int'(out_port);
+      if (trace) begin
+        note($sformatf("bus: port %0d word in cycle %0d, %0d credits left", p, cycle, outstanding[p] - 1));
+      end
+      if (in_reset_window(cycle)) begin
+        fail($sformatf("out_valid high in cycle %0d, core_rst_n low in cycles %0d to %0d", cycle,
+                       reset_low_cycle, reset_high_cycle > reset_low_cycle ? reset_high_cycle - 1 : cycle));
+      end else if (outstanding[p] <= 0) begin
+        fail($sformatf("port %0d word in cycle %0d without a credit", p, cycle));
+      end else begin
+        outstanding[p]--;
+        words[p]++;
+        if (logging) begin
+          bus_cycle.push_back(cycle);
+          bus_port.push_back(p);
+        end
+        if (free_entries[p] > 0) begin
+          free_entries[p]--;
+          release_cycle[p].push_back(cycle + latency_min + $urandom_range(latency_max - latency_min));
+        end
+      end
+    end
+
+    // Core reset clears the decoder's credit side with the pin
+    if (core_rst_n !== 1'b1) begin
+      for (int p = 0; p < 4; p++) begin
+        free_entries[p] = depth[p];
+        owed[p] = depth[p];
+        release_cycle[p].delete();
+        if (cycle >= reset_low_cycle + 1) begin
+          outstanding[p] = 0;
+        end
+      end
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      while (release_cycle[p].size() > 0 && release_cycle[p][0] <= cycle) begin
+        void'(release_cycle[p].pop_front());
+        free_entries[p]++;
+        owed[p]++;
+      end
+    end
+  end
+
+  // Drive the credits for the next cycle
+  always @(negedge clk_core) begin
+    logic [3:0] credits;
+    bit refused;
+    refused = core_rst_n !== 1'b1 || reset_high_cycle <= reset_low_cycle || cycle + 1 <= reset_high_cycle + 2;
+    credits = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (forced[p]) begin
+        credits[p] = 1;
+        forced[p] = 0;
+        if (!refused && owed[p] > 0) begin
+          owed[p]--;
+        end else if (!refused) begin
+          extra_credits[p]++;
+        end
+      end else if (!refused && !hold[p] && owed[p] > 0) begin
+        credits[p] = 1;
+        owed[p]--;
+      end else if (refused && stray_credits_in_reset) begin
+        credits[p] = 1;
+      end
+    end
+    credit_return <= credits;
+  end
+
+  // A credit for each port in the mask in the next cycle, whatever the hold
+  function automatic void give(logic [3:0] mask);
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p]) begin
+        forced[p] = 1;
+      end
+    end
+  endfunction
+
+  function automatic void hold_all(bit value);
+    for (int p = 0; p < 4; p++) begin
+      hold[p] = value;
+    end
+  endfunction
+
+  function automatic void start_log();
+    bus_cycle.delete();
+    bus_port.delete();
+    logging = 1;
+  endfunction
+
+endmodule

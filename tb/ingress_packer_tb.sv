@@ -1,0 +1,1310 @@
+// Top-level testbench of the ingress packer
+
+module ingress_packer_tb;
+
+  import ingress_packer_tb_pkg::*;
+
+  // Register map
+  localparam int MARKER_INTERVAL = 'h00;
+  localparam int LOCK_CONFIG     = 'h01;
+  localparam int SILENT_LIMIT    = 'h02;
+  localparam int LOCK_STATUS     = 'h08;
+  localparam int LANE_MAP        = 'h09;
+  localparam int SKEW            = 'h0A;
+  localparam int DROP_COUNT      = 'h0B;
+  localparam int ERROR           = 'h0C;
+  localparam int RESTART_COUNT   = 'h0D;
+  localparam int REALIGN_COUNT   = 'h0E;
+  localparam int PORT_ENABLE     = 'h00;
+  localparam int PORT_STATUS     = 'h08;
+  localparam int TOP_ERROR       = 'h0C;
+
+  localparam logic [31:0] LOCK_CONFIG_RESET = 32'h0000_2443;
+  localparam logic [31:0] LOCK_CONFIG_FAST  = 32'h0000_2441;
+  localparam longint FIRST_COLUMN = 4000;
+
+  // Design ports
+  logic          clk_core = 0;
+  logic          core_rst_n = 0;
+  logic [15:0]   rx_clk = '0;
+  logic [15:0]   rx_rst_n = '0;
+  logic [15:0]   rx_valid = '0;
+  logic [63:0]   rx_data [16];
+  logic          out_valid;
+  logic [1:0]    out_port;
+  logic [1023:0] out_data;
+  logic [3:0]    credit_return;
+  logic          ring_clk = 0;
+  logic          ring_rst_n = 0;
+  logic          ring_in_valid;
+  logic          ring_in_write;
+  logic          ring_in_ack;
+  logic [2:0]    ring_in_node;
+  logic [5:0]    ring_in_addr;
+  logic [31:0]   ring_in_data;
+  logic          ring_out_valid;
+  logic          ring_out_write;
+  logic          ring_out_ack;
+  logic [2:0]    ring_out_node;
+  logic [5:0]    ring_out_addr;
+  logic [31:0]   ring_out_data;
+  logic          scan_clk = 0;
+  logic          scan_mode = 0;
+  logic          scan_en = 0;
+  logic [1:0]    scan_out_core;
+  logic          scan_out_ring;
+  logic [47:0]   scan_out_port;
+
+  ingress_packer dut (
+    .clk_core       (clk_core),
+    .core_rst_n     (core_rst_n),
+    .rx_clk_0       (rx_clk[0]),   .rx_rst_n_0  (rx_rst_n[0]),  .rx_valid_0  (rx_valid[0]),  .rx_data_0  (rx_data[0]),
+    .rx_clk_1       (rx_clk[1]),   .rx_rst_n_1  (rx_rst_n[1]),  .rx_valid_1  (rx_valid[1]),  .rx_data_1  (rx_data[1]),
+    .rx_clk_2       (rx_clk[2]),   .rx_rst_n_2  (rx_rst_n[2]),  .rx_valid_2  (rx_valid[2]),  .rx_data_2  (rx_data[2]),
+    .rx_clk_3       (rx_clk[3]),   .rx_rst_n_3  (rx_rst_n[3]),  .rx_valid_3  (rx_valid[3]),  .rx_data_3  (rx_data[3]),
+    .rx_clk_4       (rx_clk[4]),   .rx_rst_n_4  (rx_rst_n[4]),  .rx_valid_4  (rx_valid[4]),  .rx_data_4  (rx_data[4]),
+    .rx_clk_5       (rx_clk[5]),   .rx_rst_n_5  (rx_rst_n[5]),  .rx_valid_5  (rx_valid[5]),  .rx_data_5  (rx_data[5]),
+    .rx_clk_6       (rx_clk[6]),   .rx_rst_n_6  (rx_rst_n[6]),  .rx_valid_6  (rx_valid[6]),  .rx_data_6  (rx_data[6]),
+    .rx_clk_7       (rx_clk[7]),   .rx_rst_n_7  (rx_rst_n[7]),  .rx_valid_7  (rx_valid[7]),  .rx_data_7  (rx_data[7]),
+    .rx_clk_8       (rx_clk[8]),   .rx_rst_n_8  (rx_rst_n[8]),  .rx_valid_8  (rx_valid[8]),  .rx_data_8  (rx_data[8]),
+    .rx_clk_9       (rx_clk[9]),   .rx_rst_n_9  (rx_rst_n[9]),  .rx_valid_9  (rx_valid[9]),  .rx_data_9  (rx_data[9]),
+    .rx_clk_10      (rx_clk[10]),  .rx_rst_n_10 (rx_rst_n[10]), .rx_valid_10 (rx_valid[10]), .rx_data_10 (rx_data[10]),
+    .rx_clk_11      (rx_clk[11]),  .rx_rst_n_11 (rx_rst_n[11]), .rx_valid_11 (rx_valid[11]), .rx_data_11 (rx_data[11]),
+    .rx_clk_12      (rx_clk[12]),  .rx_rst_n_12 (rx_rst_n[12]), .rx_valid_12 (rx_valid[12]), .rx_data_12 (rx_data[12]),
+    .rx_clk_13      (rx_clk[13]),  .rx_rst_n_13 (rx_rst_n[13]), .rx_valid_13 (rx_valid[13]), .rx_data_13 (rx_data[13]),
+    .rx_clk_14      (rx_clk[14]),  .rx_rst_n_14 (rx_rst_n[14]), .rx_valid_14 (rx_valid[14]), .rx_data_14 (rx_data[14]),
+    .rx_clk_15      (rx_clk[15]),  .rx_rst_n_15 (rx_rst_n[15]), .rx_valid_15 (rx_valid[15]), .rx_data_15 (rx_data[15]),
+    .out_valid      (out_valid),
+    .out_port       (out_port),
+    .out_data       (out_data),
+    .credit_return  (credit_return),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_write  (ring_in_write),
+    .ring_in_ack    (ring_in_ack),
+    .ring_in_node   (ring_in_node),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_write (ring_out_write),
+    .ring_out_ack   (ring_out_ack),
+    .ring_out_node  (ring_out_node),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in_core   (2'b00),
+    .scan_in_ring   (1'b0),
+    .scan_in_port   (48'd0),
+    .scan_out_core  (scan_out_core),
+    .scan_out_ring  (scan_out_ring),
+    .scan_out_port  (scan_out_port)
+  );
+
+  ring_master ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_write  (ring_in_write),
+    .ring_in_ack    (ring_in_ack),
+    .ring_in_node   (ring_in_node),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_write (ring_out_write),
+    .ring_out_ack   (ring_out_ack),
+    .ring_out_node  (ring_out_node),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data)
+  );
+
+  credit_decoder decoder (
+    .clk_core      (clk_core),
+    .core_rst_n    (core_rst_n),
+    .out_valid     (out_valid),
+    .out_port      (out_port),
+    .credit_return (credit_return)
+  );
+
+  packer_scoreboard scoreboard (
+    .clk_core   (clk_core),
+    .out_valid  (out_valid),
+    .out_port   (out_port),
+    .out_data   (out_data)
+  );
+
+  // Run settings, filled in by each test before the lanes start
+  int     interval[4];
+  int     logical_of[16];
+  int     skew_of[16];
+  real    ppm_of[4];
+  int     gap_of[4];
+  longint phase_of[16];
+  logic [31:0] lock_config_of[4];
+  int     silent_limit_of[4];
+  real    core_period_ns = 1.0;
+  bit     lanes_ready = 0;
+  string  test_name;
+
+  // Clock scheduler
+  //
+  // All clocks come from one process that steps from edge to edge in
+  // femtoseconds. One process per clock costs the simulator twenty times more.
+  initial begin : clock_scheduler
+    longint now_fs;
+    longint step_fs;
+    longint core_half_fs;
+    longint ring_half_fs;
+    longint core_next_fs;
+    longint ring_next_fs;
+    longint lane_next_fs[16];
+    logic   valid;
+    logic [63:0] data;
+
+    for (int i = 0; i < 16; i++) begin
+      rx_data[i] = '0;
+    end
+    wait (lanes_ready);
+    now_fs = longint'($realtime * 1.0e6);
+    core_half_fs = longint'(core_period_ns * 0.5e6);
+    ring_half_fs = 5_000_000;
+    core_next_fs = now_fs + core_half_fs;
+    ring_next_fs = now_fs + 2_345_679;
+    for (int i = 0; i < 16; i++) begin
+      lanes[i].start_fs = now_fs + 100_000 + phase_of[i];
+      lane_next_fs[i] = lanes[i].next_edge_fs();
+    end
+
+    forever begin
+      step_fs = core_next_fs;
+      if (ring_next_fs < step_fs) begin
+        step_fs = ring_next_fs;
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (lane_next_fs[i] < step_fs) begin
+          step_fs = lane_next_fs[i];
+        end
+      end
+      #(real'(step_fs - now_fs) * 1.0e-6);
+      now_fs = step_fs;
+
+      if (core_next_fs == now_fs) begin
+        clk_core = ~clk_core;
+        core_next_fs += core_half_fs;
+      end
+      if (ring_next_fs == now_fs) begin
+        ring_clk = ~ring_clk;
+        ring_next_fs += ring_half_fs;
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (lane_next_fs[i] == now_fs) begin
+          if (rx_clk[i]) begin
+            rx_clk[i] = 0;
+            lane_next_fs[i] = lanes[i].next_edge_fs();
+            lanes[i].next_word(lane_next_fs[i], valid, data);
+            rx_valid[i] = valid;
+            rx_data[i] = data;
+            rx_rst_n[i] = !lanes[i].in_reset;
+          end else begin
+            rx_clk[i] = 1;
+            lane_next_fs[i] = lanes[i].next_edge_fs();
+          end
+        end
+      end
+    end
+  end
+
+  // Settings shared by most runs
+  task automatic default_settings();
+    for (int p = 0; p < 4; p++) begin
+      interval[p] = 128;
+      ppm_of[p] = 25.0 * p;
+      gap_of[p] = 0;
+      lock_config_of[p] = LOCK_CONFIG_FAST;
+      silent_limit_of[p] = 4096;
+    end
+    for (int i = 0; i < 16; i++) begin
+      logical_of[i] = i % 4;
+      skew_of[i] = 0;
+      phase_of[i] = (389_000 * i) % 1_200_000;
+    end
+  endtask
+
+  function automatic void permute_maps();
+    int maps[4][4] = '{'{0, 1, 2, 3}, '{3, 2, 1, 0}, '{1, 3, 0, 2}, '{2, 0, 3, 1}};
+    for (int i = 0; i < 16; i++) begin
+      logical_of[i] = maps[i / 4][i % 4];
+    end
+  endfunction
+
+  task automatic build_lanes();
+    for (int p = 0; p < 4; p++) begin
+      streams[p] = new(p, interval[p]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      lanes[i] = new(i, streams[i / 4], logical_of[i], FIRST_COLUMN - skew_of[i]);
+      lanes[i].set_rate(ppm_of[i / 4]);
+      lanes[i].gap_percent = gap_of[i / 4];
+      lanes[i].in_reset = 1;
+    end
+    lanes_ready = 1;
+  endtask
+
+  // Reset every domain, then release ring, lanes and core in turn
+  task automatic reset_all();
+    wait (lanes_ready);
+    repeat (6) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n <= 1;
+    for (int i = 0; i < 16; i++) begin
+      lanes[i].in_reset = 0;
+    end
+    @(negedge clk_core);
+    core_rst_n <= 1;
+    ring.checking = 1;
+    scoreboard.enabled = 1;
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  task automatic configure_port(int p);
+    void'(ring.send(p + 1, 1, MARKER_INTERVAL, 32'(interval[p])));
+    void'(ring.send(p + 1, 1, LOCK_CONFIG, lock_config_of[p]));
+    void'(ring.send(p + 1, 1, SILENT_LIMIT, 32'(silent_limit_of[p])));
+  endtask
+
+  task automatic configure_all();
+    for (int p = 0; p < 4; p++) begin
+      configure_port(p);
+    end
+    ring.drain();
+  endtask
+
+  task automatic enable_ports(logic [3:0] mask);
+    ring.write(0, PORT_ENABLE, 32'(mask));
+  endtask
+
+  // Waits, each bounded
+  task automatic wait_words(logic [3:0] mask, int count, real timeout_ns, string what);
+    real deadline;
+    bit done;
+    longint start[4];
+    deadline = $realtime + timeout_ns;
+    for (int p = 0; p < 4; p++) begin
+      start[p] = scoreboard.words[p];
+    end
+    forever begin
+      done = 1;
+      for (int p = 0; p < 4; p++) begin
+        if (mask[p] && (!scoreboard.synced[p] || scoreboard.words[p] - start[p] < count)) begin
+          done = 0;
+        end
+      end
+      if (done) begin
+        break;
+      end
+      if ($realtime > deadline) begin
+        dump_status(mask);
+        fail($sformatf("%s: ports %b did not deliver %0d aligned words within %0.0f ns", what, mask, count, timeout_ns));
+        break;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Status of the ports, printed ahead of a failure
+  task automatic dump_status(logic [3:0] mask);
+    logic [31:0] value[5];
+    int addresses[5] = '{LOCK_STATUS, ERROR, RESTART_COUNT, REALIGN_COUNT, DROP_COUNT};
+    ring.read(0, PORT_STATUS, value[0]);
+    note($sformatf("PORT_STATUS 0x%02h", value[0]));
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p]) begin
+        for (int r = 0; r < 5; r++) begin
+          ring.read(p + 1, addresses[r], value[r]);
+        end
+        note($sformatf("port %0d: LOCK_STATUS 0x%02h ERROR 0x%02h RESTART_COUNT %0d REALIGN_COUNT %0d DROP_COUNT %0d, %0d words",
+                       p, value[0], value[1], value[2], value[3], value[4], scoreboard.words[p]));
+      end
+    end
+  endtask
+
+  task automatic wait_resyncs(int p, longint count, real timeout_ns, string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (scoreboard.resyncs[p] < count) begin
+      if ($realtime > deadline) begin
+        dump_status(4'(1 << p));
+        fail($sformatf("%s: port %0d aligned %0d times, expected %0d", what, p, scoreboard.resyncs[p], count));
+        break;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Just past a core edge, after every bench process at that edge has run
+  task automatic core_step();
+    @(posedge clk_core);
+    #0.05;
+  endtask
+
+  task automatic wait_ns(real time_ns);
+    #(time_ns);
+  endtask
+
+  // Status copies follow the lane and core logic within 10 ring cycles
+  task automatic settle();
+    wait_ns(110.0);
+  endtask
+
+  function automatic logic [31:0] expected_map(int p);
+    logic [31:0] value;
+    value = '0;
+    for (int l = 0; l < 4; l++) begin
+      value[2 * l +: 2] = 2'(logical_of[4 * p + l]);
+    end
+    return value;
+  endfunction
+
+  // SKEW is the column count by which each lane leads the latest one at the
+  // moment the read pointers were loaded, some time in the marker period
+  // before the release. Lane clock phases and read bubbles make that count
+  // depend on the moment, so the value must be one that the lane arrivals
+  // give at some instant of that period.
+  function automatic string skew_mismatch(int p, logic [31:0] value);
+    longint marker;
+    longint low;
+    longint next[4];
+    longint latest[4];
+    string counts;
+    marker = scoreboard.aligned_marker[p];
+    low = marker - interval[p] - 300;
+    for (int l = 0; l < 4; l++) begin
+      next[l] = low;
+      latest[l] = -1;
+    end
+    counts = "";
+    forever begin
+      int pick;
+      longint soonest;
+      longint least;
+      logic [31:0] candidate;
+
+      // Next word to arrive on any lane, columns in order
+      pick = -1;
+      soonest = 0;
+      for (int l = 0; l < 4; l++) begin
+        while (next[l] <= marker + 4 && lanes[4 * p + l].arrival_of(next[l]) < 0) begin
+          next[l]++;
+        end
+        if (next[l] <= marker + 4 && (pick < 0 || lanes[4 * p + l].arrival_of(next[l]) < soonest)) begin
+          pick = l;
+          soonest = lanes[4 * p + l].arrival_of(next[l]);
+        end
+      end
+      if (pick < 0) begin
+        break;
+      end
+      latest[pick] = next[pick];
+      next[pick]++;
+
+      if (latest[0] < 0 || latest[1] < 0 || latest[2] < 0 || latest[3] < 0) begin
+        continue;
+      end
+      least = latest[0];
+      for (int l = 1; l < 4; l++) begin
+        if (latest[l] < least) begin
+          least = latest[l];
+        end
+      end
+      for (int l = 0; l < 4; l++) begin
+        candidate[8 * l +: 8] = 8'(latest[l] - least);
+      end
+      if (candidate == value) begin
+        return "";
+      end
+      if (counts.len() < 60) begin
+        counts = {counts, $sformatf(" %08h", candidate)};
+      end
+    end
+    return $sformatf("the arrivals before marker column %0d give%s ...", marker, counts);
+  endfunction
+
+  task automatic check_skew(int p, string what);
+    logic [31:0] value;
+    string reason;
+    ring.read(p + 1, SKEW, value);
+    reason = skew_mismatch(p, value);
+    if (reason != "") begin
+      fail($sformatf("%s: SKEW reads 0x%08h, which the lane arrivals do not give (%s)", what, value, reason));
+    end
+  endtask
+
+  // Status of an aligned port with no event since reset
+  task automatic check_clean_port(int p, string what);
+    ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, {what, " LOCK_STATUS"});
+    ring.expect_read(p + 1, LANE_MAP, 32'hFF, expected_map(p), {what, " LANE_MAP"});
+    check_skew(p, what);
+    ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, {what, " ERROR"});
+    ring.expect_read(p + 1, DROP_COUNT, 32'hFFFF_FFFF, 32'h0, {what, " DROP_COUNT"});
+    ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, {what, " RESTART_COUNT"});
+    ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h0, {what, " REALIGN_COUNT"});
+  endtask
+
+  task automatic read_counter(int p, int addr, output int value);
+    logic [31:0] data;
+    ring.read(p + 1, addr, data);
+    value = int'(data & 32'hFFFF);
+  endtask
+
+  // Stop every lane of the ports after one column, let the words out, and
+  // check that each offered column left in order
+  task automatic finish_traffic(logic [3:0] mask);
+    longint stop[4];
+    for (int p = 0; p < 4; p++) begin
+      stop[p] = scoreboard.frontier(p) + 40;
+      for (int l = 0; l < 4; l++) begin
+        lanes[4 * p + l].stop_after = stop[p];
+      end
+    end
+    decoder.hold_all(0);
+    wait_ns(400.0);
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p]) begin
+        scoreboard.check_drained(p, stop[p]);
+      end
+    end
+  endtask
+
+  task automatic end_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed in %s", failures, test_name);
+    end
+    $finish;
+  endtask
+
+  // Common start: lanes, resets, ring settings and enables
+  task automatic bring_up(logic [3:0] enable_mask, real timeout_ns);
+    build_lanes();
+    reset_all();
+    configure_all();
+    enable_ports(enable_mask);
+    wait_words(enable_mask, 2, timeout_ns, "bring-up");
+  endtask
+
+  // Runs
+
+  task automatic test_normal();
+    default_settings();
+    permute_maps();
+    interval = '{64, 100, 128, 160};
+    ppm_of = '{0.0, 30.0, 60.0, 100.0};
+    skew_of = '{0, 1, 3, 2,  5, 0, 2, 4,  0, 0, 3, 1,  2, 4, 0, 5};
+    for (int p = 0; p < 4; p++) begin
+      lock_config_of[p] = LOCK_CONFIG_RESET;
+    end
+    decoder.latency_max = 4;
+    bring_up(4'hF, 3000.0);
+    wait_words(4'hF, 40, 4000.0, "normal traffic");
+
+    for (int p = 0; p < 4; p++) begin
+      check_clean_port(p, $sformatf("port %0d", p));
+      ring.expect_read(p + 1, MARKER_INTERVAL, 32'hFFFF_FFFF, 32'(interval[p]), "MARKER_INTERVAL read-back");
+      ring.expect_read(p + 1, LOCK_CONFIG, 32'hFFFF_FFFF, LOCK_CONFIG_RESET, "LOCK_CONFIG read-back");
+      ring.expect_read(p + 1, SILENT_LIMIT, 32'hFFFF_FFFF, 32'd4096, "SILENT_LIMIT read-back");
+    end
+    ring.expect_read(0, PORT_ENABLE, 32'hFFFF_FFFF, 32'hF, "PORT_ENABLE read-back");
+    ring.expect_read(0, PORT_STATUS, 32'hFFFF_FFFF, 32'hFF, "PORT_STATUS");
+    ring.expect_read(0, TOP_ERROR, 32'hFFFF_FFFF, 32'h0, "TOP_ERROR");
+
+    // Reserved bits, unknown addresses, read-only registers and absent nodes
+    ring.write(1, LOCK_CONFIG, 32'hFFFF_E443);
+    ring.expect_read(1, LOCK_CONFIG, 32'hFFFF_FFFF, 32'h0000_2443, "LOCK_CONFIG reserved bits");
+    ring.write(1, LOCK_CONFIG, LOCK_CONFIG_RESET);
+    ring.write(2, 'h3F, 32'hFFFF_FFFF);
+    ring.expect_read(2, 'h3F, 32'hFFFF_FFFF, 32'h0, "unknown partition address");
+    ring.write(0, 'h21, 32'hFFFF_FFFF);
+    ring.expect_read(0, 'h21, 32'hFFFF_FFFF, 32'h0, "unknown top address");
+    ring.write(3, LOCK_STATUS, 32'h0);
+    ring.expect_read(3, LOCK_STATUS, 32'h3F, 32'h1F, "LOCK_STATUS after a write");
+    ring.write(0, PORT_ENABLE, 32'hFFFF_FFFF);
+    ring.expect_read(0, PORT_ENABLE, 32'hFFFF_FFFF, 32'hF, "PORT_ENABLE reserved bits");
+    void'(ring.send(5, 0, MARKER_INTERVAL, 32'h1234_5678));
+    void'(ring.send(7, 1, LOCK_CONFIG, 32'h0000_0001));
+    ring.drain();
+    ring.expect_read(4, LOCK_CONFIG, 32'hFFFF_FFFF, LOCK_CONFIG_RESET, "node 4 after a packet beyond the ring");
+
+    wait_words(4'hF, 20, 3000.0, "normal traffic after register checks");
+    finish_traffic(4'hF);
+  endtask
+
+  task automatic test_skew_small();
+    default_settings();
+    permute_maps();
+    interval = '{64, 64, 96, 96};
+    gap_of = '{15, 20, 15, 25};
+    skew_of = '{0, 0, 0, 0,  0, 1, 1, 0,  2, 0, 1, 2,  0, 2, 2, 1};
+    bring_up(4'hF, 3000.0);
+    wait_words(4'hF, 40, 4000.0, "traffic with read bubbles");
+    for (int p = 0; p < 4; p++) begin
+      check_clean_port(p, $sformatf("port %0d", p));
+    end
+    finish_traffic(4'hF);
+  endtask
+
+  // Enable one port once its first lane has passed a marker, so that the
+  // acquisition starts between the lanes' markers. The enable takes about
+  // 6 ns from the ring edge to the pointer reload.
+  logic [3:0] enabled_mask = '0;
+
+  task automatic enable_between_markers(int p, int lead_lane, int words_after);
+    longint seen;
+    real target;
+    seen = lanes[lead_lane].last_marker_column;
+    while (lanes[lead_lane].last_marker_column == seen) begin
+      @(posedge clk_core);
+    end
+    target = real'(lanes[lead_lane].last_marker_fs) * 1.0e-6
+             + real'(words_after) * LANE_PERIOD_PS * 1.0e-3 - 6.0;
+    while ($realtime < target - 15.0) begin
+      @(posedge ring_clk);
+    end
+    enabled_mask[p] = 1;
+    void'(ring.send(0, 1, PORT_ENABLE, 32'(enabled_mask)));
+  endtask
+
+  task automatic wait_lanes_locked(logic [3:0] mask, real timeout_ns);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    forever begin
+      ring.read(0, PORT_STATUS, status);
+      if ((status[7:4] & mask) == mask) begin
+        break;
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("lanes of ports %b not locked within %0.0f ns (PORT_STATUS 0x%02h)", mask, timeout_ns, status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_skew_large();
+    logic [31:0] value;
+    default_settings();
+    interval = '{1024, 1024, 1024, 1024};
+    skew_of = '{0, 0, 0, 100,  0, 50, 50, 0,  100, 0, 0, 0,  0, 100, 50, 0};
+    logical_of = '{3, 1, 0, 2,  0, 1, 2, 3,  2, 3, 1, 0,  1, 0, 3, 2};
+    build_lanes();
+    for (int i = 0; i < 16; i++) begin
+      lanes[i].column = 4096 - 260 + 200 * (i / 4) - skew_of[i];
+    end
+    reset_all();
+    configure_all();
+    wait_lanes_locked(4'hF, 4000.0);
+
+    fork
+      enable_between_markers(0, 0, 50);
+      enable_between_markers(1, 4, 25);
+      enable_between_markers(2, 9, 50);
+      enable_between_markers(3, 12, 25);
+    join
+    ring.drain();
+    wait_words(4'hF, 4, 4000.0, "acquisition after the timeout");
+
+    for (int p = 0; p < 4; p++) begin
+      check_skew(p, $sformatf("port %0d", p));
+      ring.expect_read(p + 1, LANE_MAP, 32'hFF, expected_map(p), $sformatf("port %0d LANE_MAP", p));
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h10, $sformatf("port %0d ERROR after the timeout", p));
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h1, $sformatf("port %0d RESTART_COUNT", p));
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS", p));
+      ring.write(p + 1, ERROR, 32'h10);
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after clearing", p));
+    end
+    wait_words(4'hF, 40, 3000.0, "traffic at 100 words of skew");
+    finish_traffic(4'hF);
+  endtask
+
+  // Wander moves a lane's clock phase, slips move its words
+  task automatic wander_lane(int lane, real words);
+    lanes[lane].phase_step_fs = longint'(lanes[lane].half_period_fs / 32.0);
+    lanes[lane].phase_target_fs = longint'(words * 2.0 * lanes[lane].half_period_fs);
+  endtask
+
+  task automatic slip_lane(int lane, int words);
+    longint marker;
+    int p;
+    p = lane / 4;
+    marker = streams[p].marker_at_or_after(lanes[lane].column + 8);
+    lanes[lane].slip_marker = marker;
+    lanes[lane].slip_words = words;
+    scoreboard.add_damage(p, marker - 2, marker + 2);
+    note($sformatf("lane %0d slips %0d words at marker column %0d", lane, words, marker));
+  endtask
+
+  task automatic test_wander();
+    int count;
+    default_settings();
+    permute_maps();
+    interval = '{128, 128, 128, 128};
+    skew_of = '{0, 2, 1, 0,  3, 0, 0, 1,  0, 1, 2, 0,  1, 0, 0, 2};
+    bring_up(4'hF, 3000.0);
+    wait_words(4'hF, 10, 3000.0, "traffic before wander");
+
+    wander_lane(1, 2.0);
+    wander_lane(6, -2.0);
+    wander_lane(8, 1.0);
+    wander_lane(11, -1.0);
+    wander_lane(12, 2.0);
+    wander_lane(13, 1.0);
+    wait_words(4'hF, 60, 3000.0, "traffic under wander");
+    for (int i = 0; i < 16; i++) begin
+      lanes[i].phase_target_fs = 0;
+    end
+    wait_words(4'hF, 40, 3000.0, "traffic after wander");
+    for (int p = 0; p < 4; p++) begin
+      check_clean_port(p, $sformatf("port %0d after wander", p));
+    end
+
+    slip_lane(1, 1);
+    slip_lane(6, -1);
+    slip_lane(8, 2);
+    slip_lane(15, -2);
+    wait_words(4'hF, 100, 4000.0, "traffic after slips");
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h1, $sformatf("port %0d REALIGN_COUNT after one slip", p));
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d RESTART_COUNT after one slip", p));
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after one slip", p));
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after one slip", p));
+    end
+    finish_traffic(4'hF);
+  endtask
+
+  // Core reset alone: lanes and ring run on, every port acquires again
+  task automatic test_core_reset();
+    default_settings();
+    permute_maps();
+    interval = '{64, 96, 128, 80};
+    skew_of = '{0, 3, 1, 0,  2, 0, 0, 1,  0, 4, 2, 0,  1, 0, 0, 2};
+    bring_up(4'hF, 3000.0);
+    wait_words(4'hF, 30, 3000.0, "traffic before core reset");
+
+    // Credits during reset and up to cycle r+2 must be refused
+    @(negedge clk_core);
+    decoder.stray_credits_in_reset = 1;
+    core_rst_n <= 0;
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.expect_realign(p);
+    end
+    repeat (24) @(negedge clk_core);
+    decoder.hold_all(1);
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.drops_allowed[p] = 1;
+    end
+    core_rst_n <= 1;
+    repeat (3) @(posedge clk_core);
+    decoder.give(4'hF);
+    @(posedge clk_core);
+    decoder.stray_credits_in_reset = 0;
+    note("core reset released, one credit per port in the first accepted cycle");
+
+    // One credit each, so exactly one word each
+    wait_words(4'hF, 1, 3000.0, "first word after core reset");
+    repeat (200) @(posedge clk_core);
+    for (int p = 0; p < 4; p++) begin
+      if (decoder.words[p] == 0) begin
+        fail($sformatf("port %0d: no word for the credit of the first cycle after core reset", p));
+      end
+    end
+    decoder.hold_all(0);
+    wait_words(4'hF, 30, 3000.0, "traffic after core reset");
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.drops_allowed[p] = 0;
+    end
+    wait_words(4'hF, 20, 3000.0, "traffic after core reset without drops");
+
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, MARKER_INTERVAL, 32'hFFFF, 32'(interval[p]), $sformatf("port %0d setting kept", p));
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS", p));
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d RESTART_COUNT", p));
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR", p));
+      ring.expect_read(p + 1, LANE_MAP, 32'hFF, expected_map(p), $sformatf("port %0d LANE_MAP", p));
+    end
+    ring.expect_read(0, PORT_ENABLE, 32'hF, 32'hF, "PORT_ENABLE kept");
+    ring.expect_read(0, TOP_ERROR, 32'hF, 32'h0, "TOP_ERROR");
+    finish_traffic(4'hF);
+  endtask
+
+  // Ring reset alone: packets in flight are lost, settings return to reset
+  task automatic test_ring_reset();
+    int lost_tag;
+    int first_tag;
+    int after_tag;
+    default_settings();
+    permute_maps();
+    interval = '{64, 96, 128, 80};
+    bring_up(4'hF, 3000.0);
+    wait_words(4'hF, 20, 3000.0, "traffic before ring reset");
+
+    // One packet in every cycle around the reset
+    ring.drain();
+    ring.losses_expected = 1;
+    for (int k = 0; k < 8; k++) begin
+      @(posedge ring_clk);
+      void'(ring.send(k % 5, 0, LOCK_STATUS, '0));
+    end
+    @(negedge ring_clk);
+    ring_rst_n <= 0;
+    for (int k = 0; k < 6; k++) begin
+      @(posedge ring_clk);
+      void'(ring.send(k % 5, 1, DROP_COUNT, '0));
+    end
+    @(negedge ring_clk);
+    ring_rst_n <= 1;
+    @(posedge ring_clk);
+    void'(ring.send(1, 1, SILENT_LIMIT, 32'd333));
+    @(posedge ring_clk);
+    lost_tag = ring.send(1, 1, MARKER_INTERVAL, 32'd999);
+    @(posedge ring_clk);
+    first_tag = ring.send(2, 1, MARKER_INTERVAL, 32'(interval[1]));
+    @(posedge ring_clk);
+    after_tag = ring.send(2, 0, MARKER_INTERVAL, '0);
+    ring.drain();
+    ring.losses_expected = 0;
+    if (!ring.lost.exists(lost_tag)) begin
+      fail("ring packet in cycle r+2 after ring reset was not refused");
+    end
+    if (ring.lost.exists(first_tag) || ring.lost.exists(after_tag)) begin
+      fail("ring packet in cycle r+3 after ring reset was lost");
+    end else if (ring.read_value[after_tag] !== 32'(interval[1])) begin
+      fail($sformatf("write in cycle r+3 after ring reset not executed: reads %0d", ring.read_value[after_tag]));
+    end
+
+    // Reset values everywhere else
+    ring.expect_read(1, MARKER_INTERVAL, 32'hFFFF_FFFF, 32'd16384, "MARKER_INTERVAL after ring reset");
+    ring.expect_read(1, SILENT_LIMIT, 32'hFFFF_FFFF, 32'd4096, "SILENT_LIMIT after ring reset");
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, LOCK_CONFIG, 32'hFFFF_FFFF, LOCK_CONFIG_RESET, "LOCK_CONFIG after ring reset");
+      ring.expect_read(p + 1, ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after ring reset");
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF_FFFF, 32'h0, "RESTART_COUNT after ring reset");
+      ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF_FFFF, 32'h0, "REALIGN_COUNT after ring reset");
+      ring.expect_read(p + 1, DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT after ring reset");
+    end
+    ring.expect_read(3, MARKER_INTERVAL, 32'hFFFF_FFFF, 32'd16384, "MARKER_INTERVAL after ring reset");
+    ring.expect_read(0, PORT_ENABLE, 32'hFFFF_FFFF, 32'h0, "PORT_ENABLE after ring reset");
+    ring.expect_read(0, TOP_ERROR, 32'hFFFF_FFFF, 32'h0, "TOP_ERROR after ring reset");
+
+    // Traffic stops until software enables the ports again
+    wait_ns(600.0);
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.expect_realign(p);
+    end
+    configure_all();
+    enable_ports(4'hF);
+    wait_words(4'hF, 30, 4000.0, "traffic after ring reset");
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS", p));
+      ring.expect_read(p + 1, LANE_MAP, 32'hFF, expected_map(p), $sformatf("port %0d LANE_MAP", p));
+      check_skew(p, $sformatf("port %0d", p));
+    end
+    finish_traffic(4'hF);
+  endtask
+
+  // Lane reset alone, during acquisition and in mid-traffic
+  task automatic test_lane_reset();
+    logic [31:0] status;
+    longint release_marker;
+    real decide_ns;
+    real assert_ns;
+    int tags[$];
+    real exec_ns[$];
+    default_settings();
+    permute_maps();
+    interval = '{128, 256, 512, 128};
+    skew_of = '{0, 1, 0, 2,  1, 0, 0, 2,  0, 2, 1, 0,  0, 0, 1, 1};
+    build_lanes();
+    reset_all();
+    configure_all();
+    enabled_mask = 4'hB;
+    enable_ports(4'hB);
+    wait_lanes_locked(4'h4, 4000.0);
+
+    // Port 2: reset lane 9 while the port acquires
+    enable_between_markers(2, 8, 12);
+    ring.drain();
+    wait_ns(120.0);
+    ring.read(3, LOCK_STATUS, status);
+    if (status[5:4] !== 2'b10) begin
+      fail($sformatf("port 2 not acquiring before its lane reset (LOCK_STATUS 0x%02h)", status));
+    end
+    lanes[9].in_reset = 1;
+    wait_ns(60.0);
+    lanes[9].in_reset = 0;
+    wait_words(4'hF, 10, 6000.0, "traffic after a lane reset in acquisition");
+
+    // Port 1: reset lane 6 over a marker, and release it so that the first
+    // word written is a marker. With LOCK_COUNT 1 the lane locks on the next
+    // marker, one period earlier than if that word had been lost.
+    scoreboard.expect_realign(1);
+    assert_ns = $realtime;
+    lanes[6].in_reset = 1;
+    release_marker = streams[1].marker_at_or_after(lanes[6].column + 300);
+    lanes[6].release_column = release_marker;
+    while (!lanes[6].marker_arrival_fs.exists(release_marker)) begin
+      @(posedge ring_clk);
+    end
+    decide_ns = real'(lanes[6].marker_arrival_fs[release_marker]) * 1.0e-6
+                + real'(interval[1]) * LANE_PERIOD_PS * 1.0e-3;
+    if (lanes[6].in_reset) begin
+      fail("lane 6 was not released ahead of its marker");
+    end
+    while ($realtime < decide_ns + 400.0) begin
+      @(posedge ring_clk);
+      tags.push_back(ring.send(2, 0, LOCK_STATUS, '0));
+      exec_ns.push_back($realtime + 30.0);
+      @(posedge ring_clk);
+    end
+    ring.drain();
+    foreach (tags[i]) begin
+      logic [31:0] value;
+      value = ring.read_value.exists(tags[i]) ? ring.read_value[tags[i]] : 'x;
+      if (exec_ns[i] < decide_ns - 2.0 && exec_ns[i] > assert_ns + 150.0 && value[2] !== 1'b0) begin
+        fail($sformatf("lane 6 shows lock at %0.1f ns, before its deciding marker at %0.1f ns", exec_ns[i], decide_ns));
+      end
+      if (exec_ns[i] > decide_ns + 4.0 + 110.0 && value[2] !== 1'b1) begin
+        fail($sformatf("lane 6 not locked at %0.1f ns, its deciding marker arrived at %0.1f ns: the first word after release was lost",
+                       exec_ns[i], decide_ns));
+      end
+    end
+    wait_words(4'hF, 20, 4000.0, "traffic after a lane reset");
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS", p));
+      ring.expect_read(p + 1, LANE_MAP, 32'hFF, expected_map(p), $sformatf("port %0d LANE_MAP", p));
+    end
+    for (int p = 0; p < 4; p += 3) begin
+      check_clean_port(p, $sformatf("port %0d beside the lane resets", p));
+    end
+    finish_traffic(4'hF);
+  endtask
+
+  // Markers corrupted in lock, a lane that loses lock and a silent lane
+  task automatic test_lock_loss();
+    longint marker;
+    logic [31:0] status;
+    default_settings();
+    permute_maps();
+    interval = '{128, 128, 128, 128};
+    silent_limit_of[0] = 48;
+    skew_of = '{0, 1, 2, 0,  1, 0, 0, 3,  0, 0, 1, 1,  2, 0, 1, 0};
+    bring_up(4'hF, 3000.0);
+    wait_words(4'hF, 10, 3000.0, "traffic before corrupted markers");
+
+    // Single corrupted markers cost a miss and nothing else
+    marker = streams[0].marker_at_or_after(lanes[2].column + 4);
+    lanes[2].corrupt_columns.push_back(marker);
+    marker = streams[1].marker_at_or_after(scoreboard.frontier(1) + 4);
+    for (int l = 4; l < 8; l++) begin
+      lanes[l].corrupt_columns.push_back(marker);
+    end
+    marker = streams[2].marker_at_or_after(lanes[8].column + 4);
+    lanes[8].corrupt_columns.push_back(marker);
+    lanes[8].corrupt_columns.push_back(marker + 128);
+    wait_words(4'hF, 120, 4000.0, "traffic over corrupted markers");
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d RESTART_COUNT after corrupted markers", p));
+      ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d REALIGN_COUNT after corrupted markers", p));
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after corrupted markers", p));
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after corrupted markers", p));
+    end
+
+    // Four misses in a row drop lane 13's lock
+    scoreboard.expect_realign(3);
+    marker = streams[3].marker_at_or_after(lanes[13].column + 4);
+    for (int k = 0; k < 4; k++) begin
+      lanes[13].corrupt_columns.push_back(marker + 128 * k);
+    end
+
+    // Lane 3 goes silent past its SILENT_LIMIT
+    scoreboard.expect_realign(0);
+    lanes[3].mute = 1;
+    wait_ns(200.0);
+    ring.read(1, LOCK_STATUS, status);
+    if (status[3] !== 1'b0) begin
+      fail($sformatf("silent lane 3 still locked 200 ns into its silence (LOCK_STATUS 0x%02h)", status));
+    end
+    lanes[3].mute = 0;
+    wait_words(4'hF, 40, 6000.0, "traffic after relock");
+    ring.expect_read(1, ERROR, 32'hFF, 32'h0, "port 0 ERROR after a silent lane");
+    ring.write(1, SILENT_LIMIT, 32'd4096);
+    ring.expect_read(4, ERROR, 32'h7F, 32'h0, "port 3 ERROR after a lock loss");
+    for (int p = 0; p < 4; p += 3) begin
+      int restarts;
+      read_counter(p, RESTART_COUNT, restarts);
+      if (restarts < 1) begin
+        fail($sformatf("port %0d RESTART_COUNT %0d after a lane lost lock", p, restarts));
+      end
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after relock", p));
+    end
+    if (scoreboard.resyncs[0] < 2 || scoreboard.resyncs[3] < 2) begin
+      fail("ports 0 and 3 did not acquire again after losing lock");
+    end
+    finish_traffic(4'hF);
+  endtask
+
+  // Credits withheld, bus latencies, credits without words and at the maximum
+  task automatic expect_bus(longint credit_cycle, int ports[$], string what);
+    repeat (ports.size() + 6) @(posedge clk_core);
+    if (decoder.bus_cycle.size() != ports.size()) begin
+      fail($sformatf("%s: %0d words on the bus, expected %0d", what, decoder.bus_cycle.size(), ports.size()));
+    end
+    foreach (ports[i]) begin
+      if (i < decoder.bus_cycle.size()) begin
+        longint latency;
+        latency = decoder.bus_cycle[i] - credit_cycle;
+        if (decoder.bus_port[i] != ports[i] || latency != 3 + i) begin
+          fail($sformatf("%s: word %0d went to port %0d after %0d cycles, expected port %0d after %0d",
+                         what, i, decoder.bus_port[i], latency, ports[i], 3 + i));
+        end
+        if (i == 0 && latency > 5) begin
+          fail($sformatf("%s: credit to out_valid took %0d cycles, limit 5", what, latency));
+        end
+      end
+    end
+  endtask
+
+  task automatic credit_burst(logic [3:0] mask, int ports[$], string what);
+    longint credit_cycle;
+    core_step();
+    decoder.start_log();
+    decoder.give(mask);
+    credit_cycle = decoder.cycle + 1;
+    expect_bus(credit_cycle, ports, what);
+    decoder.logging = 0;
+  endtask
+
+  task automatic test_credit_stall();
+    logic [31:0] value;
+    default_settings();
+    permute_maps();
+    interval = '{64, 96, 128, 80};
+    decoder.latency_max = 2;
+    bring_up(4'hF, 3000.0);
+    wait_words(4'hF, 20, 3000.0, "traffic before the stall");
+
+    // Stall far past the 92 cycles of buffering
+    decoder.hold_all(1);
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.drops_allowed[p] = 1;
+    end
+    repeat (1200) @(posedge clk_core);
+    for (int p = 0; p < 4; p++) begin
+      if (decoder.outstanding[p] != 0) begin
+        fail($sformatf("port %0d kept %0d credits unused with words waiting", p, decoder.outstanding[p]));
+      end
+    end
+
+    // Latency with words waiting in every port
+    credit_burst(4'b0001, '{0}, "one credit");
+    credit_burst(4'b1111, '{1, 2, 3, 0}, "four credits at once");
+    credit_burst(4'b1110, '{1, 2, 3}, "three credits at once");
+    credit_burst(4'b0100, '{2}, "one credit after a burst");
+    core_step();
+    decoder.start_log();
+    decoder.give(4'b0010);
+    core_step();
+    decoder.give(4'b0010);
+    expect_bus(decoder.cycle, '{1, 1}, "credits in two cycles");
+    decoder.logging = 0;
+
+    // Credits back: in order after whole-word drops, alignment kept
+    decoder.hold_all(0);
+    wait_words(4'hF, 60, 4000.0, "traffic after the stall");
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.drops_allowed[p] = 0;
+      if (scoreboard.dropped_words[p] == 0) begin
+        fail($sformatf("port %0d dropped no words in the stall", p));
+      end
+      ring.expect_read(p + 1, DROP_COUNT, 32'hFFFF_FFFF, 32'(scoreboard.dropped_words[p]),
+                       $sformatf("port %0d DROP_COUNT against words missing on the bus", p));
+      ring.write(p + 1, DROP_COUNT, 32'h0);
+      ring.expect_read(p + 1, DROP_COUNT, 32'hFFFF_FFFF, 32'h0, $sformatf("port %0d DROP_COUNT cleared", p));
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d RESTART_COUNT after the stall", p));
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after the stall", p));
+    end
+
+    // Port 3 disabled and drained, then credits up to the maximum and one more
+    enable_ports(4'h7);
+    repeat (400) @(posedge clk_core);
+    if (decoder.outstanding[3] != decoder.depth[3]) begin
+      fail($sformatf("port 3 holds %0d credits after draining, expected %0d", decoder.outstanding[3], decoder.depth[3]));
+    end
+    for (int k = decoder.outstanding[3]; k < 15; k++) begin
+      @(posedge clk_core);
+      decoder.give(4'b1000);
+    end
+    settle();
+    ring.expect_read(0, TOP_ERROR, 32'hF, 32'h0, "TOP_ERROR with 15 credits");
+    @(posedge clk_core);
+    decoder.give(4'b1000);
+    settle();
+    ring.expect_read(0, TOP_ERROR, 32'hF, 32'h8, "TOP_ERROR after a credit at the maximum");
+    ring.write(0, TOP_ERROR, 32'h8);
+    ring.expect_read(0, TOP_ERROR, 32'hF, 32'h0, "TOP_ERROR cleared");
+
+    // The fifteen stored credits carry exactly fifteen words
+    decoder.hold[3] = 1;
+    scoreboard.drops_allowed[3] = 1;
+    scoreboard.expect_realign(3);
+    enable_ports(4'hF);
+    wait_words(4'b1000, 15, 3000.0, "port 3 on stored credits");
+    repeat (200) @(posedge clk_core);
+    decoder.hold[3] = 0;
+    wait_words(4'b1000, 40, 3000.0, "port 3 with credits flowing again");
+    scoreboard.drops_allowed[3] = 0;
+    wait_words(4'hF, 20, 3000.0, "traffic at the end");
+    finish_traffic(4'hF);
+  endtask
+
+  // Settings written while a port is gated off reach it at its restart
+  task automatic test_ring_gated();
+    logic [31:0] status;
+    longint change;
+    longint resyncs;
+    default_settings();
+    permute_maps();
+    interval = '{128, 128, 128, 128};
+    skew_of = '{0, 1, 0, 2,  1, 0, 0, 0,  0, 2, 1, 0,  0, 3, 1, 0};
+    build_lanes();
+    reset_all();
+    configure_all();
+    enable_ports(4'hB);
+    wait_words(4'hB, 10, 3000.0, "traffic with port 2 disabled");
+    wait_lanes_locked(4'h4, 2000.0);
+    ring.expect_read(0, PORT_STATUS, 32'hFF, 32'hFB, "PORT_STATUS with port 2 disabled");
+
+    // New interval and drift limit for port 2 while its gate is closed
+    change = streams[2].change_interval(scoreboard.frontier(2) + 40, 96);
+    note($sformatf("port 2 interval changes to 96 at column %0d", change));
+    void'(ring.send(3, 1, MARKER_INTERVAL, 32'd96));
+    void'(ring.send(3, 1, LOCK_CONFIG, 32'h0000_1441));
+    void'(ring.send(3, 0, MARKER_INTERVAL, '0));
+    void'(ring.send(4, 0, MARKER_INTERVAL, '0));
+    void'(ring.send(4, 1, SILENT_LIMIT, 32'd4000));
+    void'(ring.send(4, 0, SILENT_LIMIT, '0));
+    ring.drain();
+    ring.expect_read(3, MARKER_INTERVAL, 32'hFFFF_FFFF, 32'd96, "port 2 MARKER_INTERVAL written while gated");
+    ring.expect_read(3, LOCK_CONFIG, 32'hFFFF_FFFF, 32'h0000_1441, "port 2 LOCK_CONFIG written while gated");
+    ring.expect_read(4, SILENT_LIMIT, 32'hFFFF_FFFF, 32'd4000, "port 3 beyond the gated port");
+    while (scoreboard.frontier(2) < change + 3 * 96) begin
+      @(posedge ring_clk);
+    end
+    wait_lanes_locked(4'h4, 2000.0);
+
+    enable_ports(4'hF);
+    wait_words(4'hF, 30, 3000.0, "port 2 after enable");
+    ring.expect_read(3, ERROR, 32'hFF, 32'h0, "port 2 ERROR after enable");
+    ring.expect_read(3, RESTART_COUNT, 32'hFFFF, 32'h0, "port 2 RESTART_COUNT after enable");
+    ring.expect_read(3, LOCK_STATUS, 32'h3F, 32'h1F, "port 2 LOCK_STATUS after enable");
+    ring.expect_read(3, LANE_MAP, 32'hFF, expected_map(2), "port 2 LANE_MAP after enable");
+    check_skew(2, "port 2 after enable");
+
+    // A two-word slip is beyond the drift limit written while gated. The
+    // controller restarts at once, and the lane, whose marker window is as
+    // narrow, drops lock after UNLOCK_COUNT misses and restarts it again.
+    resyncs = scoreboard.resyncs[2];
+    scoreboard.expect_realign(2, 2);
+    slip_lane(9, -2);
+    wait_resyncs(2, resyncs + 2, 4000.0, "port 2 after a slip beyond its drift limit");
+    wait_words(4'b0100, 10, 3000.0, "port 2 after a slip beyond its drift limit");
+    settle();
+    ring.expect_read(3, ERROR, 32'hFF, 32'h20, "port 2 ERROR after a slip beyond its drift limit");
+    ring.expect_read(3, RESTART_COUNT, 32'hFFFF, 32'h2, "port 2 RESTART_COUNT after a slip beyond its drift limit");
+    ring.write(3, ERROR, 32'hFF);
+
+    // Port 1 gated for a microsecond while its lanes keep writing
+    enable_ports(4'hD);
+    wait_ns(1000.0);
+    scoreboard.expect_realign(1);
+    enable_ports(4'hF);
+    wait_words(4'hF, 30, 3000.0, "port 1 after a long gated period");
+    ring.expect_read(2, LOCK_STATUS, 32'h3F, 32'h1F, "port 1 LOCK_STATUS after a long gated period");
+    finish_traffic(4'hF);
+  endtask
+
+  // Replays of the protocol models' failing cases, one port each
+  task automatic reacquire(int p, int times, real spacing_ns);
+    for (int k = 0; k < times; k++) begin
+      real enabled_ns;
+      longint words;
+      real limit_ns;
+      enabled_mask[p] = 0;
+      ring.write(0, PORT_ENABLE, 32'(enabled_mask));
+      wait_ns(spacing_ns + 37.0 * k);
+      scoreboard.expect_realign(p);
+      words = scoreboard.words[p];
+      enabled_mask[p] = 1;
+      ring.write(0, PORT_ENABLE, 32'(enabled_mask));
+      enabled_ns = $realtime;
+      limit_ns = real'(interval[p] + 16) * LANE_PERIOD_PS * 1.0e-3 + 100.0;
+      while (scoreboard.words[p] == words) begin
+        if ($realtime > enabled_ns + limit_ns) begin
+          fail($sformatf("port %0d acquisition %0d took over %0.0f ns, more than one marker period", p, k, limit_ns));
+          break;
+        end
+        @(posedge clk_core);
+      end
+    end
+  endtask
+
+  task automatic test_model_cases();
+    default_settings();
+    permute_maps();
+    interval = '{256, 256, 256, 256};
+    gap_of = '{20, 0, 0, 0};
+    skew_of = '{0, 1, 0, 0,  0, 0, 100, 0,  0, 2, 0, 1,  0, 0, 1, 0};
+    build_lanes();
+    for (int i = 4; i < 8; i++) begin
+      lanes[i].column = 4096 - 200 - skew_of[i];
+    end
+    reset_all();
+    configure_all();
+    enabled_mask = 4'b1101;
+    enable_ports(enabled_mask);
+    wait_lanes_locked(4'h2, 4000.0);
+    enable_between_markers(1, 4, 50);
+    ring.drain();
+    wait_words(4'hF, 8, 4000.0, "first alignment of every port");
+
+    fork
+      // Flags seen a read late with one word of skew and read bubbles
+      reacquire(0, 6, 60.0);
+
+      // A hold given up at the timeout, then 100 words of skew with wander
+      begin
+        wander_lane(4, 2.0);
+        wait_words(4'b0010, 120, 6000.0, "port 1 under wander at 100 words of skew");
+      end
+
+      // Slips one way and back, each realigned without a restart
+      begin
+        slip_lane(9, 1);
+        wait_words(4'b0100, 70, 3000.0, "port 2 after a gained word");
+        slip_lane(9, -1);
+        wait_words(4'b0100, 70, 3000.0, "port 2 after a lost word");
+      end
+
+      // Marker misses one short of the limit, then a whole marker column
+      begin
+        longint marker;
+        marker = streams[3].marker_at_or_after(scoreboard.frontier(3) + 4);
+        for (int k = 0; k < 3; k++) begin
+          lanes[15].corrupt_columns.push_back(marker + 256 * k);
+        end
+        for (int l = 12; l < 16; l++) begin
+          lanes[l].corrupt_columns.push_back(marker + 256 * 4);
+        end
+        wait_words(4'b1000, 400, 8000.0, "port 3 over missed markers");
+      end
+    join
+    settle();
+
+    ring.expect_read(1, ERROR, 32'hFF, 32'h0, "port 0 ERROR after repeated acquisitions");
+    check_skew(0, "port 0 after repeated acquisitions");
+    ring.expect_read(2, ERROR, 32'hFF, 32'h10, "port 1 ERROR after the acquisition timeout");
+    ring.expect_read(2, RESTART_COUNT, 32'hFFFF, 32'h1, "port 1 RESTART_COUNT after the acquisition timeout");
+    check_skew(1, "port 1 at 100 words of skew");
+    ring.expect_read(3, REALIGN_COUNT, 32'hFFFF, 32'h2, "port 2 REALIGN_COUNT after two slips");
+    ring.expect_read(3, RESTART_COUNT, 32'hFFFF, 32'h0, "port 2 RESTART_COUNT after two slips");
+    ring.expect_read(3, ERROR, 32'hFF, 32'h0, "port 2 ERROR after two slips");
+    ring.expect_read(4, RESTART_COUNT, 32'hFFFF, 32'h0, "port 3 RESTART_COUNT after missed markers");
+    ring.expect_read(4, REALIGN_COUNT, 32'hFFFF, 32'h0, "port 3 REALIGN_COUNT after missed markers");
+    ring.expect_read(4, ERROR, 32'hFF, 32'h0, "port 3 ERROR after missed markers");
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS", p));
+    end
+    finish_traffic(4'hF);
+  endtask
+
+  // Sustained traffic at line rate, with the figure timed by marker arrivals
+  task automatic test_workload();
+    real lowest;
+    default_settings();
+    permute_maps();
+    interval = '{256, 256, 256, 256};
+    ppm_of = '{0.0, 100.0, 50.0, 25.0};
+    skew_of = '{0, 7, 3, 12,  20, 0, 5, 9,  1, 2, 30, 0,  4, 0, 16, 8};
+    decoder.latency_max = 2;
+    bring_up(4'hF, 3000.0);
+    wait_words(4'hF, 400, 10000.0, "sustained traffic");
+    finish_traffic(4'hF);
+
+    lowest = 1.0e9;
+    for (int p = 0; p < 4; p++) begin
+      longint first_marker;
+      longint last_marker;
+      longint window_fs;
+      real gbps;
+      first_marker = scoreboard.segment_start[p] - 1;
+      last_marker = streams[p].marker_before(scoreboard.next_column[p]);
+      if (last_marker - first_marker < 4 * interval[p]
+          || !lanes[4 * p].marker_arrival_fs.exists(first_marker)
+          || !lanes[4 * p].marker_arrival_fs.exists(last_marker)) begin
+        fail($sformatf("port %0d: no window of whole marker periods delivered", p));
+        continue;
+      end
+      window_fs = lanes[4 * p].marker_arrival_fs[last_marker] - lanes[4 * p].marker_arrival_fs[first_marker];
+      gbps = real'(last_marker - first_marker) * 256.0 / (real'(window_fs) * 1.0e-6);
+      note($sformatf("port %0d: %0d marker periods, %0d bits in %0.6f ns, %0.5f Gb/s",
+                     p, (last_marker - first_marker) / interval[p], (last_marker - first_marker) * 256,
+                     real'(window_fs) * 1.0e-6, gbps));
+      if (gbps < lowest) begin
+        lowest = gbps;
+      end
+    end
+    $display("FIGURE port_gbps %0.5f", lowest);
+    if (lowest < 212.5) begin
+      fail($sformatf("port_gbps %0.5f below 212.5", lowest));
+    end
+  endtask
+
+  // Run selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "normal";
+    end
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      if (core_period_ns <= 0.0) begin
+        core_period_ns = 1.0;
+      end
+    end
+    note($sformatf("run %s, clk_core period %0.4f ns", test_name, core_period_ns));
+
+    case (test_name)
+      "normal": test_normal();
+      "skew_small": test_skew_small();
+      "skew_large": test_skew_large();
+      "wander": test_wander();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "lane_reset": test_lane_reset();
+      "lock_loss": test_lock_loss();
+      "credit_stall": test_credit_stall();
+      "ring_gated": test_ring_gated();
+      "model_cases": test_model_cases();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+  // Watchdog
+  initial begin
+    #(40_000.0);
+    fail("watchdog: the run did not finish in 40 us of simulated time");
+    end_run();
+  end
+
+endmodule
