@@ -46,6 +46,16 @@ module credit_decoder (
   initial begin
     credit_return = '0;
     trace = $test$plusargs("trace_bus");
+    for (int p = 0; p < 4; p++) begin
+      hold[p] = 0;
+      forced[p] = 0;
+      free_entries[p] = depth[p];
+      owed[p] = depth[p];
+      outstanding[p] = 0;
+      extra_credits[p] = 0;
+      words[p] = 0;
+      credits_accepted[p] = 0;
+    end
   end
 
   function automatic bit credit_refused(longint at_cycle);
@@ -95,8 +105,8 @@ module credit_decoder (
         note($sformatf("bus: port %0d word in cycle %0d, %0d credits left", p, cycle, outstanding[p] - 1));
       end
       if (in_reset_window(cycle)) begin
-        fail($sformatf("out_valid high in cycle %0d, core_rst_n low in cycles %0d to %0d", cycle,
-                       reset_low_cycle, reset_high_cycle > reset_low_cycle ? reset_high_cycle - 1 : cycle));
+        fail($sformatf("out_valid high in cycle %0d (port %0d word %0d), core_rst_n low in cycles %0d to %0d", cycle,
+                       p, words[p], reset_low_cycle, reset_high_cycle > reset_low_cycle ? reset_high_cycle - 1 : cycle));
       end else if (outstanding[p] <= 0) begin
         fail($sformatf("port %0d word in cycle %0d without a credit", p, cycle));
       end else begin

@@ -532,6 +532,14 @@ module ingress_packer_tb;
     ring.expect_read(3, LOCK_STATUS, 32'h3F, 32'h1F, "LOCK_STATUS after a write");
     ring.write(0, PORT_ENABLE, 32'hFFFF_FFFF);
     ring.expect_read(0, PORT_ENABLE, 32'hFFFF_FFFF, 32'hF, "PORT_ENABLE reserved bits");
+    void'(ring.send(4, 1, SILENT_LIMIT, 32'd3000));
+    void'(ring.send(4, 0, SILENT_LIMIT, '0));
+    void'(ring.send(4, 1, SILENT_LIMIT, 32'd4096));
+    void'(ring.send(4, 0, SILENT_LIMIT, '0));
+    ring.drain();
+    if (ring.read_value[ring.next_tag - 3] !== 32'd3000 || ring.read_value[ring.next_tag - 1] !== 32'd4096) begin
+      fail("back-to-back writes and reads of one register did not execute in order");
+    end
     void'(ring.send(5, 0, MARKER_INTERVAL, 32'h1234_5678));
     void'(ring.send(7, 1, LOCK_CONFIG, 32'h0000_0001));
     ring.drain();
@@ -621,6 +629,8 @@ module ingress_packer_tb;
       ring.expect_read(p + 1, ERROR, 32'hFF, 32'h10, $sformatf("port %0d ERROR after the timeout", p));
       ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h1, $sformatf("port %0d RESTART_COUNT", p));
       ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS", p));
+      ring.write(p + 1, ERROR, 32'hEF);
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h10, $sformatf("port %0d ERROR after writing zero to its set bit", p));
       ring.write(p + 1, ERROR, 32'h10);
       ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after clearing", p));
     end
@@ -695,6 +705,7 @@ module ingress_packer_tb;
     // Credits during reset and up to cycle r+2 must be refused
     @(negedge clk_core);
     decoder.stray_credits_in_reset = 1;
+    scoreboard.forget_bus();
     core_rst_n <= 0;
     for (int p = 0; p < 4; p++) begin
       scoreboard.expect_realign(p);
@@ -890,14 +901,18 @@ module ingress_packer_tb;
     finish_traffic(4'hF);
   endtask
 
-  // Markers corrupted in lock, a lane that loses lock and a silent lane
+  // Markers corrupted in lock, lanes that lose lock, a silent lane, a stalled
+  // lane that overruns the others and lane numbers that are no permutation
   task automatic test_lock_loss();
     longint marker;
     logic [31:0] status;
+    int restarts;
     default_settings();
     permute_maps();
     interval = '{128, 128, 128, 128};
     silent_limit_of[0] = 48;
+    lock_config_of[1] = 32'h0000_2421;
+    lock_config_of[3] = 32'h0000_2361;
     skew_of = '{0, 1, 2, 0,  1, 0, 0, 3,  0, 0, 1, 1,  2, 0, 1, 0};
     bring_up(4'hF, 3000.0);
     wait_words(4'hF, 10, 3000.0, "traffic before corrupted markers");
@@ -913,6 +928,7 @@ module ingress_packer_tb;
     lanes[8].corrupt_columns.push_back(marker);
     lanes[8].corrupt_columns.push_back(marker + 128);
     wait_words(4'hF, 120, 4000.0, "traffic over corrupted markers");
+    settle();
     for (int p = 0; p < 4; p++) begin
       ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d RESTART_COUNT after corrupted markers", p));
       ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d REALIGN_COUNT after corrupted markers", p));
@@ -920,14 +936,23 @@ module ingress_packer_tb;
       ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after corrupted markers", p));
     end
 
-    // Four misses in a row drop lane 13's lock
+    // Port 3 misses three marker columns, its MISS_LIMIT, while lane 13
+    // stays locked under an UNLOCK_COUNT of 6
     scoreboard.expect_realign(3);
     marker = streams[3].marker_at_or_after(lanes[13].column + 4);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       lanes[13].corrupt_columns.push_back(marker + 128 * k);
     end
 
-    // Lane 3 goes silent past its SILENT_LIMIT
+    // Lane 5 drops lock after two misses, its UNLOCK_COUNT
+    scoreboard.expect_realign(1);
+    marker = streams[1].marker_at_or_after(lanes[5].column + 4);
+    for (int k = 0; k < 2; k++) begin
+      lanes[5].corrupt_columns.push_back(marker + 128 * k);
+    end
+
+    // Lane 3 goes silent past its SILENT_LIMIT of 48 cycles, long before the
+    // other lanes of port 0 could fill their FIFOs
     scoreboard.expect_realign(0);
     lanes[3].mute = 1;
     wait_ns(200.0);
@@ -935,22 +960,64 @@ module ingress_packer_tb;
     if (status[3] !== 1'b0) begin
       fail($sformatf("silent lane 3 still locked 200 ns into its silence (LOCK_STATUS 0x%02h)", status));
     end
+
+    // Lane 10 stalls under the default SILENT_LIMIT, so the other lanes of
+    // port 2 overrun their FIFOs. The words it lost while silent move its
+    // markers, so it later drops lock and the port acquires a second time.
+    scoreboard.expect_realign(2, 2);
+    lanes[10].mute = 1;
+    wait_ns(300.0);
+    lanes[10].mute = 0;
     lanes[3].mute = 0;
+    wait_resyncs(2, 3, 4000.0, "port 2 after its stalled lane lost lock");
     wait_words(4'hF, 40, 6000.0, "traffic after relock");
+    settle();
+
     ring.expect_read(1, ERROR, 32'hFF, 32'h0, "port 0 ERROR after a silent lane");
-    ring.write(1, SILENT_LIMIT, 32'd4096);
-    ring.expect_read(4, ERROR, 32'h7F, 32'h0, "port 3 ERROR after a lock loss");
-    for (int p = 0; p < 4; p += 3) begin
-      int restarts;
+    ring.expect_read(2, ERROR, 32'hFF, 32'h0, "port 1 ERROR after a lane lost lock");
+    ring.read(3, ERROR, status);
+    if (status[7:4] !== 4'h0 || status[2] !== 1'b0 || status[3:0] == 4'h0) begin
+      fail($sformatf("port 2 ERROR 0x%02h after lane 10 stalled, expected overruns of lanes 0, 1 or 3 only", status));
+    end
+    ring.expect_read(4, ERROR, 32'hFF, 32'h80, "port 3 ERROR after MISS_LIMIT missed marker columns");
+    ring.expect_read(4, RESTART_COUNT, 32'hFFFF, 32'h1, "port 3 RESTART_COUNT after MISS_LIMIT missed marker columns");
+    for (int p = 0; p < 3; p++) begin
       read_counter(p, RESTART_COUNT, restarts);
       if (restarts < 1) begin
-        fail($sformatf("port %0d RESTART_COUNT %0d after a lane lost lock", p, restarts));
+        fail($sformatf("port %0d RESTART_COUNT %0d after a lane fault", p, restarts));
       end
+    end
+    for (int p = 0; p < 4; p++) begin
       ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after relock", p));
+      if (scoreboard.resyncs[p] < 2) begin
+        fail($sformatf("port %0d did not acquire again after its lane fault", p));
+      end
     end
-    if (scoreboard.resyncs[0] < 2 || scoreboard.resyncs[3] < 2) begin
-      fail("ports 0 and 3 did not acquire again after losing lock");
+    ring.write(1, SILENT_LIMIT, 32'd4096);
+
+    // Two lanes of port 1 carry lane number 0, so no release may happen
+    for (int p = 1; p < 4; p++) begin
+      ring.write(p + 1, ERROR, 32'hFF);
     end
+    enabled_mask = 4'hD;
+    enable_ports(enabled_mask);
+    wait_ns(100.0);
+    lanes[5].logical = lanes[4].logical;
+    enabled_mask = 4'hF;
+    enable_ports(enabled_mask);
+    wait_ns(3.0 * 128.0 * LANE_PERIOD_PS * 1.0e-3);
+    settle();
+    ring.expect_read(2, ERROR, 32'hFF, 32'h40, "port 1 ERROR with a lane number twice");
+    ring.expect_read(2, LOCK_STATUS, 32'h1F, 32'h0F, "port 1 LOCK_STATUS with a lane number twice");
+
+    scoreboard.expect_realign(1);
+    enabled_mask = 4'hD;
+    enable_ports(enabled_mask);
+    wait_ns(100.0);
+    lanes[5].logical = logical_of[5];
+    enabled_mask = 4'hF;
+    enable_ports(enabled_mask);
+    wait_words(4'hF, 30, 3000.0, "traffic with the lane numbers restored");
     finish_traffic(4'hF);
   endtask
 

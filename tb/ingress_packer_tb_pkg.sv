@@ -172,9 +172,24 @@ package ingress_packer_tb_pkg;
       this.ppm = 0.0;
       this.gap_percent = 0;
       this.gap_seed = 1;
+      this.cycle = 0;
+      this.slip_words = 0;
+      this.slip_marker = 0;
+      this.mute = 0;
       this.stop_after = -1;
-      this.last_marker_column = -1;
+      this.in_reset = 0;
       this.release_column = -1;
+      this.edge_count = 0;
+      this.start_fs = 0;
+      this.phase_fs = 0;
+      this.phase_target_fs = 0;
+      this.phase_step_fs = 0;
+      this.last_marker_fs = 0;
+      this.last_marker_column = -1;
+      for (int i = 0; i < 16384; i++) begin
+        word_column[i] = -1;
+        word_arrival_fs[i] = 0;
+      end
       set_rate(0.0);
     endfunction
 

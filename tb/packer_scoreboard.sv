@@ -28,7 +28,16 @@ module packer_scoreboard (
 
   initial begin
     for (int p = 0; p < 4; p++) begin
+      synced[p] = 0;
+      next_column[p] = 0;
+      segment_start[p] = 0;
+      aligned_marker[p] = 0;
       resync_allowed[p] = 1;
+      drops_allowed[p] = 0;
+      dropped_words[p] = 0;
+      resyncs[p] = 0;
+      words[p] = 0;
+      last_word_cycle[p] = 0;
     end
   end
 
@@ -178,14 +187,30 @@ module packer_scoreboard (
     next_column[port] = column;
   endfunction
 
+  // The bus holds its last word while out_valid is low
+  logic [1:0]    held_port;
+  logic [1023:0] held_data;
+  bit            holding = 0;
+
   always @(posedge clk_core) begin
     cycle = cycle + 1;
     if (enabled && out_valid === 1'b1) begin
       check_word(int'(out_port), out_data);
       words[out_port]++;
       last_word_cycle[out_port] = cycle;
+      held_port = out_port;
+      held_data = out_data;
+      holding = 1;
+    end else if (enabled && holding && (out_port !== held_port || out_data !== held_data)) begin
+      fail($sformatf("out_port or out_data changed in cycle %0d with out_valid low", cycle));
+      holding = 0;
     end
   end
+
+  // A core reset clears the output register
+  function automatic void forget_bus();
+    holding = 0;
+  endfunction
 
   // Test hooks
   function automatic void expect_realign(int port, int count = 1);

@@ -46,7 +46,6 @@ module ring_master (
   logic [31:0] read_value[int];
   bit          answered[int];
   bit          lost[int];
-  longint      answer_cycle[int];
 
   bit trace = 0;
 
@@ -148,7 +147,6 @@ module ring_master (
                        packet.write ? "write" : "read", packet.addr, ring_out_data, packet.cycle));
       end
       read_value[packet.tag] = ring_out_data;
-      answer_cycle[packet.tag] = cycle;
       answered[packet.tag] = 1;
     end
     if (checking && !matched && ring_out_valid === 1'b1) begin
@@ -198,10 +196,6 @@ module ring_master (
       fail($sformatf("%s: node %0d register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h",
                      what, node, addr, data, value, mask));
     end
-  endtask
-
-  task automatic idle(int cycles);
-    repeat (cycles) @(posedge ring_clk);
   endtask
 
   task automatic drain();
