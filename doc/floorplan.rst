@@ -10,7 +10,7 @@ southwest corner where ``clk_core`` and the ring enter. Everything here is
 derived by ``flow/ingress_packer/floorplan.py`` from the size of the
 partition's abstract, so a new partition size gives a new outline without
 hand edits. The figures below are for the partition as it is now,
-103.248 x 76.140 um.
+103.248 x 86.940 um.
 
 Outline
 -------
@@ -54,7 +54,7 @@ on the top's. That moves the west column to 20.23 um and makes every channel
 Bus strip
 ---------
 
-The strip above the partitions is 158.49 - 1.08 - 77.292 = 80.1 um high. Each
+The strip above the partitions is 158.49 - 1.08 - 88.092 = 69.3 um high. Each
 side of the cluster carries one 1024-bit bus on the horizontal layers M4
 (0.048 um pitch) and M6 (0.064 um pitch), that is 20.8 + 15.6 = 36.5 tracks
 per um of height. We give the bus at most half of them, so the strip must be
@@ -62,12 +62,17 @@ at least 1024 / (0.5 x 36.5) = 56.2 um high. The 3:1 outline gives more than
 that, so the outline is set by the aspect ratio and not by the bus.
 
 The write bus runs below the cluster, where the partitions' ``pack_data`` pins
-come up at 0.096 um pitch. The cluster therefore sits high in the strip, with
-20 rows (5.4 um) between its top and the core's top edge for the output
-registers. That leaves a band of 46.7 um under it, about 1700 M4 and M6
-tracks, for the bus. With the cluster at mid-height the band was 27 um and
-the trial global route overflowed by about 4000 tracks, all horizontal, in
-the band under the cluster. At 46.7 um it overflows by a few tens.
+come up at 0.096 um pitch, and over the slices only M6 is free for it. The
+cluster therefore sits high in the strip, with 8 rows (2.16 um) between its
+top and the core's top edge. The output registers sit in the channels beside
+the slices' read data pins. That leaves a band of 39.2 um under the cluster,
+about 1430 M4 and M6 tracks, for the bus, and the top's M6 straps are twice as
+far apart as the partition's (10.8 um) to keep M6 for it. A trial global
+route after placement shows why this matters. With a band of 27 um (the
+cluster at mid-height) it overflowed by about 4000 tracks, all horizontal and
+all under the cluster. With the band at 36 um and the straps at 5.4 um it
+overflowed by about 1500, and in the layout described here by about 90, none
+of them near the cluster.
 
 The strip's lowest eight rows (2.16 um) are kept for the clock trunk: global
 placement keeps out of them, while repair buffers may still land there.
@@ -133,19 +138,19 @@ ports' logic may share the column.
 Power grid
 ----------
 
-The top's grid has the M1 and M2 rails and M5 and M6 straps (5.4 um pitch) in
-the strip, the channels and the west column. M7 straps (0.544 um wide, 10.8 um
-pitch) run over the whole die and pick up the partitions' M6 power pins, which
-is the only connection to the partitions. M8 and M9 carry power only, from a
-bump grid of 40 um pitch with its first bump at (20, 20) um. Each bump row
-has an M8 pair and each bump column an M9 pair of 1.6 um straps, 1 um apart,
-VDD first, centred on the bump line. A VDD bump lands on the VDD strap of its
-pair and a VSS bump on the VSS strap. The slices' M4 power pins join the M5
-straps that cross them.
+The top's grid has the M1 and M2 rails, M5 straps (5.4 um pitch) and M6 straps
+(10.8 um pitch) in the strip, the channels and the west column. M7 straps
+(0.544 um wide, 10.8 um pitch) run over the whole die and pick up the
+partitions' M6 power pins, which is the only connection to the partitions. M8
+and M9 carry power only, from a bump grid of 40 um pitch with its first bump
+at (20, 20) um. Each bump row has an M8 pair and each bump column an M9 pair
+of 1.6 um straps, 1 um apart, VDD first, centred on the bump line. A VDD bump
+lands on the VDD strap of its pair and a VSS bump on the VSS strap. The
+slices' M4 power pins join the M5 straps that cross them.
 
 Two via rules differ from the kit's LEF. The deck wants 45 nm between V6 cuts
 where the LEF allows 34, so M6 to M7 vias have a cut pitch of 0.34 x 0.08 um.
 M8 to M9 vias have a cut pitch of 0.114 um, without which the GDS fails its
 wire check. The platform gives M8 and M9 no resistance, which stops the drop
-analysis, so the grid sets them to 8.4e-3 and 8.9e-3 (the extraction rules'
-values).
+analysis, so the grid sets them to 8.4e-3 and 8.9e-3 kohm per um (the
+extraction rules' values).

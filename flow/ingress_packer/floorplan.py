@@ -31,9 +31,9 @@ BUS_WIRES = 1024
 BUS_TRACK_SHARE = 0.5
 
 # Slice cluster, high in the strip: the write bus runs below it, and the
-# output registers need only a few rows between it and the north pins.
+# output registers sit in the channels beside the slices' read data pins.
 SLICES = 16
-OUTPUT_ROWS = 20
+OUTPUT_ROWS = 8
 SHARED_CHANNEL = 200 * SITE
 OUTER_CHANNEL = 100 * SITE
 CONTROL_SPAN = 1.6

@@ -82,6 +82,6 @@ $(IP)/place/done: $(IP)/place.inputs
 picture-ingress_packer: $(IP)/place.png
 
 $(IP)/place.png: $(IP)/place/done $(IP_FLOW)/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(ip_flow) run OPENROAD_EXE=$(or $(LAYOUT_VIEWER),openroad) \
+	QT_QPA_PLATFORM=offscreen $(ip_flow) run OPENROAD_EXE=$(LAYOUT_VIEWER) \
 		RUN_SCRIPT=$(CURDIR)/$(IP_FLOW)/picture.tcl RUN_LOG_NAME_STEM=picture \
 		PICTURE_DEF=$(abspath $(IP))/placed.def PICTURE_FILE=$(abspath $@)
