@@ -1,12 +1,13 @@
 # Synthesis of one level at the slow corner
 
 lassign $argv top source_list sdc_file out_dir threads sdc_dir
+set macro_views [lrange $argv 6 end]
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 # Slow corner libraries, every threshold voltage
-# The first file sets the units (ps, fF), and the macro view comes last.
+# The first file sets the units (ps, fF), and the macro views come last.
 foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
@@ -14,13 +15,27 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeregfile_128x64.lef
+
+# Macros and hardened blocks
+# Each cell of a macro's Liberty view stays a box in the netlist.
+set boxes {}
+foreach view $macro_views {
+    if {[file extension $view] eq ".lef"} {
+        read_lef $view
+        continue
+    }
+    read_liberty $view
+    set view_file [open $view]
+    foreach {match cell} [regexp -all -inline {\mcell\s*\(\s*"?([A-Za-z_][A-Za-z0-9_]*)"?\s*\)} [read $view_file]] {
+        lappend boxes $cell
+    }
+    close $view_file
+}
 
 # Cells left out
 # Flops without a scan twin (DFFHQx4, DFFLQx4, the set/reset flop) and latches
@@ -32,11 +47,15 @@ set_dont_use {
     SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
 }
 
-# Sources, with the lane FIFO macro as a box
+# Sources
 set list_file [open $source_list]
 set sources [split [string trim [read $list_file]]]
 close $list_file
-read_rtl -top $top -blackbox fakeregfile_128x64 {*}$sources
+set box_options {}
+foreach box [lsort -unique $boxes] {
+    lappend box_options -blackbox $box
+}
+read_rtl -top $top {*}$box_options {*}$sources
 
 # Registers
 # Registers keep their names and polarity, constant and equal ones included,
