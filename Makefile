@@ -1,0 +1,197 @@
+# ingress_packer implementation flow
+#
+# Each stage keeps its database in build/<level>/ and reruns only when the
+# content of its inputs changes: a stage's .inputs file holds their hashes and
+# is rewritten only when one differs, so make's date test follows content.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD  := build
+PYTHON ?= python3
+LAYOUT_VIEWER ?= openroad
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+.PHONY: FORCE
+FORCE:
+
+# $(call content_stamp,files,settings): the recipe of a stage's .inputs file
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Start and end of a stage's recipe, for its run time
+start_clock = @date +%s > $(1)/start
+stop_clock  = @echo "$$(( $$(date +%s) - $$(cat $(1)/start) )) s" > $(1)/runtime.txt
+
+CI_STEPS :=
+
+# ---------------------------------------------------------------------------
+# port_deskew
+
+PD         := $(BUILD)/port_deskew
+PD_RTL     := rtl/ipk_pkg.sv $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/port_deskew/*.sv))
+PD_FUNC    := constraints/port_deskew.func.sdc
+PD_FLOW    := flow/port_deskew
+PD_RESULTS := $(PD)/flow/results/asap7/port_deskew/base
+PD_REPORTS := $(PD)/flow/reports/asap7/port_deskew/base
+PD_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+              $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+PD_MACROS  := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+              $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+PD_SCAN_OUTPUTS := scan_out_core scan_out_rx scan_out_ring
+PD_CLOCKS  := clk_core rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 ring_clk scan_clk
+PD_RESETS  := core_reset=1 ring_reset=1 rx_rst_n_0=0 rx_rst_n_1=0 rx_rst_n_2=0 rx_rst_n_3=0
+
+pd_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(PD_FLOW)/config.mk PROJECT_DIR=$(CURDIR) \
+	LEVEL_BUILD=$(abspath $(PD)) WORK_HOME=$(abspath $(PD))/flow \
+	NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+	-o $(abspath $(PD_RESULTS))/1_2_yosys.v -o $(abspath $(PD_RESULTS))/1_2_yosys.sdc
+
+.PHONY: synth-port_deskew floorplan-port_deskew place-port_deskew views-port_deskew \
+	check-port_deskew eqcheck-port_deskew early-port_deskew picture-port_deskew congestion-port_deskew
+
+synth-port_deskew: $(PD)/synth/done
+floorplan-port_deskew: $(PD)/floorplan/done
+place-port_deskew: $(PD)/place/done
+
+# Synthesis
+$(PD)/synth.inputs: FORCE
+	$(call content_stamp,$(PD_RTL) $(PD_FUNC) $(PD_MACROS) $(SYNTHESIS_SCRIPT) tools/tools.mk,$(THREADS))
+
+$(PD)/synth/done: $(PD)/synth.inputs
+	@rm -rf $(PD)/synth && mkdir -p $(PD)/synth
+	$(call start_clock,$(PD)/synth)
+	printf '%s\n' $(PD_RTL) > $(PD)/synth/sources.f
+	$(call synthesize,port_deskew,$(PD)/synth/sources.f,$(PD_FUNC),$(PD)/synth,$(PD_MACROS)) \
+		> $(PD)/synth/synth.log 2>&1
+	cp $(PD)/synth/port_deskew.v $(PD)/synth.v
+	mkdir -p $(PD_RESULTS)
+	cp $(PD)/synth/port_deskew.v $(PD_RESULTS)/1_2_yosys.v
+	cp $(PD_FUNC) $(PD_RESULTS)/1_2_yosys.sdc
+	$(pd_flow) do-1_synth
+	cp $(PD_RESULTS)/1_synth.odb $(PD)/synth.odb
+	$(call stop_clock,$(PD)/synth)
+	@touch $@
+
+# Floorplan, power grid and scan swap
+$(PD)/floorplan.inputs: FORCE $(PD)/synth/done
+	$(call content_stamp,$(PD)/synth.v $(PD_FUNC) $(PD_FLOW)/config.mk $(PD_FLOW)/floorplan.py \
+		$(PD_FLOW)/pdn.tcl $(PD_FLOW)/scan_swap.tcl,$(THREADS))
+
+$(PD)/floorplan/done: $(PD)/floorplan.inputs
+	@rm -rf $(PD)/floorplan && mkdir -p $(PD)/floorplan
+	$(call start_clock,$(PD)/floorplan)
+	$(PYTHON) $(PD_FLOW)/floorplan.py --netlist $(PD)/synth.v --lef $(PD_LEFS) --out $(PD)/floorplan
+	$(pd_flow) do-floorplan
+	cp $(PD_RESULTS)/2_floorplan.odb $(PD)/floorplan.odb
+	$(call stop_clock,$(PD)/floorplan)
+	@touch $@
+
+# Global placement, scan stitch, repair and legalization
+$(PD)/place.inputs: FORCE $(PD)/floorplan/done
+	$(call content_stamp,$(PD)/floorplan.odb $(PD_FLOW)/config.mk $(PD_FLOW)/scan_stitch.tcl \
+		$(PD_FLOW)/place_repair.tcl $(PD_FLOW)/export.tcl,$(THREADS))
+
+$(PD)/place/done: $(PD)/place.inputs
+	@rm -rf $(PD)/place && mkdir -p $(PD)/place
+	$(call start_clock,$(PD)/place)
+	$(pd_flow) do-place
+	cp $(PD_RESULTS)/3_place.odb $(PD)/placed.odb
+	cp $(PD_REPORTS)/scan_chains.txt $(PD)/place/scan_chains.txt
+	$(pd_flow) run RUN_SCRIPT=$(CURDIR)/$(PD_FLOW)/export.tcl RUN_LOG_NAME_STEM=export
+	$(call stop_clock,$(PD)/place)
+	@touch $@
+
+# Timing views and abstract for the top, one corner a session
+views-port_deskew: $(PD)/views/done
+
+$(PD)/views.inputs: FORCE $(PD)/place/done
+	$(call content_stamp,$(PD)/placed.odb $(PD_FLOW)/views.tcl $(PD_FUNC),)
+
+$(PD)/views/done: $(PD)/views.inputs
+	@rm -rf $(PD)/views && mkdir -p $(PD)/views
+	$(call start_clock,$(PD)/views)
+	for corner in slow fast; do \
+		$(pd_flow) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/$(PD_FLOW)/views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner; \
+	done
+	$(call stop_clock,$(PD)/views)
+	@touch $@
+
+# Trial global route of the placement, for its congestion map
+congestion-port_deskew: $(PD)/place/done
+	$(pd_flow) run RUN_SCRIPT=$(CURDIR)/$(PD_FLOW)/congestion.tcl RUN_LOG_NAME_STEM=congestion \
+		| tee $(PD)/place/congestion.log
+
+# Picture of the placement
+picture-port_deskew: $(PD)/place.png
+
+$(PD)/place.png: $(PD)/place/done $(PD_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(pd_flow) run OPENROAD_EXE=$(LAYOUT_VIEWER) \
+		RUN_SCRIPT=$(CURDIR)/$(PD_FLOW)/picture.tcl RUN_LOG_NAME_STEM=picture \
+		PICTURE_DEF=$(abspath $(PD)/placed.def) PICTURE_FILE=$(abspath $@)
+
+# Flow checks, and the floorplan and scan targets, on the placed design
+check-port_deskew: $(PD)/place/done
+	$(pd_flow) run RUN_SCRIPT=$(CURDIR)/$(PD_FLOW)/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks
+	$(PYTHON) flow/check_floorplan.py --def $(PD)/placed.def --netlist $(PD)/synth.v \
+		--config $(PD_FLOW)/config.mk --lef $(PD_LEFS)
+
+# Equivalence of the synthesized and of the placed netlist against the RTL
+eqcheck-port_deskew: $(PD)/eqcheck/synth.pass $(PD)/eqcheck/place.pass
+
+$(PD)/eqcheck/reference.v: $(PD)/synth/done
+	mkdir -p $(PD)/eqcheck
+	$(call equivalence_reference,port_deskew,$(PD)/synth/sources.f,$@,$(PD_SCAN_OUTPUTS),fakeregfile_128x64) \
+		> $(PD)/eqcheck/reference.log 2>&1
+
+$(PD)/eqcheck/synth.pass: $(PD)/eqcheck/reference.v
+	$(call pd_equivalence,synth,$(PD)/synth.v)
+
+$(PD)/eqcheck/place.pass: $(PD)/eqcheck/reference.v $(PD)/place/done
+	$(call pd_equivalence,place,$(PD)/placed.v)
+
+define pd_equivalence
+	@date +%s > $(PD)/eqcheck/$(1).start
+	$(call equivalence_job,$(PD)/eqcheck/$(1),$(PD)/eqcheck/reference.v,$(2),$(PD)/synth/stages,port_deskew,$(PD_CLOCKS),scan_en=0,$(PD_RESETS),$(PD_SCAN_OUTPUTS))
+	$(call equivalence,$(PD)/eqcheck/$(1)) > $(abspath $(PD))/eqcheck/$(1).log 2>&1
+	@echo "$$(( $$(date +%s) - $$(cat $(PD)/eqcheck/$(1).start) )) s" > $(PD)/eqcheck/$(1).runtime
+	@touch $(PD)/eqcheck/$(1).pass
+endef
+
+# Sign-off's early checks on the placed layout, and its design and bench checks
+early-port_deskew: $(PD)/place/done
+	signoff run signoff/port_deskew.toml --early $(PD)/placed.def
+
+signoff-ci-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+CI_STEPS += signoff-ci-port_deskew signoff-ci-ingress_packer \
+	place-port_deskew check-port_deskew eqcheck-port_deskew early-port_deskew
+
+# ---------------------------------------------------------------------------
+# Other levels and the model
+
+-include flow/*/targets.mk
+-include model/model.mk
+
+# CI
+# Every step runs, each reports one line, and make ci fails if any step failed.
+.PHONY: ci
+ci:
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then echo "ci: PASS $$step"; \
+		else echo "ci: FAIL $$step"; failed=1; fi; \
+	done; \
+	exit $$failed

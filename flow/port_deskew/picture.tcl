@@ -1,0 +1,11 @@
+# Picture of the placed partition, without the power grid
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_FILE)
