@@ -130,6 +130,7 @@ module ingress_packer_tb;
 
   packer_scoreboard scoreboard (
     .clk_core   (clk_core),
+    .core_rst_n (core_rst_n),
     .out_valid  (out_valid),
     .out_port   (out_port),
     .out_data   (out_data)
@@ -705,7 +706,6 @@ module ingress_packer_tb;
     // Credits during reset and up to cycle r+2 must be refused
     @(negedge clk_core);
     decoder.stray_credits_in_reset = 1;
-    scoreboard.forget_bus();
     core_rst_n <= 0;
     for (int p = 0; p < 4; p++) begin
       scoreboard.expect_realign(p);
@@ -1298,6 +1298,8 @@ module ingress_packer_tb;
   // Sustained traffic at line rate, with the figure timed by marker arrivals
   task automatic test_workload();
     real lowest;
+    real sustained_from_ns;
+    real sustained_to_ns;
     default_settings();
     permute_maps();
     interval = '{256, 256, 256, 256};
@@ -1305,7 +1307,9 @@ module ingress_packer_tb;
     skew_of = '{0, 7, 3, 12,  20, 0, 5, 9,  1, 2, 30, 0,  4, 0, 16, 8};
     decoder.latency_max = 2;
     bring_up(4'hF, 3000.0);
-    wait_words(4'hF, 400, 10000.0, "sustained traffic");
+    sustained_from_ns = $realtime;
+    wait_words(4'hF, 1600, 12000.0, "sustained traffic");
+    sustained_to_ns = $realtime;
     finish_traffic(4'hF);
 
     lowest = 1.0e9;
@@ -1332,6 +1336,8 @@ module ingress_packer_tb;
       end
     end
     $display("FIGURE port_gbps %0.5f", lowest);
+    $display("FIGURE sustained_from_ns %0.1f", sustained_from_ns);
+    $display("FIGURE sustained_to_ns %0.1f", sustained_to_ns);
     if (lowest < 212.5) begin
       fail($sformatf("port_gbps %0.5f below 212.5", lowest));
     end

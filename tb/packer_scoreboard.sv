@@ -2,6 +2,7 @@
 
 module packer_scoreboard (
   input  logic          clk_core,
+  input  logic          core_rst_n,
   input  logic          out_valid,
   input  logic [1:0]    out_port,
   input  logic [1023:0] out_data
@@ -187,7 +188,8 @@ module packer_scoreboard (
     next_column[port] = column;
   endfunction
 
-  // The bus holds its last word while out_valid is low
+  // The bus holds its last word while out_valid is low, and a core reset
+  // may clear it
   logic [1:0]    held_port;
   logic [1023:0] held_data;
   bit            holding = 0;
@@ -201,16 +203,15 @@ module packer_scoreboard (
       held_port = out_port;
       held_data = out_data;
       holding = 1;
+    end else if (core_rst_n !== 1'b1) begin
+      holding = 0;
     end else if (enabled && holding && (out_port !== held_port || out_data !== held_data)) begin
       fail($sformatf("out_port or out_data changed in cycle %0d with out_valid low", cycle));
       holding = 0;
     end
   end
 
-  // A core reset clears the output register
-  function automatic void forget_bus();
-    holding = 0;
-  endfunction
+
 
   // Test hooks
   function automatic void expect_realign(int port, int count = 1);
