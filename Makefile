@@ -20,6 +20,7 @@ include tools/tools.mk
 FORCE:
 
 # $(call content_stamp,files,settings): the recipe of a stage's .inputs file
+# The thread count is left out of the settings: results do not depend on it.
 define content_stamp
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
@@ -66,7 +67,7 @@ place-port_deskew: $(PD)/place/done
 
 # Synthesis
 $(PD)/synth.inputs: FORCE
-	$(call content_stamp,$(PD_RTL) $(PD_FUNC) $(PD_MACROS) $(SYNTHESIS_SCRIPT) tools/tools.mk,$(THREADS))
+	$(call content_stamp,$(PD_RTL) $(PD_FUNC) $(PD_MACROS) $(SYNTHESIS_SCRIPT) tools/tools.mk,)
 
 $(PD)/synth/done: $(PD)/synth.inputs
 	@rm -rf $(PD)/synth && mkdir -p $(PD)/synth
@@ -86,7 +87,7 @@ $(PD)/synth/done: $(PD)/synth.inputs
 # Floorplan, power grid and scan swap
 $(PD)/floorplan.inputs: FORCE $(PD)/synth/done
 	$(call content_stamp,$(PD)/synth.v $(PD_FUNC) $(PD_FLOW)/config.mk $(PD_FLOW)/floorplan.py \
-		$(PD_FLOW)/pdn.tcl $(PD_FLOW)/scan_swap.tcl,$(THREADS))
+		$(PD_FLOW)/pdn.tcl $(PD_FLOW)/scan_swap.tcl,)
 
 $(PD)/floorplan/done: $(PD)/floorplan.inputs
 	@rm -rf $(PD)/floorplan && mkdir -p $(PD)/floorplan
@@ -100,7 +101,7 @@ $(PD)/floorplan/done: $(PD)/floorplan.inputs
 # Global placement, scan stitch, repair and legalization
 $(PD)/place.inputs: FORCE $(PD)/floorplan/done
 	$(call content_stamp,$(PD)/floorplan.odb $(PD_FLOW)/config.mk $(PD_FLOW)/scan_stitch.tcl \
-		$(PD_FLOW)/place_repair.tcl $(PD_FLOW)/export.tcl,$(THREADS))
+		$(PD_FLOW)/place_repair.tcl $(PD_FLOW)/export.tcl,)
 
 $(PD)/place/done: $(PD)/place.inputs
 	@rm -rf $(PD)/place && mkdir -p $(PD)/place
