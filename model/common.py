@@ -33,3 +33,7 @@ class Settings:
     # place as a hit and moves its reference there. Without this a single
     # word slip costs lane lock after unlock_count periods.
     lane_tracks_drift: bool = True
+    # A lane realigned within drift_limit columns of the marker column
+    # counts as present for the miss count. Without this, miss_limit
+    # periods in a row with a realignment restart the port.
+    realign_is_hit: bool = True

@@ -41,6 +41,7 @@ class Deskew:
         self.flags = [None] * LANES
         self.held = [False] * LANES
         self.catch_up = [0] * LANES
+        self.present = [True] * LANES
         self.read = None
         self.data = [0] * LANES
         self.count = 0
@@ -144,6 +145,7 @@ class Deskew:
             self.flags = [None] * LANES
             self.state = LOCKED
             self.count = 1
+            self.present = [True] * LANES
             if self._issue(visible, [True] * LANES, 1, True):
                 self.count = 2
             return
@@ -202,15 +204,22 @@ class Deskew:
             if self._issue(visible, reading, self.count, self.count != 0):
                 self.count = (self.count + 1) % interval
 
-        # marker column hit or miss
-        if previous is not None and previous.count == 0:
-            if all(captured):
-                self.misses = 0
-            else:
-                self.misses += 1
-                if self.misses >= self.settings.miss_limit:
-                    self._enter_restart("marker misses")
-                    return
+        # marker period hit or miss
+        if previous is not None and previous.count is not None:
+            tracked = self.settings.realign_is_hit
+            for lane, flag in enumerate(captured):
+                if flag and (tracked or previous.count == 0):
+                    self.present[lane] = True
+            if previous.count == (limit if tracked else 0):
+                hit = all(self.present)
+                self.present = [False] * LANES
+                if hit:
+                    self.misses = 0
+                else:
+                    self.misses += 1
+                    if self.misses >= self.settings.miss_limit:
+                        self._enter_restart("marker misses")
+                        return
         for lane, flag in enumerate(captured):
             if flag and flag.count is not None:
                 self.flags[lane] = flag

@@ -143,3 +143,19 @@ def test_gearbox_drops_whole_words():
     words = [gearbox.edge(None, slot=True) for _ in range(GEARBOX_DEPTH + 1)]
     assert words == [pack(columns[4 * i:4 * i + 4]) for i in range(GEARBOX_DEPTH + 1)]
     assert not gearbox.valid
+
+
+@pytest.mark.parametrize("tracked", [True, False])
+def test_realignments_in_a_row_are_not_misses(tracked):
+    # one slip in each of five periods, alternating in direction
+    def slipped(streams):
+        for n, period in enumerate(range(6, 11)):
+            streams[3] = slip(streams[3], period * INTERVAL + 100, 1 if n % 2 == 0 else -1)
+
+    settings = Settings(marker_interval=INTERVAL, realign_is_hit=tracked)
+    packer, words, expected = run(5000, periods=16, edit=slipped, settings=settings)
+    deskew = packer.ports[0].deskew
+    if tracked:
+        assert deskew.realigns == 5 and deskew.restarts == 0
+    else:
+        assert "marker misses" in deskew.errors
