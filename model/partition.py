@@ -72,6 +72,10 @@ class Partition:
         return self.gearbox.valid
 
     @property
+    def pack_data(self):
+        return self.gearbox.output
+
+    @property
     def lane_lock(self):
         return [lane.locked for lane in self.lanes]
 

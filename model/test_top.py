@@ -11,6 +11,8 @@ class StubPartition:
         self.words = deque(words)
         self.slots = []
         self.lane_lock = [True] * 4
+        self.pack_valid = False
+        self.pack_data = None
 
     def edge(self, cycle, pack_slot, core_restart=False):
         if pack_slot:
@@ -100,3 +102,32 @@ def test_no_word_without_credit_after_reset():
     bus = run(packer, 20)
     assert not any(v for v, _, _ in bus)
     assert packer.credits == [0, 0, 0, 0]
+
+
+def test_closed_gate_writes_no_stale_word(monkeypatch):
+    # Fill the output FIFO and the gearbox with no credits, turn the port
+    # off, then return credits. A word held in pack_data across the closed
+    # gate must not be written again.
+    from model.common import Settings
+    from model.partition import Partition
+    from model.stimulus import Driver, lane_streams, payload_columns
+
+    def run_port(clear_on_restart):
+        if not clear_on_restart:
+            edge = Partition.edge
+            monkeypatch.setattr(Partition, "edge",
+                                lambda self, cycle, slot, restart=False: edge(self, cycle, slot, False))
+        packer = IngressPacker(Settings(marker_interval=64))
+        columns = payload_columns(0, 30, 64)
+        driver = Driver(packer, {0: lane_streams(columns, 64)})
+        driver.run(1200, credits=lambda cycle: (0, 0, 0, 0))
+        packer.port_enable[0] = False
+        driver.run(20, credits=lambda cycle: (0, 0, 0, 0))
+        driver.run(200)
+        monkeypatch.undo()
+        return driver.words(0)
+
+    words = run_port(True)
+    assert len(words) == len(set(words)) == OUTPUT_FIFO_DEPTH
+    stale = run_port(False)
+    assert len(stale) > len(set(stale))

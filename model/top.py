@@ -58,9 +58,14 @@ class IngressPacker:
         slot = self.cycle % PORTS
         for port, partition in enumerate(self.ports):
             restart = self._gate(port)
-            if not self.gate_open(port):
-                continue
             pack_slot = slot == port and room[port] and not self.core_reset
+
+            # A partition behind a closed gate holds pack_valid and pack_data,
+            # and the top writes whatever it holds.
+            if not self.gate_open(port):
+                if pack_slot and partition.pack_valid:
+                    self.fifo[port].append(partition.pack_data)
+                continue
             word = partition.edge(self.cycle, pack_slot, restart or self.core_reset)
             if word is not None:
                 self.fifo[port].append(word)
