@@ -15,7 +15,8 @@ enter. The top holds the core clock root and its gate bank, the write calendar,
 the output FIFO of sixteen slice macros, the credit-gated read scheduler and
 the head of the register ring. Figures are at SS 0.63 V 100 C unless it says
 otherwise. Ports, registers and the cycle-level rules seen at them are given in
-the interface document (Interfaces).
+the interface document (Interfaces), and the placement of both levels in the
+floorplan document (Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ the interface document (Interfaces).
    * - level
      - module
      - instances
-     - own cells (estimate)
+     - own cells (plan)
      - macros
    * - top
      - ``ingress_packer``
@@ -54,11 +55,16 @@ lane clock, finds the lane's alignment markers and keeps ``lane_lock``. It
 writes each valid word, markers included, into its lane FIFO, one
 ``fakeregfile_128x64`` (``lane_fifo_ram``) written on ``rx_clk`` and read on
 ``clk_core``. The write pointer is 8 bits (7 address bits and a wrap bit) and
-crosses to the core as a Gray code. The writer compares against the
-synchronized read pointer and raises an overrun when the FIFO is full. The four
-lanes of one port carry one far-end transmitter's word rate, so they differ
-only in phase (static skew up to 100 words, drift up to two words), while ports
-may differ by 200 ppm.
+crosses to the core as a Gray code.
+
+The writer does not see the read pointer itself. The core sends it a *free
+pointer* that trails the read pointer by 8 words and steps by at most one word
+a cycle. A hold or a realignment moves the read pointer back by up to five
+words, and a Gray pointer must only step forward, so the 8 words keep the free
+pointer clear of every rewind. The writer raises an overrun when its FIFO is
+full against the free pointer. The four lanes of one port carry one far-end
+transmitter's word rate, so they differ only in phase (static skew up to 100
+words, drift up to two words), while ports may differ by 200 ppm.
 
 Deskew and packing
 ~~~~~~~~~~~~~~~~~~
@@ -69,40 +75,54 @@ pointers and reads one word from each lane in the same cycle, a *column*. It
 aligns the four lanes on their marker column and then passes the payload
 columns on, as described under Deskew controller below. ``lane_crossbar`` is a
 registered 4x4 reorder that puts the physical lanes in logical order, using the
-lane numbers carried by the markers. Marker removal drops the marker column.
+lane numbers carried by the markers. ``marker_strip`` drops the marker column.
 ``gearbox`` packs four 256-bit columns into one 1024-bit word, the first column
-in the low bits, and keeps ``GEARBOX_DEPTH`` full words (set to 2 in
-``port_deskew`` itself and not overridden) ahead of its output register.
+in the low bits, and keeps ``GEARBOX_DEPTH`` full words ahead of its output
+register. ``GEARBOX_DEPTH`` is set to 3 in ``port_deskew`` itself and is never
+overridden, because the partition is hardened once.
 
 Top
 ~~~
 
-``write_calendar`` gives port ``p`` one write slot in every four cycles and
-keeps each port's write pointer and word count. The write bus is two chained
-1024-bit mux buses, ports 0 and 1 from the west and ports 3 and 2 from the
-east, meeting at the cluster. Only one port writes in a cycle. ``output_fifo``
-is sixteen ``slice_ram`` wrappers of ``fakeregfile_64x64``, one 64-bit slice of
-the word each, addressed ``{port, entry}`` with 16 entries per port. Both macro
-clocks are on the cluster's gated clock, and a word is readable in the cycle
-after its write. ``read_scheduler`` registers ``credit_return`` at the north
-edge, keeps a credit counter per port, grants one port per cycle round robin
-and drives the slice read address straight from the grant. The slice data goes
-straight to the output register at the north edge.
+``clock_root`` holds the scan muxes of ``clk_core`` and ``ring_clk``, the five
+regional gates, the reset synchronizers and the registers that enable the
+gates. ``write_calendar`` gives port ``p`` one write slot in every four cycles
+and keeps each port's write pointer and word count. The write bus is two
+chained 1024-bit mux buses, ports 0 and 1 from the west and ports 3 and 2 from
+the east, meeting at the cluster. Only one port writes in a cycle.
+``output_fifo`` is sixteen ``slice_ram`` wrappers of ``fakeregfile_64x64``, one
+64-bit slice of the word each, addressed ``{port, entry}`` with 16 entries per
+port. Both macro clocks are on the cluster's gated clock, and a word is
+readable in the cycle after its write. ``read_scheduler`` registers
+``credit_return`` at the north edge, keeps a credit counter per port, grants
+one port per cycle round robin and drives the slice read address straight from
+the grant. The slice data goes straight to the output register at the north
+edge.
 
 A word moves to the top only in its port's slot when the port's FIFO has room,
 and both sides advance on that cycle alone (Interfaces, Partition to top
 handshake). A partition therefore always knows whether its word was taken.
+The calendar registers ``pack_slot`` a cycle ahead of the slot, together with
+the bus selects and the write address, so the write path from a partition to
+the slices carries no decode.
 
 Register ring
 ~~~~~~~~~~~~~
 
-The ring runs on ``ring_clk`` from ``ring_in`` through the top node and the
-four partitions to ``ring_out``. A partition finds its address by its place on
-the ring, so the four copies stay identical. Settings live only in ring-domain
-registers. The lane and core logic take a new value through a synchronized
-change toggle, and the core logic reloads all settings at the end of each
-restart. Status is pushed into ring-domain copies. No ring access ever waits on
-a lane or core clock, which may be gated off.
+The ring runs on ``ring_clk`` from ``ring_in`` through the top node
+(``ring_head``) and the four partitions (``ring_node``) to ``ring_out``. A
+partition finds its address by its place on the ring, so the four copies stay
+identical. Settings live only in ring-domain registers. The lane and core
+logic take a new value through a synchronized change toggle, and the core
+logic reloads all settings at the end of each restart. Status is pushed into
+ring-domain copies: ``status_push`` counts the core's events, copies the
+counts and the last alignment into a snapshot and flips a toggle, and the
+ring side adds the snapshot to its registers and returns the toggle. A
+snapshot carries up to 255 events of each kind, far more than can happen in
+one round trip, so the counts are exact. The top's credit errors reach
+``TOP_ERROR`` through ``event_crossing``, a request and acknowledge handshake
+that merges the events arriving while a request is in flight. No ring access
+ever waits on a lane or core clock, which may be gated off.
 
 Sizes and margins
 -----------------
@@ -122,29 +142,39 @@ plan).
 Lane FIFO
 ~~~~~~~~~
 
-A lane that leads the others by 100 words holds them in its FIFO while it
-waits. Drift adds 2 words. Pointer synchronization (two flops and the Gray
-register) and the read pipeline (address, SRAM read, flag register) add about 6
-more, so a lane needs 100 + 2 + 6 = 108 of the macro's 128 words. The 20 spare
-words cover the writer's view of the read pointer, which lags by its own
-synchronization. The acquisition timeout of 104 column reads is the 100-word
-skew plus drift plus the two-read flag latency.
+A lane that leads the others holds its words in its FIFO while it waits. The
+most it holds is set by the acquisition timeout of 104 column reads, plus 3
+words of wander and synchronizer quantization and 3 words of read pipeline
+that the core already sees, plus the 2 or 3 words still in the write pointer's
+synchronizer. The pointer pipeline model reaches that fill, about 113 words
+(Protocol models, F5). The writer measures its fill against the free pointer,
+which adds the 8 words of rewind reserve, so an overrun needs more than
+113 + 8 = 121 of the macro's 128 words. Seven words are left for the writer's
+late view of a moving free pointer, which settles within a few ``rx_clk``
+cycles once a lane is held.
+
+The timeout itself is the largest lane offset plus one read: 100 words of
+skew, 2 of drift and 1 of synchronizer quantization give 103 reads between the
+first and the last marker, and the last flag is taken on the 104th. That
+leaves no margin (Protocol models, F3), so a skew beyond 100 words may fail to
+acquire.
 
 Output FIFO and buffering
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sixteen 64x64 macros hold 64 words of 1024 bits, which is 16 entries for each
 port. At 0.2075 words per cycle a port fills them in 16 / 0.2075 = 77 cycles
-without credits. The gearbox's two entries and its output register add 3 words,
-92 cycles in all. After that the gearbox drops whole words, so the lane FIFOs
-do not back up behind a credit stall. The same 77 cycles bound the decoder's
-credit loop at full rate.
+without credits. The gearbox's three entries and its output register add 4
+words, 96 cycles in all. After that the gearbox drops whole words, so the lane
+FIFOs do not back up behind a credit stall. The same 77 cycles bound the
+decoder's credit loop at full rate.
 
 Line rate does not depend on ``GEARBOX_DEPTH``, because a port completes a
 word at most every 4.82 cycles and has a slot every 4, so one entry and the
 output register keep up while credits flow. A depth of 1 to 3 moves only the
 credit pause absorbed before drops begin, from (16 + 2) / 0.2075 = 87 to
-(16 + 4) / 0.2075 = 96 cycles.
+(16 + 4) / 0.2075 = 96 cycles. We chose 3 because it brings the partition
+nearest its planned 24,000 cells.
 
 Credit latency
 ~~~~~~~~~~~~~~
@@ -158,14 +188,22 @@ cycle and four credits at once put the last word out after 6 cycles.
 Floorplan
 ---------
 
-The outline is 3:1, about 470 x 157 um. A 20 um west column holds the clock
-root, the gate bank, the reset synchronizers and the ring head. The four
-partitions, about 102 x 90 um each, stand against the south edge with 12 um
-channels between them, which takes 20 + 4 x 102 + 3 x 12 = 464 um. A few rows
-along the south edge hold the top's port buffers. A partition at 54%
-utilization gives 0.54 x (102 x 90 - 4 x 8.36 x 33.6) = 4,350 um2 of cells,
-about 0.18 um2 for each of its 24,000 cells (estimate, corrected at the first
-synthesis).
+The outline is 3:1. A west column holds the clock root, the gate bank, the
+reset synchronizers and the ring head. The four partitions stand against the
+south edge with channels of at most 12 um between them, and the bus strip above
+them carries the write bus to the slice cluster under the output pins. The
+floorplan generators (``flow/port_deskew/floorplan.py`` and
+``flow/ingress_packer/floorplan.py``) derive every size from the synthesized
+netlist and the partition's abstract, and the floorplan document gives the
+derivation with the present figures.
+
+A partition's width is set by its north edge. It carries 1,033 pins
+(``pack_data``, ``lane_lock`` and five control pins) on every other M5 track,
+0.096 um apart, which with 1 um at each corner needs a core 101.09 um wide.
+Its height is then chosen for the utilization target. Utilization is counted
+as the sign-off command counts it, standard cells, taps and macros over the
+core area, and the target is 54% after placement (50% to 56% is accepted by
+``scripts/channel_width.py``).
 
 Inside a partition the four lane macros sit near the middle with
 ``deskew_control`` between them, within 40 um of all address pins. The lane
@@ -175,15 +213,15 @@ crossbar and gearbox lie north toward the ``pack_data`` pins at the north edge.
 Bus strip
 ~~~~~~~~~
 
-The strip above the partitions is 157 - 90 - 2 = 65 um high. Its horizontal
-layers give 65 / 0.048 = 1354 tracks on M4 and 65 / 0.064 = 1015 tracks on M6
-(the kit's pitches), 2369 in all. Each half of the write bus needs 1024 wires,
-and because the halves meet at the cluster no cross-section carries more, so
-the bus takes 43% of the tracks. The rest is left for power straps, the clock
-trunk and local routes. The sixteen slice macros sit at the middle of the strip
-in slice order under the ``out_data`` pins, paired back to back so that their
-pins face shared channels, and the output and ``credit_return`` registers sit
-on the north edge above them.
+Each half of the write bus needs 1024 wires on the horizontal layers M4 (0.048
+um pitch) and M6 (0.064 um pitch), 36.5 tracks per um of height, and because
+the halves meet at the cluster no cross-section carries more. Given at most
+half of the tracks, the bus needs a strip at least 1024 / (0.5 x 36.5) = 56.2
+um high. The rest is left for power straps, the clock trunk and local routes.
+The sixteen slice macros sit in the strip in slice order under the
+``out_data`` pins, paired back to back so that their pins face shared
+channels, and the output and ``credit_return`` registers sit on the north edge
+above them.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -192,10 +230,10 @@ Partitions route signals on M1 to M6 and bring power pins out on M6. The top
 routes on M1 to M7 and crosses the partitions on M7 only. M8 and M9 carry only
 power, from a bump grid on M9 at 40 um pitch. The static drop limit of 3% per
 rail is shared as 0.6% inside a partition and 2.4% at the top, because the
-drops add. A 102 x 90 um partition lies under about six bumps of the 40 um
-grid, so its current travels only a short way from its M6 pins, while the top's
-grid carries the whole block's current down from the bumps. For IR analysis
-each ``fakeregfile_128x64`` draws 3 mW (12 mW a partition) and each
+drops add. A partition about 103 x 87 um lies under five or six bumps of the
+40 um grid, so its current travels only a short way from its M6 pins, while
+the top's grid carries the whole block's current down from the bumps. For IR
+analysis each ``fakeregfile_128x64`` draws 3 mW (12 mW a partition) and each
 ``fakeregfile_64x64`` 2 mW (32 mW in the cluster).
 
 Clocking
@@ -209,12 +247,13 @@ feeds the output FIFO cluster, and F feeds the top's ungated registers. Each
 branch has a planned arrival at its tap, and nearer taps are padded to the far
 one's arrival. ``ring_clk`` has its own scan mux at the root, and each
 partition muxes its four ``rx_clk`` with ``scan_clk`` itself. Each gate's test
-enable is ``scan_en``.
+enable is ``scan_en``. The muxes are written as plain logic and map to the
+kit's AO and OA cells.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The farthest tap, ``u_port3``, lies about 90 um up and 413 um across from the
+The farthest tap, ``u_port3``, lies about 88 um up and 417 um across from the
 pin, about 510 um of trunk.
 
 .. list-table::
@@ -247,18 +286,19 @@ Clock gating
 ~~~~~~~~~~~~
 
 All ``clk_core`` flops of a partition sit behind its regional gate, and the
-cluster's registers and macros sit behind GC. A partition has about 4,500
-``clk_core`` flops (two gearbox entries, the output register, the partial word
-and the crossbar column) and the top about 1,200 on F (output register,
-scheduler, calendar and clock root), so about 18,000 of 19,200 flops, 94%, are
+cluster's registers and macros sit behind GC. A partition has about 5,500
+``clk_core`` flops (three gearbox entries, the output register, the partial
+word and the crossbar column) and the top about 1,200 on F (output register,
+scheduler, calendar and clock root), so about 22,000 of 23,200 flops, 95%, are
 gated against the required 85% (estimate from the RTL's registers).
 
 Partition gate ``p`` is enabled by ``core_reset``, by its restart window, or by
 ``PORT_ENABLE[p]`` with all four of its lanes locked (lane lock synchronized at
 the root). That condition changes slowly, so it comes from a register beside
 the gate. The cluster gate is enabled cycle by cycle by ``core_reset``, by a
-write in this cycle (the slot port's ``pack_valid`` with its ``pack_slot``) or
-by a read granted in this cycle, decoded at the gate.
+write in this cycle (the slot port's ``pack_valid`` with its registered slot
+and room) or by a read requested in this cycle (a port with a word and a
+credit), decoded at the gate.
 
 The gates sit at the root, where their clock arrives at about 80 ps, while the
 registers that feed them are clocked at about 480 ps. An enable has 1000 + 80 -
@@ -286,7 +326,9 @@ figures are estimates.
      - 1000 - 30 - 55 (macro setup with derate) - 90 = 825 ps for the
        alignment decision, the read-pointer step and 40 um of wire
    * - write bus: partition output register to slice ``wdata``
-     - about 350 ps (clock to output, about 300 um, two muxes and setup)
+     - 1000 - 30 - 55 = 915 ps for the partition's clock to output and
+       output wire, about 300 um of bus, two muxes and the hold buffers at
+       the slice
    * - read: SRAM clock to output, 240 ps with derate, to the output register
      - about 320 ps
    * - output register to ``out_*``
@@ -312,9 +354,9 @@ false path for hold) and uses a two-flop synchronizer or a qualified word.
    * - lane write pointer
      - ``rx_clk``, ``clk_core``
      - Gray code, one synchronizer per bit
-   * - lane read pointer
+   * - lane free pointer
      - ``clk_core``, ``rx_clk``
-     - Gray code, one synchronizer per bit
+     - Gray code, one synchronizer per bit, one step a cycle at most
    * - overrun, ``lane_lock``
      - ``rx_clk``, ``clk_core``
      - level, synchronizer (in the partition and, for the gate, at the root)
@@ -324,9 +366,13 @@ false path for hold) and uses a two-flop synchronizer or a qualified word.
    * - settings
      - ``ring_clk``, ``rx_clk`` and ``clk_core``
      - held value qualified by a synchronized change toggle
-   * - status and error events
+   * - partition status
      - ``rx_clk`` and ``clk_core``, ``ring_clk``
-     - levels through synchronizers, counts and snapshots through a toggle
+     - levels through synchronizers, counts and alignment results as a
+       snapshot qualified by a toggle
+   * - credit errors
+     - ``clk_core``, ``ring_clk``
+     - request and acknowledge, events merged while one is in flight
 
 Resets
 ------
@@ -337,10 +383,17 @@ clear. The cycle-level timing is in the interface document (Interfaces,
 Resets).
 
 A core reset clears the whole core domain of both levels. While it lasts, all
-regional gates are held open so that the partitions see it. The lanes and the
-ring keep running, so lane lock and the settings survive, and each enabled port
-acquires again from its next markers. Words held anywhere in the core domain
-are lost, which is why the decoder's credit side resets with it.
+regional gates are held open so that the partitions see it. After its release
+each partition gate stays open for a 4-cycle restart window and then closes
+unless its port is enabled with all four lanes locked. ``clock_root`` also
+gives the scheduler the synchronizer's output one cycle before ``core_reset``
+itself, so grants stop a cycle before the reset reaches the output register,
+and no read lands while ``out_valid`` is held low. ``out_port`` is cleared, and
+``out_data`` has no reset and keeps the last word read. The lanes and the ring
+keep running, so lane lock, the settings and the ring's status copies survive,
+and each enabled port acquires again from its next markers. Words held
+anywhere in the core domain are lost, which is why the decoder's credit side
+resets with it.
 
 A ring reset returns the ring registers to their reset values. The other
 domains take the default settings like any write, and ``PORT_ENABLE`` at 0
@@ -349,7 +402,7 @@ ports again. The output FIFO still drains against credits.
 
 A lane reset clears that lane's lock, marker search and write pointer. Its port
 restarts and its gate closes until the lane locks again, and the other lanes
-and ports run on. Because each acquisition reloads the read pointers from the
+and ports run on. Because each restart reloads the read pointers from the
 synchronized write pointers, a write pointer that jumped back to 0 leaves no
 stale words behind.
 
@@ -368,13 +421,17 @@ after its read was issued, when the next read has already left.
 Restart
 ~~~~~~~
 
-The controller is in RESTART while any of these holds: ``core_reset``,
-``core_restart``, a lane not locked, or an overrun on any lane (each
-synchronized). In each RESTART cycle it loads each read pointer from its lane's
-synchronized write pointer, so the FIFOs look empty, clears the flags and the
-gearbox (partial word, entries and output register), and reloads all settings
-from the ring copies. It enters ACQUIRE in the first cycle where none of these
-holds.
+A restart is caused by ``core_reset``, ``core_restart``, a lane not locked, or
+an overrun on any lane (each synchronized), and by the deskew errors below. In
+each RESTART cycle the controller loads each read pointer from its lane's
+synchronized write pointer, so the FIFOs look empty, moves the free pointer
+with it, clears the flags and the gearbox (partial word, entries and output
+register), and reloads all settings from the ring copies.
+
+RESTART lasts until 8 cycles have passed without a cause. The free pointer
+jumps when it is reloaded, and a writer that samples it while its Gray code
+changes can report a false overrun up to about 7 cycles later, so the
+controller waits out that time before it acquires.
 
 These events restart the controller from ACQUIRE or LOCKED:
 
@@ -403,7 +460,7 @@ These events restart the controller from ACQUIRE or LOCKED:
    * - lane numbers at release not a permutation of 0 to 3
      - ``ERROR[6]``
      - yes
-   * - ``MISS_LIMIT`` consecutive missed marker columns
+   * - ``MISS_LIMIT`` consecutive missed marker periods
      - ``ERROR[7]``
      - yes
 
@@ -427,12 +484,30 @@ When all four flags are set, all four lanes are released together:
   controller enters LOCKED.
 
 The timeout counts the column reads that follow the read returning the first
-marker. If a lane's marker is still missing when 104 have passed, the
-controller restarts. It does not release the held lanes, because they may hold
-markers of different periods, and after the restart's reload the next
-acquisition begins on fresh markers. Skews of up to 103 words are acquired.
+marker. If a lane's marker is still missing when ``L`` have passed, the
+controller restarts. The limit ``L`` is 104 column reads, or ``(I - 1) / 2``
+rounded down where that is smaller. It does not release the held lanes, because they may hold markers of different
+periods, and after the restart's reload the next acquisition begins on fresh
+markers. The halved limit for short intervals keeps one lane's marker from
+being paired with another lane's marker of the next period.
 
-For example, take I = 1024 with lane 0 leading lane 3 by 100 words and
+Two rules on the marker interval follow from the timeout (Protocol models, F3
+and F4). Call the largest lane offset ``D``, the skew plus 2 words of drift
+and 1 of synchronizer quantization.
+
+* ``D`` must be below ``L``, so 100 words of skew need the full 104.
+* The restart after a timeout must end before the leading lane's next marker,
+  or the same timeout recurs in every period and the port never aligns. The
+  pointer model needs ``I >= L + D + 4`` with a one-cycle restart. The RTL's
+  restart lasts 7 cycles longer, at most 6 words more, so we require
+  ``I >= L + D + 10``. With 100 words of skew that is 104 + 103 + 10 = 217.
+
+Software must therefore program ``MARKER_INTERVAL`` to at least 256 for the
+full skew, and for a shorter interval keep the skew within both rules (at
+``I`` = 64, ``L`` = 31 and the skew at most 20 words). The register does not
+check the rule.
+
+For example, take ``I`` = 1024 with lane 0 leading lane 3 by 100 words and
 acquisition armed 50 words after lane 0's marker. Lane 3's marker is found
 first, lane 0's next marker is 974 words away, and the timeout restarts the
 controller after 104 reads. The next acquisition finds lane 0's marker first,
@@ -444,24 +519,33 @@ Lock
 In LOCKED a column counter counts column reads modulo ``I``, with payload
 column 1 at count 1. The column at count 0 is the expected marker column. It is
 removed whether or not its flags are present, so a corrupted marker costs
-nothing but a miss. A marker period ends in one of three ways:
+nothing but a miss. A flag is taken only within ``DRIFT_LIMIT`` columns of the
+marker column, and a marker period ends in one of three ways:
 
 * A hit has all four markers in the expected column.
-* A realignment finds all four markers, some of them 1 to ``DRIFT_LIMIT``
-  columns off.
-* A miss leaves a lane's marker unfound within ``DRIFT_LIMIT`` columns.
+* A realignment finds all four markers, at least one of them 1 to
+  ``DRIFT_LIMIT`` columns off and at least one in place or late.
+* A miss leaves a lane's marker unfound within ``DRIFT_LIMIT`` columns, or
+  finds every marker early.
 
 A hit or a realignment clears the miss count, and ``MISS_LIMIT`` consecutive
 misses restart the controller. A marker found more than ``DRIFT_LIMIT`` columns
 from the expected column (and not at it) restarts it at once.
 
-A lane whose marker is read ``d`` columns early (at count ``I - d``) is held
-with its pointer at the flagged address + 1 until count 0 has been read, so its
-payload column 1 is read at count 1 with the others. A lane whose marker is
-read ``d`` columns late (at count ``d``) makes the other lanes hold for ``d``
-reads while it reads its payload columns 1 to ``d``. Those ``d`` reads are not
-counted and their columns are dropped, and the count resumes at ``d + 1`` with
-all lanes at their payload column ``d + 1``. Whatever a realignment does,
+A period whose markers all come early is a miss rather than a realignment,
+because a slip of one lane leaves the other lanes' markers in place. Only a
+change common to all four lanes moves every marker, and the controller does
+not follow it.
+
+A realignment puts every lane back on its own payload column 1. When the last
+flag is seen, each read pointer is loaded from its flag (flagged address + 1),
+the read already in flight is killed, and the column count is set to 1 if the
+last marker was in place. If it was ``d`` columns late, the count is set to
+``d + 1`` and the next ``d`` column reads, which return payload columns 1 to
+``d`` again, are dropped and not counted. All lanes then read payload column
+``d + 1`` at count ``d + 1``. At the ports this is the same as holding an early
+lane from its marker until count 0 has been read, and holding the other lanes
+for ``d`` reads while a late lane catches up. Whatever a realignment does,
 exactly ``I - 1`` payload columns per marker period reach the gearbox, so the
 gearbox phase does not change. In a period with a realignment the columns from
 count ``I - DRIFT_LIMIT`` to count ``DRIFT_LIMIT`` around the marker column may
@@ -477,6 +561,11 @@ absorb it in the core domain after the lanes have crossed into it. As the
 engineering note on LVDS link skew by Jamieson T. Olsen puts it (Introduction),
 the skew that a deskew tolerates grows with the resources and latency spent on
 it, and here the 128-word lane FIFOs set that bound.
+
+When a slip is followed by a lost marker on the same lane, the slip is seen
+only at the next marker, so two periods are damaged instead of one. The
+promise that every period without a realignment is exact holds for one fault
+per period.
 
 Gearbox
 ~~~~~~~
@@ -557,5 +646,42 @@ order.
 The two Murphi models, of lane alignment with its markers and drift and of the
 deskew pointer pipeline, are described with their findings in Protocol models.
 
-This document states the plan. The figures marked as estimates stand until the
-first synthesis and the routed runs, whose records are kept in ``runs/``.
+First layout
+------------
+
+The first synthesis and placement of both levels gave the figures below. They
+come from placement with ideal clocks and estimated parasitics, and paths
+through a macro rest on its typical-only view, so every timing figure here is
+an estimate. Details belong to the run records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - result
+   * - partition cells at ``GEARBOX_DEPTH`` 1, 2 and 3
+     - 16,476, 18,670 and 20,675 with the final synthesis script (an
+       earlier script gave 14,356, 17,508 and 20,616)
+   * - partition outline
+     - 103.248 x 86.94 um, core 101.09 x 84.78 um
+   * - partition utilization
+     - 54.0% at floorplan, 64.0% after placement (scan flops, repair
+       buffers and taps), against the target of 54% after placement
+   * - top outline
+     - 475.47 x 158.49 um
+   * - worst setup slack at SS
+     - +166.6 ps in the partition, +77.3 ps in the top on the partition's
+       views
+   * - write bus
+     - 576 ps in the top and 205 ps out of the partition, about 830 ps with
+       setup against the 350 ps first estimated, met with +139 ps
+   * - cluster enable
+     - about 10 ps over its 415 ps once the offset between the root and the
+       leaf clocks is counted
+
+The utilization miss is open. At 54% after placement the partition would be
+about 102.6 um high, and the top's strip would then fall below its 56.2 um, so
+the top outline would grow to keep both the strip and the 3:1 ratio. The
+cluster enable is settled in the trunk plan, either by a tighter offset or by
+the registered decode described under Clock gating.
