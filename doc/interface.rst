@@ -92,12 +92,14 @@ and its pins lie on the south edge under ``u_portp``.
    * - ``out_port[1:0]``
      - out
      - ``clk_core``
-     - Port of the word. Holds its last value while ``out_valid`` is 0.
+     - Port of the word. Holds its last value while ``out_valid`` is 0 and
+       is cleared to 0 by a core reset.
    * - ``out_data[1023:0]``
      - out
      - ``clk_core``
      - Packed word (see Output word). Holds its last value while
-       ``out_valid`` is 0.
+       ``out_valid`` is 0, also through a core reset. It has no reset and is
+       unknown until the first word after power-up.
    * - ``credit_return[3:0]``
      - in
      - ``clk_core``
@@ -278,7 +280,9 @@ Each lane looks for its markers on its own clock:
 the deciding word. Each valid word, markers included, is written into the lane
 FIFO while the lane is out of reset and its FIFO is not full, whether the lane
 is locked or not. A word that finds the FIFO full is lost and raises the lane's
-overrun until the FIFO has room again.
+overrun until the FIFO has room again. The writer counts its FIFO against a
+free pointer that the core keeps 8 words behind its read pointer, so a lane
+can run about 120 words ahead of the deskew's reads before it overruns.
 
 Output word
 -----------
@@ -303,7 +307,8 @@ The write calendar gives port ``p`` the cycles where the slot counter equals
 ``p``, one in every four. ``pack_slot`` of ``u_portp`` is high in port ``p``'s
 slot when its output FIFO holds fewer than 16 words and ``core_reset`` is low.
 The count used is the registered count, so an entry freed by a read granted in
-the same cycle gives room only from the next cycle.
+the same cycle gives room only from the next cycle. ``pack_slot`` is decided a
+cycle ahead and comes from a register, masked only by ``core_reset``.
 
 A word moves in a cycle where ``pack_slot`` and ``pack_valid`` are both high.
 At the edge ending that cycle the top writes ``pack_data`` into the port's next
@@ -448,7 +453,10 @@ A written setting reaches the lane logic within 10 ``ring_clk`` cycles. The
 core logic takes it within 10 ``ring_clk`` cycles while its clock runs, and in
 every case at the end of its next restart. Status registers are copies in the
 ring domain and follow the lane and core logic within 10 ``ring_clk`` cycles.
-Counters may count two events less than 50 ``clk_core`` cycles apart as one.
+The counts are exact. Events of a partition's core logic that have not reached
+the ring domain when a core reset begins may be lost. A refused credit sets its
+``TOP_ERROR`` bit within about 4 ``ring_clk`` cycles, and further refused
+credits of that port while it is carried across are merged into it.
 
 Partition registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,13 +501,13 @@ Values outside the ranges given are not supported.
      - ro
      - 0
      - [2l+1:2l] logical lane number of physical lane ``l``, from the last
-       alignment.
+       alignment. A core reset leaves it.
    * - 0x0A
      - ``SKEW``
      - ro
      - 0
      - [8l+7:8l] skew of physical lane ``l`` at the last alignment, in words
-       ahead of the latest lane.
+       ahead of the latest lane. A core reset leaves it.
    * - 0x0B
      - ``DROP_COUNT``
      - rw1c-any
@@ -523,8 +531,10 @@ Values outside the ranges given are not supported.
      - 0
      - [15:0] realignments in lock, saturating.
 
-``SKEW`` counts column reads, so it gives the skew in words exactly. For
-example, with lane 2 arriving 37 words behind lane 0 and 5 behind lanes 1 and
+``SKEW`` counts column reads. With the lane clocks in phase it gives the skew
+in words exactly, and with their phases apart it may be one word off either
+way, because a read waits until the slowest lane's word is visible. For
+example, with the clocks in phase, with lane 2 arriving 37 words behind lane 0 and 5 behind lanes 1 and
 3, ``SKEW`` reads 37 for lane 0, 5 for lanes 1 and 3, and 0 for lane 2.
 ``RESTART_COUNT`` counts the restarts that a deskew error or a lane's loss of
 lock or overrun causes, and not those that ``core_reset`` or ``core_restart``
@@ -560,8 +570,8 @@ Top registers (node 0)
      - [3:0] credit returned at the maximum, per port.
 
 Where an error bit is set and cleared by a write in the same ``ring_clk``
-cycle, it stays set. A ``DROP_COUNT`` write that meets a drop in the same cycle
-leaves a count of 1.
+cycle, it stays set. A ``DROP_COUNT`` write that meets drops arriving in the same ``ring_clk``
+cycle leaves the count of those drops.
 
 Gate opening and closing
 ------------------------
@@ -570,8 +580,14 @@ Partition ``p``'s clock gate is open while ``core_reset`` is high, during its
 restart window, and while ``PORT_ENABLE[p]`` is set with all four of its lanes
 locked. When that last condition rises the gate opens and ``core_restart`` is
 high for the next 4 cycles. When it falls ``core_restart`` is high for 4 cycles
-and the gate closes after them. A restart clears the partition's gearbox, so a
+and the gate closes after them. The outcome of a window is the condition at
+its end, so a condition that changes back within the window leaves the gate as
+it was, after one restart. A restart clears the partition's gearbox, so a
 closed partition does not hold ``pack_valid`` high.
+
+After a core reset every gate is open, and ``core_restart`` is high during the
+reset and in cycles r+3 to r+6 after its release (Resets). From cycle r+7 a
+gate stays open only if its port is enabled with all four lanes locked.
 
 Resets
 ------
@@ -595,11 +611,13 @@ levels. In the table, the pin is first sampled low at the edge ending cycle
      - ``core_reset`` is high by cycle a+3. The ``clk_core`` registers of
        the top are cleared by the end of cycle a+3 and each partition's by the
        end of cycle a+4. ``pack_slot`` is 0 by cycle a+3 and ``out_valid`` by
-       cycle a+4.
+       cycle a+4. No read is granted from cycle a+2 on, so ``out_data``
+       keeps the last word delivered.
      - ``core_reset`` is low from cycle r+3. A credit or a word move in cycle
        r+3 is accepted.
-     - Output FIFOs, credit counters, scheduler, calendar, each deskew
-       controller and gearbox, gate enables (held open during reset).
+     - Output FIFOs, credit counters, scheduler, calendar, ``out_port``,
+       each deskew controller and gearbox, gate enables (held open during
+       reset).
    * - ``ring_rst_n``
      - ``ring_reset`` is high by cycle a+3. Each ring node then drops the
        packets it receives, and ``ring_out_valid`` is 0 by cycle a+4.
@@ -617,7 +635,7 @@ state they reach is cleared. The clocks must run while a reset pin is low.
 Each reset alone has these effects beyond its own domain:
 
 * A core reset leaves lane lock, the lane FIFO writers and every ring register
-  as they were. Every word held in the core domain is lost. Each enabled port
+  as they were, ``LANE_MAP`` and ``SKEW`` included. Every word held in the core domain is lost. Each enabled port
   with its lanes locked acquires again and resumes with a new word, which
   starts with payload column 1 of a marker period. Credits from cycle a to
   cycle r+2 are lost, so the decoder resets its credit side with
@@ -689,6 +707,10 @@ Where requests meet
      - Executed in order.
    * - An error event and a clearing write in one ``ring_clk`` cycle
      - The bit stays set.
+   * - Refused credits of one port while the first is carried to
+       ``TOP_ERROR``
+     - Merged. The bit is set once, and again after a clearing write if a
+       merged event arrives after it.
    * - A ring read of a status register while its value changes
      - The old or the new value is returned. The order is free.
    * - Words of different ports on the bus
@@ -707,4 +729,5 @@ high.
 
 A lane clock must keep running while its lane is out of reset, because a
 stopped lane clock also stops the silent-lane count and the lane keeps its
-lock.
+lock. The rest of what chip integration needs (views, clocks, power and pin
+orders) is in the integration notes (Integration notes).
