@@ -4,8 +4,15 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it. Every
 finding below has a failing case, and the plan was fixed before the RTL. A
-second review of the fixed plan added S1 to S5. Rows from the protocol models
-are added as the models report them (Protocol models).
+second review of the fixed plan added S1 to S5. The Murphi models added F1 to
+F6, numbered as in Protocol models, where each case file is described.
+
+Each row names what covers it: a testbench run (``+test=NAME``), a run of
+``make model`` (run names as in Protocol models), one of the project's check
+scripts, or the sign-off command's checks of a level (``signoff run
+signoff/port_deskew.toml`` and ``signoff run signoff/ingress_packer.toml``,
+written as sign-off below). A check on a routed database cannot run before
+routing, and those rows stay open until then.
 
 .. list-table::
    :header-rows: 1
@@ -25,16 +32,18 @@ are added as the models report them (Protocol models).
      - Every ``clock_root`` register hangs on a free-branch leaf balanced to
        480 ps beside the gates. An enable then has 415 ps at SS, and the
        400 ps offset meets hold at FF.
-     - clock skew and insertion script on the routed top and on flat timing,
-       gate-enable slack at SS and FF
+     - ``scripts/clock_targets.py`` on the routed top (``make
+       check-clock-targets``), sign-off's gating slack at SS and FF on both
+       levels
    * - R2
      - Lane 0 leads lane 3 by 100 words at a 16,384 interval, and acquisition
        starts between their markers. Lane 3 holds for 16,284 words, overruns,
        and the release pairs marker k with k+1.
      - serious
-     - A missing marker 104 column reads after the first one restarts
-       acquisition (see S5).
-     - ``+test=skew_large``, lane alignment model
+     - A marker still missing 104 column reads after the first one (fewer
+       for a marker interval under 209) restarts acquisition (see S5).
+     - ``+test=skew_large``, ``+test=model_cases``, model runs ``pipeline``
+       and ``pipeline_backlog``
    * - R3
      - The registered marker flag is seen one read late, so a hold acts a
        word late. With one word of skew the flags never meet, and with read
@@ -43,16 +52,19 @@ are added as the models report them (Protocol models).
      - The flag carries its read address, a held lane's pointer goes to that
        address + 1 and keeps its flag, and columns read while a lane is held
        are not passed on.
-     - deskew pipeline model, ``+test=skew_small``, ``+test=skew_large``
+     - model runs ``pipeline`` and ``pipeline_hold``, ``+test=skew_small``,
+       ``+test=skew_large``, ``+test=model_cases``
    * - R4
      - A core reset alone with 100 words of skew brings the read pointers out
        at 0 while the writers run. Apparent occupancy reaches 157 of 128 and
        stale words come out. A gate closed for microseconds does the same.
      - serious
      - Every acquisition loads each read pointer from its synchronized write
-       pointer, and the writer detects an overrun against the synchronized
-       read pointer, which restarts the port and sets an error bit.
-     - ``+test=core_reset``, ``+test=lane_reset``, ``+test=ring_gated``
+       pointer, and the writer detects an overrun against a synchronized free
+       pointer 8 words behind the read pointer, which restarts the port and
+       sets an error bit.
+     - ``+test=core_reset``, ``+test=lane_reset``, ``+test=ring_gated`` (a
+       port gated for a microsecond while its lanes write)
    * - R5
      - A setting written while a port is gated waits on a handshake into the
        stopped core domain, so the ring stops answering beyond it, and a value
@@ -79,7 +91,9 @@ are added as the models report them (Protocol models).
      - Lane budgets count from the ``rx_clk_N`` pin at both levels, the input
        registers sit on a shallow branch, and the partition pads the rest of
        the hold itself.
-     - partition and top timing at FF, flat timing on the lane inputs
+     - sign-off's hold slack at FF on both levels. Flat timing of the lane
+       inputs waits for the project's flat timing script, which is not yet
+       written.
    * - R8
      - Four credits at once put the last word on the bus in cycle 7 with a
        four-stage read.
@@ -88,7 +102,7 @@ are added as the models report them (Protocol models).
        against 5. The bus sends one word per cycle, so four credits at once
        still put the last word out in cycle 6. The specification states both
        bounds.
-     - ``+test=credit_stall`` assertions on both bounds
+     - ``+test=credit_stall`` (checks of both bounds)
    * - R9
      - A throughput window that ends on bus events moves by about 6 ns at each
        end, more than the 2.3 ppm margin of 212.50048 Gb/s over the bound.
@@ -105,8 +119,8 @@ are added as the models report them (Protocol models).
        at 40 ps, the trunk is planned from partition views written without a
        driving cell, and the routed skew, not the 30 ps tap tolerance, is the
        binding check.
-     - trunk plan's routed arrival comparison, clock skew script on the routed
-       top
+     - ``scripts/clock_targets.py`` with the tap plan
+       ``flow/ingress_packer/clock_taps.tsv`` on the routed top
    * - S1
      - A single corrupted marker in lock makes the marker column a mismatch,
        which would restart the port.
@@ -115,7 +129,8 @@ are added as the models report them (Protocol models).
        expected marker column even with flags missing. Only ``MISS_LIMIT``
        consecutive misses restart, and a lane is realigned only when its
        marker is seen 1 to ``DRIFT_LIMIT`` words off.
-     - ``+test=lock_loss``
+     - ``+test=lock_loss``, ``+test=model_cases``, model run
+       ``alignment_markers``
    * - S2
      - Credit counters had no reset value or maximum, and credits returned
        around a core reset could leave the top and the decoder disagreeing.
@@ -131,18 +146,81 @@ are added as the models report them (Protocol models).
      - serious
      - Exactly ``I - 1`` payload columns per marker period reach the gearbox
        during a realignment, and only that period's payload may be damaged.
-     - ``+test=wander``
+     - ``+test=wander``, ``+test=model_cases``, model run
+       ``alignment_slips``
    * - S4
      - A partition could not tell whether the top had accepted its word.
      - serious
      - ``pack_slot`` is high only in the port's slot when its FIFO has room,
        and a word moves exactly when ``pack_slot`` and ``pack_valid`` are both
        high.
-     - ``+test=credit_stall``, ``+test=normal``
+     - ``+test=normal``, ``+test=credit_stall``
    * - S5
      - Releasing the held lanes at the acquisition timeout leaves a backlog
        of mismatched words behind the markers.
      - serious
      - The timeout restarts acquisition and reloads the read pointers from the
        synchronized write pointers instead of releasing the held lanes.
-     - ``+test=skew_large``
+     - ``+test=skew_large``, model run ``pipeline_backlog``
+   * - F1
+     - After a one-word slip a lane finds its marker one word off in every
+       period and drops lock after ``UNLOCK_COUNT`` periods, so two words of
+       drift cost the port its alignment.
+     - serious
+     - In lock a marker within ``DRIFT_LIMIT`` words of the expected place
+       is a hit and becomes the new reference. Only a window with no marker
+       is a miss.
+     - model runs ``alignment_lane_rule`` (fails without the window) and
+       ``alignment_slips``, ``+test=wander``, ``+test=model_cases``
+   * - F2
+     - A realigned lane has no marker in the marker column and counts as a
+       miss, so slips in ``MISS_LIMIT`` periods in a row restart the port.
+     - serious
+     - Hit or miss is decided ``DRIFT_LIMIT`` columns after the marker
+       column, and a marker seen within the window counts as present.
+     - model runs ``alignment_miss_rule`` (fails with the old rule) and
+       ``alignment_slips``, ``+test=model_cases``
+   * - F3
+     - The acquisition timeout must exceed the largest lane offset by one
+       read. With 100 words of skew, 2 of drift and 1 of synchronizer
+       quantization, 104 leaves no margin, and one word more makes the port
+       time out in every period.
+     - serious
+     - None in the RTL: the timeout stays at 104 and the specification
+       states the bound. A timeout of 108 would give four words of margin at
+       a fill of about 125 of 128 with the free pointer reserve, and is
+       left open.
+     - model runs ``pipeline_timeout`` (fails at 4 reads) and ``pipeline``,
+       ``+test=model_cases`` (100 words of skew with 2 of wander)
+   * - F4
+     - With a marker interval below about the timeout plus the skew, the
+       restart after a timeout lands between the next markers again and the
+       port never aligns. Shorter still, markers of different periods are
+       paired and nothing detects it.
+     - serious
+     - The timeout is limited to ``(I - 1) / 2``, which stops the pairing.
+       The specification requires ``I >= L + D + 10`` of software, 217 for
+       100 words of skew, and the register does not check it.
+     - model runs ``pipeline_interval`` and ``pipeline_pairing``,
+       ``+test=model_cases`` at a 256-word interval. Shorter intervals are
+       not replayed in the testbench.
+   * - F5
+     - The largest lane FIFO fill is the timeout plus 3 words of wander and
+       3 of read pipeline, plus the words in the write pointer's
+       synchronizer, about 113 of 128 against 108 in the plan.
+     - minor
+     - None needed. With the 8-word free pointer reserve an overrun needs
+       more than 121 words.
+     - model runs ``pipeline_occupancy`` (fails at a depth of 10) and
+       ``pipeline``, ``+test=skew_large`` and ``+test=model_cases`` (no
+       overrun bit)
+   * - F6
+     - A held lane that keeps the pointer it has when its flag is seen loses
+       payload column 1, and a timeout that keeps its backlog overruns the
+       FIFO.
+     - serious
+     - The specified rules: a held lane's pointer goes to its flag address
+       + 1, and a timeout restarts with the pointers reloaded.
+     - model runs ``pipeline_hold`` and ``pipeline_backlog`` (both fail
+       with the old rules) and ``pipeline``, ``+test=model_cases``,
+       ``+test=skew_large``
