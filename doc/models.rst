@@ -186,8 +186,9 @@ Running the models
 every configuration below with 4 threads and fails if any run differs
 from its expected verdict or takes more than 300 s. A run that should
 pass must report no error over a non-empty state space. The whole set
-takes about 8 minutes. For runs that stop on an error the state count is
-what was explored up to the error.
+takes 6 to 8 minutes. For runs that stop on an error the state count is
+what was explored up to the error, and it varies a little from run to run
+with the thread schedule.
 
 =========================  =============================  ===============================  ==========  ======
 run                        setting                        verdict                          states      time
