@@ -47,3 +47,25 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(LEVEL_DIR)/place_repair.tcl
+
+# Clock tree
+# The lane FIFO clock pins and the lane pin registers are taken off their
+# clock nets while the tree is built and joined again afterwards, see
+# cts_setup.tcl and cts.tcl.
+export PRE_CTS_TCL   = $(LEVEL_DIR)/cts_setup.tcl
+export POST_CTS_TCL  = $(LEVEL_DIR)/cts.tcl
+export CTS_ARGS      = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+	-max_skew 30 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/port_deskew.func.sdc
+
+# Repair margins (ps), for the tree, global route and the flat top
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
+
+# Finish and views
+export POST_FINAL_REPORT_TCL = $(LEVEL_DIR)/final.tcl
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)

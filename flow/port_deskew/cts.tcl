@@ -1,0 +1,118 @@
+# After the clock tree: detached sinks back on, constraints again, repair
+
+source [file join [file dirname [info script]] clock_report.tcl]
+set block [ord::get_db_block]
+set out $::env(LEVEL_BUILD)/cts
+file mkdir $out
+
+# Nets of the tree below a root that drive registers
+proc clock_leaf_nets {net} {
+    set leaves {}
+    set drives_sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend leaves {*}[clock_leaf_nets [$output getNet]]
+                }
+            }
+        } else {
+            set drives_sinks 1
+        }
+    }
+    if {$drives_sinks} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+proc net_driver_xy {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [lrange [$iterm getAvgXY] 1 2]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [lrange [$bterm getFirstPinLocation] 1 2]
+    }
+    error "net [$net getName] has no driver"
+}
+
+# Lane FIFO clock pins
+# Each macro clock pin joins the leaf net of its own clock whose driver is
+# nearest, so the macro is clocked with the registers around it.
+set pin_registers [dict create]
+foreach detached $::detached_clock_pins {
+    lassign $detached inst_name pin net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    if {$pin eq "CLK"} {
+        dict lappend pin_registers $net_name $iterm
+        continue
+    }
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set nearest ""
+    foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
+        lassign [net_driver_xy $leaf] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    $iterm connect $nearest
+    utl::info FLW 943 "$inst_name/$pin on [$nearest getName], driver [expr {$best / 1000.0}] um away."
+}
+
+# Lane pin register branches
+# One buffer at the centre of each lane's pin registers, right behind the
+# lane clock mux, so these registers see the clock well ahead of the lane
+# tree and the 60 ps minimum input delay needs little padding.
+set branch_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+dict for {net_name iterms} $pin_registers {
+    regexp {^u_lane([0-3])\.} [[[lindex $iterms 0] getInst] getName] -> lane
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    set count [llength $iterms]
+    set buffer [odb::dbInst_create $block $branch_buffer "rx_pin_clock_buffer_$lane"]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "rx_pin_clock_$lane"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $iterms {
+        $iterm connect $branch
+    }
+    utl::info FLW 944 "Lane branch rx_pin_clock_$lane from $net_name: $count pin registers."
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Constraints with the built tree
+# Port budgets count from the mean arrival of the registers, which exists
+# only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_spread $out/clock_arrivals_tree.tsv $out/clock_tree.txt
+report_stage_timing $out/timing_before_repair.txt
+
+# Setup and hold repair at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_spread $out/clock_arrivals.tsv $out/clock.txt
+report_stage_timing $out/timing.txt

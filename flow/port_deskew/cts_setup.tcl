@@ -1,0 +1,35 @@
+# Ahead of the clock tree
+
+# Clock wire estimate
+# The tree is routed on M5 (19 ohm/um), while the platform estimates clock
+# wires at 51 ohm/um, which made the tree deeper than it needs to be.
+set_wire_rc -clock -layer M5
+
+# Sinks kept off the tree
+# The tree builder puts macros on a tree of their own, clocked well apart
+# from the registers, so the lane FIFO clock pins are taken off here and
+# hung on the register tree after it is built. The lane pin registers get
+# a shallow branch of their own after the tree for the same reason as the
+# lane budgets: they are timed from the rx_clk pin.
+set block [ord::get_db_block]
+set ::detached_clock_pins {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+        set pins {wclk rclk}
+    } elseif {[regexp {^u_lane[0-3]\.rx_(valid|data)_pin} $name]} {
+        set pins {CLK}
+    } else {
+        continue
+    }
+    foreach pin $pins {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            utl::error FLW 941 "$name/$pin has no clock net."
+        }
+        lappend ::detached_clock_pins [list $name $pin [$net getName]]
+        $iterm disconnect
+    }
+}
+utl::info FLW 942 "[llength $::detached_clock_pins] clock pins kept off the tree."

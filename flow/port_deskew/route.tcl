@@ -1,0 +1,8 @@
+# At global route: the figures that decide whether the detailed route starts
+
+source [file join [file dirname [info script]] clock_report.tcl]
+set out $::env(LEVEL_BUILD)/grt
+file mkdir $out
+
+report_stage_timing $out/timing.txt
+report_clock_spread $out/clock_arrivals.tsv $out/clock.txt
