@@ -1,0 +1,45 @@
+Runs
+====
+
+Every run that decided something has a row here and a short record beside
+this file. Setup slack is at SS (0.63 V, 100 C) with 5% OCV and 30 ps
+uncertainty, hold at FF. Placement figures use ideal clocks and placement
+parasitics, and every figure that passes through a lane FIFO or slice macro
+rests on their typical-only views (estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 10 10 10 8 14
+
+   * - run (record)
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - area
+   * - `port_deskew placement <port_deskew_place.rst>`_
+     - global placement
+     - +166.6
+     - 0
+     - -1.2 (before the tree)
+     - 3 edges (trial route)
+     - not run
+     - 103.2 x 86.9 um, 64.0% placed
+   * - `port_deskew, wider centre channel <port_deskew_place.rst>`_
+     - global placement
+     - +118
+     - 0
+     - not read
+     - not read
+     - not run
+     - same outline, 22/10 um channels
+   * - `ingress_packer placement <ingress_packer_place.rst>`_
+     - global placement
+     - +77.3
+     - 0
+     - not read
+     - 85 tracks on 85 edges (trial route)
+     - not run
+     - 475.5 x 158.5 um, 57% placed
