@@ -1,19 +1,106 @@
-Top floorplan
-=============
+Floorplan
+=========
 
-The top, ``ingress_packer``, is a 3:1 strip. The four ``port_deskew``
-partitions stand in a row against the south edge, where the lanes enter, and
-the bus strip above them carries the write bus to the sixteen slice macros of
-the output FIFO. The output bus leaves on the north edge, straight above the
-slices. The clock root sits in a column on the west side, next to the
-southwest corner where ``clk_core`` and the ring enter. Everything here is
-derived by ``flow/ingress_packer/floorplan.py`` from the size of the
-partition's abstract, so a new partition size gives a new outline without
-hand edits. The figures below are for the partition as it is now,
-103.248 x 86.940 um.
+The block is a 3:1 strip. The four ``port_deskew`` partitions stand in a row
+against the south edge, where the lanes enter, and the bus strip above them
+carries the write bus to the sixteen slice macros of the output FIFO. The
+output bus leaves on the north edge, straight above the slices. The clock root
+sits in a column on the west side, next to the southwest corner where
+``clk_core`` and the ring enter.
 
-Outline
--------
+Both levels are laid out by scripts that find their objects by query. The
+partition's outline, macro places and pins come from
+``flow/port_deskew/floorplan.py``, which reads the synthesized netlist. The
+top's come from ``flow/ingress_packer/floorplan.py``, which reads the size of
+the partition's abstract, so a new partition size gives a new top without
+hand edits. These two scripts are the source of every pin order below. The
+figures are those of the present netlist.
+
+Partition
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's north edge sets its width. It carries 1,033 pins (1,024 of
+``pack_data``, four of ``lane_lock`` and ``clk_core``, ``core_reset``,
+``core_restart``, ``pack_slot`` and ``pack_valid``) on every other M5 track,
+which is 0.096 um per pin. With 1 um clear at each corner that needs
+1033 x 0.096 + 2 = 101.2 um, and snapped to eight sites the core is 101.09 um
+wide. The height then follows from the cell and macro area of the netlist at
+54% utilization, 84.78 um, and a die margin of four rows (1.08 um) on each
+side gives an outline of 103.248 x 86.94 um.
+
+Utilization is counted as the sign-off command counts it: standard cells, taps
+and macros over the core area. The script sizes the core on the synthesized
+netlist, while the target of 54% holds after placement, which adds scan flops,
+repair buffers and taps. The first placement reached 64% (see First
+placement), so the height must still grow.
+
+Lane macros
+~~~~~~~~~~~
+
+The four ``fakeregfile_128x64`` macros stand in one row across the middle,
+each in its own lane's quarter, with their pin edges facing the centre line
+where ``deskew_control`` drives all four read addresses. Lanes 0 and 1 have
+their pins on the east edge (R180) and lanes 2 and 3 on the west edge (MX),
+so every macro has its read data pins at the top, toward the crossbar. The
+inner pin edges are 18 um apart, which keeps every address pin within 40 um of
+the controller, and each outer macro has 12 um in front of its pin edge. The
+row splits the free height in the ratio of the lane logic below it to the
+crossbar and gearbox above it, and is moved to the nearest row position that
+puts the macro pins on M4 tracks. Each macro has a halo of 1.5 um at its sides
+and 1.08 um above and below.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - edge
+     - layer
+     - order
+   * - north
+     - M5
+     - ``pack_data[511:0]`` from west to east, then ``core_reset``,
+       ``core_restart``, ``pack_slot``, ``clk_core``, ``pack_valid`` and
+       ``lane_lock[3:0]``, then ``pack_data[1023:512]``, with ``clk_core``
+       at the middle of the edge
+   * - south
+     - M5
+     - one group for each lane, centred under its macro:
+       ``rx_data_l[31:0]``, ``rx_valid_l``, ``rx_clk_l``, ``rx_rst_n_l``,
+       ``rx_data_l[63:32]``
+   * - west
+     - M4
+     - ring inputs at mid-height (``ring_clk``, ``ring_reset``,
+       ``ring_in_valid``, ``ring_in_write``, ``ring_in_ack``,
+       ``ring_in_node``, ``ring_in_addr``, ``ring_in_data``, then
+       ``scan_in_ring`` and ``scan_out_ring``), lane chains and
+       ``scan_clk``, ``scan_mode`` at a fifth of the height, ``scan_en`` and
+       the core chains at four fifths
+   * - east
+     - M4
+     - each ``ring_out`` pin at the height of its ``ring_in`` pin, so the
+       ring runs straight across the channel to the next partition
+
+All pins are on every other track of their layer, 0.096 um apart.
+
+Partition power grid
+~~~~~~~~~~~~~~~~~~~~
+
+The partition has M1 and M2 rails along the rows and M5 and M6 straps at
+5.4 um pitch, and brings its power out as M6 pins for the top's M7 straps.
+The lane macros' M4 power bars are reached by M5 straps of their own at 2.7 um
+pitch. Signals route on M2 to M6.
+
+Top
+---
+
+Top outline
+~~~~~~~~~~~
 
 The width is the partition row plus the two side columns and the die margin
 of four rows (1.08 um) on each side:
@@ -52,7 +139,7 @@ on the top's. That moves the west column to 20.23 um and makes every channel
 11.376 um, the east column 5.96 um, and puts the partitions at y = 1.152 um.
 
 Bus strip
----------
+~~~~~~~~~
 
 The strip above the partitions is 158.49 - 1.08 - 88.092 = 69.3 um high. Each
 side of the cluster carries one 1024-bit bus on the horizontal layers M4
@@ -67,18 +154,14 @@ cluster therefore sits high in the strip, with 8 rows (2.16 um) between its
 top and the core's top edge. The output registers sit in the channels beside
 the slices' read data pins. That leaves a band of 39.2 um under the cluster,
 about 1430 M4 and M6 tracks, for the bus, and the top's M6 straps are twice as
-far apart as the partition's (10.8 um) to keep M6 for it. A trial global
-route after placement shows why this matters. With a band of 27 um (the
-cluster at mid-height) it overflowed by about 4000 tracks, all horizontal and
-all under the cluster. With the band at 36 um and the straps at 5.4 um it
-overflowed by about 1500, and in the layout described here by about 90, none
-of them near the cluster.
+far apart as the partition's (10.8 um) to keep M6 for it. The trial global routes under First placement show how much the band
+matters.
 
-The strip's lowest eight rows (2.16 um) are kept for the clock trunk: global
+The strip's lowest eight rows (2.16 um) are kept for the clock trunk. Global
 placement keeps out of them, while repair buffers may still land there.
 
 Slice cluster
--------------
+~~~~~~~~~~~~~
 
 The sixteen ``fakeregfile_64x64`` slices (8.36 x 28 um) sit in slice order
 from west to east, centred on the partition row, so slice ``s`` lies under
@@ -92,8 +175,8 @@ outer edges of the first and last slice have 5.4 um. A shared channel takes
 the escapes of 2 x 208 pins and the hold buffers of two slices' inputs (about
 five per input). The cluster is 16 x 8.36 + 7 x 10.8 + 2 x 5.4 = 220.2 um wide.
 
-Pins
-----
+Top pins
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -114,18 +197,22 @@ Pins
    * - ``out_valid``, ``out_port``, ``credit_return``
      - north
      - M5
-     - in the middle of the central channel of the cluster
+     - in the middle of the central channel of the cluster, in the order
+       ``out_valid``, ``out_port``, ``credit_return``
    * - ``clk_core``, ``core_rst_n``, ``ring_*``, ``scan_*``
      - west
      - M4
-     - up from the southwest corner, ``clk_core`` lowest, 0.192 um pitch
+     - up from the southwest corner at 0.192 um pitch, in the order
+       ``clk_core``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_in_*``, ``ring_out_*``, ``scan_clk``, ``scan_mode``,
+       ``scan_en``, ``scan_in_*``, ``scan_out_*``
 
 The lane pins have no port buffers. They go straight into the partitions,
 which register them, and there are no rows between the partitions and the
 south edge.
 
 Clock root
-----------
+~~~~~~~~~~
 
 The west column beside ``u_port0`` is a placement region for ``clock_root``.
 Its group holds every cell of ``u_clock_root`` (the five ICGs of the gate
@@ -135,8 +222,8 @@ flattens outside ``clock_root`` and which are found as the drivers of the
 gates' clock pins. The region is inclusive, so the ring head and the scan
 ports' logic may share the column.
 
-Power grid
-----------
+Top power grid
+~~~~~~~~~~~~~~
 
 The top's grid has the M1 and M2 rails, M5 straps (5.4 um pitch) and M6 straps
 (10.8 um pitch) in the strip, the channels and the west column. M7 straps
@@ -154,3 +241,25 @@ M8 to M9 vias have a cut pitch of 0.114 um, without which the GDS fails its
 wire check. The platform gives M8 and M9 no resistance, which stops the drop
 analysis, so the grid sets them to 8.4e-3 and 8.9e-3 kohm per um (the
 extraction rules' values).
+
+First placement
+---------------
+
+These figures come from the first placement of each level, with ideal clocks
+and estimated parasitics, and they change with every outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - result
+   * - partition utilization
+     - 54.0% at floorplan, 64.0% after placement, against 54% after
+       placement (open)
+   * - top trial global route, cluster at mid-height (27 um band)
+     - about 4,000 overflowing tracks, all horizontal and under the cluster
+   * - top trial global route, 36 um band and M6 straps at 5.4 um
+     - about 1,500 overflowing tracks
+   * - top trial global route, layout as described here
+     - about 90 overflowing tracks, none near the cluster
