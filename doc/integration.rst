@@ -1,0 +1,246 @@
+Integration notes
+=================
+
+``ingress_packer`` is a hard block of the switch, placed 32 times. Each copy
+takes sixteen 64-bit SerDes lanes on its south edge, four for each of four
+200GbE ports, and delivers each port's deskewed stream as 1024-bit words on
+one credit-controlled bus on its north edge, toward the FEC decoder. Software
+reaches it over a register ring that enters and leaves at the southwest
+corner. Inside, four copies of the hardened partition ``port_deskew`` stand in
+a row along the south edge, and the top holds the clock root, the output FIFO
+and the read scheduler. The block is built in ASAP7 for 1.0 GHz. Its present
+outline is 475.47 x 158.49 um and will grow with the partition (see Open
+items).
+
+The cycle-level rules at the ports and the register maps are in Interfaces,
+the placement of both levels in Floorplan, and the internal design in the
+specification (Ingress packer specification).
+
+Hand-off views
+--------------
+
+Both levels are handed over, the partition because the top's views refer to
+it. The flow writes every view from the project's own scripts. Views that need
+a routed database come with routing, and until then the placed views stand in
+for them as estimates (ideal clocks, parasitics estimated from placement).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - view
+     - ``port_deskew``
+     - ``ingress_packer``
+   * - GDS
+     - with routing
+     - with routing
+   * - LEF abstract
+     - now, from placement (``write_abstract_lef``), routed with routing
+     - with routing
+   * - Liberty, slow and fast
+     - now, from placement with ideal clocks (estimate), routed with routing
+     - with routing
+   * - netlist
+     - now, synthesized and placed, routed with routing
+     - now, synthesized and placed, routed with routing
+   * - SPEF, per corner
+     - with routing
+     - with routing
+   * - SDC, ``func`` and ``shift``
+     - now, ``constraints/port_deskew.func.sdc`` and ``.shift.sdc``
+     - now, ``constraints/ingress_packer.func.sdc`` and ``.shift.sdc``
+
+The corners are SS 0.63 V 100 C (slow) and FF (fast). ``make
+views-port_deskew`` writes the partition's abstract and Liberty views into
+``build/port_deskew/views/``, where the top's flow reads them. The partition's
+Liberty views are written from its constraints without their driving cells,
+which the model would otherwise count into every arc, and each in a session of
+its own, because a model written with several corners loaded takes
+the slow clock-to-output into every corner.
+
+The kit's register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``)
+have no GDS, so they are black boxes in both GDS views, and the chip's merge
+must supply their layout. The SDC files read the sign-off command's SDC
+helpers to count port budgets from the mean clock arrival at the registers,
+so they are read where that command is installed.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 12 50
+
+   * - clock
+     - enters
+     - period
+     - notes
+   * - ``clk_core``
+     - southwest corner
+     - 1.000 ns
+     - From the switch clock spine. Insertion at most 600 ps to every flop
+       and macro, partitions included, and skew at most 100 ps across the
+       block.
+   * - ``rx_clk_0`` to ``rx_clk_15``
+     - south edge, under each lane
+     - 1.2045 ns
+     - Recovered clock of lane ``N`` (830.08 MHz up to +100 ppm),
+       asynchronous to every other clock. It must keep running while its
+       lane is out of reset.
+   * - ``ring_clk``
+     - southwest corner
+     - 10 ns
+     - Register ring, asynchronous.
+   * - ``scan_clk``
+     - southwest corner
+     - 10 ns
+     - Scan shift only. Held low in the functional mode.
+
+Uncertainty is 30 ps for setup and 10 ps for hold on every clock. Each
+partition's ``clk_core`` pin receives its own gated branch from the top's gate
+bank, and its ``ring_clk`` pin the top's muxed ring clock, so the partition
+pins are never driven from outside the block.
+
+The functional mode has ``scan_mode`` and ``scan_en`` at 0. In the shift mode
+both are 1. The root muxes and each partition's lane muxes then put every flop
+on ``scan_clk``, and every clock gate is held open by its test enable. The top's
+chains are ``scan_in_core[1:0]`` and ``scan_in_ring``, and each partition has
+twelve chains on ``scan_in_port[12p+11:12p]``, in the order given in
+Interfaces.
+
+Resets and bring-up
+-------------------
+
+The block has three kinds of reset, ``core_rst_n``, ``ring_rst_n`` and one
+``rx_rst_n_N`` per lane, all active low. Each is sampled by a two-flop
+synchronizer in its own domain, so a pin may change at any time, but its
+clock must run while it is low. The resets are independent, and no order is
+required among them. A reset of one domain alone is specified in Interfaces
+(Resets), and no port accepts a transfer while the logic behind it is in
+reset.
+
+A normal start runs as follows:
+
+#. Start all clocks with every reset pin low, so that each synchronizer
+   samples its reset.
+#. Release the resets. The lanes hunt for markers as soon as their reset is
+   released.
+#. Program each partition's settings over the ring, ``MARKER_INTERVAL``
+   first. For the full 100 words of lane skew the interval must be at least
+   256 words (the specification's acquisition rules).
+#. Write ``PORT_ENABLE`` at node 0. A port's gate opens once all four of its
+   lanes are locked, and the port aligns on the next marker column.
+   ``PORT_STATUS`` and each partition's ``LOCK_STATUS`` show the progress.
+
+The FEC decoder's credit side must reset with ``core_rst_n``, because every
+word held in the core domain is lost at a core reset. It returns no credit
+before the fourth ``clk_core`` cycle counted from the one that first samples
+``core_rst_n`` high, then one credit for each free entry of its buffer for a
+port, and never holds more than 15 credits outstanding for a port. A credit
+beyond that is ignored and sets ``TOP_ERROR``. The decoder takes a word in
+every cycle where ``out_valid`` is high.
+
+Register ring
+-------------
+
+The ring runs from ``ring_in`` through node 0, the top's own node, and nodes 1
+to 4, which are the partitions ``u_port0`` to ``u_port3`` (port ``p`` at node
+``p + 1``), to ``ring_out``. A packet's ``node`` field counts the hops still to
+go, so it is 0 for the top and ``p + 1`` for port ``p``. Each node takes one
+``ring_clk`` cycle, and every packet leaves ``ring_out`` 5 cycles after it
+entered ``ring_in``, whatever its target. A packet for a node beyond node 4
+returns unacknowledged. The ring answers whether or not a partition's core
+clock runs.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - path
+     - latency
+   * - credit returned in cycle ``n``, word waiting
+     - ``out_valid`` in cycle ``n + 3``, one cycle more for each port
+       granted ahead
+   * - word moved from a partition in cycle ``m``
+     - ``out_valid`` in cycle ``m + 3`` at the earliest
+   * - lane pin to ``pack_valid`` in a partition
+     - 7.8 to 10 ns (RTL simulation)
+   * - ring packet, ``ring_in`` to ``ring_out``
+     - 5 ``ring_clk`` cycles
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - pins
+     - edge
+     - layer
+     - order
+   * - ``rx_*_N``
+     - south
+     - M5
+     - under the partition that takes the lane (``N = 4p + l``), each pin
+       straight below the partition pin it feeds
+   * - ``out_data``
+     - north
+     - M5
+     - 64 pins over each slice, in slice order from west to east
+   * - ``out_valid``, ``out_port``, ``credit_return``
+     - north
+     - M5
+     - in the central channel of the slice cluster
+   * - ``clk_core``, ``core_rst_n``, ``ring_*``, ``scan_*``
+     - west
+     - M4
+     - up from the southwest corner, ``clk_core`` lowest
+
+The exact orders and places are written by the floorplan generators,
+``flow/ingress_packer/floorplan.py`` for the top and
+``flow/port_deskew/floorplan.py`` for the partition, and the abstracts carry
+them. The lane pins have no buffers at the top. They go straight to the
+partitions' registers, and the lane budgets (input delay 60 ps to 420 ps)
+count from the ``rx_clk_N`` pin, so the SerDes must launch against the clock
+it sends. The output bus has 450 ps of output delay, the credit input 500 ps
+of input delay and the ring 4 ns either way.
+
+Power
+-----
+
+The block has one supply domain, with the nets ``VDD`` and ``VSS``. Signals use M1 to M6 in the
+partitions and M1 to M7 at the top, and M8 and M9 carry power only. The top's
+M9 straps are its power pins. They run in pairs on an assumed bump grid of 40
+um pitch with its first bump at (20, 20) um, VDD first in each pair, and M8
+pairs under each bump row. M7 straps pick up the partitions' M6 power pins.
+The static drop limit of 3% per rail is shared as 0.6% inside a partition and
+2.4% at the top, measured from the bumps, and the drop analysis takes 3 mW for
+each ``fakeregfile_128x64`` and 2 mW for each ``fakeregfile_64x64``. A chip
+grid with another bump pitch changes the top's share and must be checked
+again.
+
+Macro views
+-----------
+
+Both register files ship a typical Liberty view only, so the SDC derates them
+by 10% early and late at both corners, and every figure that rests on them is
+an estimate: the lane pointer loop that ends at the lane FIFO address pins,
+the lane FIFO writes, the write bus into the slices' ``wdata``, the credit
+path to the slices' read address, and the slice read into the output register.
+The partition's Liberty view carries its lane FIFO arcs, so the top's timing
+against that view rests on them too. The drop analysis takes the assumed macro
+powers above, and DRC and LVS treat the macros as black boxes.
+
+Open items
+----------
+
+The misses and the checks that cannot run yet are listed, with their figure
+or cause, in ``signoff/pending``. The ones that matter most to
+integration are the routed views, which do not exist yet, and the partition
+outline, which must grow to meet its utilization target and makes the top
+grow with it. The acquisition rules on the marker interval (the specification,
+Acquisition) are not checked by the registers, so software must keep them.
