@@ -58,8 +58,8 @@ writes each valid word, markers included, into its lane FIFO, one
 crosses to the core as a Gray code.
 
 The writer does not see the read pointer itself. The core sends it a *free
-pointer* that trails the read pointer by 8 words and steps by at most one word
-a cycle. A hold or a realignment moves the read pointer back by up to five
+pointer* that trails the read pointer by 8 words and, outside a restart,
+steps by at most one word a cycle. A hold or a realignment moves the read pointer back by up to five
 words, and a Gray pointer must only step forward, so the 8 words keep the free
 pointer clear of every rewind. The writer raises an overrun when its FIFO is
 full against the free pointer. The four lanes of one port carry one far-end
@@ -148,8 +148,8 @@ words of wander and synchronizer quantization and 3 words of read pipeline
 that the core already sees, plus the 2 or 3 words still in the write pointer's
 synchronizer. The pointer pipeline model reaches that fill, about 113 words
 (Protocol models, F5). The writer measures its fill against the free pointer,
-which adds the 8 words of rewind reserve, so an overrun needs more than
-113 + 8 = 121 of the macro's 128 words. Seven words are left for the writer's
+which adds the 8 words of rewind reserve, so it sees at most 113 + 8 = 121 of
+the macro's 128 words. Seven words are left for the writer's
 late view of a moving free pointer, which settles within a few ``rx_clk``
 cycles once a lane is held.
 
