@@ -209,8 +209,8 @@ routing, and those rows stay open until then.
        3 of read pipeline, plus the words in the write pointer's
        synchronizer, about 113 of 128 against 108 in the plan.
      - minor
-     - None needed. With the 8-word free pointer reserve an overrun needs
-       more than 121 words.
+     - None needed. With the 8-word free pointer reserve the writer sees
+       at most 121 of 128 words.
      - model runs ``pipeline_occupancy`` (fails at a depth of 10) and
        ``pipeline``, ``+test=skew_large`` and ``+test=model_cases`` (no
        overrun bit)
