@@ -631,7 +631,8 @@ together take under 40 s.
      - A ring write to a disabled, gated port, then enable, relock and
        read-back, with the ring still answering for the partitions beyond.
    * - ``+test=model_cases``
-     - The counterexamples of the Murphi models, replayed.
+     - The counterexamples of the Murphi models, replayed at full size. The
+       short-interval cases of F4 are run only at a legal 256-word interval.
    * - ``+test=workload``
      - Sustained workload with all lanes at 830.08 MHz up to +100 ppm;
        prints ``FIGURE port_gbps`` and provides the activity for power.
