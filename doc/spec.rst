@@ -149,9 +149,9 @@ that the core already sees, plus the 2 or 3 words still in the write pointer's
 synchronizer. The pointer pipeline model reaches that fill, about 113 words
 (Protocol models, F5). The writer measures its fill against the free pointer,
 which adds the 8 words of rewind reserve, so it sees at most 113 + 8 = 121 of
-the macro's 128 words. Seven words are left for the writer's
-late view of a moving free pointer, which settles within a few ``rx_clk``
-cycles once a lane is held.
+the macro's 128 words. Seven words are left for the writer's late view of a
+moving free pointer, which settles within a few ``rx_clk`` cycles once a lane
+is held.
 
 The timeout itself is the largest lane offset plus one read: 100 words of
 skew, 2 of drift and 1 of synchronizer quantization give 103 reads between the
@@ -486,9 +486,9 @@ When all four flags are set, all four lanes are released together:
 The timeout counts the column reads that follow the read returning the first
 marker. If a lane's marker is still missing when ``L`` have passed, the
 controller restarts. The limit ``L`` is 104 column reads, or ``(I - 1) / 2``
-rounded down where that is smaller. It does not release the held lanes, because they may hold markers of different
-periods, and after the restart's reload the next acquisition begins on fresh
-markers. The halved limit for short intervals keeps one lane's marker from
+rounded down where that is smaller. The controller does not release the held
+lanes, because they may hold markers of different periods, and after the
+restart's reload the next acquisition begins on fresh markers. The halved limit for short intervals keeps one lane's marker from
 being paired with another lane's marker of the next period.
 
 Two rules on the marker interval follow from the timeout (Protocol models, F3
@@ -502,8 +502,9 @@ and 1 of synchronizer quantization.
   restart lasts 7 cycles longer, at most 6 words more, so we require
   ``I >= L + D + 10``. With 100 words of skew that is 104 + 103 + 10 = 217.
 
-Software must therefore program ``MARKER_INTERVAL`` to at least 256 for the
-full skew, and for a shorter interval keep the skew within both rules (at
+Software must therefore program ``MARKER_INTERVAL`` to at least 217 for the
+full skew, and we recommend 256, the shortest interval the testbench runs at
+full skew. A shorter interval must keep the skew within both rules (at
 ``I`` = 64, ``L`` = 31 and the skew at most 20 words). The register does not
 check the rule.
 
