@@ -127,7 +127,8 @@ A normal start runs as follows:
    released.
 #. Program each partition's settings over the ring, ``MARKER_INTERVAL``
    first. For the full 100 words of lane skew the interval must be at least
-   256 words (the specification's acquisition rules).
+   217 words, and 256 is recommended (the specification's acquisition
+   rules).
 #. Write ``PORT_ENABLE`` at node 0. A port's gate opens once all four of its
    lanes are locked, and the port aligns on the next marker column.
    ``PORT_STATUS`` and each partition's ``LOCK_STATUS`` show the progress.
