@@ -33,8 +33,8 @@ routing, and those rows stay open until then.
        480 ps beside the gates. An enable then has 415 ps at SS, and the
        400 ps offset meets hold at FF.
      - ``scripts/clock_targets.py`` on the routed top (``make
-       check-clock-targets``), sign-off's gating slack at SS and FF on both
-       levels
+       check-clock-targets``), sign-off's gating slack of the top at SS and
+       FF
    * - R2
      - Lane 0 leads lane 3 by 100 words at a 16,384 interval, and acquisition
        starts between their markers. Lane 3 holds for 16,284 words, overruns,
