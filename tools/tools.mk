@@ -16,6 +16,7 @@ OPENROAD_EXE := /usr/local/bin/laypnr
 # Simulation
 SIMULATOR := poppy
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+include tools/sim.mk
 
 # Equivalence
 # $(call equivalence_reference,top,source list,reference,removed outputs,boxes)
