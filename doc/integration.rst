@@ -61,7 +61,7 @@ the slow clock-to-output into every corner.
 The kit's register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``)
 have no GDS, so they are black boxes in both GDS views, and the chip's merge
 must supply their layout. The SDC files read the sign-off command's SDC
-helpers to count port budgets from the mean clock arrival at the registers,
+procedures to count port budgets from the mean clock arrival at the registers,
 so they are read where that command is installed.
 
 Clocks and modes
