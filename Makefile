@@ -31,7 +31,18 @@ endef
 start_clock = @date +%s > $(1)/start
 stop_clock  = @echo "$$(( $$(date +%s) - $$(cat $(1)/start) )) s" > $(1)/runtime.txt
 
-CI_STEPS :=
+# $(call check_equivalence,level folder,stage,netlist,top,clocks,constants,resets,removed outputs)
+# The job compares the netlist with the level's reference, using the stages
+# that synthesis left as hints, and leaves a .pass file when it proves.
+define check_equivalence
+	@date +%s > $(1)/eqcheck/$(2).start
+	$(call equivalence_job,$(1)/eqcheck/$(2),$(1)/eqcheck/reference.v,$(3),$(1)/synth/stages,$(4),$(5),$(6),$(7),$(8))
+	$(call equivalence,$(1)/eqcheck/$(2)) > $(abspath $(1))/eqcheck/$(2).log 2>&1
+	@echo "$$(( $$(date +%s) - $$(cat $(1)/eqcheck/$(2).start) )) s" > $(1)/eqcheck/$(2).runtime
+	@touch $(1)/eqcheck/$(2).pass
+endef
+
+CI_OUT := $(BUILD)/ci
 
 # ---------------------------------------------------------------------------
 # port_deskew
@@ -49,6 +60,7 @@ PD_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 PD_MACROS  := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
               $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 PD_SCAN_OUTPUTS := scan_out_core scan_out_rx scan_out_ring
+PD_BOXES   := fakeregfile_128x64
 PD_CLOCKS  := clk_core rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 ring_clk scan_clk
 PD_RESETS  := core_reset=1 ring_reset=1 rx_rst_n_0=0 rx_rst_n_1=0 rx_rst_n_2=0 rx_rst_n_3=0
 
@@ -117,12 +129,12 @@ $(PD)/place/done: $(PD)/place.inputs
 views-port_deskew: $(PD)/views/done
 
 $(PD)/views.inputs: FORCE $(PD)/place/done
-	$(call content_stamp,$(PD)/placed.odb $(PD_FLOW)/views.tcl $(PD_FUNC),)
+	$(call content_stamp,$(PD)/placed.odb $(PD_FLOW)/views.tcl $(PD_FLOW)/config.mk $(PD_FUNC),)
 
 $(PD)/views/done: $(PD)/views.inputs
 	@rm -rf $(PD)/views && mkdir -p $(PD)/views
 	$(call start_clock,$(PD)/views)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 		$(pd_flow) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/$(PD_FLOW)/views.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner; \
 	done
@@ -153,46 +165,51 @@ eqcheck-port_deskew: $(PD)/eqcheck/synth.pass $(PD)/eqcheck/place.pass
 
 $(PD)/eqcheck/reference.v: $(PD)/synth/done
 	mkdir -p $(PD)/eqcheck
-	$(call equivalence_reference,port_deskew,$(PD)/synth/sources.f,$@,$(PD_SCAN_OUTPUTS),fakeregfile_128x64) \
+	$(call equivalence_reference,port_deskew,$(PD)/synth/sources.f,$@,$(PD_SCAN_OUTPUTS),$(PD_BOXES)) \
 		> $(PD)/eqcheck/reference.log 2>&1
 
 $(PD)/eqcheck/synth.pass: $(PD)/eqcheck/reference.v
-	$(call pd_equivalence,synth,$(PD)/synth.v)
+	$(call check_equivalence,$(PD),synth,$(PD)/synth.v,port_deskew,$(PD_CLOCKS),scan_en=0,$(PD_RESETS),$(PD_SCAN_OUTPUTS))
 
 $(PD)/eqcheck/place.pass: $(PD)/eqcheck/reference.v $(PD)/place/done
-	$(call pd_equivalence,place,$(PD)/placed.v)
+	$(call check_equivalence,$(PD),place,$(PD)/placed.v,port_deskew,$(PD_CLOCKS),scan_en=0,$(PD_RESETS),$(PD_SCAN_OUTPUTS))
 
-define pd_equivalence
-	@date +%s > $(PD)/eqcheck/$(1).start
-	$(call equivalence_job,$(PD)/eqcheck/$(1),$(PD)/eqcheck/reference.v,$(2),$(PD)/synth/stages,port_deskew,$(PD_CLOCKS),scan_en=0,$(PD_RESETS),$(PD_SCAN_OUTPUTS))
-	$(call equivalence,$(PD)/eqcheck/$(1)) > $(abspath $(PD))/eqcheck/$(1).log 2>&1
-	@echo "$$(( $$(date +%s) - $$(cat $(PD)/eqcheck/$(1).start) )) s" > $(PD)/eqcheck/$(1).runtime
-	@touch $(PD)/eqcheck/$(1).pass
-endef
-
-# Sign-off's early checks on the placed layout, and its design and bench checks
+# Sign-off's early checks on the placed layout
 early-port_deskew: $(PD)/place/done
-	signoff run signoff/port_deskew.toml --early $(PD)/placed.def
-
-signoff-ci-%:
-	signoff run signoff/$*.toml --only lock,design,bench
-
-CI_STEPS += signoff-ci-port_deskew signoff-ci-ingress_packer \
-	place-port_deskew check-port_deskew eqcheck-port_deskew early-port_deskew
+	signoff run signoff/port_deskew.toml -j $(THREADS) --early $(PD)/placed.def --out $(CI_OUT)/early_port_deskew
 
 # ---------------------------------------------------------------------------
-# Other levels and the model
+# Other levels, the model and the project's own checks
 
 -include flow/*/targets.mk
 -include model/model.mk
+include scripts/checks.mk
 
+# ---------------------------------------------------------------------------
 # CI
-# Every step runs, each reports one line, and make ci fails if any step failed.
-.PHONY: ci
+
+.PHONY: ci model-test function-port_deskew function-ingress_packer
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# Sign-off's design, bench and mutant checks, from the sources alone
+function-port_deskew function-ingress_packer: function-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/function_$*
+
+CI_STEPS := model-test check-scripts-selftest check-xstate \
+	synth-port_deskew place-port_deskew check-port_deskew eqcheck-port_deskew \
+	early-port_deskew early-ingress_packer function-port_deskew function-ingress_packer
+
+# Every step runs in its own make, reports one line and its time, and make ci
+# fails if any step failed.
 ci:
-	@failed=0; \
+	@mkdir -p $(CI_OUT); : > $(CI_OUT)/times.txt; failed=0; \
 	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then echo "ci: PASS $$step"; \
-		else echo "ci: FAIL $$step"; failed=1; fi; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+		echo "$$step $$verdict $$(( $$(date +%s) - start )) s" >> $(CI_OUT)/times.txt; \
+		echo "ci: $$verdict $$step"; \
 	done; \
+	awk '{ printf "%-26s %s %6d s\n", $$1, $$2, $$3 }' $(CI_OUT)/times.txt; \
 	exit $$failed

@@ -85,3 +85,30 @@ $(IP)/place.png: $(IP)/place/done $(IP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(ip_flow) run OPENROAD_EXE=$(LAYOUT_VIEWER) \
 		RUN_SCRIPT=$(CURDIR)/$(IP_FLOW)/picture.tcl RUN_LOG_NAME_STEM=picture \
 		PICTURE_DEF=$(abspath $(IP))/placed.def PICTURE_FILE=$(abspath $@)
+
+# Equivalence of the synthesized and placed netlists against the RTL
+# Only the top's own logic is compared: the partitions and the slice macros
+# stay black boxes in the reference, as they are in the netlist.
+IP_BOXES        := fakeregfile_64x64 port_deskew
+IP_SCAN_OUTPUTS := scan_out_core scan_out_ring scan_out_port
+IP_CLOCKS       := clk_core $(foreach lane,$(shell seq 0 15),rx_clk_$(lane)) ring_clk scan_clk
+IP_RESETS       := core_rst_n=0 ring_rst_n=0
+
+.PHONY: eqcheck-ingress_packer early-ingress_packer
+
+eqcheck-ingress_packer: $(IP)/eqcheck/synth.pass $(IP)/eqcheck/place.pass
+
+$(IP)/eqcheck/reference.v: $(IP)/synth/done
+	mkdir -p $(IP)/eqcheck
+	$(call equivalence_reference,ingress_packer,$(IP)/synth/sources.f,$@,$(IP_SCAN_OUTPUTS),$(IP_BOXES)) \
+		> $(IP)/eqcheck/reference.log 2>&1
+
+$(IP)/eqcheck/synth.pass: $(IP)/eqcheck/reference.v
+	$(call check_equivalence,$(IP),synth,$(IP)/synth.v,ingress_packer,$(IP_CLOCKS),scan_en=0,$(IP_RESETS),$(IP_SCAN_OUTPUTS))
+
+$(IP)/eqcheck/place.pass: $(IP)/eqcheck/reference.v $(IP)/place/done
+	$(call check_equivalence,$(IP),place,$(IP)/placed.v,ingress_packer,$(IP_CLOCKS),scan_en=0,$(IP_RESETS),$(IP_SCAN_OUTPUTS))
+
+# Sign-off's early checks on the synthesized netlist
+early-ingress_packer: $(IP)/synth/done
+	signoff run signoff/ingress_packer.toml -j $(THREADS) --early $(IP)/synth.v --out $(CI_OUT)/early_ingress_packer
