@@ -64,6 +64,7 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 15
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 
 # Finish and views
