@@ -282,7 +282,47 @@ module ingress_packer_tb;
     ring.drain();
   endtask
 
+  // Ports are enabled away from their markers. An acquisition armed between
+  // the lanes' markers ends in the acquisition timeout, which the runs that
+  // want it arrange on purpose.
+  logic [3:0] enabled_mask = '0;
+
+  function automatic bit between_markers(int p);
+    for (int l = 0; l < 4; l++) begin
+      longint column;
+      longint position;
+      column = lanes[4 * p + l].column;
+      position = column - streams[p].marker_before(column - 1);
+      if (position < 8 || position > streams[p].interval_at(column) - 32) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   task automatic enable_ports(logic [3:0] mask);
+    logic [3:0] rising;
+    real deadline;
+    bit ready;
+    rising = mask & ~enabled_mask;
+    deadline = $realtime + 5000.0;
+    while (rising != 4'h0) begin
+      ready = 1;
+      for (int p = 0; p < 4; p++) begin
+        if (rising[p] && !between_markers(p)) begin
+          ready = 0;
+        end
+      end
+      if (ready) begin
+        break;
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("no moment away from the markers of ports %b within 5 us", rising));
+        break;
+      end
+      @(posedge ring_clk);
+    end
+    enabled_mask = mask;
     ring.write(0, PORT_ENABLE, 32'(mask));
   endtask
 
@@ -567,7 +607,6 @@ module ingress_packer_tb;
   // Enable one port once its first lane has passed a marker, so that the
   // acquisition starts between the lanes' markers. The enable takes about
   // 6 ns from the ring edge to the pointer reload.
-  logic [3:0] enabled_mask = '0;
 
   task automatic enable_between_markers(int p, int lead_lane, int words_after);
     longint seen;
@@ -657,7 +696,7 @@ module ingress_packer_tb;
   endtask
 
   task automatic test_wander();
-    int count;
+    int words[4] = '{1, -1, 2, -2};
     default_settings();
     permute_maps();
     interval = '{128, 128, 128, 128};
@@ -665,12 +704,10 @@ module ingress_packer_tb;
     bring_up(4'hF, 3000.0);
     wait_words(4'hF, 10, 3000.0, "traffic before wander");
 
-    wander_lane(1, 2.0);
-    wander_lane(6, -2.0);
-    wander_lane(8, 1.0);
-    wander_lane(11, -1.0);
-    wander_lane(12, 2.0);
-    wander_lane(13, 1.0);
+    // Every lane's arrival moves by up to two words and back
+    for (int i = 0; i < 16; i++) begin
+      wander_lane(i, real'((i * 7) % 5) * 0.5);
+    end
     wait_words(4'hF, 60, 3000.0, "traffic under wander");
     for (int i = 0; i < 16; i++) begin
       lanes[i].phase_target_fs = 0;
@@ -680,16 +717,19 @@ module ingress_packer_tb;
       check_clean_port(p, $sformatf("port %0d after wander", p));
     end
 
-    slip_lane(1, 1);
-    slip_lane(6, -1);
-    slip_lane(8, 2);
-    slip_lane(15, -2);
-    wait_words(4'hF, 100, 4000.0, "traffic after slips");
+    // Each lane of each port gains or loses one or two words in turn
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        slip_lane(4 * p + (p + round) % 4, words[(p + round) % 4]);
+      end
+      wait_words(4'hF, 80, 4000.0, "traffic after slips");
+    end
+    settle();
     for (int p = 0; p < 4; p++) begin
-      ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h1, $sformatf("port %0d REALIGN_COUNT after one slip", p));
-      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d RESTART_COUNT after one slip", p));
-      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after one slip", p));
-      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after one slip", p));
+      ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h4, $sformatf("port %0d REALIGN_COUNT after four slips", p));
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d RESTART_COUNT after four slips", p));
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after four slips", p));
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after four slips", p));
     end
     finish_traffic(4'hF);
   endtask
@@ -806,6 +846,7 @@ module ingress_packer_tb;
     end
     ring.expect_read(3, MARKER_INTERVAL, 32'hFFFF_FFFF, 32'd16384, "MARKER_INTERVAL after ring reset");
     ring.expect_read(0, PORT_ENABLE, 32'hFFFF_FFFF, 32'h0, "PORT_ENABLE after ring reset");
+    enabled_mask = 4'h0;
     ring.expect_read(0, TOP_ERROR, 32'hFFFF_FFFF, 32'h0, "TOP_ERROR after ring reset");
 
     // Traffic stops until software enables the ports again
@@ -839,7 +880,6 @@ module ingress_packer_tb;
     build_lanes();
     reset_all();
     configure_all();
-    enabled_mask = 4'hB;
     enable_ports(4'hB);
     wait_lanes_locked(4'h4, 4000.0);
 
@@ -902,31 +942,78 @@ module ingress_packer_tb;
   endtask
 
   // Markers corrupted in lock, lanes that lose lock, a silent lane, a stalled
-  // lane that overruns the others and lane numbers that are no permutation
-  task automatic test_lock_loss();
+  // lane that overruns the others, slips beyond the drift limit and lane
+  // numbers that are no permutation, each on every port at once
+
+  task automatic set_lock_config(logic [31:0] value);
+    for (int p = 0; p < 4; p++) begin
+      void'(ring.send(p + 1, 1, LOCK_CONFIG, value));
+    end
+    ring.drain();
+    settle();
+  endtask
+
+  task automatic set_silent_limit(int cycles);
+    for (int p = 0; p < 4; p++) begin
+      void'(ring.send(p + 1, 1, SILENT_LIMIT, 32'(cycles)));
+    end
+    ring.drain();
+    settle();
+  endtask
+
+  task automatic corrupt_markers(int lane, int count);
     longint marker;
+    marker = streams[lane / 4].marker_at_or_after(lanes[lane].column + 4);
+    for (int k = 0; k < count; k++) begin
+      lanes[lane].corrupt_columns.push_back(marker + interval[lane / 4] * k);
+    end
+  endtask
+
+  // Every port acquires the given number of times more, then its ERROR
+  // must read the given value, which is cleared afterwards
+  logic [31:0] fault_error[4];
+
+  task automatic expect_fault(int times, logic [31:0] error, logic [31:0] mask, string what);
+    longint target[4];
+    for (int p = 0; p < 4; p++) begin
+      target[p] = scoreboard.resyncs[p] + times;
+      scoreboard.expect_realign(p, times);
+    end
+    for (int p = 0; p < 4; p++) begin
+      wait_resyncs(p, target[p], 6000.0, what);
+    end
+    wait_words(4'hF, 8, 3000.0, what);
+    settle();
+    for (int p = 0; p < 4; p++) begin
+      ring.read(p + 1, ERROR, fault_error[p]);
+      if ((fault_error[p] & mask) !== (error & mask)) begin
+        fail($sformatf("port %0d ERROR reads 0x%02h after %s, expected 0x%02h under mask 0x%02h",
+                       p, fault_error[p], what, error, mask));
+      end
+      ring.write(p + 1, ERROR, 32'hFF);
+    end
+  endtask
+
+  task automatic test_lock_loss();
     logic [31:0] status;
-    int restarts;
+    int restarts[4];
     default_settings();
     permute_maps();
     interval = '{128, 128, 128, 128};
-    silent_limit_of[0] = 48;
-    lock_config_of[1] = 32'h0000_2421;
-    lock_config_of[3] = 32'h0000_2361;
+    for (int p = 0; p < 4; p++) begin
+      lock_config_of[p] = 32'h0000_2351;
+    end
     skew_of = '{0, 1, 2, 0,  1, 0, 0, 3,  0, 0, 1, 1,  2, 0, 1, 0};
     bring_up(4'hF, 3000.0);
     wait_words(4'hF, 10, 3000.0, "traffic before corrupted markers");
 
     // Single corrupted markers cost a miss and nothing else
-    marker = streams[0].marker_at_or_after(lanes[2].column + 4);
-    lanes[2].corrupt_columns.push_back(marker);
-    marker = streams[1].marker_at_or_after(scoreboard.frontier(1) + 4);
+    corrupt_markers(0, 1);
     for (int l = 4; l < 8; l++) begin
-      lanes[l].corrupt_columns.push_back(marker);
+      lanes[l].corrupt_columns.push_back(streams[1].marker_at_or_after(scoreboard.frontier(1) + 4));
     end
-    marker = streams[2].marker_at_or_after(lanes[8].column + 4);
-    lanes[8].corrupt_columns.push_back(marker);
-    lanes[8].corrupt_columns.push_back(marker + 128);
+    corrupt_markers(10, 2);
+    corrupt_markers(15, 1);
     wait_words(4'hF, 120, 4000.0, "traffic over corrupted markers");
     settle();
     for (int p = 0; p < 4; p++) begin
@@ -936,88 +1023,113 @@ module ingress_packer_tb;
       ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after corrupted markers", p));
     end
 
-    // Port 3 misses three marker columns, its MISS_LIMIT, while lane 13
-    // stays locked under an UNLOCK_COUNT of 6
-    scoreboard.expect_realign(3);
-    marker = streams[3].marker_at_or_after(lanes[13].column + 4);
-    for (int k = 0; k < 3; k++) begin
-      lanes[13].corrupt_columns.push_back(marker + 128 * k);
-    end
-
-    // Lane 5 drops lock after two misses, its UNLOCK_COUNT
-    scoreboard.expect_realign(1);
-    marker = streams[1].marker_at_or_after(lanes[5].column + 4);
-    for (int k = 0; k < 2; k++) begin
-      lanes[5].corrupt_columns.push_back(marker + 128 * k);
-    end
-
-    // Lane 3 goes silent past its SILENT_LIMIT of 48 cycles, long before the
-    // other lanes of port 0 could fill their FIFOs
-    scoreboard.expect_realign(0);
-    lanes[3].mute = 1;
-    wait_ns(200.0);
-    ring.read(1, LOCK_STATUS, status);
-    if (status[3] !== 1'b0) begin
-      fail($sformatf("silent lane 3 still locked 200 ns into its silence (LOCK_STATUS 0x%02h)", status));
-    end
-
-    // Lane 10 stalls under the default SILENT_LIMIT, so the other lanes of
-    // port 2 overrun their FIFOs. The words it lost while silent move its
-    // markers, so it later drops lock and the port acquires a second time.
-    scoreboard.expect_realign(2, 2);
-    lanes[10].mute = 1;
-    wait_ns(300.0);
-    lanes[10].mute = 0;
-    lanes[3].mute = 0;
-    wait_resyncs(2, 3, 4000.0, "port 2 after its stalled lane lost lock");
-    wait_words(4'hF, 40, 6000.0, "traffic after relock");
-    settle();
-
-    ring.expect_read(1, ERROR, 32'hFF, 32'h0, "port 0 ERROR after a silent lane");
-    ring.expect_read(2, ERROR, 32'hFF, 32'h0, "port 1 ERROR after a lane lost lock");
-    ring.read(3, ERROR, status);
-    if (status[7:4] !== 4'h0 || status[2] !== 1'b0 || status[3:0] == 4'h0) begin
-      fail($sformatf("port 2 ERROR 0x%02h after lane 10 stalled, expected overruns of lanes 0, 1 or 3 only", status));
-    end
-    ring.expect_read(4, ERROR, 32'hFF, 32'h80, "port 3 ERROR after MISS_LIMIT missed marker columns");
-    ring.expect_read(4, RESTART_COUNT, 32'hFFFF, 32'h1, "port 3 RESTART_COUNT after MISS_LIMIT missed marker columns");
-    for (int p = 0; p < 3; p++) begin
-      read_counter(p, RESTART_COUNT, restarts);
-      if (restarts < 1) begin
-        fail($sformatf("port %0d RESTART_COUNT %0d after a lane fault", p, restarts));
-      end
-    end
+    // Three missed marker columns reach MISS_LIMIT while the lane stays
+    // locked under an UNLOCK_COUNT of 5
     for (int p = 0; p < 4; p++) begin
-      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after relock", p));
-      if (scoreboard.resyncs[p] < 2) begin
-        fail($sformatf("port %0d did not acquire again after its lane fault", p));
+      corrupt_markers(4 * p + (p + 1) % 4, 3);
+    end
+    expect_fault(1, 32'h80, 32'hFF, "MISS_LIMIT missed marker columns");
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h1, $sformatf("port %0d RESTART_COUNT after missed marker columns", p));
+    end
+
+    // Two misses drop a lane's lock under an UNLOCK_COUNT of 2
+    set_lock_config(32'h0000_2521);
+    for (int p = 0; p < 4; p++) begin
+      corrupt_markers(4 * p + (p + 2) % 4, 2);
+    end
+    expect_fault(1, 32'h00, 32'hFF, "a lane lost lock");
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h2, $sformatf("port %0d RESTART_COUNT after a lane lost lock", p));
+    end
+
+    // A lane silent past a SILENT_LIMIT of 48 cycles unlocks long before the
+    // other lanes of its port could fill their FIFOs
+    set_lock_config(32'h0000_2351);
+    set_silent_limit(48);
+    for (int p = 0; p < 4; p++) begin
+      lanes[4 * p + (p + 3) % 4].mute = 1;
+    end
+    wait_ns(200.0);
+    ring.read(0, PORT_STATUS, status);
+    if (status[7:4] !== 4'h0) begin
+      fail($sformatf("silent lanes still locked 200 ns into their silence (PORT_STATUS 0x%02h)", status));
+    end
+    for (int i = 0; i < 16; i++) begin
+      lanes[i].mute = 0;
+    end
+    expect_fault(1, 32'h00, 32'hFF, "a silent lane");
+
+    // A lane stalled under the default SILENT_LIMIT lets the other lanes
+    // overrun. The words it lost while silent move its markers, so it later
+    // drops lock and the port acquires a second time.
+    set_silent_limit(4096);
+    for (int p = 0; p < 4; p++) begin
+      lanes[4 * p + p].mute = 1;
+    end
+    wait_ns(300.0);
+    for (int i = 0; i < 16; i++) begin
+      lanes[i].mute = 0;
+    end
+    // The acquisition that follows the stall starts at any point of the
+    // marker period, so it may also end in the acquisition timeout.
+    expect_fault(2, 32'h00, 32'hE0, "a stalled lane");
+    for (int p = 0; p < 4; p++) begin
+      if (fault_error[p][p] !== 1'b0 || fault_error[p][3:0] == 4'h0) begin
+        fail($sformatf("port %0d ERROR 0x%02h after lane %0d stalled, expected overruns of the other lanes only",
+                       p, fault_error[p], p));
+      end
+      ring.read(p + 1, ERROR, status);
+      if (status !== 32'h0) begin
+        fail($sformatf("port %0d ERROR 0x%02h after clearing", p, status));
       end
     end
-    ring.write(1, SILENT_LIMIT, 32'd4096);
 
-    // Two lanes of port 1 carry lane number 0, so no release may happen
-    for (int p = 1; p < 4; p++) begin
-      ring.write(p + 1, ERROR, 32'hFF);
+    // Two lanes of each port carry one lane number, so no release may happen
+    for (int p = 0; p < 4; p++) begin
+      read_counter(p, RESTART_COUNT, restarts[p]);
     end
-    enabled_mask = 4'hD;
-    enable_ports(enabled_mask);
-    wait_ns(100.0);
-    lanes[5].logical = lanes[4].logical;
-    enabled_mask = 4'hF;
-    enable_ports(enabled_mask);
+    enable_ports(4'h0);
+    for (int p = 0; p < 4; p++) begin
+      lanes[4 * p + 1].logical = lanes[4 * p].logical;
+    end
+    enable_ports(4'hF);
     wait_ns(3.0 * 128.0 * LANE_PERIOD_PS * 1.0e-3);
     settle();
-    ring.expect_read(2, ERROR, 32'hFF, 32'h40, "port 1 ERROR with a lane number twice");
-    ring.expect_read(2, LOCK_STATUS, 32'h1F, 32'h0F, "port 1 LOCK_STATUS with a lane number twice");
-
-    scoreboard.expect_realign(1);
-    enabled_mask = 4'hD;
-    enable_ports(enabled_mask);
-    wait_ns(100.0);
-    lanes[5].logical = logical_of[5];
-    enabled_mask = 4'hF;
-    enable_ports(enabled_mask);
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h40, $sformatf("port %0d ERROR with a lane number twice", p));
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h1F, 32'h0F, $sformatf("port %0d LOCK_STATUS with a lane number twice", p));
+      ring.read(p + 1, RESTART_COUNT, status);
+      if (status[15:0] <= 16'(restarts[p])) begin
+        fail($sformatf("port %0d RESTART_COUNT %0d did not count the invalid lane numbers", p, status[15:0]));
+      end
+      scoreboard.expect_realign(p);
+    end
+    enable_ports(4'h0);
+    for (int p = 0; p < 4; p++) begin
+      lanes[4 * p + 1].logical = logical_of[4 * p + 1];
+    end
+    enable_ports(4'hF);
     wait_words(4'hF, 30, 3000.0, "traffic with the lane numbers restored");
+    settle();
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h40, $sformatf("port %0d ERROR with the lane numbers restored", p));
+      ring.write(p + 1, ERROR, 32'hFF);
+    end
+
+    // Slips beyond DRIFT_LIMIT restart at once, and the lane, whose marker
+    // window is as wide, drops lock and restarts its port again
+    set_lock_config(32'h0000_2331);
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        slip_lane(4 * p + (p + round) % 4, (round < 2) ? -3 : 3);
+      end
+      expect_fault(2, 32'h20, 32'hFF, "a slip beyond DRIFT_LIMIT");
+    end
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after lane faults", p));
+    end
+
     finish_traffic(4'hF);
   endtask
 
@@ -1238,8 +1350,7 @@ module ingress_packer_tb;
     end
     reset_all();
     configure_all();
-    enabled_mask = 4'b1101;
-    enable_ports(enabled_mask);
+    enable_ports(4'b1101);
     wait_lanes_locked(4'h2, 4000.0);
     enable_between_markers(1, 4, 50);
     ring.drain();

@@ -11,6 +11,7 @@ module packer_scoreboard (
   import ingress_packer_tb_pkg::*;
 
   bit     enabled = 0;
+  bit     trace = 0;
   longint cycle = 0;
 
   // Per-port position in the expected stream
@@ -28,6 +29,7 @@ module packer_scoreboard (
   longint damage_high[4][$];
 
   initial begin
+    trace = $test$plusargs("trace_words");
     for (int p = 0; p < 4; p++) begin
       synced[p] = 0;
       next_column[p] = 0;
@@ -184,6 +186,9 @@ module packer_scoreboard (
       end
       column = streams[port].next_payload(column);
       c++;
+    end
+    if (trace) begin
+      note($sformatf("port %0d word %0d columns up to %0d", port, words[port], column - 1));
     end
     next_column[port] = column;
   endfunction
