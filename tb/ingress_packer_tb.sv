@@ -791,6 +791,7 @@ module ingress_packer_tb;
 
   // Ring reset alone: packets in flight are lost, settings return to reset
   task automatic test_ring_reset();
+    longint target[4];
     int lost_tag;
     int first_tag;
     int after_tag;
@@ -798,6 +799,56 @@ module ingress_packer_tb;
     permute_maps();
     interval = '{64, 96, 128, 80};
     bring_up(4'hF, 3000.0);
+    wait_words(4'hF, 20, 3000.0, "traffic before ring reset");
+
+    // Give every status register of every node something to clear: a slip
+    // beyond the drift limit, a slip within it, dropped words and a credit
+    // at the maximum
+    for (int p = 0; p < 4; p++) begin
+      target[p] = scoreboard.resyncs[p] + 2;
+      scoreboard.expect_realign(p, 2);
+      slip_lane(4 * p + (p + 1) % 4, -3);
+    end
+    for (int p = 0; p < 4; p++) begin
+      wait_resyncs(p, target[p], 6000.0, "a slip beyond DRIFT_LIMIT before ring reset");
+    end
+    for (int p = 0; p < 4; p++) begin
+      slip_lane(4 * p + (p + 2) % 4, 1);
+    end
+    wait_words(4'hF, 60, 3000.0, "traffic after a slip within DRIFT_LIMIT");
+    decoder.hold_all(1);
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.drops_allowed[p] = 1;
+    end
+    repeat (400) @(posedge clk_core);
+    decoder.hold_all(0);
+    wait_words(4'hF, 40, 3000.0, "traffic after dropped words");
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.drops_allowed[p] = 0;
+    end
+    enable_ports(4'h0);
+    repeat (400) @(posedge clk_core);
+    for (int k = 0; k < 8; k++) begin
+      @(posedge clk_core);
+      decoder.give(4'hF);
+    end
+    settle();
+    ring.expect_read(0, TOP_ERROR, 32'hF, 32'hF, "TOP_ERROR before ring reset");
+    for (int p = 0; p < 4; p++) begin
+      int count;
+      ring.expect_read(p + 1, ERROR, 32'h20, 32'h20, $sformatf("port %0d ERROR before ring reset", p));
+      read_counter(p, RESTART_COUNT, count);
+      if (count < 1) begin
+        fail($sformatf("port %0d RESTART_COUNT %0d before ring reset", p, count));
+      end
+      ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h1, $sformatf("port %0d REALIGN_COUNT before ring reset", p));
+      read_counter(p, DROP_COUNT, count);
+      if (count < 1) begin
+        fail($sformatf("port %0d DROP_COUNT %0d before ring reset", p, count));
+      end
+      scoreboard.expect_realign(p);
+    end
+    enable_ports(4'hF);
     wait_words(4'hF, 20, 3000.0, "traffic before ring reset");
 
     // One packet in every cycle around the reset
@@ -865,23 +916,32 @@ module ingress_packer_tb;
     finish_traffic(4'hF);
   endtask
 
-  // Lane reset alone, during acquisition and in mid-traffic
+  // Lane reset alone, during acquisition and in mid-traffic. In mid-traffic
+  // each lane of each port is reset over a marker and released so that the
+  // first word it writes is a marker. The lane must then lock exactly
+  // LOCK_COUNT marker periods later, one period earlier than if that word
+  // had been lost, and no word sent during the reset may count.
   task automatic test_lane_reset();
     logic [31:0] status;
-    longint release_marker;
-    real decide_ns;
+    longint release_marker[4];
+    real decide_ns[4];
     real assert_ns;
-    int tags[$];
+    real last_ns;
+    int lock_count[4] = '{5, 7, 2, 12};
     real exec_ns[$];
+    logic [3:0] locked[$];
     default_settings();
     permute_maps();
-    interval = '{128, 256, 512, 128};
+    interval = '{128, 96, 512, 64};
+    for (int p = 0; p < 4; p++) begin
+      lock_config_of[p] = 32'h0000_2440 | 32'(lock_count[p]);
+    end
     skew_of = '{0, 1, 0, 2,  1, 0, 0, 2,  0, 2, 1, 0,  0, 0, 1, 1};
     build_lanes();
     reset_all();
     configure_all();
     enable_ports(4'hB);
-    wait_lanes_locked(4'h4, 4000.0);
+    wait_lanes_locked(4'h4, 6000.0);
 
     // Port 2: reset lane 9 while the port acquires
     enable_between_markers(2, 8, 12);
@@ -894,49 +954,82 @@ module ingress_packer_tb;
     lanes[9].in_reset = 1;
     wait_ns(60.0);
     lanes[9].in_reset = 0;
-    wait_words(4'hF, 10, 6000.0, "traffic after a lane reset in acquisition");
+    wait_words(4'hF, 10, 8000.0, "traffic after a lane reset in acquisition");
 
-    // Port 1: reset lane 6 over a marker, and release it so that the first
-    // word written is a marker. With LOCK_COUNT 1 the lane locks on the next
-    // marker, one period earlier than if that word had been lost.
-    scoreboard.expect_realign(1);
-    assert_ns = $realtime;
-    lanes[6].in_reset = 1;
-    release_marker = streams[1].marker_at_or_after(lanes[6].column + 300);
-    lanes[6].release_column = release_marker;
-    while (!lanes[6].marker_arrival_fs.exists(release_marker)) begin
-      @(posedge ring_clk);
-    end
-    decide_ns = real'(lanes[6].marker_arrival_fs[release_marker]) * 1.0e-6
-                + real'(interval[1]) * LANE_PERIOD_PS * 1.0e-3;
-    if (lanes[6].in_reset) begin
-      fail("lane 6 was not released ahead of its marker");
-    end
-    while ($realtime < decide_ns + 400.0) begin
-      @(posedge ring_clk);
-      tags.push_back(ring.send(2, 0, LOCK_STATUS, '0));
-      exec_ns.push_back($realtime + 30.0);
-      @(posedge ring_clk);
-    end
-    ring.drain();
-    foreach (tags[i]) begin
-      logic [31:0] value;
-      value = ring.read_value.exists(tags[i]) ? ring.read_value[tags[i]] : 'x;
-      if (exec_ns[i] < decide_ns - 2.0 && exec_ns[i] > assert_ns + 150.0 && value[2] !== 1'b0) begin
-        fail($sformatf("lane 6 shows lock at %0.1f ns, before its deciding marker at %0.1f ns", exec_ns[i], decide_ns));
+    for (int l = 0; l < 4; l++) begin
+      for (int p = 0; p < 4; p++) begin
+        scoreboard.expect_realign(p);
+        lanes[4 * p + l].in_reset = 1;
+        release_marker[p] = streams[p].marker_at_or_after(lanes[4 * p + l].column + interval[p] + 40);
+        lanes[4 * p + l].release_column = release_marker[p];
       end
-      if (exec_ns[i] > decide_ns + 4.0 + 110.0 && value[2] !== 1'b1) begin
-        fail($sformatf("lane 6 not locked at %0.1f ns, its deciding marker arrived at %0.1f ns: the first word after release was lost",
-                       exec_ns[i], decide_ns));
+      assert_ns = $realtime;
+
+      // Poll the ports' lock through PORT_STATUS until every lane is due
+      exec_ns.delete();
+      locked.delete();
+      last_ns = 0.0;
+      for (int p = 0; p < 4; p++) begin
+        decide_ns[p] = 1.0e9;
       end
+      while (last_ns == 0.0 || $realtime < last_ns) begin
+        int tag;
+        @(posedge ring_clk);
+        tag = ring.send(0, 0, PORT_STATUS, '0);
+        exec_ns.push_back($realtime + 10.0);
+        @(posedge ring_clk);
+        if (last_ns == 0.0) begin
+          bit all_known;
+          all_known = 1;
+          for (int p = 0; p < 4; p++) begin
+            int lane;
+            lane = 4 * p + l;
+            if (lanes[lane].marker_arrival_fs.exists(release_marker[p])) begin
+              decide_ns[p] = real'(lanes[lane].marker_arrival_fs[release_marker[p]]) * 1.0e-6
+                             + real'(lock_count[p] * interval[p]) * LANE_PERIOD_PS * 1.0e-3;
+            end else begin
+              all_known = 0;
+            end
+          end
+          if (all_known) begin
+            for (int p = 0; p < 4; p++) begin
+              if (decide_ns[p] + 250.0 > last_ns) begin
+                last_ns = decide_ns[p] + 250.0;
+              end
+            end
+          end
+        end
+      end
+      ring.drain();
+
+      foreach (exec_ns[i]) begin
+        logic [31:0] value;
+        value = ring.read_value[ring.next_tag - exec_ns.size() + i];
+        for (int p = 0; p < 4; p++) begin
+          if (exec_ns[i] > assert_ns + 150.0 && exec_ns[i] < decide_ns[p] - 2.0 && value[4 + p] !== 1'b0) begin
+            fail($sformatf("port %0d shows lane %0d locked at %0.1f ns, before its deciding marker at %0.1f ns",
+                           p, 4 * p + l, exec_ns[i], decide_ns[p]));
+          end
+          if (exec_ns[i] > decide_ns[p] + 120.0 && value[4 + p] !== 1'b1) begin
+            fail($sformatf("port %0d lane %0d not locked at %0.1f ns, %0d marker periods after its first word at release (%0.1f ns)",
+                           p, 4 * p + l, exec_ns[i], lock_count[p], decide_ns[p]));
+          end
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (lanes[4 * p + l].in_reset) begin
+          fail($sformatf("lane %0d was not released ahead of its marker", 4 * p + l));
+        end
+      end
+      wait_words(4'hF, 10, 4000.0, "traffic after lane resets");
     end
-    wait_words(4'hF, 20, 4000.0, "traffic after a lane reset");
+
+    settle();
     for (int p = 0; p < 4; p++) begin
       ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS", p));
       ring.expect_read(p + 1, LANE_MAP, 32'hFF, expected_map(p), $sformatf("port %0d LANE_MAP", p));
-    end
-    for (int p = 0; p < 4; p += 3) begin
-      check_clean_port(p, $sformatf("port %0d beside the lane resets", p));
+      check_skew(p, $sformatf("port %0d after lane resets", p));
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h00, $sformatf("port %0d ERROR after lane resets", p));
     end
     finish_traffic(4'hF);
   endtask
@@ -1341,18 +1434,18 @@ module ingress_packer_tb;
   task automatic test_model_cases();
     default_settings();
     permute_maps();
-    interval = '{256, 256, 256, 256};
+    interval = '{256, 140, 256, 256};
     gap_of = '{20, 0, 0, 0};
-    skew_of = '{0, 1, 0, 0,  0, 0, 100, 0,  0, 2, 0, 1,  0, 0, 1, 0};
+    skew_of = '{0, 1, 0, 0,  0, 0, 30, 0,  0, 2, 0, 1,  0, 0, 1, 0};
     build_lanes();
-    for (int i = 4; i < 8; i++) begin
-      lanes[i].column = 4096 - 200 - skew_of[i];
-    end
     reset_all();
     configure_all();
     enable_ports(4'b1101);
     wait_lanes_locked(4'h2, 4000.0);
-    enable_between_markers(1, 4, 50);
+
+    // Port 1 times out 104 reads after lane 6's marker, six words before the
+    // other lanes' next markers, so the release follows the restart closely
+    enable_between_markers(1, 4, 15);
     ring.drain();
     wait_words(4'hF, 8, 4000.0, "first alignment of every port");
 
@@ -1360,10 +1453,10 @@ module ingress_packer_tb;
       // Flags seen a read late with one word of skew and read bubbles
       reacquire(0, 6, 60.0);
 
-      // A hold given up at the timeout, then 100 words of skew with wander
+      // A hold given up at the timeout, then wander on top of the skew
       begin
         wander_lane(4, 2.0);
-        wait_words(4'b0010, 120, 6000.0, "port 1 under wander at 100 words of skew");
+        wait_words(4'b0010, 120, 6000.0, "port 1 under wander at 30 words of skew");
       end
 
       // Slips one way and back, each realigned without a restart
@@ -1393,7 +1486,8 @@ module ingress_packer_tb;
     check_skew(0, "port 0 after repeated acquisitions");
     ring.expect_read(2, ERROR, 32'hFF, 32'h10, "port 1 ERROR after the acquisition timeout");
     ring.expect_read(2, RESTART_COUNT, 32'hFFFF, 32'h1, "port 1 RESTART_COUNT after the acquisition timeout");
-    check_skew(1, "port 1 at 100 words of skew");
+    check_skew(1, "port 1 at 30 words of skew");
+    ring.expect_read(2, LANE_MAP, 32'hFF, expected_map(1), "port 1 LANE_MAP after a release close behind a restart");
     ring.expect_read(3, REALIGN_COUNT, 32'hFFFF, 32'h2, "port 2 REALIGN_COUNT after two slips");
     ring.expect_read(3, RESTART_COUNT, 32'hFFFF, 32'h0, "port 2 RESTART_COUNT after two slips");
     ring.expect_read(3, ERROR, 32'hFF, 32'h0, "port 2 ERROR after two slips");
