@@ -65,11 +65,12 @@ module credit_decoder (
     return at_cycle >= reset_low_cycle && at_cycle <= reset_high_cycle + 2;
   endfunction
 
+  // out_valid is 0 from cycle a+4 of a core reset until credits return
   function automatic bit in_reset_window(longint at_cycle);
     if (reset_high_cycle < reset_low_cycle) begin
-      return at_cycle >= reset_low_cycle + 2;
+      return at_cycle >= reset_low_cycle + 4;
     end
-    return at_cycle >= reset_low_cycle + 2 && at_cycle <= reset_high_cycle + 2;
+    return at_cycle >= reset_low_cycle + 4 && at_cycle <= reset_high_cycle + 2;
   endfunction
 
   // Sample the bus and the credits the design saw in this cycle
@@ -129,7 +130,7 @@ module credit_decoder (
         free_entries[p] = depth[p];
         owed[p] = depth[p];
         release_cycle[p].delete();
-        if (cycle >= reset_low_cycle + 1) begin
+        if (cycle >= reset_low_cycle + 3) begin
           outstanding[p] = 0;
         end
       end

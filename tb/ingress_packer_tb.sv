@@ -408,68 +408,37 @@ module ingress_packer_tb;
     return value;
   endfunction
 
-  // SKEW is the column count by which each lane leads the latest one at the
-  // moment the read pointers were loaded, some time in the marker period
-  // before the release. Lane clock phases and read bubbles make that count
-  // depend on the moment, so the value must be one that the lane arrivals
-  // give at some instant of that period.
+  // SKEW gives each lane's lead over the latest lane in words. The lanes'
+  // clock phases may move each value by one either way, and the latest lane
+  // reads 0.
   function automatic string skew_mismatch(int p, logic [31:0] value);
-    longint marker;
-    longint low;
-    longint next[4];
-    longint latest[4];
-    string counts;
-    marker = scoreboard.aligned_marker[p];
-    low = marker - interval[p] - 300;
+    int lag[4];
+    int latest;
+    int least;
+    latest = -1000;
     for (int l = 0; l < 4; l++) begin
-      next[l] = low;
-      latest[l] = -1;
-    end
-    counts = "";
-    forever begin
-      int pick;
-      longint soonest;
-      longint least;
-      logic [31:0] candidate;
-
-      // Next word to arrive on any lane, columns in order
-      pick = -1;
-      soonest = 0;
-      for (int l = 0; l < 4; l++) begin
-        while (next[l] <= marker + 4 && lanes[4 * p + l].arrival_of(next[l]) < 0) begin
-          next[l]++;
-        end
-        if (next[l] <= marker + 4 && (pick < 0 || lanes[4 * p + l].arrival_of(next[l]) < soonest)) begin
-          pick = l;
-          soonest = lanes[4 * p + l].arrival_of(next[l]);
-        end
-      end
-      if (pick < 0) begin
-        break;
-      end
-      latest[pick] = next[pick];
-      next[pick]++;
-
-      if (latest[0] < 0 || latest[1] < 0 || latest[2] < 0 || latest[3] < 0) begin
-        continue;
-      end
-      least = latest[0];
-      for (int l = 1; l < 4; l++) begin
-        if (latest[l] < least) begin
-          least = latest[l];
-        end
-      end
-      for (int l = 0; l < 4; l++) begin
-        candidate[8 * l +: 8] = 8'(latest[l] - least);
-      end
-      if (candidate == value) begin
-        return "";
-      end
-      if (counts.len() < 60) begin
-        counts = {counts, $sformatf(" %08h", candidate)};
+      lag[l] = skew_of[4 * p + l] + lanes[4 * p + l].slip_total;
+      if (lag[l] > latest) begin
+        latest = lag[l];
       end
     end
-    return $sformatf("the arrivals before marker column %0d give%s ...", marker, counts);
+    least = 255;
+    for (int l = 0; l < 4; l++) begin
+      int nominal;
+      int reading;
+      nominal = latest - lag[l];
+      reading = int'(value[8 * l +: 8]);
+      if (reading < nominal - 1 || reading > nominal + 1) begin
+        return $sformatf("lane %0d reads %0d against %0d words", l, reading, nominal);
+      end
+      if (reading < least) begin
+        least = reading;
+      end
+    end
+    if (least != 0) begin
+      return "no lane reads 0";
+    end
+    return "";
   endfunction
 
   task automatic check_skew(int p, string what);
@@ -478,7 +447,7 @@ module ingress_packer_tb;
     ring.read(p + 1, SKEW, value);
     reason = skew_mismatch(p, value);
     if (reason != "") begin
-      fail($sformatf("%s: SKEW reads 0x%08h, which the lane arrivals do not give (%s)", what, value, reason));
+      fail($sformatf("%s: SKEW reads 0x%08h, %s", what, value, reason));
     end
   endtask
 

@@ -143,6 +143,7 @@ package ingress_packer_tb_pkg;
 
     int slip_words;
     longint slip_marker;
+    int slip_total;
     bit mute;
     longint stop_after;
     longint corrupt_columns[$];
@@ -175,6 +176,7 @@ package ingress_packer_tb_pkg;
       this.cycle = 0;
       this.slip_words = 0;
       this.slip_marker = 0;
+      this.slip_total = 0;
       this.mute = 0;
       this.stop_after = -1;
       this.in_reset = 0;
@@ -246,8 +248,10 @@ package ingress_packer_tb_pkg;
       if (slip_words > 0 && column == slip_marker) begin
         column = slip_marker - 1;
         slip_words--;
+        slip_total++;
       end else if (slip_words < 0 && column == slip_marker + slip_words) begin
         column = slip_marker;
+        slip_total += slip_words;
         slip_words = 0;
       end
 

@@ -193,8 +193,8 @@ module packer_scoreboard (
     next_column[port] = column;
   endfunction
 
-  // The bus holds its last word while out_valid is low, and a core reset
-  // may clear it
+  // The bus holds its last word while out_valid is low, also through a core
+  // reset, which may only clear out_port
   logic [1:0]    held_port;
   logic [1023:0] held_data;
   bit            holding = 0;
@@ -208,8 +208,8 @@ module packer_scoreboard (
       held_port = out_port;
       held_data = out_data;
       holding = 1;
-    end else if (core_rst_n !== 1'b1) begin
-      holding = 0;
+    end else if (enabled && holding && core_rst_n !== 1'b1 && out_port === 2'd0) begin
+      held_port = 2'd0;
     end else if (enabled && holding && (out_port !== held_port || out_data !== held_data)) begin
       fail($sformatf("out_port or out_data changed in cycle %0d with out_valid low", cycle));
       holding = 0;

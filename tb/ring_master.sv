@@ -59,18 +59,29 @@ module ring_master (
     ring_in_data = '0;
   end
 
-  // A packet survives when no node register sees ring_reset on its way
-  function automatic bit survives(longint sent);
+  // Fate of a packet sent in a cycle, against the last ring reset: it
+  // returns when it comes back before the reset can reach any node (by cycle
+  // a+1), it is lost when it is sent from cycle a on or would come back from
+  // cycle a+4 on, and either may happen in between. After the release a
+  // packet is executed from cycle r+3.
+  localparam int RETURNS = 0;
+  localparam int LOST = 1;
+  localparam int EITHER = 2;
+
+  function automatic int fate(longint sent);
     if (reset_low_cycle < 0) begin
-      return 1;
+      return RETURNS;
     end
-    if (sent + 4 < reset_low_cycle + 1) begin
-      return 1;
+    if (reset_high_cycle >= 0 && sent >= reset_high_cycle + 3) begin
+      return RETURNS;
     end
-    if (reset_high_cycle >= 0 && sent > reset_high_cycle + 2) begin
-      return 1;
+    if (sent + RING_LATENCY <= reset_low_cycle) begin
+      return RETURNS;
     end
-    return 0;
+    if (sent + RING_LATENCY >= reset_low_cycle + 4 || sent >= reset_low_cycle) begin
+      return LOST;
+    end
+    return EITHER;
   endfunction
 
   // Packet driver, one packet a cycle
@@ -114,10 +125,10 @@ module ring_master (
       bit expect_ack;
       packet = flight.pop_front();
       expect_ack = packet.node <= 3'd4;
-      if (!survives(packet.cycle)) begin
-        if (!losses_expected) begin
-          fail($sformatf("ring packet %0d sent in cycle %0d lost to a ring reset", packet.tag, packet.cycle));
-        end
+      if (fate(packet.cycle) != RETURNS && !losses_expected) begin
+        fail($sformatf("ring packet %0d sent in cycle %0d lost to a ring reset", packet.tag, packet.cycle));
+      end
+      if (fate(packet.cycle) == LOST || (fate(packet.cycle) == EITHER && ring_out_valid !== 1'b1)) begin
         lost[packet.tag] = 1;
         answered[packet.tag] = 1;
         continue;
