@@ -51,13 +51,15 @@ export POST_RESIZE_TCL       = $(LEVEL_DIR)/place_repair.tcl
 # Clock tree
 # The lane FIFO clock pins and the lane pin registers are taken off their
 # clock nets while the tree is built and joined again afterwards, see
-# cts_setup.tcl and cts.tcl.
+# cts_setup.tcl and cts.tcl. Hold in scan shift is repaired after the
+# stage in a session of its own, see cts_shift.tcl.
 export PRE_CTS_TCL   = $(LEVEL_DIR)/cts_setup.tcl
 export POST_CTS_TCL  = $(LEVEL_DIR)/cts.tcl
 export CTS_ARGS      = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
 	-max_skew 30 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/port_deskew.func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/port_deskew.shift.sdc
 
 # Repair margins (ps), for the tree, global route and the flat top
 export SETUP_SLACK_MARGIN = 0
