@@ -179,9 +179,10 @@ early-port_deskew: $(PD)/place/done
 	signoff run signoff/port_deskew.toml -j $(THREADS) --early $(PD)/placed.def --out $(CI_OUT)/early_port_deskew
 
 # ---------------------------------------------------------------------------
-# Other levels, the model and the project's own checks
+# Other levels, the stages after placement, the model and the project's own checks
 
 -include flow/*/targets.mk
+-include flow/*/post.mk
 -include model/model.mk
 include scripts/checks.mk
 
