@@ -408,16 +408,17 @@ module ingress_packer_tb;
     return value;
   endfunction
 
-  // SKEW gives each lane's lead over the latest lane in words. The lanes'
-  // clock phases may move each value by one either way, and the latest lane
-  // reads 0.
+  // SKEW gives each lane's lead over the latest lane in words at the last
+  // alignment, after the slips and whole words of wander of that time. The
+  // lanes' clock phases may move each value by one either way, and the
+  // latest lane reads 0.
   function automatic string skew_mismatch(int p, logic [31:0] value);
     int lag[4];
     int latest;
     int least;
     latest = -1000;
     for (int l = 0; l < 4; l++) begin
-      lag[l] = skew_of[4 * p + l] + lanes[4 * p + l].slip_total;
+      lag[l] = skew_of[4 * p + l] + scoreboard.aligned_lag[p][l];
       if (lag[l] > latest) begin
         latest = lag[l];
       end
@@ -1400,71 +1401,76 @@ module ingress_packer_tb;
     end
   endtask
 
+  // Replays of the protocol models' cases at full size, one port each:
+  // port 0 acquires again and again with one word of skew and read bubbles
+  // (R3, F6), port 1 acquires at 100 words of skew with 2 words of wander
+  // armed just ahead of its first marker (F3, F5), port 2 slips in five marker
+  // periods in a row (F1, F2), and port 3 times out once at 100 words of
+  // skew and a 256-word interval and then aligns (F4, F5, F6, S5).
+  task automatic slip_at(int lane, int words, longint marker);
+    int p;
+    p = lane / 4;
+    lanes[lane].slip_marker = marker;
+    lanes[lane].slip_words = words;
+    scoreboard.add_damage(p, marker - 2, marker + 2);
+  endtask
+
   task automatic test_model_cases();
+    longint marker;
     default_settings();
     permute_maps();
-    interval = '{256, 140, 256, 256};
+    interval = '{256, 256, 256, 256};
     gap_of = '{20, 0, 0, 0};
-    skew_of = '{0, 1, 0, 0,  0, 0, 30, 0,  0, 2, 0, 1,  0, 0, 1, 0};
+    skew_of = '{0, 1, 0, 0,  0, 0, 100, 0,  0, 2, 0, 1,  0, 100, 0, 0};
+
+    // Lane 6 runs no earlier in phase than the other lanes of port 1, so with
+    // its wander it lags by exactly 102 words, the skew and drift allowed
+    phase_of[6] = 0;
     build_lanes();
+    wander_lane(6, 2.0);
     reset_all();
     configure_all();
-    enable_ports(4'b1101);
-    wait_lanes_locked(4'h2, 4000.0);
-
-    // Port 1 times out 104 reads after lane 6's marker, six words before the
-    // other lanes' next markers, so the release follows the restart closely
-    enable_between_markers(1, 4, 15);
+    enable_ports(4'b0101);
+    wait_lanes_locked(4'hA, 6000.0);
+    fork
+      enable_between_markers(1, 4, 256 - 12);
+      enable_between_markers(3, 12, 50);
+    join
     ring.drain();
     wait_words(4'hF, 8, 4000.0, "first alignment of every port");
 
     fork
-      // Flags seen a read late with one word of skew and read bubbles
       reacquire(0, 6, 60.0);
 
-      // A hold given up at the timeout, then wander on top of the skew
       begin
-        wander_lane(4, 2.0);
-        wait_words(4'b0010, 120, 6000.0, "port 1 under wander at 30 words of skew");
+        marker = streams[2].marker_at_or_after(lanes[9].column + 8);
+        slip_at(8, 1, marker);
+        slip_at(9, -1, marker + 256);
+        slip_at(10, 2, marker + 512);
+        slip_at(11, -2, marker + 768);
+        wait_words(4'b0100, 64 * 5, 8000.0, "port 2 over slips in consecutive periods");
+        slip_at(8, -1, streams[2].marker_at_or_after(lanes[8].column + 8));
+        wait_words(4'b0100, 64 * 7, 8000.0, "port 2 after slips in consecutive periods");
       end
 
-      // Slips one way and back, each realigned without a restart
-      begin
-        slip_lane(9, 1);
-        wait_words(4'b0100, 70, 3000.0, "port 2 after a gained word");
-        slip_lane(9, -1);
-        wait_words(4'b0100, 70, 3000.0, "port 2 after a lost word");
-      end
-
-      // Marker misses one short of the limit, then a whole marker column
-      begin
-        longint marker;
-        marker = streams[3].marker_at_or_after(scoreboard.frontier(3) + 4);
-        for (int k = 0; k < 3; k++) begin
-          lanes[15].corrupt_columns.push_back(marker + 256 * k);
-        end
-        for (int l = 12; l < 16; l++) begin
-          lanes[l].corrupt_columns.push_back(marker + 256 * 4);
-        end
-        wait_words(4'b1000, 400, 8000.0, "port 3 over missed markers");
-      end
+      wait_words(4'b1010, 300, 8000.0, "ports 1 and 3 at 100 words of skew");
     join
     settle();
 
     ring.expect_read(1, ERROR, 32'hFF, 32'h0, "port 0 ERROR after repeated acquisitions");
     check_skew(0, "port 0 after repeated acquisitions");
-    ring.expect_read(2, ERROR, 32'hFF, 32'h10, "port 1 ERROR after the acquisition timeout");
-    ring.expect_read(2, RESTART_COUNT, 32'hFFFF, 32'h1, "port 1 RESTART_COUNT after the acquisition timeout");
-    check_skew(1, "port 1 at 30 words of skew");
-    ring.expect_read(2, LANE_MAP, 32'hFF, expected_map(1), "port 1 LANE_MAP after a release close behind a restart");
-    ring.expect_read(3, REALIGN_COUNT, 32'hFFFF, 32'h2, "port 2 REALIGN_COUNT after two slips");
-    ring.expect_read(3, RESTART_COUNT, 32'hFFFF, 32'h0, "port 2 RESTART_COUNT after two slips");
-    ring.expect_read(3, ERROR, 32'hFF, 32'h0, "port 2 ERROR after two slips");
-    ring.expect_read(4, RESTART_COUNT, 32'hFFFF, 32'h0, "port 3 RESTART_COUNT after missed markers");
-    ring.expect_read(4, REALIGN_COUNT, 32'hFFFF, 32'h0, "port 3 REALIGN_COUNT after missed markers");
-    ring.expect_read(4, ERROR, 32'hFF, 32'h0, "port 3 ERROR after missed markers");
+    ring.expect_read(2, ERROR, 32'hFF, 32'h0, "port 1 ERROR after acquiring at 100 words of skew with wander");
+    ring.expect_read(2, RESTART_COUNT, 32'hFFFF, 32'h0, "port 1 RESTART_COUNT after acquiring at 100 words of skew with wander");
+    check_skew(1, "port 1 at 100 words of skew with wander");
+    ring.expect_read(3, REALIGN_COUNT, 32'hFFFF, 32'h5, "port 2 REALIGN_COUNT after five slips");
+    ring.expect_read(3, RESTART_COUNT, 32'hFFFF, 32'h0, "port 2 RESTART_COUNT after five slips");
+    ring.expect_read(3, ERROR, 32'hFF, 32'h0, "port 2 ERROR after five slips");
+    ring.expect_read(4, ERROR, 32'hFF, 32'h10, "port 3 ERROR after one acquisition timeout");
+    ring.expect_read(4, RESTART_COUNT, 32'hFFFF, 32'h1, "port 3 RESTART_COUNT after one acquisition timeout");
+    check_skew(3, "port 3 after an acquisition timeout");
     for (int p = 0; p < 4; p++) begin
       ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS", p));
+      ring.expect_read(p + 1, LANE_MAP, 32'hFF, expected_map(p), $sformatf("port %0d LANE_MAP", p));
     end
     finish_traffic(4'hF);
   endtask

@@ -213,6 +213,11 @@ package ingress_packer_tb_pkg;
       return start_fs + nominal + phase_fs;
     endfunction
 
+    // Words this lane lags by from slips and wander, beside its static skew
+    function int moved_words();
+      return slip_total + int'($rtoi(real'(phase_fs) / (2.0 * half_period_fs) + 100.5)) - 100;
+    endfunction
+
     // Arrival of a recent column at the pins, or -1 if it never came
     function longint arrival_of(longint at_column);
       if (at_column < 0 || word_column[at_column % 16384] != at_column) begin

@@ -19,6 +19,7 @@ module packer_scoreboard (
   longint next_column[4];
   longint segment_start[4];
   longint aligned_marker[4];
+  int     aligned_lag[4][4];
   int     resync_allowed[4];
   bit     drops_allowed[4];
   longint dropped_words[4];
@@ -35,6 +36,9 @@ module packer_scoreboard (
       next_column[p] = 0;
       segment_start[p] = 0;
       aligned_marker[p] = 0;
+      for (int l = 0; l < 4; l++) begin
+        aligned_lag[p][l] = 0;
+      end
       resync_allowed[p] = 1;
       drops_allowed[p] = 0;
       dropped_words[p] = 0;
@@ -43,6 +47,12 @@ module packer_scoreboard (
       last_word_cycle[p] = 0;
     end
   end
+
+  function automatic void record_lags(int port);
+    for (int l = 0; l < 4; l++) begin
+      aligned_lag[port][l] = lanes[4 * port + l].moved_words();
+    end
+  endfunction
 
   function automatic bit damaged(int port, longint column);
     for (int i = 0; i < damage_low[port].size(); i++) begin
@@ -152,6 +162,7 @@ module packer_scoreboard (
       synced[port] = 1;
       resyncs[port]++;
       aligned_marker[port] = found - 1;
+      record_lags(port);
       next_column[port] = found;
       segment_start[port] = found;
       note($sformatf("port %0d aligned, first column %0d (period of %0d)", port, found,
@@ -175,6 +186,7 @@ module packer_scoreboard (
           resync_allowed[port]--;
           resyncs[port]++;
           aligned_marker[port] = found - 1;
+          record_lags(port);
           column = found;
           segment_start[port] = found;
         end else begin
