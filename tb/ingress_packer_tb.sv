@@ -1096,12 +1096,28 @@ module ingress_packer_tb;
       ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h1, $sformatf("port %0d RESTART_COUNT after missed marker columns", p));
     end
 
-    // Two misses drop a lane's lock under an UNLOCK_COUNT of 2
+    // Two misses drop a lane's lock under an UNLOCK_COUNT of 2, which
+    // PORT_STATUS must show before the lane locks again
     set_lock_config(32'h0000_2521);
     for (int p = 0; p < 4; p++) begin
       corrupt_markers(4 * p + (p + 2) % 4, 2);
     end
-    expect_fault(1, 32'h00, 32'hFF, "a lane lost lock");
+    fork
+      expect_fault(1, 32'h00, 32'hFF, "a lane lost lock");
+      begin
+        logic [3:0] unlocked;
+        real deadline;
+        unlocked = 4'h0;
+        deadline = $realtime + 3000.0;
+        while (unlocked != 4'hF && $realtime < deadline) begin
+          ring.read(0, PORT_STATUS, status);
+          unlocked |= ~status[7:4];
+        end
+        if (unlocked != 4'hF) begin
+          fail($sformatf("ports %b never showed a lane out of lock after two missed markers", ~unlocked));
+        end
+      end
+    join
     for (int p = 0; p < 4; p++) begin
       ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h2, $sformatf("port %0d RESTART_COUNT after a lane lost lock", p));
     end
