@@ -11,3 +11,7 @@ KIT_SEQUENTIAL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t
 # $(call four_state_simulation,source list,top,seed)
 four_state_simulation = $(SIMULATOR) sim -v $(KIT_SEQUENTIAL_MODELS) -f $(1) --top $(2) --seed $(3) \
 	--threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS)
+
+# $(call bench_simulation,source list,top,seed,plusargs): one testbench run in
+# four states, with the bench's time precision
+bench_simulation = $(call four_state_simulation,$(1),$(2),$(3)) --timescale 1ns/1fs $(4) +period_ns=1.0
