@@ -187,6 +187,26 @@ early-port_deskew: $(PD)/place/done
 include scripts/checks.mk
 
 # ---------------------------------------------------------------------------
+# Testbench in four states, every run of design.json
+
+BENCH_OUT := build/bench
+
+.PHONY: bench-four-state
+
+$(BENCH_OUT)/files.f: design.json
+	@mkdir -p $(BENCH_OUT)
+	$(PYTHON) -c "import json; d = json.load(open('design.json')); print('\\n'.join(d['files'] + d['bench']['files']))" > $@
+
+bench-four-state: $(BENCH_OUT)/files.f
+	@failed=0; \
+	for run in $$($(PYTHON) -c "import json; print(' '.join(p.replace(' ', '%') for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
+		args=$$(echo $$run | tr '%' ' '); \
+		if $(call bench_simulation,$(BENCH_OUT)/files.f,ingress_packer_tb,1,$$args) > $(BENCH_OUT)/run.log 2>&1 \
+			&& [ "$$(tail -n 1 $(BENCH_OUT)/run.log)" = "BENCH PASS" ]; then echo "PASS $$args"; \
+		else echo "FAIL $$args"; failed=1; fi; \
+	done; exit $$failed
+
+# ---------------------------------------------------------------------------
 # CI
 
 .PHONY: ci model-test function-port_deskew function-ingress_packer
