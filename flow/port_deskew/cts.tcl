@@ -1,4 +1,4 @@
-# After the clock tree: detached sinks back on, constraints again, repair
+# After the clock tree
 
 source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]

@@ -1,5 +1,4 @@
-# port_deskew from placement to sign-off: clock tree, routing, finish,
-# views of the routed layout and the whole sign-off run
+# port_deskew after placement
 
 PD_VIEWS_FINAL    := $(PD)/views_final
 PD_SIGNOFF_OUT    ?= $(BUILD)/signoff/port_deskew

@@ -1,4 +1,4 @@
-# At global route: the figures that decide whether the detailed route starts
+# Timing and clock figures at global route
 
 source [file join [file dirname [info script]] clock_report.tcl]
 set out $::env(LEVEL_BUILD)/grt
