@@ -326,8 +326,8 @@ Clock slew and the skew of port registers were not judged, because the
 ``clocks`` check stops at the entry above. The views in
 ``build/port_deskew/views_final/`` were written one corner a session, from
 the constraints without driving cells, and their clock-to-output grows from
-fast to typical to slow as it should (``pack_valid`` rises 170, 228 and
-333 ps after the clock at the smallest load), but no top has been timed with
+fast to typical to slow as it should (``pack_valid`` rises 171, 230 and
+336 ps after the clock at the smallest load), but no top has been timed with
 them yet. The GDS carries each pin shape on the pin datatype with the same
 shape in drawn metal under it, so no pin copy was needed, and lvs found
 every port.
