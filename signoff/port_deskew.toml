@@ -82,7 +82,7 @@ load_ff = 3
 # The lane pin registers hang on a shallow branch of their rx_clk, away from
 # the tree's mean, because lane budgets count from the clock pin
 [[timing.offset]]
-name = ["u_lane*.rx_valid_pin", "u_lane*.rx_data_pin"]
+name = ["u_lane*.rx_valid_pin*", "u_lane*.rx_data_pin*"]
 reason = "pin registers of the lanes, timed against the rx_clk pin"
 
 # Resets
