@@ -342,7 +342,7 @@ module port_deskew (
 
   // Status towards the ring
   logic             push_ack;
-  logic             push_toggle;
+  logic             push_request;
   logic             push_alignment;
   logic [7:0]       push_lane_map;
   logic [31:0]      push_skew;
@@ -362,7 +362,7 @@ module port_deskew (
     .lane_map        (lane_map),
     .skew            (skew),
     .push_ack        (push_ack),
-    .push_toggle     (push_toggle),
+    .push_request    (push_request),
     .push_alignment  (push_alignment),
     .push_lane_map   (push_lane_map),
     .push_skew       (push_skew),
@@ -395,7 +395,7 @@ module port_deskew (
     .lane_lock       (lane_lock),
     .aligned         (aligned),
     .acquiring       (acquiring),
-    .push_toggle     (push_toggle),
+    .push_request    (push_request),
     .push_alignment  (push_alignment),
     .push_lane_map   (push_lane_map),
     .push_skew       (push_skew),

@@ -36,7 +36,7 @@ module ring_node
   input  logic [3:0]  lane_lock,
   input  logic        aligned,
   input  logic        acquiring,
-  input  logic        push_toggle,
+  input  logic        push_request,
   input  logic        push_alignment,
   input  logic [7:0]  push_lane_map,
   input  logic [31:0] push_skew,
@@ -50,7 +50,7 @@ module ring_node
   // Synchronizers
   logic [3:0] lane_lock_sync;
   logic [1:0] state_sync;
-  logic       push_toggle_sync;
+  logic       push_request_sync;
 
   synchronizer #(.WIDTH(4)) u_lock_sync (
     .clk (ring_clk),
@@ -66,15 +66,20 @@ module ring_node
 
   synchronizer #(.WIDTH(1)) u_push_sync (
     .clk (ring_clk),
-    .d   (push_toggle),
-    .q   (push_toggle_sync)
+    .d   (push_request),
+    .q   (push_request_sync)
   );
+
+  // The synchronized request goes straight back as the acknowledge. The
+  // snapshot is taken a cycle after it rises, while the core still holds it.
+  assign push_ack = push_request_sync;
 
   // Access decode
   logic        execute;
   logic        write_access;
   logic        settings_write;
   logic        push_arrived;
+  logic        push_seen;
   logic [31:0] read_value;
 
   logic        reload_pending;
@@ -91,7 +96,7 @@ module ring_node
                         & ((ring_in_addr == ADDR_MARKER_INTERVAL)
                          | (ring_in_addr == ADDR_LOCK_CONFIG)
                          | (ring_in_addr == ADDR_SILENT_LIMIT));
-  assign push_arrived = push_toggle_sync != push_ack;
+  assign push_arrived = push_request_sync & ~push_seen;
 
   always_comb begin
     case (ring_in_addr)
@@ -164,7 +169,7 @@ module ring_node
 
   // Status from the core. The snapshot is first copied as it stands, and
   // added to the counters in the next cycle. In ring reset the push is
-  // returned at once and its contents are dropped.
+  // acknowledged as usual but marked as seen, so its contents are dropped.
   logic        push_taken;
   logic        taken_alignment;
   logic [7:0]  taken_lane_map;
@@ -194,8 +199,8 @@ module ring_node
   assign realign_sum = {1'b0, realign_count} + {9'd0, taken_realigns};
 
   always_ff @(posedge ring_clk) begin
+    push_seen <= push_request_sync;
     if (ring_reset) begin
-      push_ack <= push_toggle_sync;
       push_taken <= 1'b0;
       lane_map <= 8'd0;
       skew <= 32'd0;
@@ -204,7 +209,6 @@ module ring_node
       restart_count <= 16'd0;
       realign_count <= 16'd0;
     end else begin
-      push_ack <= push_toggle_sync;
       push_taken <= push_arrived;
       if (push_taken & taken_alignment) begin
         lane_map <= taken_lane_map;

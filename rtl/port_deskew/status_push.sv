@@ -1,9 +1,11 @@
 // Core-side status sender: event counts and alignment results to the ring.
 //
-// Events are counted here until the ring side is free, then the counts and
-// the last alignment results are copied into a snapshot and the push toggle
-// flips. The snapshot holds until the ring side returns the toggle, so the
-// ring reads it as a stable word and never waits on the core clock.
+// Events are counted here while a push is in flight. Once the request and
+// the returned acknowledge are both low, the counts and the last alignment
+// results go into a snapshot and the request rises. The ring takes the
+// snapshot a cycle after it sees the request, and its synchronized request
+// comes back as the acknowledge, so the snapshot never changes while the ring
+// may be taking it and no ring access waits on the core clock.
 
 module status_push (
   input  logic        clk,
@@ -18,7 +20,7 @@ module status_push (
   input  logic [31:0] skew,
 
   input  logic        push_ack,
-  output logic        push_toggle,
+  output logic        push_request,
   output logic        push_alignment,
   output logic [7:0]  push_lane_map,
   output logic [31:0] push_skew,
@@ -47,7 +49,7 @@ module status_push (
     .q   (push_ack_sync)
   );
 
-  assign idle = push_ack_sync == push_toggle;
+  assign idle = ~push_request & ~push_ack_sync;
 
   function automatic logic [7:0] count_up(input logic [7:0] count, input logic increment);
     if (increment & (count != 8'hFF)) begin
@@ -73,20 +75,23 @@ module status_push (
     end
   end
 
-  // A reset that flips the toggle also clears the snapshot in the same
-  // edge, so the ring side still reads it only while it is stable.
+  // A core reset withdraws the request but leaves the snapshot as it is,
+  // because the ring may already hold the request in its synchronizer and
+  // take the snapshot after the reset. A new snapshot waits for the
+  // acknowledge to fall.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      push_toggle <= 1'b0;
-      if (push_toggle) begin
-        push_alignment <= 1'b0;
-        push_restarts <= 8'd0;
-        push_realigns <= 8'd0;
-        push_drops <= 8'd0;
-        push_errors <= 8'd0;
-      end
+      push_request <= 1'b0;
     end else if (idle) begin
-      push_toggle <= ~push_toggle;
+      push_request <= 1'b1;
+    end else if (push_ack_sync) begin
+      push_request <= 1'b0;
+    end
+  end
+
+  // Snapshot
+  always_ff @(posedge clk) begin
+    if (idle & ~core_reset) begin
       push_alignment <= pending_alignment;
       push_lane_map <= lane_map;
       push_skew <= skew;
