@@ -174,7 +174,16 @@ module packer_scoreboard (
     while (c < 4) begin
       logic [255:0] slice;
       slice = data[256 * c +: 256];
-      if (!damaged(port, column) && !column_matches(port, slice, column)) begin
+      if (c == 0 && damaged(port, column) && resync_allowed[port] > 0 && !column_matches(port, slice, column)
+          && (found = find_period_start(port, slice)) >= 0) begin
+        note($sformatf("port %0d realigned at column %0d (from a damaged column)", port, found));
+        resync_allowed[port]--;
+        resyncs[port]++;
+        aligned_marker[port] = found - 1;
+        record_lags(port);
+        column = found;
+        segment_start[port] = found;
+      end else if (!damaged(port, column) && !column_matches(port, slice, column)) begin
         if (c == 0 && drops_allowed[port]
             && (found = find_after_drops(port, slice, column, count)) >= 0) begin
           dropped_words[port] += count;
