@@ -132,13 +132,13 @@ foreach lane {0 1 2 3} {
 }
 
 # Core settings are qualified by a synchronized change toggle in the same way,
-# and the status push toggle comes back to the core through a synchronizer.
+# and the status push acknowledge comes back to the core through a synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
 # No hold check between unrelated clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
 
-# Status is pushed into the ring as a snapshot and a toggle, which the ring
-# takes after the toggle's synchronizer, so the bound keeps the snapshot ahead.
+# Status is pushed into the ring as a snapshot and a request, which the ring
+# takes after the request's synchronizer, so the bound keeps the snapshot ahead.
 # The deskew state goes over as two slow levels through synchronizers.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
 # No hold check between unrelated clocks

@@ -127,18 +127,18 @@ reason = "settings are held in the ring domain and loaded only after the synchro
 # Status into the ring
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_status_push.push_toggle"]
-reason = "status push toggle into the ring domain"
+from = ["u_status_push.push_request"]
+reason = "status push request into the ring domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.push_ack"]
-reason = "the ring returns the push toggle to the core once it has taken the snapshot"
+from = ["u_ring_node.u_push_sync.stage2"]
+reason = "the ring returns its synchronized request to the core as the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_push.push_alignment", "u_status_push.push_lane_map", "u_status_push.push_skew", "u_status_push.push_restarts", "u_status_push.push_realigns", "u_status_push.push_drops", "u_status_push.push_errors"]
-reason = "the snapshot holds from its toggle until the ring returns it, and the ring loads it only on the synchronized toggle"
+reason = "the core loads the snapshot only while request and acknowledge are both low, and the ring takes it a cycle after its synchronized request rises"
 
 [[crossing]]
 scheme = "synchroniser"
