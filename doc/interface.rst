@@ -453,8 +453,9 @@ A written setting reaches the lane logic within 10 ``ring_clk`` cycles. The
 core logic takes it within 10 ``ring_clk`` cycles while its clock runs, and in
 every case at the end of its next restart. Status registers are copies in the
 ring domain and follow the lane and core logic within 10 ``ring_clk`` cycles.
-The counts are exact. Events of a partition's core logic that have not reached
-the ring domain when a core reset begins may be lost. A refused credit sets its
+The counts are exact. A core reset drops the core events counted since the
+last push, while a push already in flight may still be counted, and no event
+is ever counted twice. A refused credit sets its
 ``TOP_ERROR`` bit within about 4 ``ring_clk`` cycles, and further refused
 credits of that port while it is carried across are merged into it.
 

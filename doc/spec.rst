@@ -116,8 +116,11 @@ identical. Settings live only in ring-domain registers. The lane and core
 logic take a new value through a synchronized change toggle, and the core
 logic reloads all settings at the end of each restart. Status is pushed into
 ring-domain copies: ``status_push`` counts the core's events, copies the
-counts and the last alignment into a snapshot and flips a toggle, and the
-ring side adds the snapshot to its registers and returns the toggle. A
+counts and the last alignment into a snapshot and raises a request, and the
+ring side takes the snapshot one cycle after its synchronized request rises
+and returns that request as the acknowledge. The core loads a new snapshot
+only while request and acknowledge are both low, so a snapshot never changes
+while the ring may be taking it, even across a core reset. A
 snapshot carries up to 255 events of each kind, far more than can happen in
 one round trip, so the counts are exact. The top's credit errors reach
 ``TOP_ERROR`` through ``event_crossing``, a request and acknowledge handshake
@@ -369,7 +372,7 @@ false path for hold) and uses a two-flop synchronizer or a qualified word.
    * - partition status
      - ``rx_clk`` and ``clk_core``, ``ring_clk``
      - levels through synchronizers, counts and alignment results as a
-       snapshot qualified by a toggle
+       snapshot qualified by a request and acknowledge
    * - credit errors
      - ``clk_core``, ``ring_clk``
      - request and acknowledge, events merged while one is in flight
