@@ -1,0 +1,152 @@
+# Clock arrivals of the whole block, gate enable slack and stage timing
+
+set ::to_ps [expr {[sta::unit_scale time] * 1e12}]
+
+proc clock_arrival {pin_name scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 [get_pins $pin_name]
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {[regexp {^\(clk_core \^\) r \S+:(\S+) f \S+:(\S+)} $line -> rise fall]} {
+      return [expr {($rise ne "---" ? $rise : $fall) * $::to_ps}]
+    }
+  }
+  error "no clk_core arrival at $pin_name in scene $scene"
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Mean clk_core arrival inside the routed partition, from its own table
+proc partition_insertion {corner} {
+  set values {}
+  set table [open $::env(PARTITION_CLOCK_ARRIVALS)]
+  gets $table
+  while {[gets $table line] >= 0} {
+    lassign [split $line \t] pin clock arrival row_corner
+    if {$clock eq "clk_core" && $row_corner eq $corner} {
+      lappend values $arrival
+    }
+  }
+  close $table
+  if {$values eq ""} {
+    error "$::env(PARTITION_CLOCK_ARRIVALS): no clk_core rows at $corner"
+  }
+  return [mean $values]
+}
+
+# Arrival table of the whole block
+# The top's own sinks and taps come from the project's table writer. Each
+# partition sink is its partition pin's arrival at the top plus its arrival
+# inside the routed partition, for clk_core and for the four lane clocks.
+proc write_block_arrivals {arrivals_file} {
+  set ::env(CLOCK_ARRIVALS) $arrivals_file.top
+  set ::env(CLOCK_TAP_PLAN) $::env(TAP_PLAN)
+  source $::env(PROJECT_DIR)/scripts/write_clock_arrivals.tcl
+
+  # The partitions' own pins are left out of the top's rows, as their views
+  # make them clock pins of a register. Only the taps among them stay.
+  set taps {}
+  set plan [open $::env(TAP_PLAN)]
+  gets $plan
+  while {[gets $plan line] >= 0} {
+    lappend taps [lindex [split $line \t] 0]
+  }
+  close $plan
+  set block_table [open $arrivals_file w]
+  set top_table [open $arrivals_file.top]
+  while {[gets $top_table line] >= 0} {
+    set pin [lindex [split $line \t] 0]
+    if {[regexp {^u_port\d+/[^/]+$} $pin] && $pin ni $taps} {
+      continue
+    }
+    puts $block_table $line
+  }
+  close $top_table
+
+  set partition_rows {}
+  set table [open $::env(PARTITION_CLOCK_ARRIVALS)]
+  gets $table
+  while {[gets $table line] >= 0} {
+    lappend partition_rows [split $line \t]
+  }
+  close $table
+
+  foreach inst [get_cells -filter "ref_name == port_deskew" *] {
+    set name [get_full_name $inst]
+    regexp {u_port(\d)$} $name -> port
+    foreach scene {slow fast} {
+      set pin_arrival [dict create]
+      foreach clock {clk_core rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3} {
+        set top_clock [expr {$clock eq "clk_core" ? $clock : "rx_clk_[expr {4 * $port + [string index $clock end]}]"}]
+        sta::redirect_string_begin
+        report_arrival -scene $scene -digits 3 [get_pins $name/$clock]
+        set report [sta::redirect_string_end]
+        if {![regexp "\\($top_clock \\^\\) r \\S+:(\\S+)" $report -> arrival]} {
+          error "no $top_clock arrival at $name/$clock in scene $scene"
+        }
+        dict set pin_arrival $clock [list $top_clock [expr {$arrival * $::to_ps}]]
+      }
+      foreach row $partition_rows {
+        lassign $row pin clock arrival corner
+        if {$corner ne $scene || ![dict exists $pin_arrival $clock]} {
+          continue
+        }
+        lassign [dict get $pin_arrival $clock] top_clock offset
+        puts $block_table [format "%s/%s\t%s\t%.1f\t%s" $name $pin $top_clock [expr {$offset + $arrival}] $scene]
+      }
+    }
+  }
+  close $block_table
+  file delete $arrivals_file.top
+}
+
+proc check_slack {pin delay scene} {
+  sta::redirect_string_begin
+  report_checks -to $pin -path_delay $delay -scene $scene -format end -digits 1
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {[regexp {(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+      return $slack
+    }
+  }
+  return "none"
+}
+
+# Setup at the slow corner and hold at the fast corner on each gate enable,
+# against the propagated clock at the gate
+proc report_gate_enables {report_file} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+  utl::redirectFileBegin $report_file
+  foreach gate $gates {
+    set enable [get_pins [get_full_name $gate]/ENA]
+    report_checks -to $enable -path_delay max -scene slow -format full_clock_expanded -digits 1
+    report_checks -to $enable -path_delay min -scene fast -format full_clock_expanded -digits 1
+  }
+  utl::redirectFileEnd
+  set summary [open $report_file.tsv w]
+  puts $summary "gate\tclock_ss_ps\tsetup_ss_ps\thold_ff_ps"
+  foreach gate $gates {
+    set name [get_full_name $gate]
+    puts $summary [format "%s\t%.1f\t%s\t%s" $name [clock_arrival $name/CLK slow] \
+      [check_slack $name/ENA max slow] [check_slack $name/ENA min fast]]
+  }
+  close $summary
+  puts [exec cat $report_file.tsv]
+}
+
+proc report_stage_timing {report_file} {
+  utl::redirectFileBegin $report_file
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  report_checks -path_delay max -scene slow -group_path_count 20 -sort_by_slack -format end
+  report_checks -path_delay min -scene fast -group_path_count 20 -sort_by_slack -format end
+  report_checks -path_delay max -scene slow -fields {slew capacitance fanout} -digits 1
+  report_checks -path_delay min -scene fast -fields {slew capacitance fanout} -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+  utl::redirectFileEnd
+}
