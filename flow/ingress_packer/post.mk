@@ -2,13 +2,15 @@
 
 IP_VIEWS_FINAL     := $(BUILD)/port_deskew/views_final
 IP_PART_ARRIVALS   := $(BUILD)/port_deskew/final/clock_arrivals.tsv
+IP_PART_GDS        := $(BUILD)/port_deskew/final.gds
 IP_TAP_PLAN        := $(IP_FLOW)/clock_taps.tsv
 IP_ROUTE_SETUP_PS  ?= -50
 IP_ROUTE_HOLD_PS   ?= -20
 
 # The routed partition's views replace the placed ones from the tree on.
 ip_post_flow = $(ip_flow) DESIGN_CONFIG=$(CURDIR)/$(IP_FLOW)/post_config.mk \
-	PARTITION_VIEWS=$(abspath $(IP_VIEWS_FINAL)) PARTITION_CLOCK_ARRIVALS=$(abspath $(IP_PART_ARRIVALS))
+	PARTITION_VIEWS=$(abspath $(IP_VIEWS_FINAL)) PARTITION_CLOCK_ARRIVALS=$(abspath $(IP_PART_ARRIVALS)) \
+	PARTITION_GDS=$(abspath $(IP_PART_GDS))
 
 # $(call ip_clock_targets,stage): the clock target check on a stage's arrival table
 define ip_clock_targets
@@ -81,10 +83,10 @@ $(IP)/route/done: $(IP)/route.inputs
 	@touch $@
 
 # Extraction, final timing, DEF, netlist and GDS
-# The partitions' GDS comes from their own final stage, and the slice macros
-# ship no layout, so the GDS keeps those as empty cells.
+# The partitions' GDS comes from their own final stage. The slice macros
+# ship no layout, so the GDS keeps them as empty cells.
 $(IP)/final.inputs: FORCE $(IP)/route/done
-	$(call content_stamp,$(IP)/routed.odb $(IP_POST_SCRIPTS) $(IP_FLOW)/final.tcl,)
+	$(call content_stamp,$(IP)/routed.odb $(IP_PART_GDS) $(IP_POST_SCRIPTS) $(IP_FLOW)/final.tcl,)
 
 $(IP)/final/done: $(IP)/final.inputs
 	@rm -rf $(IP)/final && mkdir -p $(IP)/final
@@ -104,4 +106,4 @@ $(IP)/final/done: $(IP)/final.inputs
 $(IP)/route.png: $(IP)/final/done $(IP_FLOW)/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(ip_post_flow) run OPENROAD_EXE=$(LAYOUT_VIEWER) \
 		RUN_SCRIPT=$(CURDIR)/$(IP_FLOW)/route_picture.tcl RUN_LOG_NAME_STEM=route_picture \
-		PICTURE_DEF=$(abspath $(IP))/final.def PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.6
+		PICTURE_DEF=$(abspath $(IP))/final.def PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.7

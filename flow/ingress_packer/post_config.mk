@@ -26,4 +26,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 
 # Finish
+# The partitions' layout comes from their own final GDS.
 export POST_FINAL_REPORT_TCL = $(LEVEL_DIR)/final.tcl
+export ADDITIONAL_GDS        = $(PARTITION_GDS)
