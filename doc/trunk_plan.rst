@@ -1,7 +1,7 @@
 Core clock trunk
 ================
 
-``clk_core`` enters at the southwest corner and reaches about 24,700 sinks:
+``clk_core`` enters at the southwest corner and reaches about 24,400 sinks:
 5,784 registers and lane FIFO clock pins in each of the four partitions, the
 top's 1,216 ungated registers and the 32 clock pins of the slice cluster. The
 top builds its own trunk from the pin to one tap for each branch, and the tree
@@ -21,8 +21,8 @@ leaf of the clock root's own registers. The mux is the kit's OA222 in its low-Vt
 form with a repeater right beside it. In the first trial the regular one
 drove the column itself and took 135 ps, where the mux now takes 48 ps.
 
-Six branches leave the root along the lowest eight rows of the bus strip, each
-on a row of its own.
+Six branches leave the root along the lowest eight rows of the bus strip, and
+the free branch ends in two leaves. Each line has a row of its own.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ on a row of its own.
      - gate bank net
      - cluster gate at the middle of the cluster
      - 229 um
-     - cluster gate and a tree of 39 buffers over the 32 slice clock pins
+     - cluster gate and a tree of 38 buffers over the 32 slice clock pins
    * - F, strip
      - gate bank net
      - middle of the strip registers
@@ -56,19 +56,23 @@ on a row of its own.
 
 Each line starts with a repeater (BUFx24) beside its driver, repeats every
 130 um or less and ends in a tap driver. On global routes a repeater stage
-costs 45 to 50 ps, of which the wire's load is about a third. The trunk's nets carry a non-default rule of double width and double
-spacing on M5 and M6 and are held to those two layers, M6 for the runs and M5
-for the jogs down to a tap. Trunk cells are kept from sizing and removal.
+costs 45 to 50 ps, of which the wire's load is about a third. The trunk's nets
+carry a non-default rule of double width and double spacing on M5 and M6 and
+are held to those two layers, M6 for the runs and M5 for the jogs down to a
+tap. Each also has a length limit a little over its span, so the router lays
+the trunk first and keeps it straight under the band where the bus pins turn
+into the strip. Trunk cells are kept from sizing and removal and are fixed in
+place once the taps are padded.
 
 Every register of ``clock_root`` hangs on the root leaf, which is padded to the
-arrival of every other register. The root leaf is fed by a line that runs back
-from the free branch's strip tap to the west column, so its clock passes
-through repeaters and trunk wire like every other branch and follows them
-from SS to FF. A chain of pads beside the bank matched at SS but was 105 ps
-early at FF, which broke hold into the strip registers. The enable registers beside the gates
+arrival of every other register. The enable registers beside the gates
 therefore launch at the same time as the registers that feed them, and
 ``core_reset`` and ``core_restart`` reach the partitions at the arrival that
-the partitions expect.
+the partitions expect. The root leaf is fed by a line that runs back from the
+free branch's strip tap to the west column, so its clock passes through
+repeaters and trunk wire like every other branch and follows them from SS to
+FF. A chain of pads beside the bank matched at SS but was 105 ps early at FF,
+which broke hold into the strip registers.
 
 Cluster gate
 ~~~~~~~~~~~~
@@ -78,9 +82,10 @@ The cluster enable is decoded every cycle from the four partitions'
 bank its farthest input would be 520 um away, and the gate's clock would be
 some 400 ps earlier than the registers that launch it. We therefore put the
 cluster gate and its decode cells at the cluster tap, where its clock arrives
-at about 360 ps and its inputs are at most 215 um away. The gate stays in the
-netlist where the RTL puts it, and only its place changes. This costs no cycle
-of credit latency, unlike the registered decode that was held in reserve.
+at about 360 ps and the partitions' ``pack_valid`` pins are at most 175 um
+away. The gate stays in the netlist where the RTL puts it, and only its place
+changes. This costs no cycle of credit latency, unlike the registered decode
+that was held in reserve.
 
 Budget to the far partition
 ---------------------------
@@ -134,7 +139,7 @@ Taps
 The latest branch sets the sink arrival, and every other branch is padded to
 it. A tap's planned arrival is that sink arrival less the mean insertion of
 the leaf below it. The leaf insertions of the cluster and free trees are those
-of the trial build of those trees (run record, trial 5), and the partitions'
+of the trial build of those trees (run record, trial 6), and the partitions'
 come from the routed partition.
 
 .. list-table::
@@ -185,21 +190,22 @@ come from the routed partition.
 ``flow/ingress_packer/clock_taps.tsv`` holds the planned column for the clock
 target check, which fails a tap that lands more than 30 ps off.
 
-A pad is a BUFx4 in the top trunk row in front of the tap driver, worth 12
-to 25 ps, and its net takes the trunk's rule. Pads go in
-while the branch is short of the latest by more than half a pad. The tap driver
-is then sized among BUFx6f, BUFx8, BUFx12f and BUFx16f to take up the rest.
-The partition taps are planned within 10 ps of one another, because the
-leaves below them are the same. The other taps differ by their own leaves.
+A pad is a BUFx4 in the top trunk row in front of the tap driver, worth 12 to
+25 ps, and its net takes the trunk's rule. Pads go in while the branch is
+short of the latest by more than half a pad, and the tap driver is then sized
+among BUFx6f, BUFx8, BUFx12f and BUFx16f to take up the rest. The partition
+taps are planned at one arrival, because the leaves below them are the same,
+and padding lands each within about half a pad of it. The other taps differ by
+their own leaves.
 
 Skew
 ~~~~
 
 Each level's own spread is planned at 40 ps, the partition's 29 ps and the
 top's trees about 30 ps with the rest of a pad's step. Across the block we
-plan 60 ps: the spread of a level, the 10 ps between taps and 10 ps for the
-root leaf, whose pads and the trunk's repeaters track differently across
-corners. That leaves 40 ps of the 100 ps limit and 40 ps of the 80 ps limit
+plan 60 ps: the spread of a level, 10 ps for the pads' steps and 10 ps for the
+gate bank, where an ICG and the free branch's repeater track differently
+across corners. That leaves 40 ps of the 100 ps limit and 40 ps of the 80 ps limit
 within a level, which covers a tap that lands up to 30 ps off.
 
 Gate enables
@@ -223,7 +229,7 @@ at SS and hold at FF.
      - 361 ps
      - 1000 + 361 - 30 - 50 (ICG setup) - 547 - 205 (the partition's
        ``pack_valid`` after its own clock) = 529 ps, for the decode and up to
-       215 um of wire from ``u_port0`` or ``u_port3``
+       175 um of wire from ``u_port0`` or ``u_port3``
 
 The enable registers are clocked about 400 ps after the bank's gates and
 about 185 ps after the cluster gate at SS, and by a similar share at FF, so
