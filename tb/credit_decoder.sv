@@ -43,6 +43,16 @@ module credit_decoder (
 
   bit trace = 0;
 
+  // Write slots as the bus shows them. A word that leaves with the bus idle
+  // in the cycle before, while its port held a credit three cycles earlier,
+  // was moved into the FIFO exactly three cycles earlier, so in its port's
+  // slot. Each port keeps one slot in every four, and port p + 1's slot
+  // follows port p's.
+  int  bus_history[8];
+  int  credit_history[8][4];
+  int  slot_phase[4];
+  longint slot_words = 0;
+
   initial begin
     credit_return = '0;
     trace = $test$plusargs("trace_bus");
@@ -55,8 +65,49 @@ module credit_decoder (
       extra_credits[p] = 0;
       words[p] = 0;
       credits_accepted[p] = 0;
+      slot_phase[p] = -1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      bus_history[i] = -1;
+      for (int p = 0; p < 4; p++) begin
+        credit_history[i][p] = 0;
+      end
     end
   end
+
+  function automatic void check_slot(int p);
+    int phase;
+    int available;
+    if (bus_history[(cycle - 1) % 8] >= 0 || cycle - 3 < reset_high_cycle + 3) begin
+      return;
+    end
+    available = credit_history[(cycle - 4) % 8][p];
+    if (bus_history[(cycle - 3) % 8] == p) begin
+      available--;
+    end
+    if (bus_history[(cycle - 2) % 8] == p) begin
+      available--;
+    end
+    if (available < 1 || credit_history[(cycle - 4) % 8][p] >= CREDIT_MAX) begin
+      return;
+    end
+    phase = int'((cycle - 3) % 4);
+    slot_words++;
+    if (slot_phase[p] < 0) begin
+      slot_phase[p] = phase;
+    end else if (slot_phase[p] != phase) begin
+      fail($sformatf("port %0d word in cycle %0d was moved in a slot %0d cycles off its earlier ones",
+                     p, cycle, (phase - slot_phase[p] + 4) % 4));
+      slot_phase[p] = phase;
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (slot_phase[q] >= 0 && (slot_phase[p] - slot_phase[q] - (p - q) + 8) % 4 != 0) begin
+        fail($sformatf("port %0d slot comes %0d cycles after port %0d's, expected %0d",
+                       p, (slot_phase[p] - slot_phase[q] + 4) % 4, q, (p - q + 4) % 4));
+        slot_phase[q] = -1;
+      end
+    end
+  endfunction
 
   function automatic bit credit_refused(longint at_cycle);
     if (reset_high_cycle < reset_low_cycle) begin
@@ -142,6 +193,19 @@ module credit_decoder (
         free_entries[p]++;
         owed[p]++;
       end
+    end
+
+    // Slot phase
+    bus_history[cycle % 8] = (out_valid === 1'b1 && started) ? int'(out_port) : -1;
+    for (int p = 0; p < 4; p++) begin
+      credit_history[cycle % 8][p] = outstanding[p];
+    end
+    if (core_rst_n !== 1'b1) begin
+      for (int p = 0; p < 4; p++) begin
+        slot_phase[p] = -1;
+      end
+    end else if (started && out_valid === 1'b1 && !in_reset_window(cycle)) begin
+      check_slot(int'(out_port));
     end
   end
 

@@ -103,8 +103,13 @@ module ingress_packer_tb;
     .scan_out_port  (scan_out_port)
   );
 
+  // The ring runs on scan_clk while scan_mode is high
+  logic ring_side_clk;
+
+  assign ring_side_clk = scan_mode ? scan_clk : ring_clk;
+
   ring_master ring (
-    .ring_clk       (ring_clk),
+    .ring_clk       (ring_side_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_write  (ring_in_write),
@@ -146,8 +151,16 @@ module ingress_packer_tb;
   logic [31:0] lock_config_of[4];
   int     silent_limit_of[4];
   real    core_period_ns = 1.0;
+  // The ring clock runs 0.8% slow. Its phase against the core clock then
+  // moves by 80 ps a ring cycle, and three ring cycles, the round trip of a
+  // status push, are not a whole number of core cycles.
+  real    ring_period_ns = 10.08;
   bit     lanes_ready = 0;
   string  test_name;
+
+  // Scan capture: the functional clocks park low and scan_clk runs at 10 ns
+  bit     functional_stopped = 0;
+  bit     scan_running = 0;
 
   // Clock scheduler
   //
@@ -161,6 +174,7 @@ module ingress_packer_tb;
     longint core_next_fs;
     longint ring_next_fs;
     longint lane_next_fs[16];
+    longint scan_next_fs;
     logic   valid;
     logic [63:0] data;
 
@@ -170,16 +184,23 @@ module ingress_packer_tb;
     wait (lanes_ready);
     now_fs = longint'($realtime * 1.0e6);
     core_half_fs = longint'(core_period_ns * 0.5e6);
-    ring_half_fs = 5_000_000;
+    ring_half_fs = longint'(ring_period_ns * 0.5e6);
     core_next_fs = now_fs + core_half_fs;
     ring_next_fs = now_fs + 2_345_679;
     for (int i = 0; i < 16; i++) begin
       lanes[i].start_fs = now_fs + 100_000 + phase_of[i];
       lane_next_fs[i] = lanes[i].next_edge_fs();
     end
+    scan_next_fs = 64'h7FFF_FFFF_FFFF_FFFF;
 
     forever begin
+      if (scan_running && scan_next_fs == 64'h7FFF_FFFF_FFFF_FFFF) begin
+        scan_next_fs = now_fs + 5_000_000;
+      end
       step_fs = core_next_fs;
+      if (scan_next_fs < step_fs) begin
+        step_fs = scan_next_fs;
+      end
       if (ring_next_fs < step_fs) begin
         step_fs = ring_next_fs;
       end
@@ -192,12 +213,20 @@ module ingress_packer_tb;
       now_fs = step_fs;
 
       if (core_next_fs == now_fs) begin
-        clk_core = ~clk_core;
+        if (clk_core || !functional_stopped) begin
+          clk_core = ~clk_core;
+        end
         core_next_fs += core_half_fs;
       end
       if (ring_next_fs == now_fs) begin
-        ring_clk = ~ring_clk;
+        if (ring_clk || !functional_stopped) begin
+          ring_clk = ~ring_clk;
+        end
         ring_next_fs += ring_half_fs;
+      end
+      if (scan_next_fs == now_fs) begin
+        scan_clk = ~scan_clk;
+        scan_next_fs += 5_000_000;
       end
       for (int i = 0; i < 16; i++) begin
         if (lane_next_fs[i] == now_fs) begin
@@ -209,7 +238,9 @@ module ingress_packer_tb;
             rx_data[i] = data;
             rx_rst_n[i] = !lanes[i].in_reset;
           end else begin
-            rx_clk[i] = 1;
+            if (!functional_stopped) begin
+              rx_clk[i] = 1;
+            end
             lane_next_fs[i] = lanes[i].next_edge_fs();
           end
         end
@@ -326,14 +357,39 @@ module ingress_packer_tb;
     ring.write(0, PORT_ENABLE, 32'(mask));
   endtask
 
-  // Waits, each bounded
-  task automatic wait_words(logic [3:0] mask, int count, real timeout_ns, string what);
+  // One port on or off, the others as they are
+  task automatic set_port_enable(int p, bit on);
+    real deadline;
+    deadline = $realtime + 5000.0;
+    while (on && !between_markers(p)) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("no moment away from the markers of port %0d within 5 us", p));
+        break;
+      end
+      @(posedge ring_clk);
+    end
+    enabled_mask[p] = on;
+    ring.write(0, PORT_ENABLE, 32'(enabled_mask));
+  endtask
+
+  // Waits, each bounded. A wait may count from a mark set before the
+  // action that starts the words, which can come back faster than the ring
+  // returns that action.
+  longint words_mark[4];
+
+  function automatic void mark_words();
+    for (int p = 0; p < 4; p++) begin
+      words_mark[p] = scoreboard.words[p];
+    end
+  endfunction
+
+  task automatic wait_words(logic [3:0] mask, int count, real timeout_ns, string what, bit from_mark = 0);
     real deadline;
     bit done;
     longint start[4];
     deadline = $realtime + timeout_ns;
     for (int p = 0; p < 4; p++) begin
-      start[p] = scoreboard.words[p];
+      start[p] = from_mark ? words_mark[p] : scoreboard.words[p];
     end
     forever begin
       done = 1;
@@ -557,7 +613,43 @@ module ingress_packer_tb;
     ring.expect_read(4, LOCK_CONFIG, 32'hFFFF_FFFF, LOCK_CONFIG_RESET, "node 4 after a packet beyond the ring");
 
     wait_words(4'hF, 20, 3000.0, "normal traffic after register checks");
+
+    fork
+      remap_port(0, 8);
+      remap_port(1, 8);
+      remap_port(2, 8);
+      remap_port(3, 8);
+    join
+    wait_words(4'hF, 20, 3000.0, "normal traffic after new lane maps");
     finish_traffic(4'hF);
+  endtask
+
+  // A port disabled, given a new lane map by its transmitter and enabled
+  // again, over and over. LANE_MAP and SKEW must follow every alignment.
+  task automatic remap_port(int p, int times);
+    int maps[6][4] = '{'{1, 0, 3, 2}, '{2, 3, 0, 1}, '{3, 2, 1, 0}, '{0, 2, 1, 3}, '{1, 3, 0, 2}, '{2, 0, 3, 1}};
+    for (int k = 0; k < times; k++) begin
+      longint words;
+      real deadline;
+      set_port_enable(p, 0);
+      for (int l = 0; l < 4; l++) begin
+        logical_of[4 * p + l] = maps[(k + p) % 6][l];
+        lanes[4 * p + l].logical = logical_of[4 * p + l];
+      end
+      scoreboard.expect_realign(p);
+      words = scoreboard.words[p];
+      set_port_enable(p, 1);
+      deadline = $realtime + 2000.0;
+      while (scoreboard.words[p] == words && $realtime < deadline) begin
+        @(posedge clk_core);
+      end
+      if (scoreboard.words[p] == words) begin
+        fail($sformatf("port %0d did not align with lane map %0d within 2 us", p, k));
+      end
+      settle();
+      ring.expect_read(p + 1, LANE_MAP, 32'hFF, expected_map(p), $sformatf("port %0d LANE_MAP after new map %0d", p, k));
+      check_skew(p, $sformatf("port %0d after new map %0d", p, k));
+    end
   endtask
 
   task automatic test_skew_small();
@@ -639,6 +731,11 @@ module ingress_packer_tb;
       ring.expect_read(p + 1, ERROR, 32'hFF, 32'h10, $sformatf("port %0d ERROR after the timeout", p));
       ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h1, $sformatf("port %0d RESTART_COUNT", p));
       ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS", p));
+      ring.write(p + 1, 'h05, 32'hFFFF_FFFF);
+      ring.write(p + 1, 'h3F, 32'hFFFF_FFFF);
+      ring.write(p + 1, LOCK_STATUS, 32'hFFFF_FFFF);
+      ring.write(p + 1, DROP_COUNT, 32'hFFFF_FFFF);
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h10, $sformatf("port %0d ERROR after writes to other addresses", p));
       ring.write(p + 1, ERROR, 32'hEF);
       ring.expect_read(p + 1, ERROR, 32'hFF, 32'h10, $sformatf("port %0d ERROR after writing zero to its set bit", p));
       ring.write(p + 1, ERROR, 32'h10);
@@ -669,7 +766,7 @@ module ingress_packer_tb;
     int words[4] = '{1, -1, 2, -2};
     default_settings();
     permute_maps();
-    interval = '{128, 128, 128, 128};
+    interval = '{112, 100, 96, 120};
     skew_of = '{0, 2, 1, 0,  3, 0, 0, 1,  0, 1, 2, 0,  1, 0, 0, 2};
     bring_up(4'hF, 3000.0);
     wait_words(4'hF, 10, 3000.0, "traffic before wander");
@@ -694,12 +791,28 @@ module ingress_packer_tb;
       end
       wait_words(4'hF, 80, 4000.0, "traffic after slips");
     end
+
+    // A lane that sends its marker three times. The copies lie in the
+    // marker window after the period was already a hit, so they must be
+    // ignored, and the lane two words late is realigned at the next marker.
+    // Its payload up to there cannot be exact.
+    for (int p = 0; p < 4; p++) begin
+      int lane;
+      longint marker;
+      lane = 4 * p + (p + 1) % 4;
+      marker = streams[p].marker_at_or_after(scoreboard.frontier(p) + 8);
+      lanes[lane].repeat_marker = marker;
+      lanes[lane].repeat_count = 2;
+      scoreboard.add_damage(p, marker, marker + interval[p] + 2);
+      note($sformatf("lane %0d sends its marker of column %0d three times", lane, marker));
+    end
+    wait_words(4'hF, 100, 4000.0, "traffic after a repeated marker");
     settle();
     for (int p = 0; p < 4; p++) begin
-      ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h4, $sformatf("port %0d REALIGN_COUNT after four slips", p));
-      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d RESTART_COUNT after four slips", p));
-      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after four slips", p));
-      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after four slips", p));
+      ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h5, $sformatf("port %0d REALIGN_COUNT after five slips", p));
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d RESTART_COUNT after five slips", p));
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after five slips", p));
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after five slips", p));
     end
     finish_traffic(4'hF);
   endtask
@@ -864,6 +977,8 @@ module ingress_packer_tb;
       ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF_FFFF, 32'h0, "RESTART_COUNT after ring reset");
       ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF_FFFF, 32'h0, "REALIGN_COUNT after ring reset");
       ring.expect_read(p + 1, DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT after ring reset");
+      ring.expect_read(p + 1, LANE_MAP, 32'hFFFF_FFFF, 32'h0, "LANE_MAP after ring reset");
+      ring.expect_read(p + 1, SKEW, 32'hFFFF_FFFF, 32'h0, "SKEW after ring reset");
     end
     ring.expect_read(3, MARKER_INTERVAL, 32'hFFFF_FFFF, 32'd16384, "MARKER_INTERVAL after ring reset");
     ring.expect_read(0, PORT_ENABLE, 32'hFFFF_FFFF, 32'h0, "PORT_ENABLE after ring reset");
@@ -886,23 +1001,110 @@ module ingress_packer_tb;
     finish_traffic(4'hF);
   endtask
 
+  // Each partition's LOCK_STATUS is polled every four ring cycles until the
+  // watched lanes have relocked. A watched lane must show locked until the
+  // word that decides its unlock arrives, unlocked from then until the
+  // marker that decides its lock, and locked after it. An unlock column of
+  // -1 stands for a lane reset at start_ns, and -2 leaves the lane out. Lock
+  // follows its deciding word within a few lane and ring cycles, for which
+  // 120 ns is allowed.
+  task automatic watch_lock(longint unlock_column[16], longint lock_column[16], real start_ns, string what);
+    real unlock_ns[16];
+    real lock_ns[16];
+    real exec_ns[$];
+    int  tags[$];
+    int  nodes[$];
+    real last_ns;
+    for (int i = 0; i < 16; i++) begin
+      unlock_ns[i] = (unlock_column[i] == -1) ? start_ns : 1.0e9;
+      lock_ns[i] = 1.0e9;
+    end
+    last_ns = 0.0;
+    while (last_ns == 0.0 || $realtime < last_ns) begin
+      for (int p = 0; p < 4; p++) begin
+        @(posedge ring_clk);
+        tags.push_back(ring.send(p + 1, 0, LOCK_STATUS, '0));
+        nodes.push_back(p);
+        exec_ns.push_back($realtime + real'(p + 2) * ring_period_ns);
+      end
+      if (last_ns == 0.0) begin
+        bit all_known;
+        all_known = 1;
+        for (int i = 0; i < 16; i++) begin
+          longint arrival;
+          if (unlock_column[i] == -2) begin
+            continue;
+          end
+          if (unlock_column[i] >= 0) begin
+            arrival = lanes[i].arrival_of(unlock_column[i]);
+            if (arrival >= 0) begin
+              unlock_ns[i] = real'(arrival) * 1.0e-6;
+            end
+          end
+          arrival = lanes[i].arrival_of(lock_column[i]);
+          if (arrival >= 0) begin
+            lock_ns[i] = real'(arrival) * 1.0e-6;
+          end else begin
+            all_known = 0;
+          end
+        end
+        if (all_known) begin
+          for (int i = 0; i < 16; i++) begin
+            if (unlock_column[i] != -2 && lock_ns[i] + 250.0 > last_ns) begin
+              last_ns = lock_ns[i] + 250.0;
+            end
+          end
+        end
+      end
+    end
+    ring.drain();
+
+    foreach (exec_ns[k]) begin
+      logic [31:0] value;
+      value = ring.read_value[tags[k]];
+      for (int l = 0; l < 4; l++) begin
+        int i;
+        i = 4 * nodes[k] + l;
+        if (unlock_column[i] == -2) begin
+          continue;
+        end
+        if (unlock_column[i] >= 0 && exec_ns[k] < unlock_ns[i] - 2.0 && value[l] !== 1'b1) begin
+          fail($sformatf("%s: lane %0d unlocked at %0.1f ns, before its deciding word at %0.1f ns",
+                         what, i, exec_ns[k], unlock_ns[i]));
+        end
+        if (exec_ns[k] > unlock_ns[i] + ((unlock_column[i] < 0) ? 150.0 : 120.0) && exec_ns[k] < lock_ns[i] - 2.0
+            && value[l] !== 1'b0) begin
+          fail($sformatf("%s: lane %0d locked at %0.1f ns, before its deciding marker at %0.1f ns",
+                         what, i, exec_ns[k], lock_ns[i]));
+        end
+        if (exec_ns[k] > lock_ns[i] + 120.0 && value[l] !== 1'b1) begin
+          fail($sformatf("%s: lane %0d not locked at %0.1f ns, after its deciding marker at %0.1f ns",
+                         what, i, exec_ns[k], lock_ns[i]));
+        end
+      end
+    end
+  endtask
+
   // Lane reset alone, during acquisition and in mid-traffic. In mid-traffic
   // each lane of each port is reset over a marker and released so that the
   // first word it writes is a marker. The lane must then lock exactly
   // LOCK_COUNT marker periods later, one period earlier than if that word
-  // had been lost, and no word sent during the reset may count.
+  // had been lost, and no word sent during the reset may count. Port 0 runs
+  // an odd interval, so an even number of payload words lies between its
+  // markers. Last, one lane of each port loses lock to UNLOCK_COUNT
+  // corrupted markers and must hunt afresh from the next marker.
   task automatic test_lane_reset();
     logic [31:0] status;
-    longint release_marker[4];
-    real decide_ns[4];
+    longint unlock_column[16];
+    longint lock_column[16];
+    longint marker;
     real assert_ns;
-    real last_ns;
     int lock_count[4] = '{5, 7, 2, 12};
-    real exec_ns[$];
-    logic [3:0] locked[$];
+    int unlock_count[4] = '{2, 3, 2, 1};
+    int restarts[4];
     default_settings();
     permute_maps();
-    interval = '{128, 96, 512, 64};
+    interval = '{127, 96, 512, 64};
     for (int p = 0; p < 4; p++) begin
       lock_config_of[p] = 32'h0000_2440 | 32'(lock_count[p]);
     end
@@ -927,65 +1129,21 @@ module ingress_packer_tb;
     wait_words(4'hF, 10, 8000.0, "traffic after a lane reset in acquisition");
 
     for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 16; i++) begin
+        unlock_column[i] = -2;
+      end
       for (int p = 0; p < 4; p++) begin
+        int lane;
+        lane = 4 * p + l;
         scoreboard.expect_realign(p);
-        lanes[4 * p + l].in_reset = 1;
-        release_marker[p] = streams[p].marker_at_or_after(lanes[4 * p + l].column + interval[p] + 40);
-        lanes[4 * p + l].release_column = release_marker[p];
+        lanes[lane].in_reset = 1;
+        marker = streams[p].marker_at_or_after(lanes[lane].column + interval[p] + 40);
+        lanes[lane].release_column = marker;
+        unlock_column[lane] = -1;
+        lock_column[lane] = marker + longint'(lock_count[p]) * interval[p];
       end
       assert_ns = $realtime;
-
-      // Poll the ports' lock through PORT_STATUS until every lane is due
-      exec_ns.delete();
-      locked.delete();
-      last_ns = 0.0;
-      for (int p = 0; p < 4; p++) begin
-        decide_ns[p] = 1.0e9;
-      end
-      while (last_ns == 0.0 || $realtime < last_ns) begin
-        int tag;
-        @(posedge ring_clk);
-        tag = ring.send(0, 0, PORT_STATUS, '0);
-        exec_ns.push_back($realtime + 10.0);
-        @(posedge ring_clk);
-        if (last_ns == 0.0) begin
-          bit all_known;
-          all_known = 1;
-          for (int p = 0; p < 4; p++) begin
-            int lane;
-            lane = 4 * p + l;
-            if (lanes[lane].marker_arrival_fs.exists(release_marker[p])) begin
-              decide_ns[p] = real'(lanes[lane].marker_arrival_fs[release_marker[p]]) * 1.0e-6
-                             + real'(lock_count[p] * interval[p]) * LANE_PERIOD_PS * 1.0e-3;
-            end else begin
-              all_known = 0;
-            end
-          end
-          if (all_known) begin
-            for (int p = 0; p < 4; p++) begin
-              if (decide_ns[p] + 250.0 > last_ns) begin
-                last_ns = decide_ns[p] + 250.0;
-              end
-            end
-          end
-        end
-      end
-      ring.drain();
-
-      foreach (exec_ns[i]) begin
-        logic [31:0] value;
-        value = ring.read_value[ring.next_tag - exec_ns.size() + i];
-        for (int p = 0; p < 4; p++) begin
-          if (exec_ns[i] > assert_ns + 150.0 && exec_ns[i] < decide_ns[p] - 2.0 && value[4 + p] !== 1'b0) begin
-            fail($sformatf("port %0d shows lane %0d locked at %0.1f ns, before its deciding marker at %0.1f ns",
-                           p, 4 * p + l, exec_ns[i], decide_ns[p]));
-          end
-          if (exec_ns[i] > decide_ns[p] + 120.0 && value[4 + p] !== 1'b1) begin
-            fail($sformatf("port %0d lane %0d not locked at %0.1f ns, %0d marker periods after its first word at release (%0.1f ns)",
-                           p, 4 * p + l, exec_ns[i], lock_count[p], decide_ns[p]));
-          end
-        end
-      end
+      watch_lock(unlock_column, lock_column, assert_ns, "lane reset");
       for (int p = 0; p < 4; p++) begin
         if (lanes[4 * p + l].in_reset) begin
           fail($sformatf("lane %0d was not released ahead of its marker", 4 * p + l));
@@ -1000,6 +1158,38 @@ module ingress_packer_tb;
       ring.expect_read(p + 1, LANE_MAP, 32'hFF, expected_map(p), $sformatf("port %0d LANE_MAP", p));
       check_skew(p, $sformatf("port %0d after lane resets", p));
       ring.expect_read(p + 1, ERROR, 32'hFF, 32'h00, $sformatf("port %0d ERROR after lane resets", p));
+    end
+
+    // UNLOCK_COUNT misses in a row unlock the lane at the last one's window.
+    // MISS_LIMIT is out of reach, so the lock loss alone restarts the port.
+    for (int p = 0; p < 4; p++) begin
+      lock_config_of[p] = 32'h0000_2F00 | 32'(unlock_count[p] << 4) | 32'(lock_count[p]);
+      void'(ring.send(p + 1, 1, LOCK_CONFIG, lock_config_of[p]));
+    end
+    ring.drain();
+    settle();
+    for (int p = 0; p < 4; p++) begin
+      read_counter(p, RESTART_COUNT, restarts[p]);
+      marker = streams[p].marker_at_or_after(scoreboard.frontier(p) + 8);
+      for (int l = 0; l < 4; l++) begin
+        int lane;
+        lane = 4 * p + l;
+        for (int k = 0; k < unlock_count[p]; k++) begin
+          lanes[lane].corrupt_columns.push_back(marker + longint'(k) * interval[p]);
+        end
+        unlock_column[lane] = marker + longint'(unlock_count[p] - 1) * interval[p] + 2;
+        lock_column[lane] = marker + longint'(unlock_count[p] + lock_count[p]) * interval[p];
+      end
+      scoreboard.expect_realign(p);
+    end
+    watch_lock(unlock_column, lock_column, $realtime, "lock lost to UNLOCK_COUNT misses");
+    wait_words(4'hF, 10, 4000.0, "traffic after a lane relocked");
+    settle();
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'(restarts[p] + 1),
+                       $sformatf("port %0d RESTART_COUNT after a lane lost lock", p));
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h00, $sformatf("port %0d ERROR after a lane lost lock", p));
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after a lane relocked", p));
     end
     finish_traffic(4'hF);
   endtask
@@ -1316,8 +1506,9 @@ module ingress_packer_tb;
     decoder.hold[3] = 1;
     scoreboard.drops_allowed[3] = 1;
     scoreboard.expect_realign(3);
+    mark_words();
     enable_ports(4'hF);
-    wait_words(4'b1000, 15, 3000.0, "port 3 on stored credits");
+    wait_words(4'b1000, 15, 3000.0, "port 3 on stored credits", 1);
     repeat (200) @(posedge clk_core);
     decoder.hold[3] = 0;
     wait_words(4'b1000, 40, 3000.0, "port 3 with credits flowing again");
@@ -1390,6 +1581,46 @@ module ingress_packer_tb;
     wait_words(4'hF, 30, 3000.0, "port 1 after a long gated period");
     ring.expect_read(2, LOCK_STATUS, 32'h3F, 32'h1F, "port 1 LOCK_STATUS after a long gated period");
     finish_traffic(4'hF);
+    scan_capture();
+  endtask
+
+  // With scan_mode high and scan_en low every flop runs on scan_clk through
+  // the root and lane muxes, and each clock gate follows its enable. The
+  // functional clocks park low first, so the muxes switch without an edge.
+  task automatic scan_capture();
+    ring.drain();
+    wait_ns(30.0);
+    functional_stopped = 1;
+    wait_ns(5.0);
+    rx_valid = '0;
+    scan_mode = 1;
+    wait_ns(5.0);
+    scan_running = 1;
+    note("functional clocks stopped, scan_clk running with scan_mode high");
+
+    // Ring, partition gates and lane lock, each on scan_clk
+    ring.expect_read(0, PORT_STATUS, 32'hFF, 32'hFF, "PORT_STATUS on scan_clk");
+    for (int p = 0; p < 4; p++) begin
+      void'(ring.send(p + 1, 1, SILENT_LIMIT, 32'd20));
+    end
+    ring.write(0, PORT_ENABLE, 32'h0);
+    wait_ns(200.0);
+    ring.expect_read(0, PORT_STATUS, 32'hFF, 32'hF0, "PORT_STATUS on scan_clk after the ports are disabled");
+
+    // Two valid words restart every lane's silent count, which must then
+    // reach the new SILENT_LIMIT on scan_clk
+    @(negedge scan_clk);
+    for (int i = 0; i < 16; i++) begin
+      rx_data[i] = payload_word(i / 4, i % 4, 1);
+    end
+    rx_valid = '1;
+    repeat (2) @(negedge scan_clk);
+    rx_valid = '0;
+    wait_ns(500.0);
+    ring.expect_read(0, PORT_STATUS, 32'hFF, 32'h00, "PORT_STATUS on scan_clk after silent lanes");
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, LOCK_STATUS, 32'hF, 32'h0, $sformatf("port %0d LOCK_STATUS on scan_clk", p));
+    end
   endtask
 
   // Replays of the protocol models' failing cases, one port each

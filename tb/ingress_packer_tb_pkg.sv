@@ -143,6 +143,8 @@ package ingress_packer_tb_pkg;
 
     int slip_words;
     longint slip_marker;
+    longint repeat_marker;
+    int repeat_count;
     int slip_total;
     bit mute;
     longint stop_after;
@@ -176,6 +178,8 @@ package ingress_packer_tb_pkg;
       this.cycle = 0;
       this.slip_words = 0;
       this.slip_marker = 0;
+      this.repeat_marker = -1;
+      this.repeat_count = 0;
       this.slip_total = 0;
       this.mute = 0;
       this.stop_after = -1;
@@ -258,6 +262,13 @@ package ingress_packer_tb_pkg;
         column = slip_marker;
         slip_total += slip_words;
         slip_words = 0;
+      end
+
+      // A gain just after a marker sends the marker again
+      if (repeat_count > 0 && column == repeat_marker + 1) begin
+        column = repeat_marker;
+        repeat_count--;
+        slip_total++;
       end
 
       // The lane leaves reset two cycles ahead of the word chosen to be the
