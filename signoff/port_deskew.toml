@@ -152,12 +152,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the scan ports stand in the RTL with their outputs tied low"
 
-# The six bumps of the 40 um grid over the partition, VDD and VSS
-# alternating, each fed into the nearest M6 pin of its rail
+# The top feeds every M6 pin of the partition from its M7 straps, so the
+# drop is taken from those pins, as it is when no sources are given. The
+# bumps lie above the top's M8 and M9 and count against the top's share.
 [power]
-sources.VDD = [
-  ["M6", 20.000, 18.177], ["M6", 100.000, 18.177], ["M6", 60.000, 61.377],
-]
-sources.VSS = [
-  ["M6", 60.000, 17.793], ["M6", 20.000, 60.993], ["M6", 100.000, 60.993],
-]
