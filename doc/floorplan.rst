@@ -45,8 +45,9 @@ each in its own lane's quarter, with their pin edges facing the centre line
 where ``deskew_control`` drives all four read addresses. Lanes 0 and 1 have
 their pins on the east edge (R180) and lanes 2 and 3 on the west edge (MX),
 so every macro has its read data pins at the top, toward the crossbar. The
-inner pin edges are 18 um apart, which keeps every address pin within 40 um of
-the controller, and each outer macro has 12 um in front of its pin edge. The
+inner pin edges are 18 um apart and each outer macro has 11 um in front of its
+pin edge, which keeps every address pin within 40 um of the controller (39.5 um
+at placement, where 12 um gave 40.1 um). The
 row splits the free height in the ratio of the lane logic below it to the
 crossbar and gearbox above it, and is moved to the nearest row position that
 puts the macro pins on M4 tracks. Each macro has a halo of 1.5 um at its sides
