@@ -59,7 +59,9 @@ Each line starts with a repeater (BUFx24) beside its driver, repeats every
 costs 45 to 50 ps, of which the wire's load is about a third. The trunk's nets
 carry a non-default rule of double width and double spacing on M5 and M6 and
 are held to those two layers, M6 for the runs and M5 for the jogs down to a
-tap. Each also has a length limit a little over its span, so the router lays
+tap. Note that the kit's width tables have no width of twice the least on
+these layers, so the detailed router draws the trunk at the least width
+(taper) while the global router keeps the rule's room for it. Each also has a length limit a little over its span, so the router lays
 the trunk first and keeps it straight under the band where the bus pins turn
 into the strip. Trunk cells are kept from sizing and removal and are fixed in
 place once the taps are padded.

@@ -197,6 +197,12 @@ placement's estimates unless the line says global route.
      - 581.2 ps
      - 55.1 / 29.8 ps
      - +76.8 ps
+   * - 8, routed
+     - trunk rule of double spacing alone, taken back
+     - 147 ps
+     - 601.5 ps
+     - 64.3 / 29.8 ps
+     - +100.5 ps
 
 Causes and fixes
 ----------------
@@ -228,6 +234,16 @@ the taps are now padded on a trial global route inside the clock tree stage,
 and the plan was set again from that trial (``doc/trunk_plan.rst``). BUFx24
 repeaters every 130 um in place of BUFx16f every 90 um took the far tap from
 423 ps to 396 ps on global routes.
+
+**Trunk rule.** The kit's width tables have no width of twice the least on M5
+and M6 (M6 goes from 0.032 um to 0.16 um), so the detailed router draws the
+trunk at the least width and without the rule's spacing (DRT-9973, 1,803 um
+written as taper). The global router still keeps the rule's room, which is
+what keeps the trunk on its row. Trial 8 declared double spacing alone, which
+the router could keep. The taps were then padded on a higher resistance than
+the router's, and after routing ``u_port0`` landed 30.2 ps late and the
+insertion reached 601.5 ps (WNS +32.7 ps, hold +9.2 ps), so the rule of trial 7
+stays.
 
 **Stock repair at global route.** It buffered 13,188 long wires with 28,734
 buffers (+5.1% area) and took setup from +21 ps to -415 ps. It is switched
