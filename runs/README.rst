@@ -43,3 +43,35 @@ rests on their typical-only views (estimates).
      - 85 tracks on 85 edges (trial route)
      - not run
      - 475.5 x 158.5 um, 57% placed
+   * - `port_deskew first pass, pass 1 <port_deskew_first_pass.rst>`_
+     - sign-off (FAIL)
+     - +174.1
+     - 0
+     - +12.9
+     - 0
+     - 722 router markers, then 0
+     - 5,723 um2 cells
+   * - `port_deskew first pass, pass 2 <port_deskew_first_pass.rst>`_
+     - sign-off (FAIL)
+     - +133.9 (sign-off +140)
+     - 0
+     - +14.0 (sign-off +13)
+     - 0
+     - 0
+     - 5,764 um2 cells, 67%
+   * - `port_deskew IR drop <port_deskew_ir.rst>`_
+     - sign-off power, ir, routing, slack
+     - +187
+     - 0
+     - +11.3 func, +0.02 shift
+     - 0
+     - 0
+     - same outline
+   * - `ingress_packer trunk to GDS <ingress_packer_trunk.rst>`_
+     - GDS
+     - +12.5
+     - 0
+     - +28.5
+     - none short of tracks
+     - 24
+     - 475.5 x 158.5 um, 58%
