@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, each working concrete cases through it. Every
-finding below has a failing case, and the plan was fixed before the RTL. A
-second review of the fixed plan added S1 to S5. The Murphi models added F1 to
-F6, numbered as in Protocol models, where each case file is described.
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it. Every finding below has a
+failing case, and the plan was fixed before the RTL. A second review of the
+fixed plan added S1 to S5. The Murphi models added F1 to F6, numbered as in
+Protocol models, where each case file is described. T1 is a change that the
+routed top called for.
 
 Each row names what covers it: a testbench run (``+test=NAME``), a run of
 ``make model`` (run names as in Protocol models), one of the project's check
@@ -224,3 +225,17 @@ routing, and those rows stay open until then.
      - model runs ``pipeline_hold`` and ``pipeline_backlog`` (both fail
        with the old rules) and ``pipeline``, ``+test=model_cases``,
        ``+test=skew_large``
+   * - T1
+     - The cluster gate in the gate bank at the root takes its clock at
+       about 150 ps, while its per-cycle enable is decoded from
+       ``pack_valid`` registers up to 520 um away that are clocked near
+       550 ps. Routed, the enable missed setup at SS by 46 ps.
+     - serious
+     - The cluster gate and its four decode cells are placed at the cluster
+       tap instead, where the gate's clock arrives at about 360 ps and the
+       farthest ``pack_valid`` is 175 um away. The netlist is unchanged and
+       the credit latency stays at 3 cycles. This changes the architecture
+       and has not yet had a review of its own.
+     - gate-enable report of the routed top (``make final-ingress_packer``,
+       +76.8 ps setup at SS, +213.6 ps hold at FF), ``make
+       check-clock-targets``
