@@ -301,7 +301,10 @@ the root). That condition changes slowly, so it comes from a register beside
 the gate. The cluster gate is enabled cycle by cycle by ``core_reset``, by a
 write in this cycle (the slot port's ``pack_valid`` with its registered slot
 and room) or by a read requested in this cycle (a port with a word and a
-credit), decoded at the gate.
+credit), decoded at the gate. The routed top places this gate and its decode
+at the cluster tap rather than in the root bank, because from the root the
+enable missed setup at SS by 46 ps. The trunk plan (Core clock trunk plan)
+gives the arrivals and slacks of both placements.
 
 The gates sit at the root, where their clock arrives at about 80 ps, while the
 registers that feed them are clocked at about 480 ps. An enable has 1000 + 80 -
