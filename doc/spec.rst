@@ -303,7 +303,7 @@ write in this cycle (the slot port's ``pack_valid`` with its registered slot
 and room) or by a read requested in this cycle (a port with a word and a
 credit), decoded at the gate. The routed top places this gate and its decode
 at the cluster tap rather than in the root bank, because from the root the
-enable missed setup at SS by 46 ps. The trunk plan (Core clock trunk plan)
+enable missed setup at SS by 46 ps. The trunk plan (Core clock trunk)
 gives the arrivals and slacks of both placements.
 
 The gates sit at the root, where their clock arrives at about 80 ps, while the
