@@ -1514,7 +1514,102 @@ module ingress_packer_tb;
     wait_words(4'b1000, 40, 3000.0, "port 3 with credits flowing again");
     scoreboard.drops_allowed[3] = 0;
     wait_words(4'hF, 20, 3000.0, "traffic at the end");
+
+    fork
+      fifo_limit(0);
+      fifo_limit(1);
+      fifo_limit(2);
+      fifo_limit(3);
+    join
+    wait_words(4'hF, 20, 3000.0, "traffic after the lane FIFO limit");
     finish_traffic(4'hF);
+  endtask
+
+  // Lane FIFO limit. One lane of the port pauses after column C, so the
+  // reads stop there and the free pointer comes to rest behind the read
+  // pointer. The other lanes may then send up to column C + 120 without an
+  // overrun. The free pointer trails by 8 words, which the design may round
+  // down to 7 because it steps a cycle late, so a lane that goes on to
+  // column C + 122 must find its FIFO full. Only that lane goes past C + 120,
+  // because the restart after the first overrun empties every FIFO. Each
+  // bound is tried at two columns 8 words apart, which puts the free
+  // pointer's Gray code through both values of its low bits.
+  function automatic longint congruent_after(longint from, longint residue);
+    return from + (((residue - from) % 16) + 16) % 16;
+  endfunction
+
+  task automatic pause_lanes(int p, longint last_column[4]);
+    real deadline;
+    for (int l = 0; l < 4; l++) begin
+      lanes[4 * p + l].pause_after = last_column[l];
+    end
+    deadline = $realtime + 2000.0;
+    for (int l = 0; l < 4; l++) begin
+      while (lanes[4 * p + l].column <= last_column[l] && $realtime < deadline) begin
+        @(posedge clk_core);
+      end
+    end
+    if ($realtime >= deadline) begin
+      fail($sformatf("port %0d lanes did not reach their pause columns", p));
+    end
+  endtask
+
+  task automatic resume_lanes(int p);
+    for (int l = 0; l < 4; l++) begin
+      lanes[4 * p + l].pause_after = -1;
+    end
+  endtask
+
+  task automatic fifo_limit(int p);
+    int held;
+    int tested;
+    longint start;
+    longint column;
+    longint last_column[4];
+    held = (p + 3) % 4;
+    tested = (held + 2) % 4;
+    start = lanes[4 * p + held].column + 20;
+
+    // Up to the limit on every lane
+    for (int k = 0; k < 2; k++) begin
+      column = congruent_after(lanes[4 * p + held].column + 20, start + 8 * k);
+      for (int l = 0; l < 4; l++) begin
+        last_column[l] = (l == held) ? column : column + 120;
+      end
+      pause_lanes(p, last_column);
+      wait_ns(30.0);
+      settle();
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR with 120 words ahead of the reads", p));
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS with 120 words ahead of the reads", p));
+      last_column = '{column + 120, column + 120, column + 120, column + 120};
+      pause_lanes(p, last_column);
+      resume_lanes(p);
+    end
+
+    // Past it on one lane. The restart empties the FIFOs, and the other
+    // lanes catch up with the port disabled, so their words are not read.
+    // The lane lost one word, so its second column is 9 words on.
+    for (int k = 0; k < 2; k++) begin
+      column = congruent_after(lanes[4 * p + held].column + 20, start + 9 * k);
+      for (int l = 0; l < 4; l++) begin
+        last_column[l] = (l == held) ? column : (l == tested) ? column + 122 : column + 120;
+      end
+      pause_lanes(p, last_column);
+      wait_ns(30.0);
+      settle();
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h1 << tested,
+                       $sformatf("port %0d ERROR with lane %0d 122 words ahead of the reads", p, tested));
+      set_port_enable(p, 0);
+      last_column = '{column + 122, column + 122, column + 122, column + 122};
+      pause_lanes(p, last_column);
+      scoreboard.expect_realign(p);
+      resume_lanes(p);
+      mark_words();
+      set_port_enable(p, 1);
+      wait_words(4'(1 << p), 4, 3000.0, "traffic after an overrun", 1);
+      ring.write(p + 1, ERROR, 32'hFF);
+    end
+    ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after the lane FIFO limit", p));
   endtask
 
   // Settings written while a port is gated off reach it at its restart

@@ -148,6 +148,7 @@ package ingress_packer_tb_pkg;
     int slip_total;
     bit mute;
     longint stop_after;
+    longint pause_after;
     longint corrupt_columns[$];
     bit in_reset;
     longint release_column;
@@ -183,6 +184,7 @@ package ingress_packer_tb_pkg;
       this.slip_total = 0;
       this.mute = 0;
       this.stop_after = -1;
+      this.pause_after = -1;
       this.in_reset = 0;
       this.release_column = -1;
       this.edge_count = 0;
@@ -248,7 +250,7 @@ package ingress_packer_tb_pkg;
       cycle++;
       valid = 0;
       data = '0;
-      if (gap(cycle)) begin
+      if (gap(cycle) || (pause_after >= 0 && column > pause_after)) begin
         return;
       end
 
