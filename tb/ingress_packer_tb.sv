@@ -152,8 +152,8 @@ module ingress_packer_tb;
   int     silent_limit_of[4];
   real    core_period_ns = 1.0;
   // The ring clock runs 0.8% slow. Its phase against the core clock then
-  // moves by 80 ps a ring cycle, and three ring cycles, the round trip of a
-  // status push, are not a whole number of core cycles.
+  // moves by 80 ps a ring cycle, so the status pushes, which follow the ring
+  // clock, meet the core clock at every phase in the course of a run.
   real    ring_period_ns = 10.08;
   bit     lanes_ready = 0;
   string  test_name;
@@ -1091,8 +1091,8 @@ module ingress_packer_tb;
   // LOCK_COUNT marker periods later, one period earlier than if that word
   // had been lost, and no word sent during the reset may count. Port 0 runs
   // an odd interval, so an even number of payload words lies between its
-  // markers. Last, one lane of each port loses lock to UNLOCK_COUNT
-  // corrupted markers and must hunt afresh from the next marker.
+  // markers. Last, every lane loses lock to UNLOCK_COUNT corrupted markers
+  // and must hunt afresh from the next marker.
   task automatic test_lane_reset();
     logic [31:0] status;
     longint unlock_column[16];
