@@ -606,26 +606,34 @@ together take under 40 s.
      - covers
    * - ``+test=normal``
      - Normal traffic on all four ports with permuted lane maps and credits
-       flowing, including the ``pack_slot`` and ``pack_valid`` handshake.
+       flowing, including the ``pack_slot`` and ``pack_valid`` handshake. Each
+       port's lane map changes eight times between disable and enable, and
+       ``LANE_MAP`` and ``SKEW`` are read after every alignment.
    * - ``+test=skew_small``
      - Static skews of 0, 1 and 2 words with read bubbles (``rx_valid``
        gaps), one value per port.
    * - ``+test=skew_large``
      - Static skews of 50 and 100 words at a 1,024-word interval, with
        acquisition armed between the lanes' markers, so the timeout restarts
-       and the next acquisition succeeds.
+       and the next acquisition succeeds. ``ERROR`` must hold across writes to
+       other addresses.
    * - ``+test=wander``
      - Two words of arrival-time wander in lock with no realignment, then word
-       slips of 1 and 2 on one lane, realigned with the gearbox phase kept.
+       slips of 1 and 2 on one lane, realigned with the gearbox phase kept,
+       and one lane per port that sends its marker three times, which must
+       give exactly one realignment.
    * - ``+test=core_reset``
      - ``core_rst_n`` alone in mid-traffic, with a credit and a word in the
        first cycle after release.
    * - ``+test=ring_reset``
      - ``ring_rst_n`` alone in mid-traffic, with a ring access in the first
-       cycle after release.
+       cycle after release, and ``LANE_MAP`` and ``SKEW`` reading 0 after it.
    * - ``+test=lane_reset``
      - One ``rx_rst_n_N`` alone in mid-traffic and during acquisition, with a
-       word in the first cycle after release.
+       word in the first cycle after release. Every lane then loses lock to
+       exactly ``UNLOCK_COUNT`` corrupted markers and must relock exactly
+       ``LOCK_COUNT`` periods after the next marker (port 0 at an odd
+       interval of 127).
    * - ``+test=lock_loss``
      - Lock loss and relock, a silent lane (``rx_valid`` held low), and single
        corrupted markers in lock, which must not restart the port.
@@ -633,10 +641,14 @@ together take under 40 s.
      - Credits withheld longer than all buffering, with drops counted,
        alignment kept and in-order delivery afterwards; four credits at once
        (3 cycles uncontended, one more for each port ahead); a credit for a
-       port with no word; a credit at the maximum.
+       port with no word; a credit at the maximum. At the end one lane of each
+       port pauses, the other lanes must take 120 more words without an
+       overrun, and a lane sent 122 words ahead must overrun alone.
    * - ``+test=ring_gated``
      - A ring write to a disabled, gated port, then enable, relock and
        read-back, with the ring still answering for the partitions beyond.
+       It ends on ``scan_clk`` with ``scan_mode`` at 1 and ``scan_en`` at 0,
+       where ring accesses, gate closing and lane unlock must still work.
    * - ``+test=model_cases``
      - The counterexamples of the Murphi models, replayed at full size. The
        short-interval cases of F4 are run only at a legal 256-word interval.
