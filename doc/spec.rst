@@ -59,7 +59,9 @@ crosses to the core as a Gray code.
 
 The writer does not see the read pointer itself. The core sends it a *free
 pointer* that trails the read pointer by 8 words and, outside a restart,
-steps by at most one word a cycle. A hold or a realignment moves the read pointer back by up to five
+steps by at most one word a cycle. Because that step is registered, the gap
+can settle at 7 words, so a lane runs 120 or 121 words ahead of the reads
+before it overruns. A hold or a realignment moves the read pointer back by up to five
 words, and a Gray pointer must only step forward, so the 8 words keep the free
 pointer clear of every rewind. The writer raises an overrun when its FIFO is
 full against the free pointer. The four lanes of one port carry one far-end
