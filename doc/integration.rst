@@ -20,9 +20,10 @@ Hand-off views
 --------------
 
 Both levels are handed over, the partition because the top's views refer to
-it. The flow writes every view from the project's own scripts. Views that need
-a routed database come with routing, and until then the placed views stand in
-for them as estimates (ideal clocks, parasitics estimated from placement).
+it. The flow writes every view from the project's own scripts. Both levels are
+now routed (``make final-port_deskew``, ``make views-final-port_deskew`` and
+``make final-ingress_packer``), but neither has passed sign-off yet, so every
+view below is a working view and not a signed-off one.
 
 .. list-table::
    :header-rows: 1
@@ -32,20 +33,20 @@ for them as estimates (ideal clocks, parasitics estimated from placement).
      - ``port_deskew``
      - ``ingress_packer``
    * - GDS
-     - with routing
-     - with routing
+     - ``build/port_deskew/final.gds``
+     - ``build/ingress_packer/final.gds`` (24 router faults open)
    * - LEF abstract
-     - now, from placement (``write_abstract_lef``), routed with routing
-     - with routing
-   * - Liberty, slow and fast
-     - now, from placement with ideal clocks (estimate), routed with routing
-     - with routing
+     - ``build/port_deskew/views_final/``, from the routed layout
+     - not written yet
+   * - Liberty, slow, typical and fast
+     - ``build/port_deskew/views_final/``, one session a corner
+     - not written yet
    * - netlist
-     - now, synthesized and placed, routed with routing
-     - now, synthesized and placed, routed with routing
+     - ``build/port_deskew/final.v``
+     - ``build/ingress_packer/final.v``
    * - SPEF, per corner
-     - with routing
-     - with routing
+     - ``build/port_deskew/final.spef``
+     - from the finish stage
    * - SDC, ``func`` and ``shift``
      - now, ``constraints/port_deskew.func.sdc`` and ``.shift.sdc``
      - now, ``constraints/ingress_packer.func.sdc`` and ``.shift.sdc``
@@ -241,7 +242,7 @@ Open items
 
 The misses and the checks that cannot run yet are listed, with their figure
 or cause, in ``signoff/pending``. The ones that matter most to
-integration are the routed views, which do not exist yet, and the partition
+integration are the sign-off of the routed views, and the partition
 outline, which must grow to meet its utilization target and makes the top
 grow with it. The acquisition rules on the marker interval (the specification,
 Acquisition) are not checked by the registers, so software must keep them.
