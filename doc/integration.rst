@@ -46,7 +46,7 @@ view below is a working view and not a signed-off one.
      - ``build/ingress_packer/final.v``
    * - SPEF, per corner
      - ``build/port_deskew/final.spef``
-     - from the finish stage
+     - ``build/ingress_packer/final.spef``
    * - SDC, ``func`` and ``shift``
      - now, ``constraints/port_deskew.func.sdc`` and ``.shift.sdc``
      - now, ``constraints/ingress_packer.func.sdc`` and ``.shift.sdc``
