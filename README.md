@@ -38,6 +38,8 @@ they are the state of those runs, not of this checkout's next build.
 |---|---|---|---|
 | port throughput (`FIGURE port_gbps`) | at least 212.5 Gb/s | 212.50048 | testbench `+test=workload` |
 | credit to `out_valid`, uncontended | at most 5 cycles | 3 | testbench `+test=credit_stall` |
+| testbench, twelve runs at both levels | every run passes | 12 of 12, also in four states | `make ci`, `make bench-four-state` at `50ecbce` |
+| mutants caught, all / control logic | at least 85% / 70% | pass at both levels | `make ci` at `50ecbce` |
 | setup at SS, partition | no negative slack | +140 ps (sign-off), +187 ps after the grid fix | [first pass](runs/port_deskew_first_pass.rst) `ab5667f`, [IR](runs/port_deskew_ir.rst) `89fbf83` |
 | hold at FF, partition (func, shift) | no negative slack | +11.3 ps, +0.02 ps | [IR](runs/port_deskew_ir.rst) `89fbf83` |
 | setup at SS and hold at FF, top (extracted, not sign-off) | no negative slack | +12.5 ps, +28.5 ps | [trunk](runs/ingress_packer_trunk.rst) `b6e7a0b` |
