@@ -75,3 +75,14 @@ rests on their typical-only views (estimates).
      - none short of tracks
      - 24
      - 475.5 x 158.5 um, 58%
+   * - `port_deskew whole sign-off <port_deskew_signoff.rst>`_
+     - sign-off (FAIL: clock slew at TT, record)
+     - +170 (sign-off)
+     - 0
+     - +13.1 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 8,976 um2 die, 66.9%
+
+``signoff.csv`` is written by the sign-off command's ``--record`` run and is
+committed as it came.
