@@ -56,7 +56,8 @@ export POST_RESIZE_TCL       = $(LEVEL_DIR)/place_repair.tcl
 export PRE_CTS_TCL   = $(LEVEL_DIR)/cts_setup.tcl
 export POST_CTS_TCL  = $(LEVEL_DIR)/cts.tcl
 export CTS_ARGS      = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-	-max_skew 30 -repair_clock_nets
+	-max_skew 30 -repair_clock_nets -sink_clustering_enable -sink_clustering_size 40 \
+	-sink_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/port_deskew.func.sdc
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/port_deskew.shift.sdc
