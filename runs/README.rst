@@ -84,5 +84,14 @@ rests on their typical-only views (estimates).
      - 0 (deck clean)
      - 8,976 um2 die, 66.9%
 
+   * - `port_deskew whole sign-off, clusters of 40 <port_deskew_signoff.rst>`_
+     - SIGNOFF PASS
+     - +167 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 8,976 um2 die, 67.1%
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came.

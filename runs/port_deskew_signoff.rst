@@ -1,5 +1,5 @@
-port_deskew: whole sign-off at the landing commit
-=================================================
+port_deskew: whole sign-off
+===========================
 
 The partition was rebuilt from commit ``d4372c3`` (status push handshake,
 denser M5 grid, 11 um outer macro channels) with ``make final-port_deskew``
@@ -55,3 +55,46 @@ TT.
 Not checked by the command here: flat timing across the hierarchy and the
 scan shift simulation, which are the project's own scripts and are not
 written yet.
+
+Clock sink clusters and the passing run
+---------------------------------------
+
+The slow leaf drove 47 sinks, and the default clusters reached 52. A first
+trial with clusters of 30 sinks within 30 um cured the leaves but deepened
+the core tree from 176 to 205 ps at SS, which the top's trunk plan cannot
+absorb under its 600 ps insertion limit, so it was dropped. Clusters of 40
+within 40 um (commit ``4807d4f``) keep the tree's insertion (146.5 to 173.4
+ps at SS, mean 151.8 ps, as before) with at most 43 sinks a leaf. The whole
+run with ``--record`` at that commit ends::
+
+   SIGNOFF PASS port_deskew: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - default clusters (``d4372c3``)
+     - 40 within 40 um (``4807d4f``)
+   * - clock slew at TT (worst clock pin)
+     - 67.8 ps
+     - 51.3 ps
+   * - setup slack
+     - +170 ps
+     - +167 ps
+   * - hold slack
+     - +13.1 ps
+     - +12.0 ps
+   * - static IR drop (worst rail)
+     - 0.294%
+     - 0.316%
+   * - clock skew (the command's figure, every clock)
+     - 78.7 ps
+     - 94.0 ps
+   * - utilization
+     - 66.9%
+     - 67.1%
+
+``runs/signoff.csv`` holds the figures of the passing run. The partition's
+utilization still misses the 54% plan, which is a target of the project's
+own and stands in the pending list. The top was routed with views of an
+older partition build and has not been through the sign-off command.

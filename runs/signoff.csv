@@ -2,16 +2,16 @@ name,figure,value
 port_deskew,bench_port_gbps,212.5
 port_deskew,bench_sustained_from_ns,1103.5
 port_deskew,bench_sustained_to_ns,8843.5
-port_deskew,cell_area_um2,4553.83
+port_deskew,cell_area_um2,4567.84
 port_deskew,core_area_um2,8570.24
 port_deskew,die_area_um2,8976.38
 port_deskew,excepted_endpoints,712
 port_deskew,exceptions,22
-port_deskew,hold_slack_ns,0.013109
+port_deskew,hold_slack_ns,0.012011
 port_deskew,max_delays_ns,1
 port_deskew,period_ns,1
-port_deskew,power_mw,46.6213
-port_deskew,setup_slack_ns,0.170037
+port_deskew,power_mw,46.7665
+port_deskew,setup_slack_ns,0.167377
 port_deskew,synth_cells,20653
 port_deskew,timed_endpoints,30606
-port_deskew,wire_length_um,170995
+port_deskew,wire_length_um,170895

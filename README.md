@@ -18,14 +18,13 @@ The four partitions stand against the south edge, where the lanes enter,
 and the slice cluster sits under the output pins on the north edge, with
 the write buses and read data routed in the strip between them.
 
-**Status.** The design is not signed off. The RTL, testbench, models,
+**Status.** The design is not signed off as a whole. The RTL, testbench, models,
 constraints and the flow through global placement are complete at both
-levels, and CI runs them. The partition is routed to GDS, and its last whole
-sign-off run passes 26 checks and fails two: clock slew at the typical corner
-on one leaf of the core tree (67.8 ps against 60) and the record, which that
-run wrote first ([record](runs/port_deskew_signoff.rst)). The top has been
-taken through its clock trunk, routing and GDS but not yet through the
-sign-off command. Every open item stands in
+levels, and CI runs them. The partition `port_deskew` is routed to GDS and
+its whole sign-off run at commit `4807d4f` ends in **SIGNOFF PASS**
+([record](runs/port_deskew_signoff.rst)). The top has been taken through its
+clock trunk, routing and GDS on views of an older partition build, and has
+not yet been through the sign-off command. Every open item stands in
 [signoff/pending](signoff/pending) with its reason.
 
 ## Targets
@@ -42,9 +41,10 @@ they are the state of those runs, not of this checkout's next build.
 | credit to `out_valid`, uncontended | at most 5 cycles | 3 | testbench `+test=credit_stall` |
 | testbench, twelve runs at both levels | every run passes | 12 of 12, also in four states | `make ci`, `make bench-four-state` at `50ecbce` |
 | mutants caught, all / control logic | at least 85% / 70% | pass at both levels | `make ci` at `50ecbce` |
-| setup, partition, every mode and corner | no negative slack | +170 ps (sign-off) | [whole sign-off](runs/port_deskew_signoff.rst) `d4372c3` |
-| hold, partition, every mode and corner | no negative slack | +13.1 ps (sign-off) | same |
-| clock slew at TT, partition | at most 60 ps | 67.8 ps on 44 of 6,949 pins | same, missed, pending |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | [whole sign-off](runs/port_deskew_signoff.rst) `4807d4f` |
+| setup, partition, every mode and corner | no negative slack | +167 ps (sign-off) | same |
+| hold, partition, every mode and corner | no negative slack | +12.0 ps (sign-off) | same |
+| clock slew at TT, partition | at most 60 ps | 51.3 ps | same |
 | setup at SS and hold at FF, top (extracted, not sign-off) | no negative slack | +12.5 ps, +28.5 ps | [trunk](runs/ingress_packer_trunk.rst) `b6e7a0b` |
 | clk_core insertion, pin to every flop and macro | at most 600 ps | 581.2 ps | [trunk](runs/ingress_packer_trunk.rst) `b6e7a0b`, `make check-clock-targets` |
 | clk_core skew across the block | at most 100 ps | 55.1 ps | same |
@@ -54,9 +54,9 @@ they are the state of those runs, not of this checkout's next build.
 | rx_clk insertion and skew per lane | at most 350 / 80 ps | 176.4 / 44.5 ps | same |
 | clk_core flops behind a clock gate | at least 85% | 93.99% | `make check-gated-share`, placed netlists `e521938` |
 | SLVT share of cells | at most 32% | 0.05% partition, 1.61% whole block | `make check-vt-share`, placed `e521938` |
-| partition utilization | 54% | 63.6% placed, 66.9% routed (54.0% at floorplan) | missed, pending |
+| partition utilization | 54% | 63.6% placed, 67.1% routed (54.0% at floorplan) | missed, pending |
 | channels between partitions | at most 12 um | 11.376 um | `make check-channel-width` |
-| static IR drop, partition share | at most 0.6% | 0.294% | [whole sign-off](runs/port_deskew_signoff.rst) `d4372c3`, [IR fix](runs/port_deskew_ir.rst) |
+| static IR drop, partition share | at most 0.6% | 0.316% | [whole sign-off](runs/port_deskew_signoff.rst) `4807d4f`, [IR fix](runs/port_deskew_ir.rst) |
 | static IR drop, top share | at most 2.4% | not run | open |
 | routing layers | partition M1 to M6, top M7, M8 and M9 power | held by the flow settings | `make check-port_deskew` |
 | DRC, top | clean | 24 router faults between paired slice blockages | [trunk](runs/ingress_packer_trunk.rst), open |
