@@ -141,6 +141,16 @@ module packer_scoreboard (
     return text;
   endfunction
 
+  // One of the bounded realignments, at a period start found in the data
+  function automatic void realign(int port, longint found, string how);
+    note($sformatf("port %0d realigned at column %0d%s", port, found, how));
+    resync_allowed[port]--;
+    resyncs[port]++;
+    aligned_marker[port] = found - 1;
+    record_lags(port);
+    segment_start[port] = found;
+  endfunction
+
   function automatic void check_word(int port, logic [1023:0] data);
     longint column;
     longint found;
@@ -176,13 +186,8 @@ module packer_scoreboard (
       slice = data[256 * c +: 256];
       if (c == 0 && damaged(port, column) && resync_allowed[port] > 0 && !column_matches(port, slice, column)
           && (found = find_period_start(port, slice)) >= 0) begin
-        note($sformatf("port %0d realigned at column %0d (from a damaged column)", port, found));
-        resync_allowed[port]--;
-        resyncs[port]++;
-        aligned_marker[port] = found - 1;
-        record_lags(port);
+        realign(port, found, " (from a damaged column)");
         column = found;
-        segment_start[port] = found;
       end else if (!damaged(port, column) && !column_matches(port, slice, column)) begin
         if (c == 0 && drops_allowed[port]
             && (found = find_after_drops(port, slice, column, count)) >= 0) begin
@@ -191,13 +196,8 @@ module packer_scoreboard (
           segment_start[port] = found;
         end else if (c == 0 && resync_allowed[port] > 0
                      && (found = find_period_start(port, slice)) >= 0) begin
-          note($sformatf("port %0d realigned at column %0d", port, found));
-          resync_allowed[port]--;
-          resyncs[port]++;
-          aligned_marker[port] = found - 1;
-          record_lags(port);
+          realign(port, found, "");
           column = found;
-          segment_start[port] = found;
         end else begin
           fail($sformatf("port %0d word %0d column %0d in cycle %0d: %s",
                          port, words[port], c, cycle, describe(port, slice, column)));
