@@ -149,10 +149,10 @@ congestion-port_deskew: $(PD)/place/done
 # Picture of the placement
 picture-port_deskew: $(PD)/place.png
 
-$(PD)/place.png: $(PD)/place/done $(PD_FLOW)/picture.tcl
+$(PD)/place.png: $(PD)/place/done flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(pd_flow) run OPENROAD_EXE=$(LAYOUT_VIEWER) \
-		RUN_SCRIPT=$(CURDIR)/$(PD_FLOW)/picture.tcl RUN_LOG_NAME_STEM=picture \
-		PICTURE_DEF=$(abspath $(PD)/placed.def) PICTURE_FILE=$(abspath $@)
+		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+		PICTURE_DEF=$(abspath $(PD)/placed.def) PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.1
 
 # Flow checks, and the floorplan and scan targets, on the placed design
 check-port_deskew: $(PD)/place/done

@@ -103,7 +103,7 @@ $(IP)/final/done: $(IP)/final.inputs
 	@touch $@
 
 # Small picture of the routed layout
-$(IP)/route.png: $(IP)/final/done $(IP_FLOW)/route_picture.tcl
+$(IP)/route.png: $(IP)/final/done flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(ip_post_flow) run OPENROAD_EXE=$(LAYOUT_VIEWER) \
-		RUN_SCRIPT=$(CURDIR)/$(IP_FLOW)/route_picture.tcl RUN_LOG_NAME_STEM=route_picture \
+		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=route_picture \
 		PICTURE_DEF=$(abspath $(IP))/final.def PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.7

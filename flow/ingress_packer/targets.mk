@@ -81,10 +81,10 @@ $(IP)/place/done: $(IP)/place.inputs
 # Picture of the placement
 picture-ingress_packer: $(IP)/place.png
 
-$(IP)/place.png: $(IP)/place/done $(IP_FLOW)/picture.tcl
+$(IP)/place.png: $(IP)/place/done flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(ip_flow) run OPENROAD_EXE=$(LAYOUT_VIEWER) \
-		RUN_SCRIPT=$(CURDIR)/$(IP_FLOW)/picture.tcl RUN_LOG_NAME_STEM=picture \
-		PICTURE_DEF=$(abspath $(IP))/placed.def PICTURE_FILE=$(abspath $@)
+		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+		PICTURE_DEF=$(abspath $(IP))/placed.def PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.25
 
 # Equivalence of the synthesized and placed netlists against the RTL
 # Only the top's own logic is compared: the partitions and the slice macros

@@ -100,9 +100,9 @@ $(PD_VIEWS_FINAL)/done: $(PD_VIEWS_FINAL).inputs
 	@touch $@
 
 # Picture of the routed layout
-$(PD)/route.png: $(PD)/final/done $(PD_FLOW)/route_picture.tcl
+$(PD)/route.png: $(PD)/final/done flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(pd_flow) run OPENROAD_EXE=$(LAYOUT_VIEWER) \
-		RUN_SCRIPT=$(CURDIR)/$(PD_FLOW)/route_picture.tcl RUN_LOG_NAME_STEM=route_picture \
+		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=route_picture \
 		PICTURE_DEF=$(abspath $(PD))/final.def PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.4
 
 # The whole sign-off run

@@ -1,8 +1,7 @@
-# Small picture of the routed partition, without the power grid
+# Picture of a layout from its DEF, without the power grid
 
 read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
