@@ -40,6 +40,7 @@ export FOOTPRINT_TCL       = $(LEVEL_BUILD)/floorplan/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(LEVEL_DIR)/pdn_clearance.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export SKIP_REPORT_METRICS = 1

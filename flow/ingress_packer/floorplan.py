@@ -37,10 +37,16 @@ OUTPUT_ROWS = 8
 SHARED_CHANNEL = 200 * SITE
 OUTER_CHANNEL = 100 * SITE
 CONTROL_SPAN = 1.6
+# Back-to-back slices: their M1 to M3 blockages reach the macro edge, so the
+# gap between them is at least the layers' spacing (18 nm, plus margin),
+# never the 10 nm that rounding to the site grid alone leaves.
+PAIR_GAP_MIN = 0.036
 
-# Pins
+# Pins: a pin is PIN_WIDTH across the track and PIN_LENGTH into the die, on
+# M5 (vertical) at the north and south edges and M4 (horizontal) at the west.
 PIN_WIDTH = 0.024
 PIN_LENGTH = 0.4
+PIN_SIZE = {"M4": (PIN_LENGTH, PIN_WIDTH), "M5": (PIN_WIDTH, PIN_LENGTH)}
 CORNER_PIN_PITCH = 4 * M4_PITCH
 CORNER_PINS = ["clk_core", "core_rst_n", "ring_clk", "ring_rst_n", "ring_in_*", "ring_out_*",
                "scan_clk", "scan_mode", "scan_en", "scan_in_*", "scan_out_*"]
@@ -100,7 +106,7 @@ def plan(partition, slice_macro):
         left_channel = OUTER_CHANNEL if pair == 0 else SHARED_CHANNEL / 2
         right_channel = OUTER_CHANNEL if pair == SLICES // 2 - 1 else SHARED_CHANNEL / 2
         left_x = snap(x, SITE)
-        right_x = round(math.ceil((left_x + slice_w) / SITE - 1e-6) * SITE, 4)
+        right_x = round(math.ceil((left_x + slice_w + PAIR_GAP_MIN) / SITE - 1e-6) * SITE, 4)
         slices.append((left_x, cluster_y, "MX"))
         spans.append((left_x - left_channel, right_x))
         slices.append((right_x, cluster_y, "R180"))
@@ -141,9 +147,10 @@ def write_tcl(floorplan, path):
         "set block [ord::get_db_block]",
         "set dbu [$block getDbUnitsPerMicron]",
         "",
+        "set ::pin_size {%s}" % " ".join("%s {%s %s}" % (layer, *size) for layer, size in PIN_SIZE.items()),
         "proc placed_pin {name layer x y} {",
         "  place_pin -pin_name $name -layer $layer -location [list $x $y] \\",
-        "    -pin_size {%s %s} -force_to_die_boundary" % (PIN_WIDTH, PIN_LENGTH),
+        "    -pin_size [dict get $::pin_size $layer] -force_to_die_boundary",
         "}",
         "",
         "proc ports_matching {pattern} {",

@@ -51,7 +51,7 @@ $(IP)/synth/done: $(IP)/synth.inputs
 # Floorplan and power grid
 $(IP)/floorplan.inputs: FORCE $(IP)/synth/done
 	$(call content_stamp,$(IP)/synth.v $(IP_PARTITION)/port_deskew.lef $(IP_FLOW)/config.mk \
-		$(IP_FLOW)/floorplan.py $(IP_FLOW)/pdn.tcl,$(IP_THREADS))
+		$(IP_FLOW)/floorplan.py $(IP_FLOW)/pdn.tcl $(IP_FLOW)/pdn_clearance.tcl,$(IP_THREADS))
 
 $(IP)/floorplan/done: $(IP)/floorplan.inputs
 	@rm -rf $(IP)/floorplan && mkdir -p $(IP)/floorplan
