@@ -194,10 +194,12 @@ target check, which fails a tap that lands more than 30 ps off.
 
 A pad is a BUFx4 in the top trunk row in front of the tap driver, worth 12 to
 25 ps, and its net takes the trunk's rule. Pads go in while the branch is
-short of the latest by more than half a pad, and the tap driver is then sized
-among BUFx6f, BUFx8, BUFx12f and BUFx16f to take up the rest. The partition
+short of the latest by more than the last pad's step, and the tap driver is
+then sized among BUFx6f, BUFx8, BUFx12f and BUFx16f to take up the rest. No
+branch is padded past the latest, because detailed routing adds 7 to 15 ps to
+the trunk's own taps after the global route on which they are balanced. The partition
 taps are planned at one arrival, because the leaves below them are the same,
-and padding lands each within about half a pad of it. The other taps differ by
+and padding lands each within one pad's step below it. The other taps differ by
 their own leaves.
 
 Skew

@@ -38,8 +38,10 @@ proc sink_arrival {branch} {
 }
 
 # Padding
-# Every branch is padded to the latest one with small buffers in front of
-# its tap driver, while the branch is short by more than half a buffer.
+# Every branch is padded toward the latest one with small buffers in front of
+# its tap driver, while the branch is short by more than the last buffer's
+# step. A branch is never padded past the latest, because the detailed route
+# makes the trunk's own taps later still (7 to 15 ps in the first routed top).
 set target 0
 dict for {branch tap} $::branch_taps {
   set target [expr {max($target, [sink_arrival $branch])}]
@@ -55,7 +57,7 @@ dict for {branch tap} $::branch_taps {
   set step 12.0
   set count 0
   set short [expr {$target - [sink_arrival $branch]}]
-  while {$short > $step / 2 && $count < 24} {
+  while {$short > $step && $count < 24} {
     unset_dont_touch [get_cells $driver]
     global_route -start_incremental
     set pad [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $driver/A] \
