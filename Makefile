@@ -185,6 +185,8 @@ early-port_deskew: $(PD)/place/done
 -include flow/*/post.mk
 -include model/model.mk
 include scripts/checks.mk
+-include scripts/scan.mk
+-include scripts/flat.mk
 
 # ---------------------------------------------------------------------------
 # Testbench in four states, every run of design.json
@@ -214,9 +216,9 @@ bench-four-state: $(BENCH_OUT)/files.f
 model-test:
 	$(PYTHON) -m pytest -q model
 
-# Sign-off's design, bench and mutant checks, from the sources alone
+# Sign-off's design, bench, coverage and mutant checks, from the sources alone
 function-port_deskew function-ingress_packer: function-%:
-	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/function_$*
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_$*
 
 CI_STEPS := model-test check-scripts-selftest check-xstate \
 	synth-port_deskew place-port_deskew check-port_deskew eqcheck-port_deskew \
@@ -233,4 +235,59 @@ ci:
 		echo "ci: $$verdict $$step"; \
 	done; \
 	awk '{ printf "%-26s %s %6d s\n", $$1, $$2, $$3 }' $(CI_OUT)/times.txt; \
+	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+
+# Each level's folder holds its GDS, abstract, Liberty for each corner, routed
+# netlist, parasitics from the flow's extraction and the constraints of each mode.
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff handoff-port_deskew handoff-ingress_packer
+
+handoff: handoff-port_deskew handoff-ingress_packer
+
+# $(call handoff_level,level,level build,views folder)
+define handoff_level
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typical.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	cd $(HANDOFF)/$(1) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
+	@echo "handoff: $(HANDOFF)/$(1): $$(ls $(HANDOFF)/$(1) | wc -l) files"
+endef
+
+handoff-port_deskew: $(PD)/final/done $(PD_VIEWS_FINAL)/done
+	$(call handoff_level,port_deskew,$(PD),$(PD_VIEWS_FINAL))
+
+handoff-ingress_packer: $(IP)/final/done $(IP_VIEWS_OWN)/done
+	$(call handoff_level,ingress_packer,$(IP),$(IP_VIEWS_OWN))
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level from the sources
+
+# The partition is built and signed off first, because the top is placed and
+# timed with its views and its sign-off needs the partition's passing run.
+# Every step runs even when an earlier one fails, and the verdicts are listed
+# at the end.
+SIGNOFF_STEPS := final-port_deskew views-final-port_deskew signoff-port_deskew \
+	final-ingress_packer signoff-ingress_packer \
+	check-targets-final scan-shift flat-timing handoff
+
+.PHONY: signoff check-targets-final
+
+check-targets-final:
+	$(MAKE) --no-print-directory check-targets CHECK_NETLIST=final CHECK_LAYOUT=final
+
+signoff:
+	@mkdir -p $(BUILD); : > $(BUILD)/signoff_steps.txt; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+		echo "$$step $$verdict $$(( $$(date +%s) - start )) s" >> $(BUILD)/signoff_steps.txt; \
+	done; \
+	awk '{ printf "%-26s %s %6d s\n", $$1, $$2, $$3 }' $(BUILD)/signoff_steps.txt; \
 	exit $$failed

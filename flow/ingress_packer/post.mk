@@ -107,3 +107,30 @@ $(IP)/route.png: $(IP)/final/done flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(ip_post_flow) run OPENROAD_EXE=$(LAYOUT_VIEWER) \
 		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=route_picture \
 		PICTURE_DEF=$(abspath $(IP))/final.def PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.7
+
+# Timing views and abstract of the routed top, one corner a session
+IP_VIEWS_OWN := $(IP)/views_final
+
+.PHONY: views-final-ingress_packer signoff-ingress_packer
+views-final-ingress_packer: $(IP_VIEWS_OWN)/done
+
+$(IP_VIEWS_OWN).inputs: FORCE $(IP)/final/done
+	$(call content_stamp,$(IP)/final.odb $(IP)/final.spef flow/common/views_final.tcl $(IP_FUNC),)
+
+$(IP_VIEWS_OWN)/done: $(IP_VIEWS_OWN).inputs
+	@rm -rf $(IP_VIEWS_OWN) && mkdir -p $(IP_VIEWS_OWN)
+	$(call start_clock,$(IP_VIEWS_OWN))
+	for corner in slow typical fast; do \
+		$(ip_post_flow) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/views_final.tcl \
+			RUN_LOG_NAME_STEM=views_final_$$corner VIEWS_SDC=$(CURDIR)/$(IP_FUNC) \
+			VIEWS_DIR=$(abspath $(IP_VIEWS_OWN)); \
+	done
+	$(call stop_clock,$(IP_VIEWS_OWN))
+	@touch $@
+
+# The whole sign-off run, which needs the partition's own passing run
+IP_SIGNOFF_OUT  ?= $(BUILD)/signoff/ingress_packer
+IP_SIGNOFF_JOBS ?= 4
+
+signoff-ingress_packer: $(IP)/final/done $(IP_VIEWS_FINAL)/done
+	signoff run signoff/ingress_packer.toml --out $(IP_SIGNOFF_OUT) -j $(IP_SIGNOFF_JOBS)

@@ -29,3 +29,6 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 # The partitions' layout comes from their own final GDS.
 export POST_FINAL_REPORT_TCL = $(LEVEL_DIR)/final.tcl
 export ADDITIONAL_GDS        = $(PARTITION_GDS)
+
+# Views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_LIB) $(PARTITION_VIEWS)/port_deskew_typical.lib

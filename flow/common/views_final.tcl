@@ -1,4 +1,4 @@
-# Timing view of one corner and the abstract of the routed partition
+# Timing view of one corner and the abstract of a routed level
 # Each corner runs alone in its session, because with several loaded the
 # fast view takes the slow clock-to-output. The constraints are read without
 # their driving cells, which the model would otherwise count into every arc.
@@ -8,14 +8,15 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::views_without_drivers 1
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
+read_sdc $::env(VIEWS_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
+set design $::env(DESIGN_NAME)
 set corner $::env(CORNERS)
-set out $::env(LEVEL_BUILD)/views_final
+set out $::env(VIEWS_DIR)
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name port_deskew_$corner $out/port_deskew_$corner.lib
+write_timing_model -scene $corner -library_name ${design}_$corner $out/${design}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/port_deskew.lef
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
