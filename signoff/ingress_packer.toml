@@ -32,9 +32,9 @@ model = ["rtl/common/fakeregfile_128x64.sv"]
 # The hardened partition, placed four times
 [[macro]]
 name = "port_deskew"
-lef = "build/port_deskew/views/port_deskew.lef"
-gds = "build/port_deskew/views/port_deskew.gds"
-lib = { slow = "build/port_deskew/views/port_deskew_slow.lib", typical = "build/port_deskew/views/port_deskew_typical.lib", fast = "build/port_deskew/views/port_deskew_fast.lib" }
+lef = "build/port_deskew/views_final/port_deskew.lef"
+gds = "build/port_deskew/final.gds"
+lib = { slow = "build/port_deskew/views_final/port_deskew_slow.lib", typical = "build/port_deskew/views_final/port_deskew_typical.lib", fast = "build/port_deskew/views_final/port_deskew_fast.lib" }
 
 # Scan ports, timed in functional mode on the clock of their chain
 [[timing.port]]
