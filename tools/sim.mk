@@ -15,3 +15,9 @@ four_state_simulation = $(SIMULATOR) sim -v $(KIT_SEQUENTIAL_MODELS) -f $(1) --t
 # $(call bench_simulation,source list,top,seed,plusargs): one testbench run in
 # four states, with the bench's time precision
 bench_simulation = $(call four_state_simulation,$(1),$(2),$(3)) --timescale 1ns/1fs $(4) +period_ns=1.0
+
+# $(call gate_simulation,source list,top,cell models): a routed netlist on the
+# kit's cell models, whose timing blocks carry no delays and are left out
+GATE_SIMULATION_THREADS ?= 3
+gate_simulation = $(SIMULATOR) sim -nospecify $(foreach model,$(3),-v $(model)) -f $(1) --top $(2) --seed 1 \
+	--timescale 1ns/1ps --threads $(GATE_SIMULATION_THREADS) --build-threads $(GATE_SIMULATION_THREADS)
