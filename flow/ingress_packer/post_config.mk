@@ -3,11 +3,14 @@
 include $(PROJECT_DIR)/flow/ingress_packer/config.mk
 
 export TOP_FUNC_SDC = $(PROJECT_DIR)/constraints/ingress_packer.func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/ingress_packer.shift.sdc
 export TAP_PLAN     = $(LEVEL_DIR)/clock_taps.tsv
 
 # Clock tree
 # trunk.tcl builds the trunk and names the nets below its taps, where the
-# tree builder adds the leaf trees. cts.tcl pads the taps and repairs.
+# tree builder adds the leaf trees. cts.tcl pads the taps and repairs. Hold
+# in scan shift is repaired after the stage in a session of its own, by the
+# partition's script.
 export PRE_CTS_TCL  = $(LEVEL_DIR)/trunk.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export CTS_ARGS     = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \

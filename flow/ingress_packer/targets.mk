@@ -51,7 +51,7 @@ $(IP)/synth/done: $(IP)/synth.inputs
 # Floorplan and power grid
 $(IP)/floorplan.inputs: FORCE $(IP)/synth/done
 	$(call content_stamp,$(IP)/synth.v $(IP_PARTITION)/port_deskew.lef $(IP_FLOW)/config.mk \
-		$(IP_FLOW)/floorplan.py $(IP_FLOW)/pdn.tcl $(IP_FLOW)/pdn_clearance.tcl,$(IP_THREADS))
+		$(IP_FLOW)/floorplan.py $(IP_FLOW)/pdn.tcl $(IP_FLOW)/pdn_clearance.tcl flow/port_deskew/scan_swap.tcl,$(IP_THREADS))
 
 $(IP)/floorplan/done: $(IP)/floorplan.inputs
 	@rm -rf $(IP)/floorplan && mkdir -p $(IP)/floorplan
@@ -66,7 +66,7 @@ $(IP)/floorplan/done: $(IP)/floorplan.inputs
 # Global placement, repair at the slow corner and legalization
 $(IP)/place.inputs: FORCE $(IP)/floorplan/done
 	$(call content_stamp,$(IP)/floorplan.odb $(IP_FLOW)/config.mk $(IP_FLOW)/place_regions.tcl \
-		$(IP_FLOW)/place_repair.tcl $(IP_FLOW)/place_report.tcl,$(IP_THREADS))
+		$(IP_FLOW)/place_repair.tcl $(IP_FLOW)/place_report.tcl flow/port_deskew/scan_stitch.tcl,$(IP_THREADS))
 
 $(IP)/place/done: $(IP)/place.inputs
 	@rm -rf $(IP)/place && mkdir -p $(IP)/place
