@@ -220,8 +220,14 @@ model-test:
 function-port_deskew function-ingress_packer: function-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_$*
 
+# The scan check's self-test runs on the placed partition, whose chains are
+# already stitched.
+.PHONY: check-scan-placed
+check-scan-placed: $(PD)/place/done
+	$(MAKE) --no-print-directory check-scan-selftest SCAN_SELFTEST_NETLIST=$(PD)/placed.v
+
 CI_STEPS := model-test check-scripts-selftest check-xstate \
-	synth-port_deskew place-port_deskew check-port_deskew eqcheck-port_deskew \
+	synth-port_deskew place-port_deskew check-port_deskew eqcheck-port_deskew check-scan-placed \
 	early-port_deskew early-ingress_packer function-port_deskew function-ingress_packer
 
 # Every step runs in its own make, reports one line and its time, and make ci
