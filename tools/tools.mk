@@ -13,6 +13,9 @@ synthesize = $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(2) $(3) $(4) $(THREADS) $(S
 # The stock flow runs on it unchanged, and so do the layout scripts in flow/.
 OPENROAD_EXE := /usr/local/bin/laypnr
 
+# $(call layout_script,threads,script): a layout script of the project's own, run alone
+layout_script = $(OPENROAD_EXE) -no_init -no_splash -threads $(1) -exit $(2)
+
 # Simulation
 SIMULATOR := poppy
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
