@@ -53,7 +53,7 @@ $(FLAT)/$(1)_$(2)/timing.txt: $(FLAT)/$(1)_$(2).inputs
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF_$(2)) \
 	FLAT_TOP_SDC=constraints/ingress_packer.$(1).sdc FLAT_PARTITION_SDC=constraints/port_deskew.$(1).sdc \
 	FLAT_SDC_LIBRARY_DIR=$(SDC_HELPER_DIR) \
-	$(OPENROAD_EXE) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+	$(call layout_script,$(FLAT_THREADS),scripts/flat_timing.tcl) \
 		> $(FLAT)/$(1)_$(2)/session.log 2>&1 || { tail -n 5 $(FLAT)/$(1)_$(2)/session.log; exit 1; }
 	$$(call stop_clock,$(FLAT)/$(1)_$(2))
 endef
