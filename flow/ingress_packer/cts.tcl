@@ -62,7 +62,7 @@ dict for {branch tap} $::branch_taps {
     global_route -start_incremental
     set pad [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $driver/A] \
       -location [list [expr {$x / 1000.0 - $count - 1}] $pad_row] \
-      -buffer_name trunk_${branch}_pad -net_name trunk_${branch}_pad]
+      -buffer_name trunk_${branch}_pad -net_name trunk_${branch}_pad_net]
     set_dont_touch [get_cells $driver]
     set_dont_touch $pad
     set pad_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $pad]/Y]]]

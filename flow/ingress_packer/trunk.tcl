@@ -28,12 +28,13 @@ proc new_net {name} {
 }
 
 # Buffer at a place, driven from a net, driving a new net
+# The net takes a suffix, because a netlist may not give a net and a cell one name.
 proc add_buffer {master name x y input_net} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output_net [new_net $name]
+  set output_net [new_net ${name}_net]
   [$inst findITerm Y] connect $output_net
   lappend ::trunk_insts $inst
   return $output_net
