@@ -227,7 +227,7 @@ check-scan-placed: $(PD)/place/done
 	$(MAKE) --no-print-directory check-scan-selftest SCAN_SELFTEST_NETLIST=$(PD)/placed.v
 
 CI_STEPS := model-test check-scripts-selftest check-xstate \
-	synth-port_deskew place-port_deskew check-port_deskew eqcheck-port_deskew check-scan-placed \
+	synth-port_deskew place-port_deskew check-port_deskew eqcheck-port_deskew check-scan-placed check-flat-selftest \
 	early-port_deskew early-ingress_packer function-port_deskew function-ingress_packer
 
 # Every step runs in its own make, reports one line and its time, and make ci
