@@ -21,6 +21,15 @@ proc driver_iterm {net} {
   return ""
 }
 
+proc fed_by_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -226,7 +235,7 @@ while {$frontier ne ""} {
   set inst [$driver getInst]
   set master [$inst getMaster]
   set local [expr {[string match u_clock_root.* [$inst getName]] || [regexp {^(BUF|INV)} [$master getName]]}]
-  if {[$master isBlock] || [$master isSequential] || $inst in $decode || !$local} {
+  if {[$master isBlock] || [$master isSequential] || $inst in $decode || !$local || [fed_by_port $inst]} {
     continue
   }
   lappend decode $inst
@@ -243,6 +252,23 @@ foreach inst $decode {
   $inst setLocation [expr {round($cluster_x)}] [expr {round($gate_y)}]
 }
 utl::info FLW 955 "Cluster gate and [expr {[llength $decode] - 1}] decode cells moved to the cluster."
+
+# The cluster gate's test enable
+# The constraints hold scan_en in every mode, so no repair sees the slew of
+# its net, which now runs to the cluster. A buffer beside the net's driver
+# takes the gate's SE pin, so the long wire has a driver of its own.
+set enable_net [[$gate findITerm SE] getNet]
+set enable_driver [driver_iterm $enable_net]
+if {$enable_driver eq ""} {
+  set enable_location [lrange [[lindex [$enable_net getBTerms] 0] getFirstPinLocation] 1 2]
+} else {
+  set enable_location [[$enable_driver getInst] getLocation]
+}
+lassign $enable_location enable_x enable_y
+set enable_buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [$gate getName]/SE] \
+  -location [list [expr {double($enable_x) / $dbu}] [expr {double($enable_y) / $dbu}]] \
+  -buffer_name cluster_gate_enable -net_name cluster_gate_enable]
+set_dont_touch $enable_buffer
 dict set ::tap_nets cluster $gate_net
 incr row
 
@@ -316,9 +342,17 @@ foreach inst $::trunk_insts {
 set_wire_rc -clock -layer M6
 
 # Trees below the taps, and on the ring clock
-set ring_port [$block findBTerm ring_clk]
+# The ring clock's trees start below the cells that its input buffer drives.
+set ring_source [[$block findBTerm ring_clk] getNet]
+set ring_loads [$ring_source getITerms]
+if {[llength $ring_loads] == 1 && [string match BUF* [[[[lindex $ring_loads 0] getInst] getMaster] getName]]} {
+  set ring_source [[[[lindex $ring_loads 0] getInst] findITerm Y] getNet]
+}
 set ring_nets {}
-foreach iterm [[$ring_port getNet] getITerms] {
+foreach iterm [$ring_source getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
   foreach output [[$iterm getInst] getITerms] {
     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
       lappend ring_nets [[$output getNet] getName]
