@@ -109,22 +109,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the scan ports stand in the RTL with their outputs tied low"
 
-# Bumps on a 40 um grid, VDD and VSS alternating, each fed into the M9
-# strap of its own rail that runs under it
+# Bumps on a 40 um grid, VDD and VSS alternating. Under each bump column
+# runs an M9 pair, VDD 1.3 um west of the bump's centre and VSS 1.3 um east,
+# and each bump feeds the strap of its own rail.
 [power]
 sources.VDD = [
-  ["M9", 20.500, 20.000], ["M9", 100.500, 20.000], ["M9", 180.500, 20.000], ["M9", 260.500, 20.000],
-  ["M9", 340.500, 20.000], ["M9", 420.500, 20.000], ["M9", 60.500, 60.000], ["M9", 140.500, 60.000],
-  ["M9", 220.500, 60.000], ["M9", 300.500, 60.000], ["M9", 380.500, 60.000], ["M9", 460.500, 60.000],
-  ["M9", 20.500, 100.000], ["M9", 100.500, 100.000], ["M9", 180.500, 100.000], ["M9", 260.500, 100.000],
-  ["M9", 340.500, 100.000], ["M9", 420.500, 100.000], ["M9", 60.500, 140.000], ["M9", 140.500, 140.000],
-  ["M9", 220.500, 140.000], ["M9", 300.500, 140.000], ["M9", 380.500, 140.000], ["M9", 460.500, 140.000],
+  ["M9", 18.700, 20.000], ["M9", 98.700, 20.000], ["M9", 178.700, 20.000], ["M9", 258.700, 20.000],
+  ["M9", 338.700, 20.000], ["M9", 418.700, 20.000], ["M9", 58.700, 60.000], ["M9", 138.700, 60.000],
+  ["M9", 218.700, 60.000], ["M9", 298.700, 60.000], ["M9", 378.700, 60.000], ["M9", 458.700, 60.000],
+  ["M9", 18.700, 100.000], ["M9", 98.700, 100.000], ["M9", 178.700, 100.000], ["M9", 258.700, 100.000],
+  ["M9", 338.700, 100.000], ["M9", 418.700, 100.000], ["M9", 58.700, 140.000], ["M9", 138.700, 140.000],
+  ["M9", 218.700, 140.000], ["M9", 298.700, 140.000], ["M9", 378.700, 140.000], ["M9", 458.700, 140.000],
 ]
 sources.VSS = [
-  ["M9", 57.900, 20.000], ["M9", 137.900, 20.000], ["M9", 217.900, 20.000], ["M9", 297.900, 20.000],
-  ["M9", 377.900, 20.000], ["M9", 457.900, 20.000], ["M9", 17.900, 60.000], ["M9", 97.900, 60.000],
-  ["M9", 177.900, 60.000], ["M9", 257.900, 60.000], ["M9", 337.900, 60.000], ["M9", 417.900, 60.000],
-  ["M9", 57.900, 100.000], ["M9", 137.900, 100.000], ["M9", 217.900, 100.000], ["M9", 297.900, 100.000],
-  ["M9", 377.900, 100.000], ["M9", 457.900, 100.000], ["M9", 17.900, 140.000], ["M9", 97.900, 140.000],
-  ["M9", 177.900, 140.000], ["M9", 257.900, 140.000], ["M9", 337.900, 140.000], ["M9", 417.900, 140.000],
+  ["M9", 61.300, 20.000], ["M9", 141.300, 20.000], ["M9", 221.300, 20.000], ["M9", 301.300, 20.000],
+  ["M9", 381.300, 20.000], ["M9", 461.300, 20.000], ["M9", 21.300, 60.000], ["M9", 101.300, 60.000],
+  ["M9", 181.300, 60.000], ["M9", 261.300, 60.000], ["M9", 341.300, 60.000], ["M9", 421.300, 60.000],
+  ["M9", 61.300, 100.000], ["M9", 141.300, 100.000], ["M9", 221.300, 100.000], ["M9", 301.300, 100.000],
+  ["M9", 381.300, 100.000], ["M9", 461.300, 100.000], ["M9", 21.300, 140.000], ["M9", 101.300, 140.000],
+  ["M9", 181.300, 140.000], ["M9", 261.300, 140.000], ["M9", 341.300, 140.000], ["M9", 421.300, 140.000],
 ]
