@@ -231,10 +231,18 @@ The top's grid has the M1 and M2 rails, M5 straps (5.4 um pitch) and M6 straps
 (0.544 um wide, 10.8 um pitch) run over the whole die and pick up the
 partitions' M6 power pins, which is the only connection to the partitions. M8
 and M9 carry power only, from a bump grid of 40 um pitch with its first bump
-at (20, 20) um. Each bump row has an M8 pair and each bump column an M9 pair
-of 1.6 um straps, 1 um apart, VDD first, centred on the bump line. A VDD bump
-lands on the VDD strap of its pair and a VSS bump on the VSS strap. The
-slices' M4 power pins join the M5 straps that cross them.
+at (20, 20) um. They form a mesh of VDD and VSS pairs of 2 um straps, 1 um
+apart and VDD first, every 10 um in both directions, so a pair is centred on
+every bump row and column. A VDD bump lands on the VDD strap next to its
+centre and a VSS bump on the VSS strap. Each slice has its own M5 straps at a
+1.2 um pitch over its M4 power bars, joined to the M6 straps above.
+
+A first grid had the M8 and M9 pairs on the bump lines only, 1.6 um wide, and
+no straps of the slices' own. With the bumps as sources it dropped 12.4% at
+the slice cluster, against the top's share of 2.4%. The slice straps alone
+took that to 10.6% and the 10 um mesh with them to 6.1%. The rest sits over
+the slices and in the strip around them, which draws most of the top's own
+power (runs/ingress_packer_signoff.rst).
 
 Two via rules differ from the kit's LEF. The deck wants 45 nm between V6 cuts
 where the LEF allows 34, so M6 to M7 vias have a cut pitch of 0.34 x 0.08 um.

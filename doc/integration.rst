@@ -20,44 +20,47 @@ Hand-off views
 --------------
 
 Both levels are handed over, the partition because the top's views refer to
-it. The flow writes every view from the project's own scripts. Both levels are
-now routed (``make final-port_deskew``, ``make views-final-port_deskew`` and
-``make final-ingress_packer``), but neither has passed sign-off yet, so every
-view below is a working view and not a signed-off one.
+it. ``make handoff`` collects each level's views into
+``build/handoff/port_deskew/`` and ``build/handoff/ingress_packer/``, with a
+``SHA256SUMS`` list, and ``make signoff`` rebuilds both levels from the sources
+before it runs the sign-off command and the project's checks on them. Only a
+view from a run that ends in SIGNOFF PASS is a signed-off view, and the
+verdict of each level stands in the run table (``runs/README.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 30 35 35
 
    * - view
      - ``port_deskew``
      - ``ingress_packer``
    * - GDS
-     - ``build/port_deskew/final.gds``
-     - ``build/ingress_packer/final.gds`` (24 router faults open)
+     - ``port_deskew.gds``
+     - ``ingress_packer.gds``, with the partitions' layout merged in
    * - LEF abstract
-     - ``build/port_deskew/views_final/``, from the routed layout
-     - not written yet
+     - ``port_deskew.lef``
+     - ``ingress_packer.lef``
    * - Liberty, slow, typical and fast
-     - ``build/port_deskew/views_final/``, one session a corner
-     - not written yet
+     - ``port_deskew_slow.lib`` and so on
+     - ``ingress_packer_slow.lib`` and so on
    * - netlist
-     - ``build/port_deskew/final.v``
-     - ``build/ingress_packer/final.v``
-   * - SPEF, per corner
-     - ``build/port_deskew/final.spef``
-     - ``build/ingress_packer/final.spef``
+     - ``port_deskew.v``
+     - ``ingress_packer.v``
+   * - SPEF, from the flow's extraction
+     - ``port_deskew.spef``
+     - ``ingress_packer.spef``
    * - SDC, ``func`` and ``shift``
-     - now, ``constraints/port_deskew.func.sdc`` and ``.shift.sdc``
-     - now, ``constraints/ingress_packer.func.sdc`` and ``.shift.sdc``
+     - ``port_deskew.func.sdc`` and ``.shift.sdc``
+     - ``ingress_packer.func.sdc`` and ``.shift.sdc``
 
-The corners are SS 0.63 V 100 C (slow) and FF (fast). ``make
-views-port_deskew`` writes the partition's abstract and Liberty views into
-``build/port_deskew/views/``, where the top's flow reads them. The partition's
-Liberty views are written from its constraints without their driving cells,
-which the model would otherwise count into every arc, and each in a session of
-its own, because a model written with several corners loaded takes
-the slow clock-to-output into every corner.
+The corners are SS 0.63 V 100 C (slow), TT and FF (fast). The abstract and the
+Liberty views come from the routed layout. They are written from the
+constraints without their driving cells, which the model would otherwise count
+into every arc, and each corner in a session of its own, because a model
+written with several corners loaded takes the slow clock-to-output into every
+corner. The SPEF is the flow's single extraction. The sign-off command writes
+its own parasitics for each corner under ``build/signoff/LEVEL/parasitics/``,
+and flat timing reads those.
 
 The kit's register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``)
 have no GDS, so they are black boxes in both GDS views, and the chip's merge
@@ -216,12 +219,14 @@ Power
 
 The block has one supply domain, with the nets ``VDD`` and ``VSS``. Signals use M1 to M6 in the
 partitions and M1 to M7 at the top, and M8 and M9 carry power only. The top's
-M9 straps are its power pins. They run in pairs on an assumed bump grid of 40
-um pitch with its first bump at (20, 20) um, VDD first in each pair, and M8
-pairs under each bump row. M7 straps pick up the partitions' M6 power pins.
-The static drop limit of 3% per rail is shared as 0.6% inside a partition and
-2.4% at the top, measured from the bumps, and the drop analysis takes 3 mW for
-each ``fakeregfile_128x64`` and 2 mW for each ``fakeregfile_64x64``. A chip
+M9 straps are its power pins. M8 and M9 form a mesh of VDD and VSS pairs
+every 10 um, with a pair on every line of an assumed bump grid of 40 um pitch
+whose first bump is at (20, 20) um, VDD first in each pair. M7 straps pick up
+the partitions' M6 power pins. The static drop limit of 3% per rail is shared
+as 0.6% inside a partition and 2.4% at the top, measured from the bumps. The
+specification takes 3 mW for each ``fakeregfile_128x64`` and 2 mW for each
+``fakeregfile_64x64``, while the sign-off drop analysis adds 3 mW to each
+macro's own Liberty power, so its figures for the macros are higher. A chip
 grid with another bump pitch changes the top's share and must be checked
 again.
 

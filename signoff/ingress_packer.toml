@@ -110,22 +110,22 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the scan ports stand in the RTL with their outputs tied low"
 
 # Bumps on a 40 um grid, VDD and VSS alternating. Under each bump column
-# runs an M9 pair, VDD 1.3 um west of the bump's centre and VSS 1.3 um east,
+# runs an M9 pair, VDD 1.5 um west of the bump's centre and VSS 1.5 um east,
 # and each bump feeds the strap of its own rail.
 [power]
 sources.VDD = [
-  ["M9", 18.700, 20.000], ["M9", 98.700, 20.000], ["M9", 178.700, 20.000], ["M9", 258.700, 20.000],
-  ["M9", 338.700, 20.000], ["M9", 418.700, 20.000], ["M9", 58.700, 60.000], ["M9", 138.700, 60.000],
-  ["M9", 218.700, 60.000], ["M9", 298.700, 60.000], ["M9", 378.700, 60.000], ["M9", 458.700, 60.000],
-  ["M9", 18.700, 100.000], ["M9", 98.700, 100.000], ["M9", 178.700, 100.000], ["M9", 258.700, 100.000],
-  ["M9", 338.700, 100.000], ["M9", 418.700, 100.000], ["M9", 58.700, 140.000], ["M9", 138.700, 140.000],
-  ["M9", 218.700, 140.000], ["M9", 298.700, 140.000], ["M9", 378.700, 140.000], ["M9", 458.700, 140.000],
+  ["M9", 18.500, 20.000], ["M9", 98.500, 20.000], ["M9", 178.500, 20.000], ["M9", 258.500, 20.000],
+  ["M9", 338.500, 20.000], ["M9", 418.500, 20.000], ["M9", 58.500, 60.000], ["M9", 138.500, 60.000],
+  ["M9", 218.500, 60.000], ["M9", 298.500, 60.000], ["M9", 378.500, 60.000], ["M9", 458.500, 60.000],
+  ["M9", 18.500, 100.000], ["M9", 98.500, 100.000], ["M9", 178.500, 100.000], ["M9", 258.500, 100.000],
+  ["M9", 338.500, 100.000], ["M9", 418.500, 100.000], ["M9", 58.500, 140.000], ["M9", 138.500, 140.000],
+  ["M9", 218.500, 140.000], ["M9", 298.500, 140.000], ["M9", 378.500, 140.000], ["M9", 458.500, 140.000],
 ]
 sources.VSS = [
-  ["M9", 61.300, 20.000], ["M9", 141.300, 20.000], ["M9", 221.300, 20.000], ["M9", 301.300, 20.000],
-  ["M9", 381.300, 20.000], ["M9", 461.300, 20.000], ["M9", 21.300, 60.000], ["M9", 101.300, 60.000],
-  ["M9", 181.300, 60.000], ["M9", 261.300, 60.000], ["M9", 341.300, 60.000], ["M9", 421.300, 60.000],
-  ["M9", 61.300, 100.000], ["M9", 141.300, 100.000], ["M9", 221.300, 100.000], ["M9", 301.300, 100.000],
-  ["M9", 381.300, 100.000], ["M9", 461.300, 100.000], ["M9", 21.300, 140.000], ["M9", 101.300, 140.000],
-  ["M9", 181.300, 140.000], ["M9", 261.300, 140.000], ["M9", 341.300, 140.000], ["M9", 421.300, 140.000],
+  ["M9", 61.500, 20.000], ["M9", 141.500, 20.000], ["M9", 221.500, 20.000], ["M9", 301.500, 20.000],
+  ["M9", 381.500, 20.000], ["M9", 461.500, 20.000], ["M9", 21.500, 60.000], ["M9", 101.500, 60.000],
+  ["M9", 181.500, 60.000], ["M9", 261.500, 60.000], ["M9", 341.500, 60.000], ["M9", 421.500, 60.000],
+  ["M9", 61.500, 100.000], ["M9", 141.500, 100.000], ["M9", 221.500, 100.000], ["M9", 301.500, 100.000],
+  ["M9", 381.500, 100.000], ["M9", 461.500, 100.000], ["M9", 21.500, 140.000], ["M9", 101.500, 140.000],
+  ["M9", 181.500, 140.000], ["M9", 261.500, 140.000], ["M9", 341.500, 140.000], ["M9", 421.500, 140.000],
 ]
