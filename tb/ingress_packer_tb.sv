@@ -998,7 +998,82 @@ module ingress_packer_tb;
       ring.expect_read(p + 1, LANE_MAP, 32'hFF, expected_map(p), $sformatf("port %0d LANE_MAP", p));
       check_skew(p, $sformatf("port %0d", p));
     end
+
+    // Ring resets just after alignments
+    for (int k = 0; k < 6; k++) begin
+      reset_after_alignment(10.0 * k);
+    end
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.expect_realign(p);
+    end
+    enable_ports(4'hF);
+    wait_words(4'hF, 20, 3000.0, "traffic after ring resets just after alignments");
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, LANE_MAP, 32'hFF, expected_map(p), $sformatf("port %0d LANE_MAP at the end", p));
+      check_skew(p, $sformatf("port %0d at the end", p));
+    end
     finish_traffic(4'hF);
+  endtask
+
+  // A port gated off soon after it aligns may have pushed the status of
+  // that alignment last, just before its clock stopped. A ring reset must
+  // clear LANE_MAP and SKEW all the same, and they read 0 until the port
+  // aligns again. Pushes follow one another about every 40 ns, so we sweep
+  // the time from the first word to the disabling write in steps of 10 ns.
+  // The ports take turns, which keeps their writes apart.
+  task automatic align_and_gate_off(int p, real delay_ns);
+    longint words;
+    real deadline;
+    scoreboard.expect_realign(p);
+    words = scoreboard.words[p];
+    set_port_enable(p, 1);
+    deadline = $realtime + 3000.0;
+    while (scoreboard.words[p] == words && $realtime < deadline) begin
+      @(posedge clk_core);
+    end
+    if (scoreboard.words[p] == words) begin
+      fail($sformatf("port %0d did not align within 3 us", p));
+    end
+    wait_ns(delay_ns);
+    set_port_enable(p, 0);
+  endtask
+
+  task automatic expect_no_alignment(string what);
+    int tags[4][2];
+    for (int p = 0; p < 4; p++) begin
+      tags[p][0] = ring.send(p + 1, 0, LANE_MAP, '0);
+      tags[p][1] = ring.send(p + 1, 0, SKEW, '0);
+    end
+    ring.drain();
+    for (int p = 0; p < 4; p++) begin
+      if (ring.read_value[tags[p][0]] !== 32'h0 || ring.read_value[tags[p][1]] !== 32'h0) begin
+        fail($sformatf("port %0d %s: LANE_MAP reads 0x%08h and SKEW 0x%08h, expected 0", p, what,
+                       ring.read_value[tags[p][0]], ring.read_value[tags[p][1]]));
+      end
+    end
+  endtask
+
+  task automatic reset_after_alignment(real delay_ns);
+    string what;
+    what = $sformatf("ring reset, gated off %0.0f ns after its first word", delay_ns);
+    enable_ports(4'h0);
+    wait_ns(200.0);
+    for (int p = 0; p < 4; p++) begin
+      align_and_gate_off(p, delay_ns);
+    end
+    wait_ns(100.0);
+
+    @(negedge ring_clk);
+    ring_rst_n <= 0;
+    repeat (6) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n <= 1;
+    repeat (3) @(posedge ring_clk);
+    expect_no_alignment({"just after a ", what});
+    wait_ns(300.0);
+    expect_no_alignment({"300 ns after a ", what});
+    configure_all();
+    wait_lanes_locked(4'hF, 3000.0);
   endtask
 
   // Each partition's LOCK_STATUS is polled every four ring cycles until the
@@ -1247,6 +1322,18 @@ module ingress_packer_tb;
     end
   endtask
 
+  task automatic stall_after_marker(int p);
+    longint marker;
+    longint last_column[4];
+    marker = streams[p].marker_at_or_after(scoreboard.frontier(p) + 8);
+    last_column = '{marker + 40, marker + 40, marker + 40, marker};
+    pause_lanes(p, last_column);
+    wait_ns(50.0);
+    last_column[3] = marker + 40;
+    pause_lanes(p, last_column);
+    resume_lanes(p);
+  endtask
+
   task automatic test_lock_loss();
     logic [31:0] status;
     int restarts[4];
@@ -1274,6 +1361,25 @@ module ingress_packer_tb;
       ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d REALIGN_COUNT after corrupted markers", p));
       ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after corrupted markers", p));
       ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after corrupted markers", p));
+    end
+
+    // Lane 3 stops just after a marker, so the last word read from it is
+    // that marker, while the other lanes run 40 words on. Reads wait for
+    // lane 3 and nothing else may happen: no restart, no realignment and
+    // every column in order once the lanes have caught up.
+    fork
+      stall_after_marker(0);
+      stall_after_marker(1);
+      stall_after_marker(2);
+      stall_after_marker(3);
+    join
+    wait_words(4'hF, 40, 3000.0, "traffic after lane 3 stalled behind a marker");
+    settle();
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d RESTART_COUNT after lane 3 stalled", p));
+      ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d REALIGN_COUNT after lane 3 stalled", p));
+      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after lane 3 stalled", p));
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after lane 3 stalled", p));
     end
 
     // Three missed marker columns reach MISS_LIMIT while the lane stays
