@@ -630,6 +630,11 @@ together take under 40 s.
    * - ``+test=ring_reset``
      - ``ring_rst_n`` alone in mid-traffic, with a ring access in the first
        cycle after release, and ``LANE_MAP`` and ``SKEW`` reading 0 after it.
+       Then six ring resets, each right after every port has aligned and been
+       disabled 0 to 50 ns after its first word, so that one lands between an
+       alignment push and the next. ``LANE_MAP`` and ``SKEW`` must read 0 right
+       after each reset and 300 ns later, and the new alignment after the
+       ports are enabled again.
    * - ``+test=lane_reset``
      - One ``rx_rst_n_N`` alone in mid-traffic and during acquisition, with a
        word in the first cycle after release. Every lane then loses lock to
@@ -638,7 +643,10 @@ together take under 40 s.
        interval of 127).
    * - ``+test=lock_loss``
      - Lock loss and relock, a silent lane (``rx_valid`` held low), and single
-       corrupted markers in lock, which must not restart the port.
+       corrupted markers in lock, which must not restart the port. Lane 3 of
+       each port then stalls right after a marker while the other lanes run
+       40 words ahead, with no restart, realignment or error and every column
+       in order.
    * - ``+test=credit_stall``
      - Credits withheld longer than all buffering, with drops counted,
        alignment kept and in-order delivery afterwards; four credits at once
