@@ -109,8 +109,35 @@ puts [exec cat $out/taps.txt]
 report_stage_timing $out/timing_before_repair.txt
 report_gate_enables $out/gate_enables_before_repair.txt
 
+# Scan mode repeaters
+# The constraints hold scan_mode in each mode, so repair neither sees the
+# slew of its net nor keeps the buffers on it: repair_timing removed them, and
+# the far partition's pin had 892 ps of slew at SS. A repair of the design
+# with the held ports included buffered 12,000 long wires besides. A chain of
+# buffers, one beside each partition's pin and kept from repair, drives the
+# partitions instead.
+proc scan_mode_chain {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set next_input {}
+  set repeaters {}
+  foreach port {3 2 1 0} {
+    lassign [[[$block findInst u_port$port] findITerm scan_mode] getAvgXY] found x y
+    set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+      -load_pins [concat [list u_port$port/scan_mode] $next_input] \
+      -location [list [expr {double($x) / $dbu - 2.0}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_mode_repeater -net_name scan_mode_repeater]
+    lappend repeaters $repeater
+    set next_input [list [get_full_name $repeater]/A]
+  }
+  foreach repeater $repeaters {
+    set_dont_touch $repeater
+  }
+}
+
 # Setup and hold repair at both corners
 global_route -start_incremental
+scan_mode_chain
 repair_timing_helper
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -255,8 +255,9 @@ utl::info FLW 955 "Cluster gate and [expr {[llength $decode] - 1}] decode cells 
 
 # The cluster gate's test enable
 # The constraints hold scan_en in every mode, so no repair sees the slew of
-# its net, which now runs to the cluster. A buffer beside the net's driver
-# takes the gate's SE pin, so the long wire has a driver of its own.
+# its net, which now runs 250 um to the cluster. One buffer beside the net's
+# driver still left 362 ps of slew at SS in one build, so the gate's SE pin
+# takes two, one beside the driver and one halfway to the gate.
 set enable_net [[$gate findITerm SE] getNet]
 set enable_driver [driver_iterm $enable_net]
 if {$enable_driver eq ""} {
@@ -265,10 +266,15 @@ if {$enable_driver eq ""} {
   set enable_location [[$enable_driver getInst] getLocation]
 }
 lassign $enable_location enable_x enable_y
-set enable_buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [$gate getName]/SE] \
+set half_x [expr {($enable_x + $cluster_x) / 2.0 / $dbu}]
+set half_y [expr {($enable_y + $gate_y) / 2.0 / $dbu}]
+set enable_far [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [$gate getName]/SE] \
+  -location [list $half_x $half_y] -buffer_name cluster_gate_enable -net_name cluster_gate_enable]
+set enable_near [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [get_full_name $enable_far]/A] \
   -location [list [expr {double($enable_x) / $dbu}] [expr {double($enable_y) / $dbu}]] \
   -buffer_name cluster_gate_enable -net_name cluster_gate_enable]
-set_dont_touch $enable_buffer
+set_dont_touch $enable_far
+set_dont_touch $enable_near
 dict set ::tap_nets cluster $gate_net
 incr row
 
