@@ -245,9 +245,11 @@ powers above, and DRC and LVS treat the macros as black boxes.
 Open items
 ----------
 
-The misses and the checks that cannot run yet are listed, with their figure
-or cause, in ``signoff/pending``. The ones that matter most to
-integration are the sign-off of the routed views, and the partition
+The misses are listed, with their figure or cause, in ``signoff/pending``.
+The ones that matter most to integration are the top's static drop, which
+depends on the bump grid assumed here, the lane inputs, which reach the
+partitions with no buffer at the top, the timing of the scan outputs in shift
+mode, for which the partition has no shift-mode views yet, and the partition
 outline, which must grow to meet its utilization target and makes the top
 grow with it. The acquisition rules on the marker interval (the specification,
 Acquisition) are not checked by the registers, so software must keep them.

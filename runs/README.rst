@@ -92,6 +92,62 @@ rests on their typical-only views (estimates).
      - 0
      - 0 (deck clean)
      - 8,976 um2 die, 67.1%
+   * - `port_deskew whole sign-off again, on the GDS the top uses <ingress_packer_signoff.rst>`_
+     - SIGNOFF PASS (28 checks)
+     - +167 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 8,976 um2 die, 67.1%
+   * - `ingress_packer, first whole sign-off <ingress_packer_signoff.rst>`_
+     - sign-off (FAIL: 22 stale pending rows, electrical, ir)
+     - +8.6 (sign-off)
+     - 0
+     - +21.3 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 475.5 x 158.5 um
+   * - `ingress_packer, second whole sign-off <ingress_packer_signoff.rst>`_
+     - SIGNOFF OPEN (ir 12.6%, port buffers)
+     - +6.5 (sign-off)
+     - 0
+     - +18.0 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - same
+   * - `ingress_packer, lane input buffer band (trial) <ingress_packer_signoff.rst>`_
+     - global route (stopped)
+     - -86
+     - not read
+     - not read
+     - none short of tracks
+     - not run
+     - partitions 3.65 um higher
+   * - `ingress_packer, grid trials <ingress_packer_signoff.rst>`_
+     - GDS, drop check only
+     - +7.6 to +21.0
+     - 0
+     - +17.8 to +26.8
+     - 0
+     - 0 to 78
+     - same outline
+   * - `ingress_packer, third whole sign-off <ingress_packer_signoff.rst>`_
+     - sign-off (FAIL: scan_mode slew; ir 6.35%, port buffers open)
+     - +6.9 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - same
+   * - `ingress_packer, fourth whole sign-off <ingress_packer_signoff.rst>`_
+     - SIGNOFF OPEN (27 passed; ir 6.35%, port buffers open)
+     - +11.8 (sign-off)
+     - 0
+     - +19.4 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - same
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came.

@@ -98,3 +98,15 @@ run with ``--record`` at that commit ends::
 utilization still misses the 54% plan, which is a target of the project's
 own and stands in the pending list. The top was routed with views of an
 older partition build and has not been through the sign-off command.
+
+Run again on the GDS the top uses
+---------------------------------
+
+The partition was run whole again at ``4ac7ca0``, on the GDS whose views the
+top is built with, so that the top's level check finds a passing run on the
+same GDS and RTL::
+
+   SIGNOFF PASS port_deskew: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The figures are those of ``4807d4f``. The 28th check is coverage (100% of
+lines, 98.0% of branches), which the command now runs in a whole run.

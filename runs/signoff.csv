@@ -1,4 +1,20 @@
 name,figure,value
+ingress_packer,bench_port_gbps,212.5
+ingress_packer,bench_sustained_from_ns,1103.5
+ingress_packer,bench_sustained_to_ns,8843.5
+ingress_packer,cell_area_um2,3244.2
+ingress_packer,core_area_um2,73992.6
+ingress_packer,die_area_um2,75357.2
+ingress_packer,excepted_endpoints,112
+ingress_packer,exceptions,19
+ingress_packer,hold_slack_ns,0.019446
+ingress_packer,max_delays_ns,1
+ingress_packer,period_ns,1
+ingress_packer,power_mw,316.053
+ingress_packer,setup_slack_ns,0.011753
+ingress_packer,synth_cells,5176
+ingress_packer,timed_endpoints,11432
+ingress_packer,wire_length_um,787894
 port_deskew,bench_port_gbps,212.5
 port_deskew,bench_sustained_from_ns,1103.5
 port_deskew,bench_sustained_to_ns,8843.5
