@@ -108,5 +108,6 @@ same GDS and RTL::
 
    SIGNOFF PASS port_deskew: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The figures are those of ``4807d4f``. The 28th check is coverage (100% of
-lines, 98.0% of branches), which the command now runs in a whole run.
+The figures are those of ``4807d4f``. The 28th check is the record check,
+which compares the figures with ``runs/signoff.csv``; the run at ``4807d4f``
+wrote them with ``--record``, which leaves that check out.
