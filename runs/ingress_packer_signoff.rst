@@ -6,7 +6,8 @@ on the routed partition's views (``make views-final-port_deskew``). The
 partition's own whole run was repeated on the same GDS at ``4ac7ca0`` and
 ends in SIGNOFF PASS (28 checks, the same figures as at ``4807d4f``). Every
 whole run of the top below is ``signoff run signoff/ingress_packer.toml -j 4
---record`` in a clean checkout of the named commit, which took 47 minutes.
+--record`` (the fourth with ``-j 6``) in a clean checkout of the named commit,
+and took 36 to 50 minutes.
 
 .. image:: ingress_packer_route.png
 
@@ -56,6 +57,18 @@ plan (``make check-clock-targets``).
      - +21.3
      - 0
      - 16.1 ps
+   * - 10 um M8 and M9 mesh, M5 straps over each slice
+     - ``45e2b59``
+     - +12.5
+     - +17.8
+     - 0
+     - 19.9 ps
+   * - repeaters for ``scan_mode`` and the cluster gate's test enable
+     - ``952ca6f``
+     - +15.7
+     - +29.1
+     - 0
+     - 21.6 ps
 
 The paired slices had stood 10 nm apart, which broke the M1 to M3 spacing
 between their blockages. After the change to the current partition views the
