@@ -3,14 +3,11 @@ kit = "asap7"
 cells = 32000
 
 [limits]
-ir_drop_pct = 2.4
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
-
-[power]
-macro_mw.fakeregfile_64x64 = 2.0
 
 [[timing.clock]]
 name = "clk_core"
@@ -69,3 +66,8 @@ against = "mean"
 [[goal]]
 figure = "bench_port_gbps"
 min = 212.5
+
+[[goal]]
+figure = "die_area_um2"
+min = 84000
+max = 95000

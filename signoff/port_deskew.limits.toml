@@ -3,14 +3,11 @@ kit = "asap7"
 cells = 48000
 
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
-
-[power]
-macro_mw.fakeregfile_128x64 = 3.0
 
 [[timing.clock]]
 name = "clk_core"
@@ -35,3 +32,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+min = 10400
+max = 11900
