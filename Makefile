@@ -35,11 +35,11 @@ stop_clock  = @echo "$$(( $$(date +%s) - $$(cat $(1)/start) )) s" > $(1)/runtime
 # The job compares the netlist with the level's reference, using the stages
 # that synthesis left as hints, and leaves a .pass file when it proves.
 define check_equivalence
-	@date +%s > $(1)/eqcheck/$(2).start
-	$(call equivalence_job,$(1)/eqcheck/$(2),$(1)/eqcheck/reference.v,$(3),$(1)/synth/stages,$(4),$(5),$(6),$(7),$(8))
-	$(call equivalence,$(1)/eqcheck/$(2)) > $(abspath $(1))/eqcheck/$(2).log 2>&1
-	@echo "$$(( $$(date +%s) - $$(cat $(1)/eqcheck/$(2).start) )) s" > $(1)/eqcheck/$(2).runtime
-	@touch $(1)/eqcheck/$(2).pass
+	@date +%s > $(1)/equivalence/$(2).start
+	$(call equivalence_job,$(1)/equivalence/$(2),$(1)/equivalence/reference.v,$(3),$(1)/synth/stages,$(4),$(5),$(6),$(7),$(8))
+	$(call equivalence,$(1)/equivalence/$(2)) > $(abspath $(1))/equivalence/$(2).log 2>&1
+	@echo "$$(( $$(date +%s) - $$(cat $(1)/equivalence/$(2).start) )) s" > $(1)/equivalence/$(2).runtime
+	@touch $(1)/equivalence/$(2).pass
 endef
 
 CI_OUT := $(BUILD)/ci
@@ -71,7 +71,7 @@ pd_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(abspath $(PD_RESULTS))/1_2_yosys.v -o $(abspath $(PD_RESULTS))/1_2_yosys.sdc
 
 .PHONY: synth-port_deskew floorplan-port_deskew place-port_deskew views-port_deskew \
-	check-port_deskew eqcheck-port_deskew early-port_deskew picture-port_deskew congestion-port_deskew
+	check-port_deskew equivalence-port_deskew early-port_deskew picture-port_deskew congestion-port_deskew
 
 synth-port_deskew: $(PD)/synth/done
 floorplan-port_deskew: $(PD)/floorplan/done
@@ -99,7 +99,7 @@ $(PD)/synth/done: $(PD)/synth.inputs
 # Floorplan, power grid and scan swap
 $(PD)/floorplan.inputs: FORCE $(PD)/synth/done
 	$(call content_stamp,$(PD)/synth.v $(PD_FUNC) $(PD_FLOW)/config.mk $(PD_FLOW)/floorplan.py \
-		$(PD_FLOW)/pdn.tcl $(PD_FLOW)/scan_swap.tcl,)
+		$(PD_FLOW)/pdn.tcl flow/common/scan_swap.tcl,)
 
 $(PD)/floorplan/done: $(PD)/floorplan.inputs
 	@rm -rf $(PD)/floorplan && mkdir -p $(PD)/floorplan
@@ -112,7 +112,7 @@ $(PD)/floorplan/done: $(PD)/floorplan.inputs
 
 # Global placement, scan stitch, repair and legalization
 $(PD)/place.inputs: FORCE $(PD)/floorplan/done
-	$(call content_stamp,$(PD)/floorplan.odb $(PD_FLOW)/config.mk $(PD_FLOW)/scan_stitch.tcl \
+	$(call content_stamp,$(PD)/floorplan.odb $(PD_FLOW)/config.mk flow/common/scan_stitch.tcl \
 		$(PD_FLOW)/place_repair.tcl $(PD_FLOW)/export.tcl,)
 
 $(PD)/place/done: $(PD)/place.inputs
@@ -161,17 +161,17 @@ check-port_deskew: $(PD)/place/done
 		--config $(PD_FLOW)/config.mk --lef $(PD_LEFS)
 
 # Equivalence of the synthesized and of the placed netlist against the RTL
-eqcheck-port_deskew: $(PD)/eqcheck/synth.pass $(PD)/eqcheck/place.pass
+equivalence-port_deskew: $(PD)/equivalence/synth.pass $(PD)/equivalence/place.pass
 
-$(PD)/eqcheck/reference.v: $(PD)/synth/done
-	mkdir -p $(PD)/eqcheck
+$(PD)/equivalence/reference.v: $(PD)/synth/done
+	mkdir -p $(PD)/equivalence
 	$(call equivalence_reference,port_deskew,$(PD)/synth/sources.f,$@,$(PD_SCAN_OUTPUTS),$(PD_BOXES)) \
-		> $(PD)/eqcheck/reference.log 2>&1
+		> $(PD)/equivalence/reference.log 2>&1
 
-$(PD)/eqcheck/synth.pass: $(PD)/eqcheck/reference.v
+$(PD)/equivalence/synth.pass: $(PD)/equivalence/reference.v
 	$(call check_equivalence,$(PD),synth,$(PD)/synth.v,port_deskew,$(PD_CLOCKS),scan_en=0,$(PD_RESETS),$(PD_SCAN_OUTPUTS))
 
-$(PD)/eqcheck/place.pass: $(PD)/eqcheck/reference.v $(PD)/place/done
+$(PD)/equivalence/place.pass: $(PD)/equivalence/reference.v $(PD)/place/done
 	$(call check_equivalence,$(PD),place,$(PD)/placed.v,port_deskew,$(PD_CLOCKS),scan_en=0,$(PD_RESETS),$(PD_SCAN_OUTPUTS))
 
 # Sign-off's early checks on the placed layout
@@ -227,7 +227,7 @@ check-scan-placed: $(PD)/place/done
 	$(MAKE) --no-print-directory check-scan-selftest SCAN_SELFTEST_NETLIST=$(PD)/placed.v
 
 CI_STEPS := model-test check-scripts-selftest check-xstate \
-	synth-port_deskew place-port_deskew check-port_deskew eqcheck-port_deskew check-scan-placed check-flat-selftest \
+	synth-port_deskew place-port_deskew check-port_deskew equivalence-port_deskew check-scan-placed check-flat-selftest \
 	early-port_deskew early-ingress_packer function-port_deskew function-ingress_packer
 
 # Every step runs in its own make, reports one line and its time, and make ci

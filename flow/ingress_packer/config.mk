@@ -41,10 +41,10 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(LEVEL_DIR)/pdn_clearance.tcl
-# The top's scan domains and scan port names are the partition's, so it takes
-# the partition's scan swap and stitch.
-SCAN_DIR                   = $(PROJECT_DIR)/flow/port_deskew
-export POST_FLOORPLAN_TCL  = $(SCAN_DIR)/scan_swap.tcl
+# Both levels share the scan swap and stitch, since the top's scan domains
+# and scan port names are the partition's.
+COMMON_DIR                 = $(PROJECT_DIR)/flow/common
+export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_swap.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export SKIP_REPORT_METRICS = 1
@@ -57,5 +57,5 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(LEVEL_DIR)/place_regions.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(LEVEL_DIR)/place_repair.tcl

@@ -1,6 +1,7 @@
 # After the tree: taps balanced to one sink arrival, then repair
 
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] held_nets.tcl]
 set out $::env(LEVEL_BUILD)/cts
 file mkdir $out
 
@@ -119,20 +120,16 @@ report_gate_enables $out/gate_enables_before_repair.txt
 proc scan_mode_chain {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set next_input {}
-  set repeaters {}
+  set stops {}
   foreach port {3 2 1 0} {
     lassign [[[$block findInst u_port$port] findITerm scan_mode] getAvgXY] found x y
-    set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
-      -load_pins [concat [list u_port$port/scan_mode] $next_input] \
-      -location [list [expr {double($x) / $dbu - 2.0}] [expr {double($y) / $dbu}]] \
-      -buffer_name scan_mode_repeater -net_name scan_mode_repeater]
-    lappend repeaters $repeater
-    set next_input [list [get_full_name $repeater]/A]
+    if {!$found} {
+      error "u_port$port/scan_mode has no pin shape to place its repeater by"
+    }
+    lappend stops [list [list u_port$port/scan_mode] \
+      [list [expr {double($x) / $dbu - 2.0}] [expr {double($y) / $dbu}]]]
   }
-  foreach repeater $repeaters {
-    set_dont_touch $repeater
-  }
+  held_net_repeaters BUFx4_ASAP7_75t_L scan_mode_repeater $stops
 }
 
 # Setup and hold repair at both corners

@@ -35,14 +35,14 @@ IP_POST_SCRIPTS := $(IP_FLOW)/post_config.mk $(IP_FLOW)/clock_report.tcl flow/co
 $(IP)/cts.inputs: FORCE $(IP)/place/done $(IP_VIEWS_FINAL)/done
 	$(call content_stamp,$(IP)/placed.odb $(IP_VIEWS_FINAL)/port_deskew.lef $(IP_VIEWS_FINAL)/port_deskew_slow.lib \
 		$(IP_VIEWS_FINAL)/port_deskew_fast.lib $(IP_PART_ARRIVALS) $(IP_POST_SCRIPTS) $(IP_TAP_PLAN) \
-		$(IP_FLOW)/trunk.tcl $(IP_FLOW)/cts.tcl $(IP_FLOW)/route_setup.tcl flow/port_deskew/cts_shift.tcl \
+		$(IP_FLOW)/trunk.tcl $(IP_FLOW)/held_nets.tcl $(IP_FLOW)/cts.tcl $(IP_FLOW)/route_setup.tcl flow/common/cts_shift.tcl \
 		constraints/ingress_packer.shift.sdc,)
 
 $(IP)/cts/done: $(IP)/cts.inputs
 	@rm -rf $(IP)/cts && mkdir -p $(IP)/cts
 	$(call start_clock,$(IP)/cts)
 	$(ip_post_flow) do-4_1_cts
-	$(ip_post_flow) run RUN_SCRIPT=$(CURDIR)/flow/port_deskew/cts_shift.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
+	$(ip_post_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/cts_shift.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
 	cp $(IP_RESULTS)/4_cts.odb $(IP)/cts.odb
 	$(call ip_clock_targets,cts)
 	$(call stop_clock,$(IP)/cts)

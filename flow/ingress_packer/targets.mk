@@ -51,7 +51,7 @@ $(IP)/synth/done: $(IP)/synth.inputs
 # Floorplan and power grid
 $(IP)/floorplan.inputs: FORCE $(IP)/synth/done
 	$(call content_stamp,$(IP)/synth.v $(IP_PARTITION)/port_deskew.lef $(IP_FLOW)/config.mk \
-		$(IP_FLOW)/floorplan.py $(IP_FLOW)/pdn.tcl $(IP_FLOW)/pdn_clearance.tcl flow/port_deskew/scan_swap.tcl,$(IP_THREADS))
+		$(IP_FLOW)/floorplan.py $(IP_FLOW)/pdn.tcl $(IP_FLOW)/pdn_clearance.tcl flow/common/scan_swap.tcl,$(IP_THREADS))
 
 $(IP)/floorplan/done: $(IP)/floorplan.inputs
 	@rm -rf $(IP)/floorplan && mkdir -p $(IP)/floorplan
@@ -66,7 +66,7 @@ $(IP)/floorplan/done: $(IP)/floorplan.inputs
 # Global placement, repair at the slow corner and legalization
 $(IP)/place.inputs: FORCE $(IP)/floorplan/done
 	$(call content_stamp,$(IP)/floorplan.odb $(IP_FLOW)/config.mk $(IP_FLOW)/place_regions.tcl \
-		$(IP_FLOW)/place_repair.tcl $(IP_FLOW)/place_report.tcl flow/port_deskew/scan_stitch.tcl,$(IP_THREADS))
+		$(IP_FLOW)/place_repair.tcl $(IP_FLOW)/place_report.tcl flow/common/scan_stitch.tcl,$(IP_THREADS))
 
 $(IP)/place/done: $(IP)/place.inputs
 	@rm -rf $(IP)/place && mkdir -p $(IP)/place
@@ -94,19 +94,19 @@ IP_SCAN_OUTPUTS := scan_out_core scan_out_ring scan_out_port
 IP_CLOCKS       := clk_core $(foreach lane,$(shell seq 0 15),rx_clk_$(lane)) ring_clk scan_clk
 IP_RESETS       := core_rst_n=0 ring_rst_n=0
 
-.PHONY: eqcheck-ingress_packer early-ingress_packer
+.PHONY: equivalence-ingress_packer early-ingress_packer
 
-eqcheck-ingress_packer: $(IP)/eqcheck/synth.pass $(IP)/eqcheck/place.pass
+equivalence-ingress_packer: $(IP)/equivalence/synth.pass $(IP)/equivalence/place.pass
 
-$(IP)/eqcheck/reference.v: $(IP)/synth/done
-	mkdir -p $(IP)/eqcheck
+$(IP)/equivalence/reference.v: $(IP)/synth/done
+	mkdir -p $(IP)/equivalence
 	$(call equivalence_reference,ingress_packer,$(IP)/synth/sources.f,$@,$(IP_SCAN_OUTPUTS),$(IP_BOXES)) \
-		> $(IP)/eqcheck/reference.log 2>&1
+		> $(IP)/equivalence/reference.log 2>&1
 
-$(IP)/eqcheck/synth.pass: $(IP)/eqcheck/reference.v
+$(IP)/equivalence/synth.pass: $(IP)/equivalence/reference.v
 	$(call check_equivalence,$(IP),synth,$(IP)/synth.v,ingress_packer,$(IP_CLOCKS),scan_en=0,$(IP_RESETS),$(IP_SCAN_OUTPUTS))
 
-$(IP)/eqcheck/place.pass: $(IP)/eqcheck/reference.v $(IP)/place/done
+$(IP)/equivalence/place.pass: $(IP)/equivalence/reference.v $(IP)/place/done
 	$(call check_equivalence,$(IP),place,$(IP)/placed.v,ingress_packer,$(IP_CLOCKS),scan_en=0,$(IP_RESETS),$(IP_SCAN_OUTPUTS))
 
 # Sign-off's early checks on the synthesized netlist

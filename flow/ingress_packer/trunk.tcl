@@ -1,5 +1,7 @@
 # Core clock trunk of the top, built ahead of the tree builder
 
+source [file join [file dirname [info script]] held_nets.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # The flow sources this file inside a procedure, so what the procedures
@@ -268,13 +270,9 @@ if {$enable_driver eq ""} {
 lassign $enable_location enable_x enable_y
 set half_x [expr {($enable_x + $cluster_x) / 2.0 / $dbu}]
 set half_y [expr {($enable_y + $gate_y) / 2.0 / $dbu}]
-set enable_far [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [$gate getName]/SE] \
-  -location [list $half_x $half_y] -buffer_name cluster_gate_enable -net_name cluster_gate_enable]
-set enable_near [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [get_full_name $enable_far]/A] \
-  -location [list [expr {double($enable_x) / $dbu}] [expr {double($enable_y) / $dbu}]] \
-  -buffer_name cluster_gate_enable -net_name cluster_gate_enable]
-set_dont_touch $enable_far
-set_dont_touch $enable_near
+held_net_repeaters BUFx8_ASAP7_75t_L cluster_gate_enable [list \
+  [list [list [$gate getName]/SE] [list $half_x $half_y]] \
+  [list {} [list [expr {double($enable_x) / $dbu}] [expr {double($enable_y) / $dbu}]]]]
 dict set ::tap_nets cluster $gate_net
 incr row
 

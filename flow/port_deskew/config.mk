@@ -36,7 +36,7 @@ export FOOTPRINT_TCL       = $(LEVEL_BUILD)/floorplan/pins.tcl
 export MACRO_ROWS_HALO_X   = 1.5
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
-export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 export SKIP_REPORT_METRICS = 1
@@ -45,7 +45,7 @@ export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(LEVEL_DIR)/place_repair.tcl
 
 # Clock tree

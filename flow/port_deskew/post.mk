@@ -19,14 +19,14 @@ picture-route-port_deskew: $(PD)/route.png
 # Clock tree, with setup and hold repair at both corners, then hold in shift
 $(PD)/cts.inputs: FORCE $(PD)/place/done
 	$(call content_stamp,$(PD)/placed.odb $(PD_FUNC) constraints/port_deskew.shift.sdc $(PD_FLOW)/config.mk \
-		$(PD_FLOW)/cts_setup.tcl $(PD_FLOW)/cts.tcl $(PD_FLOW)/cts_shift.tcl $(PD_FLOW)/clock_report.tcl flow/common/stage_timing.tcl \
+		$(PD_FLOW)/cts_setup.tcl $(PD_FLOW)/cts.tcl flow/common/cts_shift.tcl $(PD_FLOW)/clock_report.tcl flow/common/stage_timing.tcl \
 		scripts/write_clock_arrivals.tcl,)
 
 $(PD)/cts/done: $(PD)/cts.inputs
 	@rm -rf $(PD)/cts && mkdir -p $(PD)/cts
 	$(call start_clock,$(PD)/cts)
 	$(pd_flow) do-4_1_cts
-	$(pd_flow) run RUN_SCRIPT=$(CURDIR)/$(PD_FLOW)/cts_shift.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
+	$(pd_flow) run RUN_SCRIPT=$(CURDIR)/flow/common/cts_shift.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
 	cp $(PD_RESULTS)/4_cts.odb $(PD)/cts.odb
 	$(call stop_clock,$(PD)/cts)
 	@touch $@
