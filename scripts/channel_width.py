@@ -9,13 +9,10 @@ from netlist import CheckError, kit_lef_files, read_def, read_lef, run_check
 
 NAME = "channel_width"
 
-# The 54% utilization is the floorplan's plan value, not a limit, so we judge
-# it as a band. Above 56% the partition runs short of room for hold and
-# repair buffers around its lane macros. Below 50% the 102 x 90 um outline
-# is larger than its logic needs, which lengthens the block and the trunk to
-# u_port3.
-UTILIZATION_ABOVE = 2.0
-UTILIZATION_BELOW = 4.0
+# The partition is sized to 54% on its routed database, and we hold it to
+# within one point of that.
+UTILIZATION_ABOVE = 1.0
+UTILIZATION_BELOW = 1.0
 
 
 def core_box(layout, sites):

@@ -43,8 +43,11 @@ proc net_driver_xy {net} {
 }
 
 # Lane FIFO clock pins
-# Each macro clock pin joins the leaf net of its own clock whose driver is
-# nearest, so the macro is clocked with the registers around it.
+# Each macro clock pin gets a buffer of its own beside the pin, fed from the
+# net above the nearest leaf of its clock, so the macro is clocked at the
+# depth of the registers around it. Hung straight on a leaf, the pin's load
+# made that leaf 37 ps late at SS where two macros met on one leaf.
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set pin_registers [dict create]
 foreach detached $::detached_clock_pins {
     lassign $detached inst_name pin net_name
@@ -63,8 +66,25 @@ foreach detached $::detached_clock_pins {
             set best $distance
         }
     }
-    $iterm connect $nearest
-    utl::info FLW 943 "$inst_name/$pin on [$nearest getName], driver [expr {$best / 1000.0}] um away."
+    set parent ""
+    foreach leaf_iterm [$nearest getITerms] {
+        if {[$leaf_iterm getIoType] eq "OUTPUT"} {
+            set parent [[[$leaf_iterm getInst] findITerm A] getNet]
+        }
+    }
+    if {$parent eq "" || $parent eq "NULL"} {
+        utl::error FLW 945 "Leaf [$nearest getName] of $inst_name/$pin has no buffer above it."
+    }
+    set name "[string map {. _} $inst_name]_${pin}_buffer"
+    set buffer [odb::dbInst_create $block $macro_buffer $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "[string map {. _} $inst_name]_${pin}"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $branch
+    $iterm connect $branch
+    utl::info FLW 943 "$inst_name/$pin on its own buffer from [$parent getName], beside leaf [$nearest getName]."
 }
 
 # Lane pin register branches

@@ -8,7 +8,14 @@ import sys
 from pathlib import Path
 
 UTILIZATION = 0.54
-ASPECT = 90.0 / 102.0          # height over width, wider than tall for the bus strip above
+# Height over width. The top stands four partitions in a 3:1 outline, and a
+# partition of about 114 x 98 um leaves the top's strip the 69.4 um that routed
+# there (doc/floorplan.rst).
+ASPECT = 98.0 / 114.0
+# Scan flops, the clock tree, taps, repair and hold buffers grow the cell area
+# from the synthesized netlist to the routed one. 4,628 um2 routed against
+# 3,506 um2 synthesized at 4ac7ca0.
+GROWTH = 1.32
 DIE_MARGIN = 1.08              # die edge to core edge, four rows
 SITE = (0.054, 0.27)
 MACRO = "fakeregfile_128x64"
@@ -123,13 +130,13 @@ def main():
     # can make the core wider than the aspect ratio alone.
     north_count = len(bits["pack_data"]) + len(bits["lane_lock"]) + 5
     north_width = north_count * M5_TRACKS[1] * PIN_STEP + 2 * EDGE_CLEARANCE
-    core_area = (cell_area + macro_area) / UTILIZATION
+    core_area = (cell_area * GROWTH + macro_area) / UTILIZATION
     core_width = snap(max((core_area / ASPECT) ** 0.5, north_width), SITE[0] * 8)
     core_height = snap(core_area / core_width, SITE[1] * 2)
     die_width = core_width + 2 * DIE_MARGIN
     die_height = core_height + 2 * DIE_MARGIN
     core = (DIE_MARGIN, DIE_MARGIN, DIE_MARGIN + core_width, DIE_MARGIN + core_height)
-    utilization = (cell_area + macro_area) / (core_width * core_height)
+    utilization = (cell_area * GROWTH + macro_area) / (core_width * core_height)
 
     # Macro row
     # Each macro stands in its lane's quarter with its pin edge facing the
@@ -262,12 +269,12 @@ def main():
         "north_area_um2": round(north, 2),
         "die_um": [round(die_width, 3), round(die_height, 3)],
         "core_um": [round(core_width, 3), round(core_height, 3)],
-        "utilization": round(utilization, 4),
+        "planned_routed_utilization": round(utilization, 4),
         "macros": {str(lane): placements[lane] for lane in sorted(placements)},
     }
     (out / "floorplan.json").write_text(json.dumps(figures, indent=2) + "\n")
     print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, "
-          f"cells {cell_area:.0f} um2, utilization {100 * utilization:.1f}%")
+          f"cells {cell_area:.0f} um2, planned routed utilization {100 * utilization:.1f}%")
 
 
 if __name__ == "__main__":

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN port_deskew ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 18360 30240 ) ;
-ROW ROW_0 asap7sc7p5t 1080 1080 N DO 300 BY 104 STEP 54 270 ;
+ROW ROW_0 asap7sc7p5t 1080 1080 N DO 289 BY 104 STEP 54 270 ;
 COMPONENTS 15 ;
     - u_ram fakeregfile_64x64 + FIXED ( 1080 1080 ) N ;
     - stage_reg_0 DFFHQNx1_ASAP7_75t_R + PLACED ( 10800 1080 ) N ;
