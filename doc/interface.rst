@@ -718,6 +718,65 @@ Where requests meet
      - Each port's words keep their order. Between ports the order follows
        the grants.
 
+Boundary cases
+--------------
+
+The cases below sit at the edge of the rules above. Each outcome is what the
+design does, and the last column names the testbench run that checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 54 18
+
+   * - case
+     - outcome
+     - run
+   * - The first write slot after a core reset
+     - Port 0's slot comes first, in cycle r+3 (the first cycle with
+       ``core_reset`` low), and port ``p`` then has every cycle r+3+p+4k. No
+       word moves in the first slots, because each partition restarts until
+       cycle r+6 and starts its gearbox empty.
+     - every run, ``+test=core_reset``
+   * - ``scan_mode`` 1 with ``scan_en`` 0
+     - Every flop runs on ``scan_clk`` through the root and lane clock muxes,
+       and each clock gate follows its functional enable. The ring answers,
+       gates open and close, and lanes lock and unlock as in the functional
+       mode. The three reset pins have no effect, because the reset
+       synchronizers hold their outputs inactive while ``scan_mode`` is 1.
+     - ``+test=ring_gated``
+   * - A second marker within ``DRIFT_LIMIT`` words after a hit, in place
+       of a payload word
+     - Ignored by the lane lock and by the controller, since the hit has
+       already decided that window. It is no realignment, miss or drift
+       error, and the marker word goes out as payload in its column.
+     - ``+test=wander``
+   * - The shortest legal ``MARKER_INTERVAL``
+     - 217 at 100 words of skew, from the rule ``I >= L + D + 10`` under
+       Acquisition in the specification. At 217 an acquisition that starts
+       between the lanes' markers times out once (``ERROR[4]``, one restart
+       counted) and aligns at the next marker, and any other acquisition
+       aligns at once.
+     - ``+test=skew_large``
+   * - ``MARKER_INTERVAL`` below that rule
+     - Alignment is not assured. The restart after a timeout can end after
+       the leading lane's next marker, so the latest lane's marker is found
+       first again and the port times out in every period. At 209 with one
+       lane 100 words late, an acquisition started between the markers never
+       aligns, while one started ahead of the leading lane's marker aligns.
+     - ``+test=skew_large``
+   * - A slip common to all four lanes of a port, one word gained
+     - Every marker is late, which is one realignment (``REALIGN_COUNT``
+       counts it). Lock is kept and only the columns around that marker
+       are damaged.
+     - ``+test=lock_loss``
+   * - A slip common to all four lanes of a port, one word lost
+     - Every marker is early, which counts as a miss, and the controller
+       keeps its column count. Each period then passes its marker column on
+       as payload and drops its payload column 1, until ``MISS_LIMIT``
+       misses restart the port with ``ERROR[7]``. It aligns again from the
+       next markers.
+     - ``+test=lock_loss``
+
 Integration rules
 -----------------
 

@@ -46,8 +46,8 @@ module credit_decoder (
   // Write slots as the bus shows them. A word that leaves with the bus idle
   // in the cycle before, while its port held a credit three cycles earlier,
   // was moved into the FIFO exactly three cycles earlier, so in its port's
-  // slot. Each port keeps one slot in every four, and port p + 1's slot
-  // follows port p's.
+  // slot. Each port keeps one slot in every four, port p + 1's slot follows
+  // port p's, and port 0 has the first slot after a core reset, in cycle r+3.
   int  bus_history[8];
   int  credit_history[8][4];
   int  slot_phase[4];
@@ -93,6 +93,10 @@ module credit_decoder (
     end
     phase = int'((cycle - 3) % 4);
     slot_words++;
+    if (phase != int'((reset_high_cycle + 3 + p) % 4)) begin
+      fail($sformatf("port %0d word in cycle %0d was moved %0d cycles after the port's slot, which follows port 0's first slot in cycle r+3 of the core reset",
+                     p, cycle, (phase - int'((reset_high_cycle + 3 + p) % 4) + 4) % 4));
+    end
     if (slot_phase[p] < 0) begin
       slot_phase[p] = phase;
     end else if (slot_phase[p] != phase) begin

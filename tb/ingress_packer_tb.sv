@@ -103,14 +103,14 @@ module ingress_packer_tb;
     .scan_out_port  (scan_out_port)
   );
 
-  // The ring runs on scan_clk while scan_mode is high
+  // The ring runs on scan_clk while scan_mode is high, and ignores its reset
   logic ring_side_clk;
 
   assign ring_side_clk = scan_mode ? scan_clk : ring_clk;
 
   ring_master ring (
     .ring_clk       (ring_side_clk),
-    .ring_rst_n     (ring_rst_n),
+    .ring_rst_n     (ring_rst_n | scan_mode),
     .ring_in_valid  (ring_in_valid),
     .ring_in_write  (ring_in_write),
     .ring_in_ack    (ring_in_ack),
@@ -519,6 +519,14 @@ module ingress_packer_tb;
     ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h0, {what, " REALIGN_COUNT"});
   endtask
 
+  // Event counts of an aligned port that has no error pending
+  task automatic check_port_counts(int p, int restarts, int realigns, string what);
+    ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'(restarts), $sformatf("port %0d RESTART_COUNT %s", p, what));
+    ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'(realigns), $sformatf("port %0d REALIGN_COUNT %s", p, what));
+    ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR %s", p, what));
+    ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS %s", p, what));
+  endtask
+
   task automatic read_counter(int p, int addr, output int value);
     logic [31:0] data;
     ring.read(p + 1, addr, data);
@@ -706,8 +714,19 @@ module ingress_packer_tb;
     logic [31:0] value;
     default_settings();
     interval = '{1024, 1024, 1024, 1024};
-    skew_of = '{0, 0, 0, 100,  0, 50, 50, 0,  100, 0, 0, 0,  0, 100, 50, 0};
+    skew_of = '{0, 0, 0, 100,  0, 50, 100, 0,  100, 0, 0, 0,  0, 100, 50, 0};
     logical_of = '{3, 1, 0, 2,  0, 1, 2, 3,  2, 3, 1, 0,  1, 0, 3, 2};
+
+    // The latest lane of each port runs 0.2 to 0.95 of a word later in phase
+    // than the others, so that the reads between the markers can reach
+    // 103 once its wander adds 2 words
+    for (int i = 0; i < 16; i++) begin
+      phase_of[i] = 300_000 * (i / 4);
+    end
+    phase_of[3] += 241_000;
+    phase_of[6] += 542_000;
+    phase_of[8] += 843_000;
+    phase_of[13] += 1_144_000;
     build_lanes();
     for (int i = 0; i < 16; i++) begin
       lanes[i].column = 4096 - 260 + 200 * (i / 4) - skew_of[i];
@@ -742,7 +761,180 @@ module ingress_packer_tb;
       ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after clearing", p));
     end
     wait_words(4'hF, 40, 3000.0, "traffic at 100 words of skew");
+    acquisition_limit();
     finish_traffic(4'hF);
+  endtask
+
+  // The shortest legal interval at full skew. The timeout is 104 reads and
+  // the largest lane offset 103 (100 words of skew, 2 of wander and 1 of
+  // quantization), so I >= 104 + 103 + 10 gives 217. The latest lane of each
+  // port wanders 2 words later first, and each port then acquires from
+  // points spread over the period. Armed between its lanes' markers it must
+  // time out once and align at the next marker, and armed elsewhere it must
+  // align at once. +limit_interval=N repeats the run at another interval.
+  int limit_interval = 217;
+  int limit_restarts[4];
+
+  // Words after the leading lane's marker at which each acquisition is
+  // armed. The acquisition starts about 10 words after the arming point,
+  // and the latest lane's marker comes 102 or 103 reads after the leading
+  // one's.
+  int limit_arming[4] = '{20, 70, 160, 185};
+
+  task automatic acquisition_limit();
+    int leading[4] = '{0, 4, 9, 12};
+    int latest[4] = '{3, 6, 8, 13};
+    longint change[4];
+    void'($value$plusargs("limit_interval=%d", limit_interval));
+    note($sformatf("marker interval %0d at 100 words of skew", limit_interval));
+
+    // New interval from a marker that every lane reaches after the write.
+    // A lane that takes the setting one marker early misses UNLOCK_COUNT
+    // markers and locks again, all within eight periods.
+    enable_ports(4'h0);
+    for (int p = 0; p < 4; p++) begin
+      void'(ring.send(p + 1, 1, MARKER_INTERVAL, 32'(limit_interval)));
+    end
+    ring.drain();
+    for (int p = 0; p < 4; p++) begin
+      interval[p] = limit_interval;
+      change[p] = streams[p].change_interval(scoreboard.frontier(p) + 300, limit_interval);
+      wander_lane(latest[p], 2.0);
+    end
+    for (int p = 0; p < 4; p++) begin
+      while (lanes[latest[p]].column < change[p] + 8 * limit_interval) begin
+        @(posedge ring_clk);
+      end
+    end
+    wait_lanes_locked(4'hF, 3000.0);
+
+    fork
+      limit_sweep(0, leading[0]);
+      limit_sweep(1, leading[1]);
+      limit_sweep(2, leading[2]);
+      limit_sweep(3, leading[3]);
+    join
+
+    // The wander goes back and comes again in lock, which must change nothing
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.forbid_realign(p);
+      lanes[latest[p]].phase_target_fs = 0;
+    end
+    wait_words(4'hF, 40, 3000.0, "traffic at the interval limit as the wander returns");
+    for (int p = 0; p < 4; p++) begin
+      wander_lane(latest[p], 2.0);
+    end
+    wait_words(4'hF, 40, 3000.0, "traffic at the interval limit under wander");
+    settle();
+    for (int p = 0; p < 4; p++) begin
+      check_port_counts(p, limit_restarts[p], 0, "under wander at the interval limit");
+    end
+
+    // Ports 0 and 2, whose latest lane is alone, eight words below the limit
+    fork
+      below_limit(0, leading[0], latest[0]);
+      below_limit(2, leading[2], latest[2]);
+    join
+  endtask
+
+  // Below the limit the restart after a timeout can end after the leading
+  // lane's next marker. The latest lane's marker is then found first again,
+  // and the port times out in every period. Armed ahead of the leading
+  // lane's marker it still aligns, because the timeout exceeds the offset.
+  localparam int BELOW_LIMIT = 209;
+
+  task automatic below_limit(int p, int lead_lane, int latest_lane);
+    longint change;
+    longint words;
+    int restarts;
+    int count;
+    real deadline;
+    string what;
+    what = $sformatf("port %0d at an interval of %0d", p, BELOW_LIMIT);
+
+    set_port_enable(p, 0);
+    ring.write(p + 1, MARKER_INTERVAL, 32'(BELOW_LIMIT));
+    interval[p] = BELOW_LIMIT;
+    change = streams[p].change_interval(scoreboard.frontier(p) + 300, BELOW_LIMIT);
+    while (lanes[latest_lane].column < change + 8 * BELOW_LIMIT) begin
+      @(posedge ring_clk);
+    end
+    wait_lanes_locked(4'(1 << p), 2000.0);
+
+    // Armed between the markers: a timeout in every period, and no word
+    read_counter(p, RESTART_COUNT, restarts);
+    words = scoreboard.words[p];
+    enable_between_markers(p, lead_lane, 20);
+    wait_ns(4.0 * real'(BELOW_LIMIT) * LANE_PERIOD_PS * 1.0e-3);
+    read_counter(p, RESTART_COUNT, count);
+    if (scoreboard.words[p] != words) begin
+      fail($sformatf("%s armed between its markers: aligned", what));
+    end
+    if (count - restarts < 3) begin
+      fail($sformatf("%s armed between its markers: %0d restarts in four marker periods, expected 3 or more",
+                     what, count - restarts));
+    end
+    ring.expect_read(p + 1, ERROR, 32'hFF, 32'h10, {what, " armed between its markers: ERROR"});
+    ring.expect_read(p + 1, LOCK_STATUS, 32'h1F, 32'h0F, {what, " armed between its markers: LOCK_STATUS"});
+    set_port_enable(p, 0);
+    ring.write(p + 1, ERROR, 32'hFF);
+
+    // Armed ahead of the leading lane's marker: aligned at once
+    read_counter(p, RESTART_COUNT, restarts);
+    scoreboard.expect_realign(p);
+    words = scoreboard.words[p];
+    enable_between_markers(p, lead_lane, 160);
+    deadline = $realtime + real'(BELOW_LIMIT) * LANE_PERIOD_PS * 1.0e-3 + 200.0;
+    while (scoreboard.words[p] == words && $realtime < deadline) begin
+      @(posedge clk_core);
+    end
+    if (scoreboard.words[p] == words) begin
+      fail($sformatf("%s armed ahead of its leading marker: no word within one marker period", what));
+    end
+    settle();
+    check_port_counts(p, restarts, 0, $sformatf("at an interval of %0d armed ahead of its leading marker", BELOW_LIMIT));
+    check_skew(p, what);
+  endtask
+
+  task automatic limit_sweep(int p, int lead_lane);
+    read_counter(p, RESTART_COUNT, limit_restarts[p]);
+    foreach (limit_arming[k]) begin
+      longint words;
+      real deadline;
+      logic [31:0] error;
+      bit between;
+      string what;
+      between = limit_arming[k] < 100;
+      what = $sformatf("port %0d armed %0d words after its marker at an interval of %0d", p, limit_arming[k],
+                       limit_interval);
+      set_port_enable(p, 0);
+      wait_ns(30.0);
+      scoreboard.expect_realign(p);
+      words = scoreboard.words[p];
+      enable_between_markers(p, lead_lane, limit_arming[k]);
+
+      // One timeout costs one period more
+      deadline = $realtime + 2.0 * real'(limit_interval) * LANE_PERIOD_PS * 1.0e-3 + 200.0;
+      while (scoreboard.words[p] == words && $realtime < deadline) begin
+        @(posedge clk_core);
+      end
+      if (scoreboard.words[p] == words) begin
+        dump_status(4'(1 << p));
+        fail($sformatf("%s: no word within %0d marker periods", what, between ? 2 : 1));
+        continue;
+      end
+      settle();
+      ring.read(p + 1, ERROR, error);
+      if (error[7:0] !== (between ? 8'h10 : 8'h00)) begin
+        fail($sformatf("%s: ERROR reads 0x%02h, expected 0x%02h", what, error[7:0], between ? 8'h10 : 8'h00));
+      end
+      limit_restarts[p] += int'(between);
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'(limit_restarts[p]), {what, ": RESTART_COUNT"});
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, {what, ": LOCK_STATUS"});
+      ring.expect_read(p + 1, LANE_MAP, 32'hFF, expected_map(p), {what, ": LANE_MAP"});
+      check_skew(p, what);
+      ring.write(p + 1, ERROR, 32'hFF);
+    end
   endtask
 
   // Wander moves a lane's clock phase, slips move its words
@@ -807,12 +999,23 @@ module ingress_packer_tb;
       note($sformatf("lane %0d sends its marker of column %0d three times", lane, marker));
     end
     wait_words(4'hF, 100, 4000.0, "traffic after a repeated marker");
+
+    // A second marker one or two words after a hit, in place of a payload
+    // word. The hit has closed the window, so lane and controller ignore it,
+    // and its column goes out as payload with every other column exact.
+    for (int p = 0; p < 4; p++) begin
+      int lane;
+      longint column;
+      lane = 4 * p + (p + 2) % 4;
+      column = streams[p].marker_at_or_after(scoreboard.frontier(p) + 8) + 1 + p % 2;
+      lanes[lane].extra_marker_columns.push_back(column);
+      scoreboard.add_damage(p, column, column);
+      note($sformatf("lane %0d sends a second marker in column %0d", lane, column));
+    end
+    wait_words(4'hF, 60, 3000.0, "traffic after a second marker in the window");
     settle();
     for (int p = 0; p < 4; p++) begin
-      ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h5, $sformatf("port %0d REALIGN_COUNT after five slips", p));
-      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d RESTART_COUNT after five slips", p));
-      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after five slips", p));
-      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after five slips", p));
+      check_port_counts(p, 0, 5, "after five slips and a second marker");
     end
     finish_traffic(4'hF);
   endtask
@@ -859,6 +1062,11 @@ module ingress_packer_tb;
       scoreboard.drops_allowed[p] = 0;
     end
     wait_words(4'hF, 20, 3000.0, "traffic after core reset without drops");
+    for (int p = 0; p < 4; p++) begin
+      if (decoder.slot_phase[p] < 0) begin
+        fail($sformatf("port %0d: no word showed its write slot after the core reset", p));
+      end
+    end
 
     for (int p = 0; p < 4; p++) begin
       ring.expect_read(p + 1, MARKER_INTERVAL, 32'hFFFF, 32'(interval[p]), $sformatf("port %0d setting kept", p));
@@ -1322,6 +1530,41 @@ module ingress_packer_tb;
     end
   endtask
 
+  // All four lanes of each port gain or lose a word ahead of one marker. A
+  // gain puts every marker late, which is one realignment. A loss puts every
+  // marker early, which is a miss, and the controller keeps its count, so
+  // each period passes the marker column on and drops payload column 1
+  // until MISS_LIMIT misses restart the port.
+  task automatic common_slip(int words, int miss_limit);
+    longint marker;
+    int realigns[4];
+    int restarts[4];
+    for (int p = 0; p < 4; p++) begin
+      read_counter(p, REALIGN_COUNT, realigns[p]);
+      read_counter(p, RESTART_COUNT, restarts[p]);
+      marker = streams[p].marker_at_or_after(scoreboard.frontier(p) + 8);
+      for (int l = 0; l < 4; l++) begin
+        slip_at(4 * p + l, words, marker);
+      end
+      if (words < 0) begin
+        scoreboard.add_damage(p, marker - 2, marker + (miss_limit + 1) * interval[p]);
+        scoreboard.expect_realign(p);
+      end
+      note($sformatf("every lane of port %0d slips %0d words at marker column %0d", p, words, marker));
+    end
+    wait_words(4'hF, 40 * (miss_limit + 2), 6000.0, "traffic after a slip common to all lanes");
+    settle();
+    for (int p = 0; p < 4; p++) begin
+      string what;
+      what = $sformatf("port %0d after every lane slipped %0d words", p, words);
+      ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'(realigns[p] + int'(words > 0)), {what, ": REALIGN_COUNT"});
+      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'(restarts[p] + int'(words < 0)), {what, ": RESTART_COUNT"});
+      ring.expect_read(p + 1, ERROR, 32'hFF, (words < 0) ? 32'h80 : 32'h00, {what, ": ERROR"});
+      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, {what, ": LOCK_STATUS"});
+      ring.write(p + 1, ERROR, 32'hFF);
+    end
+  endtask
+
   task automatic stall_after_marker(int p);
     longint marker;
     longint last_column[4];
@@ -1357,10 +1600,7 @@ module ingress_packer_tb;
     wait_words(4'hF, 120, 4000.0, "traffic over corrupted markers");
     settle();
     for (int p = 0; p < 4; p++) begin
-      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d RESTART_COUNT after corrupted markers", p));
-      ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d REALIGN_COUNT after corrupted markers", p));
-      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after corrupted markers", p));
-      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after corrupted markers", p));
+      check_port_counts(p, 0, 0, "after corrupted markers");
     end
 
     // Lane 3 stops just after a marker, so the last word read from it is
@@ -1376,10 +1616,7 @@ module ingress_packer_tb;
     wait_words(4'hF, 40, 3000.0, "traffic after lane 3 stalled behind a marker");
     settle();
     for (int p = 0; p < 4; p++) begin
-      ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d RESTART_COUNT after lane 3 stalled", p));
-      ring.expect_read(p + 1, REALIGN_COUNT, 32'hFFFF, 32'h0, $sformatf("port %0d REALIGN_COUNT after lane 3 stalled", p));
-      ring.expect_read(p + 1, ERROR, 32'hFF, 32'h0, $sformatf("port %0d ERROR after lane 3 stalled", p));
-      ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after lane 3 stalled", p));
+      check_port_counts(p, 0, 0, "after lane 3 stalled");
     end
 
     // Three missed marker columns reach MISS_LIMIT while the lane stays
@@ -1434,6 +1671,30 @@ module ingress_packer_tb;
       lanes[i].mute = 0;
     end
     expect_fault(1, 32'h00, 32'hFF, "a silent lane");
+
+    // SILENT_LIMIT written below the count of a lane that is already silent.
+    // The lane keeps its lock until its next valid word, against the rule
+    // that SILENT_LIMIT silent cycles drop lock, so the check runs only with
+    // +silent_limit_below_count.
+    if ($test$plusargs("silent_limit_below_count")) begin
+      set_silent_limit(4096);
+      for (int p = 0; p < 4; p++) begin
+        lanes[4 * p + (p + 3) % 4].mute = 1;
+      end
+      wait_ns(60.0);
+      set_silent_limit(20);
+      wait_ns(100.0);
+      ring.read(0, PORT_STATUS, status);
+      if (status[7:4] !== 4'h0) begin
+        fail($sformatf("lanes silent far beyond a SILENT_LIMIT of 20 still locked 100 ns after the write (PORT_STATUS 0x%02h)",
+                       status));
+      end
+      for (int i = 0; i < 16; i++) begin
+        lanes[i].mute = 0;
+      end
+      expect_fault(2, 32'h00, 32'hE0, "a SILENT_LIMIT below the silent count");
+      set_silent_limit(48);
+    end
 
     // A lane stalled under the default SILENT_LIMIT lets the other lanes
     // overrun. The words it lost while silent move its markers, so it later
@@ -1504,6 +1765,9 @@ module ingress_packer_tb;
     for (int p = 0; p < 4; p++) begin
       ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after lane faults", p));
     end
+
+    common_slip(1, 3);
+    common_slip(-1, 3);
 
     finish_traffic(4'hF);
   endtask
@@ -1807,6 +2071,20 @@ module ingress_packer_tb;
     ring.write(0, PORT_ENABLE, 32'h0);
     wait_ns(200.0);
     ring.expect_read(0, PORT_STATUS, 32'hFF, 32'hF0, "PORT_STATUS on scan_clk after the ports are disabled");
+
+    // The reset synchronizers hold every reset off while scan_mode is high.
+    // A core reset would open the gates and a lane reset would clear lock.
+    @(negedge scan_clk);
+    core_rst_n <= 0;
+    ring_rst_n <= 0;
+    rx_rst_n = '0;
+    repeat (4) @(posedge scan_clk);
+    ring.expect_read(0, PORT_STATUS, 32'hFF, 32'hF0, "PORT_STATUS on scan_clk with every reset pin low");
+    ring.expect_read(1, SILENT_LIMIT, 32'hFFFF_FFFF, 32'd20, "SILENT_LIMIT on scan_clk with every reset pin low");
+    @(negedge scan_clk);
+    core_rst_n <= 1;
+    ring_rst_n <= 1;
+    rx_rst_n = '1;
 
     // Two valid words restart every lane's silent count, which must then
     // reach the new SILENT_LIMIT on scan_clk

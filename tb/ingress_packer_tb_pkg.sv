@@ -150,6 +150,7 @@ package ingress_packer_tb_pkg;
     longint stop_after;
     longint pause_after;
     longint corrupt_columns[$];
+    longint extra_marker_columns[$];
     bit in_reset;
     longint release_column;
 
@@ -285,6 +286,12 @@ package ingress_packer_tb_pkg;
         foreach (corrupt_columns[i]) begin
           if (corrupt_columns[i] == column) begin
             word = payload_word(port, logical, column) ^ 64'h1;
+          end
+        end
+      end else begin
+        foreach (extra_marker_columns[i]) begin
+          if (extra_marker_columns[i] == column) begin
+            word = marker_word(logical);
           end
         end
       end
