@@ -238,7 +238,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=lane_reset",
-      "+test=lock_loss",
+      "+test=lock_loss +silent_limit_below_count",
       "+test=credit_stall",
       "+test=ring_gated",
       "+test=model_cases",

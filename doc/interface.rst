@@ -750,6 +750,12 @@ design does, and the last column names the testbench run that checks it.
        already decided that window. It is no realignment, miss or drift
        error, and the marker word goes out as payload in its column.
      - ``+test=wander``
+   * - ``SILENT_LIMIT`` written below the silent count of a locked lane
+     - The lane drops lock at once, in the ``rx_clk`` cycle after the new
+       limit reaches the lane logic. The count does not start again at the
+       write, so the silent cycles before it count against the new limit.
+     - ``+test=lock_loss`` with ``+silent_limit_below_count``,
+       ``+test=ring_gated``
    * - The shortest legal ``MARKER_INTERVAL``
      - 217 at 100 words of skew, from the rule ``I >= L + D + 10`` under
        Acquisition in the specification. At 217 an acquisition that starts

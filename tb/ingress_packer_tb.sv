@@ -1672,10 +1672,8 @@ module ingress_packer_tb;
     end
     expect_fault(1, 32'h00, 32'hFF, "a silent lane");
 
-    // SILENT_LIMIT written below the count of a lane that is already silent.
-    // The lane keeps its lock until its next valid word, against the rule
-    // that SILENT_LIMIT silent cycles drop lock, so the check runs only with
-    // +silent_limit_below_count.
+    // SILENT_LIMIT written below the count of a lane that is already silent
+    // drops its lock at once. Runs with +silent_limit_below_count.
     if ($test$plusargs("silent_limit_below_count")) begin
       set_silent_limit(4096);
       for (int p = 0; p < 4; p++) begin
@@ -1692,7 +1690,9 @@ module ingress_packer_tb;
       for (int i = 0; i < 16; i++) begin
         lanes[i].mute = 0;
       end
-      expect_fault(2, 32'h00, 32'hE0, "a SILENT_LIMIT below the silent count");
+      // The other lanes can overrun before the write reaches the last ports,
+      // so ERROR is checked in bits 7:5 only
+      expect_fault(1, 32'h00, 32'hE0, "a SILENT_LIMIT below the silent count");
       set_silent_limit(48);
     end
 
@@ -2053,6 +2053,7 @@ module ingress_packer_tb;
   // the root and lane muxes, and each clock gate follows its enable. The
   // functional clocks park low first, so the muxes switch without an edge.
   task automatic scan_capture();
+    real silent_start;
     ring.drain();
     wait_ns(30.0);
     functional_stopped = 1;
@@ -2063,31 +2064,36 @@ module ingress_packer_tb;
     scan_running = 1;
     note("functional clocks stopped, scan_clk running with scan_mode high");
 
-    // Ring, partition gates and lane lock, each on scan_clk
+    // Ring, partition gates and lane lock, each on scan_clk. The lanes have
+    // been silent for a few hundred cycles, far below a SILENT_LIMIT of 3000.
     ring.expect_read(0, PORT_STATUS, 32'hFF, 32'hFF, "PORT_STATUS on scan_clk");
     for (int p = 0; p < 4; p++) begin
-      void'(ring.send(p + 1, 1, SILENT_LIMIT, 32'd20));
+      void'(ring.send(p + 1, 1, SILENT_LIMIT, 32'd3000));
     end
     ring.write(0, PORT_ENABLE, 32'h0);
     wait_ns(200.0);
     ring.expect_read(0, PORT_STATUS, 32'hFF, 32'hF0, "PORT_STATUS on scan_clk after the ports are disabled");
 
     // The reset synchronizers hold every reset off while scan_mode is high.
-    // A core reset would open the gates and a lane reset would clear lock.
+    // A core reset would open the gates, a lane reset would clear lock and a
+    // ring reset would return SILENT_LIMIT to 4096.
     @(negedge scan_clk);
     core_rst_n <= 0;
     ring_rst_n <= 0;
     rx_rst_n = '0;
     repeat (4) @(posedge scan_clk);
     ring.expect_read(0, PORT_STATUS, 32'hFF, 32'hF0, "PORT_STATUS on scan_clk with every reset pin low");
-    ring.expect_read(1, SILENT_LIMIT, 32'hFFFF_FFFF, 32'd20, "SILENT_LIMIT on scan_clk with every reset pin low");
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, SILENT_LIMIT, 32'hFFFF_FFFF, 32'd3000,
+                       $sformatf("port %0d SILENT_LIMIT on scan_clk with every reset pin low", p));
+    end
     @(negedge scan_clk);
     core_rst_n <= 1;
     ring_rst_n <= 1;
     rx_rst_n = '1;
 
-    // Two valid words restart every lane's silent count, which must then
-    // reach the new SILENT_LIMIT on scan_clk
+    // Two valid words restart every lane's silent count. Ports 2 and 3 get
+    // a SILENT_LIMIT of 400 while their count is still low.
     @(negedge scan_clk);
     for (int i = 0; i < 16; i++) begin
       rx_data[i] = payload_word(i / 4, i % 4, 1);
@@ -2095,7 +2101,33 @@ module ingress_packer_tb;
     rx_valid = '1;
     repeat (2) @(negedge scan_clk);
     rx_valid = '0;
-    wait_ns(500.0);
+    silent_start = $realtime;
+    void'(ring.send(3, 1, SILENT_LIMIT, 32'd400));
+    void'(ring.send(4, 1, SILENT_LIMIT, 32'd400));
+    ring.drain();
+
+    // A SILENT_LIMIT of 100 written about 200 cycles into the silence drops
+    // the lanes of ports 0 and 1 at once. A count started again at the write
+    // would keep them locked for 100 more cycles, past these reads.
+    wait_ns(silent_start + 2000.0 - $realtime);
+    void'(ring.send(1, 1, SILENT_LIMIT, 32'd100));
+    void'(ring.send(2, 1, SILENT_LIMIT, 32'd100));
+    ring.drain();
+    wait_ns(100.0);
+    ring.expect_read(0, PORT_STATUS, 32'hFF, 32'hC0, "PORT_STATUS on scan_clk after a SILENT_LIMIT below the silent count");
+    for (int p = 0; p < 4; p++) begin
+      ring.expect_read(p + 1, LOCK_STATUS, 32'hF, (p < 2) ? 32'h0 : 32'hF,
+                       $sformatf("port %0d LOCK_STATUS on scan_clk after a SILENT_LIMIT below the silent count", p));
+    end
+    if ($realtime > silent_start + 2800.0) begin
+      fail($sformatf("the reads after the SILENT_LIMIT of 100 ended %0.1f ns into the silence, too late to tell a restarted count",
+                     $realtime - silent_start));
+    end
+
+    // Ports 2 and 3 keep lock up to 400 silent cycles and drop it on scan_clk
+    wait_ns(silent_start + 3700.0 - $realtime);
+    ring.expect_read(0, PORT_STATUS, 32'hFF, 32'hC0, "PORT_STATUS on scan_clk 370 cycles into the silence");
+    wait_ns(silent_start + 4300.0 - $realtime);
     ring.expect_read(0, PORT_STATUS, 32'hFF, 32'h00, "PORT_STATUS on scan_clk after silent lanes");
     for (int p = 0; p < 4; p++) begin
       ring.expect_read(p + 1, LOCK_STATUS, 32'hF, 32'h0, $sformatf("port %0d LOCK_STATUS on scan_clk", p));

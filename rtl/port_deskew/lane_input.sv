@@ -146,7 +146,7 @@ module lane_input
                    | ((drift != 2'd0) & ((remaining == 17'd1) | (remaining == 17'h1FFFF)))
                    | ((drift == 2'd2) & ((remaining == 17'd2) | (remaining == 17'h1FFFE)));
   assign window_done = remaining == -{15'd0, drift};
-  assign silent_expired = silent_count == silent_target;
+  assign silent_expired = silent_count >= silent_target;
 
   always_ff @(posedge clk) begin
     if (reset) begin
