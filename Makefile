@@ -183,6 +183,7 @@ early-port_deskew: $(PD)/place/done
 
 -include flow/*/targets.mk
 -include flow/*/post.mk
+include flow/common/eco.mk
 -include model/model.mk
 include scripts/checks.mk
 -include scripts/scan.mk
@@ -279,8 +280,8 @@ handoff-ingress_packer: $(IP)/final/done $(IP_VIEWS_OWN)/done
 # timed with its views and its sign-off needs the partition's passing run.
 # Every step runs even when an earlier one fails, and the verdicts are listed
 # at the end.
-SIGNOFF_STEPS := final-port_deskew views-final-port_deskew signoff-port_deskew \
-	final-ingress_packer signoff-ingress_packer \
+SIGNOFF_STEPS := eco-port_deskew final-port_deskew views-final-port_deskew signoff-port_deskew \
+	eco-ingress_packer final-ingress_packer signoff-ingress_packer \
 	check-targets-final scan-shift flat-timing handoff
 
 .PHONY: signoff check-targets-final

@@ -69,8 +69,8 @@ $(PD)/route/done: $(PD)/route.inputs
 
 # Extraction, final timing, DEF, netlist and GDS
 # The lane FIFO macros ship no layout, so the GDS keeps them as empty cells.
-$(PD)/final.inputs: FORCE $(PD)/route/done
-	$(call content_stamp,$(PD)/routed.odb $(PD_FLOW)/config.mk $(PD_FLOW)/final.tcl $(PD_FLOW)/clock_report.tcl flow/common/stage_timing.tcl,)
+$(PD)/final.inputs: FORCE $(PD)/eco/done
+	$(call content_stamp,$(PD)/eco.odb $(PD_FLOW)/config.mk $(PD_FLOW)/final.tcl $(PD_FLOW)/clock_report.tcl flow/common/stage_timing.tcl,)
 
 $(PD)/final/done: $(PD)/final.inputs
 	@rm -rf $(PD)/final && mkdir -p $(PD)/final

@@ -1,0 +1,42 @@
+# ECO stage of both levels, between route and final
+
+# Slack under which setup or hold is repaired (ps)
+PD_ECO_SETUP_PS ?= 0
+PD_ECO_HOLD_PS  ?= 0
+IP_ECO_SETUP_PS ?= 0
+IP_ECO_HOLD_PS  ?= 0
+
+ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/stage_timing.tcl
+
+.PHONY: eco-port_deskew eco-ingress_packer
+
+eco-port_deskew: $(PD)/eco/done
+eco-ingress_packer: $(IP)/eco/done
+
+# $(call eco_stage,level folder,flow command,results folder,setup ps,hold ps)
+# The ECO's database replaces the flow's 5_route.odb, which the final stage
+# reads, only once both sessions have passed.
+define eco_stage
+	@rm -rf $(1)/eco && mkdir -p $(1)/eco
+	$(call start_clock,$(1)/eco)
+	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_INPUT=$(abspath $(1))/routed.odb ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5)
+	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift
+	cp $(1)/eco.odb $(3)/5_route.odb
+	$(call stop_clock,$(1)/eco)
+	@touch $(1)/eco/done
+endef
+
+$(PD)/eco.inputs: FORCE $(PD)/route/done
+	$(call content_stamp,$(PD)/routed.odb $(PD_FLOW)/config.mk constraints/port_deskew.shift.sdc \
+		$(ECO_SCRIPTS),$(PD_ECO_SETUP_PS) $(PD_ECO_HOLD_PS))
+
+$(PD)/eco/done: $(PD)/eco.inputs
+	$(call eco_stage,$(PD),$(pd_flow),$(PD_RESULTS),$(PD_ECO_SETUP_PS),$(PD_ECO_HOLD_PS))
+
+$(IP)/eco.inputs: FORCE $(IP)/route/done
+	$(call content_stamp,$(IP)/routed.odb $(IP_POST_SCRIPTS) constraints/ingress_packer.shift.sdc \
+		$(ECO_SCRIPTS),$(IP_ECO_SETUP_PS) $(IP_ECO_HOLD_PS))
+
+$(IP)/eco/done: $(IP)/eco.inputs
+	$(call eco_stage,$(IP),$(ip_post_flow),$(IP_RESULTS),$(IP_ECO_SETUP_PS),$(IP_ECO_HOLD_PS))
