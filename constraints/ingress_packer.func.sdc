@@ -66,9 +66,10 @@ set_output_delay {*}$ring_clock -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 
 # Scan ports (southwest)
-# Each chain stays in one clock domain, so its ports are timed on that
-# domain's clock here as well. Partition p takes scan_in_port[12p+11:12p] as
-# {ring, rx[3:0], core[6:0]}.
+# Scan ports are observed only in shift, on scan_clk. In function mode each
+# keeps the clock of its chain, with 40% of its period outside, so that it
+# stays constrained and hold-checked. Partition p takes
+# scan_in_port[12p+11:12p] as {ring, rx[3:0], core[6:0]}.
 set_input_delay {*}$core_clock -max 400 [get_ports scan_in_core*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in_core*]
 set_output_delay {*}$core_clock -max 400 [get_ports scan_out_core*]
@@ -101,6 +102,12 @@ for {set port 0} {$port < 4} {incr port} {
         set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out_port\[$bit\]"]
     }
 }
+
+# No setup check on the scan ports in function mode: scan_en holds every scan
+# flop on D, so nothing is captured from scan_in, and nothing outside samples
+# scan_out.
+set_false_path -setup -from [get_ports scan_in_*]
+set_false_path -setup -to [get_ports scan_out_*]
 
 # Resets
 # core_rst_n and ring_rst_n are asynchronous and only reach the first stage of

@@ -50,6 +50,21 @@ set shift_outputs [all_outputs]
 set_output_delay {*}$scan_clock -max 4000 $shift_outputs
 set_output_delay {*}$scan_clock -min 0 $shift_outputs
 
+# Functional inputs of the scan flops
+# With scan_en at 1 every scan flop takes SI, and its D input is deselected.
+# The kit's SDFH cells give D a check without a condition beside the two on
+# scan_en, and case analysis leaves that one in place, so the D pins are
+# taken out by name. The first stages of the reset synchronizers are left
+# timed, because their asynchronous resets keep the bound set below.
+set deselected_flops [get_cells -filter "ref_name =~ SDFH* && name !~ u_clock_root.u_*_reset_sync.stage1*" *]
+set_false_path -to [get_pins -of_objects $deselected_flops -filter "lib_pin_name == D"]
+
+# The partitions' functional inputs reach only such D pins in shift, which
+# the partition's view can't tell apart from its scan inputs.
+set partition_inputs [get_pins {u_port*/rx_data_* u_port*/rx_valid_* u_port*/pack_slot u_port*/core_reset
+    u_port*/core_restart u_port*/ring_reset u_port*/ring_in_*}]
+set_false_path -through $partition_inputs
+
 # Resets
 # The resets stay asynchronous in shift. Each only reaches the first stage of
 # its reset synchronizer, whose output scan_mode holds off.

@@ -77,8 +77,9 @@ set_output_delay {*}$ring_clock -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
 
 # Scan ports (west)
-# Each chain stays in one clock domain, so its ports are timed on that
-# domain's clock here as well.
+# Scan ports are observed only in shift, on scan_clk. In function mode each
+# keeps the clock of its chain, so that it stays constrained and
+# hold-checked, with the top's share of the budget outside.
 set_input_delay {*}$core_clock -max 400 [get_ports scan_in_core*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in_core*]
 set_output_delay {*}$core_clock -max 500 [get_ports scan_out_core*]
@@ -96,6 +97,12 @@ set_input_delay {*}$ring_clock -max 4000 [get_ports scan_in_ring]
 set_input_delay {*}$ring_clock -min 0 [get_ports scan_in_ring]
 set_output_delay {*}$ring_clock -max 4000 [get_ports scan_out_ring]
 set_output_delay {*}$ring_clock -min 0 [get_ports scan_out_ring]
+
+# No setup check on the scan ports in function mode: scan_en holds every scan
+# flop on D, so nothing is captured from scan_in, and nothing outside samples
+# scan_out.
+set_false_path -setup -from [get_ports scan_in_*]
+set_false_path -setup -to [get_ports scan_out_*]
 
 # Lane resets
 foreach lane {0 1 2 3} {

@@ -48,6 +48,15 @@ set shift_outputs [all_outputs]
 set_output_delay {*}$scan_clock -max 4000 $shift_outputs
 set_output_delay {*}$scan_clock -min 0 $shift_outputs
 
+# Functional inputs of the scan flops
+# With scan_en at 1 every scan flop takes SI, and its D input is deselected.
+# The kit's SDFH cells give D a check without a condition beside the two on
+# scan_en, and case analysis leaves that one in place, so the D pins are
+# taken out by name. The first stages of the reset synchronizers are left
+# timed, because their asynchronous resets keep the bound set below.
+set deselected_flops [get_cells -filter "ref_name =~ SDFH* && name !~ u_rx_reset?.stage1*" *]
+set_false_path -to [get_pins -of_objects $deselected_flops -filter "lib_pin_name == D"]
+
 # Lane resets
 foreach lane {0 1 2 3} {
     # rx_rst_n stays asynchronous in shift. It only reaches the first stage of

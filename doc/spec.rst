@@ -382,6 +382,72 @@ false path for hold) and uses a two-flop synchronizer or a qualified word.
      - ``clk_core``, ``ring_clk``
      - request and acknowledge, events merged while one is in flight
 
+Scan timing
+~~~~~~~~~~~
+
+In shift every flop runs on ``scan_clk`` (10 ns). The root muxes put it on
+the ``clk_core`` and ``ring_clk`` branches, and each partition's lane muxes
+put it on the lane registers. At both levels every port that is not a clock,
+a mode pin or a reset is timed on ``scan_clk`` in shift, with 4 ns (40% of
+the period) outside the block.
+
+The scan ports are observed only in shift. In function mode ``scan_en`` holds
+every scan flop on its D input, so nothing is captured from ``scan_in``, and
+nothing outside samples ``scan_out``. The function-mode constraints therefore
+cut the setup check on every scan port at both levels. Each port still keeps
+the clock of its chain, a budget outside and its hold check, because sign-off
+wants every port constrained, with a positive budget and a hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - ports
+     - function mode (hold only)
+     - shift
+   * - top ``scan_in_*``, ``scan_out_*``
+     - chain's clock, 400 ps, ring chain 4 ns
+     - ``scan_clk``, 4 ns
+   * - partition ``scan_in_*``
+     - chain's clock, 400 ps, ring chain 4 ns
+     - ``scan_clk``, 4 ns
+   * - partition ``scan_out_*``
+     - chain's clock, 500 ps, ring chain 4 ns
+     - ``scan_clk``, 4 ns
+
+With ``scan_en`` at 1 the next state of an SDFH cell is its SI input alone,
+so no path really ends at a D pin in shift. The kit gives D two setup and
+hold checks conditioned on ``!SE`` and one more without a condition. Case
+analysis on ``scan_en`` turns off the conditioned pair, but the timer keeps
+the unconditioned check, and flat timing showed it missing hold by up to
+246 ps at the lane-to-core synchronizers and the lane pin registers. Both
+levels' shift constraints therefore set a false path to the D pins of the
+SDFH cells. The first stages of the reset synchronizers are left out, because
+``core_rst_n``, ``ring_rst_n`` and ``rx_rst_n_*`` are asynchronous and must
+keep their one-period bound in every mode. The false path rests on
+``scan_en`` reaching every scan flop at 1 in shift (and at 0 in function
+mode), which the flat timing run checks in each session. The scan chains,
+scan inputs and scan outputs stay timed.
+
+The top sees a partition only through its view, where the functional inputs
+(``rx_data_*``, ``rx_valid_*``, ``pack_slot``, ``core_reset``,
+``core_restart``, ``ring_reset`` and ``ring_in_*``) look like any other
+input. In shift they reach only deselected D pins, and flat timing with the
+partitions' D pins taken out finds no path through them, so the top's shift
+constraints set a false path through these partition pins.
+
+The top times each partition by one Liberty view a corner, and that view has
+to serve both modes. It is written from ``constraints/port_deskew.views.sdc``,
+which takes the functional constraints, frees ``scan_mode``, ``scan_en`` and
+``scan_clk``, and adds ``scan_clk`` as a clock. Each lane port then has arcs
+against both its ``rx_clk`` pin and ``scan_clk``. The core and ring ports
+keep their ``clk_core`` and ``ring_clk`` arcs, which also serve in shift,
+because the top brings ``scan_clk`` to those pins. In each mode the top holds
+the other mode's clock pins low, which leaves that mode's arcs without a
+clock. With ``scan_mode`` free, the view's lane arcs take the worse of the
+lane mux's two selections, which costs the top 1.8 ps of lane input hold in
+function mode at SS and none at FF.
+
 Resets
 ------
 
@@ -642,7 +708,9 @@ together take under 40 s.
        ``LOCK_COUNT`` periods after the next marker (port 0 at an odd
        interval of 127).
    * - ``+test=lock_loss``
-     - Lock loss and relock, a silent lane (``rx_valid`` held low), and single
+     - Lock loss and relock, a silent lane (``rx_valid`` held low), a
+       ``SILENT_LIMIT`` written below a silent lane's count, which must drop
+       its lock at once (with ``+silent_limit_below_count``), and single
        corrupted markers in lock, which must not restart the port. Lane 3 of
        each port then stalls right after a marker while the other lanes run
        40 words ahead, with no restart, realignment or error and every column
@@ -658,7 +726,10 @@ together take under 40 s.
      - A ring write to a disabled, gated port, then enable, relock and
        read-back, with the ring still answering for the partitions beyond.
        It ends on ``scan_clk`` with ``scan_mode`` at 1 and ``scan_en`` at 0,
-       where ring accesses, gate closing and lane unlock must still work.
+       where ring accesses and gate closing must still work, lock and ring
+       registers must hold with all three reset pins low, a ``SILENT_LIMIT``
+       written below the silent count must drop lock at once and one above it
+       only when the count reaches it.
    * - ``+test=model_cases``
      - The counterexamples of the Murphi models, replayed at full size. The
        short-interval cases of F4 are run only at a legal 256-word interval.

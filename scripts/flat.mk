@@ -79,5 +79,11 @@ check-flat-selftest:
 		--out $(SELFTEST)/flat_negative_hold.tsv $(CASES)/flat_negative_hold.txt)
 	$(call expect,fail,flat_unparsed,^FLAT FAIL,$(PYTHON) scripts/flat_summary.py \
 		--out $(SELFTEST)/flat_unparsed.tsv $(CASES)/flat_unparsed.txt)
+	$(call expect,fail,flat_scan_enable_off,^FLAT FAIL,$(PYTHON) scripts/flat_summary.py \
+		--out $(SELFTEST)/flat_scan_enable_off.tsv $(CASES)/flat_scan_enable_off.txt)
+	$(call expect,fail,flat_shift_lane_timed,^FLAT FAIL,$(PYTHON) scripts/flat_summary.py \
+		--out $(SELFTEST)/flat_shift_lane_timed.tsv $(CASES)/flat_shift_lane_timed.txt)
 	$(call expect,pass,flat_met,^FLAT PASS,$(PYTHON) scripts/flat_summary.py \
 		--out $(SELFTEST)/flat_met.tsv --expect func_FF -- $(CASES)/flat_met.txt)
+	$(call expect,pass,flat_shift_met,^FLAT PASS,$(PYTHON) scripts/flat_summary.py \
+		--out $(SELFTEST)/flat_shift_met.tsv --expect shift_FF -- $(CASES)/flat_shift_met.txt)

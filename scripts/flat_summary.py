@@ -6,13 +6,19 @@ import re
 import sys
 
 SECTIONS = ("parasitics", "units", "setup", "hold", "setup paths", "hold paths", "failing hold",
-            "lane input hold", "lane input setup", "checks", "end")
+            "scan enable", "worst paths", "scan input hold", "scan output hold", "lane input hold",
+            "lane input setup", "checks", "end")
 PATH_SECTIONS = {"setup paths": "setup_paths", "hold paths": "hold_paths",
+                 "scan input hold": "scan_input_paths", "scan output hold": "scan_output_paths",
                  "lane input hold": "lane_paths", "lane input setup": "lane_setup_paths"}
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 PATH = re.compile(rf"^path {NUMBER} (\S+) -> (\S+)$")
 FAILING_AT = re.compile(r"^failing hold at (\S+) (\S+) (\d+)$")
+WORST = re.compile(rf"^worst (setup|hold) (\d+) slack {NUMBER} from (\S+) to (\S+) clocks (\S+) "
+                   rf"start {NUMBER} data {NUMBER} capture {NUMBER} margin {NUMBER} crpr {NUMBER}$")
+# Modes whose lane inputs end only at deselected D pins, so none is timed
+NO_LANE_PATHS = ("shift",)
 FIGURES = {
     "parasitics": {"unannotated": re.compile(r"^drivers without parasitics (\d+)$")},
     "units": {"time": re.compile(r"^time 1(fs|ps|ns)$")},
@@ -29,6 +35,16 @@ FIGURES = {
     "setup paths": {"setup_paths": re.compile(r"^paths listed (\d+)$")},
     "hold paths": {"hold_paths": re.compile(r"^paths listed (\d+)$")},
     "failing hold": {"hold_failing": re.compile(r"^failing hold endpoints (\d+)$")},
+    "scan enable": {
+        "scan_flops": re.compile(r"^scan flops (\d+)$"),
+        "scan_enable_off": re.compile(r"^scan flops with scan_en not at [01]: (\d+)$"),
+    },
+    "worst paths": {
+        "worst_setup_paths": re.compile(r"^worst setup paths (\d+)$"),
+        "worst_hold_paths": re.compile(r"^worst hold paths (\d+)$"),
+    },
+    "scan input hold": {"scan_input_paths": re.compile(r"^paths listed (\d+)$")},
+    "scan output hold": {"scan_output_paths": re.compile(r"^paths listed (\d+)$")},
     "lane input hold": {
         "lane_paths": re.compile(r"^paths listed (\d+)$"),
         "lane_endpoints": re.compile(r"^lane input endpoints (\d+)$"),
@@ -37,10 +53,11 @@ FIGURES = {
     "lane input setup": {"lane_setup_paths": re.compile(r"^paths listed (\d+)$")},
     "end": {"complete": re.compile(r"^(complete)$")},
 }
-# Lines that carry no figure: drivers without parasitics, the other units and
-# the constraint check's own words
+# Lines that carry no figure: drivers without parasitics, the other units,
+# scan flops off their mode's scan enable and the constraint check's own words
 FREE = {
     "parasitics": re.compile(r"^\S+$"),
+    "scan enable": re.compile(r"^\S+ \S+$"),
     "units": re.compile(r"^(capacitance|resistance|voltage|current|power|distance) 1\S+$"),
     "checks": re.compile(r".*"),
 }
@@ -87,6 +104,7 @@ def read_report(path):
     figures = {}
     slacks = {name: [] for name in PATH_SECTIONS}
     failing_at = {}
+    worst = {"setup": [], "hold": []}
     for name, entries in sections.items():
         patterns = FIGURES.get(name, {})
         for number, line in entries:
@@ -99,6 +117,13 @@ def read_report(path):
             place = FAILING_AT.match(line)
             if place and name == "failing hold":
                 failing_at[f"{place.group(1)} {place.group(2)}"] = int(place.group(3))
+                continue
+            worst_line = WORST.match(line)
+            if worst_line and name == "worst paths":
+                check, rank, slack, start, end, clocks, launch, data, capture, margin, crpr = worst_line.groups()
+                worst[check].append({"rank": int(rank), "slack": float(slack), "from": start, "to": end,
+                                     "clocks": clocks, "start": float(launch), "data": float(data),
+                                     "capture": float(capture), "margin": float(margin), "crpr": float(crpr)})
                 continue
             for key, pattern in patterns.items():
                 found = pattern.match(line)
@@ -115,15 +140,27 @@ def read_report(path):
             if key not in figures:
                 raise ReportError(f"{path}: {key} is missing from section {name!r}")
 
+    lanes_timed = mode not in NO_LANE_PATHS
     for name, key in PATH_SECTIONS.items():
         if len(slacks[name]) != int(figures[key]):
             raise ReportError(f"{path}: section {name!r} lists {len(slacks[name])} paths but says {figures[key]}")
-        if not slacks[name]:
+        if not slacks[name] and (lanes_timed or not name.startswith("lane ")):
             raise ReportError(f"{path}: section {name!r} has no path")
     if sum(failing_at.values()) != int(figures["hold_failing"]):
         raise ReportError(f"{path}: failing hold endpoints do not add up to {figures['hold_failing']}")
-    if int(figures["lane_endpoints"]) == 0:
+    if lanes_timed and int(figures["lane_endpoints"]) == 0:
         raise ReportError(f"{path}: no lane input endpoint was timed")
+    if not lanes_timed and int(figures["lane_endpoints"]):
+        raise ReportError(f"{path}: {figures['lane_endpoints']} lane input endpoints are timed in {mode} mode, "
+                          f"where the lanes reach only deselected D pins")
+    if int(figures["scan_flops"]) == 0:
+        raise ReportError(f"{path}: no scan flop was found")
+    for check in worst:
+        ranks = [entry["rank"] for entry in worst[check]]
+        if len(ranks) != int(figures[f"worst_{check}_paths"]) or ranks != list(range(1, len(ranks) + 1)):
+            raise ReportError(f"{path}: worst {check} paths are not listed 1 to {figures[f'worst_{check}_paths']}")
+        if not ranks:
+            raise ReportError(f"{path}: no worst {check} path")
 
     scale = TO_NS[figures["time"]]
     return {
@@ -131,7 +168,9 @@ def read_report(path):
         "corner": corner,
         "setup_ns": float(figures["setup"]) * scale,
         "hold_ns": float(figures["hold"]) * scale,
-        "lane_input_hold_ns": min(slacks["lane input hold"]) * scale,
+        "lane_input_hold_ns": min(slacks["lane input hold"]) * scale if slacks["lane input hold"] else None,
+        "scan_input_hold_ns": min(slacks["scan input hold"]) * scale,
+        "scan_output_hold_ns": min(slacks["scan output hold"]) * scale,
         "setup_tns_ns": float(figures["setup_tns"]) * scale,
         "hold_tns_ns": float(figures["hold_tns"]) * scale,
         "setup_violations": int(figures["setup_violations"]),
@@ -139,6 +178,9 @@ def read_report(path):
         "lane_failing": int(figures["lane_failing"]),
         "failing_at": failing_at,
         "unannotated": int(figures["unannotated"]),
+        "scan_enable_off": int(figures["scan_enable_off"]),
+        "worst": worst,
+        "scale": scale,
     }
 
 
@@ -148,14 +190,21 @@ def verdict(row):
     problems = []
     if row["unannotated"]:
         problems.append(f"{session}: {row['unannotated']} loaded drivers have no parasitics")
+    if row["scan_enable_off"]:
+        problems.append(f"{session}: {row['scan_enable_off']} scan flops do not see the mode's scan enable")
     for name in ("setup_ns", "hold_ns", "lane_input_hold_ns"):
-        if row[name] < 0:
+        if row[name] is not None and row[name] < 0:
             problems.append(f"{session}: {name[:-3].replace('_', ' ')} {row[name]:.4f} ns")
     if row["setup_violations"] or row["hold_violations"]:
         where = ", ".join(f"{key} {count}" for key, count in sorted(row["failing_at"].items()))
         problems.append(f"{session}: {row['setup_violations']} setup and {row['hold_violations']} hold "
                         f"endpoints violate" + (f" (hold at {where})" if where else ""))
     return problems
+
+
+def lane_hold(row):
+    """Lane input hold slack for the table, or a dash where no lane path is timed."""
+    return "-" if row["lane_input_hold_ns"] is None else f"{row['lane_input_hold_ns']:.4f}"
 
 
 def main():
@@ -186,13 +235,20 @@ def main():
         for row in rows:
             violations = row["setup_violations"] + row["hold_violations"]
             table.write(f"{row['mode']}\t{row['corner']}\t{row['setup_ns']:.4f}\t{row['hold_ns']:.4f}\t"
-                        f"{row['lane_input_hold_ns']:.4f}\t{violations}\n")
+                        f"{lane_hold(row)}\t{violations}\n")
 
     for row in rows:
         print(f"{row['mode']} {row['corner']}: setup {row['setup_ns']:.4f} ns (TNS {row['setup_tns_ns']:.3f}, "
               f"{row['setup_violations']} endpoints), hold {row['hold_ns']:.4f} ns (TNS {row['hold_tns_ns']:.3f}, "
-              f"{row['hold_violations']} endpoints), lane input hold {row['lane_input_hold_ns']:.4f} ns "
-              f"({row['lane_failing']} endpoints failing)")
+              f"{row['hold_violations']} endpoints), lane input hold {lane_hold(row)} ns "
+              f"({row['lane_failing']} endpoints failing), scan input hold {row['scan_input_hold_ns']:.4f} ns, "
+              f"scan output hold {row['scan_output_hold_ns']:.4f} ns")
+        for check in ("setup", "hold"):
+            for entry in row["worst"][check]:
+                print(f"  worst {check} {entry['rank']}: {entry['slack'] * row['scale']:.4f} ns from {entry['from']} "
+                      f"to {entry['to']} ({entry['clocks']}; start {entry['start'] * row['scale']:.4f}, "
+                      f"data {entry['data'] * row['scale']:.4f}, capture {entry['capture'] * row['scale']:.4f}, "
+                      f"margin {entry['margin'] * row['scale']:.4f}, crpr {entry['crpr'] * row['scale']:.4f} ns)")
         problems += verdict(row)
 
     if problems:

@@ -81,9 +81,11 @@ set_propagated_clock [all_clocks]
 # The partition's SDC is read unchanged in an interpreter of its own, where
 # each command is only recorded. What the flat run takes from it:
 #   set_max_delay, set_false_path, set_min_delay, set_multicycle_path: set for
-#     every instance. Partition ports become -through the instance's pins, and
-#     partition clocks become the top clocks that reach the instance's clock
-#     pins (rx_clk_1 of u_port2 is the top's rx_clk_9). The lane clocks reach
+#     every instance. Partition ports become -through the instance's pins,
+#     cells and pins chosen by a filter are chosen among the instance's own
+#     cells (the D pins of its scan flops in shift), and partition clocks
+#     become the top clocks that reach the instance's clock pins (rx_clk_1
+#     of u_port2 is the top's rx_clk_9). The lane clocks reach
 #     registers of one instance only, so their crossings stay inside it. The
 #     ring_clk and clk_core crossings reach the top's registers too and can't
 #     be held inside one instance, so they are set design-wide, where the
@@ -108,7 +110,18 @@ proc record {command args} {
     return ""
 }
 proc record_object {kind args} {
-    list ::flat_object $kind [join $args]
+    set patterns {}
+    set filter ""
+    set of_objects ""
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        switch -- $word {
+            -filter { set filter [lindex $args [incr index]] }
+            -of_objects { set of_objects [lindex $args [incr index]] }
+            default { lappend patterns $word }
+        }
+    }
+    list ::flat_object $kind [join $patterns] $filter $of_objects
 }
 foreach command {create_clock set_clock_uncertainty set_case_analysis set_timing_derate set_driving_cell
     set_load set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path} {
@@ -190,6 +203,35 @@ proc instance_clocks {instance patterns} {
     return $names
 }
 
+# A partition object query as it reads in one instance
+proc instance_objects {instance command word} {
+    lassign $word tag kind patterns filter of_objects
+    set options [expr {$filter eq "" ? "" : " -filter {$filter}"}]
+    if {$of_objects ne ""} {
+        if {$kind ni {port pin} || [lindex $of_objects 1] ne "cell" || $patterns ne ""} {
+            error "partition constraints: $command takes [lindex $of_objects 1] objects of $kind, which the flat run can't map"
+        }
+        return "\[get_pins -of_objects [instance_objects $instance $command $of_objects]$options\]"
+    }
+    switch $kind {
+        clock {
+            return "\[get_clocks {[instance_clocks $instance $patterns]}\]"
+        }
+        port - pin {
+            set pins [lmap pattern $patterns { string cat $instance/$pattern }]
+            return "\[get_pins$options {$pins}\]"
+        }
+        cell {
+            set cells [lmap pattern $patterns { string cat $instance/$pattern }]
+            return "\[get_cells$options {$cells}\]"
+        }
+        lib_cell {
+            return "\[get_lib_cells$options {$patterns}\]"
+        }
+    }
+    error "partition constraints: $command on [join $patterns] ($kind) has no meaning inside an instance"
+}
+
 # A partition command as it is set in one instance
 proc instance_command {instance command arguments} {
     set flags {}
@@ -210,26 +252,8 @@ proc instance_command {instance command arguments} {
             }
             continue
         }
-        lassign $word tag kind patterns
-        switch $kind {
-            clock {
-                set objects "\[get_clocks {[instance_clocks $instance $patterns]}\]"
-            }
-            port - pin {
-                set pins [lmap pattern $patterns { string cat $instance/$pattern }]
-                set objects "\[get_pins {$pins}\]"
-            }
-            cell {
-                set cells [lmap pattern $patterns { string cat $instance/$pattern }]
-                set objects "\[get_cells {$cells}\]"
-            }
-            lib_cell {
-                set objects "\[get_lib_cells {$patterns}\]"
-            }
-            default {
-                error "partition constraints: $command on [join $patterns] ($kind) has no meaning inside an instance"
-            }
-        }
+        set objects [instance_objects $instance $command $word]
+        set kind [lindex $word 1]
         switch -- $option {
             -from {
                 if {$kind eq "port"} { set through_first $objects } else { set from $objects }
@@ -352,9 +376,65 @@ section $report "failing hold" {
     }
 }
 
+# Scan enable at the scan flops
+# The shift mode's false paths to the D pins hold only while scan_en reaches
+# every scan flop at 1, as the function mode's timing holds only at 0.
+set scan_enable [dict get {func 0 shift 1} $mode]
+section $report "scan enable" {
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+    set other {}
+    foreach flop $scan_flops {
+        set value [sta::pin_sim_logic_value [get_pins -of_objects $flop -filter "lib_pin_name == SE"]]
+        if {$value ne $scan_enable} { lappend other "[get_full_name $flop] $value" }
+    }
+    puts "scan flops [llength $scan_flops]"
+    puts "scan flops with scan_en not at $scan_enable: [llength $other]"
+    foreach line [lrange $other 0 9] { puts "  $line" }
+}
+
+# Three worst paths each way
+# The start is the launch clock and clock to output at a register, or the
+# input delay at a port. The capture is the clock edge at the end register,
+# or at the mean arrival for a port. The margin is the setup or hold time, or
+# the output delay, and the common clock path's derate comes back as crpr.
+section $report "worst paths" {
+    foreach {side check} {max setup min hold} {
+        set ends [lrange [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 3 \
+            -endpoint_path_count 1] 0 2]
+        set rank 0
+        foreach end $ends {
+            set points [get_property $end points]
+            set start [get_property [lindex $points 0] arrival]
+            set arrival [get_property [lindex $points end] arrival]
+            set clocks [lmap clock [list [get_property $end startpoint_clock] [get_property $end endpoint_clock]] {
+                expr {$clock eq "" ? "none" : [get_full_name $clock]}
+            }]
+            puts [format "worst %s %d slack %.2f from %s to %s clocks %s start %.2f data %.2f capture %.2f margin %.2f crpr %.2f" \
+                $check [incr rank] [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+                [get_full_name [get_property $end endpoint]] [join $clocks ,] $start [expr {$arrival - $start}] \
+                [sta::time_sta_ui [$end target_clk_arrival]] [sta::time_sta_ui [$end margin]] \
+                [sta::time_sta_ui [$end crpr]]]
+        }
+        puts "worst $check paths [llength $ends]"
+    }
+}
+
+# Scan ports
+# Hold from every scan input and to every scan output, which both modes
+# keep.
+section $report "scan input hold" {
+    path_lines [lrange [find_timing_paths -path_delay min -from [get_ports scan_in_*] -sort_by_slack \
+        -group_path_count 3 -endpoint_path_count 1] 0 2]
+}
+section $report "scan output hold" {
+    path_lines [lrange [find_timing_paths -path_delay min -to [get_ports scan_out_*] -sort_by_slack \
+        -group_path_count 3 -endpoint_path_count 1] 0 2]
+}
+
 # Lane inputs
 # From the rx_valid and rx_data pins to the partitions' input registers,
-# which the top sees only as the partition's Liberty pins.
+# which the top sees only as the partition's Liberty pins. In shift they end
+# only at D pins, so none is timed there.
 set lane_ports [get_ports {rx_valid_* rx_data_*}]
 section $report "lane input hold" {
     set lane_ends [find_timing_paths -path_delay min -from $lane_ports -sort_by_slack \

@@ -54,7 +54,8 @@ name = ["ring_out_*"]
 modes = ["func"]
 output_ns = [0.0, 4.0]
 
-# Scan ports, timed in functional mode on the clock of their chain
+# Scan ports are observed only in shift. In function mode they keep the
+# clock of their chain and a hold check, and their setup is cut in the SDC
 [[timing.port]]
 name = ["scan_in_*"]
 modes = ["func"]

@@ -87,14 +87,15 @@ $(PD)/final/done: $(PD)/final.inputs
 
 # Timing views and abstract of the routed partition, one corner a session
 $(PD_VIEWS_FINAL).inputs: FORCE $(PD)/final/done
-	$(call content_stamp,$(PD)/final.odb $(PD)/final.spef flow/common/views_final.tcl $(PD_FUNC),)
+	$(call content_stamp,$(PD)/final.odb $(PD)/final.spef flow/common/views_final.tcl $(PD_FUNC) \
+		constraints/port_deskew.views.sdc,)
 
 $(PD_VIEWS_FINAL)/done: $(PD_VIEWS_FINAL).inputs
 	@rm -rf $(PD_VIEWS_FINAL) && mkdir -p $(PD_VIEWS_FINAL)
 	$(call start_clock,$(PD_VIEWS_FINAL))
 	for corner in slow typical fast; do \
 		$(pd_flow) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/views_final.tcl \
-			RUN_LOG_NAME_STEM=views_final_$$corner VIEWS_SDC=$(CURDIR)/$(PD_FUNC) \
+			RUN_LOG_NAME_STEM=views_final_$$corner VIEWS_SDC=$(CURDIR)/constraints/port_deskew.views.sdc \
 			VIEWS_DIR=$(abspath $(PD_VIEWS_FINAL)); \
 	done
 	$(call stop_clock,$(PD_VIEWS_FINAL))
