@@ -188,6 +188,8 @@ include flow/common/eco.mk
 include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/flat.mk
+include scripts/ir.mk
+include scripts/picture.mk
 
 # ---------------------------------------------------------------------------
 # Testbench in four states, every run of design.json

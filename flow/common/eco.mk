@@ -5,6 +5,9 @@ PD_ECO_SETUP_PS ?= 0
 PD_ECO_HOLD_PS  ?= 0
 IP_ECO_SETUP_PS ?= 0
 IP_ECO_HOLD_PS  ?= 0
+# Hold margin of the shift round (ps), against sign-off's extraction, which
+# read hold about 10 ps below the flow's at the first pass
+SHIFT_ECO_HOLD_MARGIN_PS ?= 10
 
 ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/stage_timing.tcl
 
@@ -13,7 +16,7 @@ ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/stage_t
 eco-port_deskew: $(PD)/eco/done
 eco-ingress_packer: $(IP)/eco/done
 
-# $(call eco_stage,level folder,flow command,results folder,setup ps,hold ps)
+# $(call eco_stage,level folder,flow command,results folder,setup ps,hold ps,shift constraints)
 # The ECO's database replaces the flow's 5_route.odb, which the final stage
 # reads, only once both sessions have passed.
 define eco_stage
@@ -21,6 +24,9 @@ define eco_stage
 	$(call start_clock,$(1)/eco)
 	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_INPUT=$(abspath $(1))/routed.odb ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5)
+	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_repair \
+		ECO_INPUT=$(abspath $(1))/eco.odb ECO_SDC=$(6) ECO_REPORTS=$(abspath $(1))/eco/shift \
+		ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5) ECO_HOLD_MARGIN_PS=$(SHIFT_ECO_HOLD_MARGIN_PS)
 	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift
 	cp $(1)/eco.odb $(3)/5_route.odb
 	$(call stop_clock,$(1)/eco)
@@ -29,14 +35,14 @@ endef
 
 $(PD)/eco.inputs: FORCE $(PD)/route/done
 	$(call content_stamp,$(PD)/routed.odb $(PD_FLOW)/config.mk constraints/port_deskew.shift.sdc \
-		$(ECO_SCRIPTS),$(PD_ECO_SETUP_PS) $(PD_ECO_HOLD_PS))
+		$(ECO_SCRIPTS),$(PD_ECO_SETUP_PS) $(PD_ECO_HOLD_PS) $(SHIFT_ECO_HOLD_MARGIN_PS))
 
 $(PD)/eco/done: $(PD)/eco.inputs
-	$(call eco_stage,$(PD),$(pd_flow),$(PD_RESULTS),$(PD_ECO_SETUP_PS),$(PD_ECO_HOLD_PS))
+	$(call eco_stage,$(PD),$(pd_flow),$(PD_RESULTS),$(PD_ECO_SETUP_PS),$(PD_ECO_HOLD_PS),$(CURDIR)/constraints/port_deskew.shift.sdc)
 
 $(IP)/eco.inputs: FORCE $(IP)/route/done
 	$(call content_stamp,$(IP)/routed.odb $(IP_POST_SCRIPTS) constraints/ingress_packer.shift.sdc \
-		$(ECO_SCRIPTS),$(IP_ECO_SETUP_PS) $(IP_ECO_HOLD_PS))
+		$(ECO_SCRIPTS),$(IP_ECO_SETUP_PS) $(IP_ECO_HOLD_PS) $(SHIFT_ECO_HOLD_MARGIN_PS))
 
 $(IP)/eco/done: $(IP)/eco.inputs
-	$(call eco_stage,$(IP),$(ip_post_flow),$(IP_RESULTS),$(IP_ECO_SETUP_PS),$(IP_ECO_HOLD_PS))
+	$(call eco_stage,$(IP),$(ip_post_flow),$(IP_RESULTS),$(IP_ECO_SETUP_PS),$(IP_ECO_HOLD_PS),$(CURDIR)/constraints/ingress_packer.shift.sdc)

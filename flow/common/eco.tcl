@@ -3,13 +3,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] stage_timing.tcl]
 
+# A round in function mode reads the route's constraints. A second round in
+# shift mode (ECO_SDC, ECO_REPORTS) repairs what the shift paths still miss.
 set level $::env(LEVEL_BUILD)
-set out $level/eco
+set out [expr {[info exists ::env(ECO_REPORTS)] ? $::env(ECO_REPORTS) : "$level/eco"}]
+set constraints [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "$::env(RESULTS_DIR)/5_route.sdc"}]
 file mkdir $out
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
-read_sdc $::env(RESULTS_DIR)/5_route.sdc
+set ::clock_tree_built 1
+read_sdc $constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -123,7 +127,10 @@ utl::info FLW 972 [format "Input: setup %.2f ps, hold %.2f ps, %d slew, %d capac
 set setup_trigger [expr {[info exists ::env(ECO_SETUP_PS)] ? $::env(ECO_SETUP_PS) : 0}]
 set hold_trigger [expr {[info exists ::env(ECO_HOLD_PS)] ? $::env(ECO_HOLD_PS) : 0}]
 set setup_target [expr {max($setup_trigger, $::env(SETUP_SLACK_MARGIN))}]
-set hold_target [expr {max($hold_trigger, $::env(HOLD_SLACK_MARGIN))}]
+# The shift round repairs to a margin of its own (ECO_HOLD_MARGIN_PS): the
+# flow's margin there would buffer every scan link under 15 ps.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : $::env(HOLD_SLACK_MARGIN)}]
+set hold_target [expr {max($hold_trigger, $hold_margin)}]
 
 set added 0
 set resized 0
