@@ -8,6 +8,8 @@ IP_ECO_HOLD_PS  ?= 0
 # Hold margin of the shift round (ps), against sign-off's extraction, which
 # read hold about 10 ps below the flow's at the first pass
 SHIFT_ECO_HOLD_MARGIN_PS ?= 10
+# Slew limit of both rounds (ps), under the kit's 320 for the same reason
+ECO_SLEW_LIMIT_PS ?= 290
 
 ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/stage_timing.tcl
 
@@ -23,10 +25,11 @@ define eco_stage
 	@rm -rf $(1)/eco && mkdir -p $(1)/eco
 	$(call start_clock,$(1)/eco)
 	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_INPUT=$(abspath $(1))/routed.odb ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5)
+		ECO_INPUT=$(abspath $(1))/routed.odb ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS)
 	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_repair \
 		ECO_INPUT=$(abspath $(1))/eco.odb ECO_SDC=$(6) ECO_REPORTS=$(abspath $(1))/eco/shift \
-		ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5) ECO_HOLD_MARGIN_PS=$(SHIFT_ECO_HOLD_MARGIN_PS)
+		ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5) ECO_HOLD_MARGIN_PS=$(SHIFT_ECO_HOLD_MARGIN_PS) \
+		ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS)
 	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift
 	cp $(1)/eco.odb $(3)/5_route.odb
 	$(call stop_clock,$(1)/eco)
@@ -35,14 +38,14 @@ endef
 
 $(PD)/eco.inputs: FORCE $(PD)/route/done
 	$(call content_stamp,$(PD)/routed.odb $(PD_FLOW)/config.mk constraints/port_deskew.shift.sdc \
-		$(ECO_SCRIPTS),$(PD_ECO_SETUP_PS) $(PD_ECO_HOLD_PS) $(SHIFT_ECO_HOLD_MARGIN_PS))
+		$(ECO_SCRIPTS),$(PD_ECO_SETUP_PS) $(PD_ECO_HOLD_PS) $(SHIFT_ECO_HOLD_MARGIN_PS) $(ECO_SLEW_LIMIT_PS))
 
 $(PD)/eco/done: $(PD)/eco.inputs
 	$(call eco_stage,$(PD),$(pd_flow),$(PD_RESULTS),$(PD_ECO_SETUP_PS),$(PD_ECO_HOLD_PS),$(CURDIR)/constraints/port_deskew.shift.sdc)
 
 $(IP)/eco.inputs: FORCE $(IP)/route/done
 	$(call content_stamp,$(IP)/routed.odb $(IP_POST_SCRIPTS) constraints/ingress_packer.shift.sdc \
-		$(ECO_SCRIPTS),$(IP_ECO_SETUP_PS) $(IP_ECO_HOLD_PS) $(SHIFT_ECO_HOLD_MARGIN_PS))
+		$(ECO_SCRIPTS),$(IP_ECO_SETUP_PS) $(IP_ECO_HOLD_PS) $(SHIFT_ECO_HOLD_MARGIN_PS) $(ECO_SLEW_LIMIT_PS))
 
 $(IP)/eco/done: $(IP)/eco.inputs
 	$(call eco_stage,$(IP),$(ip_post_flow),$(IP_RESULTS),$(IP_ECO_SETUP_PS),$(IP_ECO_HOLD_PS),$(CURDIR)/constraints/ingress_packer.shift.sdc)

@@ -14,6 +14,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $constraints
+
+# Slew limit
+# Sign-off's extraction reads slews a little above the flow's: on the
+# partition 18 pins came out at 0.330 ns against the kit's 0.32 ns, where the
+# flow saw none. The ECO holds every pin to ECO_SLEW_LIMIT_PS instead.
+if {[info exists ::env(ECO_SLEW_LIMIT_PS)]} {
+  set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -139,7 +147,64 @@ set rerouted 0
 set rounds 0
 lassign [repairs_needed $before] repair_setup repair_hold repair_limits
 
-if {!$repair_setup && !$repair_hold && !$repair_limits} {
+# Slews on held nets
+# A net that the constraints hold constant carries no slew in the timer, so
+# no repair sees it, while sign-off times its slew: on the partition the
+# scan_en tree's last buffers drove 18 pins at 0.330 ns against 0.32 ns. With
+# the case analysis lifted for a moment, every cell that drives such a pin
+# over the limit is found, and it is sized up in the first round.
+set held_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+    set value [sta::pin_sim_logic_value [sta::find_pin [$bterm getName]]]
+    if {$value in {0 1}} {
+      lappend held_ports [list [$bterm getName] $value]
+    }
+  }
+}
+set held_drivers {}
+if {$held_ports ne ""} {
+  foreach port $held_ports {
+    unset_case_analysis [get_ports [lindex $port 0]]
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [lsearch -exact $held_drivers [$iterm getInst]] < 0} {
+        lappend held_drivers [$iterm getInst]
+      }
+    }
+  }
+  foreach port $held_ports {
+    set_case_analysis [lindex $port 1] [get_ports [lindex $port 0]]
+  }
+}
+# Only the drivers on held nets are sized here; the rest are the limit
+# repair's.
+set held_fix {}
+foreach inst $held_drivers {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(\w+)$} $master -> kind vt]} {
+    set strong [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx8_ASAP7_75t_$vt"}]
+    if {$strong ne $master && [[ord::get_db] findMaster $strong] ne "NULL"} {
+      lappend held_fix [list $inst $strong]
+    }
+  }
+}
+utl::info FLW 992 "[llength $held_drivers] cells drive pins of held nets over the slew limit, [llength $held_fix] to be sized up."
+set repair_held [expr {$held_fix ne ""}]
+
+if {!$repair_setup && !$repair_hold && !$repair_limits && !$repair_held} {
   utl::info FLW 973 "Nothing to repair, the routed design is written out unchanged."
   file copy -force $out/timing_before.txt $out/timing.txt
   file copy -force $out/input.spef $level/eco.spef
@@ -214,10 +279,10 @@ if {!$repair_setup && !$repair_hold && !$repair_limits} {
 
   set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
   set max_cells [expr {[info exists ::env(ECO_MAX_CELLS)] ? $::env(ECO_MAX_CELLS) : 1000}]
-  while {($repair_setup || $repair_hold || $repair_limits) && $rounds < $max_rounds} {
+  while {($repair_setup || $repair_hold || $repair_limits || $repair_held) && $rounds < $max_rounds} {
     incr rounds
     set kinds {}
-    foreach {flag kind} [list $repair_setup setup $repair_hold hold $repair_limits limits] {
+    foreach {flag kind} [list $repair_setup setup $repair_hold hold $repair_limits limits $repair_held "held net slews"] {
       if {$flag} {
         lappend kinds $kind
       }
@@ -253,6 +318,16 @@ if {!$repair_setup && !$repair_hold && !$repair_limits} {
         $net setDoNotTouch 0
       }
     }
+
+    foreach fix $held_fix {
+      lassign $fix inst strong
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $strong]
+      $inst setDoNotTouch $kept
+    }
+    set held_fix {}
+    set repair_held 0
 
     # Setup and hold repair
     # Logic and pins keep their form and no buffer is taken out, so the change
