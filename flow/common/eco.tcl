@@ -101,6 +101,48 @@ proc repairs_needed {figures} {
       + [dict get $figures max_fanout] > 0}]]
 }
 
+# Hold at output ports
+# Each output port under the target gets delay buffers on its own net, next
+# to the port, one at a time until it meets the target. Hold repair at large
+# put 1,367 buffers into the top for the five scan outputs of u_port0's lane
+# chains, whose lane registers are clocked through the lane muxes 130 ps
+# ahead of the mean scan_clk arrival that the port is held to.
+proc port_hold_slacks {target} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end -slack_max $target
+  set report [sta::redirect_string_end]
+  set slacks [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+) \(output\)\s+\S+\s+\S+\s+(-?[\d.]+)} $line -> port slack]} {
+      dict set slacks $port $slack
+    }
+  }
+  return $slacks
+}
+
+proc port_hold_buffers {target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  dict for {port slack} [port_hold_slacks $target] {
+    set bterm [$block findBTerm $port]
+    lassign [$bterm getFirstPinLocation] found x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($dbu)}]
+    set stem [string map {[ _ ] {}} $port]
+    for {set count 0} {$count < 8 && $slack < $target} {incr count} {
+      insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list $x $y] -buffer_name ${stem}_hold -net_name ${stem}_hold
+      incr inserted
+      set slacks [port_hold_slacks $target]
+      set slack [expr {[dict exists $slacks $port] ? [dict get $slacks $port] : $target}]
+    }
+    utl::info FLW 993 "$port: $count hold buffers, [format %.2f $slack] ps."
+  }
+  return $inserted
+}
+
 # Pins and their places on each net
 proc net_signatures {} {
   set signatures [dict create]
@@ -338,7 +380,10 @@ if {!$repair_setup && !$repair_hold && !$repair_limits && !$repair_held} {
       repair_timing -setup {*}$repair_args
     }
     if {$repair_hold} {
-      repair_timing -hold {*}$repair_args
+      port_hold_buffers $hold_target
+      if {[sta::worst_slack -min] < $hold_trigger} {
+        repair_timing -hold {*}$repair_args
+      }
     }
 
 
