@@ -283,7 +283,7 @@ handoff-ingress_packer: $(IP)/final/done $(IP_VIEWS_OWN)/done
 # Every step runs even when an earlier one fails, and the verdicts are listed
 # at the end.
 SIGNOFF_STEPS := eco-port_deskew final-port_deskew views-final-port_deskew signoff-port_deskew \
-	eco-ingress_packer final-ingress_packer signoff-ingress_packer \
+	eco-ingress_packer final-ingress_packer signoff-ingress_packer ir-spec \
 	check-targets-final scan-shift flat-timing handoff
 
 .PHONY: signoff check-targets-final

@@ -12,6 +12,7 @@ PARTITION_DEF ?= build/port_deskew/$(CHECK_LAYOUT).def
 TOP_DEF ?= build/ingress_packer/$(CHECK_LAYOUT).def
 CLOCK_ARRIVALS ?= build/ingress_packer/clock_arrivals.tsv
 CLOCK_TAP_PLAN ?= flow/ingress_packer/clock_taps.tsv
+TOP_FLOORPLAN ?= build/ingress_packer/floorplan/floorplan.mk
 XSTATE_RTL ?= rtl/ipk_pkg.sv $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/port_deskew/*.sv) \
 	$(wildcard rtl/ingress_packer/*.sv))
 
@@ -20,9 +21,10 @@ run_check = @mkdir -p $(CHECKS); status=0; $(2) > $(CHECKS)/$(1).log 2>&1 || sta
 	cat $(CHECKS)/$(1).log; exit $$status
 
 .PHONY: check-targets check-gated-share check-vt-share check-channel-width check-clock-targets \
-	check-xstate check-scripts-selftest
+	check-xstate check-power-sources check-scripts-selftest
 
-check-targets: check-gated-share check-vt-share check-channel-width check-clock-targets check-xstate
+check-targets: check-gated-share check-vt-share check-channel-width check-clock-targets check-xstate \
+	check-power-sources
 
 check-gated-share:
 	$(call run_check,gated_share,$(PYTHON) scripts/gated_share.py $(TOP_NETLIST) $(PARTITION_NETLIST))
@@ -35,6 +37,11 @@ check-channel-width:
 
 check-clock-targets:
 	$(call run_check,clock_targets,$(PYTHON) scripts/clock_targets.py $(CLOCK_ARRIVALS) --plan $(CLOCK_TAP_PLAN))
+
+# Sign-off's power sources against the bump grid of the built outline
+check-power-sources:
+	$(call run_check,power_sources,$(PYTHON) scripts/power_sources.py --floorplan $(TOP_FLOORPLAN) \
+		--config signoff/ingress_packer.toml)
 
 # Four-state reset check on the RTL
 check-xstate:
@@ -61,6 +68,8 @@ define expect
 endef
 
 check-scripts-selftest:
+	$(call expect,fail,power_sources_other_die,^FAIL power_sources,$(PYTHON) scripts/power_sources.py \
+		--floorplan $(CASES)/power_sources_other_die.mk --config signoff/ingress_packer.toml)
 	$(call expect,fail,gated_share_ungated,^FAIL gated_share,$(PYTHON) scripts/gated_share.py \
 		$(CASES)/gated_share_top_ungated.v $(CASES)/gated_share_partition.v)
 	$(call expect,pass,gated_share_gated,^PASS gated_share,$(PYTHON) scripts/gated_share.py \

@@ -36,7 +36,8 @@ lef = "build/port_deskew/views_final/port_deskew.lef"
 gds = "build/port_deskew/final.gds"
 lib = { slow = "build/port_deskew/views_final/port_deskew_slow.lib", typical = "build/port_deskew/views_final/port_deskew_typical.lib", fast = "build/port_deskew/views_final/port_deskew_fast.lib" }
 
-# Scan ports, timed in functional mode on the clock of their chain
+# Scan ports are observed only in shift. In function mode they keep the
+# clock of their chain and a hold check, and their setup is cut in the SDC
 [[timing.port]]
 name = ["scan_in_*"]
 modes = ["func"]
@@ -109,23 +110,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the scan ports stand in the RTL with their outputs tied low"
 
-# Bumps on a 40 um grid, VDD and VSS alternating. Under each bump column
-# runs an M9 pair, VDD 1.5 um west of the bump's centre and VSS 1.5 um east,
-# and each bump feeds the strap of its own rail.
+# Power sources, written by scripts/power_sources.py from the outline. Do not edit.
+# Die 516.780 x 172.260 um, bumps every 40 um from (20, 35) um.
 [power]
 sources.VDD = [
-  ["M9", 18.500, 20.000], ["M9", 98.500, 20.000], ["M9", 178.500, 20.000], ["M9", 258.500, 20.000],
-  ["M9", 338.500, 20.000], ["M9", 418.500, 20.000], ["M9", 58.500, 60.000], ["M9", 138.500, 60.000],
-  ["M9", 218.500, 60.000], ["M9", 298.500, 60.000], ["M9", 378.500, 60.000], ["M9", 458.500, 60.000],
-  ["M9", 18.500, 100.000], ["M9", 98.500, 100.000], ["M9", 178.500, 100.000], ["M9", 258.500, 100.000],
-  ["M9", 338.500, 100.000], ["M9", 418.500, 100.000], ["M9", 58.500, 140.000], ["M9", 138.500, 140.000],
-  ["M9", 218.500, 140.000], ["M9", 298.500, 140.000], ["M9", 378.500, 140.000], ["M9", 458.500, 140.000],
+  ["M9", 18.500, 35.000], ["M9", 98.500, 35.000], ["M9", 178.500, 35.000], ["M9", 258.500, 35.000],
+  ["M9", 338.500, 35.000], ["M9", 418.500, 35.000], ["M9", 498.500, 35.000], ["M9", 58.500, 75.000],
+  ["M9", 138.500, 75.000], ["M9", 218.500, 75.000], ["M9", 298.500, 75.000], ["M9", 378.500, 75.000],
+  ["M9", 458.500, 75.000], ["M9", 18.500, 115.000], ["M9", 98.500, 115.000], ["M9", 178.500, 115.000],
+  ["M9", 258.500, 115.000], ["M9", 338.500, 115.000], ["M9", 418.500, 115.000], ["M9", 498.500, 115.000],
+  ["M9", 58.500, 155.000], ["M9", 138.500, 155.000], ["M9", 218.500, 155.000], ["M9", 298.500, 155.000],
+  ["M9", 378.500, 155.000], ["M9", 458.500, 155.000],
 ]
 sources.VSS = [
-  ["M9", 61.500, 20.000], ["M9", 141.500, 20.000], ["M9", 221.500, 20.000], ["M9", 301.500, 20.000],
-  ["M9", 381.500, 20.000], ["M9", 461.500, 20.000], ["M9", 21.500, 60.000], ["M9", 101.500, 60.000],
-  ["M9", 181.500, 60.000], ["M9", 261.500, 60.000], ["M9", 341.500, 60.000], ["M9", 421.500, 60.000],
-  ["M9", 61.500, 100.000], ["M9", 141.500, 100.000], ["M9", 221.500, 100.000], ["M9", 301.500, 100.000],
-  ["M9", 381.500, 100.000], ["M9", 461.500, 100.000], ["M9", 21.500, 140.000], ["M9", 101.500, 140.000],
-  ["M9", 181.500, 140.000], ["M9", 261.500, 140.000], ["M9", 341.500, 140.000], ["M9", 421.500, 140.000],
+  ["M9", 61.500, 35.000], ["M9", 141.500, 35.000], ["M9", 221.500, 35.000], ["M9", 301.500, 35.000],
+  ["M9", 381.500, 35.000], ["M9", 461.500, 35.000], ["M9", 21.500, 75.000], ["M9", 101.500, 75.000],
+  ["M9", 181.500, 75.000], ["M9", 261.500, 75.000], ["M9", 341.500, 75.000], ["M9", 421.500, 75.000],
+  ["M9", 501.500, 75.000], ["M9", 61.500, 115.000], ["M9", 141.500, 115.000], ["M9", 221.500, 115.000],
+  ["M9", 301.500, 115.000], ["M9", 381.500, 115.000], ["M9", 461.500, 115.000], ["M9", 21.500, 155.000],
+  ["M9", 101.500, 155.000], ["M9", 181.500, 155.000], ["M9", 261.500, 155.000], ["M9", 341.500, 155.000],
+  ["M9", 421.500, 155.000], ["M9", 501.500, 155.000],
 ]
+# End of power sources

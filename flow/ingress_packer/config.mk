@@ -34,11 +34,9 @@ export SDC_FILE            = $(PROJECT_DIR)/constraints/ingress_packer.func.sdc
 
 # Floorplan
 # floorplan.py writes the outline and a script that places the partitions,
-# the slice macros and every pin. Rows stop 2 um short of each macro.
+# the slice macros and every pin, and the rows' halo around the macros.
 -include $(LEVEL_BUILD)/floorplan/floorplan.mk
 export FOOTPRINT_TCL       = $(LEVEL_BUILD)/floorplan/floorplan.tcl
-export MACRO_ROWS_HALO_X   = 2
-export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(LEVEL_DIR)/pdn_clearance.tcl
 # Both levels share the scan swap and stitch, since the top's scan domains
@@ -50,8 +48,8 @@ export MAX_ROUTING_LAYER   = M7
 export SKIP_REPORT_METRICS = 1
 
 # Placement
-# The lane pins go straight into the partitions, which register them, and the
-# south edge has no rows for port buffers.
+# Input ports get their buffers from port_buffers.tcl, which fixes the lane
+# pins' buffers under their pin groups, so the flow's own port buffering is off.
 export DONT_BUFFER_PORTS      = 1
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1

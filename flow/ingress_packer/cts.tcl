@@ -16,6 +16,7 @@ set_propagated_clock [all_clocks]
 # put the trunk's long lines 50 to 75 ps early. The routing setup goes in
 # here, ahead of the first route, and stays in the database.
 source [file join [file dirname [info script]] route_setup.tcl]
+source [file join [file dirname [info script]] trunk_routing.tcl]
 global_route -allow_congestion
 estimate_parasitics -global_routing
 
@@ -40,9 +41,12 @@ proc sink_arrival {branch} {
 
 # Padding
 # Every branch is padded toward the latest one with small buffers in front of
-# its tap driver, while the branch is short by more than the last buffer's
-# step. A branch is never padded past the latest, because the detailed route
-# makes the trunk's own taps later still (7 to 15 ps in the first routed top).
+# its tap driver, while the branch is short by more than three quarters of the
+# last buffer's step. The first pad, at the end of a long trunk line, adds 25
+# to 34 ps and the next ones about 26. A pad that would leave its branch
+# further past the latest than it was short comes out again, because the
+# detailed route makes the trunk's own taps later still (7 to 15 ps in the
+# first routed top).
 set target 0
 dict for {branch tap} $::branch_taps {
   set target [expr {max($target, [sink_arrival $branch])}]
@@ -55,10 +59,10 @@ dict for {branch tap} $::branch_taps {
   dict set before $branch [sink_arrival $branch]
   set driver trunk_${branch}_tap
   lassign [[[ord::get_db_block] findInst $driver] getLocation] x y
-  set step 12.0
+  set step 30.0
   set count 0
   set short [expr {$target - [sink_arrival $branch]}]
-  while {$short > $step && $count < 24} {
+  while {$short > 0.75 * $step && $count < 24} {
     unset_dont_touch [get_cells $driver]
     global_route -start_incremental
     set pad [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $driver/A] \
@@ -72,6 +76,22 @@ dict for {branch tap} $::branch_taps {
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     set now [expr {$target - [sink_arrival $branch]}]
+    if {-$now > $short} {
+      # The pad took the branch further past the latest than it was short of
+      # it, so it comes out again.
+      set pad_name [get_full_name $pad]
+      if {$pad_name eq ""} {
+        utl::error FLW 958 "Pad of branch $branch has no name."
+      }
+      unset_dont_touch $pad
+      unset_dont_touch [get_cells $driver]
+      global_route -start_incremental
+      remove_buffers [list $pad_name]
+      set_dont_touch [get_cells $driver]
+      global_route -end_incremental -allow_congestion
+      estimate_parasitics -global_routing
+      break
+    }
     set step [expr {max(4.0, $short - $now)}]
     set short $now
     incr count
@@ -81,7 +101,7 @@ dict for {branch tap} $::branch_taps {
   # The tap driver's size takes up what is left of a pad's step.
   set best ""
   unset_dont_touch [get_cells $driver]
-  foreach size {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+  foreach size {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {
     [[ord::get_db_block] findInst $driver] swapMaster [[ord::get_db] findMaster $size]
     estimate_parasitics -global_routing
     set miss [expr {abs($target - [sink_arrival $branch])}]

@@ -46,6 +46,12 @@ foreach net_name {VDD VSS} {
           odb::dbSBox_destroy $box
           incr removed
         }
+      } elseif {[[$box getTechLayer] getName] in {M3 M4}} {
+        # Landing patches of the via stacks removed above
+        if {[over_partition $spans $x [$box yMin] [$box yMax]]} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
       } elseif {[[$box getTechLayer] getName] eq "M5"} {
         if {![over_partition $spans $x [$box yMin] [$box yMin]]} {
           continue

@@ -35,7 +35,7 @@ IP_POST_SCRIPTS := $(IP_FLOW)/post_config.mk $(IP_FLOW)/clock_report.tcl flow/co
 $(IP)/cts.inputs: FORCE $(IP)/place/done $(IP_VIEWS_FINAL)/done
 	$(call content_stamp,$(IP)/placed.odb $(IP_VIEWS_FINAL)/port_deskew.lef $(IP_VIEWS_FINAL)/port_deskew_slow.lib \
 		$(IP_VIEWS_FINAL)/port_deskew_fast.lib $(IP_PART_ARRIVALS) $(IP_POST_SCRIPTS) $(IP_TAP_PLAN) \
-		$(IP_FLOW)/trunk.tcl $(IP_FLOW)/held_nets.tcl $(IP_FLOW)/cts.tcl $(IP_FLOW)/route_setup.tcl flow/common/cts_shift.tcl \
+		$(IP_FLOW)/trunk.tcl $(IP_FLOW)/held_nets.tcl $(IP_FLOW)/cts.tcl $(IP_FLOW)/route_setup.tcl $(IP_FLOW)/trunk_routing.tcl flow/common/cts_shift.tcl \
 		constraints/ingress_packer.shift.sdc,)
 
 $(IP)/cts/done: $(IP)/cts.inputs
@@ -52,7 +52,7 @@ $(IP)/cts/done: $(IP)/cts.inputs
 # The detailed route starts only if the global route left no overflow (the
 # step fails on one) and timing is nearly met.
 $(IP)/grt.inputs: FORCE $(IP)/cts/done
-	$(call content_stamp,$(IP)/cts.odb $(IP_POST_SCRIPTS) $(IP_FLOW)/route.tcl,)
+	$(call content_stamp,$(IP)/cts.odb $(IP_POST_SCRIPTS) $(IP_FLOW)/trunk_routing.tcl $(IP_FLOW)/route.tcl,)
 
 $(IP)/grt/done: $(IP)/grt.inputs
 	@rm -rf $(IP)/grt && mkdir -p $(IP)/grt
@@ -87,8 +87,8 @@ $(IP)/route/done: $(IP)/route.inputs
 # Extraction, final timing, DEF, netlist and GDS
 # The partitions' GDS comes from their own final stage. The slice macros
 # ship no layout, so the GDS keeps them as empty cells.
-$(IP)/final.inputs: FORCE $(IP)/route/done
-	$(call content_stamp,$(IP)/routed.odb $(IP_PART_GDS) $(IP_POST_SCRIPTS) $(IP_FLOW)/final.tcl,)
+$(IP)/final.inputs: FORCE $(IP)/eco/done
+	$(call content_stamp,$(IP)/eco.odb $(IP_PART_GDS) $(IP_POST_SCRIPTS) $(IP_FLOW)/final.tcl,)
 
 $(IP)/final/done: $(IP)/final.inputs
 	@rm -rf $(IP)/final && mkdir -p $(IP)/final

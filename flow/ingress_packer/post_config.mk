@@ -26,6 +26,7 @@ export HOLD_SLACK_MARGIN  = 15
 # 28,700 buffers and took setup from +21 to -415 ps, so it is left out and
 # global route is judged on the tree's repair alone.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/trunk_routing.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 
 # Finish

@@ -30,3 +30,33 @@ foreach inst [$block getInsts] {
     [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
     [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
 }
+
+# Ends of the band under the partitions
+# The port buffer rows leave a band 2.9 um high under the partition row,
+# which the ring and scan nets between the west column and the channels
+# took as a short cut. With the lane pins' own wiring there it overflowed at
+# its west end. The band is closed at both ends of the row, so those nets
+# take the strip, and the band carries the lane pins and the nets between
+# neighbouring channels.
+set west_end ""
+set east_end ""
+set floor ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "port_deskew"} {
+    set box [$inst getBBox]
+    if {$west_end eq "" || [$box xMin] < $west_end} {
+      set west_end [$box xMin]
+    }
+    if {$east_end eq "" || [$box xMax] > $east_end} {
+      set east_end [$box xMax]
+    }
+    set floor [$box yMin]
+  }
+}
+set half_width [expr {round(0.5 * $dbu)}]
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  foreach x [list $west_end $east_end] {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {$x - $half_width}] 0 [expr {$x + $half_width}] $floor
+  }
+}

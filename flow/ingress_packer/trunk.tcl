@@ -7,9 +7,12 @@ set dbu [$block getDbUnitsPerMicron]
 # The flow sources this file inside a procedure, so what the procedures
 # below share is global.
 set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set ::repeater [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set input_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set ::tap_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# Every cell on the trunk is taken in the super low Vt form, which takes
+# about a fifth off each stage against the low Vt one. The larger outline
+# put the worst insertion near 610 ps with low Vt cells.
+set ::repeater [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set input_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set ::tap_driver [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set ::repeater_spacing [expr {130 * $dbu}]
 set ::trunk_nets {}
 set ::trunk_insts {}
@@ -95,6 +98,11 @@ foreach branch [dict keys $gates] {
     utl::error FLW 951 "Gate $branch is not on the free clock net [$free_net getName]."
   }
 }
+# The regional gates are clock cells of the trunk too.
+dict for {branch gate} $gates {
+  regsub {_(R|L)$} [[$gate getMaster] getName] _SL fast_gate
+  $gate swapMaster [[ord::get_db] findMaster $fast_gate]
+}
 utl::info FLW 952 "Scan mux [$scan_mux getName], free net [$free_net getName], [llength [$free_net getITerms]] pins."
 
 # Where things stand
@@ -109,11 +117,16 @@ foreach inst [$block getInsts] {
     set column_east [expr {min($column_east, [[$inst getBBox] xMin])}]
   }
 }
+# The trunk rows are the strip's lowest rows that run over the partitions,
+# above the band of 1.3 um where the grid leaves the rails without vias
+# (place_regions.tcl). Rows in the column and channels start lower.
+set west_box [[dict get $partitions 0] getBBox]
+set west_middle [expr {([$west_box xMin] + [$west_box xMax]) / 2}]
 set ::trunk_bottom [$core yMax]
 foreach row [$block getRows] {
-  set row_bottom [[$row getBBox] yMin]
-  if {$row_bottom >= $partition_top} {
-    set ::trunk_bottom [expr {min($::trunk_bottom, $row_bottom)}]
+  set box [$row getBBox]
+  if {[$box yMin] >= $partition_top + round(1.3 * $dbu) && [$box xMin] < $west_middle && [$box xMax] > $west_middle} {
+    set ::trunk_bottom [expr {min($::trunk_bottom, [$box yMin])}]
   }
 }
 proc trunk_row {index} {
@@ -130,13 +143,13 @@ foreach iterm [$pin_net getITerms] {
     lappend mux_input $iterm
   }
 }
-# A small input buffer keeps the load on the pin low, and the mux is taken
-# in its low-Vt form. Both sit in the SW corner beside the pin.
+# A small input buffer keeps the load on the pin low. Both it and the mux
+# sit in the SW corner beside the pin.
 set input_net [add_buffer $input_buffer clock_input_buffer [expr {$pin_x + 2 * $dbu}] $pin_y $pin_net]
 move_sinks $mux_input $input_net
 lappend ::trunk_nets $pin_net $input_net
 set mux_master [[$scan_mux getMaster] getName]
-regsub {_R$} $mux_master _L fast_mux
+regsub {_(R|L)$} $mux_master _SL fast_mux
 $scan_mux swapMaster [[ord::get_db] findMaster $fast_mux]
 
 # Root column from the mux up to the gate bank
@@ -312,30 +325,9 @@ create_ndr -name clock_trunk -width {M5 *2 M6 *2} -spacing {M5 *2 M6 *2}
 foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers M5-M6 [get_nets [lmap net $::trunk_nets {$net getName}]]
+# The trunk's layers and length limits are set with the rest of the routing
+# setup (route_setup.tcl), so that every routing session sees them.
 
-# The trunk rows lie under the band where the partitions' bus pins turn
-# into the strip, and there the router dropped the trunk's rule and took
-# trunk nets 30 um up to find M6 tracks, which made the far tap 140 ps late.
-# A length limit a little over each net's span has the router lay the
-# trunk first and keep it straight.
-foreach net $::trunk_nets {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [lrange [$iterm getAvgXY] 1 2] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  foreach bterm [$net getBTerms] {
-    lassign [lrange [$bterm getFirstPinLocation] 1 2] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  set_net_routing -max_length [expr {1.1 * $span + 10}] [get_nets [$net getName]]
-}
 foreach inst $::trunk_insts {
   set_dont_touch [get_cells [$inst getName]]
 }
