@@ -6,7 +6,8 @@ plan alone, by working concrete cases through it. Every finding below has a
 failing case, and the plan was fixed before the RTL. A second review of the
 fixed plan added S1 to S5. The Murphi models added F1 to F6, numbered as in
 Protocol models, where each case file is described. T1 is a change that the
-routed top called for.
+routed top called for. R11 to R15 come from the review of the revision after
+the first full pass (outline at 54%, port buffers, trunk and drop).
 
 Each row names what covers it: a testbench run (``+test=NAME``), a run of
 ``make model`` (run names as in Protocol models), one of the project's check
@@ -234,8 +235,51 @@ routing, and those rows stay open until then.
      - The cluster gate and its four decode cells are placed at the cluster
        tap instead, where the gate's clock arrives at about 360 ps and the
        farthest ``pack_valid`` is 175 um away. The netlist is unchanged and
-       the credit latency stays at 3 cycles. This changes the architecture
-       and has not yet had a review of its own.
-     - gate-enable report of the routed top (``make final-ingress_packer``,
-       +76.8 ps setup at SS, +213.6 ps hold at FF), ``make
-       check-clock-targets``
+       the credit latency stays at 3 cycles.
+     - gate-enable report of the routed top (``make final-ingress_packer``),
+       ``make check-clock-targets``. The review of this revision found no
+       fault in the gate's gating, its enable timing at SS and FF, scan
+       shift or core reset; the figures are in runs/closure_clock.rst
+   * - R11
+     - The strip must keep 39.2 um under the cluster for the bus and the
+       trunk rows. A 110 x 101 um partition at 3:1 leaves about 34 um.
+     - serious
+     - The partition is 113.6 x 97.7 um and the top 516.8 x 172.3 um, which
+       leaves 39.7 um under the cluster above four port buffer rows.
+     - global route of the new outline (no overflow), ``make
+       check-clock-targets``, sign-off's ``die_area_um2`` goal
+   * - R12
+     - Sign-off adds ``macro_mw`` to each macro's Liberty power. With no
+       ``macro_mw`` the macros count their Liberty power, above the
+       specification's 3 mW and 2 mW.
+     - minor
+     - The grid is designed to the Liberty figure. Where it misses 2.5%
+       there, the drop with each macro at the specification's power stands
+       in (``make ir-spec``) and the command's item stays pending.
+     - sign-off's ``ir`` at both levels, ``make ir-spec`` and ``make
+       ir-liberty`` on the routed top
+   * - R13
+     - The insertion estimate for the new outline leaves out the taller west
+       column; with nothing recovered the worst ``clk_core`` insertion
+       reaches 592 to 596 ps.
+     - serious
+     - The trunk is planned at or under 590 ps (doc/trunk_plan.rst): every
+       trunk cell and the regional gates in their super low Vt form, the
+       trunk's layers and length limits set in every routing session, and
+       pads that never leave a branch further past the latest than it was
+       short.
+     - the trunk plan's routed comparison, ``make check-clock-targets``
+   * - R14
+     - Two rows can't hold 66 lane buffers under a 6.4 um pin group.
+     - serious
+     - Four rows under the partitions, the buffers packed column by column
+       under each group (``flow/ingress_packer/port_buffers.tcl``).
+     - floorplan check, sign-off's ``electrical:port_buffers``
+   * - R15
+     - 54% taken on the synthesized netlist ends at 67% routed.
+     - serious
+     - The partition is sized with the routed growth (1.32 times the
+       synthesized cell area) and held to one point of 54% on the routed
+       database.
+     - ``make check-channel-width`` (the utilization check), sign-off's
+       ``die_area_um2`` goal

@@ -22,20 +22,47 @@ Partition
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition's north edge sets its width. It carries 1,033 pins (1,024 of
-``pack_data``, four of ``lane_lock`` and ``clk_core``, ``core_reset``,
-``core_restart``, ``pack_slot`` and ``pack_valid``) on every other M5 track,
-which is 0.096 um per pin. With 1 um clear at each corner that needs
-1033 x 0.096 + 2 = 101.2 um, and snapped to eight sites the core is 101.09 um
-wide. The height then follows from the cell and macro area of the netlist at
-54% utilization, 84.78 um, and a die margin of four rows (1.08 um) on each
-side gives an outline of 103.248 x 86.94 um.
+The partition is sized for 54% on its routed database, counted as the
+sign-off command counts it: standard cells, taps and macros over the core
+area. Scan flops, the clock tree, taps, repair and hold buffers grow the cells
+from the synthesized netlist to the routed one. At the first pass that was
+1.32 times (3,506 um2 synthesized, 4,628 um2 routed), and the script plans
+that growth into the core:
 
-Utilization is counted as the sign-off command counts it: standard cells, taps
-and macros over the core area. The script sizes the core on the synthesized
-netlist, while the target of 54% holds after placement, which adds scan flops,
-repair buffers and taps. The first placement reached 64% (see First
-placement), so the height must still grow.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - value
+     - note
+   * - synthesized cells
+     - 3,506 um2
+     - from the netlist
+   * - routed cells planned
+     - 4,628 um2
+     - x 1.32
+   * - four lane macros
+     - 1,124 um2
+     - 8.36 x 33.6 um each
+   * - core at 54%
+     - 10,651 um2
+     - (4,628 + 1,124) / 0.54
+   * - core
+     - 111.456 x 95.58 um
+     - 98:114, snapped to 8 sites and 2 rows
+   * - die
+     - 113.616 x 97.74 um
+     - four rows of margin, 11,105 um2
+
+The aspect of 98:114 comes from the top: four partitions of that shape in a
+3:1 outline leave the top's strip the height that routed at the first pass
+(see Top outline). The north edge carries 1,033 pins (1,024 of ``pack_data``,
+four of ``lane_lock`` and ``clk_core``, ``core_reset``, ``core_restart``,
+``pack_slot`` and ``pack_valid``) on every other M5 track, which is 0.096 um
+per pin and needs 101.2 um with 1 um clear at each corner, well inside the
+111.5 um core. The routed partition measured 53.6% (``make
+check-channel-width``), which checks 54% within one point.
 
 Lane macros
 ~~~~~~~~~~~
@@ -120,46 +147,74 @@ of four rows (1.08 um) on each side:
      - 20
      - clock root, gate bank, reset synchronizers, ring head
    * - four partitions
-     - 4 x 103.248
+     - 4 x 113.616
      - all R0
    * - three channels
      - 3 x 11.88
      - at most 12
    * - east column
      - 4
-     - ring hop back to the west, at least
+     - at least
    * - sum
-     - 474.79
+     - 516.26
      -
 
 The height is a third of that, rounded up to whole rows, which gives
-475.47 x 158.49 um. The extra width from the rounding goes to the east column.
-Each partition's origin is then put on a 0.576 um step in x and 0.192 um in y,
-the smallest steps that keep its own M1, M3, M5 and M7 tracks (and M4 and M6)
-on the top's. That moves the west column to 20.23 um and makes every channel
-11.376 um, the east column 5.96 um, and puts the partitions at y = 1.152 um.
+516.78 x 172.26 um (89,021 um2). Each partition's origin is then put on a
+0.576 um step in x and 0.192 um in y, the smallest steps that keep its own
+M1, M3, M5 and M7 tracks (and M4 and M6) on the top's. That moves the west
+column to 20.23 um and makes every channel 11.376 um and the east column
+5.80 um.
+
+We chose partitions of 113.6 x 97.7 um over the other shape that gives 54%,
+about 110 x 101 um with a wider east column, for the trunk and the strip. The
+taller partition at 3:1 leaves a strip of about 64 um and only 34 um under the
+cluster, less than the 39.2 um that the bus and the trunk rows took at the
+first pass, while this one keeps 40.4 um. The wider partition puts the far
+tap about 14 um further east, which the trunk plan absorbs
+(doc/trunk_plan.rst).
+
+Port buffer band
+~~~~~~~~~~~~~~~~
+
+Every lane pin gets an input buffer at the top, in four rows (1.08 um) along
+the south edge under the partitions. The rows stop 0.54 um (two rows) short
+of a macro's top and bottom edges, so the partitions stand at y = 2.88 um. A
+lane's 66 buffers (64 data bits, ``rx_valid`` and ``rx_rst_n``) are BUFx2
+cells, seven sites wide, packed column by column under the lane's pin group,
+so four rows of them keep almost the pins' own 0.096 um pitch and each wire
+from the pin to its buffer and on to the partition's pin runs nearly
+straight up. The buffers are fixed before global placement
+(``flow/ingress_packer/port_buffers.tcl``), and every free stretch of the
+band's rows has a placement blockage: repair buffers placed there drew the
+ring and scan nets into the band, which overflowed at its west end. For the
+same reason the router is kept out of both ends of the band by a 1 um
+obstruction on M1 to M6.
+
+``core_rst_n``, ``ring_rst_n`` and the ring inputs get their buffers in the
+west column, and ``ring_clk`` a clock buffer ahead of its root mux.
 
 Bus strip
 ~~~~~~~~~
 
-The strip above the partitions is 158.49 - 1.08 - 88.092 = 69.3 um high. Each
-side of the cluster carries one 1024-bit bus on the horizontal layers M4
+The strip above the partitions is 172.26 - 1.08 - 100.62 = 70.6 um high.
+Each side of the cluster carries one 1024-bit bus on the horizontal layers M4
 (0.048 um pitch) and M6 (0.064 um pitch), that is 20.8 + 15.6 = 36.5 tracks
 per um of height. We give the bus at most half of them, so the strip must be
-at least 1024 / (0.5 x 36.5) = 56.2 um high. The 3:1 outline gives more than
-that, so the outline is set by the aspect ratio and not by the bus.
+at least 1024 / (0.5 x 36.5) = 56.2 um high.
 
 The write bus runs below the cluster, where the partitions' ``pack_data`` pins
 come up at 0.096 um pitch, and over the slices only M6 is free for it. The
 cluster therefore sits high in the strip, with 8 rows (2.16 um) between its
-top and the core's top edge. The output registers sit in the channels beside
-the slices' read data pins. That leaves a band of 39.2 um under the cluster,
-about 1430 M4 and M6 tracks, for the bus, and the top's M6 straps are twice as
-far apart as the partition's (10.8 um) to keep M6 for it. The trial global routes under First placement show how much the band
-matters.
+top and the core's top edge, and 40.4 um under it. The output registers sit in
+the channels beside the slices' read data pins. The top's M6 straps are twice
+as far apart as the partition's (10.8 um) to keep M6 for the bus.
 
-The strip's lowest eight rows (2.16 um) are kept for the clock trunk. Global
-placement keeps out of them, while repair buffers may still land there.
+The first 1.3 um over each partition holds no cells. The grid's M5 straps
+stop there and their vias are removed, to leave room for the bus pins that
+turn into the strip (see Top power grid), so the rails in that band are fed
+only from the channels. The next eight rows are kept for the clock trunk.
+Global placement keeps out of them, while repair buffers may still land there.
 
 Slice cluster
 ~~~~~~~~~~~~~
@@ -200,17 +255,22 @@ Top pins
      - M5
      - in the middle of the central channel of the cluster, in the order
        ``out_valid``, ``out_port``, ``credit_return``
-   * - ``clk_core``, ``core_rst_n``, ``ring_*``, ``scan_*``
+   * - ``clk_core``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_in_*``, ``scan_*``
      - west
      - M4
      - up from the southwest corner at 0.192 um pitch, in the order
        ``clk_core``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
-       ``ring_in_*``, ``ring_out_*``, ``scan_clk``, ``scan_mode``,
-       ``scan_en``, ``scan_in_*``, ``scan_out_*``
+       ``ring_in_*``, ``scan_clk``, ``scan_mode``, ``scan_en``,
+       ``scan_in_*``, ``scan_out_*``
+   * - ``ring_out_*``
+     - east
+     - M4
+     - each at the height of ``u_port3``'s own ``ring_out`` pin, since
+       ``ring_out`` is that partition's output
 
-The lane pins have no port buffers. They go straight into the partitions,
-which register them, and there are no rows between the partitions and the
-south edge.
+The ring thus enters at the west edge and leaves at the east edge. Returned
+to the west edge, its 44 output wires ran 500 um back under the partitions.
 
 Clock root
 ~~~~~~~~~~
@@ -228,21 +288,28 @@ Top power grid
 
 The top's grid has the M1 and M2 rails, M5 straps (5.4 um pitch) and M6 straps
 (10.8 um pitch) in the strip, the channels and the west column. M7 straps
-(0.544 um wide, 10.8 um pitch) run over the whole die and pick up the
-partitions' M6 power pins, which is the only connection to the partitions. M8
-and M9 carry power only, from a bump grid of 40 um pitch with its first bump
-at (20, 20) um. They form a mesh of VDD and VSS pairs of 2 um straps, 1 um
-apart and VDD first, every 10 um in both directions, so a pair is centred on
-every bump row and column. A VDD bump lands on the VDD strap next to its
-centre and a VSS bump on the VSS strap. Each slice has its own M5 straps at a
-1.2 um pitch over its M4 power bars, joined to the M6 straps above.
+(0.544 um wide, 5.4 um pitch) run over the whole die and pick up the
+partitions' M6 power pins, which is the only connection to the partitions.
+M8 and M9 carry power only. They form a mesh of VDD and VSS pairs of 1.5 um
+straps, 1 um apart and VDD first, every 5 um in both directions. The bumps
+stand on a 40 um grid, VDD and VSS alternating in both directions, and the
+floorplan places the grid so that a bump row runs through the middle of the
+slice cluster, the densest load of the block: the first bump is at
+(20, 35) um. A pair of straps is centred on every bump row and column, and a
+VDD bump lands on the VDD strap next to its centre and a VSS bump on the VSS
+strap. ``scripts/power_sources.py`` writes these bump places into the top's
+sign-off configuration from the floorplan's own figures, and ``make
+check-power-sources`` fails when the two differ.
 
-A first grid had the M8 and M9 pairs on the bump lines only, 1.6 um wide, and
-no straps of the slices' own. With the bumps as sources it dropped 12.4% at
-the slice cluster, against the top's share of 2.4%. The slice straps alone
-took that to 10.6% and the 10 um mesh with them to 6.1%. The rest sits over
-the slices and in the strip around them, which draws most of the top's own
-power (runs/ingress_packer_signoff.rst).
+Each slice has its own M5 straps (0.312 um wide, 1.2 um pitch) over its M4
+power bars and its own M7 straps (2.176 um pitch) over the slice. The M7
+straps meet the top's M6 straps over the slice in five times as many via
+stacks as the top's M7 alone and carry the current straight up to the mesh,
+so M6 over the slices stays the bus's.
+
+The grid was designed against the static drop over the slice cluster and
+the partitions, with the macros at their Liberty power; each step is in
+runs/closure_power.rst.
 
 Two via rules differ from the kit's LEF. The deck wants 45 nm between V6 cuts
 where the LEF allows 34, so M6 to M7 vias have a cut pitch of 0.34 x 0.08 um.

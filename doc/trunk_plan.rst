@@ -14,12 +14,13 @@ Structure
 ---------
 
 The root sits in the west column. The pin feeds a small input buffer and the
-scan mux (``scan_mode`` selects ``scan_clk``), both in the SW corner. One
-repeater beside the mux drives the 86 um up the column to a second repeater at
+scan mux (``scan_mode`` selects ``scan_clk``), both near the SW corner. One
+repeater beside the mux drives the 87 um up the column to a second repeater at
 the gate bank, which drives the four partition gates, the free branch and the
-leaf of the clock root's own registers. The mux is the kit's OA222 in its low-Vt
-form with a repeater right beside it. In the first trial the regular one
-drove the column itself and took 135 ps, where the mux now takes 48 ps.
+leaf of the clock root's own registers. Every cell on the trunk, the mux and
+the five regional gates are taken in the kit's super low Vt form, which takes
+about a fifth off each stage; with low Vt cells the larger outline put the
+worst insertion near 610 ps.
 
 Six branches leave the root along the lowest eight rows of the bus strip, and
 the free branch ends in two leaves. Each line has a row of its own.
@@ -55,11 +56,13 @@ the free branch ends in two leaves. Each line has a row of its own.
      - a tree over the 72 registers of ``clock_root``
 
 Each line starts with a repeater (BUFx24) beside its driver, repeats every
-130 um or less and ends in a tap driver. On global routes a repeater stage
-costs 45 to 50 ps, of which the wire's load is about a third. The trunk's nets
+130 um or less and ends in a tap driver. Routed, a repeater stage with
+109 um of trunk wire costs 45 to 52 ps at SS. The trunk's nets
 carry a non-default rule of double width and double spacing on M5 and M6 and
 are held to those two layers, M6 for the runs and M5 for the jogs down to a
-tap. Note that the kit's width tables have no width of twice the least on
+tap. The layer limits and the length limits below are set again in every
+session that routes (``trunk_routing.tcl``); left to the rule alone, one line
+ran 83 um on M2 and M4 and its tap came 40 ps late. Note that the kit's width tables have no width of twice the least on
 these layers, so the detailed router draws the trunk at the least width
 (taper) while the global router keeps the rule's room for it. Each also has a length limit a little over its span, so the router lays
 the trunk first and keeps it straight under the band where the bus pins turn
@@ -92,45 +95,69 @@ that was held in reserve.
 Budget to the far partition
 ---------------------------
 
-Arrivals are planned on global routes. A first plan on the placement's
-estimates put the long lines 50 to 75 ps early against the global routes, so
-the trial build that sets the leaves below is padded on a trial global route.
+The far partition's branch sets the arrival that every other branch is
+padded to. Its segments, from the corner pin to the latest sink of
+``u_port3``, at SS on the routed top, against the first pass:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 46 18 18 18
 
    * - segment
+     - first pass
      - plan
-     - architecture estimate
-   * - pin, input buffer, mux and the column to the gate bank
-     - 150 ps
-     - 80 ps
-   * - gate, four repeaters and the tap driver to ``u_port3/clk_core``
-     - 246 ps
-     - 230 ps
-   * - partition tree from its pin (mean of its sinks)
+     - recovered by
+   * - pin driver and input buffer
+     - 24 ps
+     - 20 ps
+     - super low Vt buffer
+   * - scan mux (OA222)
+     - 48 ps
+     - 41 ps
+     - super low Vt
+   * - column, two repeaters over 87 to 99 um
+     - 77 ps
+     - 70 ps
+     - super low Vt, mux higher in the column
+   * - partition gate (ICG)
+     - 34 ps
+     - 22 ps
+     - super low Vt
+   * - four repeaters and the tap driver over 435 um
+     - 212 ps
+     - 210 ps
+     - super low Vt against 38 um more wire
+   * - partition tree, mean of its sinks
      - 152 ps
-     - 170 ps
-   * - sink arrival
-     - 547 ps
-     - 480 ps
+     - 164 ps
+     - the larger partition's own tree
+   * - latest partition sink above the mean
+     - 24 ps
+     - 19 ps
+     - a buffer for each lane FIFO clock pin
+   * - latest sink of ``u_port3``
+     - 571 ps
+     - 546 ps
+     -
 
-The first segment holds the pin's driver (the SDC's BUFx4 at 4 ps), the input
-buffer (20 ps), the mux (48 ps) and the two column repeaters (77 ps). The
-latest partition sinks lie 24 ps above the mean (176 ps inside the
-partition), so the worst insertion is planned at 547 + 24 + 12 (tap spread) =
-583 ps, against 600 ps.
+The other branches are padded to this one on the trial global route inside
+the tree stage. That route reads the long trunk lines about 25 ps slower than
+the detailed route does, because its estimate takes the trunk's wires at the
+least width, while pads and short lines come out as estimated. The padded
+branches therefore land up to 30 ps after the far one: the plan takes the sink
+arrival of every branch at 544 ps, between the far branch's 526 ps (mean) and
+the padded ones' 556 ps, and the worst insertion at 556 + 19 + 10 (a pad's
+residue) = 585 ps, against 600 ps.
 
 Partition insertion
 ~~~~~~~~~~~~~~~~~~~
 
 A partition's insertion is taken from its routed layout, not from the plan's
 estimate. The partition's final timing run writes the SS arrival of every
-``clk_core`` sink measured from its pin: 146.6 ps to 176.0 ps, 151.8 ps on
+``clk_core`` sink measured from its pin: 158.0 ps to 183.2 ps, 164.1 ps on
 average over 5,784 sinks. The partition's timing view carries the same delay
 as its clock tree path, which grows by about 1.4 ps for each 5 ps of slew at
-the pin. The tap drivers keep that slew near 12 ps, so we count 152 ps. The
+the pin. The tap drivers keep that slew near 14 ps, so we count 164 ps. The
 top's arrival table then gives each partition sink the tap's arrival plus the
 sink's own arrival from that run, which is how the clock target check sees the
 whole block.
@@ -139,10 +166,10 @@ Taps
 ----
 
 The latest branch sets the sink arrival, and every other branch is padded to
-it. A tap's planned arrival is that sink arrival less the mean insertion of
-the leaf below it. The leaf insertions of the cluster and free trees are those
-of the trial build of those trees (run record, trial 6), and the partitions'
-come from the routed partition.
+it. A tap's planned arrival is the planned sink arrival (544 ps) less the mean
+insertion of the leaf below it. The leaf insertions of the cluster, free and
+root trees are those of the tree stage, and the partitions' come from the
+routed partition.
 
 .. list-table::
    :header-rows: 1
@@ -152,65 +179,65 @@ come from the routed partition.
      - sink arrival
      - leaf
      - planned tap
-     - padding on the trial
+     - padding
    * - ``u_port0/clk_core``
-     - 547 ps
-     - 152 ps
-     - 395 ps
-     - six pads
+     - 544 ps
+     - 164 ps
+     - 380 ps
+     - seven pads
    * - ``u_port1/clk_core``
-     - 547 ps
-     - 152 ps
-     - 395 ps
+     - 544 ps
+     - 164 ps
+     - 380 ps
      - four pads
    * - ``u_port2/clk_core``
-     - 547 ps
-     - 152 ps
-     - 395 ps
-     - two pads
+     - 544 ps
+     - 164 ps
+     - 380 ps
+     - three pads
    * - ``u_port3/clk_core``
-     - 547 ps
-     - 152 ps
-     - 395 ps
+     - 544 ps
+     - 164 ps
+     - 380 ps
      - none, sets the arrival
    * - ``trunk_cluster_tap/Y`` (clock of the cluster gate)
-     - 547 ps
-     - 186 ps
-     - 361 ps
-     - three pads
+     - 544 ps
+     - 173 ps
+     - 371 ps
+     - five pads
    * - ``trunk_free_tap/Y``
-     - 547 ps
-     - 157 ps
-     - 390 ps
-     - four pads
+     - 544 ps
+     - 142 ps
+     - 402 ps
+     - five pads
    * - ``trunk_root_tap/Y``
-     - 547 ps
-     - 51 ps
-     - 496 ps
-     - four pads
+     - 544 ps
+     - 81 ps
+     - 463 ps
+     - three pads
 
 ``flow/ingress_packer/clock_taps.tsv`` holds the planned column for the clock
 target check, which fails a tap that lands more than 30 ps off.
 
-A pad is a BUFx4 in the top trunk row in front of the tap driver, worth 12 to
-25 ps, and its net takes the trunk's rule. Pads go in while the branch is
-short of the latest by more than the last pad's step, and the tap driver is
-then sized among BUFx6f, BUFx8, BUFx12f and BUFx16f to take up the rest. No
-branch is padded past the latest, because detailed routing adds 7 to 15 ps to
-the trunk's own taps after the global route on which they are balanced. The partition
-taps are planned at one arrival, because the leaves below them are the same,
-and padding lands each within one pad's step below it. The other taps differ by
-their own leaves.
+A pad is a BUFx4 in the top trunk row in front of the tap driver, and its net
+takes the trunk's rule. The first pad at the end of a long line adds 25 to
+34 ps and each next one about 26 ps. Pads go in while the branch is short of
+the latest by more than three quarters of the last pad's step, a pad that
+would leave its branch further past the latest than it was short comes out
+again, and the tap driver is then sized among BUFx6f, BUFx8, BUFx12f and
+BUFx16f to take up the rest. The partition taps are planned at one arrival,
+because the leaves below them are the same. The other taps differ by their
+own leaves.
 
 Skew
 ~~~~
 
-Each level's own spread is planned at 40 ps, the partition's 29 ps and the
+Each level's own spread is planned at 40 ps, the partition's 25 ps and the
 top's trees about 30 ps with the rest of a pad's step. Across the block we
-plan 60 ps: the spread of a level, 10 ps for the pads' steps and 10 ps for the
-gate bank, where an ICG and the free branch's repeater track differently
-across corners. That leaves 40 ps of the 100 ps limit and 40 ps of the 80 ps limit
-within a level, which covers a tap that lands up to 30 ps off.
+plan 75 ps: the spread of a level, 30 ps between the far branch and the padded
+ones after detailed routing, and 5 ps for the gate bank, where an ICG and the
+free branch's repeater track differently across corners. That leaves 25 ps
+of the 100 ps limit, and 40 ps of the 80 ps limit within a level.
 
 Gate enables
 ------------
@@ -226,17 +253,17 @@ at SS and hold at FF.
      - clock at the gate
      - budget for the enable's logic and wire at SS
    * - G0 to G3
-     - 150 ps
-     - 1000 + 150 - 30 (uncertainty) - 62 (ICG setup) - 547 - 46 (clock to
-       output) = 465 ps, for an OR gate and a wire inside the west column
+     - 131 ps
+     - 1000 + 131 - 30 (uncertainty) - 62 (ICG setup) - 544 - 46 (clock to
+       output) = 449 ps, for an OR gate and a wire inside the west column
    * - GC
-     - 361 ps
-     - 1000 + 361 - 30 - 50 (ICG setup) - 547 - 205 (the partition's
-       ``pack_valid`` after its own clock) = 529 ps, for the decode and up to
+     - 371 ps
+     - 1000 + 371 - 30 - 50 (ICG setup) - 544 - 205 (the partition's
+       ``pack_valid`` after its own clock) = 542 ps, for the decode and up to
        175 um of wire from ``u_port0`` or ``u_port3``
 
-The enable registers are clocked about 400 ps after the bank's gates and
-about 185 ps after the cluster gate at SS, and by a similar share at FF, so
+The enable registers are clocked about 410 ps after the bank's gates and
+about 170 ps after the cluster gate at SS, and by a similar share at FF, so
 hold at FF holds by that offset. The measured slacks are in the run records.
 
 Checks
