@@ -8,6 +8,10 @@ IP_ECO_HOLD_PS  ?= 0
 # Hold margin of the shift round (ps), against sign-off's extraction, which
 # read hold about 10 ps below the flow's at the first pass
 SHIFT_ECO_HOLD_MARGIN_PS ?= 10
+# Hold margin of the top's output ports in the shift round (ps), for flat
+# timing, where a port's hold counts from the mean arrival of every register,
+# up to 33 ps later than the top's own mean at FF
+IP_SHIFT_PORT_HOLD_MARGIN_PS ?= 50
 # Slew limit of both rounds (ps), under the kit's 320 for the same reason
 ECO_SLEW_LIMIT_PS ?= 290
 
@@ -18,7 +22,8 @@ ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/stage_t
 eco-port_deskew: $(PD)/eco/done
 eco-ingress_packer: $(IP)/eco/done
 
-# $(call eco_stage,level folder,flow command,results folder,setup ps,hold ps,shift constraints)
+# $(call eco_stage,level folder,flow command,results folder,setup ps,hold ps,shift constraints,
+#   output port hold margin in shift, or 0 for the round's own)
 # The ECO's database replaces the flow's 5_route.odb, which the final stage
 # reads, only once both sessions have passed.
 define eco_stage
@@ -29,7 +34,7 @@ define eco_stage
 	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_repair \
 		ECO_INPUT=$(abspath $(1))/eco.odb ECO_SDC=$(6) ECO_REPORTS=$(abspath $(1))/eco/shift \
 		ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5) ECO_HOLD_MARGIN_PS=$(SHIFT_ECO_HOLD_MARGIN_PS) \
-		ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS)
+		ECO_PORT_HOLD_MARGIN_PS=$(7) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS)
 	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift
 	cp $(1)/eco.odb $(3)/5_route.odb
 	$(call stop_clock,$(1)/eco)
@@ -41,11 +46,11 @@ $(PD)/eco.inputs: FORCE $(PD)/route/done
 		$(ECO_SCRIPTS),$(PD_ECO_SETUP_PS) $(PD_ECO_HOLD_PS) $(SHIFT_ECO_HOLD_MARGIN_PS) $(ECO_SLEW_LIMIT_PS))
 
 $(PD)/eco/done: $(PD)/eco.inputs
-	$(call eco_stage,$(PD),$(pd_flow),$(PD_RESULTS),$(PD_ECO_SETUP_PS),$(PD_ECO_HOLD_PS),$(CURDIR)/constraints/port_deskew.shift.sdc)
+	$(call eco_stage,$(PD),$(pd_flow),$(PD_RESULTS),$(PD_ECO_SETUP_PS),$(PD_ECO_HOLD_PS),$(CURDIR)/constraints/port_deskew.shift.sdc,0)
 
 $(IP)/eco.inputs: FORCE $(IP)/route/done
 	$(call content_stamp,$(IP)/routed.odb $(IP_POST_SCRIPTS) constraints/ingress_packer.shift.sdc \
-		$(ECO_SCRIPTS),$(IP_ECO_SETUP_PS) $(IP_ECO_HOLD_PS) $(SHIFT_ECO_HOLD_MARGIN_PS) $(ECO_SLEW_LIMIT_PS))
+		$(ECO_SCRIPTS),$(IP_ECO_SETUP_PS) $(IP_ECO_HOLD_PS) $(SHIFT_ECO_HOLD_MARGIN_PS) $(IP_SHIFT_PORT_HOLD_MARGIN_PS) $(ECO_SLEW_LIMIT_PS))
 
 $(IP)/eco/done: $(IP)/eco.inputs
-	$(call eco_stage,$(IP),$(ip_post_flow),$(IP_RESULTS),$(IP_ECO_SETUP_PS),$(IP_ECO_HOLD_PS),$(CURDIR)/constraints/ingress_packer.shift.sdc)
+	$(call eco_stage,$(IP),$(ip_post_flow),$(IP_RESULTS),$(IP_ECO_SETUP_PS),$(IP_ECO_HOLD_PS),$(CURDIR)/constraints/ingress_packer.shift.sdc,$(IP_SHIFT_PORT_HOLD_MARGIN_PS))

@@ -181,6 +181,11 @@ set setup_target [expr {max($setup_trigger, $::env(SETUP_SLACK_MARGIN))}]
 # flow's margin there would buffer every scan link under 15 ps.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : $::env(HOLD_SLACK_MARGIN)}]
 set hold_target [expr {max($hold_trigger, $hold_margin)}]
+# Output ports may be held to a margin of their own (ECO_PORT_HOLD_MARGIN_PS).
+# Flat, a port's hold counts from the mean clock arrival of every register,
+# the partitions' included, which lies 25 to 30 ps after the top's own mean.
+set port_margin [expr {[info exists ::env(ECO_PORT_HOLD_MARGIN_PS)] ? $::env(ECO_PORT_HOLD_MARGIN_PS) : 0}]
+set port_hold_target [expr {max($hold_target, $port_margin)}]
 
 set added 0
 set resized 0
@@ -245,6 +250,9 @@ foreach inst $held_drivers {
 }
 utl::info FLW 992 "[llength $held_drivers] cells drive pins of held nets over the slew limit, [llength $held_fix] to be sized up."
 set repair_held [expr {$held_fix ne ""}]
+if {!$repair_hold && $port_margin > 0 && [dict size [port_hold_slacks $port_hold_target]] > 0} {
+  set repair_hold 1
+}
 
 if {!$repair_setup && !$repair_hold && !$repair_limits && !$repair_held} {
   utl::info FLW 973 "Nothing to repair, the routed design is written out unchanged."
@@ -380,7 +388,7 @@ if {!$repair_setup && !$repair_hold && !$repair_limits && !$repair_held} {
       repair_timing -setup {*}$repair_args
     }
     if {$repair_hold} {
-      port_hold_buffers $hold_target
+      port_hold_buffers $port_hold_target
       if {[sta::worst_slack -min] < $hold_trigger} {
         repair_timing -hold {*}$repair_args
       }
