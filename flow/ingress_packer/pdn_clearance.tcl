@@ -21,6 +21,15 @@ foreach inst [$block getInsts] {
     lappend spans [list [$box xMin] [$box xMax] [$box yMax]]
   }
 }
+proc partition_top {spans x} {
+  foreach span $spans {
+    lassign $span west east top
+    if {$x > $west && $x < $east} {
+      return $top
+    }
+  }
+  error "no partition under x = $x"
+}
 proc over_partition {spans x y_low y_high} {
   foreach span $spans {
     lassign $span west east top
@@ -56,7 +65,11 @@ foreach net_name {VDD VSS} {
         if {![over_partition $spans $x [$box yMin] [$box yMin]]} {
           continue
         }
-        set bottom [expr {[$box yMin] + $clearance}]
+        # The strap starts at the band's top, not 1.3 um above its own
+        # bottom: a strap that began inside the rows' halo would otherwise
+        # start past the first rail above the band and leave it unfed, which
+        # read 41.5 mV of drop at the trunk rows.
+        set bottom [expr {[partition_top $spans $x] + $clearance}]
         odb::dbSBox_create $swire $m5 [$box xMin] $bottom [$box xMax] [$box yMax] [$box getWireShapeType]
         odb::dbSBox_destroy $box
         incr trimmed
