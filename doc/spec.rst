@@ -30,13 +30,22 @@ floorplan document (Floorplan).
    * - top
      - ``ingress_packer``
      - 1
-     - 16,000
+     - 5,200
      - 16 ``fakeregfile_64x64`` (8.36 x 28.0 um)
    * - partition
      - ``port_deskew``
      - 4
      - 24,000
      - 4 ``fakeregfile_128x64`` (8.36 x 33.6 um)
+
+The top's own cells are planned from its units, as synthesized: the two
+chained write buses, one 1024-bit mux bus for each half of the cluster
+(about 2,150 AO221 and AO32 cells), the read scheduler with the 1,024 output
+registers and the credit logic (about 1,070 cells), the clock root (80), the
+ring head (70), the write calendar (55), the overflow crossing (30), and about
+1,700 cells of slice write enables, addresses, buffers and inverters. The
+first plan gave the top 16,000 cells, which these units do not need. The
+partition's 24,000 stands; it synthesizes to about 20,600 cells.
 
 Both macros are the kit's two-clock register files with all pins on the left
 edge on M4. They ship only a typical Liberty view and no GDS, so we derate them

@@ -97,7 +97,7 @@ Budget to the far partition
 
 The far partition's branch sets the arrival that every other branch is
 padded to. Its segments, from the corner pin to the latest sink of
-``u_port3``, at SS on the routed top, against the first pass:
+``u_port3``, at SS, as routed against the first pass:
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ padded to. Its segments, from the corner pin to the latest sink of
 
    * - segment
      - first pass
-     - plan
+     - this outline
      - recovered by
    * - pin driver and input buffer
      - 24 ps
@@ -113,11 +113,11 @@ padded to. Its segments, from the corner pin to the latest sink of
      - super low Vt buffer
    * - scan mux (OA222)
      - 48 ps
-     - 41 ps
+     - 40 ps
      - super low Vt
    * - column, two repeaters over 87 to 99 um
      - 77 ps
-     - 70 ps
+     - 68 ps
      - super low Vt, mux higher in the column
    * - partition gate (ICG)
      - 34 ps
@@ -125,39 +125,39 @@ padded to. Its segments, from the corner pin to the latest sink of
      - super low Vt
    * - four repeaters and the tap driver over 435 um
      - 212 ps
-     - 210 ps
+     - 202 ps
      - super low Vt against 38 um more wire
    * - partition tree, mean of its sinks
      - 152 ps
-     - 164 ps
+     - 161 ps
      - the larger partition's own tree
    * - latest partition sink above the mean
      - 24 ps
-     - 19 ps
+     - 18 ps
      - a buffer for each lane FIFO clock pin
    * - latest sink of ``u_port3``
      - 571 ps
-     - 546 ps
+     - 530 ps
      -
 
 The other branches are padded to this one on the trial global route inside
-the tree stage. That route reads the long trunk lines about 25 ps slower than
-the detailed route does, because its estimate takes the trunk's wires at the
-least width, while pads and short lines come out as estimated. The padded
-branches therefore land up to 30 ps after the far one: the plan takes the sink
-arrival of every branch at 544 ps, between the far branch's 526 ps (mean) and
-the padded ones' 556 ps, and the worst insertion at 556 + 19 + 10 (a pad's
-residue) = 585 ps, against 600 ps.
+the tree stage, where the far branch's mean sink arrival read 501 ps. That is
+the planned sink arrival of every branch. The global route's estimate of the
+long trunk lines differs from the detailed route by -25 to +11 ps between
+builds (its estimate takes the trunk's wires at the least width), while the
+pads and short lines come out as estimated, so the plan allows 15 ps for it.
+The worst insertion is then planned at 501 + 18 + 10 (a pad's residue) + 15 =
+544 ps, against 600 ps.
 
 Partition insertion
 ~~~~~~~~~~~~~~~~~~~
 
 A partition's insertion is taken from its routed layout, not from the plan's
 estimate. The partition's final timing run writes the SS arrival of every
-``clk_core`` sink measured from its pin: 158.0 ps to 183.2 ps, 164.1 ps on
+``clk_core`` sink measured from its pin: 154.4 ps to 178.6 ps, 160.7 ps on
 average over 5,784 sinks. The partition's timing view carries the same delay
 as its clock tree path, which grows by about 1.4 ps for each 5 ps of slew at
-the pin. The tap drivers keep that slew near 14 ps, so we count 164 ps. The
+the pin. The tap drivers keep that slew near 14 ps, so we count 161 ps. The
 top's arrival table then gives each partition sink the tap's arrival plus the
 sink's own arrival from that run, which is how the clock target check sees the
 whole block.
@@ -166,7 +166,7 @@ Taps
 ----
 
 The latest branch sets the sink arrival, and every other branch is padded to
-it. A tap's planned arrival is the planned sink arrival (544 ps) less the mean
+it. A tap's planned arrival is the planned sink arrival (501 ps) less the mean
 insertion of the leaf below it. The leaf insertions of the cluster, free and
 root trees are those of the tree stage, and the partitions' come from the
 routed partition.
@@ -181,39 +181,39 @@ routed partition.
      - planned tap
      - padding
    * - ``u_port0/clk_core``
-     - 544 ps
-     - 164 ps
-     - 380 ps
-     - seven pads
+     - 501 ps
+     - 161 ps
+     - 340 ps
+     - five pads
    * - ``u_port1/clk_core``
-     - 544 ps
-     - 164 ps
-     - 380 ps
-     - four pads
+     - 501 ps
+     - 161 ps
+     - 340 ps
+     - two pads
    * - ``u_port2/clk_core``
-     - 544 ps
-     - 164 ps
-     - 380 ps
-     - three pads
+     - 501 ps
+     - 161 ps
+     - 340 ps
+     - one pad
    * - ``u_port3/clk_core``
-     - 544 ps
-     - 164 ps
-     - 380 ps
+     - 501 ps
+     - 161 ps
+     - 340 ps
      - none, sets the arrival
    * - ``trunk_cluster_tap/Y`` (clock of the cluster gate)
-     - 544 ps
-     - 173 ps
-     - 371 ps
-     - five pads
+     - 501 ps
+     - 162 ps
+     - 339 ps
+     - three pads
    * - ``trunk_free_tap/Y``
-     - 544 ps
-     - 142 ps
-     - 402 ps
-     - five pads
+     - 501 ps
+     - 157 ps
+     - 344 ps
+     - three pads
    * - ``trunk_root_tap/Y``
-     - 544 ps
-     - 81 ps
-     - 463 ps
+     - 501 ps
+     - 36 ps
+     - 465 ps
      - three pads
 
 ``flow/ingress_packer/clock_taps.tsv`` holds the planned column for the clock
@@ -234,9 +234,9 @@ Skew
 
 Each level's own spread is planned at 40 ps, the partition's 25 ps and the
 top's trees about 30 ps with the rest of a pad's step. Across the block we
-plan 75 ps: the spread of a level, 30 ps between the far branch and the padded
+plan 70 ps: the spread of a level, 25 ps between the far branch and the padded
 ones after detailed routing, and 5 ps for the gate bank, where an ICG and the
-free branch's repeater track differently across corners. That leaves 25 ps
+free branch's repeater track differently across corners. That leaves 30 ps
 of the 100 ps limit, and 40 ps of the 80 ps limit within a level.
 
 Gate enables
@@ -253,17 +253,17 @@ at SS and hold at FF.
      - clock at the gate
      - budget for the enable's logic and wire at SS
    * - G0 to G3
-     - 131 ps
-     - 1000 + 131 - 30 (uncertainty) - 62 (ICG setup) - 544 - 46 (clock to
-       output) = 449 ps, for an OR gate and a wire inside the west column
+     - 130 ps
+     - 1000 + 130 - 30 (uncertainty) - 62 (ICG setup) - 501 - 46 (clock to
+       output) = 491 ps, for an OR gate and a wire inside the west column
    * - GC
-     - 371 ps
-     - 1000 + 371 - 30 - 50 (ICG setup) - 544 - 205 (the partition's
-       ``pack_valid`` after its own clock) = 542 ps, for the decode and up to
+     - 339 ps
+     - 1000 + 339 - 30 - 50 (ICG setup) - 501 - 205 (the partition's
+       ``pack_valid`` after its own clock) = 553 ps, for the decode and up to
        175 um of wire from ``u_port0`` or ``u_port3``
 
-The enable registers are clocked about 410 ps after the bank's gates and
-about 170 ps after the cluster gate at SS, and by a similar share at FF, so
+The enable registers are clocked about 370 ps after the bank's gates and
+about 160 ps after the cluster gate at SS, and by a similar share at FF, so
 hold at FF holds by that offset. The measured slacks are in the run records.
 
 Checks

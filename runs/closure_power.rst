@@ -1,0 +1,127 @@
+Closure: static drop
+====================
+
+The top's drop check failed at the first pass (952ca6f), with the macros at
+their Liberty power plus the adders of the limits then locked:
+
+.. code-block:: text
+
+   FAIL  ir
+        fail drop/VDD: 6.3476 % (at most 2.4), 44.4 mV at u_output_fifo.gen_slice[3].u_slice.u_ram (180.382, 141.336)
+        fail drop/VSS: 5.887 % (at most 2.4), 41.2 mV at u_output_fifo.gen_slice[6].u_slice.u_ram (227.146, 141.336)
+
+The limits now share 3% as 0.5% inside a partition and 2.5% at the top, and
+set no adder, so each macro counts its Liberty power alone: 4.82 mW for a
+slice and 34.8 mW for a partition in the workload.
+
+Method
+------
+
+Each grid was judged by the drop alone. ``make ir-liberty`` and ``make
+ir-spec`` (``scripts/ir_spec_power.tcl``) solve the grid in the same solver
+that sign-off's drop check runs, with the cells at sign-off's workload power
+and the sources of the sign-off configuration. On the 952ca6f layout at the
+old adders it gave 6.346% and 5.886% against sign-off's 6.348% and 5.887%.
+The trials below ran on the placed top of each grid, with the cell powers of
+the 952ca6f workload (cells that the new layouts added at 0 W), so they rank
+the grids; the routed figures come from sign-off.
+
+Diagnosis
+---------
+
+On the 952ca6f layout at Liberty power the drop was 4.59% (VDD) and 4.43%
+(VSS), worst at the slices, and 2.72% and 2.84% at the specification's
+macro powers, worst at the partitions. Three paths carried it. The M8 and M9
+mesh fed each bump's current into one 2 um strap and spread it over a 10 um
+pitch. Each slice reached the mesh only through the top's M6 and M7 straps,
+about two M6 to M7 via stacks a slice and rail. The partitions reached it
+through M7 straps every 10.8 um.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - grid (placed top of the new outline)
+     - VDD
+     - VSS
+     - worst
+   * - A: 10 um mesh of 2 um pairs, a bump row through the cluster
+     - 4.01%
+     - 4.13%
+     - slices, 28 to 29 mV
+   * - B: 5 um mesh of 1.5 um pairs (2 um pairs 0.5 um apart break the
+       spacing of straps of the die's length)
+     - 3.57%
+     - 5.44%
+     - VSS at trunk and repair cells in the band over ``u_port0``, whose
+       rails have no vias; slices 25 mV
+   * - C: B with the slices' own M7 straps (2.72 um) and 0.216 um M5
+       straps
+     - 3.10%
+     - 3.30%
+     - partitions, 21.7 and 23.1 mV; slices 17.7 and 18.9 mV
+   * - D: C with the bump grid from (20, 20) um and rows five rows clear of
+       the macros
+     - 3.59%
+     - 3.47%
+     - the rows over the cluster, 25 mV; partitions unchanged at 21 mV
+   * - E: C with the top's M7 straps every 5.4 um
+     - 2.46%
+     - 2.69%
+     - VSS in the band over ``u_port0`` (18.8 mV); slices 17.2 and 17.9 mV,
+       partitions 15.4 and 16.5 mV
+
+C at the specification's macro powers gave 2.35% and 2.49%, worst at
+``u_port1``.
+
+The grid that was built is E, with the band over the partitions kept free of
+cells (their rails get no vias there, to leave room for the bus pins), the
+slices' M5 straps at 0.312 um for three cuts a via and their M7 straps at
+2.176 um.
+
+Routed
+------
+
+On the routed top built for sign-off (7cf7c67), sign-off's own drop check
+(``signoff run signoff/ingress_packer.toml --only power,ir``) read:
+
+.. code-block:: text
+
+   fail drop/VDD: 2.8851 % (at most 2.5), 20.2 mV at hold35774 (351.783, 161.19)
+   fail drop/VSS: 2.7711 % (at most 2.5), 19.4 mV at hold43227 (296.595, 158.22)
+   figures: power_mw=98.239
+
+An earlier routed build read 5.93% on VDD at the trunk repeaters: the strip's
+M5 straps over the partitions had been moved up 1.3 um from their own bottom,
+which lay inside the rows' halo, so the first rail above the band had no
+strap over its via stacks. The straps now start at the band's top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - macros at
+     - VDD
+     - VSS
+     - worst
+   * - Liberty power, sign-off's drop check
+     - 2.89%
+     - 2.77%
+     - hold buffers beside the slices, 20.2 and 19.4 mV
+   * - the specification's 2 mW and 3 mW, ``make ir-spec``
+     - 2.04%
+     - 1.93%
+     - the same buffers, 14.3 and 13.5 mV
+
+The drop now sits in the channels between the slices, where the cells draw
+their current through the top's M5 straps between the slices' halos; the
+slices themselves read 17 mV and the partitions' pins under 2 mV. The grid
+misses 2.5% at the Liberty power after the five designs above and passes at
+the specification's powers, so the command's ``ingress_packer:ir`` item stays
+in signoff/pending with a reason that starts with ``tool:``.
+
+Not checked: the drop of a partition and of the top are not added in one
+solve; each level meets its own share.
