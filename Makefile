@@ -113,7 +113,7 @@ $(PD)/floorplan/done: $(PD)/floorplan.inputs
 # Global placement, scan stitch, repair and legalization
 $(PD)/place.inputs: FORCE $(PD)/floorplan/done
 	$(call content_stamp,$(PD)/floorplan.odb $(PD_FLOW)/config.mk flow/common/scan_stitch.tcl \
-		$(PD_FLOW)/place_repair.tcl $(PD_FLOW)/export.tcl,)
+		$(PD_FLOW)/place_regions.tcl $(PD_FLOW)/place_repair.tcl $(PD_FLOW)/export.tcl,)
 
 $(PD)/place/done: $(PD)/place.inputs
 	@rm -rf $(PD)/place && mkdir -p $(PD)/place

@@ -56,8 +56,12 @@ set_output_delay {*}$scan_clock -min 0 $shift_outputs
 # scan_en, and case analysis leaves that one in place, so the D pins are
 # taken out by name. The first stages of the reset synchronizers are left
 # timed, because their asynchronous resets keep the bound set below.
-set deselected_flops [get_cells -filter "ref_name =~ SDFH* && name !~ u_clock_root.u_*_reset_sync.stage1*" *]
-set_false_path -to [get_pins -of_objects $deselected_flops -filter "lib_pin_name == D"]
+# The synthesized netlist has no scan flops yet, since they are swapped in
+# after the floorplan.
+set deselected_flops [get_cells -quiet -filter "ref_name =~ SDFH* && name !~ u_clock_root.u_*_reset_sync.stage1*" *]
+if {[llength $deselected_flops] > 0} {
+  set_false_path -to [get_pins -of_objects $deselected_flops -filter "lib_pin_name == D"]
+}
 
 # The partitions' functional inputs reach only such D pins in shift, which
 # the partition's view can't tell apart from its scan inputs.

@@ -9,6 +9,12 @@ from pathlib import Path
 
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
+# The outline plans the growth from the synthesized cells to the routed ones,
+# and the check takes the same factor from the outline script.
+_GROWTH = re.search(r"^GROWTH = ([\d.]+)", (Path(__file__).parent / "port_deskew" / "floorplan.py").read_text(), re.M)
+if not _GROWTH:
+    sys.exit("check_floorplan: no GROWTH in flow/port_deskew/floorplan.py")
+GROWTH = float(_GROWTH.group(1))
 CONTROL_REACH = 40.0            # deskew_control to every read address pin, Manhattan
 CLOCK_PIN_TOLERANCE = 1.0       # clk_core from the middle of the north edge
 MAX_CHAIN = 1000
@@ -185,13 +191,13 @@ def main():
             sys.exit(f"check_floorplan: no LEF size for {master}")
         if master != MACRO:
             synthesized += lef.size[master][0] * lef.size[master][1]
-    planned = (synthesized + macro_area) / core_area
+    planned = (synthesized * GROWTH + macro_area) / core_area
     placed = sum(lef.size[master][0] * lef.size[master][1]
                  for master, _ in layout.components.values() if master in lef.size) / core_area
-    notes.append(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, floorplan utilization "
-                 f"{100 * planned:.1f}%, placed {100 * placed:.1f}%")
+    notes.append(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, planned routed utilization "
+                 f"{100 * planned:.1f}% (growth {GROWTH:g}), placed {100 * placed:.1f}%")
     if abs(planned - UTILIZATION) > UTILIZATION_TOLERANCE:
-        miss(f"floorplan utilization {100 * planned:.1f}% is not {100 * UTILIZATION:.0f}%")
+        miss(f"planned routed utilization {100 * planned:.1f}% is not {100 * UTILIZATION:.0f}%")
 
     # Macros
     middle = (left + right) / 2

@@ -45,6 +45,7 @@ export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/place_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(LEVEL_DIR)/place_repair.tcl
 
