@@ -240,6 +240,12 @@ if {$held_ports ne ""} {
 # repair's.
 set held_fix {}
 foreach inst $held_drivers {
+  # Repeaters that the flow built by hand on held nets (the scan_mode chain,
+  # the cluster gate's test enable) keep their size: one sized up and routed
+  # again here shorted to u_port0's edge on M6.
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {[regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(\w+)$} $master -> kind vt]} {
     set strong [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx8_ASAP7_75t_$vt"}]
