@@ -5,12 +5,11 @@ Integration notes
 takes sixteen 64-bit SerDes lanes on its south edge, four for each of four
 200GbE ports, and delivers each port's deskewed stream as 1024-bit words on
 one credit-controlled bus on its north edge, toward the FEC decoder. Software
-reaches it over a register ring that enters and leaves at the southwest
-corner. Inside, four copies of the hardened partition ``port_deskew`` stand in
+reaches it over a register ring that enters at the southwest corner and
+leaves on the east edge. Inside, four copies of the hardened partition ``port_deskew`` stand in
 a row along the south edge, and the top holds the clock root, the output FIFO
-and the read scheduler. The block is built in ASAP7 for 1.0 GHz. Its present
-outline is 475.47 x 158.49 um and will grow with the partition (see Open
-items).
+and the read scheduler. The block is built in ASAP7 for 1.0 GHz. Its outline is
+516.78 x 172.26 um (89,021 um2), with the partitions at 113.616 x 97.74 um.
 
 The cycle-level rules at the ports and the register maps are in Interfaces,
 the placement of both levels in Floorplan, and the internal design in the
@@ -217,18 +216,23 @@ of input delay and the ring 4 ns either way.
 Power
 -----
 
-The block has one supply domain, with the nets ``VDD`` and ``VSS``. Signals use M1 to M6 in the
-partitions and M1 to M7 at the top, and M8 and M9 carry power only. The top's
-M9 straps are its power pins. M8 and M9 form a mesh of VDD and VSS pairs
-every 10 um, with a pair on every line of an assumed bump grid of 40 um pitch
-whose first bump is at (20, 20) um, VDD first in each pair. M7 straps pick up
-the partitions' M6 power pins. The static drop limit of 3% per rail is shared
-as 0.6% inside a partition and 2.4% at the top, measured from the bumps. The
-specification takes 3 mW for each ``fakeregfile_128x64`` and 2 mW for each
-``fakeregfile_64x64``, while the sign-off drop analysis adds 3 mW to each
-macro's own Liberty power, so its figures for the macros are higher. A chip
-grid with another bump pitch changes the top's share and must be checked
-again.
+The block has one supply domain, with the nets ``VDD`` and ``VSS``. Signals use
+M1 to M6 in the partitions and M1 to M7 at the top, and M8 and M9 carry power
+only. The top's M9 straps are its power pins. M8 and M9 form a mesh of VDD and
+VSS pairs of 1.5 um straps every 5 um, with a pair on every line of an assumed
+bump grid of 40 um pitch whose first bump is at (20, 35) um, so that a bump
+row runs through the middle of the slice cluster. Bumps alternate VDD and VSS
+in both directions, VDD at the southwest bump, and each lands on the strap of
+its own rail next to its centre. M7 straps every 5.4 um pick up the
+partitions' M6 power pins. The static drop limit of 3% per rail is shared as
+0.5% inside a partition and 2.5% at the top, measured from the bumps.
+
+The sign-off drop analysis counts each macro at its Liberty power (4.8 mW for a
+slice and 5.0 mW for a lane FIFO in the workload), where the specification
+takes 2 mW and 3 mW. At the Liberty power the top's drop is 2.89% on VDD and
+2.77% on VSS, worst at hold buffers beside the slices; at the specification's
+powers it is 2.04% and 1.93% (runs/closure_power.rst). A chip grid with
+another bump pitch or phase changes the top's share and must be checked again.
 
 Macro views
 -----------
@@ -246,10 +250,7 @@ Open items
 ----------
 
 The misses are listed, with their figure or cause, in ``signoff/pending``.
-The ones that matter most to integration are the top's static drop, which
-depends on the bump grid assumed here, the lane inputs, which reach the
-partitions with no buffer at the top, the timing of the scan outputs in shift
-mode, for which the partition has no shift-mode views yet, and the partition
-outline, which must grow to meet its utilization target and makes the top
-grow with it. The acquisition rules on the marker interval (the specification,
-Acquisition) are not checked by the registers, so software must keep them.
+The one that matters most to integration is the top's static drop at the
+macros' Liberty power (see Power). The acquisition rules on the marker
+interval (the specification, Acquisition) are not checked by the registers,
+so software must keep them.

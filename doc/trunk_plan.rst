@@ -117,7 +117,7 @@ padded to. Its segments, from the corner pin to the latest sink of
      - super low Vt
    * - column, two repeaters over 87 to 99 um
      - 77 ps
-     - 68 ps
+     - 71 ps
      - super low Vt, mux higher in the column
    * - partition gate (ICG)
      - 34 ps
@@ -125,39 +125,39 @@ padded to. Its segments, from the corner pin to the latest sink of
      - super low Vt
    * - four repeaters and the tap driver over 435 um
      - 212 ps
-     - 202 ps
+     - 199 ps
      - super low Vt against 38 um more wire
    * - partition tree, mean of its sinks
      - 152 ps
-     - 161 ps
-     - the larger partition's own tree
+     - 152 ps
+     -
    * - latest partition sink above the mean
      - 24 ps
-     - 18 ps
-     - a buffer for each lane FIFO clock pin
+     - 31 ps
+     - none; 18 ps before deskew_control was kept between the inner macros
    * - latest sink of ``u_port3``
      - 571 ps
-     - 530 ps
+     - 534 ps
      -
 
 The other branches are padded to this one on the trial global route inside
-the tree stage, where the far branch's mean sink arrival read 501 ps. That is
+the tree stage, where the far branch's mean sink arrival read 494 ps. That is
 the planned sink arrival of every branch. The global route's estimate of the
 long trunk lines differs from the detailed route by -25 to +11 ps between
 builds (its estimate takes the trunk's wires at the least width), while the
 pads and short lines come out as estimated, so the plan allows 15 ps for it.
-The worst insertion is then planned at 501 + 18 + 10 (a pad's residue) + 15 =
-544 ps, against 600 ps.
+The worst insertion is then planned at 494 + 31 + 10 (a pad's residue) + 15 =
+550 ps, against 600 ps.
 
 Partition insertion
 ~~~~~~~~~~~~~~~~~~~
 
 A partition's insertion is taken from its routed layout, not from the plan's
 estimate. The partition's final timing run writes the SS arrival of every
-``clk_core`` sink measured from its pin: 154.4 ps to 178.6 ps, 160.7 ps on
+``clk_core`` sink measured from its pin: 142.8 ps to 183.0 ps, 151.6 ps on
 average over 5,784 sinks. The partition's timing view carries the same delay
 as its clock tree path, which grows by about 1.4 ps for each 5 ps of slew at
-the pin. The tap drivers keep that slew near 14 ps, so we count 161 ps. The
+the pin. The tap drivers keep that slew near 12 ps, so we count 152 ps. The
 top's arrival table then gives each partition sink the tap's arrival plus the
 sink's own arrival from that run, which is how the clock target check sees the
 whole block.
@@ -166,7 +166,7 @@ Taps
 ----
 
 The latest branch sets the sink arrival, and every other branch is padded to
-it. A tap's planned arrival is the planned sink arrival (501 ps) less the mean
+it. A tap's planned arrival is the planned sink arrival (494 ps) less the mean
 insertion of the leaf below it. The leaf insertions of the cluster, free and
 root trees are those of the tree stage, and the partitions' come from the
 routed partition.
@@ -181,40 +181,40 @@ routed partition.
      - planned tap
      - padding
    * - ``u_port0/clk_core``
-     - 501 ps
-     - 161 ps
-     - 340 ps
+     - 494 ps
+     - 152 ps
+     - 342 ps
      - five pads
    * - ``u_port1/clk_core``
-     - 501 ps
-     - 161 ps
-     - 340 ps
-     - two pads
+     - 494 ps
+     - 152 ps
+     - 342 ps
+     - three pads
    * - ``u_port2/clk_core``
-     - 501 ps
-     - 161 ps
-     - 340 ps
+     - 494 ps
+     - 152 ps
+     - 342 ps
      - one pad
    * - ``u_port3/clk_core``
-     - 501 ps
-     - 161 ps
-     - 340 ps
+     - 494 ps
+     - 152 ps
+     - 342 ps
      - none, sets the arrival
    * - ``trunk_cluster_tap/Y`` (clock of the cluster gate)
-     - 501 ps
-     - 162 ps
-     - 339 ps
+     - 494 ps
+     - 164 ps
+     - 330 ps
      - three pads
    * - ``trunk_free_tap/Y``
-     - 501 ps
-     - 157 ps
-     - 344 ps
-     - three pads
+     - 494 ps
+     - 158 ps
+     - 337 ps
+     - two pads
    * - ``trunk_root_tap/Y``
-     - 501 ps
-     - 36 ps
-     - 465 ps
-     - three pads
+     - 494 ps
+     - 66 ps
+     - 428 ps
+     - two pads
 
 ``flow/ingress_packer/clock_taps.tsv`` holds the planned column for the clock
 target check, which fails a tap that lands more than 30 ps off.
@@ -232,7 +232,7 @@ own leaves.
 Skew
 ~~~~
 
-Each level's own spread is planned at 40 ps, the partition's 25 ps and the
+Each level's own spread is planned at 40 ps, the partition's 40 ps and the
 top's trees about 30 ps with the rest of a pad's step. Across the block we
 plan 70 ps: the spread of a level, 25 ps between the far branch and the padded
 ones after detailed routing, and 5 ps for the gate bank, where an ICG and the
@@ -253,13 +253,13 @@ at SS and hold at FF.
      - clock at the gate
      - budget for the enable's logic and wire at SS
    * - G0 to G3
-     - 130 ps
-     - 1000 + 130 - 30 (uncertainty) - 62 (ICG setup) - 501 - 46 (clock to
-       output) = 491 ps, for an OR gate and a wire inside the west column
+     - 133 ps
+     - 1000 + 133 - 30 (uncertainty) - 62 (ICG setup) - 494 - 46 (clock to
+       output) = 501 ps, for an OR gate and a wire inside the west column
    * - GC
-     - 339 ps
-     - 1000 + 339 - 30 - 50 (ICG setup) - 501 - 205 (the partition's
-       ``pack_valid`` after its own clock) = 553 ps, for the decode and up to
+     - 330 ps
+     - 1000 + 330 - 30 - 50 (ICG setup) - 494 - 205 (the partition's
+       ``pack_valid`` after its own clock) = 551 ps, for the decode and up to
        175 um of wire from ``u_port0`` or ``u_port3``
 
 The enable registers are clocked about 370 ps after the bank's gates and

@@ -40,7 +40,7 @@ Routed results
 --------------
 
 From ``make check-clock-targets`` and the gate enable report of the routed top
-built for sign-off (commit 7cf7c67, ``build/ingress_packer/final/``):
+built for sign-off (commit 299ef76, ``build/ingress_packer/final/``):
 
 .. list-table::
    :header-rows: 1
@@ -52,34 +52,34 @@ built for sign-off (commit 7cf7c67, ``build/ingress_packer/final/``):
      - limit
    * - ``clk_core`` insertion, pin to every sink
      - 574.2 ps
-     - 530.1 ps
+     - 534.4 ps
      - 600 ps
    * - ``clk_core`` skew across the block
      - 45.4 ps
-     - 56.5 ps
+     - 69.2 ps
      - 100 ps
    * - skew within a level (worst)
      - 26.9 ps
-     - 24.2 ps
+     - 40.2 ps (``u_port2``)
      - 80 ps
    * - ``rx_clk`` insertion and skew (worst lane)
      - 182.6 and 57.2 ps
-     - 163.9 and 42.5 ps
+     - 167.7 and 38.9 ps
      - 350 and 80 ps
    * - worst tap against plan
      - 21.6 ps
-     - 20.8 ps (``u_port1``)
+     - 19.1 ps (``trunk_free_tap``)
      - 30 ps
 
 .. code-block:: text
 
-   clock_targets: tap trunk_cluster_tap/Y: 346.1 ps, plan 339.0 ps, off by +7.1 ps
-   clock_targets: tap trunk_free_tap/Y: 346.3 ps, plan 344.0 ps, off by +2.3 ps
-   clock_targets: tap trunk_root_tap/Y: 455.2 ps, plan 465.0 ps, off by -9.8 ps
-   clock_targets: tap u_port0/clk_core: 341.1 ps, plan 340.0 ps, off by +1.1 ps
-   clock_targets: tap u_port1/clk_core: 319.2 ps, plan 340.0 ps, off by -20.8 ps
-   clock_targets: tap u_port2/clk_core: 344.8 ps, plan 340.0 ps, off by +4.8 ps
-   clock_targets: tap u_port3/clk_core: 351.5 ps, plan 340.0 ps, off by +11.5 ps
+   clock_targets: tap trunk_cluster_tap/Y: 344.4 ps, plan 330.0 ps, off by +14.4 ps
+   clock_targets: tap trunk_free_tap/Y: 317.9 ps, plan 337.0 ps, off by -19.1 ps
+   clock_targets: tap trunk_root_tap/Y: 417.7 ps, plan 428.0 ps, off by -10.3 ps
+   clock_targets: tap u_port0/clk_core: 343.0 ps, plan 342.0 ps, off by +1.0 ps
+   clock_targets: tap u_port1/clk_core: 347.5 ps, plan 342.0 ps, off by +5.5 ps
+   clock_targets: tap u_port2/clk_core: 341.6 ps, plan 342.0 ps, off by -0.4 ps
+   clock_targets: tap u_port3/clk_core: 351.4 ps, plan 342.0 ps, off by +9.4 ps
 
 Gate enables against the propagated clock at each gate (setup at SS, hold at
 FF):
@@ -93,25 +93,25 @@ FF):
      - setup
      - hold
    * - G0 (``gen_port[0].u_port_gate``)
-     - 130.1 ps
-     - +444.2 ps
-     - +262.6 ps
+     - 132.7 ps
+     - +492.4 ps
+     - +251.6 ps
    * - G1
-     - 130.1 ps
-     - +467.6 ps
-     - +261.6 ps
+     - 132.7 ps
+     - +493.4 ps
+     - +249.4 ps
    * - G2
-     - 130.0 ps
-     - +466.3 ps
-     - +262.6 ps
+     - 132.6 ps
+     - +494.6 ps
+     - +249.7 ps
    * - G3
-     - 130.1 ps
-     - +412.9 ps
-     - +267.4 ps
+     - 132.6 ps
+     - +493.6 ps
+     - +250.1 ps
    * - cluster gate
-     - 346.4 ps
-     - +83.6 ps
-     - +207.2 ps
+     - 344.8 ps
+     - +75.8 ps
+     - +205.8 ps
 
 The trunk alone is drawn in runs/ingress_packer_trunk_only.png (``make
 picture-trunk-ingress_packer``).

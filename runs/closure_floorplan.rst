@@ -21,6 +21,9 @@ top's strip needs (doc/floorplan.rst). The first build of the new outline
 routed at 54.07%; in it two lane FIFOs shared one clock leaf, which made the
 partition's latest clock sink 204.5 ps where the mean was 158.0 ps, so each
 FIFO clock pin now gets a buffer of its own fed from above the nearest leaf.
+In the taller outline deskew_control also drifted away from the read address
+pins (42.4 um against the plan's 40 um, ``make check-port_deskew``), so a
+region between the inner macros' pin edges now holds it (30.5 um).
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +40,7 @@ FIFO clock pin now gets a buffer of its own fed from above the nearest leaf.
      - 53.6%
    * - ``clk_core`` sinks at SS, mean and latest
      - 151.8 and 173.4 ps
-     - 164.1 and 183.2 ps
+     - 151.6 and 183.0 ps
    * - top outline
      - 475.5 x 158.5 um (75,356 um2)
      - 516.8 x 172.3 um (89,021 um2)
