@@ -75,6 +75,14 @@ from = ["rx_rst_n_*"]
 modes = ["func"]
 reason = "each lane reset goes straight to its partition pin, where its own synchronizer is checked at the partition's level"
 
+# Scan inputs in function mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in_port"]
+to = ["u_port*.scan_in_core", "u_port*.scan_in_ring", "u_port*.scan_in_rx"]
+modes = ["func"]
+reason = "the partitions' scan inputs feed only scan flops, which take them only while scan_en is 1; in function mode scan_en is 0, nothing is captured from them, and their setup is cut with that reason"
+
 # Ring to core
 [[crossing]]
 scheme = "synchroniser"
