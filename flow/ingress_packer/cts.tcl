@@ -136,7 +136,8 @@ report_gate_enables $out/gate_enables_before_repair.txt
 # the far partition's pin had 892 ps of slew at SS. A repair of the design
 # with the held ports included buffered 12,000 long wires besides. A chain of
 # buffers, one beside each partition's pin and kept from repair, drives the
-# partitions instead.
+# partitions instead. They are BUFx8: with BUFx4 the 125 um hop between
+# partitions of the new outline read 0.335 ns of slew at SS in sign-off.
 proc scan_mode_chain {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -149,7 +150,7 @@ proc scan_mode_chain {} {
     lappend stops [list [list u_port$port/scan_mode] \
       [list [expr {double($x) / $dbu - 2.0}] [expr {double($y) / $dbu}]]]
   }
-  held_net_repeaters BUFx4_ASAP7_75t_L scan_mode_repeater $stops
+  held_net_repeaters BUFx8_ASAP7_75t_L scan_mode_repeater $stops
 }
 
 # Setup and hold repair at both corners
