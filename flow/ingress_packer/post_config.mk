@@ -27,6 +27,7 @@ export HOLD_SLACK_MARGIN  = 15
 # global route is judged on the tree's repair alone.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/trunk_routing.tcl
+export PRE_FILLCELL_TCL      = $(LEVEL_DIR)/fill_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 
 # Finish
