@@ -480,6 +480,35 @@ if {!$repair_setup && !$repair_hold && !$repair_limits && !$repair_held} {
       }
       detailed_route {*}$route_args
     }
+
+    # Violations left by the incremental route
+    # It left two spacing violations on M6 at u_port0's edge on a scan output
+    # that the shift round had buffered. Nets named in a violation lose their
+    # wires and are routed again from their guides, at most twice.
+    for {set retry 1} {$retry <= 2} {incr retry} {
+      set retry_report $out/route_retry_${rounds}_$retry.rpt
+      drt::check_drc -output_file $retry_report
+      set report_file [open $retry_report]
+      set report_text [read $report_file]
+      close $report_file
+      set violating {}
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $report_text] {
+        if {$name ni $violating} {
+          lappend violating $name
+        }
+      }
+      if {$violating eq ""} {
+        break
+      }
+      utl::warn FLW 994 "Round $rounds: [llength $violating] nets with DRC violations are routed again."
+      foreach name $violating {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route {*}$route_args
+    }
     if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
         && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
       set antenna_rounds 0
