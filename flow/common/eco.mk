@@ -17,24 +17,30 @@ ECO_SLEW_LIMIT_PS ?= 290
 
 ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/stage_timing.tcl
 
+# The top keeps the bands around the partitions free of new cells, as its
+# placement did, and clears them ahead of the fill.
+IP_ECO_SETTINGS := ECO_PLACE_SETUP_TCL=$(CURDIR)/flow/ingress_packer/eco_bands.tcl \
+	ECO_FILL_SETUP_TCL=$(CURDIR)/flow/ingress_packer/fill_setup.tcl
+IP_ECO_SCRIPTS := flow/ingress_packer/eco_bands.tcl flow/ingress_packer/fill_setup.tcl flow/ingress_packer/bands.tcl
+
 .PHONY: eco-port_deskew eco-ingress_packer
 
 eco-port_deskew: $(PD)/eco/done
 eco-ingress_packer: $(IP)/eco/done
 
 # $(call eco_stage,level folder,flow command,results folder,setup ps,hold ps,shift constraints,
-#   output port hold margin in shift, or 0 for the round's own)
+#   output port hold margin in shift, or 0 for the round's own, the level's own settings)
 # The ECO's database replaces the flow's 5_route.odb, which the final stage
 # reads, only once both sessions have passed.
 define eco_stage
 	@rm -rf $(1)/eco && mkdir -p $(1)/eco
 	$(call start_clock,$(1)/eco)
 	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_INPUT=$(abspath $(1))/routed.odb ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS)
+		ECO_INPUT=$(abspath $(1))/routed.odb ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS) $(8)
 	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_repair \
 		ECO_INPUT=$(abspath $(1))/eco.odb ECO_SDC=$(6) ECO_REPORTS=$(abspath $(1))/eco/shift \
 		ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5) ECO_HOLD_MARGIN_PS=$(SHIFT_ECO_HOLD_MARGIN_PS) \
-		ECO_PORT_HOLD_MARGIN_PS=$(7) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS)
+		ECO_PORT_HOLD_MARGIN_PS=$(7) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS) $(8)
 	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift
 	cp $(1)/eco.odb $(3)/5_route.odb
 	$(call stop_clock,$(1)/eco)
@@ -50,7 +56,7 @@ $(PD)/eco/done: $(PD)/eco.inputs
 
 $(IP)/eco.inputs: FORCE $(IP)/route/done
 	$(call content_stamp,$(IP)/routed.odb $(IP_POST_SCRIPTS) constraints/ingress_packer.shift.sdc \
-		$(ECO_SCRIPTS),$(IP_ECO_SETUP_PS) $(IP_ECO_HOLD_PS) $(SHIFT_ECO_HOLD_MARGIN_PS) $(IP_SHIFT_PORT_HOLD_MARGIN_PS) $(ECO_SLEW_LIMIT_PS))
+		$(ECO_SCRIPTS) $(IP_ECO_SCRIPTS),$(IP_ECO_SETUP_PS) $(IP_ECO_HOLD_PS) $(SHIFT_ECO_HOLD_MARGIN_PS) $(IP_SHIFT_PORT_HOLD_MARGIN_PS) $(ECO_SLEW_LIMIT_PS))
 
 $(IP)/eco/done: $(IP)/eco.inputs
-	$(call eco_stage,$(IP),$(ip_post_flow),$(IP_RESULTS),$(IP_ECO_SETUP_PS),$(IP_ECO_HOLD_PS),$(CURDIR)/constraints/ingress_packer.shift.sdc,$(IP_SHIFT_PORT_HOLD_MARGIN_PS))
+	$(call eco_stage,$(IP),$(ip_post_flow),$(IP_RESULTS),$(IP_ECO_SETUP_PS),$(IP_ECO_HOLD_PS),$(CURDIR)/constraints/ingress_packer.shift.sdc,$(IP_SHIFT_PORT_HOLD_MARGIN_PS),$(IP_ECO_SETTINGS))

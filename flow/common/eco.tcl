@@ -346,6 +346,11 @@ if {!$repair_setup && !$repair_hold && !$repair_limits && !$repair_held} {
     utl::info FLW 975 "Round $rounds repairs [join $kinds {, }]."
 
     remove_fillers
+    # A level may keep areas free of new cells (ECO_PLACE_SETUP_TCL) and
+    # clear them again ahead of the fill (ECO_FILL_SETUP_TCL).
+    if {[info exists ::env(ECO_PLACE_SETUP_TCL)]} {
+      source $::env(ECO_PLACE_SETUP_TCL)
+    }
     set masters [dict create]
     set status [dict create]
     foreach inst [$block getInsts] {
@@ -521,6 +526,9 @@ if {!$repair_setup && !$repair_hold && !$repair_limits && !$repair_held} {
     check_antennas -report_file $out/antennas.log
 
     # Fill, supplies and timing
+    if {[info exists ::env(ECO_FILL_SETUP_TCL)]} {
+      source $::env(ECO_FILL_SETUP_TCL)
+    }
     filler_placement $::env(FILL_CELLS)
     check_placement
     global_connect

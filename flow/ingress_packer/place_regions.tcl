@@ -2,44 +2,11 @@
 # strip's lowest rows
 
 source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] bands.tcl]
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# Blockages over every free stretch of the rows that reach into a box,
-# between the fixed cells there, since a fixed cell may not lie under a
-# blockage
-proc block_free_rows {x_low y_low x_high y_high} {
-  set block [ord::get_db_block]
-  set taken [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst isFixed] && ![[$inst getMaster] isBlock]
-        && [$box yMax] > $y_low && [$box yMin] < $y_high && [$box xMax] > $x_low && [$box xMin] < $x_high} {
-      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-  }
-  set count 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $y_low || [$box yMin] >= $y_high || [$box xMax] <= $x_low || [$box xMin] >= $x_high} {
-      continue
-    }
-    set x [expr {max($x_low, [$box xMin])}]
-    set end [expr {min($x_high, [$box xMax])}]
-    set spans [expr {[dict exists $taken [$box yMin]] ? [lsort -integer -index 0 [dict get $taken [$box yMin]]] : {}}]
-    foreach span [concat $spans [list [list $end $end]]] {
-      lassign $span west east
-      set west [expr {min($west, $end)}]
-      if {$west > $x} {
-        odb::dbBlockage_create $block $x [$box yMin] $west [$box yMax]
-        incr count
-      }
-      set x [expr {max($x, $east)}]
-    }
-  }
-  return $count
-}
 
 set partition_top 0
 set west_partition [$core xMax]
@@ -63,14 +30,7 @@ foreach inst [$block getInsts] {
 # begins at the first row above them. Trunk and repair buffers there read
 # 18.8 mV of drop.
 set grid_clearance [expr {round(1.3 * [$block getDbUnitsPerMicron])}]
-set clear_blockages 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "port_deskew"} {
-    set box [$inst getBBox]
-    incr clear_blockages [block_free_rows [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $grid_clearance}]]
-  }
-}
-puts "band over the partitions: $clear_blockages blockages"
+puts "bands around the partitions: [band_blockages] blockages between their fixed cells"
 
 # Rows as cut around the macros: the west column ends where its rows end,
 # and the strip begins at the first row over the partitions.
@@ -121,10 +81,3 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk [odb::dbBlockage_create $block [$core xMin] $strip_bottom [$core xMax] \
   [expr {$strip_bottom + $trunk_rows * $row_height}]]
 $trunk setSoft
-
-# Band under the partitions
-# Its rows hold the lane pins' buffers alone. Repair buffers placed there
-# drew the ring and scan nets into the band, which overflowed at its west end.
-set band_blockages [block_free_rows [expr {$west_partition - round(0.6 * [$block getDbUnitsPerMicron])}] \
-  [$core yMin] [expr {$east_partition + round(0.6 * [$block getDbUnitsPerMicron])}] $partition_bottom]
-puts "band under the partitions: $band_blockages blockages between its fixed cells"

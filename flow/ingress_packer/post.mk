@@ -73,7 +73,7 @@ $(IP)/grt/done: $(IP)/grt.inputs
 
 # Detailed route and filler cells
 $(IP)/route.inputs: FORCE $(IP)/grt/done
-	$(call content_stamp,$(IP)/grt.odb $(IP_FLOW)/post_config.mk $(IP_FLOW)/fill_setup.tcl,)
+	$(call content_stamp,$(IP)/grt.odb $(IP_FLOW)/post_config.mk $(IP_FLOW)/fill_setup.tcl $(IP_FLOW)/bands.tcl,)
 
 $(IP)/route/done: $(IP)/route.inputs
 	@rm -rf $(IP)/route && mkdir -p $(IP)/route

@@ -65,7 +65,7 @@ $(IP)/floorplan/done: $(IP)/floorplan.inputs
 
 # Global placement, repair at the slow corner and legalization
 $(IP)/place.inputs: FORCE $(IP)/floorplan/done
-	$(call content_stamp,$(IP)/floorplan.odb $(IP_FLOW)/config.mk $(IP_FLOW)/place_regions.tcl $(IP_FLOW)/port_buffers.tcl \
+	$(call content_stamp,$(IP)/floorplan.odb $(IP_FLOW)/config.mk $(IP_FLOW)/place_regions.tcl $(IP_FLOW)/port_buffers.tcl $(IP_FLOW)/bands.tcl \
 		$(IP_FLOW)/place_repair.tcl $(IP_FLOW)/place_report.tcl flow/common/scan_stitch.tcl,$(IP_THREADS))
 
 $(IP)/place/done: $(IP)/place.inputs
