@@ -229,9 +229,9 @@ partitions' M6 power pins. The static drop limit of 3% per rail is shared as
 
 The sign-off drop analysis counts each macro at its Liberty power (4.8 mW for a
 slice and 5.0 mW for a lane FIFO in the workload), where the specification
-takes 2 mW and 3 mW. At the Liberty power the top's drop is 2.89% on VDD and
-2.77% on VSS, worst at hold buffers beside the slices; at the specification's
-powers it is 2.04% and 1.93% (runs/closure_power.rst). A chip grid with
+takes 2 mW and 3 mW. At the Liberty power the top's drop is 2.76% on VDD and
+2.88% on VSS, worst at the cluster's clock buffers under the slices; at the
+specification's powers it is 1.84% and 2.02% (runs/closure_power.rst). A chip grid with
 another bump pitch or phase changes the top's share and must be checked again.
 
 Macro views

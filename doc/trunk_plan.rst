@@ -125,7 +125,7 @@ padded to. Its segments, from the corner pin to the latest sink of
      - super low Vt
    * - four repeaters and the tap driver over 435 um
      - 212 ps
-     - 199 ps
+     - 202 ps
      - super low Vt against 38 um more wire
    * - partition tree, mean of its sinks
      - 152 ps
@@ -137,7 +137,7 @@ padded to. Its segments, from the corner pin to the latest sink of
      - none; 18 ps before deskew_control was kept between the inner macros
    * - latest sink of ``u_port3``
      - 571 ps
-     - 534 ps
+     - 537 ps
      -
 
 The other branches are padded to this one on the trial global route inside

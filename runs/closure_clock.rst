@@ -40,7 +40,7 @@ Routed results
 --------------
 
 From ``make check-clock-targets`` and the gate enable report of the routed top
-built for sign-off (commit 299ef76, ``build/ingress_packer/final/``):
+built for sign-off (commit a2c7ba8, ``build/ingress_packer/final/``):
 
 .. list-table::
    :header-rows: 1
@@ -52,11 +52,11 @@ built for sign-off (commit 299ef76, ``build/ingress_packer/final/``):
      - limit
    * - ``clk_core`` insertion, pin to every sink
      - 574.2 ps
-     - 534.4 ps
+     - 537.4 ps
      - 600 ps
    * - ``clk_core`` skew across the block
      - 45.4 ps
-     - 69.2 ps
+     - 57.4 ps
      - 100 ps
    * - skew within a level (worst)
      - 26.9 ps
@@ -68,18 +68,18 @@ built for sign-off (commit 299ef76, ``build/ingress_packer/final/``):
      - 350 and 80 ps
    * - worst tap against plan
      - 21.6 ps
-     - 19.1 ps (``trunk_free_tap``)
+     - 12.4 ps (``u_port3``)
      - 30 ps
 
 .. code-block:: text
 
-   clock_targets: tap trunk_cluster_tap/Y: 344.4 ps, plan 330.0 ps, off by +14.4 ps
-   clock_targets: tap trunk_free_tap/Y: 317.9 ps, plan 337.0 ps, off by -19.1 ps
-   clock_targets: tap trunk_root_tap/Y: 417.7 ps, plan 428.0 ps, off by -10.3 ps
-   clock_targets: tap u_port0/clk_core: 343.0 ps, plan 342.0 ps, off by +1.0 ps
-   clock_targets: tap u_port1/clk_core: 347.5 ps, plan 342.0 ps, off by +5.5 ps
-   clock_targets: tap u_port2/clk_core: 341.6 ps, plan 342.0 ps, off by -0.4 ps
-   clock_targets: tap u_port3/clk_core: 351.4 ps, plan 342.0 ps, off by +9.4 ps
+   clock_targets: tap trunk_cluster_tap/Y: 340.1 ps, plan 330.0 ps, off by +10.1 ps
+   clock_targets: tap trunk_free_tap/Y: 331.9 ps, plan 337.0 ps, off by -5.1 ps
+   clock_targets: tap trunk_root_tap/Y: 426.8 ps, plan 428.0 ps, off by -1.2 ps
+   clock_targets: tap u_port0/clk_core: 345.4 ps, plan 342.0 ps, off by +3.4 ps
+   clock_targets: tap u_port1/clk_core: 344.1 ps, plan 342.0 ps, off by +2.1 ps
+   clock_targets: tap u_port2/clk_core: 346.2 ps, plan 342.0 ps, off by +4.2 ps
+   clock_targets: tap u_port3/clk_core: 354.4 ps, plan 342.0 ps, off by +12.4 ps
 
 Gate enables against the propagated clock at each gate (setup at SS, hold at
 FF):
@@ -93,25 +93,25 @@ FF):
      - setup
      - hold
    * - G0 (``gen_port[0].u_port_gate``)
-     - 132.7 ps
-     - +492.4 ps
-     - +251.6 ps
+     - 134.6 ps
+     - +472.2 ps
+     - +260.2 ps
    * - G1
-     - 132.7 ps
-     - +493.4 ps
-     - +249.4 ps
+     - 134.6 ps
+     - +473.5 ps
+     - +258.0 ps
    * - G2
-     - 132.6 ps
-     - +494.6 ps
-     - +249.7 ps
+     - 134.6 ps
+     - +474.3 ps
+     - +259.0 ps
    * - G3
-     - 132.6 ps
-     - +493.6 ps
-     - +250.1 ps
+     - 134.5 ps
+     - +472.4 ps
+     - +258.9 ps
    * - cluster gate
-     - 344.8 ps
-     - +75.8 ps
-     - +205.8 ps
+     - 340.4 ps
+     - +96.3 ps
+     - +238.9 ps
 
 The trunk alone is drawn in runs/ingress_packer_trunk_only.png (``make
 picture-trunk-ingress_packer``).

@@ -85,19 +85,20 @@ slices' M5 straps at 0.312 um for three cuts a via and their M7 straps at
 Routed
 ------
 
-On the routed top built for sign-off (7cf7c67), sign-off's own drop check
-(``signoff run signoff/ingress_packer.toml --only power,ir``) read:
+An earlier routed build (7cf7c67) read 5.93% on VDD at the trunk repeaters:
+the strip's M5 straps over the partitions had been moved up 1.3 um from their
+own bottom, which lay inside the rows' halo, so the first rail above the band
+had no strap over its via stacks. The straps now start at the band's top, and
+that build then read 2.89% and 2.77%, worst at hold buffers beside the slices.
+
+The top signed off at a2c7ba8 (``signoff run signoff/ingress_packer.toml
+--record``) reads:
 
 .. code-block:: text
 
-   fail drop/VDD: 2.8851 % (at most 2.5), 20.2 mV at hold35774 (351.783, 161.19)
-   fail drop/VSS: 2.7711 % (at most 2.5), 19.4 mV at hold43227 (296.595, 158.22)
-   figures: power_mw=98.239
-
-An earlier routed build read 5.93% on VDD at the trunk repeaters: the strip's
-M5 straps over the partitions had been moved up 1.3 um from their own bottom,
-which lay inside the rows' halo, so the first rail above the band had no
-strap over its via stacks. The straps now start at the band's top.
+   OPEN  ir           0 of 2 items passed, 961 s
+        fail drop/VDD: 2.7594 % (at most 2.5), 19.3 mV at clkbuf_leaf_24__06576_ (323.838, 143.37)
+        fail drop/VSS: 2.8799 % (at most 2.5), 20.2 mV at clkbuf_leaf_10__06576_ (235.494, 143.1)
 
 .. list-table::
    :header-rows: 1
@@ -108,20 +109,21 @@ strap over its via stacks. The straps now start at the band's top.
      - VSS
      - worst
    * - Liberty power, sign-off's drop check
-     - 2.89%
-     - 2.77%
-     - hold buffers beside the slices, 20.2 and 19.4 mV
+     - 2.76%
+     - 2.88%
+     - leaf buffers of the cluster's clock tree under the slices, 19.3 and
+       20.2 mV
    * - the specification's 2 mW and 3 mW, ``make ir-spec``
-     - 2.04%
-     - 1.93%
-     - the same buffers, 14.3 and 13.5 mV
+     - 1.84%
+     - 2.02%
+     - the same buffers, 12.9 and 14.1 mV
 
-The drop now sits in the channels between the slices, where the cells draw
-their current through the top's M5 straps between the slices' halos; the
-slices themselves read 17 mV and the partitions' pins under 2 mV. The grid
-misses 2.5% at the Liberty power after the five designs above and passes at
-the specification's powers, so the command's ``ingress_packer:ir`` item stays
-in signoff/pending with a reason that starts with ``tool:``.
+The drop now sits in the band under the slices and in the channels between
+them, where the cells draw their current through the top's M5 straps between
+the slices' halos. The grid misses 2.5% at the Liberty power after the five
+designs above and passes at the specification's powers, so the command's
+``ingress_packer:ir`` item stays in signoff/pending with a reason that starts
+with ``tool:``.
 
 Not checked: the drop of a partition and of the top are not added in one
-solve; each level meets its own share.
+solve; each level meets its own share (the partition reads 0.227%).

@@ -48,30 +48,55 @@ Diagnosis
 Results
 -------
 
+``make flat-timing`` on the netlists and per-corner parasitics of the
+sign-off runs of both levels (partition at 9396c39, top at a2c7ba8):
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - figure
      - first pass (952ca6f)
-     - closure, flow's netlists
-     - closure, sign-off's
+     - closure
    * - flat func SS setup
      - -12.1 ps
-     - +43.3 ps
-     - see below
+     - +88.5 ps
    * - flat func FF hold
      - +13.0 ps
-     - +14.1 ps
-     - see below
-   * - flat lane input hold at FF (R7)
+     - +12.3 ps
+   * - flat lane input hold at FF (design review R7)
      - +33.2 ps
-     - +43.5 ps
-     - see below
-   * - flat shift SS / FF hold
-     - -246 / -164 ps
-     - +46.1 / +14.1 ps
-     - see below
+     - +44.1 ps
+   * - flat shift SS hold
+     - -246 ps (547 endpoints)
+     - +49.3 ps
+   * - flat shift FF hold
+     - -164 ps (822 endpoints)
+     - +12.3 ps
+   * - flat scan input / output hold at FF, shift
+     - not reported
+     - +57.0 / +51.0 ps
 
-The flow's column is ``make flat-timing FLAT_SOURCE=flow`` on the top built
-at 7cf7c67.
+Three worst paths of each mode and corner (slack, start, end; what limits
+them):
+
+.. code-block:: text
+
+   func SS setup   +88.5  u_clock_root.u_core_reset_sync.stage2 -> gen_slice[14] raddr_in[0]
+                   +88.5  same -> gen_slice[15] raddr_in[0]
+                   +89.5  same -> gen_slice[13] raddr_in[0]
+                          (753 ps of data from the west column to the far end of the cluster)
+   func SS hold    +49.3  u_port{0,1,2} u_gearbox.pack_data[927] -> pack_data[944]/SI
+                          (scan link with no cell between, skew and the flop's hold)
+   func FF setup   +279.7 credit_return[1] -> u_read_scheduler.credit_in[1], and [0], [2]
+                          (the 500 ps input budget)
+   func FF hold    +12.3  u_port{1,2,3} u_gearbox.entry[1859] -> partial[706]/SI (scan link)
+   shift SS setup  +834.0 ring_rst_n -> u_ring_reset_sync.stage1/D, then core_rst_n and
+                          rx_rst_n_7 (the 1000 ps reset bound)
+   shift SS hold   +49.3  u_port{2,1,0} pack_data[927] -> pack_data[944]/SI (scan link)
+   shift FF setup  +911.6 core_rst_n -> u_core_reset_sync.stage1/D and the same reset paths
+   shift FF hold   +12.3  u_port{1,2,3} entry[1859] -> partial[706]/SI (scan link)
+
+The worst hold at FF in both modes lies inside the partitions, on scan links
+with no cell between two flops; the partition's own sign-off reads the same
++12.3 ps.
