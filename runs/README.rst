@@ -148,6 +148,30 @@ rests on their typical-only views (estimates).
      - 0
      - 0 (deck clean)
      - same
+   * - `port_deskew, closure whole sign-off <closure_floorplan.rst>`_
+     - SIGNOFF PASS (28 checks), 9396c39
+     - +138.1 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 113.6 x 97.7 um, 53.6% routed
+   * - `ingress_packer, grid designs of the closure <closure_power.rst>`_
+     - placement, drop only
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 516.8 x 172.3 um
+   * - `ingress_packer, closure whole sign-off <closure_timing.rst>`_
+     - SIGNOFF OPEN, 28 checks pass, the static drop open (`tool:`), a2c7ba8
+     - +85.5 ps (sign-off)
+     - 0
+     - +25.0 ps (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 516.8 x 172.3 um
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came.

@@ -12,27 +12,33 @@ write calendar, an output FIFO of sixteen 64x64 slice macros and the read
 scheduler. A register ring on its own clock runs through the top and the
 four partitions.
 
-![Routed top](runs/ingress_packer_route.png)
+![Floorplan of the top with its clock trunk](runs/ingress_packer_trunk_only.png)
 
 The four partitions stand against the south edge, where the lanes enter,
-and the slice cluster sits under the output pins on the north edge, with
-the write buses and read data routed in the strip between them.
+over a band of lane input buffers, and the slice cluster sits under the output
+pins on the north edge, with the write buses and read data routed in the
+strip between them. The picture shows the outline, the partitions and the
+slices with the core clock trunk, its gates and taps
+([routed top](runs/ingress_packer_route.png), [routed
+partition](runs/port_deskew_route.png)).
 
-**Status.** The design is not signed off as a whole. Both levels are routed
-to GDS with scan and their clock trees, and the sign-off command has run
-whole on each. The partition `port_deskew` ends in **SIGNOFF PASS** at
-`4ac7ca0` ([record](runs/port_deskew_signoff.rst)). The top ends in
-**SIGNOFF OPEN** at `952ca6f`: 27 checks pass, and two stay open, the
-top's static drop (6.35% against 2.4%) and the inputs that reach a partition
-pin or the clock root with no buffer at the top
-([record](runs/ingress_packer_signoff.rst)). Flat timing across the hierarchy
-misses setup by 12.1 ps on two scan outputs in function mode and misses hold
-in scan shift. Every open item stands in [signoff/pending](signoff/pending)
-with its figure and cause.
+**Status.** The design is not signed off as a whole. The partition
+`port_deskew` ends in **SIGNOFF PASS** (28 checks) at `9396c39`. The top ends
+in **SIGNOFF OPEN** at `a2c7ba8`: 28 checks pass and one stays open, the top's
+static drop, which the sign-off command counts with each macro at its Liberty
+power (2.76% on VDD and 2.88% on VSS, against 2.5%) and has no setting to
+count at the specification's 2 mW and 3 mW. At the specification's macro
+powers the project's own analysis gives 1.84% and 2.02% (`make ir-spec`,
+[record](runs/closure_power.rst)); the item stands in
+[signoff/pending](signoff/pending) with that reason. Both runs were made with
+`signoff run --record` in a clean checkout of the named commit; the top was
+built there at `a2c7ba8` on the partition built at `9396c39`. Flat timing
+across the hierarchy, the clock targets and every other project check pass.
 
-**RTL freeze.** The RTL under `rtl/` is frozen at commit `0288009`, the last
-commit that changed it. A change to it from here on needs a reason from a
-sign-off report, a review or a failing test, named in its commit message.
+**RTL freeze.** The RTL under `rtl/` was frozen at `0288009`. One change
+came after, with its reason in the commit (`3eb15f2`): a lane now drops its
+lock when `SILENT_LIMIT` is written below its current silent count, which the
+testbench showed it did not, against design review R6.
 
 ## Targets
 
@@ -44,32 +50,33 @@ macros use their typical-only views and are estimates.
 |---|---|---|---|
 | port throughput (`FIGURE port_gbps`) | at least 212.5 Gb/s | 212.50048 | testbench `+test=workload`, both sign-off runs |
 | credit to `out_valid`, uncontended | at most 5 cycles | 3 | testbench `+test=credit_stall` |
-| testbench runs at both levels | every run passes | all pass, also in four states | whole sign-off runs, `make bench-four-state` |
+| testbench runs at both levels | every run passes | 21 of 21 (partition), 33 of 33 (top) | whole sign-off runs |
 | line and branch coverage | at least 90% each | 100% and 98.0% (partition), 100% and 98.4% (top) | whole sign-off runs; `make ci` |
 | mutants caught, all / control logic | at least 85% / 70% | 96.7% / 80% (partition), 100% / 95% (top) | whole sign-off runs |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | [partition](runs/port_deskew_signoff.rst) `4ac7ca0` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, ir and electrical open | [top](runs/ingress_packer_signoff.rst) `952ca6f` |
-| setup, every mode and corner | no negative slack | +167 ps partition, +11.8 ps top | whole sign-off runs |
-| hold, every mode and corner | no negative slack | +12.0 ps partition, +19.4 ps top | whole sign-off runs |
-| flat timing, function mode, SS and FF | no negative slack | setup -12.1 ps at SS (two scan outputs of `u_port3`), hold +13.0 ps, lane inputs +33.2 ps at FF | `make flat-timing` on the `952ca6f` run |
-| flat timing, scan shift | no negative slack | hold -246 ps at SS (synchronizer and lane D pins, scan outputs) | same, open |
-| clock slew at TT | at most 60 ps | 51.3 ps partition, 27.1 ps top | whole sign-off runs |
-| clk_core insertion, pin to every flop and macro | at most 600 ps | 574.2 ps | `make check-clock-targets`, routed top `952ca6f` |
-| clk_core skew across the block | at most 100 ps | 45.4 ps | same |
-| clk_core skew within the top, within a partition | at most 80 ps | 26.9 ps (worst level) | same |
-| routed tap arrivals against the trunk plan | within 30 ps | at most 21.6 ps off | same |
-| regional gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +411.9 / +271.3 ps, cluster gate +91.9 / +243.8 ps | gate enable report of the routed top, `952ca6f` |
-| rx_clk insertion and skew per lane | at most 350 / 80 ps | 182.6 / 57.2 ps | same |
-| clk_core flops behind a clock gate | at least 85% | 95.0% | `make check-gated-share`, routed netlists `952ca6f` |
-| SLVT share of cells | at most 32% | 5.65% | `make check-vt-share`, routed `952ca6f` |
-| partition utilization | 54% | 67.1% routed (54.0% at floorplan) | `make check-channel-width`, missed, pending |
-| channels between partitions | at most 12 um | 11.376 um | same |
-| static IR drop, partition share | at most 0.6% | 0.316% | [partition](runs/port_deskew_signoff.rst) `4ac7ca0` |
-| static IR drop, top share | at most 2.4% | 6.35% | [top](runs/ingress_packer_signoff.rst) `952ca6f`, open |
-| DRC and LVS, both levels | clean | clean (deck on sampled windows) | whole sign-off runs |
-| scan chains flush, routed netlists | every chain | 12 of 12 partition, 51 of 51 top | `make scan-shift` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | [partition](runs/closure_floorplan.rst) `9396c39` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, the static drop open (`tool:`) | [top](runs/closure_timing.rst) `a2c7ba8` |
+| setup, every mode and corner | no negative slack | +138.1 ps partition, +85.5 ps top | whole sign-off runs |
+| hold, every mode and corner | no negative slack | +12.3 ps partition, +25.0 ps top | whole sign-off runs |
+| flat timing, function mode, SS and FF | no negative slack | setup +88.5 ps at SS, hold +12.3 ps at FF, lane inputs +44.1 ps at FF | `make flat-timing` on both sign-off runs, [record](runs/closure_timing.rst) |
+| flat timing, scan shift, SS and FF | no negative slack | hold +49.3 ps at SS, +12.3 ps at FF; setup +834 ps | same |
+| clock slew at TT | at most 60 ps | 39.0 ps partition, 28.2 ps top | whole sign-off runs |
+| clk_core insertion, pin to every flop and macro | at most 600 ps | 537.4 ps | `make check-clock-targets`, routed top `a2c7ba8`, [record](runs/closure_clock.rst) |
+| clk_core skew across the block | at most 100 ps | 57.4 ps | same |
+| clk_core skew within the top, within a partition | at most 80 ps | 40.2 ps (worst level, a partition) | same |
+| routed tap arrivals against the trunk plan | within 30 ps | at most 12.4 ps off | same |
+| regional gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +472.2 / +258.0 ps, cluster gate +96.3 / +238.9 ps | gate enable report of the routed top, `a2c7ba8` |
+| rx_clk insertion and skew per lane | at most 350 / 80 ps | 167.7 / 38.9 ps | same |
+| clk_core flops behind a clock gate | at least 85% | 95.0% | `make check-gated-share`, routed netlists `a2c7ba8` |
+| SLVT share of cells | at most 32% | 5.74% | `make check-vt-share`, same |
+| partition utilization, routed | 54% within one point | 53.57% | `make check-channel-width`, same |
+| outline area, partition / top | 10,400 to 11,900 / 84,000 to 95,000 um2 | 11,105 / 89,021 um2 | sign-off's `die_area_um2` goals |
+| channels between partitions | at most 12 um | 11.376 um | `make check-channel-width` |
+| static IR drop, partition share | at most 0.5% | 0.227% | [partition](runs/closure_floorplan.rst) `9396c39` |
+| static IR drop, top share | at most 2.5% | 2.76% (VDD) and 2.88% (VSS) at the macros' Liberty power (pending, `tool:`); 1.84% and 2.02% at the specification's macro powers | [record](runs/closure_power.rst) `a2c7ba8` |
+| DRC and LVS, both levels | clean | clean at both levels (deck on sampled windows) | whole sign-off runs |
+| scan chains flush, routed netlists | every chain | 12 of 12 partition, 51 of 51 top | `make scan-shift`, `a2c7ba8` |
 | no control output unknown after reset | none | none | `make check-xstate` |
-| planned cells, partition | about 24,000 | 20,639 synthesized (depth 3) | partition sign-off |
+| planned cells, partition / top | about 24,000 / 5,200 | 20,616 / 5,165 synthesized | sign-off's size check |
 
 ## Use
 
@@ -85,17 +92,22 @@ flush of the placed partition, the early sign-off of both levels, and the
 sign-off command's design, testbench, coverage and mutant checks at both
 levels.
 
-`make signoff` builds both levels from the sources to GDS, runs the sign-off
-command on the partition and then on the top, and runs the project's own
-checks (`check-targets` on the routed netlists, `scan-shift`, `flat-timing`)
-and `make handoff`, which collects each level's GDS, LEF, Liberty for each
-corner, routed netlist, parasitics and SDC for both modes under
-`build/handoff/`. It lists a verdict for every step and takes about two hours.
+`make signoff` builds both levels from the sources to GDS, with the ECO stage
+on each routed database (`flow/common/eco.tcl`: sizing, buffering and hold
+cells in function mode and in scan shift, with incremental routing), runs the
+sign-off command on the partition and then on the top, the top's drop with
+the macros at the specification's powers (`make ir-spec`), and the project's
+own checks (`check-targets` on the routed netlists, `scan-shift`,
+`flat-timing`) and `make handoff`, which collects each level's GDS, LEF,
+Liberty for each corner, routed netlist, parasitics and SDC for both modes
+under `build/handoff/`. It lists a verdict for every step and takes about two
+hours.
 
 Other targets: `make final-port_deskew`, `make final-ingress_packer` and the
 stages before them (`flow/*/targets.mk`, `flow/*/post.mk`), `make
 bench-four-state` (every testbench run in four states), `make model` (the
-Murphi models, outside CI), `make check-targets`.
+Murphi models, outside CI), `make check-targets`, `make
+picture-trunk-ingress_packer` (the trunk picture above).
 
 Required tools: the machine's `signoff` command (the project's sign-off:
 only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
