@@ -267,34 +267,33 @@ kit's AO and OA cells.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The farthest tap, ``u_port3``, lies about 88 um up and 417 um across from the
-pin, about 510 um of trunk.
+The farthest tap, ``u_port3``, lies about 100 um up and 435 um across from the
+pin, about 535 um of trunk. The budget below is the trunk plan's
+(doc/trunk_plan.rst), against the specification's 600 ps:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - segment
-     - SS estimate
-   * - pin to gate bank output
-     - 80 ps
-   * - trunk to the ``u_port3`` tap, about 510 um
-     - 230 ps
-   * - partition tree from its pin
-     - 170 ps
-   * - total, against the specification's 600 ps
-     - 480 ps
+     - SS plan
+   * - pin to the partition gate's output
+     - 153 ps
+   * - trunk to the ``u_port3`` tap, about 435 um
+     - 202 ps
+   * - partition tree from its pin, mean and latest
+     - 152 and 183 ps
+   * - worst insertion, with the pads' residue and the route's spread
+     - 550 ps
 
 The top's own registers and macros, the gate bank's registers among them, hang
-on leaves balanced to the same 480 ps. Taps are planned within 10 ps of one
-another and the spread within each level at 40 ps. We carry 10 ps more for the
-gate bank, where an ICG and the free branch's buffer track differently across
-corners, so skew is planned at 60 ps across the block against 100 ps, and at 40
-ps within a partition or the top against 80 ps. Routed taps may land within 30
-ps of plan. Two taps that land off in opposite directions may together use only
-the 40 ps left, so the skew script on the routed top, not the arrival
-tolerance, is the binding check. Each ``rx_clk`` tree stays within its lane's
-quarter of the partition, against 350 ps of insertion and 80 ps of skew.
+on leaves balanced to the same arrival. Taps are planned within 10 ps of one
+another and the spread within each level at 40 ps, so skew is planned at 70 ps
+across the block against 100 ps, and at 40 ps within a partition or the top
+against 80 ps. Routed taps may land within 30 ps of plan, and the skew script
+on the routed top, not the arrival tolerance, is the binding check. Each
+``rx_clk`` tree stays within its lane's quarter of the partition, against 350
+ps of insertion and 80 ps of skew.
 
 Clock gating
 ~~~~~~~~~~~~
