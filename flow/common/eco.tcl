@@ -272,11 +272,8 @@ if {!$repair_setup && !$repair_hold && !$repair_limits && !$repair_held} {
   set held_nets {}
   set held_cells {}
   set queue {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"
-        && [sta::pin_sim_logic_value [sta::find_pin [$bterm getName]]] in {0 1}} {
-      lappend queue [$bterm getNet]
-    }
+  foreach port $held_ports {
+    lappend queue [[$block findBTerm [lindex $port 0]] getNet]
   }
   while {$queue ne ""} {
     set queue [lassign $queue net]

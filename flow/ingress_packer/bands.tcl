@@ -3,16 +3,22 @@
 # Blockages over every free stretch of the rows that reach into a box,
 # between the fixed cells there, since a fixed cell may not lie under a
 # blockage
-proc block_free_rows {x_low y_low x_high y_high} {
-  set block [ord::get_db_block]
+# The spans of the fixed standard cells that reach into a box, by row bottom
+proc fixed_spans {x_low y_low x_high y_high} {
   set taken [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set box [$inst getBBox]
     if {[$inst isFixed] && ![[$inst getMaster] isBlock]
         && [$box yMax] > $y_low && [$box yMin] < $y_high && [$box xMax] > $x_low && [$box xMin] < $x_high} {
       dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     }
   }
+  return $taken
+}
+
+proc block_free_rows {x_low y_low x_high y_high} {
+  set block [ord::get_db_block]
+  set taken [fixed_spans $x_low $y_low $x_high $y_high]
   set count 0
   foreach row [$block getRows] {
     set box [$row getBBox]

@@ -1,8 +1,8 @@
 # Port buffers, the clock root in the west column, room for the trunk in the
 # strip's lowest rows
 
-source [file join [file dirname [info script]] port_buffers.tcl]
 source [file join [file dirname [info script]] bands.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

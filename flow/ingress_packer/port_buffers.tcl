@@ -1,5 +1,7 @@
 # Input port buffers
 
+source [file join [file dirname [info script]] bands.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -41,14 +43,8 @@ if {[dict size $groups] != 16} {
 }
 
 # Taps and end caps already stand in these rows.
-set taken {}
 set rows_top [expr {[lindex $buffer_rows 3 0] + [[[lindex [$block getRows] 0] getSite] getHeight]}]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$inst isFixed] && [$box yMin] < $rows_top && ![[$inst getMaster] isBlock]} {
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
+set taken [fixed_spans [$core xMin] [$core yMin] [$core xMax] $rows_top]
 
 proc free_x {taken row_y x width site} {
   if {![dict exists $taken $row_y]} {
