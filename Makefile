@@ -249,31 +249,40 @@ ci:
 # ---------------------------------------------------------------------------
 # Hand-off views
 
-# Each level's folder holds its GDS, abstract, Liberty for each corner, routed
-# netlist, parasitics from the flow's extraction and the constraints of each mode.
+# Each level's folder holds its GDS, abstract, Liberty for each corner (the
+# top's for each mode as well), routed netlist, parasitics for each corner,
+# the constraints of each mode and the pin order from its floorplan.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
 
 .PHONY: handoff handoff-port_deskew handoff-ingress_packer
 
 handoff: handoff-port_deskew handoff-ingress_packer
 
-# $(call handoff_level,level,level build,views folder)
+# The kit's extraction rules hold one process corner, so every corner's
+# parasitics file is the same extraction under that corner's name.
+# $(call handoff_level,level,level build,Liberty files)
 define handoff_level
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(2)/final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typical.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	for corner in $(HANDOFF_CORNERS); do cp $(2)/final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done
+	cp $(2)/views_final/$(1).lef $(3) $(HANDOFF)/$(1)/
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	cp $(2)/floorplan/pin_order.tsv $(HANDOFF)/$(1)/$(1).pin_order.tsv
 	cd $(HANDOFF)/$(1) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
-	@echo "handoff: $(HANDOFF)/$(1): $$(ls $(HANDOFF)/$(1) | wc -l) files"
+	$(PYTHON) scripts/handoff_check.py $(HANDOFF)/$(1) --top $(1) --expect $(1).gds $(1).v $(1).lef \
+		$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) $(notdir $(3)) $(1).func.sdc $(1).shift.sdc $(1).pin_order.tsv
 endef
 
+PD_HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(PD_VIEWS_FINAL)/port_deskew_$(corner).lib)
+IP_HANDOFF_LIBS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(IP_VIEWS_OWN)/ingress_packer_$(mode)_$(corner).lib))
+
 handoff-port_deskew: $(PD)/final/done $(PD_VIEWS_FINAL)/done
-	$(call handoff_level,port_deskew,$(PD),$(PD_VIEWS_FINAL))
+	$(call handoff_level,port_deskew,$(PD),$(PD_HANDOFF_LIBS))
 
 handoff-ingress_packer: $(IP)/final/done $(IP_VIEWS_OWN)/done
-	$(call handoff_level,ingress_packer,$(IP),$(IP_VIEWS_OWN))
+	$(call handoff_level,ingress_packer,$(IP),$(IP_HANDOFF_LIBS))
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level from the sources
@@ -282,6 +291,9 @@ handoff-ingress_packer: $(IP)/final/done $(IP_VIEWS_OWN)/done
 # timed with its views and its sign-off needs the partition's passing run.
 # Every step runs even when an earlier one fails, and the verdicts are listed
 # at the end.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 SIGNOFF_STEPS := eco-port_deskew final-port_deskew views-final-port_deskew signoff-port_deskew \
 	eco-ingress_packer final-ingress_packer signoff-ingress_packer ir-spec \
 	check-targets-final scan-shift flat-timing handoff

@@ -67,7 +67,17 @@ define expect
 	fi
 endef
 
+HANDOFF_CASE = cp -r $(CASES)/handoff $(SELFTEST)/$(1) && cd $(SELFTEST)/$(1) && $(2) && sha256sum tiny* > SHA256SUMS
+HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py $(SELFTEST)/$(1) --top tiny --expect tiny.v tiny_slow.lib tiny.pin_order.tsv
+
 check-scripts-selftest:
+	@rm -rf $(SELFTEST)/handoff_*
+	@$(call HANDOFF_CASE,handoff_good,true)
+	$(call expect,pass,handoff_good,^PASS handoff,$(call HANDOFF_CHECK,handoff_good))
+	@$(call HANDOFF_CASE,handoff_empty,: > tiny_slow.lib)
+	$(call expect,fail,handoff_empty,^FAIL handoff.*tiny_slow.lib empty,$(call HANDOFF_CHECK,handoff_empty))
+	@$(call HANDOFF_CASE,handoff_unplaced,sed -i '/^a.1/d' tiny.pin_order.tsv)
+	$(call expect,fail,handoff_unplaced,^FAIL handoff.*not in the pin order,$(call HANDOFF_CHECK,handoff_unplaced))
 	$(call expect,fail,power_sources_other_die,^FAIL power_sources,$(PYTHON) scripts/power_sources.py \
 		--floorplan $(CASES)/power_sources_other_die.mk --config signoff/ingress_packer.toml)
 	$(call expect,fail,gated_share_ungated,^FAIL gated_share,$(PYTHON) scripts/gated_share.py \

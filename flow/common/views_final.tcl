@@ -12,11 +12,16 @@ read_sdc $::env(VIEWS_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
+# A level with a view for each mode carries the mode in the library name.
 set design $::env(DESIGN_NAME)
+set library $design
+if {[info exists ::env(VIEWS_MODE)]} {
+    append library _$::env(VIEWS_MODE)
+}
 set corner $::env(CORNERS)
 set out $::env(VIEWS_DIR)
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name ${design}_$corner $out/${design}_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -scene $corner -library_name ${library}_$corner $out/${library}_$corner.lib
+if {$corner eq "slow" && ![file exists $out/$design.lef]} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }

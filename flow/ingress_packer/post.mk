@@ -110,22 +110,25 @@ $(IP)/route.png: $(IP)/final/done flow/common/picture.tcl
 		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=route_picture \
 		PICTURE_DEF=$(abspath $(IP))/final.def PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.7
 
-# Timing views and abstract of the routed top, one corner a session
+# Timing views and abstract of the routed top, one mode and corner a session
 IP_VIEWS_OWN := $(IP)/views_final
+IP_SHIFT     := constraints/ingress_packer.shift.sdc
 
 .PHONY: views-final-ingress_packer signoff-ingress_packer
 views-final-ingress_packer: $(IP_VIEWS_OWN)/done
 
 $(IP_VIEWS_OWN).inputs: FORCE $(IP)/final/done
-	$(call content_stamp,$(IP)/final.odb $(IP)/final.spef flow/common/views_final.tcl $(IP_FUNC),)
+	$(call content_stamp,$(IP)/final.odb $(IP)/final.spef flow/common/views_final.tcl $(IP_FUNC) $(IP_SHIFT),)
 
 $(IP_VIEWS_OWN)/done: $(IP_VIEWS_OWN).inputs
 	@rm -rf $(IP_VIEWS_OWN) && mkdir -p $(IP_VIEWS_OWN)
 	$(call start_clock,$(IP_VIEWS_OWN))
-	for corner in slow typical fast; do \
-		$(ip_post_flow) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/views_final.tcl \
-			RUN_LOG_NAME_STEM=views_final_$$corner VIEWS_SDC=$(CURDIR)/$(IP_FUNC) \
-			VIEWS_DIR=$(abspath $(IP_VIEWS_OWN)); \
+	for mode in func shift; do \
+		for corner in slow typical fast; do \
+			$(ip_post_flow) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/views_final.tcl \
+				RUN_LOG_NAME_STEM=views_final_$${mode}_$$corner VIEWS_SDC=$(CURDIR)/constraints/ingress_packer.$$mode.sdc \
+				VIEWS_MODE=$$mode VIEWS_DIR=$(abspath $(IP_VIEWS_OWN)) || exit 1; \
+		done; \
 	done
 	$(call stop_clock,$(IP_VIEWS_OWN))
 	@touch $@
@@ -135,4 +138,4 @@ IP_SIGNOFF_OUT  ?= $(BUILD)/signoff/ingress_packer
 IP_SIGNOFF_JOBS ?= 4
 
 signoff-ingress_packer: $(IP)/final/done $(IP_VIEWS_FINAL)/done
-	signoff run signoff/ingress_packer.toml --out $(IP_SIGNOFF_OUT) -j $(IP_SIGNOFF_JOBS)
+	signoff run signoff/ingress_packer.toml --out $(IP_SIGNOFF_OUT) -j $(IP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -262,6 +262,16 @@ def main():
                      f"-pin_size {{{size}}} -force_to_die_boundary")
     (out / "pins.tcl").write_text("\n".join(lines) + "\n")
 
+    # Pin order for integration, by edge and then along it (x on north and
+    # south, y on east and west)
+    sides = ["north", "east", "south", "west"]
+    lines = ["# Pin order of port_deskew, written by flow/port_deskew/floorplan.py",
+             "pin\tside\tlayer\tposition_um"]
+    for name, (layer, edge, position) in sorted(placed.items(),
+                                                 key=lambda item: (sides.index(item[1][1]), item[1][2])):
+        lines.append(f"{name}\t{edge}\t{layer}\t{position:.4f}")
+    (out / "pin_order.tsv").write_text("\n".join(lines) + "\n")
+
     figures = {
         "cell_area_um2": round(cell_area, 2),
         "macro_area_um2": round(macro_area, 2),

@@ -109,4 +109,4 @@ $(PD)/route.png: $(PD)/final/done flow/common/picture.tcl
 
 # The whole sign-off run
 signoff-port_deskew: $(PD)/final/done
-	signoff run signoff/port_deskew.toml --out $(PD_SIGNOFF_OUT) -j $(PD_SIGNOFF_JOBS)
+	signoff run signoff/port_deskew.toml --out $(PD_SIGNOFF_OUT) -j $(PD_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -1,0 +1,2 @@
+library (tiny_slow) {
+}
