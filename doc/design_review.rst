@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before any design work, from the requirements and the
-plan alone, by working concrete cases through it. Every finding below has a
-failing case, and the plan was fixed before the RTL. A second review of the
-fixed plan added S1 to S5. The Murphi models added F1 to F6, numbered as in
-Protocol models, where each case file is described. T1 is a change that the
-routed top called for. R11 to R15 come from the review of the revision after
-the first full pass (outline at 54%, port buffers, trunk and drop).
+The plan was reviewed before any design work by working concrete cases through
+it, from the requirements and the plan alone. Every finding below has a failing
+case, and the plan was fixed before the RTL was written. A second review of the
+fixed plan added S1 to S5. The Murphi models added F1 to F6, which are numbered
+as in Protocol models, where each case file is described. T1 is a change that
+the routed top called for, and R11 to R15 come from the review of the revision
+after the first full pass (outline at 54%, port buffers, trunk and drop).
 
 Each row names what covers it: a testbench run (``+test=NAME``), a run of
 ``make model`` (run names as in Protocol models), one of the project's check
@@ -188,7 +188,7 @@ routing, and those rows stay open until then.
        quantization, 104 leaves no margin, and one word more makes the port
        time out in every period.
      - serious
-     - None in the RTL: the timeout stays at 104 and the specification
+     - None in the RTL. The timeout stays at 104 and the specification
        states the bound. A timeout of 108 would give four words of margin at
        a fill of about 125 of 128 with the free pointer reserve, and is
        left open.
@@ -239,7 +239,7 @@ routing, and those rows stay open until then.
      - gate-enable report of the routed top (``make final-ingress_packer``),
        ``make check-clock-targets``. The review of this revision found no
        fault in the gate's gating, its enable timing at SS and FF, scan
-       shift or core reset; the figures are in runs/closure_clock.rst
+       shift or core reset. The figures are in runs/closure_clock.rst.
    * - R11
      - The strip must keep 39.2 um under the cluster for the bus and the
        trunk rows. A 110 x 101 um partition at 3:1 leaves about 34 um.
@@ -260,7 +260,7 @@ routing, and those rows stay open until then.
        ir-liberty`` on the routed top
    * - R13
      - The insertion estimate for the new outline leaves out the taller west
-       column; with nothing recovered the worst ``clk_core`` insertion
+       column. With nothing recovered the worst ``clk_core`` insertion
        reaches 592 to 596 ps.
      - serious
      - The trunk is planned at or under 590 ps (doc/trunk_plan.rst): every
@@ -270,7 +270,7 @@ routing, and those rows stay open until then.
        short.
      - the trunk plan's routed comparison, ``make check-clock-targets``
    * - R14
-     - Two rows can't hold 66 lane buffers under a 6.4 um pin group.
+     - Two rows cannot hold 66 lane buffers under a 6.4 um pin group.
      - serious
      - Four rows under the partitions, the buffers packed column by column
        under each group (``flow/ingress_packer/port_buffers.tcl``).

@@ -55,30 +55,29 @@ that growth into the core:
      - 113.616 x 97.74 um
      - four rows of margin, 11,105 um2
 
-The aspect of 98:114 comes from the top: four partitions of that shape in a
-3:1 outline leave the top's strip the height that routed at the first pass
-(see Top outline). The north edge carries 1,033 pins (1,024 of ``pack_data``,
-four of ``lane_lock`` and ``clk_core``, ``core_reset``, ``core_restart``,
-``pack_slot`` and ``pack_valid``) on every other M5 track, which is 0.096 um
-per pin and needs 101.2 um with 1 um clear at each corner, well inside the
-111.5 um core. The routed partition measured 53.6% (``make
-check-channel-width``), which checks 54% within one point.
+The aspect of 98:114 comes from the top. Four partitions of that shape in a 3:1
+outline leave the top's strip the height that routed at the first pass (see Top
+outline). The north edge carries 1,033 pins (1,024 of ``pack_data``, four of
+``lane_lock`` and ``clk_core``, ``core_reset``, ``core_restart``, ``pack_slot``
+and ``pack_valid``) on every other M5 track, which is 0.096 um per pin and
+needs 101.2 um with 1 um clear at each corner, well inside the 111.5 um core.
+The routed partition measured 53.6% (``make check-channel-width``), which
+checks 54% within one point.
 
 Lane macros
 ~~~~~~~~~~~
 
-The four ``fakeregfile_128x64`` macros stand in one row across the middle,
-each in its own lane's quarter, with their pin edges facing the centre line
-where ``deskew_control`` drives all four read addresses. Lanes 0 and 1 have
-their pins on the east edge (R180) and lanes 2 and 3 on the west edge (MX),
-so every macro has its read data pins at the top, toward the crossbar. The
-inner pin edges are 18 um apart and each outer macro has 11 um in front of its
-pin edge, which keeps every address pin within 40 um of the controller (39.5 um
-at placement, where 12 um gave 40.1 um). The
-row splits the free height in the ratio of the lane logic below it to the
-crossbar and gearbox above it, and is moved to the nearest row position that
-puts the macro pins on M4 tracks. Each macro has a halo of 1.5 um at its sides
-and 1.08 um above and below.
+The four ``fakeregfile_128x64`` macros stand in one row across the middle, each
+in its lane's quarter, with their pin edges facing the centre line where
+``deskew_control`` drives all four read addresses. Lanes 0 and 1 have their
+pins on the east edge (R180) and lanes 2 and 3 on the west edge (MX), so every
+macro has its read data pins at the top, toward the crossbar. The inner pin
+edges are 18 um apart and each outer macro has 11 um in front of its pin edge,
+which keeps every address pin within 40 um of the controller (39.5 um at
+placement, where 12 um gave 40.1 um). The row splits the free height in the
+ratio of the lane logic below it to the crossbar and gearbox above it, and is
+moved to the nearest row position that puts the macro pins on M4 tracks. Each
+macro has a halo of 1.5 um at its sides and 1.08 um above and below.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -169,27 +168,27 @@ column to 20.23 um and makes every channel 11.376 um and the east column
 We chose partitions of 113.6 x 97.7 um over the other shape that gives 54%,
 about 110 x 101 um with a wider east column, for the trunk and the strip. The
 taller partition at 3:1 leaves a strip of about 64 um and only 34 um under the
-cluster, less than the 39.2 um that the bus and the trunk rows took at the
-first pass, while this one keeps 40.4 um. The wider partition puts the far
-tap about 14 um further east, which the trunk plan absorbs
-(doc/trunk_plan.rst).
+cluster. That is less than the 39.2 um that the bus and the trunk rows took at
+the first pass, while this shape keeps the height given under Bus strip. The
+wider partition puts the far tap about 14 um further east, which the trunk plan
+absorbs (doc/trunk_plan.rst).
 
 Port buffer band
 ~~~~~~~~~~~~~~~~
 
 Every lane pin gets an input buffer at the top, in four rows (1.08 um) along
-the south edge under the partitions. The rows stop 0.54 um (two rows) short
-of a macro's top and bottom edges, so the partitions stand at y = 2.88 um. A
+the south edge under the partitions. The rows stop 0.54 um (two rows) short of
+a macro's top and bottom edges, so the partitions stand at y = 2.88 um. A
 lane's 66 buffers (64 data bits, ``rx_valid`` and ``rx_rst_n``) are BUFx2
-cells, seven sites wide, packed column by column under the lane's pin group,
-so four rows of them keep almost the pins' own 0.096 um pitch and each wire
-from the pin to its buffer and on to the partition's pin runs nearly
-straight up. The buffers are fixed before global placement
+cells, seven sites wide, packed column by column under the lane's pin group, so
+four rows of them keep almost the pins' own 0.096 um pitch and each wire from
+the pin to its buffer and on to the partition's pin runs nearly straight up.
+The buffers are fixed before global placement
 (``flow/ingress_packer/port_buffers.tcl``), and every free stretch of the
-band's rows has a placement blockage: repair buffers placed there drew the
-ring and scan nets into the band, which overflowed at its west end. For the
-same reason the router is kept out of both ends of the band by a 1 um
-obstruction on M1 to M6.
+band's rows has a placement blockage. Repair buffers placed there drew the ring
+and scan nets into the band, which then overflowed at its west end. A 1 um
+obstruction on M1 to M6 keeps the router out of both ends of the band for the
+same reason.
 
 ``core_rst_n``, ``ring_rst_n`` and the ring inputs get their buffers in the
 west column, and ``ring_clk`` a clock buffer ahead of its root mux.
@@ -289,17 +288,17 @@ Top power grid
 The top's grid has the M1 and M2 rails, M5 straps (5.4 um pitch) and M6 straps
 (10.8 um pitch) in the strip, the channels and the west column. M7 straps
 (0.544 um wide, 5.4 um pitch) run over the whole die and pick up the
-partitions' M6 power pins, which is the only connection to the partitions.
-M8 and M9 carry power only. They form a mesh of VDD and VSS pairs of 1.5 um
+partitions' M6 power pins, which is the only connection to the partitions. M8
+and M9 carry power only. They form a mesh of VDD and VSS pairs of 1.5 um
 straps, 1 um apart and VDD first, every 5 um in both directions. The bumps
 stand on a 40 um grid, VDD and VSS alternating in both directions, and the
 floorplan places the grid so that a bump row runs through the middle of the
-slice cluster, the densest load of the block: the first bump is at
-(20, 35) um. A pair of straps is centred on every bump row and column, and a
-VDD bump lands on the VDD strap next to its centre and a VSS bump on the VSS
-strap. ``scripts/power_sources.py`` writes these bump places into the top's
-sign-off configuration from the floorplan's own figures, and ``make
-check-power-sources`` fails when the two differ.
+slice cluster, the densest load of the block. The first bump is at (20, 35) um.
+A pair of straps is centred on every bump row and column, and a VDD bump lands
+on the VDD strap next to its centre and a VSS bump on the VSS strap.
+``scripts/power_sources.py`` writes these bump places into the top's sign-off
+configuration from the floorplan's figures, and ``make check-power-sources``
+fails when the two differ.
 
 Each slice has its own M5 straps (0.312 um wide, 1.2 um pitch) over its M4
 power bars and its own M7 straps (2.176 um pitch) over the slice. The M7
@@ -307,15 +306,15 @@ straps meet the top's M6 straps over the slice in five times as many via
 stacks as the top's M7 alone and carry the current straight up to the mesh,
 so M6 over the slices stays the bus's.
 
-The grid was designed against the static drop over the slice cluster and
-the partitions, with the macros at their Liberty power; each step is in
+The grid was designed against the static drop over the slice cluster and the
+partitions, with the macros at their Liberty power. The steps are recorded in
 runs/closure_power.rst.
 
 Two via rules differ from the kit's LEF. The deck wants 45 nm between V6 cuts
 where the LEF allows 34, so M6 to M7 vias have a cut pitch of 0.34 x 0.08 um.
 M8 to M9 vias have a cut pitch of 0.114 um, without which the GDS fails its
 wire check. The platform gives M8 and M9 no resistance, which stops the drop
-analysis, so the grid sets them to 8.4e-3 and 8.9e-3 kohm per um (the
+analysis. The grid therefore sets them to 8.4e-3 and 8.9e-3 kohm per um (the
 extraction rules' values).
 
 First placement

@@ -4,9 +4,10 @@ Interfaces
 ``ingress_packer`` takes sixteen 64-bit lanes, four for each of four ports, and
 delivers each port's deskewed stream as 1024-bit words on one output bus under
 credit control from the FEC decoder. Each port is served by a copy of the
-hardened partition ``port_deskew`` (``u_port0`` to ``u_port3``). This document
-gives what is seen at the ports and registers of both levels. The internal
-operation is described in the specification (Ingress packer specification).
+hardened partition ``port_deskew`` (``u_port0`` to ``u_port3``). Everything in
+this document can be seen at the ports and registers of both levels. The
+internal operation is given in the specification (Ingress packer
+specification).
 
 Conventions
 -----------
@@ -269,9 +270,9 @@ Each lane looks for its markers on its own clock:
   clears the miss count and becomes the new reference, so the next expected
   position is ``I`` valid words after it. A window without a marker is a
   miss and keeps the reference at the expected position. ``UNLOCK_COUNT``
-  consecutive misses drop lock, and markers outside the window are ignored. The window lets a lane that gains or loses up to
-  ``DRIFT_LIMIT`` words keep its lock while the deskew controller realigns
-  it.
+  consecutive misses drop lock, and markers outside the window are ignored.
+  The window lets a lane that gains or loses up to ``DRIFT_LIMIT`` words keep
+  its lock while the deskew controller realigns it.
 * ``SILENT_LIMIT`` consecutive ``rx_clk`` cycles with ``rx_valid`` low drop
   lock.
 * A lane that loses lock hunts again from its next marker.
@@ -402,11 +403,10 @@ edge. A grant uses one credit.
      - A word moved in cycle m is readable in cycle m+1 and reaches
        ``out_valid`` in cycle m+3 at the earliest.
 
-The specification's limit is 5 cycles from a credit to ``out_valid`` for an
-uncontended credit, and the design takes 3. Because the bus carries one word
-per cycle, each port granted ahead adds one cycle. When all four ports return a
-credit in the same cycle with a word waiting, the last word leaves in cycle
-n+6.
+The specification's limit for an uncontended credit is 5 cycles to
+``out_valid``, against the 3 in the table. The bus carries one word per cycle,
+so when all four ports return a credit in the same cycle with a word waiting,
+the last word leaves in cycle n+6.
 
 Register ring
 -------------
@@ -435,9 +435,9 @@ packet has these fields, each a separate port.
      - Write data, or the read value on return.
 
 Each node registers all fields in each ``ring_clk`` cycle. A node that receives
-``valid`` with ``ack`` 0 and ``node`` 0 executes the access: a write stores
-``data`` at ``addr``, and a read replaces ``data`` with the register's value.
-Either sets ``ack``. With ``ack`` 0 and ``node`` above 0 the node passes the
+``valid`` with ``ack`` 0 and ``node`` 0 executes the access. A write stores
+``data`` at ``addr``, a read replaces ``data`` with the register's value, and
+either sets ``ack``. With ``ack`` 0 and ``node`` above 0 the node passes the
 packet on with ``node`` reduced by one. A packet with ``ack`` 1 is passed
 unchanged. Unknown addresses and reserved bits read 0 and ignore writes, and
 the access is still acknowledged. A packet for a node beyond node 4 comes back
@@ -453,11 +453,11 @@ A written setting reaches the lane logic within 10 ``ring_clk`` cycles. The
 core logic takes it within 10 ``ring_clk`` cycles while its clock runs, and in
 every case at the end of its next restart. Status registers are copies in the
 ring domain and follow the lane and core logic within 10 ``ring_clk`` cycles.
-The counts are exact. A core reset drops the core events counted since the
-last push, while a push already in flight may still be counted, and no event
-is ever counted twice. A refused credit sets its
-``TOP_ERROR`` bit within about 4 ``ring_clk`` cycles, and further refused
-credits of that port while it is carried across are merged into it.
+The counts are exact. A core reset drops the core events counted since the last
+push, while a push already in flight may still be counted, and no event is ever
+counted twice. A refused credit sets its ``TOP_ERROR`` bit within about 4
+``ring_clk`` cycles, and further refused credits of that port while it is
+carried across are merged into it.
 
 Partition registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -535,11 +535,12 @@ Values outside the ranges given are not supported.
 ``SKEW`` counts column reads. With the lane clocks in phase it gives the skew
 in words exactly, and with their phases apart it may be one word off either
 way, because a read waits until the slowest lane's word is visible. For
-example, with the clocks in phase, with lane 2 arriving 37 words behind lane 0 and 5 behind lanes 1 and
-3, ``SKEW`` reads 37 for lane 0, 5 for lanes 1 and 3, and 0 for lane 2.
-``RESTART_COUNT`` counts the restarts that a deskew error or a lane's loss of
-lock or overrun causes, and not those that ``core_reset`` or ``core_restart``
-causes. Only ``ring_reset`` clears the counters and error bits.
+example, with the clocks in phase and lane 2 arriving 37 words behind lane 0
+and 5 behind lanes 1 and 3, ``SKEW`` reads 37 for lane 0, 5 for lanes 1 and 3,
+and 0 for lane 2. ``RESTART_COUNT`` counts the restarts that a deskew error or
+a lane's loss of lock or overrun causes, and not those that ``core_reset`` or
+``core_restart`` causes. Only ``ring_reset`` clears the counters and error
+bits.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -571,8 +572,8 @@ Top registers (node 0)
      - [3:0] credit returned at the maximum, per port.
 
 Where an error bit is set and cleared by a write in the same ``ring_clk``
-cycle, it stays set. A ``DROP_COUNT`` write that meets drops arriving in the same ``ring_clk``
-cycle leaves the count of those drops.
+cycle, it stays set. A ``DROP_COUNT`` write that meets drops arriving in the
+same ``ring_clk`` cycle leaves the count of those drops.
 
 Gate opening and closing
 ------------------------
@@ -636,11 +637,11 @@ state they reach is cleared. The clocks must run while a reset pin is low.
 Each reset alone has these effects beyond its own domain:
 
 * A core reset leaves lane lock, the lane FIFO writers and every ring register
-  as they were, ``LANE_MAP`` and ``SKEW`` included. Every word held in the core domain is lost. Each enabled port
-  with its lanes locked acquires again and resumes with a new word, which
-  starts with payload column 1 of a marker period. Credits from cycle a to
-  cycle r+2 are lost, so the decoder resets its credit side with
-  ``core_rst_n`` (see Integration rules).
+  as they were, ``LANE_MAP`` and ``SKEW`` included. Every word held in the
+  core domain is lost. Each enabled port with its lanes locked acquires again
+  and resumes with a new word, which starts with payload column 1 of a marker
+  period. Credits from cycle a to cycle r+2 are lost, so the decoder resets
+  its credit side with ``core_rst_n`` (see Integration rules).
 * A ring reset returns every setting to its reset value, and the lane and core
   logic take the new values like any write. ``PORT_ENABLE`` becomes 0, so all
   four partition gates close after their restart windows and no port delivers

@@ -7,14 +7,12 @@ has to pair the markers of one period on every lane, release the four
 lanes together, keep them paired through wander and word slips, and give
 up cleanly when it cannot. Most of what can go wrong here happens between
 two clock edges or between two marker periods, which a testbench rarely
-hits by chance, so the deskew has three models:
-
-* a Python reference model of the whole block, which the testbench uses
-  to predict the output bus,
-* a Murphi model of lane lock and alignment at word level, written as
-  messages between the lanes and the controller,
-* a Murphi model of the controller's read-pointer pipeline, edge by edge,
-  with the SRAM read stage and the flag registers.
+hits by chance. The deskew therefore has three models. A Python reference
+model of the whole block predicts the output bus for the testbench. A Murphi
+model of lane lock and alignment works at word level, with messages between
+the lanes and the controller. A second Murphi model follows the controller's
+read-pointer pipeline edge by edge, with the SRAM read stage and the flag
+registers.
 
 All three follow the specification's deskew rules. Where a model showed
 that a rule fails, the model carries the corrected rule and keeps the
@@ -42,17 +40,16 @@ file               contents
                    expected 1024-bit words
 =================  ==========================================================
 
-Time is counted in ``clk_core`` cycles. ``IngressPacker.step()`` is one
-cycle: it takes ``credit_return`` as driven in that cycle and returns
-``out_valid``, ``out_port`` and ``out_data`` as seen in that cycle. Lane
-words go in between steps through ``rx()``, stamped with their arrival
-time, and become visible to the core two cycles later. The read
-scheduler, the output FIFO and the write calendar are exact to the cycle:
-a credit returned in cycle *c* puts a waiting word on the bus in cycle
-*c* + 3, and each port granted ahead of it adds one cycle. The lane side
-is only as exact as the synchronizer delay allows, so the testbench
-should compare the words each port delivers, in order, rather than the
-cycle they appear in.
+Time is counted in ``clk_core`` cycles. ``IngressPacker.step()`` is one cycle.
+It takes ``credit_return`` as driven in that cycle and returns ``out_valid``,
+``out_port`` and ``out_data`` as seen in that cycle. Lane words go in between
+steps through ``rx()``, stamped with their arrival time, and become visible to
+the core two cycles later. The read scheduler, the output FIFO and the write
+calendar are exact to the cycle. A credit returned in cycle *c* puts a waiting
+word on the bus in cycle *c* + 3, and each port granted ahead of it adds one
+cycle. The lane side is only as exact as the synchronizer delay allows, so the
+testbench should compare the words each port delivers, in order, rather than
+the cycle they appear in.
 
 A testbench script uses it like this::
 
@@ -137,18 +134,17 @@ each on its own.
 Pointer pipeline model
 ----------------------
 
-``model/murphi/deskew_pipeline.m`` has one rule for each ``clk_core``
-edge. An address issued at edge *n* returns its word after *n*, the flag
-register takes it at *n* + 1 and the decision at *n* + 2 acts on it. The
-state holds the read pointers (as visible words not yet read), the flags
-with a bit for the blind read that followed each, the acquisition read
-count, the column counter and the read stage (lanes read, words, pass
-bit, count). The only stalls are the plan's: a read waits until every
-lane that is not held has a word, and held lanes are not read. Each edge
-the source may send a word and each lane's synchronized write pointer may
-advance by one, within ``SKEW`` words of static skew and ``JITTER`` words
-of wander and synchronizer quantization between lanes. Every start phase
-and every skew is explored.
+``model/murphi/deskew_pipeline.m`` has one rule for each ``clk_core`` edge. An
+address issued at edge *n* returns its word after *n*, the flag register takes
+it at *n* + 1 and the decision at *n* + 2 acts on it. The state holds the read
+pointers (as visible words not yet read), the flags with a bit for the blind
+read that followed each, the acquisition read count, the column counter and the
+read stage (lanes read, words, pass bit, count). The only stalls are those of
+the plan. A read waits until every lane that is not held has a word, and held
+lanes are not read. Each edge the source may send a word and each lane's
+synchronized write pointer may advance by one, within ``SKEW`` words of static
+skew and ``JITTER`` words of wander and synchronizer quantization between
+lanes. Every start phase and every skew is explored.
 
 =================  =======  ================================================
 constant           value    reason
@@ -231,7 +227,7 @@ F2  A realigned lane has no marker in      ``murphi_realign_miss.txt``         T
     the marker column and counts as a                                          ``DRIFT_LIMIT`` columns after the marker
     miss. Slips in ``MISS_LIMIT``                                              column, and a lane whose marker was seen
     periods in a row restart the port.                                         within the window counts as present.
-F3  The acquisition timeout must be at     ``murphi_timeout_margin.txt``       State the bound: legal skew plus wander plus
+F3  The acquisition timeout must be at     ``murphi_timeout_margin.txt``       State the bound. Legal skew plus wander plus
     least the largest lane offset plus                                         one word of synchronizer must stay below the
     one read. 104 = 100 + 2 + 1 + 1                                            timeout. A timeout of 108 gives four words
     leaves no margin, and one word more                                        of margin at a fill of about 117 of 128.
@@ -244,7 +240,7 @@ F4  With a marker interval below about     ``murphi_interval_restarts.txt``    T
     the port never aligns. Shorter                                             such as 256, or the rule stated as a limit
     still, markers of different periods                                        on skew.
     are paired and nothing detects it.
-F5  The largest lane FIFO fill is the      ``murphi_fifo_occupancy.txt``       No change: about 113 of 128 words at full
+F5  The largest lane FIFO fill is the      ``murphi_fifo_occupancy.txt``       No change. About 113 of 128 words at full
     timeout plus 3 words of wander and                                         size, against 108 in the plan.
     3 of pipeline, plus the words in
     the synchronizer.

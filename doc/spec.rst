@@ -13,7 +13,7 @@ Four copies of one hardened partition, ``port_deskew`` (``u_port0`` to
 ``u_port3``, all R0), stand in a row along the south edge, where the lanes
 enter. The top holds the core clock root and its gate bank, the write calendar,
 the output FIFO of sixteen slice macros, the credit-gated read scheduler and
-the head of the register ring. Figures are at SS 0.63 V 100 C unless it says
+the head of the register ring. Figures are at SS 0.63 V 100 C unless stated
 otherwise. Ports, registers and the cycle-level rules seen at them are given in
 the interface document (Interfaces), and the placement of both levels in the
 floorplan document (Floorplan).
@@ -38,19 +38,19 @@ floorplan document (Floorplan).
      - 24,000
      - 4 ``fakeregfile_128x64`` (8.36 x 33.6 um)
 
-The top's own cells are planned from its units, as synthesized: the two
-chained write buses, one 1024-bit mux bus for each half of the cluster
-(about 2,150 AO221 and AO32 cells), the read scheduler with the 1,024 output
-registers and the credit logic (about 1,070 cells), the clock root (80), the
-ring head (70), the write calendar (55), the overflow crossing (30), and about
-1,700 cells of slice write enables, addresses, buffers and inverters. The
-first plan gave the top 16,000 cells, which these units do not need. The
-partition's 24,000 stands; it synthesizes to about 20,600 cells.
+The top's own cells are planned from its units, as synthesized: the two chained
+write buses, one 1024-bit mux bus for each half of the cluster (about 2,150
+AO221 and AO32 cells), the read scheduler with the 1,024 output registers and
+the credit logic (about 1,070 cells), the clock root (80), the ring head (70),
+the write calendar (55), the overflow crossing (30), and about 1,700 cells of
+slice write enables, addresses, buffers and inverters. The first plan gave the
+top 16,000 cells, which these units do not need. The partition keeps its plan
+of 24,000 cells and synthesizes to about 20,600.
 
 Both macros are the kit's two-clock register files with all pins on the left
-edge on M4. They ship only a typical Liberty view and no GDS, so we derate them
-by 10% and figures that rest on them are estimates. Their shipped Verilog has
-the wrong ports, so the project has its own models.
+edge on M4. They ship only a typical Liberty view and no GDS. We derate them by
+10%, and figures that rest on them are estimates. Their shipped Verilog has the
+wrong ports, so the project has its own models.
 
 Data flow
 ---------
@@ -67,15 +67,15 @@ writes each valid word, markers included, into its lane FIFO, one
 crosses to the core as a Gray code.
 
 The writer does not see the read pointer itself. The core sends it a *free
-pointer* that trails the read pointer by 8 words and, outside a restart,
-steps by at most one word a cycle. Because that step is registered, the gap
-can settle at 7 words, so a lane runs 120 or 121 words ahead of the reads
-before it overruns. A hold or a realignment moves the read pointer back by up to five
-words, and a Gray pointer must only step forward, so the 8 words keep the free
-pointer clear of every rewind. The writer raises an overrun when its FIFO is
-full against the free pointer. The four lanes of one port carry one far-end
-transmitter's word rate, so they differ only in phase (static skew up to 100
-words, drift up to two words), while ports may differ by 200 ppm.
+pointer* that trails the read pointer by 8 words and, outside a restart, steps
+by at most one word a cycle. Because that step is registered, the gap can
+settle at 7 words, so a lane runs 120 or 121 words ahead of the reads before it
+overruns. A hold or a realignment moves the read pointer back by up to five
+words, and a Gray pointer must only step forward. The 8 words keep the free
+pointer clear of any such rewind. The writer raises an overrun when its FIFO is
+full against the free pointer. The four lanes of a port carry the word rate of
+one far-end transmitter and differ only in phase (static skew up to 100 words,
+drift up to two words). Ports may differ by 200 ppm.
 
 Deskew and packing
 ~~~~~~~~~~~~~~~~~~
@@ -123,20 +123,20 @@ Register ring
 The ring runs on ``ring_clk`` from ``ring_in`` through the top node
 (``ring_head``) and the four partitions (``ring_node``) to ``ring_out``. A
 partition finds its address by its place on the ring, so the four copies stay
-identical. Settings live only in ring-domain registers. The lane and core
-logic take a new value through a synchronized change toggle, and the core
-logic reloads all settings at the end of each restart. Status is pushed into
-ring-domain copies: ``status_push`` counts the core's events, copies the
-counts and the last alignment into a snapshot and raises a request, and the
-ring side takes the snapshot one cycle after its synchronized request rises
-and returns that request as the acknowledge. The core loads a new snapshot
-only while request and acknowledge are both low, so a snapshot never changes
-while the ring may be taking it, even across a core reset. A
-snapshot carries up to 255 events of each kind, far more than can happen in
-one round trip, so the counts are exact. The top's credit errors reach
-``TOP_ERROR`` through ``event_crossing``, a request and acknowledge handshake
-that merges the events arriving while a request is in flight. No ring access
-ever waits on a lane or core clock, which may be gated off.
+identical. Settings live only in ring-domain registers. The lane and core logic
+take a new value through a synchronized change toggle, and the core logic
+reloads all settings at the end of each restart. Status is pushed into
+ring-domain copies: ``status_push`` counts the core's events, copies the counts
+and the last alignment into a snapshot and raises a request, and the ring side
+takes the snapshot one cycle after its synchronized request rises and returns
+that request as the acknowledge. The core loads a new snapshot only while
+request and acknowledge are both low, so a snapshot never changes while the
+ring may be taking it, even across a core reset. A snapshot carries up to 255
+events of each kind, far more than can happen in one round trip, so the counts
+are exact. The top's credit errors reach ``TOP_ERROR`` through
+``event_crossing``, a request and acknowledge handshake that merges the events
+arriving while a request is in flight. No ring access ever waits on a lane or
+core clock, which may be gated off.
 
 Sizes and margins
 -----------------
@@ -167,10 +167,10 @@ the macro's 128 words. Seven words are left for the writer's late view of a
 moving free pointer, which settles within a few ``rx_clk`` cycles once a lane
 is held.
 
-The timeout itself is the largest lane offset plus one read: 100 words of
-skew, 2 of drift and 1 of synchronizer quantization give 103 reads between the
-first and the last marker, and the last flag is taken on the 104th. That
-leaves no margin (Protocol models, F3), so a skew beyond 100 words may fail to
+The timeout itself is the largest lane offset plus one read. With 100 words of
+skew, 2 of drift and 1 of synchronizer quantization there are 103 reads between
+the first and the last marker, and the last flag is taken on the 104th. This
+leaves no margin (Protocol models, F3), and a skew beyond 100 words may fail to
 acquire.
 
 Output FIFO and buffering
@@ -178,15 +178,15 @@ Output FIFO and buffering
 
 Sixteen 64x64 macros hold 64 words of 1024 bits, which is 16 entries for each
 port. At 0.2075 words per cycle a port fills them in 16 / 0.2075 = 77 cycles
-without credits. The gearbox's three entries and its output register add 4
-words, 96 cycles in all. After that the gearbox drops whole words, so the lane
-FIFOs do not back up behind a credit stall. The same 77 cycles bound the
-decoder's credit loop at full rate.
+without credits. The gearbox's three entries and its output register hold 4
+more words. After that the gearbox drops whole words, and the lane FIFOs do not
+back up behind a credit stall. The same time also bounds the decoder's credit
+loop at full rate.
 
-Line rate does not depend on ``GEARBOX_DEPTH``, because a port completes a
-word at most every 4.82 cycles and has a slot every 4, so one entry and the
-output register keep up while credits flow. A depth of 1 to 3 moves only the
-credit pause absorbed before drops begin, from (16 + 2) / 0.2075 = 87 to
+Line rate does not depend on ``GEARBOX_DEPTH``, because a port completes a word
+at most every 4.82 cycles and has a slot every 4, so one entry and the output
+register keep up while credits flow. A depth of 1 to 3 moves only the credit
+pause that is absorbed before drops begin, from (16 + 2) / 0.2075 = 87 to
 (16 + 4) / 0.2075 = 96 cycles. We chose 3 because it brings the partition
 nearest its planned 24,000 cells.
 
@@ -213,11 +213,11 @@ derivation with the present figures.
 
 A partition's width is set by its north edge. It carries 1,033 pins
 (``pack_data``, ``lane_lock`` and five control pins) on every other M5 track,
-0.096 um apart, which with 1 um at each corner needs a core 101.09 um wide.
-Its height is then chosen for the utilization target. Utilization is counted
-as the sign-off command counts it, standard cells, taps and macros over the
-core area, and the target is 54% after placement (50% to 56% is accepted by
-``scripts/channel_width.py``).
+0.096 um apart, which with 1 um at each corner needs a core 101.09 um wide. Its
+height is then chosen for the utilization target. Utilization is counted as the
+sign-off command counts it (standard cells, taps and macros over the core
+area). The target is 54% after placement, and ``scripts/channel_width.py``
+accepts 50% to 56%.
 
 Inside a partition the four lane macros sit near the middle with
 ``deskew_control`` between them, within 40 um of all address pins. The lane
@@ -570,8 +570,9 @@ marker. If a lane's marker is still missing when ``L`` have passed, the
 controller restarts. The limit ``L`` is 104 column reads, or ``(I - 1) / 2``
 rounded down where that is smaller. The controller does not release the held
 lanes, because they may hold markers of different periods, and after the
-restart's reload the next acquisition begins on fresh markers. The halved limit for short intervals keeps one lane's marker from
-being paired with another lane's marker of the next period.
+restart's reload the next acquisition begins on fresh markers. The halved limit
+for short intervals keeps one lane's marker from being paired with another
+lane's marker of the next period.
 
 Two rules on the marker interval follow from the timeout (Protocol models, F3
 and F4). Call the largest lane offset ``D``, the skew plus 2 words of drift
@@ -584,9 +585,9 @@ and 1 of synchronizer quantization.
   restart lasts 7 cycles longer, at most 6 words more, so we require
   ``I >= L + D + 10``. With 100 words of skew that is 104 + 103 + 10 = 217.
 
-Software must therefore program ``MARKER_INTERVAL`` to at least 217 for the
-full skew, and we recommend 256, the shortest interval the testbench runs at
-full skew. A shorter interval must keep the skew within both rules (at
+Software must therefore program ``MARKER_INTERVAL`` to at least that value for
+the full skew, and we recommend 256, the shortest interval the testbench runs
+at full skew. A shorter interval must keep the skew within both rules (at
 ``I`` = 64, ``L`` = 31 and the skew at most 20 words). The register does not
 check the rule.
 
@@ -725,10 +726,10 @@ together take under 40 s.
        in order.
    * - ``+test=credit_stall``
      - Credits withheld longer than all buffering, with drops counted,
-       alignment kept and in-order delivery afterwards; four credits at once
-       (3 cycles uncontended, one more for each port ahead); a credit for a
-       port with no word; a credit at the maximum. At the end one lane of each
-       port pauses, the other lanes must take 120 more words without an
+       alignment kept and in-order delivery afterwards. Four credits at once
+       (3 cycles uncontended, one more for each port ahead), a credit for a
+       port with no word and a credit at the maximum. At the end one lane of
+       each port pauses, the other lanes must take 120 more words without an
        overrun, and a lane sent 122 words ahead must overrun alone.
    * - ``+test=ring_gated``
      - A ring write to a disabled, gated port, then enable, relock and
@@ -742,7 +743,7 @@ together take under 40 s.
      - The counterexamples of the Murphi models, replayed at full size. The
        short-interval cases of F4 are run only at a legal 256-word interval.
    * - ``+test=workload``
-     - Sustained workload with all lanes at 830.08 MHz up to +100 ppm;
+     - Sustained workload with all lanes at 830.08 MHz up to +100 ppm. It
        prints ``FIGURE port_gbps`` and provides the activity for power.
 
 ``port_gbps`` is the lowest over the four ports of lane bits delivered per ns.
@@ -761,7 +762,7 @@ First layout
 The first synthesis and placement of both levels gave the figures below. They
 come from placement with ideal clocks and estimated parasitics, and paths
 through a macro rest on its typical-only view, so every timing figure here is
-an estimate. Details belong to the run records in ``runs/``.
+an estimate. The details are in the run records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -790,7 +791,7 @@ an estimate. Details belong to the run records in ``runs/``.
        leaf clocks is counted
 
 The utilization miss is open. At 54% after placement the partition would be
-about 102.6 um high, and the top's strip would then fall below its 56.2 um, so
-the top outline would grow to keep both the strip and the 3:1 ratio. The
-cluster enable is settled in the trunk plan, either by a tighter offset or by
-the registered decode described under Clock gating.
+about 102.6 um high. The top's strip would then fall below the height the bus
+needs (Bus strip), and the top outline would grow to keep both the strip and
+the 3:1 ratio. The cluster enable is settled in the trunk plan, either by a
+tighter offset or by the registered decode described under Clock gating.

@@ -19,7 +19,7 @@ repeater beside the mux drives the 87 um up the column to a second repeater at
 the gate bank, which drives the four partition gates, the free branch and the
 leaf of the clock root's own registers. Every cell on the trunk, the mux and
 the five regional gates are taken in the kit's super low Vt form, which takes
-about a fifth off each stage; with low Vt cells the larger outline put the
+about a fifth off each stage. With low Vt cells the larger outline put the
 worst insertion near 610 ps.
 
 Six branches leave the root along the lowest eight rows of the bus strip, and
@@ -56,18 +56,19 @@ the free branch ends in two leaves. Each line has a row of its own.
      - a tree over the 72 registers of ``clock_root``
 
 Each line starts with a repeater (BUFx24) beside its driver, repeats every
-130 um or less and ends in a tap driver. Routed, a repeater stage with
-109 um of trunk wire costs 45 to 52 ps at SS. The trunk's nets
-carry a non-default rule of double width and double spacing on M5 and M6 and
-are held to those two layers, M6 for the runs and M5 for the jogs down to a
-tap. The layer limits and the length limits below are set again in every
-session that routes (``trunk_routing.tcl``); left to the rule alone, one line
-ran 83 um on M2 and M4 and its tap came 40 ps late. Note that the kit's width tables have no width of twice the least on
-these layers, so the detailed router draws the trunk at the least width
-(taper) while the global router keeps the rule's room for it. Each also has a length limit a little over its span, so the router lays
-the trunk first and keeps it straight under the band where the bus pins turn
-into the strip. Trunk cells are kept from sizing and removal and are fixed in
-place once the taps are padded.
+130 um or less and ends in a tap driver. Routed, a repeater stage with 109 um
+of trunk wire costs 45 to 52 ps at SS. The trunk's nets carry a non-default
+rule of double width and double spacing on M5 and M6 and are held to those two
+layers, M6 for the runs and M5 for the jogs down to a tap. Each net also has a
+length limit a little over its span, so the router lays the trunk first and
+keeps it straight under the band where the bus pins turn into the strip. The
+layer and length limits are set again in every session that routes
+(``trunk_routing.tcl``). Left to the rule alone, one line ran 83 um on M2 and
+M4 and its tap came 40 ps late. Note that the kit's width tables have no width
+of twice the least on these layers, so the detailed router draws the trunk at
+the least width (taper) while the global router keeps the rule's room for it.
+Trunk cells are kept from sizing and removal and are fixed in place once the
+taps are padded.
 
 Every register of ``clock_root`` hangs on the root leaf, which is padded to the
 arrival of every other register. The enable registers beside the gates
@@ -134,7 +135,8 @@ padded to. Its segments, from the corner pin to the latest sink of
    * - latest partition sink above the mean
      - 24 ps
      - 31 ps
-     - none; 18 ps before deskew_control was kept between the inner macros
+     - none. It was 18 ps before ``deskew_control`` was kept between the
+       inner macros
    * - latest sink of ``u_port3``
      - 571 ps
      - 537 ps
@@ -165,11 +167,9 @@ whole block.
 Taps
 ----
 
-The latest branch sets the sink arrival, and every other branch is padded to
-it. A tap's planned arrival is the planned sink arrival (494 ps) less the mean
-insertion of the leaf below it. The leaf insertions of the cluster, free and
-root trees are those of the tree stage, and the partitions' come from the
-routed partition.
+A tap's planned arrival is the planned sink arrival less the mean insertion of
+the leaf below it. The leaf insertions of the cluster, free and root trees are
+those of the tree stage, and the partitions' come from the routed partition.
 
 .. list-table::
    :header-rows: 1
@@ -222,22 +222,22 @@ target check, which fails a tap that lands more than 30 ps off.
 A pad is a BUFx4 in the top trunk row in front of the tap driver, and its net
 takes the trunk's rule. The first pad at the end of a long line adds 25 to
 34 ps and each next one about 26 ps. Pads go in while the branch is short of
-the latest by more than three quarters of the last pad's step, a pad that
-would leave its branch further past the latest than it was short comes out
-again, and the tap driver is then sized among BUFx6f, BUFx8, BUFx12f and
-BUFx16f to take up the rest. The partition taps are planned at one arrival,
-because the leaves below them are the same. The other taps differ by their
-own leaves.
+the latest by more than three quarters of the last pad's step. A pad that would
+leave its branch further past the latest than it was short comes out again. The
+tap driver is then sized among BUFx6f, BUFx8, BUFx12f and BUFx16f to take up
+the rest. The partition taps are planned at one arrival, because the leaves
+below them are the same. The other taps differ by their own leaves.
 
 Skew
 ~~~~
 
-Each level's own spread is planned at 40 ps, the partition's 40 ps and the
-top's trees about 30 ps with the rest of a pad's step. Across the block we
-plan 70 ps: the spread of a level, 25 ps between the far branch and the padded
-ones after detailed routing, and 5 ps for the gate bank, where an ICG and the
-free branch's repeater track differently across corners. That leaves 30 ps
-of the 100 ps limit, and 40 ps of the 80 ps limit within a level.
+The spread within each level is planned at 40 ps. In the partition that is its
+own 40 ps, and in the top it is about 30 ps of tree spread with the rest of a
+pad's step. Across the block we plan 70 ps: the spread of a level, 25 ps
+between the far branch and the padded ones after detailed routing, and 5 ps for
+the gate bank, where an ICG and the free branch's repeater track differently
+across corners. That leaves 30 ps of the 100 ps limit, and 40 ps of the 80 ps
+limit within a level.
 
 Gate enables
 ------------
@@ -272,7 +272,7 @@ Checks
 ``make cts-ingress_packer``, ``grt-ingress_packer``, ``route-ingress_packer``
 and ``final-ingress_packer`` each write the stage's arrival table, gate enable
 report and timing into ``build/ingress_packer/<stage>/`` and run
-``scripts/clock_targets.py`` on the table against the tap plan. The check
-fails on an insertion over 600 ps, a skew over 100 ps across the block or 80
-ps within a level, a lane clock over its limits, or a tap more than 30 ps off
-its plan.
+``scripts/clock_targets.py`` on the table against the tap plan. The check fails
+when the insertion, the skew across the block or within a level, or a tap's
+distance from its plan is over the limit given above, and when a lane clock is
+over its limits.
