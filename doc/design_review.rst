@@ -33,7 +33,9 @@ routing, and those rows stay open until then.
      - serious
      - Every ``clock_root`` register hangs on a free-branch leaf balanced to
        480 ps beside the gates. An enable then has 415 ps at SS, and the
-       400 ps offset meets hold at FF.
+       400 ps offset meets hold at FF. The built trunk's arrivals and enable
+       budgets are in the trunk plan (Gate enables), and T1 moved the
+       cluster gate.
      - ``scripts/clock_targets.py`` on the routed top (``make
        check-clock-targets``), sign-off's gating slack of the top at SS and
        FF
@@ -205,7 +207,8 @@ routing, and those rows stay open until then.
        100 words of skew, and the register does not check it.
      - model runs ``pipeline_interval`` and ``pipeline_pairing``,
        ``+test=model_cases`` at a 256-word interval. Shorter intervals are
-       not replayed in the testbench.
+       not replayed in the testbench. Since then ``+test=skew_large`` also
+       runs 217 and 209 (Interfaces, Boundary cases).
    * - F5
      - The largest lane FIFO fill is the timeout plus 3 words of wander and
        3 of read pipeline, plus the words in the write pointer's
@@ -245,7 +248,8 @@ routing, and those rows stay open until then.
        trunk rows. A 110 x 101 um partition at 3:1 leaves about 34 um.
      - serious
      - The partition is 113.6 x 97.7 um and the top 516.8 x 172.3 um, which
-       leaves 39.7 um under the cluster above four port buffer rows.
+       leaves 39.7 um under the cluster above four port buffer rows. The
+       built floorplan's generator reports 40.4 um (Floorplan, Bus strip).
      - global route of the new outline (no overflow), ``make
        check-clock-targets``, sign-off's ``die_area_um2`` goal
    * - R12

@@ -37,20 +37,20 @@ that growth into the core:
      - value
      - note
    * - synthesized cells
-     - 3,506 um2
+     - 3,503 um2
      - from the netlist
    * - routed cells planned
-     - 4,628 um2
+     - 4,624 um2
      - x 1.32
    * - four lane macros
      - 1,124 um2
      - 8.36 x 33.6 um each
    * - core at 54%
-     - 10,651 um2
-     - (4,628 + 1,124) / 0.54
+     - 10,644 um2
+     - (4,624 + 1,124) / 0.54
    * - core
      - 111.456 x 95.58 um
-     - 98:114, snapped to 8 sites and 2 rows
+     - 98:114, snapped to 8 sites and 2 rows, 10,653 um2 (53.95% planned)
    * - die
      - 113.616 x 97.74 um
      - four rows of margin, 11,105 um2
@@ -275,12 +275,13 @@ Clock root
 ~~~~~~~~~~
 
 The west column beside ``u_port0`` is a placement region for ``clock_root``.
-Its group holds every cell of ``u_clock_root`` (the five ICGs of the gate
-bank, the reset synchronizers, the enable and lock synchronizers and the
-partition gate enable registers) and the two root muxes, which synthesis
-flattens outside ``clock_root`` and which are found as the drivers of the
-gates' clock pins. The region is inclusive, so the ring head and the scan
-ports' logic may share the column.
+Its group holds every cell of ``u_clock_root`` (the five regional ICGs, the
+reset synchronizers, the enable and lock synchronizers and the partition gate
+enable registers) and the two root muxes, which synthesis flattens outside
+``clock_root`` and which are found as the drivers of the gates' clock pins. The
+region is inclusive, so the ring head and the scan ports' logic may share the
+column. The trunk step later takes the cluster gate and its decode cells out of
+the group and moves them to the cluster tap (doc/trunk_plan.rst, Cluster gate).
 
 Top power grid
 ~~~~~~~~~~~~~~
@@ -331,7 +332,8 @@ and estimated parasitics, and they change with every outline.
      - result
    * - partition utilization
      - 54.0% at floorplan, 64.0% after placement, against 54% after
-       placement (open)
+       placement. The outline now plans the routed growth (Partition
+       outline).
    * - top trial global route, cluster at mid-height (27 um band)
      - about 4,000 overflowing tracks, all horizontal and under the cluster
    * - top trial global route, 36 um band and M6 straps at 5.4 um

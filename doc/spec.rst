@@ -211,13 +211,12 @@ floorplan generators (``flow/port_deskew/floorplan.py`` and
 netlist and the partition's abstract, and the floorplan document gives the
 derivation with the present figures.
 
-A partition's width is set by its north edge. It carries 1,033 pins
-(``pack_data``, ``lane_lock`` and five control pins) on every other M5 track,
-0.096 um apart, which with 1 um at each corner needs a core 101.09 um wide. Its
-height is then chosen for the utilization target. Utilization is counted as the
-sign-off command counts it (standard cells, taps and macros over the core
-area). The target is 54% after placement, and ``scripts/channel_width.py``
-accepts 50% to 56%.
+A partition is 113.616 x 97.74 um, with a core of 111.46 x 95.58 um. The core
+is sized for 54% utilization on the routed partition, counted as the sign-off
+command counts it (standard cells, taps and macros over the core area), and
+``scripts/channel_width.py`` accepts the routed figure within one point of it.
+The shape is chosen for the top's bus strip, and the 1,033 north pins
+(``pack_data``, ``lane_lock`` and five control pins) fit well within its width.
 
 Inside a partition the four lane macros sit near the middle with
 ``deskew_control`` between them, within 40 um of all address pins. The lane
@@ -244,7 +243,7 @@ Partitions route signals on M1 to M6 and bring power pins out on M6. The top
 routes on M1 to M7 and crosses the partitions on M7 only. M8 and M9 carry only
 power, from a bump grid on M9 at 40 um pitch. The static drop limit of 3% per
 rail is shared as 0.6% inside a partition and 2.4% at the top, because the
-drops add. A partition about 103 x 87 um lies under five or six bumps of the
+drops add. A partition about 114 x 98 um lies under four to six bumps of the
 40 um grid, so its current travels only a short way from its M6 pins, while
 the top's grid carries the whole block's current down from the bumps. For IR
 analysis each ``fakeregfile_128x64`` draws 3 mW (12 mW a partition) and each
@@ -254,15 +253,16 @@ Clocking
 --------
 
 The ``clk_core`` root is in the west column: pin, input buffer, scan mux, then
-a gate bank of five ICGs and one free branch. Six branches run from it in the
-strip's lowest rows on double-width, double-spaced M6 with M5 jogs. G0 to G3
-feed each partition's ``clk_core`` pin at the middle of its north edge, GC
-feeds the output FIFO cluster, and F feeds the top's ungated registers. Each
-branch has a planned arrival at its tap, and nearer taps are padded to the far
-one's arrival. ``ring_clk`` has its own scan mux at the root, and each
-partition muxes its four ``rx_clk`` with ``scan_clk`` itself. Each gate's test
-enable is ``scan_en``. The muxes are written as plain logic and map to the
-kit's AO and OA cells.
+a gate bank of the four partition gates and one free branch. Six branches run
+from it in the strip's lowest rows on double-width, double-spaced M6 with M5
+jogs. G0 to G3 feed each partition's ``clk_core`` pin at the middle of its
+north edge, GC feeds the cluster gate at the cluster tap, which clocks the
+output FIFO, and F feeds the top's ungated registers. Each branch has a planned
+arrival at its tap, and nearer taps are padded to the far one's arrival.
+``ring_clk`` has its own scan mux at the root, and each partition muxes its
+four ``rx_clk`` with ``scan_clk`` itself. Each gate's test enable is
+``scan_en``. The muxes are written as plain logic and map to the kit's AO and
+OA cells.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -311,20 +311,19 @@ the root). That condition changes slowly, so it comes from a register beside
 the gate. The cluster gate is enabled cycle by cycle by ``core_reset``, by a
 write in this cycle (the slot port's ``pack_valid`` with its registered slot
 and room) or by a read requested in this cycle (a port with a word and a
-credit), decoded at the gate. The routed top places this gate and its decode
-at the cluster tap rather than in the root bank, because from the root the
-enable missed setup at SS by 46 ps. The trunk plan (Core clock trunk)
-gives the arrivals and slacks of both placements.
+credit), decoded at the gate.
 
-The gates sit at the root, where their clock arrives at about 80 ps, while the
-registers that feed them are clocked at about 480 ps. An enable has 1000 + 80 -
-30 (uncertainty) - 65 (ICG setup) - 480 - 90 (clock to output) = 415 ps to
-reach its gate, and hold at FF is met by the 400 ps between the launch and the
-gate's clock. The partition enables need only a local wire. The cluster
-enable's inputs come from up to 520 um away, about 235 ps of buffered wire,
-which leaves about 140 ps at SS for the decode before derates. If it misses,
-the partitions add a next-slot valid and the decode is registered beside the
-gate one cycle earlier, which costs one cycle of credit latency (4 of 5).
+The partition gates sit in the gate bank at the root. The cluster gate and its
+decode cells are placed at the cluster tap, close to the partitions'
+``pack_valid`` pins, where the gate takes its clock late in the trunk. In the
+root bank the enable's inputs would come from up to 520 um away, to a gate
+clocked some 400 ps before the registers that launch them, and there the
+routed enable missed setup at SS by 46 ps. Only the placement differs from the
+RTL, so a credit still reaches ``out_valid`` in 3 cycles. Every enable is timed
+against the propagated clock at its gate, setup at SS and hold at FF, and the
+enable registers are clocked after the gates they feed, which gives the hold
+margin. The trunk plan (Core clock trunk, sections Cluster gate and Gate
+enables) gives the clock at each gate and the budget of each enable.
 
 Critical paths
 ~~~~~~~~~~~~~~
@@ -585,11 +584,10 @@ and 1 of synchronizer quantization.
   restart lasts 7 cycles longer, at most 6 words more, so we require
   ``I >= L + D + 10``. With 100 words of skew that is 104 + 103 + 10 = 217.
 
-Software must therefore program ``MARKER_INTERVAL`` to at least that value for
-the full skew, and we recommend 256, the shortest interval the testbench runs
-at full skew. A shorter interval must keep the skew within both rules (at
-``I`` = 64, ``L`` = 31 and the skew at most 20 words). The register does not
-check the rule.
+Software must therefore program ``MARKER_INTERVAL`` to at least 217 for the
+full skew, and we recommend 256 to leave margin. A shorter interval must keep
+the skew within both rules (at ``I`` = 64, ``L`` = 31 and the skew at most 20
+words). The register does not check the rule.
 
 For example, take ``I`` = 1024 with lane 0 leading lane 3 by 100 words and
 acquisition armed 50 words after lane 0's marker. Lane 3's marker is found
@@ -693,12 +691,22 @@ together take under 40 s.
      - Static skews of 50 and 100 words at a 1,024-word interval, with
        acquisition armed between the lanes' markers, so the timeout restarts
        and the next acquisition succeeds. ``ERROR`` must hold across writes to
-       other addresses.
+       other addresses. The run then moves to the shortest legal interval,
+       217 (``+limit_interval=N`` sets another), with the latest lane 2 words
+       later by wander, and arms each port at four points of the period.
+       Armed between its lanes' markers a port must time out once and align
+       at the next marker, and armed elsewhere it must align at once. At 209,
+       below the rule, ports 0 and 2 armed between their markers must time
+       out in every period without aligning, and armed ahead of the leading
+       marker they must align at once.
    * - ``+test=wander``
-     - Two words of arrival-time wander in lock with no realignment, then word
-       slips of 1 and 2 on one lane, realigned with the gearbox phase kept,
-       and one lane per port that sends its marker three times, which must
-       give exactly one realignment.
+     - Two words of arrival-time wander in lock with no realignment, then each
+       lane in turn gaining or losing one or two words, realigned with the
+       gearbox phase kept, and one lane per port that sends its marker three
+       times, which must give exactly one realignment. Last, one lane per port
+       sends a second marker one or two words after a hit, inside the drift
+       window, which the lane and the controller must ignore and which goes
+       out as payload.
    * - ``+test=core_reset``
      - ``core_rst_n`` alone in mid-traffic, with a credit and a word in the
        first cycle after release.
@@ -717,13 +725,18 @@ together take under 40 s.
        ``LOCK_COUNT`` periods after the next marker (port 0 at an odd
        interval of 127).
    * - ``+test=lock_loss``
-     - Lock loss and relock, a silent lane (``rx_valid`` held low), a
-       ``SILENT_LIMIT`` written below a silent lane's count, which must drop
-       its lock at once (with ``+silent_limit_below_count``), and single
-       corrupted markers in lock, which must not restart the port. Lane 3 of
-       each port then stalls right after a marker while the other lanes run
-       40 words ahead, with no restart, realignment or error and every column
-       in order.
+     - Single corrupted markers in lock, which must not restart the port.
+       Lane 3 of each port then stalls right after a marker while the other
+       lanes run 40 words ahead, with no restart, realignment or error and
+       every column in order. Then ``MISS_LIMIT`` missed markers, lock loss
+       and relock, a silent lane (``rx_valid`` held low) and, with
+       ``+silent_limit_below_count``, a ``SILENT_LIMIT`` written below a
+       silent lane's count, which must drop its lock at once. Duplicate lane
+       numbers and slips beyond ``DRIFT_LIMIT`` follow. The run ends with
+       slips common to all four lanes of a port. One word gained puts every
+       marker late and gives one realignment with lock kept, and one word
+       lost puts every marker early, so ``MISS_LIMIT`` misses restart the
+       port with ``ERROR[7]``.
    * - ``+test=credit_stall``
      - Credits withheld longer than all buffering, with drops counted,
        alignment kept and in-order delivery afterwards. Four credits at once
@@ -741,7 +754,8 @@ together take under 40 s.
        only when the count reaches it.
    * - ``+test=model_cases``
      - The counterexamples of the Murphi models, replayed at full size. The
-       short-interval cases of F4 are run only at a legal 256-word interval.
+       timeout case of F4 is replayed at a 256-word interval, and
+       ``+test=skew_large`` runs the interval limit itself.
    * - ``+test=workload``
      - Sustained workload with all lanes at 830.08 MHz up to +100 ppm. It
        prints ``FIGURE port_gbps`` and provides the activity for power.
@@ -790,8 +804,7 @@ an estimate. The details are in the run records in ``runs/``.
      - about 10 ps over its 415 ps once the offset between the root and the
        leaf clocks is counted
 
-The utilization miss is open. At 54% after placement the partition would be
-about 102.6 um high. The top's strip would then fall below the height the bus
-needs (Bus strip), and the top outline would grow to keep both the strip and
-the 3:1 ratio. The cluster enable is settled in the trunk plan, either by a
-tighter offset or by the registered decode described under Clock gating.
+Both misses were settled in the revision that followed. The partition is now
+sized for the growth from its synthesized to its routed cells and held to 54%
+on the routed database (Floorplan), and the cluster gate and its decode are
+placed at the cluster tap (Clock gating).
