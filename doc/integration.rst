@@ -19,16 +19,19 @@ Hand-off views
 --------------
 
 Both levels are handed over, the partition because the top's views refer to
-it. ``make handoff`` collects each level's views into
-``build/handoff/port_deskew/`` and ``build/handoff/ingress_packer/``, with a
-``SHA256SUMS`` list, and ``make signoff`` rebuilds both levels from the sources
-before it runs the sign-off command and the project's checks on them. Only a
-view from a run that ends in SIGNOFF PASS is a signed-off view, and the
-verdict of each level stands in the run table (``runs/README.rst``).
+it. ``make signoff`` rebuilds both levels from the sources, runs the sign-off
+command and the project's checks on them, and ends with ``make handoff``,
+which collects each level's views into ``build/handoff/port_deskew/`` and
+``build/handoff/ingress_packer/`` with a ``SHA256SUMS`` list. The step fails
+when a view is missing or empty, when a file differs from its checksum, or
+when a port of the routed netlist has no place in the pin order
+(``scripts/handoff_check.py``). Only a view from a run that ends in SIGNOFF
+PASS is a signed-off view, and the verdict of each level stands in the
+README.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 24 38 38
 
    * - view
      - ``port_deskew``
@@ -39,33 +42,68 @@ verdict of each level stands in the run table (``runs/README.rst``).
    * - LEF abstract
      - ``port_deskew.lef``
      - ``ingress_packer.lef``
-   * - Liberty, slow, typical and fast
-     - ``port_deskew_slow.lib`` and so on
-     - ``ingress_packer_slow.lib`` and so on
-   * - netlist
+   * - Liberty
+     - ``port_deskew_slow.lib``, ``_typical.lib``, ``_fast.lib``, each
+       for both modes
+     - ``ingress_packer_func_slow.lib`` and ``ingress_packer_shift_slow.lib``,
+       and so on for each corner
+   * - routed netlist
      - ``port_deskew.v``
      - ``ingress_packer.v``
-   * - SPEF, from the flow's extraction
-     - ``port_deskew.spef``
-     - ``ingress_packer.spef``
+   * - SPEF
+     - ``port_deskew_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - ``ingress_packer_slow.spef`` and so on
    * - SDC, ``func`` and ``shift``
-     - ``port_deskew.func.sdc`` and ``.shift.sdc``
-     - ``ingress_packer.func.sdc`` and ``.shift.sdc``
+     - ``port_deskew.func.sdc``, ``port_deskew.shift.sdc``
+     - ``ingress_packer.func.sdc``, ``ingress_packer.shift.sdc``
+   * - pin order
+     - ``port_deskew.pin_order.tsv``
+     - ``ingress_packer.pin_order.tsv``
 
-The corners are SS 0.63 V 100 C (slow), TT and FF (fast). The abstract and the
-Liberty views come from the routed layout. They are written from the
-constraints without their driving cells, which the model would otherwise count
-into every arc, and each corner in a session of its own, because a model
-written with several corners loaded takes the slow clock-to-output into every
-corner. The SPEF is the flow's single extraction. The sign-off command writes
-its own parasitics for each corner under ``build/signoff/LEVEL/parasitics/``,
-and flat timing reads those.
+The corners are SS 0.63 V 100 C (slow), TT and FF (fast). The GDS, netlist
+and SPEF are those of the routed database after the ECO stage
+(``build/LEVEL/final.*``). The abstract and the Liberty views are written
+from that database and its SPEF by ``flow/common/views_final.tcl``, from the
+constraints without their driving cells, which the model would otherwise
+count into every arc, and each corner in a session of its own, because a
+model written with several corners loaded takes the slow clock-to-output into
+every corner.
+
+The partition's views are written once a corner for both modes, from
+``constraints/port_deskew.views.sdc``, which keeps the functional constraints
+and sets the scan pins free. Each lane port then has arcs against both
+``rx_clk_N`` and ``scan_clk``, and the top holds the clock pins of the mode
+that is not in use low. The top's views are written once for each mode, from
+its ``func`` and ``shift`` constraints, and the chip reads the pair that
+matches its own mode.
+
+The kit's extraction rules have a single process corner, so the three SPEF
+files of a level hold one extraction under each corner's name. The sign-off
+command extracts its own parasitics, which are the same for every corner.
+
+The pin order lists every port with its side, layer and place along that
+side in um (x on the north and south edges, y on the west and east edges).
+It is written by the floorplan generators themselves,
+``flow/port_deskew/floorplan.py`` and the placement script that
+``flow/ingress_packer/floorplan.py`` writes, from the places they give the
+pins, so it is never typed in.
 
 The kit's register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``)
 have no GDS, so they are black boxes in both GDS views, and the chip's merge
 must supply their layout. The SDC files read the sign-off command's SDC
 procedures to count port budgets from the mean clock arrival at the registers,
 so they are read where that command is installed.
+
+Placement
+---------
+
+The block is placed at R0, on the chip's M8 and M9 bump grid (see
+Power). Its abstract obstructs M1 to M9 over the whole outline, so the chip
+routes no signal across it and reaches its power pins on M9 only. Signal pins
+are on M5 (north and south edges) and M4 (west and east edges), at the edge,
+as listed in the pin order. The lane pins of a port must be routed to the
+south edge under the partition that takes them, and the output bus leaves
+from the north edge, over the slice cluster.
 
 Clocks and modes
 ----------------
@@ -98,6 +136,16 @@ Clocks and modes
      - southwest corner
      - 10 ns
      - Scan shift only. Held low in the functional mode.
+
+``clk_core`` enters on M4 at the lowest west-edge pin, 1.58 um above the
+southwest corner, and drives one input buffer beside it in the west column.
+The constraints assume a BUFx4 driving the pin and no source latency, so the
+insertion figures in the README are measured from the pin. The chip's spine
+must deliver the clock there with a transition no slower than a BUFx4's into
+that buffer, and must balance the 32 copies' pins against one another, since
+the block's own insertion (planned at 550 ps, routed at the figure in the
+README) is the same in every copy. The trunk from the pin to the partitions
+is described in the trunk plan.
 
 Uncertainty is 30 ps for setup and 10 ps for hold on every clock. Each
 partition's ``clk_core`` pin receives its own gated branch from the top's gate
@@ -207,10 +255,12 @@ Pins
 The exact orders and places are written by the floorplan generators,
 ``flow/ingress_packer/floorplan.py`` for the top and
 ``flow/port_deskew/floorplan.py`` for the partition, and the abstracts carry
-them. The lane pins have no buffers at the top. They go straight to the
-partitions' registers, and the lane budgets (input delay 60 ps to 420 ps)
-count from the ``rx_clk_N`` pin, so the SerDes must launch against the clock
-it sends. The output bus has 450 ps of output delay, the credit input 500 ps
+them. Each lane's data, valid and reset pins drive one BUFx2 each, in the
+four rows of port buffers under its partition, and ``rx_clk_N`` goes straight
+to the partition's lane clock pin. The lane budgets
+(input delay 60 ps to 420 ps) count from the ``rx_clk_N`` pin, so the SerDes
+must launch against the clock it sends. ``core_rst_n``, ``ring_rst_n``, the
+ring inputs and ``ring_clk`` are buffered in the west column. The output bus has 450 ps of output delay, the credit input 500 ps
 of input delay and the ring 4 ns either way.
 
 Power

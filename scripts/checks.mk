@@ -71,7 +71,7 @@ HANDOFF_CASE = cp -r $(CASES)/handoff $(SELFTEST)/$(1) && cd $(SELFTEST)/$(1) &&
 HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py $(SELFTEST)/$(1) --top tiny --expect tiny.v tiny_slow.lib tiny.pin_order.tsv
 
 check-scripts-selftest:
-	@rm -rf $(SELFTEST)/handoff_*
+	@mkdir -p $(SELFTEST) && rm -rf $(SELFTEST)/handoff_*
 	@$(call HANDOFF_CASE,handoff_good,true)
 	$(call expect,pass,handoff_good,^PASS handoff,$(call HANDOFF_CHECK,handoff_good))
 	@$(call HANDOFF_CASE,handoff_empty,: > tiny_slow.lib)
