@@ -280,9 +280,10 @@ partitions' M6 power pins. The static drop limit of 3% per rail is shared as
 The sign-off drop analysis counts each macro at its Liberty power (4.8 mW for a
 slice and 5.0 mW for a lane FIFO in the workload), where the specification
 takes 2 mW and 3 mW. At the Liberty power the top's drop is 2.76% on VDD and
-2.88% on VSS, worst at the cluster's clock buffers under the slices; at the
-specification's powers it is 1.84% and 2.02% (runs/closure_power.rst). A chip grid with
-another bump pitch or phase changes the top's share and must be checked again.
+2.88% on VSS, worst at the cluster's clock buffers under the slices, and at the
+specification's powers it is 1.84% and 2.02% (release run, runs/release_1.0.rst).
+The partition's own drop is 0.227%. A chip grid with another bump pitch or
+phase changes the top's share and must be checked again.
 
 Macro views
 -----------
@@ -299,8 +300,25 @@ powers above, and DRC and LVS treat the macros as black boxes.
 Open items
 ----------
 
-The misses are listed, with their figure or cause, in ``signoff/pending``.
-The one that matters most to integration is the top's static drop at the
-macros' Liberty power (see Power). The acquisition rules on the marker
-interval (the specification, Acquisition) are not checked by the registers,
-so software must keep them.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state in release 1.0
+   * - top static drop (``ingress_packer:ir``)
+     - Open in ``signoff/pending``. 2.76% on VDD and 2.88% on VSS against
+       2.5% at the macros' Liberty power, 1.84% and 2.02% at the
+       specification's macro powers. The block is therefore not signed off,
+       and ``signoff run --release`` was not run.
+   * - macro views
+     - Both register files have a typical view only. Their timing is derated
+       by 10%, and every figure through them is an estimate (see Macro
+       views).
+   * - SDC procedures
+     - The SDC files source the sign-off command's procedures for port
+       budgets, so they are read where that command is installed.
+   * - marker interval
+     - The acquisition rules on ``MARKER_INTERVAL`` (at least 217 words for
+       100 words of skew) are not checked by the registers, so software must
+       keep them.

@@ -172,6 +172,14 @@ rests on their typical-only views (estimates).
      - 0
      - 0 (deck clean)
      - 516.8 x 172.3 um
+   * - `release 1.0, make signoff from a clean checkout <release_1.0.rst>`_
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (the static drop, ``tool:``), ac69ae9
+     - +138.1 / +85.5 (sign-off)
+     - 0
+     - +12.3 / +25.0 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 113.6 x 97.7 / 516.8 x 172.3 um
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came.

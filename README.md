@@ -22,18 +22,24 @@ slices with the core clock trunk, its gates and taps
 ([routed top](runs/ingress_packer_route.png), [routed
 partition](runs/port_deskew_route.png)).
 
-**Status.** The design is not signed off as a whole. The partition
-`port_deskew` ends in **SIGNOFF PASS** (28 checks) at `9396c39`. The top ends
-in **SIGNOFF OPEN** at `a2c7ba8`: 28 checks pass and one stays open, the top's
-static drop, which the sign-off command counts with each macro at its Liberty
-power (2.76% on VDD and 2.88% on VSS, against 2.5%) and has no setting to
-count at the specification's 2 mW and 3 mW. At the specification's macro
-powers the project's own analysis gives 1.84% and 2.02% (`make ir-spec`,
-[record](runs/closure_power.rst)); the item stands in
-[signoff/pending](signoff/pending) with that reason. Both runs were made with
-`signoff run --record` in a clean checkout of the named commit; the top was
-built there at `a2c7ba8` on the partition built at `9396c39`. Flat timing
-across the hierarchy, the clock targets and every other project check pass.
+## Release 1.0
+
+Release 1.0 is commit `ac69ae9`. Its figures come from one run of `make
+signoff SIGNOFF_FLAGS=--record` in a clean checkout of that commit with an
+empty `build/` (record: [runs/release_1.0.rst](runs/release_1.0.rst)).
+
+**The block is not signed off.** The partition `port_deskew` ends in
+**SIGNOFF PASS** (28 checks). The top `ingress_packer` ends in **SIGNOFF
+OPEN**: 28 checks pass and one stays open, the top's static drop. The sign-off
+command counts each macro at its Liberty power (4.8 mW a slice, 5.0 mW a lane
+FIFO) and has no setting that counts it at the specification's 2 mW and 3 mW,
+and at the Liberty power the drop is 2.76% on VDD and 2.88% on VSS against
+2.5%. With the macros at the specification's powers the project's own
+analysis gives 1.84% and 2.02% (`make ir-spec`), so the item stands in
+[signoff/pending](signoff/pending) with a reason that starts with `tool:`
+([record](runs/closure_power.rst)). Because an item is open, `signoff run
+--release` was not run. Flat timing across the hierarchy, the clock targets
+and every other project check pass.
 
 **RTL freeze.** The RTL under `rtl/` was frozen at `0288009`. One change
 came after, with its reason in the commit (`3eb15f2`): a lane now drops its
@@ -42,41 +48,55 @@ testbench showed it did not, against design review R6.
 
 ## Targets
 
-Each figure names the run that made it (records in [runs/](runs/README.rst))
-and the commit it was run at. Figures that rest on the lane FIFO or slice
-macros use their typical-only views and are estimates.
+Every figure is from the release run at `ac69ae9` unless the row names
+another source. Figures that rest on the lane FIFO or slice macros use their
+typical-only views and are estimates.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | from |
 |---|---|---|---|
-| port throughput (`FIGURE port_gbps`) | at least 212.5 Gb/s | 212.50048 | testbench `+test=workload`, both sign-off runs |
+| port throughput (`FIGURE port_gbps`) | at least 212.5 Gb/s | 212.50048 | testbench `+test=workload` in the top's sign-off |
 | credit to `out_valid`, uncontended | at most 5 cycles | 3 | testbench `+test=credit_stall` |
-| testbench runs at both levels | every run passes | 21 of 21 (partition), 33 of 33 (top) | whole sign-off runs |
-| line and branch coverage | at least 90% each | 100% and 98.0% (partition), 100% and 98.4% (top) | whole sign-off runs; `make ci` |
-| mutants caught, all / control logic | at least 85% / 70% | 96.7% / 80% (partition), 100% / 95% (top) | whole sign-off runs |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | [partition](runs/closure_floorplan.rst) `9396c39` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, the static drop open (`tool:`) | [top](runs/closure_timing.rst) `a2c7ba8` |
-| setup, every mode and corner | no negative slack | +138.1 ps partition, +85.5 ps top | whole sign-off runs |
-| hold, every mode and corner | no negative slack | +12.3 ps partition, +25.0 ps top | whole sign-off runs |
-| flat timing, function mode, SS and FF | no negative slack | setup +88.5 ps at SS, hold +12.3 ps at FF, lane inputs +44.1 ps at FF | `make flat-timing` on both sign-off runs, [record](runs/closure_timing.rst) |
-| flat timing, scan shift, SS and FF | no negative slack | hold +49.3 ps at SS, +12.3 ps at FF; setup +834 ps | same |
-| clock slew at TT | at most 60 ps | 39.0 ps partition, 28.2 ps top | whole sign-off runs |
-| clk_core insertion, pin to every flop and macro | at most 600 ps | 537.4 ps | `make check-clock-targets`, routed top `a2c7ba8`, [record](runs/closure_clock.rst) |
+| testbench runs at both levels | every run passes | 21 of 21 (partition), 33 of 33 (top) | sign-off `bench` |
+| line and branch coverage | at least 90% each | 100% and 98.0% (partition), 100% and 98.4% (top) | sign-off `coverage` |
+| mutants caught, all / control logic | at least 85% / 70% | 96.7% / 80% (partition), 100% / 95% (top) | sign-off `mutants` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make signoff` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, the static drop open (`tool:`) | `make signoff` |
+| setup, every mode and corner | no negative slack | +138.1 ps partition, +85.5 ps top | sign-off `slack` |
+| hold, every mode and corner | no negative slack | +12.3 ps partition, +25.0 ps top | sign-off `slack` |
+| flat timing, function mode, SS and FF | no negative slack | setup +88.5 ps at SS, hold +12.3 ps at FF, lane inputs +44.1 ps at FF | `make flat-timing` |
+| flat timing, scan shift, SS and FF | no negative slack | hold +49.3 ps at SS, +12.3 ps at FF; setup +834.0 ps | `make flat-timing` |
+| clock slew at TT | at most 60 ps | 39.0 ps partition, 28.2 ps top | sign-off `electrical` |
+| clk_core insertion, pin to every flop and macro | at most 600 ps | 537.4 ps | `make check-clock-targets` on the routed top |
 | clk_core skew across the block | at most 100 ps | 57.4 ps | same |
-| clk_core skew within the top, within a partition | at most 80 ps | 40.2 ps (worst level, a partition) | same |
-| routed tap arrivals against the trunk plan | within 30 ps | at most 12.4 ps off | same |
-| regional gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +472.2 / +258.0 ps, cluster gate +96.3 / +238.9 ps | gate enable report of the routed top, `a2c7ba8` |
-| rx_clk insertion and skew per lane | at most 350 / 80 ps | 167.7 / 38.9 ps | same |
-| clk_core flops behind a clock gate | at least 85% | 95.0% | `make check-gated-share`, routed netlists `a2c7ba8` |
-| SLVT share of cells | at most 32% | 5.74% | `make check-vt-share`, same |
-| partition utilization, routed | 54% within one point | 53.57% | `make check-channel-width`, same |
-| outline area, partition / top | 10,400 to 11,900 / 84,000 to 95,000 um2 | 11,105 / 89,021 um2 | sign-off's `die_area_um2` goals |
+| clk_core skew within the top, within a partition | at most 80 ps | 40.2 ps (worst level, `u_port1`) | same |
+| routed tap arrivals against the trunk plan | within 30 ps | at most 12.4 ps off (`u_port3`) | same |
+| regional gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +472.2 / +258.0 ps, cluster gate +96.3 / +238.9 ps | gate enable report of the routed top |
+| rx_clk insertion and skew per lane | at most 350 / 80 ps | 167.7 / 38.9 ps | `make check-clock-targets` |
+| clk_core flops behind a clock gate | at least 85% | 95.0% | `make check-gated-share` |
+| SLVT share of cells | at most 32% | 5.74% | `make check-vt-share` |
+| partition utilization, routed | 54% within one point | 53.57% | `make check-channel-width` |
+| outline area, partition / top | 10,400 to 11,900 / 84,000 to 95,000 um2 | 11,105 / 89,021 um2 | sign-off `goals` |
 | channels between partitions | at most 12 um | 11.376 um | `make check-channel-width` |
-| static IR drop, partition share | at most 0.5% | 0.227% | [partition](runs/closure_floorplan.rst) `9396c39` |
-| static IR drop, top share | at most 2.5% | 2.76% (VDD) and 2.88% (VSS) at the macros' Liberty power (pending, `tool:`); 1.84% and 2.02% at the specification's macro powers | [record](runs/closure_power.rst) `a2c7ba8` |
-| DRC and LVS, both levels | clean | clean at both levels (deck on sampled windows) | whole sign-off runs |
-| scan chains flush, routed netlists | every chain | 12 of 12 partition, 51 of 51 top | `make scan-shift`, `a2c7ba8` |
+| static IR drop, partition share | at most 0.5% | 0.227% | sign-off `ir` |
+| static IR drop, top share | at most 2.5% | 2.76% (VDD) and 2.88% (VSS) at the macros' Liberty power; 1.84% and 2.02% at the specification's macro powers | sign-off `ir` (open, `tool:`); `make ir-spec` |
+| DRC and LVS, both levels | clean | clean at both levels (the deck on sampled windows) | sign-off `drc`, `lvs` |
+| scan chains flush, routed netlists | every chain | 12 of 12 partition, 51 of 51 top | `make scan-shift` |
 | no control output unknown after reset | none | none | `make check-xstate` |
-| planned cells, partition / top | about 24,000 / 5,200 | 20,616 / 5,165 synthesized | sign-off's size check |
+| planned cells, partition / top | about 24,000 / 5,200 | 20,616 / 5,165 synthesized | sign-off `size` |
+
+## Hand-off
+
+`make handoff`, the last step of `make signoff`, collects each level's GDS,
+LEF abstract, Liberty for each corner (the top's for `func` and `shift`),
+routed netlist, SPEF for each corner, SDC for both modes and pin order under
+`build/handoff/`, and fails when any of them is missing or empty. The
+[integration notes](doc/integration.rst) list each view and where it comes
+from, and give the outline, pins, blockages, bump grid, clock entry, resets,
+ring, scan chains, drop share and open items. The core clock trunk is planned
+in the [trunk plan](doc/trunk_plan.rst), and its routed taps, insertion, skew
+and gate enable slacks are in the [release record](runs/release_1.0.rst). The
+picture at the head of this page is the trunk alone over the floorplan
+(`make picture-trunk-ingress_packer`).
 
 ## Use
 
@@ -98,10 +118,9 @@ cells in function mode and in scan shift, with incremental routing), runs the
 sign-off command on the partition and then on the top, the top's drop with
 the macros at the specification's powers (`make ir-spec`), and the project's
 own checks (`check-targets` on the routed netlists, `scan-shift`,
-`flat-timing`) and `make handoff`, which collects each level's GDS, LEF,
-Liberty for each corner, routed netlist, parasitics and SDC for both modes
-under `build/handoff/`. It lists a verdict for every step and takes about two
-hours.
+`flat-timing`) and `make handoff` (see Hand-off). It lists a verdict for
+every step and took 93 minutes for the release run. `SIGNOFF_FLAGS=--record`
+writes the sign-off figures to `runs/signoff.csv`.
 
 Other targets: `make final-port_deskew`, `make final-ingress_packer` and the
 stages before them (`flow/*/targets.mk`, `flow/*/post.mk`), `make
