@@ -11,10 +11,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 # Rails and straps in the strip, west column and channels
 # M6 straps are twice as far apart as in the partition, because the write bus
-# needs the M6 tracks.
+# needs the M6 tracks. M5 is at 2.7 um because the rails under and between
+# the slices fed the cluster's leaf buffers from M5 straps 5.4 um apart, which
+# left 20.2 mV of drop there at Liberty power.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 # M7 runs over everything and picks up the partitions' M6 pins. At a 10.8 um
