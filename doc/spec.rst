@@ -546,7 +546,9 @@ These events restart the controller from ACQUIRE or LOCKED:
      - yes
 
 An overrun still visible in RESTART is the writer catching up with the reloaded
-pointer, so it sets no error bit. A restart in a cycle where a word moves to
+pointer, so it sets no error bit. In the same way a late marker that arrives
+after a miss has restarted the controller is not seen in lock and sets no
+``ERROR[5]``. A restart in a cycle where a word moves to
 the top lets the move complete.
 
 Acquisition
@@ -703,10 +705,13 @@ together take under 40 s.
      - Two words of arrival-time wander in lock with no realignment, then each
        lane in turn gaining or losing one or two words, realigned with the
        gearbox phase kept, and one lane per port that sends its marker three
-       times, which must give exactly one realignment. Last, one lane per port
+       times, which must give exactly one realignment. Then one lane per port
        sends a second marker one or two words after a hit, inside the drift
        window, which the lane and the controller must ignore and which goes
-       out as payload.
+       out as payload. Last, at a ``DRIFT_LIMIT`` of 1 and a ``MISS_LIMIT``
+       of 1, one lane per port loses one word, which must give one
+       realignment and no miss, and a second marker one word after a hit on
+       a lane that pauses after the marker must again be ignored.
    * - ``+test=core_reset``
      - ``core_rst_n`` alone in mid-traffic, with a credit and a word in the
        first cycle after release.
@@ -732,7 +737,10 @@ together take under 40 s.
        and relock, a silent lane (``rx_valid`` held low) and, with
        ``+silent_limit_below_count``, a ``SILENT_LIMIT`` written below a
        silent lane's count, which must drop its lock at once. Duplicate lane
-       numbers and slips beyond ``DRIFT_LIMIT`` follow. The run ends with
+       numbers and slips beyond ``DRIFT_LIMIT`` follow. At a ``DRIFT_LIMIT``
+       of 0 and a ``MISS_LIMIT`` of 1, a marker one word late restarts the
+       port at the marker column with ``ERROR[7]`` alone, because the late
+       marker arrives after lock was left. The run ends with
        slips common to all four lanes of a port. One word gained puts every
        marker late and gives one realignment with lock kept, and one word
        lost puts every marker early, so ``MISS_LIMIT`` misses restart the

@@ -1017,7 +1017,49 @@ module ingress_packer_tb;
     for (int p = 0; p < 4; p++) begin
       check_port_counts(p, 0, 5, "after five slips and a second marker");
     end
+
+    // With DRIFT_LIMIT at 1 the window opens one column ahead of the marker
+    // column, so a lane that loses one word is realigned and not missed. A
+    // MISS_LIMIT of 1 turns any miss into a restart, which the counts show.
+    set_lock_config(32'h0000_1141);
+    for (int p = 0; p < 4; p++) begin
+      slip_lane(4 * p + (p + 3) % 4, -1);
+    end
+    wait_words(4'hF, 60, 3000.0, "traffic after a slip at a DRIFT_LIMIT of 1");
+
+    // The second marker again, one word after a hit, on a lane that pauses
+    // after the marker. Its column is then read well after the hit, and must
+    // still be ignored although it lies inside the window.
+    fork
+      paused_second_marker(0);
+      paused_second_marker(1);
+      paused_second_marker(2);
+      paused_second_marker(3);
+    join
+    wait_words(4'hF, 60, 3000.0, "traffic after a paused second marker at a DRIFT_LIMIT of 1");
+    settle();
+    for (int p = 0; p < 4; p++) begin
+      check_port_counts(p, 0, 6, "after a slip and a second marker at a DRIFT_LIMIT of 1");
+    end
     finish_traffic(4'hF);
+  endtask
+
+  task automatic paused_second_marker(int p);
+    int lane;
+    longint marker;
+    longint last_column[4];
+    lane = (p + 2) % 4;
+    marker = streams[p].marker_at_or_after(scoreboard.frontier(p) + 8);
+    lanes[4 * p + lane].extra_marker_columns.push_back(marker + 1);
+    scoreboard.add_damage(p, marker + 1, marker + 1);
+    note($sformatf("lane %0d pauses after its marker of column %0d and then sends a second marker", 4 * p + lane, marker));
+    last_column = '{marker + 40, marker + 40, marker + 40, marker + 40};
+    last_column[lane] = marker;
+    pause_lanes(p, last_column);
+    wait_ns(50.0);
+    last_column[lane] = marker + 40;
+    pause_lanes(p, last_column);
+    resume_lanes(p);
   endtask
 
   // Core reset alone: lanes and ring run on, every port acquires again
@@ -1762,6 +1804,19 @@ module ingress_packer_tb;
       end
       expect_fault(2, 32'h20, 32'hFF, "a slip beyond DRIFT_LIMIT");
     end
+
+    // At a DRIFT_LIMIT of 0 a marker one word late is first missed in the
+    // marker column, and a MISS_LIMIT of 1 restarts the port right there.
+    // The late marker then arrives outside lock and must not add ERROR[5].
+    // The lane's window is as narrow, so it later drops lock and the port
+    // acquires a second time.
+    set_lock_config(32'h0000_0131);
+    for (int p = 0; p < 4; p++) begin
+      slip_lane(4 * p + (p + 1) % 4, 1);
+    end
+    expect_fault(2, 32'h80, 32'hFF, "a late marker at a DRIFT_LIMIT of 0 and a MISS_LIMIT of 1");
+    set_lock_config(32'h0000_2331);
+
     for (int p = 0; p < 4; p++) begin
       ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after lane faults", p));
     end
