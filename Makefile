@@ -229,7 +229,7 @@ function-port_deskew function-ingress_packer: function-%:
 check-scan-placed: $(PD)/place/done
 	$(MAKE) --no-print-directory check-scan-selftest SCAN_SELFTEST_NETLIST=$(PD)/placed.v
 
-CI_STEPS := model-test check-scripts-selftest check-xstate \
+CI_STEPS := model-test check-scripts-selftest check-xstate check-invariants \
 	synth-port_deskew place-port_deskew check-port_deskew equivalence-port_deskew check-scan-placed check-flat-selftest \
 	early-port_deskew early-ingress_packer function-port_deskew function-ingress_packer
 

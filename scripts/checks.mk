@@ -21,7 +21,7 @@ run_check = @mkdir -p $(CHECKS); status=0; $(2) > $(CHECKS)/$(1).log 2>&1 || sta
 	cat $(CHECKS)/$(1).log; exit $$status
 
 .PHONY: check-targets check-gated-share check-vt-share check-channel-width check-clock-targets \
-	check-xstate check-power-sources check-scripts-selftest
+	check-xstate check-power-sources check-scripts-selftest check-invariants
 
 check-targets: check-gated-share check-vt-share check-channel-width check-clock-targets check-xstate \
 	check-power-sources
@@ -49,6 +49,13 @@ check-xstate:
 	@printf '%s\n' $(XSTATE_RTL) tests/xstate/xstate_tb.sv > $(CHECKS)/xstate/sources.f
 	$(call run_check,xstate,$(call four_state_simulation,$(CHECKS)/xstate/sources.f,xstate_tb,1))
 	@grep -q '^XSTATE PASS' $(CHECKS)/xstate.log
+
+# Invariants of the deskew controller, proved on its RTL. Only a finished
+# proof passes: an undecided induction exits non-zero as a failed one does.
+check-invariants:
+	@rm -rf $(CHECKS)/invariants
+	$(call run_check,invariants,sby -f -d $(CHECKS)/invariants tests/cases/deskew_control_invariants.sby)
+	@grep -q 'DONE (PASS' $(CHECKS)/invariants.log
 
 # Each script on inputs that must fail, and on a few that must pass
 SELFTEST := $(CHECKS)/selftest
@@ -101,3 +108,4 @@ check-scripts-selftest:
 		$(CASES)/clock_arrivals.tsv --plan $(CASES)/clock_taps.tsv)
 	@printf '%s\n' $(CASES)/xstate_bad.sv tests/xstate/xstate_tb.sv > $(SELFTEST)/xstate_bad.f
 	$(call expect,fail,xstate_bad,^XSTATE FAIL,$(call four_state_simulation,$(SELFTEST)/xstate_bad.f,xstate_tb,1))
+	$(call expect,fail,invariants_wrong,DONE .FAIL,sby -f -d $(SELFTEST)/invariants_wrong $(CASES)/deskew_control_invariants_wrong.sby)
