@@ -286,7 +286,7 @@ the group and moves them to the cluster tap (doc/trunk_plan.rst, Cluster gate).
 Top power grid
 ~~~~~~~~~~~~~~
 
-The top's grid has the M1 and M2 rails, M5 straps (5.4 um pitch) and M6 straps
+The top's grid has the M1 and M2 rails, M5 straps (2.7 um pitch) and M6 straps
 (10.8 um pitch) in the strip, the channels and the west column. M7 straps
 (0.544 um wide, 5.4 um pitch) run over the whole die and pick up the
 partitions' M6 power pins, which is the only connection to the partitions. M8
@@ -308,8 +308,11 @@ stacks as the top's M7 alone and carry the current straight up to the mesh,
 so M6 over the slices stays the bus's.
 
 The grid was designed against the static drop over the slice cluster and the
-partitions, with the macros at their Liberty power. The steps are recorded in
-runs/closure_power.rst.
+partitions, with the macros at their Liberty power. The M5 straps are closer
+together than the others because the cells in the band under the slices and
+in the channels between them draw their current along the M2 rails to the
+nearest M5 strap, and at 5.4 um that run left 20 mV of drop at the cluster's
+clock buffers. The steps are recorded in runs/closure_power.rst.
 
 Two via rules differ from the kit's LEF. The deck wants 45 nm between V6 cuts
 where the LEF allows 34, so M6 to M7 vias have a cut pitch of 0.34 x 0.08 um.

@@ -118,12 +118,87 @@ The top signed off at a2c7ba8 (``signoff run signoff/ingress_packer.toml
      - 2.02%
      - the same buffers, 12.9 and 14.1 mV
 
-The drop now sits in the band under the slices and in the channels between
+The drop now sat in the band under the slices and in the channels between
 them, where the cells draw their current through the top's M5 straps between
-the slices' halos. The grid misses 2.5% at the Liberty power after the five
-designs above and passes at the specification's powers, so the command's
-``ingress_packer:ir`` item stays in signoff/pending with a reason that starts
-with ``tool:``.
+the slices' halos. The grid missed 2.5% at the Liberty power after the five
+designs above and passed at the specification's powers, so the command's
+``ingress_packer:ir`` item stood in signoff/pending with a reason that started
+with ``tool:``, and release 1.0 went out with it open.
+
+Sixth design: M5 at 2.7 um
+--------------------------
+
+Both worst cells of E were clock leaf buffers of the cluster, at y = 143.1
+and 143.4 um, just under the slices' bottom halo, which is where the
+cluster's leaf buffers crowd. A cell there takes its current along the
+0.018 um M2 rail to the nearest top M5 strap, which was up to 2.7 um away,
+and the M6 straps above are 10.8 um apart because the bus needs M6. M5 is
+free of the bus, so the top's M5 straps went to a 2.7 um pitch with the same
+width, which halves the longest rail run. The router left no violations.
+
+A first drop check alone on that routed top (``signoff run
+signoff/ingress_packer.toml --only ir``) read 2.416% and 2.344%, but that
+build folder held no sign-off run of the partition, so the four partitions
+drew 0 W in it (``"u_port0" "0.0"`` in the solver's script) and the figures
+are not valid. The whole sign-off run of the change (``make signoff`` on a
+clean clone of ``fed1837``) reads:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1628 s
+        fail drop/VDD: 2.5971 % (at most 2.5), 18.2 mV at u_output_fifo.gen_slice[7].u_slice.u_ram (256.306, 155.112)
+        fail drop/VSS: 2.579 % (at most 2.5), 18.1 mV at u_output_fifo.gen_slice[4].u_slice.u_ram (220.288, 155.112)
+
+The leaf buffers no longer lead: the worst points are now the slices' own
+nodes, with the cells around them at 14.5 to 16.6 mV, so the change took
+0.16 points off VDD and 0.30 off VSS.
+
+Trials on the slices' own grid
+------------------------------
+
+The slices' M5 straps carry the current of the M4 bars to the top's M6
+straps, which cross a slice only every 10.8 um. Two wider slice straps were
+placed and ranked with ``make ir-liberty`` (the placed top, the whole run's
+cell and partition powers, new cells at 0 W). On the placed top of
+``fed1837`` the same solve reads 2.373% and 2.513%, and on its routed top
+2.443% and 2.579% (sign-off 2.597% and 2.579%, so the project's solve reads
+1.1 mV low on VDD there and equal on VSS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - slices' M5 straps (placed top)
+     - VDD
+     - VSS
+     - worst
+   * - 0.312 um, 0.12 um apart (``fed1837``)
+     - 2.373%
+     - 2.513%
+     - slices 7 and 4
+   * - 0.408 um, 0.192 um apart
+     - 2.331%
+     - 2.461%
+     - slices 7 and 4
+   * - 0.504 um, 0.096 um apart
+     - 2.315%
+     - 2.497%
+     - slices 7 and 4
+
+Neither gains more than 0.05 points, against the 0.066 points that routing
+adds, so neither was built. What is left is mostly the M8 and M9 mesh
+between the bumps. The worst slices lie midway between two bumps of their
+rail, 40 um apart on the assumed grid, and the mesh is at its limit for that
+grid: M8 and M9 take no strap wider than 2.0 um (the LEF's MAXWIDTH) and need
+1.0 um between straps of the die's length, so a pair every 5 um, which puts a
+pair on every bump line, covers 60% of the layer and the widest legal pair
+67% at a 6 um pitch that no longer meets the bump lines. The bump pitch is
+the architecture's.
+
+At the specification's macro powers the routed top of ``fed1837`` gives
+1.687% on VDD and 1.800% on VSS, worst at the partitions (``make ir-spec``). The command's ``ingress_packer:ir`` item
+therefore stays in signoff/pending with a reason that starts with ``tool:``
+and both figures.
 
 Not checked: the drop of a partition and of the top are not added in one
 solve; each level meets its own share (the partition reads 0.227%).
