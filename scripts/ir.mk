@@ -7,8 +7,9 @@ IR_SUPPLY_V ?= 0.7
 IR_SOURCE_UM ?= 2.0
 
 # The grid is solved in OpenROAD, whose solver gave sign-off's figures to
-# 0.02 mV on the routed top. The layout tool's own solver read 13% higher on
-# VDD and 8% higher on VSS from the same layout, powers and sources.
+# 0.02 mV on the routed top of a2c7ba8, and on that of fed1837 the same VSS
+# figure and 1.1 mV less on VDD. The layout tool's own solver read 13% higher
+# on VDD and 8% higher on VSS from the same layout, powers and sources.
 IR_SOLVER ?= openroad
 
 # Inputs
