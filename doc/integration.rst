@@ -279,9 +279,9 @@ partitions' M6 power pins. The static drop limit of 3% per rail is shared as
 
 The sign-off drop analysis counts each macro at its Liberty power (4.8 mW for a
 slice and 5.0 mW for a lane FIFO in the workload), where the specification
-takes 2 mW and 3 mW. At the Liberty power the top's drop is 2.76% on VDD and
-2.88% on VSS, worst at the cluster's clock buffers under the slices, and at the
-specification's powers it is 1.84% and 2.02% (release run, runs/release_1.0.rst).
+takes 2 mW and 3 mW. At the Liberty power the top's drop is 2.60% on VDD and
+2.58% on VSS, worst at the slices, and at the specification's powers it is
+1.69% and 1.80%, worst at the partitions (release run, runs/release_1.1.rst).
 The partition's own drop is 0.227%. A chip grid with another bump pitch or
 phase changes the top's share and must be checked again.
 
@@ -305,10 +305,10 @@ Open items
    :widths: 30 70
 
    * - item
-     - state in release 1.0
+     - state in release 1.1
    * - top static drop (``ingress_packer:ir``)
-     - Open in ``signoff/pending``. 2.76% on VDD and 2.88% on VSS against
-       2.5% at the macros' Liberty power, 1.84% and 2.02% at the
+     - Open in ``signoff/pending``. 2.60% on VDD and 2.58% on VSS against
+       2.5% at the macros' Liberty power, 1.69% and 1.80% at the
        specification's macro powers. The block is therefore not signed off,
        and ``signoff run --release`` was not run.
    * - macro views

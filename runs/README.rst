@@ -180,6 +180,22 @@ rests on their typical-only views (estimates).
      - 0
      - 0 (deck clean)
      - 113.6 x 97.7 / 516.8 x 172.3 um
+   * - `ingress_packer, M5 straps at 2.7 um, make signoff of fed1837 <closure_power.rst>`_
+     - top sign-off, stopped after its drop check (FAIL: 2.597% / 2.579%)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - 516.8 x 172.3 um
+   * - `release 1.1, make signoff from a clean checkout <release_1.1.rst>`_
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (the static drop, ``tool:``), 1674ba5
+     - +138.1 / +36.7 (sign-off)
+     - 0
+     - +12.3 / +22.7 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 113.6 x 97.7 / 516.8 x 172.3 um
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came.

@@ -2,19 +2,19 @@ name,figure,value
 ingress_packer,bench_port_gbps,212.5
 ingress_packer,bench_sustained_from_ns,1103.5
 ingress_packer,bench_sustained_to_ns,8843.5
-ingress_packer,cell_area_um2,3165.68
+ingress_packer,cell_area_um2,3290.17
 ingress_packer,core_area_um2,87536.9
 ingress_packer,die_area_um2,89020.5
 ingress_packer,excepted_endpoints,2773
 ingress_packer,exceptions,23
-ingress_packer,hold_slack_ns,0.025017
+ingress_packer,hold_slack_ns,0.022712
 ingress_packer,max_delays_ns,1
 ingress_packer,period_ns,1
-ingress_packer,power_mw,236.565
-ingress_packer,setup_slack_ns,0.085529
+ingress_packer,power_mw,237.21
+ingress_packer,setup_slack_ns,0.036689
 ingress_packer,synth_cells,5165
 ingress_packer,timed_endpoints,9907
-ingress_packer,wire_length_um,800729
+ingress_packer,wire_length_um,810755
 port_deskew,bench_port_gbps,212.5
 port_deskew,bench_sustained_from_ns,1103.5
 port_deskew,bench_sustained_to_ns,8843.5

@@ -22,24 +22,29 @@ slices with the core clock trunk, its gates and taps
 ([routed top](runs/ingress_packer_route.png), [routed
 partition](runs/port_deskew_route.png)).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `ac69ae9`. Its figures come from one run of `make
-signoff SIGNOFF_FLAGS=--record` in a clean checkout of that commit with an
-empty `build/` (record: [runs/release_1.0.rst](runs/release_1.0.rst)).
+Release 1.1 is commit `1674ba5`. Its figures come from one run of `make
+signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty
+`build/` (record: [runs/release_1.1.rst](runs/release_1.1.rst)). Against
+release 1.0 (`ac69ae9`, [record](runs/release_1.0.rst)) the top's M5 power
+straps are twice as dense, which took the top's static drop from 2.88% to
+2.60%, and the testbench catches two more partition mutants.
 
 **The block is not signed off.** The partition `port_deskew` ends in
 **SIGNOFF PASS** (28 checks). The top `ingress_packer` ends in **SIGNOFF
 OPEN**: 28 checks pass and one stays open, the top's static drop. The sign-off
 command counts each macro at its Liberty power (4.8 mW a slice, 5.0 mW a lane
 FIFO) and has no setting that counts it at the specification's 2 mW and 3 mW,
-and at the Liberty power the drop is 2.76% on VDD and 2.88% on VSS against
-2.5%. With the macros at the specification's powers the project's own
-analysis gives 1.84% and 2.02% (`make ir-spec`), so the item stands in
-[signoff/pending](signoff/pending) with a reason that starts with `tool:`
-([record](runs/closure_power.rst)). Because an item is open, `signoff run
---release` was not run. Flat timing across the hierarchy, the clock targets
-and every other project check pass.
+and at the Liberty power the drop is 2.60% on VDD and 2.58% on VSS against
+2.5%, worst at the slices. With the macros at the specification's powers the
+project's own analysis gives 1.69% and 1.80% (`make ir-spec`), so the item
+stands in [signoff/pending](signoff/pending) with a reason that starts with
+`tool:` ([record](runs/closure_power.rst)). Six grid designs were built or
+ranked; what is left lies in the M8 and M9 mesh between bumps 40 um apart,
+whose straps are at the widest that keep a pair on every bump line. Because an
+item is open, `signoff run --release` was not run. Flat timing across the
+hierarchy, the clock targets and every other project check pass.
 
 **RTL freeze.** The RTL under `rtl/` was frozen at `0288009`. One change
 came after, with its reason in the commit (`3eb15f2`): a lane now drops its
@@ -48,7 +53,7 @@ testbench showed it did not, against design review R6.
 
 ## Targets
 
-Every figure is from the release run at `ac69ae9` unless the row names
+Every figure is from the release run at `1674ba5` unless the row names
 another source. Figures that rest on the lane FIFO or slice macros use their
 typical-only views and are estimates.
 
@@ -58,27 +63,27 @@ typical-only views and are estimates.
 | credit to `out_valid`, uncontended | at most 5 cycles | 3 | testbench `+test=credit_stall` |
 | testbench runs at both levels | every run passes | 21 of 21 (partition), 33 of 33 (top) | sign-off `bench` |
 | line and branch coverage | at least 90% each | 100% and 98.0% (partition), 100% and 98.4% (top) | sign-off `coverage` |
-| mutants caught, all / control logic | at least 85% / 70% | 96.7% / 80% (partition), 100% / 95% (top) | sign-off `mutants` |
+| mutants caught, all / control logic | at least 85% / 70% | 96.7% / 90% (partition), 100% / 95% (top) | sign-off `mutants` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make signoff` |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, the static drop open (`tool:`) | `make signoff` |
-| setup, every mode and corner | no negative slack | +138.1 ps partition, +85.5 ps top | sign-off `slack` |
-| hold, every mode and corner | no negative slack | +12.3 ps partition, +25.0 ps top | sign-off `slack` |
-| flat timing, function mode, SS and FF | no negative slack | setup +88.5 ps at SS, hold +12.3 ps at FF, lane inputs +44.1 ps at FF | `make flat-timing` |
-| flat timing, scan shift, SS and FF | no negative slack | hold +49.3 ps at SS, +12.3 ps at FF; setup +834.0 ps | `make flat-timing` |
-| clock slew at TT | at most 60 ps | 39.0 ps partition, 28.2 ps top | sign-off `electrical` |
-| clk_core insertion, pin to every flop and macro | at most 600 ps | 537.4 ps | `make check-clock-targets` on the routed top |
-| clk_core skew across the block | at most 100 ps | 57.4 ps | same |
-| clk_core skew within the top, within a partition | at most 80 ps | 40.2 ps (worst level, `u_port1`) | same |
-| routed tap arrivals against the trunk plan | within 30 ps | at most 12.4 ps off (`u_port3`) | same |
-| regional gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +472.2 / +258.0 ps, cluster gate +96.3 / +238.9 ps | gate enable report of the routed top |
+| setup, every mode and corner | no negative slack | +138.1 ps partition, +36.7 ps top | sign-off `slack` |
+| hold, every mode and corner | no negative slack | +12.3 ps partition, +22.7 ps top | sign-off `slack` |
+| flat timing, function mode, SS and FF | no negative slack | setup +39.0 ps at SS, hold +12.3 ps at FF, lane inputs +44.1 ps at FF | `make flat-timing` |
+| flat timing, scan shift, SS and FF | no negative slack | hold +49.3 ps at SS, +12.3 ps at FF; setup +830.6 ps | `make flat-timing` |
+| clock slew at TT | at most 60 ps | 39.0 ps partition, 35.0 ps top | sign-off `electrical` |
+| clk_core insertion, pin to every flop and macro | at most 600 ps | 538.5 ps | `make check-clock-targets` on the routed top |
+| clk_core skew across the block | at most 100 ps | 67.1 ps | same |
+| clk_core skew within the top, within a partition | at most 80 ps | 40.2 ps (worst level, `u_port0`) | same |
+| routed tap arrivals against the trunk plan | within 30 ps | at most 13.5 ps off (`u_port3`) | same |
+| regional gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +450.8 / +250.4 ps, cluster gate +67.1 / +232.4 ps | gate enable report of the routed top |
 | rx_clk insertion and skew per lane | at most 350 / 80 ps | 167.7 / 38.9 ps | `make check-clock-targets` |
 | clk_core flops behind a clock gate | at least 85% | 95.0% | `make check-gated-share` |
-| SLVT share of cells | at most 32% | 5.74% | `make check-vt-share` |
+| SLVT share of cells | at most 32% | 5.82% | `make check-vt-share` |
 | partition utilization, routed | 54% within one point | 53.57% | `make check-channel-width` |
 | outline area, partition / top | 10,400 to 11,900 / 84,000 to 95,000 um2 | 11,105 / 89,021 um2 | sign-off `goals` |
 | channels between partitions | at most 12 um | 11.376 um | `make check-channel-width` |
 | static IR drop, partition share | at most 0.5% | 0.227% | sign-off `ir` |
-| static IR drop, top share | at most 2.5% | 2.76% (VDD) and 2.88% (VSS) at the macros' Liberty power; 1.84% and 2.02% at the specification's macro powers | sign-off `ir` (open, `tool:`); `make ir-spec` |
+| static IR drop, top share | at most 2.5% | 2.60% (VDD) and 2.58% (VSS) at the macros' Liberty power; 1.69% and 1.80% at the specification's macro powers | sign-off `ir` (open, `tool:`); `make ir-spec` |
 | DRC and LVS, both levels | clean | clean at both levels (the deck on sampled windows) | sign-off `drc`, `lvs` |
 | scan chains flush, routed netlists | every chain | 12 of 12 partition, 51 of 51 top | `make scan-shift` |
 | no control output unknown after reset | none | none | `make check-xstate` |
@@ -94,7 +99,7 @@ routed netlist, SPEF for each corner, SDC for both modes and pin order under
 from, and give the outline, pins, blockages, bump grid, clock entry, resets,
 ring, scan chains, drop share and open items. The core clock trunk is planned
 in the [trunk plan](doc/trunk_plan.rst), and its routed taps, insertion, skew
-and gate enable slacks are in the [release record](runs/release_1.0.rst). The
+and gate enable slacks are in the [release record](runs/release_1.1.rst). The
 picture at the head of this page is the trunk alone over the floorplan
 (`make picture-trunk-ingress_packer`).
 
@@ -106,6 +111,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's tests, the project's check scripts and their self-tests
 (the scan and flat timing checks' too), the four-state reset check, the
+proof of the deskew controller's invariants (`make check-invariants`), the
 partition's synthesis and placement with the flow checks and the floorplan
 and scan check, equivalence of the partition netlists with the RTL, a scan
 flush of the placed partition, the early sign-off of both levels, and the
@@ -119,7 +125,7 @@ sign-off command on the partition and then on the top, the top's drop with
 the macros at the specification's powers (`make ir-spec`), and the project's
 own checks (`check-targets` on the routed netlists, `scan-shift`,
 `flat-timing`) and `make handoff` (see Hand-off). It lists a verdict for
-every step and took 93 minutes for the release run. `SIGNOFF_FLAGS=--record`
+every step and took 118 minutes for the release run. `SIGNOFF_FLAGS=--record`
 writes the sign-off figures to `runs/signoff.csv`.
 
 Other targets: `make final-port_deskew`, `make final-ingress_packer` and the
@@ -130,8 +136,9 @@ picture-trunk-ingress_packer` (the trunk picture above).
 
 Required tools: the machine's `signoff` command (the project's sign-off:
 only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
-platform in `$FLOW_HOME`, OpenROAD, Verilator, Python 3.11 and, for the
-models, the Debian package `rumur`. The synthesis, layout, simulation and
+platform in `$FLOW_HOME`, OpenROAD, Verilator, SymbiYosys with Yices, Python 3
+with pytest (CI takes Debian's `python3-pytest` where pip is refused) and, for
+the models, the Debian package `rumur`. The synthesis, layout, simulation and
 equivalence tools and the steps each one runs are listed in
 [tools/README.rst](tools/README.rst). `build/` may be a link to a cache
 folder. Stages are redone when the content of their inputs changes.
