@@ -29,7 +29,8 @@ signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty
 `build/` (record: [runs/release_1.1.rst](runs/release_1.1.rst)). Against
 release 1.0 (`ac69ae9`, [record](runs/release_1.0.rst)) the top's M5 power
 straps are twice as dense, which took the top's static drop from 2.88% to
-2.60%, and the testbench catches two more partition mutants.
+2.60%, and the testbench catches two more partition mutants. The commits
+after it change documents, comments and `tools/README.rst` only.
 
 **The block is not signed off.** The partition `port_deskew` ends in
 **SIGNOFF PASS** (28 checks). The top `ingress_packer` ends in **SIGNOFF
@@ -40,7 +41,7 @@ and at the Liberty power the drop is 2.60% on VDD and 2.58% on VSS against
 2.5%, worst at the slices. With the macros at the specification's powers the
 project's own analysis gives 1.69% and 1.80% (`make ir-spec`), so the item
 stands in [signoff/pending](signoff/pending) with a reason that starts with
-`tool:` ([record](runs/closure_power.rst)). Six grid designs were built or
+`tool:` ([record](runs/closure_power.rst)). Eight grid designs were built or
 ranked; what is left lies in the M8 and M9 mesh between bumps 40 um apart,
 whose straps are at the widest that keep a pair on every bump line. Because an
 item is open, `signoff run --release` was not run. Flat timing across the
