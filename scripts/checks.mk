@@ -54,7 +54,7 @@ check-xstate:
 # proof passes: an undecided induction exits non-zero as a failed one does.
 check-invariants:
 	@rm -rf $(CHECKS)/invariants
-	$(call run_check,invariants,sby -f -d $(CHECKS)/invariants tests/cases/deskew_control_invariants.sby)
+	$(call run_check,invariants,sby -f -d $(CHECKS)/invariants tests/cases/deskew_control_invariants.sby proof)
 	@grep -q 'DONE (PASS' $(CHECKS)/invariants.log
 
 # Each script on inputs that must fail, and on a few that must pass
@@ -108,4 +108,4 @@ check-scripts-selftest:
 		$(CASES)/clock_arrivals.tsv --plan $(CASES)/clock_taps.tsv)
 	@printf '%s\n' $(CASES)/xstate_bad.sv tests/xstate/xstate_tb.sv > $(SELFTEST)/xstate_bad.f
 	$(call expect,fail,xstate_bad,^XSTATE FAIL,$(call four_state_simulation,$(SELFTEST)/xstate_bad.f,xstate_tb,1))
-	$(call expect,fail,invariants_wrong,DONE .FAIL,sby -f -d $(SELFTEST)/invariants_wrong $(CASES)/deskew_control_invariants_wrong.sby)
+	$(call expect,fail,invariants_wrong,DONE .FAIL,sby -f -d $(SELFTEST)/invariants_wrong $(CASES)/deskew_control_invariants.sby wrong)

@@ -1,3 +1,7 @@
+[tasks]
+proof
+wrong
+
 [options]
 mode prove
 depth 20
@@ -6,7 +10,8 @@ depth 20
 smtbmc yices
 
 [script]
-read_slang --top deskew_control ipk_pkg.sv synchronizer.sv deskew_control.sv deskew_control_invariants.sv
+proof: read_slang --top deskew_control ipk_pkg.sv synchronizer.sv deskew_control.sv deskew_control_invariants.sv
+wrong: read_slang -D INTERVAL_COPY_OFF_BY_ONE --top deskew_control ipk_pkg.sv synchronizer.sv deskew_control.sv deskew_control_invariants.sv
 prep -top deskew_control
 
 [files]

@@ -1,4 +1,5 @@
-// Invariants of deskew_control that make two of its mutants unobservable
+// Invariants of deskew_control that make two of its mutants unobservable.
+// INTERVAL_COPY_OFF_BY_ONE states one of them wrongly, for the self-test.
 
 module deskew_control_invariants
   import ipk_pkg::*;
@@ -57,7 +58,11 @@ module deskew_control_invariants
       // Outside a derivation the derived limits already match the interval,
       // and the controller leaves RESTART only after they do
       if ((cycle >= 4'd3) & ~settings_derive) begin
+`ifdef INTERVAL_COPY_OFF_BY_ONE
+        assert (interval_last == interval);
+`else
         assert (interval_last == interval_minus_one);
+`endif
         assert (interval_last2 == interval[15:1] - 15'd1);
         assert (acquire_limit == limit);
       end

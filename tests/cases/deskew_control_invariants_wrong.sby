@@ -1,16 +1,0 @@
-[options]
-mode prove
-depth 20
-
-[engines]
-smtbmc yices
-
-[script]
-read_slang --top deskew_control ipk_pkg.sv synchronizer.sv deskew_control.sv deskew_control_invariants_wrong.sv
-prep -top deskew_control
-
-[files]
-rtl/ipk_pkg.sv
-rtl/common/synchronizer.sv
-rtl/port_deskew/deskew_control.sv
-tests/cases/deskew_control_invariants_wrong.sv
