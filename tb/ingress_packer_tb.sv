@@ -1047,19 +1047,12 @@ module ingress_packer_tb;
   task automatic paused_second_marker(int p);
     int lane;
     longint marker;
-    longint last_column[4];
     lane = (p + 2) % 4;
     marker = streams[p].marker_at_or_after(scoreboard.frontier(p) + 8);
     lanes[4 * p + lane].extra_marker_columns.push_back(marker + 1);
     scoreboard.add_damage(p, marker + 1, marker + 1);
     note($sformatf("lane %0d pauses after its marker of column %0d and then sends a second marker", 4 * p + lane, marker));
-    last_column = '{marker + 40, marker + 40, marker + 40, marker + 40};
-    last_column[lane] = marker;
-    pause_lanes(p, last_column);
-    wait_ns(50.0);
-    last_column[lane] = marker + 40;
-    pause_lanes(p, last_column);
-    resume_lanes(p);
+    stall_lane_at(p, lane, marker);
   endtask
 
   // Core reset alone: lanes and ring run on, every port acquires again
@@ -1608,13 +1601,17 @@ module ingress_packer_tb;
   endtask
 
   task automatic stall_after_marker(int p);
-    longint marker;
+    stall_lane_at(p, 3, streams[p].marker_at_or_after(scoreboard.frontier(p) + 8));
+  endtask
+
+  // One lane stops after the given column while the others run 40 columns on
+  task automatic stall_lane_at(int p, int lane, longint column);
     longint last_column[4];
-    marker = streams[p].marker_at_or_after(scoreboard.frontier(p) + 8);
-    last_column = '{marker + 40, marker + 40, marker + 40, marker};
+    last_column = '{column + 40, column + 40, column + 40, column + 40};
+    last_column[lane] = column;
     pause_lanes(p, last_column);
     wait_ns(50.0);
-    last_column[3] = marker + 40;
+    last_column[lane] = column + 40;
     pause_lanes(p, last_column);
     resume_lanes(p);
   endtask
