@@ -30,7 +30,9 @@ signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty
 release 1.0 (`ac69ae9`, [record](runs/release_1.0.rst)) the top's M5 power
 straps are twice as dense, which took the top's static drop from 2.88% to
 2.60%, and the testbench catches two more partition mutants. The commits
-after it change documents, comments and `tools/README.rst` only.
+after it change documents, comments and `tools/README.rst`, fold the
+invariant proof's self-test into one job and share one testbench task
+between two runs, and `make ci` passes on them.
 
 **The block is not signed off.** The partition `port_deskew` ends in
 **SIGNOFF PASS** (28 checks). The top `ingress_packer` ends in **SIGNOFF
