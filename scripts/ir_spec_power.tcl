@@ -124,9 +124,12 @@ dict for {cell watts} $by_cell {
 }
 
 # Sources
-# Each source is a square IR_SOURCE_UM wide on a wire of the rail's top layer.
-# A rail without one fails, because the solver would then feed it over all
-# its pins.
+# Each source is a square as wide as the strap of the rail's top layer that
+# it lands on, centred on the strap's middle line, as in sign-off's drop
+# check. The bump points lie 0.25 um off that line, and a 2 um square centred
+# on them fed other nodes of the VDD straps, which read 1.1 mV less than
+# sign-off on the routed top of release 1.1. A rail without a source fails,
+# because the solver would then feed it over all its pins.
 set sources_file [open $::env(IR_SOURCES)]
 set config [read $sources_file]
 close $sources_file
@@ -166,6 +169,12 @@ foreach {rail rail_v} [list VDD $supply_v VSS 0] {
                 if {[$box getTechLayer] eq $top_layer && [$box xMin] <= $x * $dbu && $x * $dbu <= [$box xMax]
                     && [$box yMin] <= $y * $dbu && $y * $dbu <= [$box yMax]} {
                     set landed 1
+                    set size [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
+                    if {[$box getDY] > [$box getDX]} {
+                        set x [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+                    } else {
+                        set y [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+                    }
                     break
                 }
             }
@@ -173,7 +182,7 @@ foreach {rail rail_v} [list VDD $supply_v VSS 0] {
                 puts "FAIL: the $rail source at ($x, $y) lies on no $layer wire of $rail"
                 exit 1
             }
-            puts $vsrc "$x, $y, $::env(IR_SOURCE_UM), $rail_v"
+            puts $vsrc "$x, $y, $size, $rail_v"
             incr count
         }
         # The list ends at the first bracket that closes no source
