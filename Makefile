@@ -251,13 +251,56 @@ ci:
 
 # Each level's folder holds its GDS, abstract, Liberty for each corner (the
 # top's for each mode as well), routed netlist, parasitics for each corner,
-# the constraints of each mode and the pin order from its floorplan.
+# the constraints of each mode as the timer writes them, and the pin order
+# from its floorplan.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 
 .PHONY: handoff handoff-port_deskew handoff-ingress_packer
 
 handoff: handoff-port_deskew handoff-ingress_packer
+
+# Constraints for the hand-off
+# Each mode's constraints are read on the routed database and written out by
+# the timer, with every port budget fixed to its reference pin. A fresh
+# session then reads the written file without the sign-off command's SDC
+# procedures and fails unless the worst slack at each corner, the
+# unconstrained endpoints and the slack of every endpoint come out the same.
+# $(call handoff_constraints,level,level build,flow command)
+define handoff_constraints
+	@rm -rf $(2)/handoff_sdc && mkdir -p $(2)/handoff_sdc
+	$(call start_clock,$(2)/handoff_sdc)
+	for mode in func shift; do \
+		$(3) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+			HANDOFF_DB=$(abspath $(2))/final.odb HANDOFF_SPEF=$(abspath $(2))/final.spef \
+			HANDOFF_SDC=$(CURDIR)/constraints/$(1).$$mode.sdc \
+			HANDOFF_WRITE=$(abspath $(2))/handoff_sdc/$(1).$$mode.sdc \
+			HANDOFF_TIMING=$(abspath $(2))/handoff_sdc/$(1).$$mode.project_timing.txt || exit 1; \
+		$(3) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_check_$$mode \
+			HANDOFF_DB=$(abspath $(2))/final.odb HANDOFF_SPEF=$(abspath $(2))/final.spef \
+			HANDOFF_SDC=$(abspath $(2))/handoff_sdc/$(1).$$mode.sdc \
+			HANDOFF_TIMING=$(abspath $(2))/handoff_sdc/$(1).$$mode.handoff_timing.txt \
+			HANDOFF_EXPECT=$(abspath $(2))/handoff_sdc/$(1).$$mode.project_timing.txt || exit 1; \
+	done
+	$(call stop_clock,$(2)/handoff_sdc)
+	@touch $(2)/handoff_sdc/done
+endef
+
+$(PD)/handoff_sdc.inputs: FORCE $(PD)/final/done
+	$(call content_stamp,$(PD)/final.odb $(PD)/final.spef flow/common/handoff_sdc.tcl $(PD_FLOW)/config.mk \
+		$(PD_FUNC) constraints/port_deskew.shift.sdc,)
+
+$(PD)/handoff_sdc/done: $(PD)/handoff_sdc.inputs
+	$(call handoff_constraints,port_deskew,$(PD),$(pd_flow))
+
+# The top is timed with the routed partition's views.
+$(IP)/handoff_sdc.inputs: FORCE $(IP)/final/done $(IP_VIEWS_FINAL)/done
+	$(call content_stamp,$(IP)/final.odb $(IP)/final.spef flow/common/handoff_sdc.tcl $(IP_FLOW)/config.mk \
+		$(IP_FLOW)/post_config.mk $(IP_VIEWS_FINAL)/port_deskew_slow.lib $(IP_VIEWS_FINAL)/port_deskew_fast.lib \
+		$(IP_FUNC) $(IP_SHIFT),)
+
+$(IP)/handoff_sdc/done: $(IP)/handoff_sdc.inputs
+	$(call handoff_constraints,ingress_packer,$(IP),$(ip_post_flow))
 
 # The kit's extraction rules hold one process corner, so every corner's
 # parasitics file is the same extraction under that corner's name.
@@ -268,7 +311,7 @@ define handoff_level
 	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
 	for corner in $(HANDOFF_CORNERS); do cp $(2)/final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done
 	cp $(2)/views_final/$(1).lef $(3) $(HANDOFF)/$(1)/
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	cp $(2)/handoff_sdc/$(1).func.sdc $(2)/handoff_sdc/$(1).shift.sdc $(HANDOFF)/$(1)/
 	cp $(2)/floorplan/pin_order.tsv $(HANDOFF)/$(1)/$(1).pin_order.tsv
 	cd $(HANDOFF)/$(1) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 	$(PYTHON) scripts/handoff_check.py $(HANDOFF)/$(1) --top $(1) --expect $(1).gds $(1).v $(1).lef \
@@ -278,10 +321,10 @@ endef
 PD_HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(PD_VIEWS_FINAL)/port_deskew_$(corner).lib)
 IP_HANDOFF_LIBS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(IP_VIEWS_OWN)/ingress_packer_$(mode)_$(corner).lib))
 
-handoff-port_deskew: $(PD)/final/done $(PD_VIEWS_FINAL)/done
+handoff-port_deskew: $(PD)/final/done $(PD_VIEWS_FINAL)/done $(PD)/handoff_sdc/done
 	$(call handoff_level,port_deskew,$(PD),$(PD_HANDOFF_LIBS))
 
-handoff-ingress_packer: $(IP)/final/done $(IP_VIEWS_OWN)/done
+handoff-ingress_packer: $(IP)/final/done $(IP_VIEWS_OWN)/done $(IP)/handoff_sdc/done
 	$(call handoff_level,ingress_packer,$(IP),$(IP_HANDOFF_LIBS))
 
 # ---------------------------------------------------------------------------

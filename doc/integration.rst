@@ -23,11 +23,11 @@ it. ``make signoff`` rebuilds both levels from the sources, runs the sign-off
 command and the project's checks on them, and ends with ``make handoff``,
 which collects each level's views into ``build/handoff/port_deskew/`` and
 ``build/handoff/ingress_packer/`` with a ``SHA256SUMS`` list. The step fails
-when a view is missing or empty, when a file differs from its checksum, or
-when a port of the routed netlist has no place in the pin order
-(``scripts/handoff_check.py``). Only a view from a run that ends in SIGNOFF
-PASS is a signed-off view, and the verdict of each level stands in the
-README.
+when a view is missing or empty, when a file differs from its checksum, when
+a port of the routed netlist has no place in the pin order, or when a file
+reads or names a file outside its folder (``scripts/handoff_check.py``). Only
+a view from a run that ends in SIGNOFF PASS is a signed-off view, and the
+verdict of each level stands in the README.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +77,32 @@ that is not in use low. The top's views are written once for each mode, from
 its ``func`` and ``shift`` constraints, and the chip reads the pair that
 matches its own mode.
 
+The SDC files of the hand-off are written by the timer and are not the ones
+in ``constraints/``. The project's constraints count each port budget from
+the mean clock arrival at the registers, through a procedure of the sign-off
+command that picks, on the layout at hand, the register nearest that mean and
+names its clock pin as the delay's ``-reference_pin``. They keep that
+procedure for the flow and for sign-off, because the register changes with
+every layout. For the hand-off, ``flow/common/handoff_sdc.tcl`` reads each
+mode's constraints on the routed database and its parasitics, and writes them
+out again with ``write_sdc``. Every port delay then names its reference pin,
+and the pins of the other commands are listed by name, so the file reads in a
+plain OpenSTA or OpenROAD session without the sign-off command. The driving
+cell is written without its library name, so a session that loads only one
+corner's Liberty reads it too. Times are in ps and loads in fF, as in the
+kit's Liberty. OpenSTA takes its units from the first Liberty file it reads,
+so that file must be one of the kit's.
+
+``make handoff`` reads each written file again in a fresh session without
+the procedure, and fails unless the worst setup and hold slack at both
+corners, the list of unconstrained endpoints and the slack of every endpoint
+are exactly those of the project's constraints. That comparison runs in the
+flow's own timer. Note that another timer picks its own reference register
+when it reads the project's constraints. Sign-off does so in a session for
+each corner, and a plain OpenSTA session with both corners can pick another
+register near the mean. Its port slack can then differ from the handed-off
+file's by a few picoseconds, as it does on the top's ring ports.
+
 The kit's extraction rules have a single process corner, so the three SPEF
 files of a level hold one extraction under each corner's name. The sign-off
 command extracts its own parasitics, which are the same for every corner.
@@ -90,9 +116,7 @@ pins, so it is never typed in.
 
 The kit's register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``)
 have no GDS, so they are black boxes in both GDS views, and the chip's merge
-must supply their layout. The SDC files read the sign-off command's SDC
-procedures to count port budgets from the mean clock arrival at the registers,
-so they are read where that command is installed.
+must supply their layout.
 
 Placement
 ---------
@@ -316,8 +340,9 @@ Open items
        by 10%, and every figure through them is an estimate (see Macro
        views).
    * - SDC procedures
-     - The SDC files source the sign-off command's procedures for port
-       budgets, so they are read where that command is installed.
+     - The handed-off SDC files of release 1.1 were the project's own, which
+       source the sign-off command's procedures for port budgets. The
+       hand-off step now writes self-contained ones (see Hand-off views).
    * - marker interval
      - The acquisition rules on ``MARKER_INTERVAL`` (at least 217 words for
        100 words of skew) are not checked by the registers, so software must

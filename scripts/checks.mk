@@ -75,7 +75,8 @@ define expect
 endef
 
 HANDOFF_CASE = cp -r $(CASES)/handoff $(SELFTEST)/$(1) && cd $(SELFTEST)/$(1) && $(2) && sha256sum tiny* > SHA256SUMS
-HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py $(SELFTEST)/$(1) --top tiny --expect tiny.v tiny_slow.lib tiny.pin_order.tsv
+HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py $(SELFTEST)/$(1) --top tiny \
+	--expect tiny.v tiny_slow.lib tiny.pin_order.tsv tiny.func.sdc
 
 check-scripts-selftest:
 	@mkdir -p $(SELFTEST) && rm -rf $(SELFTEST)/handoff_*
@@ -85,6 +86,10 @@ check-scripts-selftest:
 	$(call expect,fail,handoff_empty,^FAIL handoff.*tiny_slow.lib empty,$(call HANDOFF_CHECK,handoff_empty))
 	@$(call HANDOFF_CASE,handoff_unplaced,sed -i '/^a.1/d' tiny.pin_order.tsv)
 	$(call expect,fail,handoff_unplaced,^FAIL handoff.*not in the pin order,$(call HANDOFF_CHECK,handoff_unplaced))
+	@$(call HANDOFF_CASE,handoff_sourcing,echo 'source /opt/signoff/sdc.tcl' >> tiny.func.sdc)
+	$(call expect,fail,handoff_sourcing,^FAIL handoff.*tiny.func.sdc:11: source /opt/signoff/sdc.tcl. a file outside the folder,$(call HANDOFF_CHECK,handoff_sourcing))
+	@$(call HANDOFF_CASE,handoff_include,sed -i '1i `include "../cells.v"' tiny.v)
+	$(call expect,fail,handoff_include,^FAIL handoff.*tiny.v:1: .include ../cells.v. a file outside the folder,$(call HANDOFF_CHECK,handoff_include))
 	$(call expect,fail,power_sources_other_die,^FAIL power_sources,$(PYTHON) scripts/power_sources.py \
 		--floorplan $(CASES)/power_sources_other_die.mk --config signoff/ingress_packer.toml)
 	$(call expect,fail,gated_share_ungated,^FAIL gated_share,$(PYTHON) scripts/gated_share.py \

@@ -1,5 +1,13 @@
 #!/usr/bin/env python3
-"""Hand-off folder of one level: every view present and not empty, and a pin order that places each port once."""
+"""Hand-off folder of one level: every view present and not empty, a pin order that places each port once, and
+no file that reads or names a file outside the folder.
+
+Constraint files (.sdc, .tcl) are read as Tcl, so each is scanned whole: every source, include, load or read_* command
+must name a file in the folder, no line may hold an absolute or a '..' path, comments included, and none may call the
+sign-off SDC helper's procedures. Netlists and Liberty files can pull in another file only by `include and
+include_file, which must name a file in the folder. LEF, SPEF, the pin order and SHA256SUMS have no such statement and
+the GDS is binary, so these are not scanned.
+"""
 
 import argparse
 import hashlib
@@ -9,6 +17,101 @@ import re
 from netlist import CheckError, read_verilog, run_check
 
 SIDES = ("north", "east", "south", "west")
+
+SCRIPT_SUFFIXES = (".sdc", ".tcl")
+NETLIST_SUFFIXES = (".v", ".sv")
+LIBERTY_SUFFIXES = (".lib",)
+READ_COMMAND = re.compile(r"(?:^|[;\[]|\{\s)\s*(source|include|load|read_\w+)\s+([^;\]]*)")
+HELPER_PROCEDURE = re.compile(r"\b(at_mean_arrival|mean_clock_arrival|clock_arrival::\w+)")
+TCL_TOKEN = re.compile(r"[^\s{}\[\]\";]+")
+VERILOG_INCLUDE = re.compile(r"^\s*`include\s+\"?([^\"\s]+)")
+LIBERTY_INCLUDE = re.compile(r"\binclude_file\s*\(\s*\"?([^\")\s]+)")
+
+
+def outside(token):
+    """An absolute path, a home path or one that climbs out with '..'."""
+    return (token.startswith(("/", "~")) and len(token) > 1) or ".." in token.split("/")
+
+
+def named_file(folder, target):
+    """Why a file that a command reads is not one of the folder's own, or None."""
+    if outside(target):
+        return "a file outside the folder"
+    if any(mark in target for mark in "/$[") or not os.path.isfile(os.path.join(folder, target)):
+        return "not a file in the folder"
+    return None
+
+
+def logical_lines(path):
+    """(first line number, text) of each Tcl command line, with backslash continuations joined."""
+    with open(path, errors="replace") as source:
+        start, parts = None, []
+        for number, line in enumerate(source, 1):
+            line = line.rstrip("\n")
+            if start is None:
+                start = number
+            continued = (len(line) - len(line.rstrip("\\"))) % 2 == 1
+            parts.append(line[:-1] if continued else line)
+            if not continued:
+                yield start, " ".join(parts)
+                start, parts = None, []
+        if parts:
+            yield start, " ".join(parts)
+
+
+def scan_script(folder, name):
+    problems = []
+    for number, line in logical_lines(os.path.join(folder, name)):
+        comment = line.lstrip().startswith("#")
+        named = set()
+        if not comment:
+            for match in READ_COMMAND.finditer(line):
+                command = match.group(1)
+                words = [word for word in TCL_TOKEN.findall(match.group(2)) if not word.startswith("-")]
+                if not words:
+                    problems.append(f"{name}:{number}: {command} with no file name")
+                    continue
+                target = words[-1]
+                reason = named_file(folder, target)
+                if reason:
+                    problems.append(f"{name}:{number}: {command} {target}, {reason}")
+                    named.add(target)
+            for match in HELPER_PROCEDURE.finditer(line):
+                problems.append(f"{name}:{number}: {match.group(1)}, a procedure of the sign-off SDC helper")
+        for token in TCL_TOKEN.findall(line):
+            if token not in named and outside(token):
+                problems.append(f"{name}:{number}: path {token} outside the folder")
+    return problems
+
+
+def scan_includes(folder, name, pattern, statement):
+    problems = []
+    with open(os.path.join(folder, name), errors="replace") as source:
+        for number, line in enumerate(source, 1):
+            for match in pattern.finditer(line):
+                reason = named_file(folder, match.group(1))
+                if reason:
+                    problems.append(f"{name}:{number}: {statement} {match.group(1)}, {reason}")
+    return problems
+
+
+def scan_folder(folder):
+    """Problems, and the number of files scanned of each kind."""
+    problems = []
+    scanned = {"constraint": 0, "netlist": 0, "Liberty": 0}
+    for name in sorted(os.listdir(folder)):
+        if not os.path.isfile(os.path.join(folder, name)):
+            continue
+        if name.endswith(SCRIPT_SUFFIXES):
+            problems += scan_script(folder, name)
+            scanned["constraint"] += 1
+        elif name.endswith(NETLIST_SUFFIXES):
+            problems += scan_includes(folder, name, VERILOG_INCLUDE, "`include")
+            scanned["netlist"] += 1
+        elif name.endswith(LIBERTY_SUFFIXES):
+            problems += scan_includes(folder, name, LIBERTY_INCLUDE, "include_file")
+            scanned["Liberty"] += 1
+    return problems, scanned
 
 
 def read_pin_order(path):
@@ -103,11 +206,15 @@ def main():
         if unknown:
             problems.append(f"{len(unknown)} pin order entries that are not ports, first {unknown[0]}")
 
+    references, scanned = scan_folder(args.folder)
+    problems += references
+
     if problems:
         raise CheckError(f"{args.folder}: " + "; ".join(problems))
     sides = {side: sum(1 for entry in pins.values() if entry[0] == side) for side in SIDES}
     print(f"PASS handoff {args.top}: {len(args.expect)} files, {len(pins)} pins "
-          + " ".join(f"{side} {count}" for side, count in sides.items()))
+          + " ".join(f"{side} {count}" for side, count in sides.items())
+          + "; scanned for outside files: " + ", ".join(f"{count} {kind}" for kind, count in scanned.items()))
 
 
 if __name__ == "__main__":
