@@ -140,3 +140,8 @@ sources.VSS = [
   ["M9", 421.500, 155.000], ["M9", 501.500, 155.000],
 ]
 # End of power sources
+
+# Power is taken over the workload's sustained traffic, which draws more
+# than its bring-up (gates closed until lock) and drain.
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"

@@ -157,3 +157,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # drop is taken from those pins, as it is when no sources are given. The
 # bumps lie above the top's M8 and M9 and count against the top's share.
 [power]
+# Power is taken over the workload's sustained traffic, which draws more
+# than its bring-up (gates closed until lock) and drain.
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
