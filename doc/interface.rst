@@ -449,15 +449,82 @@ order they were sent, so a read that follows a write to the same register sees
 the written value. No access waits on a lane or core clock, and a node answers
 in the same way when its partition's core clock is gated off.
 
-A written setting reaches the lane logic within 10 ``ring_clk`` cycles. The
-core logic takes it within 10 ``ring_clk`` cycles while its clock runs, and in
-every case at the end of its next restart. Status registers are copies in the
-ring domain and follow the lane and core logic within 10 ``ring_clk`` cycles.
-The counts are exact. A core reset drops the core events counted since the last
-push, while a push already in flight may still be counted, and no event is ever
-counted twice. A refused credit sets its ``TOP_ERROR`` bit within about 4
-``ring_clk`` cycles, and further refused credits of that port while it is
-carried across are merged into it.
+A written setting takes effect in the lane and core logic a few cycles of
+their own clocks after the node stores it. We count from edge W, the
+``ring_clk`` rising edge on which the node stores the value. It is the edge
+that samples the write at the partition's ``ring_in`` ports, so at the top, for
+port p (node p + 1), W comes p + 1 edges after the edge that samples the write
+at ``ring_in``. Edge 1 is the first rising edge of the using clock after W, and
+a setting is in effect from edge N when the registers clocked on edge N are the
+first to use it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 10 10 18 16
+
+   * - domain
+     - settings
+     - earliest
+     - latest
+     - clock
+     - reference event
+   * - lane logic
+     - ``LOCK_COUNT``, ``UNLOCK_COUNT``, ``DRIFT_LIMIT``, ``SILENT_LIMIT``
+     - edge 4
+     - edge 5
+     - the lane's ``rx_clk``
+     - ``ring_clk`` edge W
+   * - lane logic
+     - ``MARKER_INTERVAL``
+     - edge 5
+     - edge 6
+     - the lane's ``rx_clk``
+     - ``ring_clk`` edge W
+   * - core logic
+     - ``MISS_LIMIT``, ``DRIFT_LIMIT``
+     - edge 4
+     - edge 5
+     - ``clk_core``
+     - ``ring_clk`` edge W
+   * - core logic
+     - ``MARKER_INTERVAL``
+     - edge 5
+     - edge 6
+     - ``clk_core``
+     - ``ring_clk`` edge W
+
+Each lane and the core logic pass the node's change toggle through a two-flop
+synchronizer on edges 1 and 2. On edge 3 they see it changed and copy the held
+ring words into their own registers, so the decisions of edge 4 use the copy.
+The marker interval is used as I - 1 (and in the core also as the acquisition
+limit), which is derived from the copy on edge 4, so it counts from edge 5. The
+lane's reload after a missed marker is derived the same way and takes
+``DRIFT_LIMIT`` from edge 5 as well. The latest edge is one later because a
+ring edge that falls inside the first flop's setup and hold window may be taken
+on edge 2 instead of edge 1. A ring edge clear of that window gives the earliest
+edge exactly. Edge 6 comes at most 7.3 ns after W, so every lane and a running
+core use a written value within one ``ring_clk`` cycle.
+
+The table holds for a lane out of reset and for core logic whose clock runs and
+whose controller is not restarting. A lane in reset and a restarting controller
+copy the ring words on every edge, and each restart ends with the current
+values in place. A core gated off therefore takes every setting written
+meanwhile when it restarts.
+
+The testbench checks the ``SILENT_LIMIT`` row in every lane and the core's
+``MARKER_INTERVAL`` row in every port, with W kept at least 50 ps from every
+edge of the counted clock. Each check sees the setting's effect if the value
+is used before the earliest edge or is not yet used on it. The other rows rest
+on the same synchronizer and copy and are not checked on their own. The latest
+edge needs a metastable first flop, which RTL simulation does not produce, so
+it is not observed.
+
+Status registers are copies in the ring domain and follow the lane and core
+logic within 10 ``ring_clk`` cycles. The counts are exact. A core reset drops
+the core events counted since the last push, while a push already in flight may
+still be counted, and no event is ever counted twice. A refused credit sets its
+``TOP_ERROR`` bit within about 4 ``ring_clk`` cycles, and further refused
+credits of that port while it is carried across are merged into it.
 
 Partition registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -622,6 +622,11 @@ module ingress_packer_tb;
 
     wait_words(4'hF, 20, 3000.0, "normal traffic after register checks");
 
+    for (int p = 0; p < 4; p++) begin
+      setting_latency(p);
+    end
+    wait_words(4'hF, 20, 3000.0, "normal traffic after the setting latency checks");
+
     fork
       remap_port(0, 8);
       remap_port(1, 8);
@@ -630,6 +635,265 @@ module ingress_packer_tb;
     join
     wait_words(4'hF, 20, 3000.0, "normal traffic after new lane maps");
     finish_traffic(4'hF);
+  endtask
+
+  // Latency of a written setting
+  //
+  // Node p + 1 takes a write on the ring edge that samples it at its
+  // partition's ring_in, p + 2 ring cycles after the edge on which the packet
+  // is handed to the master. From that edge, lane and core edges are counted
+  // from 1. The edge is kept 50 ps clear of the counted clock, so the first
+  // synchronizer flop takes the toggle on edge 1 and the earliest and latest
+  // edge coincide.
+  localparam longint EDGE_CLEARANCE_FS = 50_000;
+
+  // The time goes through a real variable, because Verilator truncates
+  // $realtime to whole nanoseconds inside a longint conversion
+  function automatic longint now_fs();
+    real time_ns;
+    time_ns = $realtime;
+    return longint'(time_ns * 1.0e6);
+  endfunction
+
+  function automatic longint ring_cycle_fs();
+    return 2 * longint'(ring_period_ns * 0.5e6);
+  endfunction
+
+  function automatic longint core_cycle_fs();
+    return 2 * longint'(core_period_ns * 0.5e6);
+  endfunction
+
+  function automatic longint lane_clearance(int lane, longint time_fs);
+    longint next_edge;
+    longint last_edge;
+    next_edge = lanes[lane].rising_edge_fs(lanes[lane].rising_edge_after(time_fs)) - time_fs;
+    last_edge = time_fs - lanes[lane].rising_edge_fs(lanes[lane].rising_edge_after(time_fs) - 2);
+    return (next_edge < last_edge) ? next_edge : last_edge;
+  endfunction
+
+  // Core edges lie on a grid from a recorded rising edge
+  longint core_origin_fs;
+
+  function automatic longint core_edge_after(longint time_fs);
+    return core_origin_fs + ((time_fs - core_origin_fs) / core_cycle_fs() + 1) * core_cycle_fs();
+  endfunction
+
+  function automatic longint core_clearance(longint time_fs);
+    longint offset;
+    offset = (time_fs - core_origin_fs) % core_cycle_fs();
+    return (offset < core_cycle_fs() - offset) ? offset : core_cycle_fs() - offset;
+  endfunction
+
+  // Lane edge j after a ring edge, j from 1
+  function automatic longint lane_edge(int lane, longint ring_fs, int j);
+    return lanes[lane].rising_edge_fs(lanes[lane].rising_edge_after(ring_fs) + 2 * (j - 1));
+  endfunction
+
+  // A lane decides on a marker two edges after the one that presents it
+  function automatic longint marker_decision(int lane, longint marker);
+    longint number;
+    if (lanes[lane].arrival_of(marker) >= 0) begin
+      number = lanes[lane].rising_edge_after(lanes[lane].arrival_of(marker) - 1);
+    end else begin
+      number = lanes[lane].column_edge(marker);
+    end
+    return lanes[lane].rising_edge_fs(number + 4);
+  endfunction
+
+  // The core reads a column on the third core edge after the one that takes
+  // the latest lane's write pointer, and the lane writes it one edge after
+  // presenting it
+  function automatic longint column_write(int p, longint column);
+    longint written;
+    written = 0;
+    for (int l = 0; l < 4; l++) begin
+      longint number;
+      longint time_fs;
+      number = lanes[4 * p + l].column_edge(column);
+      if (number < 0) begin
+        return -1;
+      end
+      time_fs = lanes[4 * p + l].rising_edge_fs(number + 2);
+      if (time_fs > written) begin
+        written = time_fs;
+      end
+    end
+    return written;
+  endfunction
+
+  function automatic longint column_read(int p, longint column);
+    longint written;
+    written = column_write(p, column);
+    return (written < 0) ? -1 : core_edge_after(written) + 3 * core_cycle_fs();
+  endfunction
+
+  task automatic setting_latency(int p);
+    int restarts;
+    for (int l = 0; l < 4; l++) begin
+      if (!lanes[4 * p + l].phase_at_rest()) begin
+        fail($sformatf("lane %0d wanders, so its edges cannot be predicted for the setting latency", 4 * p + l));
+        return;
+      end
+    end
+    read_counter(p, RESTART_COUNT, restarts);
+    lane_setting_latency(p);
+
+    // Three writes each, so the second pass flips the toggle the other way
+    core_setting_latency(p);
+    core_setting_latency(p);
+    settle();
+    check_port_counts(p, restarts, 0, "after the setting latency checks");
+  endtask
+
+  // SILENT_LIMIT in the lane logic, in force from lane edge 4. Each step
+  // holds every lane of the port back for some words around the write, so
+  // that the silent count reaches the lower of the two limits on chosen
+  // edges only: edges 2 and 3 for the new, lower limit of steps 0 and 1, and
+  // edges 4 and 5 for the old, lower limit of steps 2 and 3. Either would drop
+  // lock if the limit changed an edge early or late. The steps flip the
+  // settings toggle both ways.
+  task automatic lane_setting_latency(int p);
+    int limit[4] = '{8, 4, 6, 4096};
+    int first_silent[4] = '{-8, -4, -2, -4};
+    int silent_words[4] = '{9, 5, 5, 7};
+    string effect[4] = '{"a lower SILENT_LIMIT used before lane edge 4", "a lower SILENT_LIMIT used before lane edge 4",
+                         "the old, lower SILENT_LIMIT still used on lane edge 4",
+                         "the old, lower SILENT_LIMIT still used on lane edge 4"};
+    for (int step = 0; step < 4; step++) begin
+      longint write_fs;
+      logic [31:0] status;
+      real deadline;
+      ring.drain();
+      deadline = $realtime + 500.0;
+      forever begin
+        bit clear;
+        @(posedge ring_clk);
+        write_fs = now_fs() + longint'(p + 2) * ring_cycle_fs();
+        clear = 1;
+        for (int l = 0; l < 4; l++) begin
+          if (lane_clearance(4 * p + l, write_fs) < EDGE_CLEARANCE_FS) begin
+            clear = 0;
+          end
+        end
+        if (clear || $realtime > deadline) begin
+          break;
+        end
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("port %0d: no ring edge clear of the lane edges within 500 ns", p));
+        return;
+      end
+
+      for (int l = 0; l < 4; l++) begin
+        int lane;
+        lane = 4 * p + l;
+        lanes[lane].hold_from_fs = lane_edge(lane, write_fs, first_silent[step]);
+        lanes[lane].hold_until_fs = lane_edge(lane, write_fs, first_silent[step] + silent_words[step]);
+      end
+      void'(ring.send(p + 1, 1, SILENT_LIMIT, 32'(limit[step])));
+      wait_ns(real'(write_fs - now_fs()) * 1.0e-6 + 12.0);
+      for (int l = 0; l < 4; l++) begin
+        lanes[4 * p + l].hold_from_fs = -1;
+        lanes[4 * p + l].hold_until_fs = -1;
+      end
+
+      ring.read(p + 1, LOCK_STATUS, status);
+      if (status[3:0] !== 4'hF) begin
+        fail($sformatf("port %0d LOCK_STATUS 0x%02h after SILENT_LIMIT %0d was written: lanes dropped lock, as with %s",
+                       p, status, limit[step], effect[step]));
+      end
+    end
+  endtask
+
+  // MARKER_INTERVAL in the core logic, in force from core edge 5. In lock the
+  // core wraps its column count on the read whose count equals I - 1. Three
+  // writes go out in consecutive ring cycles in the middle of a marker
+  // period: A, A - 1 and the port's own interval. A is chosen so that the
+  // reads of counts A - 2 and A - 1 fall on core edges 4 and 5 of the second
+  // write. A - 1 would wrap the first read if it were used an edge early, and
+  // A would wrap the second if it were still used an edge late. A wrap strips
+  // a payload column and restarts the port. The lanes use the interval only
+  // at their markers, which fall outside the three writes.
+  task automatic core_setting_latency(int p);
+    longint first_fs;
+    longint second_fs;
+    longint third_fs;
+    longint column;
+    longint marker;
+    longint next_marker;
+    int count;
+    bit found;
+    real deadline;
+    @(posedge clk_core);
+    core_origin_fs = now_fs();
+    ring.drain();
+    deadline = $realtime + 2000.0;
+    found = 0;
+    while (!found && $realtime < deadline) begin
+      longint edge_one;
+      longint first_column;
+      @(posedge ring_clk);
+      first_fs = now_fs() + longint'(p + 2) * ring_cycle_fs();
+      second_fs = first_fs + ring_cycle_fs();
+      third_fs = second_fs + ring_cycle_fs();
+      if (core_clearance(second_fs) < EDGE_CLEARANCE_FS) begin
+        continue;
+      end
+      edge_one = core_edge_after(second_fs);
+
+      // Reads of two consecutive columns on edges 4 and 5
+      first_column = lanes[4 * p].column;
+      for (int l = 1; l < 4; l++) begin
+        if (lanes[4 * p + l].column < first_column) begin
+          first_column = lanes[4 * p + l].column;
+        end
+      end
+      column = -1;
+      for (longint c = first_column; c < first_column + 100; c++) begin
+        if (column_read(p, c) == edge_one + 3 * core_cycle_fs()) begin
+          column = c;
+          break;
+        end
+      end
+      if (column < 0 || column_read(p, column + 1) != edge_one + 4 * core_cycle_fs()
+          || core_clearance(column_write(p, column)) < EDGE_CLEARANCE_FS
+          || core_clearance(column_write(p, column + 1)) < EDGE_CLEARANCE_FS) begin
+        continue;
+      end
+
+      // Counts and markers around them
+      marker = streams[p].marker_before(column);
+      next_marker = streams[p].marker_at_or_after(column + 1);
+      count = int'(column - marker);
+      if (count + 1 < 16 || next_marker <= column + 1) begin
+        continue;
+      end
+      found = 1;
+      for (int l = 0; l < 4; l++) begin
+        int lane;
+        lane = 4 * p + l;
+        if (marker_decision(lane, marker) >= lane_edge(lane, first_fs, 3)
+            || marker_decision(lane, next_marker) <= lane_edge(lane, third_fs, 7)) begin
+          found = 0;
+        end
+      end
+      if (column_read(p, next_marker - 2) <= core_edge_after(third_fs) + 6 * core_cycle_fs()) begin
+        found = 0;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("port %0d: no ring cycle for the MARKER_INTERVAL latency within 2 us", p));
+      return;
+    end
+
+    note($sformatf("port %0d: MARKER_INTERVAL %0d then %0d, reads of columns %0d and %0d (counts %0d and %0d) on core edges 4 and 5",
+                   p, count + 2, count + 1, column, column + 1, count, count + 1));
+    void'(ring.send(p + 1, 1, MARKER_INTERVAL, 32'(count + 2)));
+    void'(ring.send(p + 1, 1, MARKER_INTERVAL, 32'(count + 1)));
+    void'(ring.send(p + 1, 1, MARKER_INTERVAL, 32'(interval[p])));
+    ring.drain();
+    ring.expect_read(p + 1, MARKER_INTERVAL, 32'hFFFF_FFFF, 32'(interval[p]), "MARKER_INTERVAL after the latency check");
+    wait_words(4'(1 << p), 20, 2000.0, $sformatf("port %0d after the MARKER_INTERVAL latency check", p));
   endtask
 
   // A port disabled, given a new lane map by its transmitter and enabled

@@ -149,6 +149,8 @@ package ingress_packer_tb_pkg;
     bit mute;
     longint stop_after;
     longint pause_after;
+    longint hold_from_fs;
+    longint hold_until_fs;
     longint corrupt_columns[$];
     longint extra_marker_columns[$];
     bit in_reset;
@@ -186,6 +188,8 @@ package ingress_packer_tb_pkg;
       this.mute = 0;
       this.stop_after = -1;
       this.pause_after = -1;
+      this.hold_from_fs = -1;
+      this.hold_until_fs = -1;
       this.in_reset = 0;
       this.release_column = -1;
       this.edge_count = 0;
@@ -220,6 +224,40 @@ package ingress_packer_tb_pkg;
       return start_fs + nominal + phase_fs;
     endfunction
 
+    // Rising edges carry odd edge numbers. While the phase is at rest, the
+    // time of every later edge is known in advance.
+    function bit phase_at_rest();
+      return phase_fs == phase_target_fs;
+    endfunction
+
+    function longint rising_edge_fs(longint number);
+      return start_fs + longint'(real'(number) * half_period_fs) + phase_fs;
+    endfunction
+
+    function longint rising_edge_after(longint time_fs);
+      longint number;
+      number = longint'(real'(time_fs - start_fs - phase_fs) / half_period_fs) - 4;
+      if (number % 2 == 0) begin
+        number--;
+      end
+      while (rising_edge_fs(number) <= time_fs) begin
+        number += 2;
+      end
+      return number;
+    endfunction
+
+    // Edge that presents a column at the pins, counted on from the last
+    // column sent, so it holds for a later column only while the lane sends
+    // a word in every cycle
+    function longint column_edge(longint at_column);
+      longint last;
+      last = column - 1;
+      if (arrival_of(last) < 0) begin
+        return -1;
+      end
+      return rising_edge_after(arrival_of(last) - 1) + 2 * (at_column - last);
+    endfunction
+
     // Words this lane lags by from slips and wander, beside its static skew
     function int moved_words();
       return slip_total + int'($rtoi(real'(phase_fs) / (2.0 * half_period_fs) + 100.5)) - 100;
@@ -251,7 +289,8 @@ package ingress_packer_tb_pkg;
       cycle++;
       valid = 0;
       data = '0;
-      if (gap(cycle) || (pause_after >= 0 && column > pause_after)) begin
+      if (gap(cycle) || (pause_after >= 0 && column > pause_after)
+          || (arrival_fs >= hold_from_fs && arrival_fs < hold_until_fs)) begin
         return;
       end
 
