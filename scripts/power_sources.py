@@ -9,9 +9,9 @@ from pathlib import Path
 # Bump grid over the die, as the floorplan places it (BUMP_PITCH, BUMP_FIRST_X
 # and BUMP_FIRST_Y): VDD and VSS alternate in both directions, VDD at the
 # southwest bump. Under each bump column
-# runs an M9 pair of 2 um straps (flow/ingress_packer/pdn.tcl), VDD 1.5 um west
-# of the bump's centre and VSS 1.5 um east, and each bump feeds the strap of
-# its own rail.
+# runs an M9 pair of 1.5 um straps (flow/ingress_packer/pdn.tcl), VDD west of
+# the bump's centre and VSS east, and each bump is fed 1.5 um from its centre,
+# which lands on the strap of its own rail.
 STRAP_OFFSET = 1.5
 LAYER = "M9"
 
