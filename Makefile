@@ -338,7 +338,7 @@ handoff-ingress_packer: $(IP)/final/done $(IP_VIEWS_OWN)/done $(IP)/handoff_sdc/
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_STEPS := eco-port_deskew final-port_deskew views-final-port_deskew signoff-port_deskew \
-	eco-ingress_packer final-ingress_packer signoff-ingress_packer ir-spec \
+	eco-ingress_packer final-ingress_packer signoff-ingress_packer ir-spec ir-flat \
 	check-targets-final scan-shift flat-timing handoff
 
 .PHONY: signoff check-targets-final

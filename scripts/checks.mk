@@ -78,6 +78,11 @@ HANDOFF_CASE = cp -r $(CASES)/handoff $(SELFTEST)/$(1) && cd $(SELFTEST)/$(1) &&
 HANDOFF_CHECK = $(PYTHON) scripts/handoff_check.py $(SELFTEST)/$(1) --top tiny \
 	--expect tiny.v tiny_slow.lib tiny.pin_order.tsv tiny.func.sdc
 
+# $(call FLAT_DEF,top DEF,output name): the flat layout writer on the tiny top and partition
+FLAT_DEF = $(PYTHON) scripts/flat_def.py --top $(1) --top-power $(CASES)/ir_flat_top.tsv \
+	--partition $(CASES)/ir_flat_partition.def $(CASES)/ir_flat_partition.tsv --lef $(CASES)/ir_flat_cells.lef \
+	--def-out $(SELFTEST)/$(2).def --power-out $(SELFTEST)/$(2).tsv
+
 check-scripts-selftest:
 	@mkdir -p $(SELFTEST) && rm -rf $(SELFTEST)/handoff_*
 	@$(call HANDOFF_CASE,handoff_good,true)
@@ -114,3 +119,12 @@ check-scripts-selftest:
 	@printf '%s\n' $(CASES)/xstate_bad.sv tests/xstate/xstate_tb.sv > $(SELFTEST)/xstate_bad.f
 	$(call expect,fail,xstate_bad,^XSTATE FAIL,$(call four_state_simulation,$(SELFTEST)/xstate_bad.f,xstate_tb,1))
 	$(call expect,fail,invariants_wrong,DONE .FAIL,sby -f -d $(SELFTEST)/invariants_wrong $(CASES)/deskew_control_invariants.sby wrong)
+	@sed 's/u_part tiny_part + FIXED ( 3000 2000 ) N/u_part tiny_part + FIXED ( 3000 2000 ) FS/' \
+		$(CASES)/ir_flat_top.def > $(SELFTEST)/ir_flat_top_rotated.def
+	$(call expect,pass,flat_def,^flat_def: 4 components. 3 vias .1 renamed.,$(call FLAT_DEF,$(CASES)/ir_flat_top.def,flat_def))
+	$(call expect,pass,flat_def_moved,^2,grep -c -F -e 'u_part/u_fifo tiny_memory + FIXED ( 4000 3000 ) N' \
+		-e 'NEW M6 288 + SHAPE STRIPE ( 3000 4000 ) ( 11000 * )' $(SELFTEST)/flat_def.def)
+	$(call expect,fail,flat_def_rotated,^FAIL flat_def: partition u_part .* is placed FS,$(call FLAT_DEF,$(SELFTEST)/ir_flat_top_rotated.def,flat_def_rotated))
+	$(call expect,fail,flat_def_no_partition,^FAIL flat_def: u_part is a tiny_part. which has neither,$(PYTHON) scripts/flat_def.py \
+		--top $(CASES)/ir_flat_top.def --top-power $(CASES)/ir_flat_top.tsv --lef $(CASES)/ir_flat_cells.lef \
+		--def-out $(SELFTEST)/flat_def_no_partition.def --power-out $(SELFTEST)/flat_def_no_partition.tsv)

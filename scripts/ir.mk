@@ -4,12 +4,11 @@ IR_RUNS := $(BUILD)/ir_power
 IR_THREADS ?= 4
 IR_LIMIT_PCT ?= 2.5
 IR_SUPPLY_V ?= 0.7
-IR_SOURCE_UM ?= 2.0
 
-# The grid is solved in OpenROAD, whose solver gave sign-off's figures to
-# 0.02 mV on the routed top of a2c7ba8, and on that of fed1837 the same VSS
-# figure and 1.1 mV less on VDD. The layout tool's own solver read 13% higher
-# on VDD and 8% higher on VSS from the same layout, powers and sources.
+# The grid is solved in OpenROAD. On release 1.1's routed top at the macros'
+# Liberty power every pin reads sign-off's voltage to 0.007 mV on both rails.
+# The layout tool's own solver read 13% higher on VDD and 8% higher on VSS
+# from the same layout, powers and sources.
 IR_SOLVER ?= openroad
 
 # Inputs
@@ -34,12 +33,18 @@ IR_LEFS ?= $(foreach vt,L R SL,$(IR_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef
 IR_FIXED_spec := fakeregfile_64x64 2.0 fakeregfile_128x64 3.0
 IR_ADDED_locked := fakeregfile_64x64 2.0 fakeregfile_128x64 3.0
 
-# $(call ir_solve,run,limit %,sources,output folder): both rails in one session
-ir_solve = IR_OUT=$(4) IR_DEF=$(IR_DEF) IR_TECH_LEF=$(IR_TECH_LEF) IR_LEFS="$(IR_LEFS)" IR_RC=$(IR_RC) \
-	IR_POWER_TABLE=$(IR_POWER_TABLE) IR_BLOCK_TABLES="port_deskew $(IR_PARTITION_POWER_TABLE)" \
+# $(call ir_grid,run,limit %,sources,output folder,layout,LEF files,power table,block tables)
+# The solver reads its script line by line while it runs, so each run takes
+# its own copy. An edit made during a run would otherwise splice two versions.
+ir_grid = mkdir -p $(4) && cp scripts/ir_spec_power.tcl $(4)/ir_spec_power.tcl && \
+	IR_OUT=$(4) IR_DEF=$(5) IR_TECH_LEF=$(IR_TECH_LEF) IR_LEFS="$(6)" IR_RC=$(IR_RC) \
+	IR_POWER_TABLE=$(7) IR_BLOCK_TABLES="$(8)" \
 	IR_MACRO_MW="$(IR_FIXED_$(1))" IR_MACRO_ADD_MW="$(IR_ADDED_$(1))" IR_SOURCES=$(3) \
-	IR_SOURCE_UM=$(IR_SOURCE_UM) IR_SUPPLY_V=$(IR_SUPPLY_V) IR_LIMIT_PCT=$(2) \
-	$(IR_SOLVER) -no_init -no_splash -threads $(IR_THREADS) -exit scripts/ir_spec_power.tcl
+	IR_SUPPLY_V=$(IR_SUPPLY_V) IR_LIMIT_PCT=$(2) \
+	$(IR_SOLVER) -no_init -no_splash -threads $(IR_THREADS) -exit $(4)/ir_spec_power.tcl
+
+# $(call ir_solve,run,limit %,sources,output folder): both rails of the top in one session
+ir_solve = $(call ir_grid,$(1),$(2),$(3),$(4),$(IR_DEF),$(IR_LEFS),$(IR_POWER_TABLE),port_deskew $(IR_PARTITION_POWER_TABLE))
 
 IR_INPUTS := scripts/ir_spec_power.tcl $(IR_DEF) $(IR_POWER_TABLE) $(IR_PARTITION_POWER_TABLE) $(IR_SOURCES)
 
@@ -56,3 +61,54 @@ ir-spec ir-liberty ir-locked: ir-%: $(IR_INPUTS)
 # Sources of a wider outline, which must fail on this layout
 ir-selftest: $(IR_INPUTS)
 	$(call expect,fail,ir_sources_other_die,^FAIL: the VDD source,$(call ir_solve,spec,$(IR_LIMIT_PCT),tests/cases/ir_sources_other_die.toml,$(SELFTEST)/ir_sources_other_die))
+
+# Flat drop of the whole block
+# The partitions' own cells and grid replace their abstracts, so the current
+# of every cell crosses every wire on its way to the bumps. Each level's own
+# check holds the other's pins ideal and misses the wires between them. Only
+# the specification's macro powers are judged. The macros' Liberty power is
+# solved for comparison with sign-off.
+IR_FLAT := $(IR_RUNS)/flat
+IR_FLAT_LIMIT_PCT ?= 3.0
+IR_PARTITION_DEF ?= $(BUILD)/port_deskew/final.def
+IR_FLAT_LEFS := $(filter-out %/port_deskew.lef,$(IR_LEFS))
+IR_FLAT_DEF := $(IR_FLAT)/ingress_packer.def
+IR_FLAT_POWER_TABLE := $(IR_FLAT)/instances.tsv
+
+# No limit is set on the Liberty run: it must only finish both rails.
+IR_FLAT_OPEN_PCT := 100
+
+# $(call ir_flat_solve,run,limit %,sources,output folder)
+ir_flat_solve = $(call ir_grid,$(1),$(2),$(3),$(4),$(IR_FLAT_DEF),$(IR_FLAT_LEFS),$(IR_FLAT_POWER_TABLE),)
+
+# $(call ir_flat_run,run,limit %,sources,output folder): the figures, and a
+# failure unless the solve ended cleanly with both rails and a PASS line
+define ir_flat_run
+	@rm -rf $(4) && mkdir -p $(4)
+	@status=0; $(call ir_flat_solve,$(1),$(2),$(3),$(4)) > $(4)/session.log 2>&1 || status=$$?; \
+	grep -E '^(power|pass|FAIL|PASS)' $(4)/session.log \
+		| sed -e 's/^pass \(drop.*\) (at most $(IR_FLAT_OPEN_PCT))/info \1/' -e '/within $(IR_FLAT_OPEN_PCT) %/d' \
+		|| tail -n 5 $(4)/session.log; \
+	[ $$status -eq 0 ] && grep -q ' drop/VDD: ' $(4)/session.log && grep -q ' drop/VSS: ' $(4)/session.log \
+		&& grep -q '^PASS' $(4)/session.log \
+		|| { echo "FAIL: the flat solve at $(1) powers did not pass on both rails (exit $$status), see $(4)/session.log"; exit 1; }
+endef
+
+$(IR_FLAT_DEF) $(IR_FLAT_POWER_TABLE) &: scripts/flat_def.py $(IR_DEF) $(IR_PARTITION_DEF) $(IR_POWER_TABLE) \
+		$(IR_PARTITION_POWER_TABLE) $(IR_FLAT_LEFS)
+	@mkdir -p $(IR_FLAT)
+	$(PYTHON) scripts/flat_def.py --top $(IR_DEF) --top-power $(IR_POWER_TABLE) \
+		--partition $(IR_PARTITION_DEF) $(IR_PARTITION_POWER_TABLE) $(addprefix --lef ,$(IR_FLAT_LEFS)) \
+		--def-out $(IR_FLAT_DEF) --power-out $(IR_FLAT_POWER_TABLE)
+
+.PHONY: ir-flat ir-flat-selftest
+
+ir-flat: $(IR_FLAT_DEF) $(IR_FLAT_POWER_TABLE) scripts/ir_spec_power.tcl $(IR_SOURCES)
+	@echo "flat drop at the specification's macro powers, at most $(IR_FLAT_LIMIT_PCT) %: $(IR_RUNS)/flat_spec/session.log"
+	$(call ir_flat_run,spec,$(IR_FLAT_LIMIT_PCT),$(IR_SOURCES),$(IR_RUNS)/flat_spec)
+	@echo "flat drop at the macros' Liberty power, for information and not judged: $(IR_RUNS)/flat_liberty/session.log"
+	$(call ir_flat_run,liberty,$(IR_FLAT_OPEN_PCT),$(IR_SOURCES),$(IR_RUNS)/flat_liberty)
+
+# Sources without the VDD list, which the flat solve must refuse
+ir-flat-selftest: $(IR_FLAT_DEF) $(IR_FLAT_POWER_TABLE) scripts/ir_spec_power.tcl
+	$(call expect,fail,ir_flat_sources_no_vdd,^FAIL: VDD has no readable source,$(call ir_flat_solve,spec,$(IR_FLAT_LIMIT_PCT),$(CASES)/ir_flat_sources_no_vdd.toml,$(SELFTEST)/ir_flat_sources_no_vdd))
