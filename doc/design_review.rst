@@ -7,7 +7,10 @@ case, and the plan was fixed before the RTL was written. A second review of the
 fixed plan added S1 to S5. The Murphi models added F1 to F6, which are numbered
 as in Protocol models, where each case file is described. T1 is a change that
 the routed top called for, and R11 to R15 come from the review of the revision
-after the first full pass (outline at 54%, port buffers, trunk and drop).
+after the first full pass (outline at 54%, port buffers, trunk and drop). R16
+to R19 come from the review of a proposal to divide the drop limit again after
+release 1.1, which was withdrawn. The shares stay 0.5% in a partition and 2.5%
+at the top.
 
 Each row names what covers it: a testbench run (``+test=NAME``), a run of
 ``make model`` (run names as in Protocol models), one of the project's check
@@ -287,3 +290,48 @@ routing, and those rows stay open until then.
        database.
      - ``make check-channel-width`` (the utilization check), sign-off's
        ``die_area_um2`` goal
+   * - R16
+     - Neither level sets a power window, so the drop's power is averaged over
+       the whole workload run, and the bring-up with the partition gates
+       closed until lock and the drain (16% of the run) lower it. The drop of
+       sustained traffic is higher.
+     - serious
+     - Both sign-off configurations take power over the workload's sustained
+       traffic (``from_ns`` and ``to_ns`` on the figures the workload prints,
+       1103.5 to 8843.5 ns), and ``make ir-spec`` and ``make ir-flat`` take
+       their cell powers from those runs. The top's power rose from 237.2 to
+       255.7 mW and its drop at Liberty power from 2.60% to 2.94%.
+     - sign-off's ``power`` and ``ir`` at both levels, ``make ir-spec``
+       (runs/closure_power.rst)
+   * - R17
+     - The two levels' worst drops do not bound a cell. The top puts each
+       partition's current on one node joined to all its pins and the
+       partition holds its pins ideal, so the top's M6 between its landings
+       over a lane FIFO is counted at neither level.
+     - serious
+     - ``make ir-flat`` solves the routed block once, with each partition's
+       cells and grid in place of its node, at the sustained window, against
+       3% per rail with the specification's macro powers, and gives the
+       Liberty-power figure beside it. No partition cell reads more there
+       than the two levels' drops added at its place.
+     - ``make ir-flat`` in ``make signoff``
+   * - R18
+     - A partition share of 0.3% would lie below the 0.272% to 0.316% that
+       builds of the same grid read.
+     - minor
+     - The partition's share stays 0.5%. It reads 0.233% at the sustained
+       window.
+     - sign-off's ``ir`` of the partition
+   * - R19
+     - The project's drop solve read 1.1 mV less than sign-off's on VDD on the
+       routed top of release 1.1, with VSS equal, so its figures could not
+       stand in for sign-off's.
+     - minor
+     - Each source was a 2 um square on the bump point, which lies 0.25 um
+       off its M9 strap's middle line, and on VDD it took in other nodes of
+       the strap. The solve now feeds a square as wide as the strap on its
+       middle line, as sign-off does, and every pin of that top reads
+       sign-off's voltage to 0.007 mV on both rails. Every top ECO is judged
+       by a whole drop check.
+     - ``make ir-liberty`` against sign-off's ``ir`` on the routed top
+       (runs/closure_power.rst)

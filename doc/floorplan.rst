@@ -314,6 +314,12 @@ in the channels between them draw their current along the M2 rails to the
 nearest M5 strap, and at 5.4 um that run left 20 mV of drop at the cluster's
 clock buffers. The steps are recorded in runs/closure_power.rst.
 
+The drop is taken at the power of the workload's sustained traffic. There the
+top reads 2.94% on VDD and 2.92% on VSS at the macros' Liberty power, over its
+2.5% share, and 1.81% and 1.86% at the specification's macro powers. Solved
+flat with the partitions' grids in place (``make ir-flat``), the block reads
+1.43% on VDD and 1.55% on VSS against 3% at the specification's powers.
+
 Two via rules differ from the kit's LEF. The deck wants 45 nm between V6 cuts
 where the LEF allows 34, so M6 to M7 vias have a cut pitch of 0.34 x 0.08 um.
 M8 to M9 vias have a cut pitch of 0.114 um, without which the GDS fails its

@@ -301,12 +301,16 @@ its own rail next to its centre. M7 straps every 5.4 um pick up the
 partitions' M6 power pins. The static drop limit of 3% per rail is shared as
 0.5% inside a partition and 2.5% at the top, measured from the bumps.
 
-The sign-off drop analysis counts each macro at its Liberty power (4.8 mW for a
-slice and 5.0 mW for a lane FIFO in the workload), where the specification
-takes 2 mW and 3 mW. At the Liberty power the top's drop is 2.60% on VDD and
-2.58% on VSS, worst at the slices, and at the specification's powers it is
-1.69% and 1.80%, worst at the partitions (release run, runs/release_1.1.rst).
-The partition's own drop is 0.227%. A chip grid with another bump pitch or
+Power for the drop is taken over the workload's sustained traffic, without
+its bring-up and drain. The sign-off drop analysis counts each macro at its
+Liberty power in that window (about 5.5 mW for a slice and 5.1 mW for a lane
+FIFO), where the specification takes 2 mW and 3 mW. At the Liberty power the
+top's drop is 2.94% on VDD and 2.92% on VSS, worst at the slices, and at the
+specification's powers it is 1.81% and 1.86%, worst at the partitions
+(``make ir-spec``). The partition's own drop is 0.233%. ``make ir-flat``
+solves the whole block at once, with the partitions' grids and cells in
+place, and reads 1.43% on VDD and 1.55% on VSS against 3% at the specification's powers
+(2.91% and 2.86% at Liberty power). A chip grid with another bump pitch or
 phase changes the top's share and must be checked again.
 
 Macro views

@@ -242,12 +242,21 @@ Layers and power
 Partitions route signals on M1 to M6 and bring power pins out on M6. The top
 routes on M1 to M7 and crosses the partitions on M7 only. M8 and M9 carry only
 power, from a bump grid on M9 at 40 um pitch. The static drop limit of 3% per
-rail is shared as 0.6% inside a partition and 2.4% at the top, because the
+rail is shared as 0.5% inside a partition and 2.5% at the top, because the
 drops add. A partition about 114 x 98 um lies under four to six bumps of the
 40 um grid, so its current travels only a short way from its M6 pins, while
 the top's grid carries the whole block's current down from the bumps. For IR
 analysis each ``fakeregfile_128x64`` draws 3 mW (12 mW a partition) and each
 ``fakeregfile_64x64`` 2 mW (32 mW in the cluster).
+
+Power for the drop is taken over the sustained traffic of the workload run
+(``+test=workload``, from ``sustained_from_ns`` to ``sustained_to_ns``), not
+over its bring-up and drain. The sign-off command counts each macro at its
+Liberty power in that window, about 5.5 mW a slice and 5.1 mW a lane FIFO, and
+judges each level against its share. ``make ir-flat`` solves the whole routed
+block at once, with the partitions' own grids and cells in place, and judges
+it against 3% per rail with each macro at the powers above. It also stands in
+for the top's share where the Liberty power puts the top over it.
 
 Clocking
 --------

@@ -196,6 +196,14 @@ rests on their typical-only views (estimates).
      - 0
      - 0 (deck clean)
      - 113.6 x 97.7 / 516.8 x 172.3 um
+   * - `drop at the sustained window, solver agreement and flat solve, on release 1.1's routed levels <closure_power.rst>`_
+     - partition sign-off whole, top ``--only power,ir``, ``make ir-spec``, ``ir-liberty`` and ``ir-flat``
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 113.6 x 97.7 / 516.8 x 172.3 um
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came.

@@ -202,3 +202,74 @@ and both figures.
 
 Not checked: the drop of a partition and of the top are not added in one
 solve; each level meets its own share (the partition reads 0.227%).
+
+Release 1.2: sustained window, solver agreement, flat solve
+-----------------------------------------------------------
+
+Three things changed the basis of the figures above, all on release 1.1's
+routed levels (build folder of the release run, ``1674ba5``), so that the
+layout is the same before and after.
+
+Neither sign-off configuration set a power window, so power was averaged over
+the whole workload run, with the partition gates closed until lock and the
+drain included. Both now take power from ``sustained_from_ns`` to
+``sustained_to_ns`` (1103.5 to 8843.5 ns of 9243.5). The partition was run
+whole and the top with ``--only power,ir`` after it, because the top counts
+each partition at the power of the partition's own whole run.
+
+The project's solve read 17.10 mV on VDD where sign-off read 18.18 mV, with
+VSS equal. The two solves' segment currents differ only next to the 26 VDD
+sources. Each bump point lies 0.25 um off its 1.5 um M9 strap's middle line,
+and a 2 um square around it fed other nodes of the VDD straps than sign-off's
+source does. Squares of 0.5 and 1.0 um read 23.05 mV, 1.2 um 18.28 mV, and
+1.5 um 18.18 mV on VDD but 18.51 mV on VSS. A square as wide as the strap and
+centred on its middle line reads sign-off's figures on both rails, and all
+163,494 pin voltages agree with sign-off's to 0.007 mV (``make ir-liberty``,
+3618d06).
+
+``make ir-flat`` then solved the block flat (bb3fb51).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - whole run
+     - sustained window
+   * - partition power, sign-off
+     - 34.807 mW
+     - 36.112 mW
+   * - partition drop, sign-off
+     - 0.227%
+     - 0.233%
+   * - top power, sign-off (slices 4.8 and 5.5 mW each)
+     - 237.21 mW
+     - 255.75 mW
+   * - top drop at Liberty power, sign-off (VDD / VSS)
+     - 2.597% / 2.579%
+     - 2.943% / 2.917%
+   * - top drop at the specification's powers, ``make ir-spec``
+     - 1.687% / 1.800% (2 um sources), 1.753% / 1.800%
+     - 1.810% / 1.859%
+   * - flat drop at the specification's powers, ``make ir-flat``
+     - 1.361% / 1.446%
+     - 1.427% / 1.545%
+   * - flat drop at Liberty power, ``make ir-flat``
+     - 2.567% / 2.517%
+     - 2.914% / 2.855%
+
+The flat solve's worst cells are top cells near the north edge, and inside
+the partitions the worst are lane FIFOs. A one-off comparison of each of
+248,748 partition pins on the whole-run powers, outside make, found that no
+flat drop exceeds the top's drop at that
+partition's node plus the partition's own drop at that cell, and each stays
+at least 3.1 mV under that sum at the specification's powers. The top's model
+puts a partition's whole current on one node, which overstates the drop there
+by 3 to 5 mV, and top cells along the south edge read up to 2.6 mV more in the
+flat solve than in the top's, all of them under 10.8 mV.
+
+At Liberty power the flat solve reads 2.914% and 2.855%, under 3% as well.
+The top's sign-off item still misses its 2.5% share at Liberty power and the
+flat solve passes 3% at the specification's powers, so ``ingress_packer:ir``
+stays in signoff/pending with the new figures, and ``make ir-flat`` stands in
+for it. The grid was not changed.
