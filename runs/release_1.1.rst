@@ -75,10 +75,13 @@ Sign-off
      - 96.7% and 90%
      - 100.0% and 95%
 
-The top's setup slack fell from +85.5 ps in release 1.0 to +36.7 ps, because
-the denser M5 straps take routing tracks in the strip. The three worst paths
-of each mode and corner in runs/closure_timing.rst are those of release 1.0's
-layout.
+The top's setup slack fell from +85.5 ps in release 1.0 to +36.7 ps, which
+this record put down to the denser M5 straps taking routing tracks in the
+strip. A later reading of this run's worst paths (runs/closure_timing.rst,
+which now lists the three worst paths of this layout) found that the worst
+path uses 1.5 um of M5 in 466 um and runs straight, and that the slack was
+already lost after the tree's repair, so the new placement and its repair,
+not lost tracks, moved it.
 
 The open item, from the top's report:
 
