@@ -41,7 +41,7 @@ check-clock-targets:
 # Sign-off's power sources against the bump grid of the built outline
 check-power-sources:
 	$(call run_check,power_sources,$(PYTHON) scripts/power_sources.py --floorplan $(TOP_FLOORPLAN) \
-		--config signoff/ingress_packer.toml)
+		--config signoff/ingress_packer.common.toml)
 
 # Four-state reset check on the RTL
 check-xstate:
@@ -96,7 +96,7 @@ check-scripts-selftest:
 	@$(call HANDOFF_CASE,handoff_include,sed -i '1i `include "../cells.v"' tiny.v)
 	$(call expect,fail,handoff_include,^FAIL handoff.*tiny.v:1: .include ../cells.v. a file outside the folder,$(call HANDOFF_CHECK,handoff_include))
 	$(call expect,fail,power_sources_other_die,^FAIL power_sources,$(PYTHON) scripts/power_sources.py \
-		--floorplan $(CASES)/power_sources_other_die.mk --config signoff/ingress_packer.toml)
+		--floorplan $(CASES)/power_sources_other_die.mk --config signoff/ingress_packer.common.toml)
 	$(call expect,fail,gated_share_ungated,^FAIL gated_share,$(PYTHON) scripts/gated_share.py \
 		$(CASES)/gated_share_top_ungated.v $(CASES)/gated_share_partition.v)
 	$(call expect,pass,gated_share_gated,^PASS gated_share,$(PYTHON) scripts/gated_share.py \
