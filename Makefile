@@ -190,6 +190,8 @@ include scripts/checks.mk
 -include scripts/flat.mk
 include scripts/ir.mk
 include scripts/picture.mk
+include eco/credit31.mk
+include eco/credit31_layout.mk
 
 # ---------------------------------------------------------------------------
 # Testbench in four states, every run of design.json
