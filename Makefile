@@ -192,6 +192,7 @@ include scripts/ir.mk
 include scripts/picture.mk
 include eco/credit31.mk
 include eco/credit31_layout.mk
+include eco/credit31_signoff.mk
 
 # ---------------------------------------------------------------------------
 # Testbench in four states, every run of design.json
@@ -306,17 +307,19 @@ $(IP)/handoff_sdc/done: $(IP)/handoff_sdc.inputs
 
 # The kit's extraction rules hold one process corner, so every corner's
 # parasitics file is the same extraction under that corner's name.
-# $(call handoff_level,level,level build,Liberty files)
+# $(call handoff_level,level,level build,Liberty files[,hand-off folder,pin order])
+# The hand-off folder defaults to $(HANDOFF) and the pin order to the level's
+# own floorplan, which a layout ECO of a level does not have.
 define handoff_level
-	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
-	for corner in $(HANDOFF_CORNERS); do cp $(2)/final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done
-	cp $(2)/views_final/$(1).lef $(3) $(HANDOFF)/$(1)/
-	cp $(2)/handoff_sdc/$(1).func.sdc $(2)/handoff_sdc/$(1).shift.sdc $(HANDOFF)/$(1)/
-	cp $(2)/floorplan/pin_order.tsv $(HANDOFF)/$(1)/$(1).pin_order.tsv
-	cd $(HANDOFF)/$(1) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
-	$(PYTHON) scripts/handoff_check.py $(HANDOFF)/$(1) --top $(1) --expect $(1).gds $(1).v $(1).lef \
+	@rm -rf $(or $(4),$(HANDOFF))/$(1) && mkdir -p $(or $(4),$(HANDOFF))/$(1)
+	cp $(2)/final.gds $(or $(4),$(HANDOFF))/$(1)/$(1).gds
+	cp $(2)/final.v $(or $(4),$(HANDOFF))/$(1)/$(1).v
+	for corner in $(HANDOFF_CORNERS); do cp $(2)/final.spef $(or $(4),$(HANDOFF))/$(1)/$(1)_$$corner.spef; done
+	cp $(2)/views_final/$(1).lef $(3) $(or $(4),$(HANDOFF))/$(1)/
+	cp $(2)/handoff_sdc/$(1).func.sdc $(2)/handoff_sdc/$(1).shift.sdc $(or $(4),$(HANDOFF))/$(1)/
+	cp $(or $(5),$(2)/floorplan/pin_order.tsv) $(or $(4),$(HANDOFF))/$(1)/$(1).pin_order.tsv
+	cd $(or $(4),$(HANDOFF))/$(1) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
+	$(PYTHON) scripts/handoff_check.py $(or $(4),$(HANDOFF))/$(1) --top $(1) --expect $(1).gds $(1).v $(1).lef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) $(notdir $(3)) $(1).func.sdc $(1).shift.sdc $(1).pin_order.tsv
 endef
 
@@ -334,6 +337,8 @@ handoff-ingress_packer: $(IP)/final/done $(IP_VIEWS_OWN)/done $(IP)/handoff_sdc/
 
 # The partition is built and signed off first, because the top is placed and
 # timed with its views and its sign-off needs the partition's passing run.
+# The credit31 ECO comes after the release levels, as it starts from the
+# routed top and is judged with the partition's run.
 # Every step runs even when an earlier one fails, and the verdicts are listed
 # at the end.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
@@ -341,7 +346,9 @@ SIGNOFF_FLAGS ?=
 
 SIGNOFF_STEPS := eco-port_deskew final-port_deskew views-final-port_deskew signoff-port_deskew \
 	eco-ingress_packer final-ingress_packer signoff-ingress_packer ir-spec ir-flat \
-	check-targets-final scan-shift flat-timing handoff
+	check-targets-final scan-shift flat-timing handoff \
+	eco-credit31-layout eco-credit31-equivalence eco-credit31-signoff eco-credit31-ir-spec eco-credit31-ir-flat \
+	eco-credit31-clock-targets eco-credit31-scan eco-credit31-flat-timing eco-credit31-views eco-credit31-handoff
 
 .PHONY: signoff check-targets-final
 
