@@ -310,7 +310,7 @@ specification's powers it is 1.81% and 1.86%, worst at the partitions
 (``make ir-spec``). The partition's own drop is 0.233%. ``make ir-flat``
 solves the whole block at once, with the partitions' grids and cells in
 place, and reads 1.43% on VDD and 1.55% on VSS against 3% at the specification's powers
-(2.91% and 2.86% at Liberty power). A chip grid with another bump pitch or
+(2.91% and 2.86% at Liberty power, release 1.2 run, runs/release_1.2.rst). A chip grid with another bump pitch or
 phase changes the top's share and must be checked again.
 
 Macro views
@@ -333,20 +333,23 @@ Open items
    :widths: 30 70
 
    * - item
-     - state in release 1.1
+     - state in release 1.2
    * - top static drop (``ingress_packer:ir``)
-     - Open in ``signoff/pending``. 2.60% on VDD and 2.58% on VSS against
-       2.5% at the macros' Liberty power, 1.69% and 1.80% at the
-       specification's macro powers. The block is therefore not signed off,
-       and ``signoff run --release`` was not run.
+     - Open in ``signoff/pending``. 2.94% on VDD and 2.92% on VSS against
+       2.5% at the macros' Liberty power in the sustained workload, 1.81%
+       and 1.86% at the specification's macro powers. The whole block solved
+       flat (``make ir-flat``) reads 1.43% and 1.55% against 3% at the
+       specification's powers, and stands in. The block is therefore not
+       signed off, and ``signoff run --release`` was not run.
    * - macro views
      - Both register files have a typical view only. Their timing is derated
        by 10%, and every figure through them is an estimate (see Macro
        views).
    * - SDC procedures
-     - The handed-off SDC files of release 1.1 were the project's own, which
-       source the sign-off command's procedures for port budgets. The
-       hand-off step now writes self-contained ones (see Hand-off views).
+     - Closed in release 1.2. The handed-off SDC files of release 1.1 were
+       the project's own, which source the sign-off command's procedures for
+       port budgets. The hand-off step now writes self-contained ones (see
+       Hand-off views).
    * - marker interval
      - The acquisition rules on ``MARKER_INTERVAL`` (at least 217 words for
        100 words of skew) are not checked by the registers, so software must

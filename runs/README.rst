@@ -204,6 +204,22 @@ rests on their typical-only views (estimates).
      - 0
      - not run
      - 113.6 x 97.7 / 516.8 x 172.3 um
+   * - `release 1.2, make signoff from a clean checkout <release_1.2.rst>`_
+     - partition SIGNOFF PASS, top SIGNOFF OPEN (the static drop, ``tool:``), 1966e93
+     - +138.1 / +36.7 (sign-off)
+     - 0
+     - +12.3 / +22.7 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 113.6 x 97.7 / 516.8 x 172.3 um
+   * - `ECO credit31 on release 1.1's routed top, each make step once <eco_credit31.rst>`_
+     - ECO sign-off 28 checks pass; ir (Liberty power), levels and record failed
+     - +38.7 (sign-off)
+     - 0
+     - +22.7 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 516.8 x 172.3 um, 246 cells added, 136 removed
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came.

@@ -81,13 +81,16 @@ Worst paths of the current layout
 ---------------------------------
 
 These figures come from the release 1.1 run at ``1674ba5``
-(runs/release_1.1.rst). The sign-off slacks are the three lowest endpoint
+(runs/release_1.1.rst). The release 1.2 run at ``1966e93``
+(runs/release_1.2.rst) rebuilt both levels' routed DEFs byte for byte and
+reads the same worst slack in every mode and corner, so the tables are the
+layout of release 1.2 as well. The sign-off slacks are the three lowest endpoint
 slacks of each check in ``build/signoff/<level>/timing/<mode>/<corner>/sta.tsv``,
 output ports included, and each path was read in the ``setup.rpt`` or
 ``hold.rpt`` beside it. The flat ones come from ``make flat-timing``
 (``build/flat/<mode>_<corner>/timing.txt``), which runs SS and FF only. A later
-run of the same layout updates the tables and the commit above. All slacks are
-in ps.
+run of another layout updates the tables and the commits above. All slacks
+are in ps.
 
 Partition sign-off (``port_deskew``):
 

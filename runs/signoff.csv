@@ -10,7 +10,7 @@ ingress_packer,exceptions,23
 ingress_packer,hold_slack_ns,0.022712
 ingress_packer,max_delays_ns,1
 ingress_packer,period_ns,1
-ingress_packer,power_mw,237.21
+ingress_packer,power_mw,255.748
 ingress_packer,setup_slack_ns,0.036689
 ingress_packer,synth_cells,5165
 ingress_packer,timed_endpoints,9907
@@ -26,7 +26,7 @@ port_deskew,exceptions,25
 port_deskew,hold_slack_ns,0.012349
 port_deskew,max_delays_ns,1
 port_deskew,period_ns,1
-port_deskew,power_mw,34.8074
+port_deskew,power_mw,36.1123
 port_deskew,setup_slack_ns,0.138114
 port_deskew,synth_cells,20616
 port_deskew,timed_endpoints,23637

@@ -22,32 +22,44 @@ slices with the core clock trunk, its gates and taps
 ([routed top](runs/ingress_packer_route.png), [routed
 partition](runs/port_deskew_route.png)).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `1674ba5`. Its figures come from one run of `make
+Release 1.2 is commit `1966e93`. Its figures come from one run of `make
 signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty
-`build/` (record: [runs/release_1.1.rst](runs/release_1.1.rst)). Against
-release 1.0 (`ac69ae9`, [record](runs/release_1.0.rst)) the top's M5 power
-straps are twice as dense, which took the top's static drop from 2.88% to
-2.60%, and the testbench catches two more partition mutants. The commits
-after it change documents, comments and `tools/README.rst`, fold the
-invariant proof's self-test into one job and share one testbench task
-between two runs, and `make ci` passes on them.
+`build/`, which took 159 minutes (record:
+[runs/release_1.2.rst](runs/release_1.2.rst)). Its routed layouts are
+byte-identical to release 1.1's (`1674ba5`,
+[record](runs/release_1.1.rst)). What changed is the basis of the static drop
+and the checks around it: power is taken over the workload's sustained
+traffic, the project's drop solve agrees with sign-off's to 0.007 mV, and
+`make ir-flat` solves the whole block flat. The hand-off SDCs are now written
+from the routed databases and read without the sign-off command, and the
+interface gives both bounds of a written setting's latency, which the
+testbench checks.
 
 **The block is not signed off.** The partition `port_deskew` ends in
 **SIGNOFF PASS** (28 checks). The top `ingress_packer` ends in **SIGNOFF
 OPEN**: 28 checks pass and one stays open, the top's static drop. The sign-off
-command counts each macro at its Liberty power (4.8 mW a slice, 5.0 mW a lane
-FIFO) and has no setting that counts it at the specification's 2 mW and 3 mW,
-and at the Liberty power the drop is 2.60% on VDD and 2.58% on VSS against
-2.5%, worst at the slices. With the macros at the specification's powers the
-project's own analysis gives 1.69% and 1.80% (`make ir-spec`), so the item
+command counts each macro at its Liberty power (5.5 mW a slice, 5.1 mW a lane
+FIFO in the sustained workload) and has no setting that counts it at the
+specification's 2 mW and 3 mW. At the Liberty power the top's drop is 2.94%
+on VDD and 2.92% on VSS against its 2.5% share, worst at the slices. The item
 stands in [signoff/pending](signoff/pending) with a reason that starts with
-`tool:` ([record](runs/closure_power.rst)). Eight grid designs were built or
-ranked; what is left lies in the M8 and M9 mesh between bumps 40 um apart,
-whose straps are at the widest that keep a pair on every bump line. Because an
-item is open, `signoff run --release` was not run. Flat timing across the
-hierarchy, the clock targets and every other project check pass.
+`tool:`, and `make ir-flat` stands in for it: the whole block, solved flat
+with the partitions' grids in place and each macro at the specification's
+power, reads 1.43% and 1.55% against 3% per rail (2.91% and 2.86% at Liberty
+power). Because an item is open, `signoff run --release` was not run. Flat
+timing across the hierarchy, the clock targets and every other project check
+pass ([drop record](runs/closure_power.rst)).
+
+**After the release.** The commits after `1966e93` add a functional ECO that
+raises the credit maximum from 15 to 31 (`eco/`), meant for release 1.3.
+It is made on the routed top by its own scripts and has its own sign-off
+configuration ([signoff/ingress_packer_eco_credit31.toml](signoff/ingress_packer_eco_credit31.toml)),
+and `make signoff` now runs it after the release levels. Each of its steps
+was run once on the routed top of release 1.1, which is the same layout, but
+no whole `make signoff` with it has been run, and release 1.3 is not
+declared. The documents describe release 1.2's function (15 credits).
 
 **RTL freeze.** The RTL under `rtl/` was frozen at `0288009`. One change
 came after, with its reason in the commit (`3eb15f2`): a lane now drops its
@@ -56,7 +68,7 @@ testbench showed it did not, against design review R6.
 
 ## Targets
 
-Every figure is from the release run at `1674ba5` unless the row names
+Every figure is from the release run at `1966e93` unless the row names
 another source. Figures that rest on the lane FIFO or slice macros use their
 typical-only views and are estimates.
 
@@ -66,7 +78,7 @@ typical-only views and are estimates.
 | credit to `out_valid`, uncontended | at most 5 cycles | 3 | testbench `+test=credit_stall` |
 | testbench runs at both levels | every run passes | 21 of 21 (partition), 33 of 33 (top) | sign-off `bench` |
 | line and branch coverage | at least 90% each | 100% and 98.0% (partition), 100% and 98.4% (top) | sign-off `coverage` |
-| mutants caught, all / control logic | at least 85% / 70% | 96.7% / 90% (partition), 100% / 95% (top) | sign-off `mutants` |
+| mutants caught, all / control logic | at least 85% / 70% | 100% / 95% (partition), 100% / 95% (top) | sign-off `mutants` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make signoff` |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, the static drop open (`tool:`) | `make signoff` |
 | setup, every mode and corner | no negative slack | +138.1 ps partition, +36.7 ps top | sign-off `slack` |
@@ -85,8 +97,9 @@ typical-only views and are estimates.
 | partition utilization, routed | 54% within one point | 53.57% | `make check-channel-width` |
 | outline area, partition / top | 10,400 to 11,900 / 84,000 to 95,000 um2 | 11,105 / 89,021 um2 | sign-off `goals` |
 | channels between partitions | at most 12 um | 11.376 um | `make check-channel-width` |
-| static IR drop, partition share | at most 0.5% | 0.227% | sign-off `ir` |
-| static IR drop, top share | at most 2.5% | 2.60% (VDD) and 2.58% (VSS) at the macros' Liberty power; 1.69% and 1.80% at the specification's macro powers | sign-off `ir` (open, `tool:`); `make ir-spec` |
+| static IR drop, partition share, sustained workload | at most 0.5% | 0.233% | sign-off `ir` |
+| static IR drop, top share, sustained workload | at most 2.5% | 2.94% (VDD) and 2.92% (VSS) at the macros' Liberty power; 1.81% and 1.86% at the specification's macro powers | sign-off `ir` (open, `tool:`); `make ir-spec` |
+| static IR drop, whole block solved flat, sustained workload | at most 3% per rail | 1.43% (VDD) and 1.55% (VSS) at the specification's macro powers; 2.91% and 2.86% at the macros' Liberty power, not judged | `make ir-flat` (stands in for the top's `ir`) |
 | DRC and LVS, both levels | clean | clean at both levels (the deck on sampled windows) | sign-off `drc`, `lvs` |
 | scan chains flush, routed netlists | every chain | 12 of 12 partition, 51 of 51 top | `make scan-shift` |
 | no control output unknown after reset | none | none | `make check-xstate` |
@@ -97,12 +110,16 @@ typical-only views and are estimates.
 `make handoff`, the last step of `make signoff`, collects each level's GDS,
 LEF abstract, Liberty for each corner (the top's for `func` and `shift`),
 routed netlist, SPEF for each corner, SDC for both modes and pin order under
-`build/handoff/`, and fails when any of them is missing or empty. The
+`build/handoff/`, and fails when any of them is missing or empty or names a
+file outside its folder. Each SDC there is written by the timer from the
+routed database, with every port budget fixed to its reference pin, so that it
+reads in a plain OpenSTA or OpenROAD session, and is read back without the
+sign-off command with the same slack at every endpoint. The
 [integration notes](doc/integration.rst) list each view and where it comes
 from, and give the outline, pins, blockages, bump grid, clock entry, resets,
 ring, scan chains, drop share and open items. The core clock trunk is planned
 in the [trunk plan](doc/trunk_plan.rst), and its routed taps, insertion, skew
-and gate enable slacks are in the [release record](runs/release_1.1.rst). The
+and gate enable slacks are in the [release record](runs/release_1.2.rst). The
 picture at the head of this page is the trunk alone over the floorplan
 (`make picture-trunk-ingress_packer`).
 
@@ -125,10 +142,14 @@ levels.
 on each routed database (`flow/common/eco.tcl`: sizing, buffering and hold
 cells in function mode and in scan shift, with incremental routing), runs the
 sign-off command on the partition and then on the top, the top's drop with
-the macros at the specification's powers (`make ir-spec`), and the project's
-own checks (`check-targets` on the routed netlists, `scan-shift`,
-`flat-timing`) and `make handoff` (see Hand-off). It lists a verdict for
-every step and took 118 minutes for the release run. `SIGNOFF_FLAGS=--record`
+the macros at the specification's powers (`make ir-spec`), the whole block's
+drop solved flat (`make ir-flat`), and the project's own checks
+(`check-targets` on the routed netlists, `scan-shift`, `flat-timing`) and
+`make handoff` (see Hand-off). It lists a verdict for every step and took 159
+minutes for the release 1.2 run. Since that release it goes on with the
+credit31 ECO (`eco/`): the ECO's layout stage on the routed top, its
+equivalence with the patched RTL, its own sign-off, drop, clock, scan, flat
+timing and hand-off steps. `SIGNOFF_FLAGS=--record`
 writes the sign-off figures to `runs/signoff.csv`.
 
 Other targets: `make final-port_deskew`, `make final-ingress_packer` and the
@@ -159,4 +180,5 @@ folder. Stages are redone when the content of their inputs changes.
 | `scripts/` | the project's own target checks |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
+| `eco/` | functional ECOs: patches of the frozen RTL and testbench, and their make stages |
 | `tools/` | tool-specific make include, synthesis script and versions |
