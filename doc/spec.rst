@@ -256,7 +256,10 @@ Liberty power in that window, about 5.5 mW a slice and 5.1 mW a lane FIFO, and
 judges each level against its share. ``make ir-flat`` solves the whole routed
 block at once, with the partitions' own grids and cells in place, and judges
 it against 3% per rail with each macro at the powers above. It also stands in
-for the top's share where the Liberty power puts the top over it.
+for the top's share where the Liberty power puts the top over it. In the
+release 1.2 run the partition reads 0.233%, the top 2.94% on VDD and 2.92% on
+VSS at Liberty power, and the block solved flat 1.43% and 1.55% at the powers
+above (runs/release_1.2.rst).
 
 Clocking
 --------
