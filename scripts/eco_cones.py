@@ -5,7 +5,7 @@ import argparse
 import fnmatch
 import sys
 
-from netlist import CheckError, is_clock_gate, is_flop, is_latch, kit_lef_files, read_lef, read_verilog, run_check
+from netlist import CheckError, UnionFind, is_clock_gate, is_flop, is_latch, kit_lef_files, read_lef, read_verilog, run_check
 
 NAME = "eco_cones"
 
@@ -31,21 +31,13 @@ class Flat:
         self.instances = {}
         self.drivers = {}
         self.loads = {}
-        alias = {}
-
-        def root(bit):
-            while alias.get(bit, bit) != bit:
-                bit = alias[bit]
-            return bit
-
+        nets = UnionFind()
         for left, right in module.assigns:
             if len(left) != len(right):
                 raise CheckError(f"{module.name}: an assignment joins {len(right)} bits to {len(left)}")
             for target, source in zip(left, right):
-                target, source = root(target), root(source)
-                if target != source:
-                    alias[target] = source
-        self.root = root
+                nets.join(source, target)
+        root = self.root = nets.find
 
         for port in module.ports:
             direction = module.directions.get(port)

@@ -6,32 +6,10 @@ import sys
 import threading
 from collections import Counter
 
-from netlist import (CheckError, is_clock_gate, is_flop, is_latch, kit_lef_files, read_lef,
+from netlist import (CheckError, UnionFind, is_clock_gate, is_flop, is_latch, kit_lef_files, read_lef,
                      read_verilog, run_check, top_modules)
 
 NAME = "gated_share"
-
-
-class UnionFind:
-    def __init__(self):
-        self.parent = {}
-
-    def find(self, item):
-        parent = self.parent
-        root = item
-        while parent.get(root, root) != root:
-            root = parent[root]
-        while parent.get(item, item) != root:
-            parent[item], item = root, parent[item]
-        return root
-
-    def join(self, first, second):
-        first, second = self.find(first), self.find(second)
-        if first != second:
-            # Keep a constant or a port as the representative
-            if second.startswith("const:"):
-                first, second = second, first
-            self.parent[second] = first
 
 
 def cell_pin_bits(cell, pin):

@@ -28,6 +28,29 @@ def run_check(name, main):
         fail(name, f"unreadable input ({type(error).__name__}: {error})")
 
 
+class UnionFind:
+    """Nets joined by assignments, with a constant kept as the representative."""
+
+    def __init__(self):
+        self.parent = {}
+
+    def find(self, item):
+        parent = self.parent
+        root = item
+        while parent.get(root, root) != root:
+            root = parent[root]
+        while parent.get(item, item) != root:
+            parent[item], item = root, parent[item]
+        return root
+
+    def join(self, first, second):
+        first, second = self.find(first), self.find(second)
+        if first != second:
+            if second.startswith("const:"):
+                first, second = second, first
+            self.parent[second] = first
+
+
 # Kit cells
 
 class Cell:
