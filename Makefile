@@ -307,19 +307,17 @@ $(IP)/handoff_sdc/done: $(IP)/handoff_sdc.inputs
 
 # The kit's extraction rules hold one process corner, so every corner's
 # parasitics file is the same extraction under that corner's name.
-# $(call handoff_level,level,level build,Liberty files[,hand-off folder,pin order])
-# The hand-off folder defaults to $(HANDOFF) and the pin order to the level's
-# own floorplan, which a layout ECO of a level does not have.
+# $(call handoff_level,level,level build,Liberty files,hand-off folder,pin order)
 define handoff_level
-	@rm -rf $(or $(4),$(HANDOFF))/$(1) && mkdir -p $(or $(4),$(HANDOFF))/$(1)
-	cp $(2)/final.gds $(or $(4),$(HANDOFF))/$(1)/$(1).gds
-	cp $(2)/final.v $(or $(4),$(HANDOFF))/$(1)/$(1).v
-	for corner in $(HANDOFF_CORNERS); do cp $(2)/final.spef $(or $(4),$(HANDOFF))/$(1)/$(1)_$$corner.spef; done
-	cp $(2)/views_final/$(1).lef $(3) $(or $(4),$(HANDOFF))/$(1)/
-	cp $(2)/handoff_sdc/$(1).func.sdc $(2)/handoff_sdc/$(1).shift.sdc $(or $(4),$(HANDOFF))/$(1)/
-	cp $(or $(5),$(2)/floorplan/pin_order.tsv) $(or $(4),$(HANDOFF))/$(1)/$(1).pin_order.tsv
-	cd $(or $(4),$(HANDOFF))/$(1) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
-	$(PYTHON) scripts/handoff_check.py $(or $(4),$(HANDOFF))/$(1) --top $(1) --expect $(1).gds $(1).v $(1).lef \
+	@rm -rf $(4)/$(1) && mkdir -p $(4)/$(1)
+	cp $(2)/final.gds $(4)/$(1)/$(1).gds
+	cp $(2)/final.v $(4)/$(1)/$(1).v
+	for corner in $(HANDOFF_CORNERS); do cp $(2)/final.spef $(4)/$(1)/$(1)_$$corner.spef; done
+	cp $(2)/views_final/$(1).lef $(3) $(4)/$(1)/
+	cp $(2)/handoff_sdc/$(1).func.sdc $(2)/handoff_sdc/$(1).shift.sdc $(4)/$(1)/
+	cp $(5) $(4)/$(1)/$(1).pin_order.tsv
+	cd $(4)/$(1) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
+	$(PYTHON) scripts/handoff_check.py $(4)/$(1) --top $(1) --expect $(1).gds $(1).v $(1).lef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) $(notdir $(3)) $(1).func.sdc $(1).shift.sdc $(1).pin_order.tsv
 endef
 
@@ -327,10 +325,10 @@ PD_HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(PD_VIEWS_FINAL)/port_des
 IP_HANDOFF_LIBS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(IP_VIEWS_OWN)/ingress_packer_$(mode)_$(corner).lib))
 
 handoff-port_deskew: $(PD)/final/done $(PD_VIEWS_FINAL)/done $(PD)/handoff_sdc/done
-	$(call handoff_level,port_deskew,$(PD),$(PD_HANDOFF_LIBS))
+	$(call handoff_level,port_deskew,$(PD),$(PD_HANDOFF_LIBS),$(HANDOFF),$(PD)/floorplan/pin_order.tsv)
 
 handoff-ingress_packer: $(IP)/final/done $(IP_VIEWS_OWN)/done $(IP)/handoff_sdc/done
-	$(call handoff_level,ingress_packer,$(IP),$(IP_HANDOFF_LIBS))
+	$(call handoff_level,ingress_packer,$(IP),$(IP_HANDOFF_LIBS),$(HANDOFF),$(IP)/floorplan/pin_order.tsv)
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level from the sources
