@@ -53,23 +53,10 @@ $(ECO_CREDIT31)/final/done: $(ECO_CREDIT31)/layout/done $(IP_RESULTS)/6_1_fill.s
 	$(call stop_clock,$(ECO_CREDIT31)/final)
 	@touch $@
 
-# Clock targets on the ECO's arrival table, then every gate enable must
-# have setup slack at SS and hold slack at FF.
+# Clock targets and gate enables on the ECO's own reports
 eco-credit31-clock-targets: $(ECO_CREDIT31)/final/done
-	$(MAKE) --no-print-directory check-clock-targets CLOCK_ARRIVALS=$(ECO_CREDIT31)/final/clock_arrivals.tsv \
-		CHECKS=$(ECO_CREDIT31)/checks
-	@awk -F '\t' -v number='^-?[0-9]+(\\.[0-9]+)?$$' ' \
-		NR == 1 { next } \
-		{ gates++ } \
-		$$3 !~ number || $$4 !~ number { print "FAIL gate_enables: unreadable row " NR ": " $$0; failed = 1; next } \
-		$$3 < 0 || $$4 < 0 { print "FAIL gate_enables: " $$1 " setup " $$3 " ps at SS, hold " $$4 " ps at FF"; failed = 1 } \
-		gates == 1 || $$3 < setup { setup = $$3 } \
-		gates == 1 || $$4 < hold { hold = $$4 } \
-		END { \
-			if (!gates) { print "FAIL gate_enables: no gate in the report"; exit 1 } \
-			if (failed) exit 1; \
-			printf "PASS gate_enables: %d gates, worst setup %.1f ps at SS, worst hold %.1f ps at FF\n", gates, setup, hold \
-		}' $(ECO_CREDIT31)/final/gate_enables.txt.tsv
+	$(MAKE) --no-print-directory check-clock-targets check-gate-enables CHECKS=$(ECO_CREDIT31)/checks \
+		CLOCK_ARRIVALS=$(ECO_CREDIT31)/final/clock_arrivals.tsv GATE_ENABLES=$(ECO_CREDIT31)/final/gate_enables.txt.tsv
 
 # The whole sign-off run of the ECO top
 # Its levels check reads the partition's own run, which must have ended first.

@@ -12,6 +12,7 @@ PARTITION_DEF ?= build/port_deskew/$(CHECK_LAYOUT).def
 TOP_DEF ?= build/ingress_packer/$(CHECK_LAYOUT).def
 CLOCK_ARRIVALS ?= build/ingress_packer/clock_arrivals.tsv
 CLOCK_TAP_PLAN ?= flow/ingress_packer/clock_taps.tsv
+GATE_ENABLES ?= build/ingress_packer/final/gate_enables.txt.tsv
 TOP_FLOORPLAN ?= build/ingress_packer/floorplan/floorplan.mk
 XSTATE_RTL ?= rtl/ipk_pkg.sv $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/port_deskew/*.sv) \
 	$(wildcard rtl/ingress_packer/*.sv))
@@ -20,11 +21,11 @@ XSTATE_RTL ?= rtl/ipk_pkg.sv $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/p
 run_check = @mkdir -p $(CHECKS); status=0; $(2) > $(CHECKS)/$(1).log 2>&1 || status=$$?; \
 	cat $(CHECKS)/$(1).log; exit $$status
 
-.PHONY: check-targets check-gated-share check-vt-share check-channel-width check-clock-targets \
+.PHONY: check-targets check-gated-share check-vt-share check-channel-width check-clock-targets check-gate-enables \
 	check-xstate check-power-sources check-scripts-selftest check-invariants
 
-check-targets: check-gated-share check-vt-share check-channel-width check-clock-targets check-xstate \
-	check-power-sources
+check-targets: check-gated-share check-vt-share check-channel-width check-clock-targets check-gate-enables \
+	check-xstate check-power-sources
 
 check-gated-share:
 	$(call run_check,gated_share,$(PYTHON) scripts/gated_share.py $(TOP_NETLIST) $(PARTITION_NETLIST))
@@ -37,6 +38,9 @@ check-channel-width:
 
 check-clock-targets:
 	$(call run_check,clock_targets,$(PYTHON) scripts/clock_targets.py $(CLOCK_ARRIVALS) --plan $(CLOCK_TAP_PLAN))
+
+check-gate-enables:
+	$(call run_check,gate_enables,$(PYTHON) scripts/gate_enables.py $(GATE_ENABLES))
 
 # Sign-off's power sources against the bump grid of the built outline
 check-power-sources:
@@ -95,6 +99,11 @@ check-scripts-selftest:
 	$(call expect,fail,handoff_sourcing,^FAIL handoff.*tiny.func.sdc:11: source /opt/signoff/sdc.tcl. a file outside the folder,$(call HANDOFF_CHECK,handoff_sourcing))
 	@$(call HANDOFF_CASE,handoff_include,sed -i '1i `include "../cells.v"' tiny.v)
 	$(call expect,fail,handoff_include,^FAIL handoff.*tiny.v:1: .include ../cells.v. a file outside the folder,$(call HANDOFF_CHECK,handoff_include))
+	$(call expect,pass,gate_enables_met,^PASS gate_enables: 5 gates,$(PYTHON) scripts/gate_enables.py $(CASES)/gate_enables_met.tsv)
+	$(call expect,fail,gate_enables_hold_missed,^FAIL gate_enables: u_clock_root.u_cluster_gate.u_icg setup,$(PYTHON) scripts/gate_enables.py \
+		$(CASES)/gate_enables_hold_missed.tsv)
+	$(call expect,fail,gate_enables_unreadable,^FAIL gate_enables: unreadable row 6,$(PYTHON) scripts/gate_enables.py \
+		$(CASES)/gate_enables_unreadable.tsv)
 	$(call expect,fail,power_sources_other_die,^FAIL power_sources,$(PYTHON) scripts/power_sources.py \
 		--floorplan $(CASES)/power_sources_other_die.mk --config signoff/ingress_packer.common.toml)
 	$(call expect,fail,gated_share_ungated,^FAIL gated_share,$(PYTHON) scripts/gated_share.py \

@@ -90,7 +90,7 @@ typical-only views and are estimates.
 | clk_core skew across the block | at most 100 ps | 67.1 ps | same |
 | clk_core skew within the top, within a partition | at most 80 ps | 40.2 ps (worst level, `u_port0`) | same |
 | routed tap arrivals against the trunk plan | within 30 ps | at most 13.5 ps off (`u_port3`) | same |
-| regional gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +450.8 / +250.4 ps, cluster gate +67.1 / +232.4 ps | gate enable report of the routed top |
+| regional gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +450.8 / +250.4 ps, cluster gate +67.1 / +232.4 ps | gate enable report of the routed top (since release 1.2 judged by `make check-gate-enables` in `check-targets`) |
 | rx_clk insertion and skew per lane | at most 350 / 80 ps | 167.7 / 38.9 ps | `make check-clock-targets` |
 | clk_core flops behind a clock gate | at least 85% | 95.0% | `make check-gated-share` |
 | SLVT share of cells | at most 32% | 5.82% | `make check-vt-share` |
