@@ -60,6 +60,19 @@ verdict of each level stands in the README.
      - ``port_deskew.pin_order.tsv``
      - ``ingress_packer.pin_order.tsv``
 
+Release 1.3 hands over the top after the ``credit31`` ECO (31 credits per
+port, Interfaces). ``make signoff`` rebuilds release 1.2's levels, then runs
+the ECO on the routed top and collects its views into
+``build/handoff_eco_credit31/ingress_packer/`` by the same step and check.
+The partition's views in ``build/handoff/port_deskew/`` are release 1.2's and
+serve release 1.3 unchanged. Of the top's views, the GDS, netlist, SPEF and
+Liberty files change with the ECO's cells and wires: the Liberty files keep
+the same pins and arcs with other values. The ECO changes no port, pin or
+outline. The pin order is the routed top's file, and the abstract must equal
+the release top's to the byte, or the hand-off step stops. The written SDC
+files name another register as the port delays' ``-reference_pin``, because
+the ECO's registers have another mean clock arrival (see below).
+
 The corners are SS 0.63 V 100 C (slow), TT and FF (fast). The GDS, netlist
 and SPEF are those of the routed database after the ECO stage
 (``build/LEVEL/final.*``). The abstract and the Liberty views are written
@@ -212,8 +225,9 @@ The FEC decoder's credit side must reset with ``core_rst_n``, because every
 word held in the core domain is lost at a core reset. It returns no credit
 before the fourth ``clk_core`` cycle counted from the one that first samples
 ``core_rst_n`` high, then one credit for each free entry of its buffer for a
-port, and never holds more than 15 credits outstanding for a port. A credit
-beyond that is ignored and sets ``TOP_ERROR``. The decoder takes a word in
+port, and never holds more than 31 credits outstanding for a port (15 with
+release 1.2 and earlier). A credit beyond that is ignored and sets
+``TOP_ERROR``. The decoder takes a word in
 every cycle where ``out_valid`` is high.
 
 Register ring

@@ -390,9 +390,10 @@ edge. A grant uses one credit.
    * - credit counter after reset
      - 0
    * - credit counter maximum
-     - 15 per port
+     - 31 per port (release 1.3, the ``credit31`` ECO; 15 in release 1.2 and
+       earlier)
    * - credit at the maximum
-     - A credit that would take the counter past 15 (counter at 15, a credit in
+     - A credit that would take the counter past 31 (counter at 31, a credit in
        the register and no grant for that port in that cycle) is ignored and
        sets ``TOP_ERROR[p]``.
    * - latency, credit high in cycle n, word waiting
@@ -744,12 +745,12 @@ Where requests meet
    * - Credits from several ports in one cycle
      - Every credit is counted. Latencies as in Credits and the output bus.
    * - A credit and a grant for one port in one cycle
-     - Both apply and the counter keeps its value, also at 15.
+     - Both apply and the counter keeps its value, also at 31.
    * - A credit for a port with no word
      - The counter rises. The credit is used by the port's next word, which
        then reaches ``out_valid`` in cycle m+3 after its move in cycle m if no
        other port is granted first.
-   * - A credit with the counter at 15 and no grant
+   * - A credit with the counter at 31 and no grant
      - Ignored. ``TOP_ERROR[p]`` is set.
    * - A word moved and a word read for one port in one cycle
      - Both apply and the FIFO count keeps its value.
@@ -855,9 +856,9 @@ Integration rules
 -----------------
 
 The FEC decoder must reset its credit side with ``core_rst_n``. It returns one
-credit for each free entry of a port's buffer, holds at most 15 credits
-outstanding per port, and returns no credit before cycle r+3 of the Resets
-table, the fourth ``clk_core`` cycle counted from the one that first samples
+credit for each free entry of a port's buffer, holds at most 31 credits
+outstanding per port (15 with release 1.2 and earlier), and returns no credit
+before cycle r+3 of the Resets table, the fourth ``clk_core`` cycle counted from the one that first samples
 ``core_rst_n`` high. It takes a word in every cycle where ``out_valid`` is
 high.
 

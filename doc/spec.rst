@@ -105,9 +105,10 @@ the east, meeting at the cluster. Only one port writes in a cycle.
 64-bit slice of the word each, addressed ``{port, entry}`` with 16 entries per
 port. Both macro clocks are on the cluster's gated clock, and a word is
 readable in the cycle after its write. ``read_scheduler`` registers
-``credit_return`` at the north edge, keeps a credit counter per port, grants
-one port per cycle round robin and drives the slice read address straight from
-the grant. The slice data goes straight to the output register at the north
+``credit_return`` at the north edge, keeps a credit counter per port (0 to
+31 from release 1.3, 0 to 15 before; Interfaces, Credits and the output bus),
+grants one port per cycle round robin and drives the slice read address
+straight from the grant. The slice data goes straight to the output register at the north
 edge.
 
 A word moves to the top only in its port's slot when the port's FIFO has room,
@@ -198,6 +199,16 @@ address, and the SRAM read into the output register. A credit therefore reaches
 ``out_valid`` 3 cycles after it arrives, against the specification's limit of
 5. The bus carries one word per cycle, so each port granted ahead adds one
 cycle and four credits at once put the last word out after 6 cycles.
+
+Release 1.3 raises the credit counter maximum from 15 to 31 per port, since
+the FEC decoder's input buffer now holds 31 words per port. The change is made
+as a functional ECO on release 1.2's routed top, not by a new synthesis and
+layout: ``rtl/`` and the testbench stay as release 1.2 built them, and
+``eco/credit31/rtl.patch`` and ``eco/credit31/tb.patch`` are applied to copies.
+Each counter gains a fifth bit. A credit at 31 with no grant is refused and
+sets ``TOP_ERROR[p]`` as one at 15 did, and reset value, grant order,
+latencies and the bus are unchanged. The ECO stage, its checks and its figures
+are in runs/eco_credit31.rst.
 
 Floorplan
 ---------

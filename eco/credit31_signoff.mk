@@ -91,5 +91,9 @@ $(ECO_CREDIT31)/handoff_sdc/done: $(ECO_CREDIT31)/handoff_sdc.inputs
 ECO_CREDIT31_HANDOFF_LIBS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
 	$(ECO_CREDIT31_VIEWS)/ingress_packer_$(mode)_$(corner).lib))
 
+# The ECO changes no port, pin or outline, so its abstract must be the
+# release top's to the byte; a difference stops the hand-off.
 eco-credit31-handoff: $(ECO_CREDIT31)/layout/done $(ECO_CREDIT31_VIEWS)/done $(ECO_CREDIT31)/handoff_sdc/done
+	@cmp $(IP)/views_final/ingress_packer.lef $(ECO_CREDIT31_VIEWS)/ingress_packer.lef || \
+		{ echo "eco-credit31-handoff: the ECO's abstract differs from the release top's"; exit 1; }
 	$(call handoff_level,ingress_packer,$(ECO_CREDIT31),$(ECO_CREDIT31_HANDOFF_LIBS),$(ECO_CREDIT31_HANDOFF),$(ECO_CREDIT31_PIN_ORDER))
