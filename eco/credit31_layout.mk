@@ -6,7 +6,7 @@ ECO_CREDIT31_CHANGED := u_read_scheduler.gen_port[*].credit_count[*]
 # Setup margin of the repair on the new logic, against the routed extraction (ps)
 ECO_CREDIT31_SETUP_MARGIN_PS ?= 50
 
-.PHONY: eco-credit31-layout eco-credit31-equivalence eco-credit31-scan
+.PHONY: eco-credit31-layout eco-credit31-equivalence eco-credit31-scan eco-credit31-picture
 
 eco-credit31-layout: $(ECO_CREDIT31)/layout/done
 eco-credit31-equivalence: $(ECO_CREDIT31)/equivalence/layout.pass
@@ -68,3 +68,19 @@ $(ECO_CREDIT31)/equivalence/reference.v: $(ECO_CREDIT31)/synth/done
 
 $(ECO_CREDIT31)/equivalence/layout.pass: $(ECO_CREDIT31)/equivalence/reference.v $(ECO_CREDIT31)/layout/done
 	$(call check_equivalence,$(ECO_CREDIT31),layout,$(ECO_CREDIT31)/final.v,ingress_packer,$(IP_CLOCKS),scan_en=0,$(IP_RESETS),$(IP_SCAN_OUTPUTS))
+
+# Picture of the change over the routed top: added cells and the nets routed
+# again, in the area of the added cells. Highlights need the viewer's window,
+# which is drawn offscreen.
+ECO_CREDIT31_PICTURE ?= runs/ingress_packer_eco_credit31.png
+ECO_CREDIT31_PICTURE_WIDTH ?= 1400
+
+eco-credit31-picture: $(ECO_CREDIT31_PICTURE)
+
+$(ECO_CREDIT31_PICTURE): $(ECO_CREDIT31)/layout/done $(IP_FLOW)/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ip_post_flow) run OPENROAD_EXE=$(LAYOUT_VIEWER) OR_ARGS=-gui \
+		WORK_HOME=$(abspath $(ECO_CREDIT31))/flow RUN_SCRIPT=$(CURDIR)/$(IP_FLOW)/eco_picture.tcl \
+		RUN_LOG_NAME_STEM=eco_picture PICTURE_DEF=$(abspath $(ECO_CREDIT31))/final.def \
+		ECO_CHANGES=$(abspath $(ECO_CREDIT31))/layout/changes.txt PICTURE_FILE=$(abspath $@) \
+		PICTURE_WIDTH=$(ECO_CREDIT31_PICTURE_WIDTH)
+	@test -s $@
