@@ -56,10 +56,11 @@ pass ([drop record](runs/closure_power.rst)).
 raises the credit maximum from 15 to 31 (`eco/`), meant for release 1.3.
 It is made on the routed top by its own scripts and has its own sign-off
 configuration ([signoff/ingress_packer_eco_credit31.toml](signoff/ingress_packer_eco_credit31.toml)),
-and `make signoff` now runs it after the release levels. Each of its steps
-was run once on the routed top of release 1.1, which is the same layout, but
-no whole `make signoff` with it has been run, and release 1.3 is not
-declared. The documents describe release 1.2's function (15 credits).
+and `make signoff` now runs it after the release levels
+([record](runs/eco_credit31.rst)). The interface, the specification and the
+integration notes give 31 credits for release 1.3 and 15 for release 1.2 and
+earlier. Release 1.3 is declared only by a later commit that names the commit
+of its `make signoff` run.
 
 **RTL freeze.** The RTL under `rtl/` was frozen at `0288009`. One change
 came after, with its reason in the commit (`3eb15f2`): a lane now drops its
