@@ -74,6 +74,7 @@ $(ECO_CREDIT31)/equivalence/layout.pass: $(ECO_CREDIT31)/equivalence/reference.v
 # which is drawn offscreen.
 ECO_CREDIT31_PICTURE ?= runs/ingress_packer_eco_credit31.png
 ECO_CREDIT31_PICTURE_WIDTH ?= 1400
+ECO_CREDIT31_CHANGES ?= $(ECO_CREDIT31)/layout/changes.txt
 
 eco-credit31-picture: $(ECO_CREDIT31_PICTURE)
 
@@ -81,6 +82,6 @@ $(ECO_CREDIT31_PICTURE): $(ECO_CREDIT31)/layout/done $(IP_FLOW)/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(ip_post_flow) run OPENROAD_EXE=$(LAYOUT_VIEWER) OR_ARGS=-gui \
 		WORK_HOME=$(abspath $(ECO_CREDIT31))/flow RUN_SCRIPT=$(CURDIR)/$(IP_FLOW)/eco_picture.tcl \
 		RUN_LOG_NAME_STEM=eco_picture PICTURE_DEF=$(abspath $(ECO_CREDIT31))/final.def \
-		ECO_CHANGES=$(abspath $(ECO_CREDIT31))/layout/changes.txt PICTURE_FILE=$(abspath $@) \
+		ECO_CHANGES=$(abspath $(ECO_CREDIT31_CHANGES)) PICTURE_FILE=$(abspath $@) \
 		PICTURE_WIDTH=$(ECO_CREDIT31_PICTURE_WIDTH)
 	@test -s $@

@@ -25,29 +25,19 @@ foreach line [split [read $file] \n] {
 close $file
 
 # Every name must be in the database, or the picture would show less than
-# the change.
-set insts {}
-foreach name $added {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
+# the change. The listing may keep the netlist's escapes or not.
+proc find_listed {kind name id} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+        set object [$block find$kind $candidate]
+        if {$object ne "NULL"} {
+            return $object
+        }
     }
-    if {$inst eq "NULL"} {
-        utl::error FLW 1030 "Added cell $name is not in [file tail $::env(PICTURE_DEF)]."
-    }
-    lappend insts $inst
+    utl::error FLW $id "$kind $name of the listing is not in [file tail $::env(PICTURE_DEF)]."
 }
-set nets {}
-foreach name $routed {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-        utl::error FLW 1031 "Routed net $name is not in [file tail $::env(PICTURE_DEF)]."
-    }
-    lappend nets $net
-}
+set insts [lmap name $added {find_listed Inst $name 1030}]
+set nets [lmap name $routed {find_listed Net $name 1031}]
 if {[llength $insts] == 0 || [llength $nets] == 0} {
     utl::error FLW 1032 "[llength $insts] added cells and [llength $nets] routed nets read from $::env(ECO_CHANGES)."
 }
