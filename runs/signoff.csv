@@ -15,6 +15,22 @@ ingress_packer,setup_slack_ns,0.036689
 ingress_packer,synth_cells,5165
 ingress_packer,timed_endpoints,9907
 ingress_packer,wire_length_um,810755
+ingress_packer_eco_credit31,bench_port_gbps,212.5
+ingress_packer_eco_credit31,bench_sustained_from_ns,1103.5
+ingress_packer_eco_credit31,bench_sustained_to_ns,8843.5
+ingress_packer_eco_credit31,cell_area_um2,3302.63
+ingress_packer_eco_credit31,core_area_um2,87536.9
+ingress_packer_eco_credit31,die_area_um2,89020.5
+ingress_packer_eco_credit31,excepted_endpoints,2777
+ingress_packer_eco_credit31,exceptions,23
+ingress_packer_eco_credit31,hold_slack_ns,0.022657
+ingress_packer_eco_credit31,max_delays_ns,1
+ingress_packer_eco_credit31,period_ns,1
+ingress_packer_eco_credit31,power_mw,255.806
+ingress_packer_eco_credit31,setup_slack_ns,0.03867
+ingress_packer_eco_credit31,synth_cells,5200
+ingress_packer_eco_credit31,timed_endpoints,9919
+ingress_packer_eco_credit31,wire_length_um,816546
 port_deskew,bench_port_gbps,212.5
 port_deskew,bench_sustained_from_ns,1103.5
 port_deskew,bench_sustained_to_ns,8843.5
