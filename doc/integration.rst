@@ -324,8 +324,11 @@ specification's powers it is 1.81% and 1.86%, worst at the partitions
 (``make ir-spec``). The partition's own drop is 0.233%. ``make ir-flat``
 solves the whole block at once, with the partitions' grids and cells in
 place, and reads 1.43% on VDD and 1.55% on VSS against 3% at the specification's powers
-(2.91% and 2.86% at Liberty power, release 1.2 run, runs/release_1.2.rst). A chip grid with another bump pitch or
-phase changes the top's share and must be checked again.
+(2.91% and 2.86% at Liberty power, release 1.2 run, runs/release_1.2.rst).
+Release 1.3's ECO top reads the same to the printed digit: 2.94% and 2.92% at Liberty power, 1.81%
+and 1.86% at the specification's powers, 1.43% and 1.55% solved flat (release 1.3 run,
+runs/release_1.3.rst). A chip grid with another bump pitch or phase changes
+the top's share and must be checked again.
 
 Macro views
 -----------
@@ -347,12 +350,14 @@ Open items
    :widths: 30 70
 
    * - item
-     - state in release 1.2
-   * - top static drop (``ingress_packer:ir``)
-     - Open in ``signoff/pending``. 2.94% on VDD and 2.92% on VSS against
-       2.5% at the macros' Liberty power in the sustained workload, 1.81%
-       and 1.86% at the specification's macro powers. The whole block solved
-       flat (``make ir-flat``) reads 1.43% and 1.55% against 3% at the
+     - state in release 1.3
+   * - top static drop (``ingress_packer:ir``, and
+       ``ingress_packer_eco_credit31:ir`` for release 1.3's ECO top)
+     - Open in ``signoff/pending``. At both tops 2.94% on VDD and 2.92% on
+       VSS against 2.5% at the macros' Liberty power in the sustained
+       workload, 1.81% and 1.86% at the specification's macro powers. The
+       whole block solved flat (``make ir-flat``, ``make
+       eco-credit31-ir-flat``) reads 1.43% and 1.55% against 3% at the
        specification's powers, and stands in. The block is therefore not
        signed off, and ``signoff run --release`` was not run.
    * - macro views

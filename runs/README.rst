@@ -220,6 +220,14 @@ rests on their typical-only views (estimates).
      - 0
      - 0 (deck clean)
      - 516.8 x 172.3 um, 246 cells added, 136 removed
+   * - `release 1.3, make signoff from a clean checkout, with the credit31 ECO <release_1.3.rst>`_
+     - partition SIGNOFF PASS, ECO top SIGNOFF OPEN (29 pass, the static drop, ``tool:``), 20ee71f
+     - +138.1 / +38.7 (sign-off)
+     - 0
+     - +12.3 / +22.7 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 113.6 x 97.7 / 516.8 x 172.3 um, 246 cells added, 136 removed
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came.

@@ -22,45 +22,49 @@ slices with the core clock trunk, its gates and taps
 ([routed top](runs/ingress_packer_route.png), [routed
 partition](runs/port_deskew_route.png)).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `1966e93`. Its figures come from one run of `make
+Release 1.3 is commit `20ee71f`. Its figures come from one run of `make
 signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty
-`build/`, which took 159 minutes (record:
-[runs/release_1.2.rst](runs/release_1.2.rst)). Its routed layouts are
-byte-identical to release 1.1's (`1674ba5`,
-[record](runs/release_1.1.rst)). What changed is the basis of the static drop
-and the checks around it: power is taken over the workload's sustained
-traffic, the project's drop solve agrees with sign-off's to 0.007 mV, and
-`make ir-flat` solves the whole block flat. The hand-off SDCs are now written
-from the routed databases and read without the sign-off command, and the
-interface gives both bounds of a written setting's latency, which the
-testbench checks.
+`build/`, which took 261 minutes (record:
+[runs/release_1.3.rst](runs/release_1.3.rst)). It is release 1.2 with one
+functional ECO on the routed top: each port's credit counter counts to 31 in
+place of 15, for a FEC decoder that buffers 31 words a port
+([ECO record](runs/eco_credit31.rst)). The run rebuilt release 1.2's levels,
+whose routed DEFs are byte-identical to release 1.2's, then made the ECO on
+the routed top by a scripted stage (246 cells added, 136 removed, none moved
+or resized, the partitions, clock trunk and grid untouched) and judged it
+with its own sign-off configuration
+([signoff/ingress_packer_eco_credit31.toml](signoff/ingress_packer_eco_credit31.toml)),
+which includes the locked limits, a `[frozen]` table and the ECO's cell-count
+goals. Equivalence proves the ECO netlist equal to the patched RTL. The
+frozen RTL, testbench and scripts still rebuild release 1.2 exactly; the
+change is `eco/credit31/rtl.patch` and `tb.patch`, applied to copies.
 
 **The block is not signed off.** The partition `port_deskew` ends in
-**SIGNOFF PASS** (28 checks). The top `ingress_packer` ends in **SIGNOFF
-OPEN**: 28 checks pass and one stays open, the top's static drop. The sign-off
-command counts each macro at its Liberty power (5.5 mW a slice, 5.1 mW a lane
-FIFO in the sustained workload) and has no setting that counts it at the
-specification's 2 mW and 3 mW. At the Liberty power the top's drop is 2.94%
-on VDD and 2.92% on VSS against its 2.5% share, worst at the slices. The item
-stands in [signoff/pending](signoff/pending) with a reason that starts with
-`tool:`, and `make ir-flat` stands in for it: the whole block, solved flat
+**SIGNOFF PASS** (28 checks) and serves release 1.3 unchanged. The ECO top
+`ingress_packer_eco_credit31`, which is release 1.3's top, ends in **SIGNOFF
+OPEN**: 29 checks pass, `frozen`, `goals` and `levels` among them, and one
+stays open, the top's static drop, as in release 1.2. The sign-off command
+counts each macro at its Liberty power (5.5 mW a slice, 5.1 mW a lane FIFO
+in the sustained workload) and has no setting that counts it at the
+specification's 2 mW and 3 mW. At the Liberty power the ECO top's drop is
+2.94% on VDD and 2.92% on VSS against its 2.5% share, worst at the slices.
+The item stands in [signoff/pending](signoff/pending) with a reason that
+starts with `tool:`, and the flat solve stands in for it: the whole block,
 with the partitions' grids in place and each macro at the specification's
-power, reads 1.43% and 1.55% against 3% per rail (2.91% and 2.86% at Liberty
-power). Because an item is open, `signoff run --release` was not run. Flat
-timing across the hierarchy, the clock targets and every other project check
-pass ([drop record](runs/closure_power.rst)).
+power, reads 1.43% on VDD and 1.55% on VSS (2.91% and 2.86% at Liberty
+power, not judged) against 3% per rail. Because an item is open,
+`signoff run --release` was not run. Flat timing across the hierarchy, the
+clock targets with the gate enables, the scan flush, the drop solves and the
+hand-off pass on the ECO top, and the release levels' project checks pass as
+in release 1.2.
 
-**After the release.** The commits after `1966e93` add a functional ECO that
-raises the credit maximum from 15 to 31 (`eco/`), meant for release 1.3.
-It is made on the routed top by its own scripts and has its own sign-off
-configuration ([signoff/ingress_packer_eco_credit31.toml](signoff/ingress_packer_eco_credit31.toml)),
-and `make signoff` now runs it after the release levels
-([record](runs/eco_credit31.rst)). The interface, the specification and the
-integration notes give 31 credits for release 1.3 and 15 for release 1.2 and
-earlier. Release 1.3 is declared only by a later commit that names the commit
-of its `make signoff` run.
+The release 1.2 top (`ingress_packer`, 15 credits) was judged in the same
+run, with release 1.2's verdict and figures to the last digit (SIGNOFF OPEN,
+28 pass, `ir` open). Release 1.2 is commit `1966e93`
+([record](runs/release_1.2.rst)), whose levels this run rebuilt byte for
+byte.
 
 **RTL freeze.** The RTL under `rtl/` was frozen at `0288009`. One change
 came after, with its reason in the commit (`3eb15f2`): a lane now drops its
@@ -69,58 +73,66 @@ testbench showed it did not, against design review R6.
 
 ## Targets
 
-Every figure is from the release run at `1966e93` unless the row names
-another source. Figures that rest on the lane FIFO or slice macros use their
+Every figure is from the release 1.3 run at `20ee71f` unless the row names
+another source. The top's figures are the ECO top's (release 1.3's top);
+release 1.2's are in its [record](runs/release_1.2.rst). Figures that rest on the lane FIFO or slice macros use their
 typical-only views and are estimates.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | port throughput (`FIGURE port_gbps`) | at least 212.5 Gb/s | 212.50048 | testbench `+test=workload` in the top's sign-off |
 | credit to `out_valid`, uncontended | at most 5 cycles | 3 | testbench `+test=credit_stall` |
-| testbench runs at both levels | every run passes | 21 of 21 (partition), 33 of 33 (top) | sign-off `bench` |
+| testbench runs at both levels | every run passes | 21 of 21 (partition), 33 of 33 (top, the patched testbench on the patched RTL; all 12 runs also on its synthesized and routed netlists) | sign-off `bench`, `gatesim` |
 | line and branch coverage | at least 90% each | 100% and 98.0% (partition), 100% and 98.4% (top) | sign-off `coverage` |
 | mutants caught, all / control logic | at least 85% / 70% | 100% / 95% (partition), 100% / 95% (top) | sign-off `mutants` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make signoff` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, the static drop open (`tool:`) | `make signoff` |
-| setup, every mode and corner | no negative slack | +138.1 ps partition, +36.7 ps top | sign-off `slack` |
-| hold, every mode and corner | no negative slack | +12.3 ps partition, +22.7 ps top | sign-off `slack` |
-| flat timing, function mode, SS and FF | no negative slack | setup +39.0 ps at SS, hold +12.3 ps at FF, lane inputs +44.1 ps at FF | `make flat-timing` |
-| flat timing, scan shift, SS and FF | no negative slack | hold +49.3 ps at SS, +12.3 ps at FF; setup +830.6 ps | `make flat-timing` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass (`frozen`, `goals`, `levels` among them), the static drop open (`tool:`) | `make signoff` (`eco-credit31-signoff`) |
+| ECO cells added / removed / moved / resized | at most 260 / 150 / 0 / 0 | 246 / 136 / 0 / 0 | sign-off `frozen`, `goals` |
+| setup, every mode and corner | no negative slack | +138.1 ps partition, +38.7 ps top (+36.7 before the ECO) | sign-off `slack` |
+| hold, every mode and corner | no negative slack | +12.3 ps partition, +22.7 ps top (22.657 ps; 22.712 before the ECO) | sign-off `slack` |
+| flat timing, function mode, SS and FF | no negative slack | setup +41.1 ps at SS, hold +12.3 ps at FF, lane inputs +44.1 ps at FF | `make eco-credit31-flat-timing` |
+| flat timing, scan shift, SS and FF | no negative slack | hold +49.3 ps at SS, +12.3 ps at FF; setup +830.6 ps | `make eco-credit31-flat-timing` |
 | clock slew at TT | at most 60 ps | 39.0 ps partition, 35.0 ps top | sign-off `electrical` |
-| clk_core insertion, pin to every flop and macro | at most 600 ps | 538.5 ps | `make check-clock-targets` on the routed top |
-| clk_core skew across the block | at most 100 ps | 67.1 ps | same |
+| clk_core insertion, pin to every flop and macro | at most 600 ps | 538.4 ps | `make eco-credit31-clock-targets` on the ECO top |
+| clk_core skew across the block | at most 100 ps | 67.0 ps | same |
 | clk_core skew within the top, within a partition | at most 80 ps | 40.2 ps (worst level, `u_port0`) | same |
-| routed tap arrivals against the trunk plan | within 30 ps | at most 13.5 ps off (`u_port3`) | same |
-| regional gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +450.8 / +250.4 ps, cluster gate +67.1 / +232.4 ps | gate enable report of the routed top (since release 1.2 judged by `make check-gate-enables` in `check-targets`) |
-| rx_clk insertion and skew per lane | at most 350 / 80 ps | 167.7 / 38.9 ps | `make check-clock-targets` |
-| clk_core flops behind a clock gate | at least 85% | 95.0% | `make check-gated-share` |
-| SLVT share of cells | at most 32% | 5.82% | `make check-vt-share` |
+| routed tap arrivals against the trunk plan | within 30 ps | at most 13.4 ps off (`u_port3`) | same |
+| regional gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +450.7 / +250.4 ps, cluster gate +67.2 / +232.4 ps | `make eco-credit31-clock-targets` (`check-gate-enables`) |
+| rx_clk insertion and skew per lane | at most 350 / 80 ps | 167.7 / 38.9 ps | `make eco-credit31-clock-targets` |
+| clk_core flops behind a clock gate | at least 85% | 94.99% of 24,340 (95.00% of 24,336 before the ECO) | `make check-gated-share` on the ECO netlist, run on the release build after the run |
+| SLVT share of cells | at most 32% | 5.87% (5.82% before the ECO) | `make check-vt-share` on the ECO netlist, run on the release build after the run |
 | partition utilization, routed | 54% within one point | 53.57% | `make check-channel-width` |
 | outline area, partition / top | 10,400 to 11,900 / 84,000 to 95,000 um2 | 11,105 / 89,021 um2 | sign-off `goals` |
 | channels between partitions | at most 12 um | 11.376 um | `make check-channel-width` |
 | static IR drop, partition share, sustained workload | at most 0.5% | 0.233% | sign-off `ir` |
-| static IR drop, top share, sustained workload | at most 2.5% | 2.94% (VDD) and 2.92% (VSS) at the macros' Liberty power; 1.81% and 1.86% at the specification's macro powers | sign-off `ir` (open, `tool:`); `make ir-spec` |
-| static IR drop, whole block solved flat, sustained workload | at most 3% per rail | 1.43% (VDD) and 1.55% (VSS) at the specification's macro powers; 2.91% and 2.86% at the macros' Liberty power, not judged | `make ir-flat` (stands in for the top's `ir`) |
+| static IR drop, top share, sustained workload | at most 2.5% | 2.94% (VDD) and 2.92% (VSS) at the macros' Liberty power; 1.81% and 1.86% at the specification's macro powers | sign-off `ir` (open, `tool:`); `make eco-credit31-ir-spec` |
+| static IR drop, whole block solved flat, sustained workload | at most 3% per rail | 1.43% (VDD) and 1.55% (VSS) at the specification's macro powers; 2.91% and 2.86% at the macros' Liberty power, not judged | `make eco-credit31-ir-flat` (stands in for the top's `ir`) |
 | DRC and LVS, both levels | clean | clean at both levels (the deck on sampled windows) | sign-off `drc`, `lvs` |
-| scan chains flush, routed netlists | every chain | 12 of 12 partition, 51 of 51 top | `make scan-shift` |
-| no control output unknown after reset | none | none | `make check-xstate` |
-| planned cells, partition / top | about 24,000 / 5,200 | 20,616 / 5,165 synthesized | sign-off `size` |
+| scan chains flush, routed netlists | every chain | 12 of 12 partition, 51 of 51 top | `make scan-shift`, `make eco-credit31-scan` |
+| no control output unknown after reset | none | none (release 1.2 RTL); the patched testbench passes 12 of 12 runs in four states on the patched RTL | `make check-xstate`; `make eco-credit31-bench-four-state` at `9a18e5f`, outside the run |
+| planned cells, partition / top | about 24,000 / 5,200 | 20,616 / 5,200 synthesized (5,165 before the ECO) | sign-off `size` |
 
 ## Hand-off
 
-`make handoff`, the last step of `make signoff`, collects each level's GDS,
+`make handoff` collects each level's GDS,
 LEF abstract, Liberty for each corner (the top's for `func` and `shift`),
 routed netlist, SPEF for each corner, SDC for both modes and pin order under
 `build/handoff/`, and fails when any of them is missing or empty or names a
 file outside its folder. Each SDC there is written by the timer from the
 routed database, with every port budget fixed to its reference pin, so that it
 reads in a plain OpenSTA or OpenROAD session, and is read back without the
-sign-off command with the same slack at every endpoint. The
+sign-off command with the same slack at every endpoint. Release 1.3's top
+is the ECO top, whose views `make eco-credit31-handoff`, the last step of
+`make signoff`, collects by the same step and check into
+`build/handoff_eco_credit31/ingress_packer/`; it changes no port, pin or
+outline, and the step stops unless its abstract equals the release top's.
+The partition's views in `build/handoff/port_deskew/` serve both releases. The
 [integration notes](doc/integration.rst) list each view and where it comes
 from, and give the outline, pins, blockages, bump grid, clock entry, resets,
 ring, scan chains, drop share and open items. The core clock trunk is planned
 in the [trunk plan](doc/trunk_plan.rst), and its routed taps, insertion, skew
-and gate enable slacks are in the [release record](runs/release_1.2.rst). The
+and gate enable slacks are in the release records
+([1.2](runs/release_1.2.rst), [1.3](runs/release_1.3.rst)). The
 picture at the head of this page is the trunk alone over the floorplan
 (`make picture-trunk-ingress_packer`).
 
@@ -146,18 +158,21 @@ sign-off command on the partition and then on the top, the top's drop with
 the macros at the specification's powers (`make ir-spec`), the whole block's
 drop solved flat (`make ir-flat`), and the project's own checks
 (`check-targets` on the routed netlists, `scan-shift`, `flat-timing`) and
-`make handoff` (see Hand-off). It lists a verdict for every step and took 159
-minutes for the release 1.2 run. Since that release it goes on with the
-credit31 ECO (`eco/`): the ECO's layout stage on the routed top, its
-equivalence with the patched RTL, its own sign-off, drop, clock, scan, flat
-timing and hand-off steps. `SIGNOFF_FLAGS=--record`
+`make handoff` (see Hand-off). Then it goes on with the credit31 ECO (`eco/`): the
+ECO's layout stage on the routed top, its equivalence with the patched RTL,
+its own sign-off, drop, clock, scan, flat timing and hand-off steps
+(`build/handoff_eco_credit31/`). It lists a verdict for every step and took
+261 minutes for the release 1.3 run (159 for release 1.2, without the
+ECO). `SIGNOFF_FLAGS=--record`
 writes the sign-off figures to `runs/signoff.csv`.
 
 Other targets: `make final-port_deskew`, `make final-ingress_packer` and the
 stages before them (`flow/*/targets.mk`, `flow/*/post.mk`), `make
 bench-four-state` (every testbench run in four states), `make model` (the
 Murphi models, outside CI), `make check-targets`, `make
-picture-trunk-ingress_packer` (the trunk picture above).
+picture-trunk-ingress_packer` (the trunk picture above), `make
+eco-credit31-bench-four-state` (the patched testbench in four states on the
+patched RTL), `make eco-credit31-picture` (the ECO's picture in `runs/`).
 
 Required tools: the machine's `signoff` command (the project's sign-off:
 only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
