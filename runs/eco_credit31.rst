@@ -80,8 +80,8 @@ stage's own listing (``build/eco_credit31/layout/summary.txt``):
        334 nets routed again and 77 others whose wires changed)
 
 The timing lines are the flow's own timer on the stage's extraction, before
-and after the change: the new five-bit counters leave the count registers
-57.9 ps of setup at SS where the four-bit ones had 258.9 ps, and the whole
+and after the change: the 32 changed registers keep 57.9 ps of setup at SS
+where they had 258.9 ps, and the whole
 top's worst setup rose from 33.4 to 36.0 ps there. Sign-off's figures are
 below.
 
@@ -97,9 +97,10 @@ The picture (``make eco-credit31-picture``) shows the added cells in magenta
 and the nets routed again in green, cropped to the area of the added cells.
 The change reaches from the credit registers, west of the slice cluster, to
 the overflow crossing's flops in the west column, which read
-``credit_overflow`` 150 um away: the new cones' inputs from the crossing's
-request flops hang on buffers of their own beside them, and repair buffered
-the long wires between the two places.
+``credit_overflow`` 150 um away. Two of the new cones' inputs, from the
+crossing's request flops of ports 0 and 2, hang on buffers of their own
+beside those flops in the west column, and repair buffered the long wires
+between the two places.
 
 Timing before and after
 -----------------------
@@ -298,5 +299,10 @@ Not run or unchecked
 --------------------
 
 - ``signoff run --release`` on the ECO top, since its ``ir`` item is open.
+- Nothing failed in the release run. Outside it, on its build: the gated
+  share and SLVT share of the ECO netlist (above), and the testbench in four
+  states on the patched RTL (12 of 12, at ``9a18e5f``). ``make check-xstate``
+  was run on release 1.2's RTL only, not on the patched RTL.
+- The cause of the 4.0 ps of shift hold lost at SS was not traced.
 - The latest edge of a setting's latency, as in release 1.2 (it needs a
   metastable first flop).
