@@ -299,10 +299,12 @@ Not run or unchecked
 --------------------
 
 - ``signoff run --release`` on the ECO top, since its ``ir`` item is open.
-- Nothing failed in the release run. Outside it, on its build: the gated
-  share and SLVT share of the ECO netlist (above), and the testbench in four
-  states on the patched RTL (12 of 12, at ``9a18e5f``). ``make check-xstate``
-  was run on release 1.2's RTL only, not on the patched RTL.
+- Nothing failed in the release run. Outside it: the gated share and SLVT
+  share of the ECO netlist on the run's build (above); in a working build,
+  the testbench in four states on the patched RTL (12 of 12, at
+  ``9a18e5f``) and ``make check-xstate`` with ``XSTATE_RTL`` set to the
+  patched copies (XSTATE PASS, at ``8f72089``). Neither is a step of ``make
+  signoff``.
 - The cause of the 4.0 ps of shift hold lost at SS was not traced.
 - The latest edge of a setting's latency, as in release 1.2 (it needs a
   metastable first flop).

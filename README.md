@@ -109,7 +109,7 @@ typical-only views and are estimates.
 | static IR drop, whole block solved flat, sustained workload | at most 3% per rail | 1.43% (VDD) and 1.55% (VSS) at the specification's macro powers; 2.91% and 2.86% at the macros' Liberty power, not judged | `make eco-credit31-ir-flat` (stands in for the top's `ir`) |
 | DRC and LVS, both levels | clean | clean at both levels (the deck on sampled windows) | sign-off `drc`, `lvs` |
 | scan chains flush, routed netlists | every chain | 12 of 12 partition, 51 of 51 top | `make scan-shift`, `make eco-credit31-scan` |
-| no control output unknown after reset | none | none (release 1.2 RTL); the patched testbench passes 12 of 12 runs in four states on the patched RTL | `make check-xstate`; `make eco-credit31-bench-four-state` at `9a18e5f`, outside the run |
+| no control output unknown after reset | none | none, on release 1.2's RTL and on the patched RTL; the patched testbench passes 12 of 12 runs in four states | `make check-xstate` (the patched RTL's by `XSTATE_RTL`, at `8f72089`); `make eco-credit31-bench-four-state` at `9a18e5f`; both outside the run |
 | planned cells, partition / top | about 24,000 / 5,200 | 20,616 / 5,200 synthesized (5,165 before the ECO) | sign-off `size` |
 
 ## Hand-off
