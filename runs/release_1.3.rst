@@ -193,4 +193,8 @@ Not run
 at both tops. The latest edge of a setting's latency is not observed in
 simulation (it needs a metastable first flop). The testbench in four states
 on the patched RTL (``make eco-credit31-bench-four-state``, 12 of 12 runs
-pass) was run outside this run, at ``9a18e5f`` on the same sources.
+pass) and the four-state reset check on the patched RTL (``make check-xstate``
+with ``XSTATE_RTL`` set to the patched copies, XSTATE PASS) were run outside
+this run, at ``9a18e5f`` and ``8f72089`` on the same sources, as were the
+gated share and SLVT share of the ECO netlist (94.99% and 5.87%, on this
+run's build).
