@@ -33,7 +33,8 @@ place of 15, for a FEC decoder that buffers 31 words a port
 ([ECO record](runs/eco_credit31.rst)). The run rebuilt release 1.2's levels,
 whose routed DEFs are byte-identical to release 1.2's, then made the ECO on
 the routed top by a scripted stage (246 cells added, 136 removed, none moved
-or resized, the partitions, clock trunk and grid untouched) and judged it
+or resized, the partitions, clock trunk and grid untouched;
+[picture](runs/ingress_packer_eco_credit31.png)) and judged it
 with its own sign-off configuration
 ([signoff/ingress_packer_eco_credit31.toml](signoff/ingress_packer_eco_credit31.toml)),
 which includes the locked limits, a `[frozen]` table and the ECO's cell-count
