@@ -70,8 +70,10 @@ Liberty files change with the ECO's cells and wires: the Liberty files keep
 the same pins and arcs with other values. The ECO changes no port, pin or
 outline. The pin order is the routed top's file, and the abstract must equal
 the release top's to the byte, or the hand-off step stops. The written SDC
-files name another register as the port delays' ``-reference_pin``, because
-the ECO's registers have another mean clock arrival (see below).
+files name another register as the port delays' ``-reference_pin`` (in the
+release 1.3 run ``u_overflow_crossing.pending[3]`` in place of
+``u_read_scheduler.read_pointer[3][1]``), because the procedure picks it
+again on the ECO's layout, whose registers differ (see below).
 
 The corners are SS 0.63 V 100 C (slow), TT and FF (fast). The GDS, netlist
 and SPEF are those of the routed database after the ECO stage
@@ -227,8 +229,8 @@ before the fourth ``clk_core`` cycle counted from the one that first samples
 ``core_rst_n`` high, then one credit for each free entry of its buffer for a
 port, and never holds more than 31 credits outstanding for a port (15 with
 release 1.2 and earlier). A credit beyond that is ignored and sets
-``TOP_ERROR``. The decoder takes a word in
-every cycle where ``out_valid`` is high.
+``TOP_ERROR``. The decoder takes a word in every cycle where ``out_valid``
+is high.
 
 Register ring
 -------------
@@ -325,9 +327,9 @@ specification's powers it is 1.81% and 1.86%, worst at the partitions
 solves the whole block at once, with the partitions' grids and cells in
 place, and reads 1.43% on VDD and 1.55% on VSS against 3% at the specification's powers
 (2.91% and 2.86% at Liberty power, release 1.2 run, runs/release_1.2.rst).
-Release 1.3's ECO top reads the same to the printed digit: 2.94% and 2.92% at Liberty power, 1.81%
-and 1.86% at the specification's powers, 1.43% and 1.55% solved flat (release 1.3 run,
-runs/release_1.3.rst). A chip grid with another bump pitch or phase changes
+Release 1.3's ECO top reads the same to the printed digit: 2.94% and 2.92%
+at Liberty power, 1.81% and 1.86% at the specification's powers, 1.43% and
+1.55% solved flat (release 1.3 run, runs/release_1.3.rst). A chip grid with another bump pitch or phase changes
 the top's share and must be checked again.
 
 Macro views
