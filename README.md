@@ -59,7 +59,7 @@ power, not judged) against 3% per rail. Because an item is open,
 `signoff run --release` was not run. Flat timing across the hierarchy, the
 clock targets with the gate enables, the scan flush, the drop solves and the
 hand-off pass on the ECO top, and the release levels' project checks pass as
-in release 1.2.
+in release 1.2 ([drop record](runs/closure_power.rst)).
 
 The release 1.2 top (`ingress_packer`, 15 credits) was judged in the same
 run, with release 1.2's verdict and figures to the last digit (SIGNOFF OPEN,
@@ -76,7 +76,8 @@ testbench showed it did not, against design review R6.
 
 Every figure is from the release 1.3 run at `20ee71f` unless the row names
 another source. The top's figures are the ECO top's (release 1.3's top);
-release 1.2's are in its [record](runs/release_1.2.rst). Figures that rest on the lane FIFO or slice macros use their
+release 1.2's are in its [record](runs/release_1.2.rst). Figures that rest
+on the lane FIFO or slice macros use their
 typical-only views and are estimates.
 
 | target | limit | measured | from |
