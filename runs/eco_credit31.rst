@@ -151,8 +151,21 @@ The worst setup, at func SS, rises 2.0 ps, and TT and FF gain less. Hold
 moves by less than 0.1 ps in function mode and stays +22.7 ps at its worst
 (func FF: 22.657 ps after, 22.712 before). In shift at SS the worst hold
 path is the same in both runs (``u_clock_root.core_reset`` to
-``u_clock_root.u_lock_sync.stage1[5]``) and has 4.0 ps less, +68.0 ps; why
-was not traced. The shift hold that binds, at FF, is unchanged.
+``u_clock_root.u_lock_sync.stage1[5]``) and has 4.0 ps less, +68.0 ps.
+The path is the reset register's output through ``rebuffer2899`` to the
+scan input of the synchronizer flop. In the release netlist that buffer
+drove 17 inputs (11.05 fF), four of them the D-input gates of
+``u_overflow_crossing.request[0]``, ``request[2]``, ``pending[0]`` and
+``pending[2]`` (``_12790_``, ``_12798_``, ``_12810_``, ``_12814_``), which
+are in the changed cones; the ECO removed them, and its new gates take the
+reset elsewhere, so the buffer drives 13 inputs (8.79 fF). The buffer's
+delay falls from 47.7 to 45.3 ps and its wire to the flop from 1.4 to
+0.9 ps, so data arrives 3.1 ps earlier, and with the sharper input slew
+(35.9 to 31.1 ps) the flop's hold time rises from 5.1 to 6.1 ps: 4.0 ps in
+all. The path has the same figures in ``func`` at SS, where it is not
+the worst (+62.0 ps is). Read from both
+tops' ``timing/shift/SS/hold.rpt`` of the release 1.3 run and their
+``final.v``. The shift hold that binds, at FF, is unchanged.
 
 Flat timing of the whole block with the partitions linked in
 (``make flat-timing`` and ``make eco-credit31-flat-timing``):
@@ -305,6 +318,5 @@ Not run or unchecked
   ``9a18e5f``) and ``make check-xstate`` with ``XSTATE_RTL`` set to the
   patched copies (XSTATE PASS, at ``8f72089``). Neither is a step of ``make
   signoff``.
-- The cause of the 4.0 ps of shift hold lost at SS was not traced.
 - The latest edge of a setting's latency, as in release 1.2 (it needs a
   metastable first flop).
