@@ -149,7 +149,13 @@ Sign-off's worst slack in each mode and corner (ps):
 
 The worst setup, at func SS, rises 2.0 ps, and TT and FF gain less. Hold
 moves by less than 0.1 ps in function mode and stays +22.7 ps at its worst
-(func FF: 22.657 ps after, 22.712 before). In shift at SS the worst hold
+(func FF: 22.657 ps after, 22.712 before). That path,
+``ring_in_data[13]`` to ``u_ring_head.out_data[13]``, is unchanged; the
+ring clock tree's upper nets (``clkbuf_1_0_0__06582_``,
+``clkbuf_3_0_0__06582_``) carry 0.2 fF more, from the ECO's new wires or fill near them (not
+located), which
+delays the capture clock by 0.3 ps and the input's reference clock by
+0.25 ps (the record's hold reports, func FF). In shift at SS the worst hold
 path is the same in both runs (``u_clock_root.core_reset`` to
 ``u_clock_root.u_lock_sync.stage1[5]``) and has 4.0 ps less, +68.0 ps.
 The path is the reset register's output through ``rebuffer2899`` to the
