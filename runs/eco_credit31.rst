@@ -149,29 +149,31 @@ Sign-off's worst slack in each mode and corner (ps):
 
 The worst setup, at func SS, rises 2.0 ps, and TT and FF gain less. Hold
 moves by less than 0.1 ps in function mode and stays +22.7 ps at its worst
-(func FF: 22.657 ps after, 22.712 before). That path,
-``ring_in_data[13]`` to ``u_ring_head.out_data[13]``, is unchanged; the
-ring clock tree's upper nets (``clkbuf_1_0_0__06582_``,
-``clkbuf_3_0_0__06582_``) carry 0.2 fF more, from the ECO's new wires or fill near them (not
-located), which
-delays the capture clock by 0.3 ps and the input's reference clock by
-0.25 ps (the record's hold reports, func FF). In shift at SS the worst hold
-path is the same in both runs (``u_clock_root.core_reset`` to
-``u_clock_root.u_lock_sync.stage1[5]``) and has 4.0 ps less, +68.0 ps.
-The path is the reset register's output through ``rebuffer2899`` to the
-scan input of the synchronizer flop. In the release netlist that buffer
-drove 17 inputs (11.05 fF), four of them the D-input gates of
-``u_overflow_crossing.request[0]``, ``request[2]``, ``pending[0]`` and
-``pending[2]`` (``_12790_``, ``_12798_``, ``_12810_``, ``_12814_``), which
-are in the changed cones; the ECO removed them, and its new gates take the
-reset elsewhere, so the buffer drives 13 inputs (8.79 fF). The buffer's
+(func FF: 22.657 ps after, 22.712 before). That path, ``ring_in_data[13]``
+to ``u_ring_head.out_data[13]``, is unchanged; the ring clock tree's upper
+nets (``clkbuf_1_0_0__06582_``, ``clkbuf_3_0_0__06582_``) carry 0.2 fF more,
+from the ECO's new wires or fill near them (not located), which delays the
+capture clock by 0.3 ps and the input's reference clock by 0.25 ps.
+
+In shift at SS the worst hold path is the same in both runs
+(``u_clock_root.core_reset`` to ``u_clock_root.u_lock_sync.stage1[5]``) and
+has 4.0 ps less, +68.0 ps. It runs from the reset register through
+``rebuffer2899`` to the scan input of the synchronizer flop. In the release
+netlist that buffer drove 17 inputs (11.05 fF), four of them the D-input
+gates of ``u_overflow_crossing.request[0]``, ``request[2]``, ``pending[0]``
+and ``pending[2]`` (``_12790_``, ``_12798_``, ``_12810_``, ``_12814_``),
+which are in the changed cones. The ECO removed them; its new gates take the
+reset through the stage's own input buffer on another branch of the reset
+tree (``rebuffer2905``), so ``rebuffer2899`` drives 13 inputs (8.79 fF). Its
 delay falls from 47.7 to 45.3 ps and its wire to the flop from 1.4 to
 0.9 ps, so data arrives 3.1 ps earlier, and with the sharper input slew
 (35.9 to 31.1 ps) the flop's hold time rises from 5.1 to 6.1 ps: 4.0 ps in
-all. The path has the same figures in ``func`` at SS, where it is not
-the worst (+62.0 ps is). Read from both
-tops' ``timing/shift/SS/hold.rpt`` of the release 1.3 run and their
-``final.v``. The shift hold that binds, at FF, is unchanged.
+all. The path has the same figures in ``func`` at SS, where it is not the
+worst (+62.0 ps is). The shift hold that binds, at FF, is unchanged.
+
+Both causes were read from the two tops' hold reports
+(``timing/func/FF/hold.rpt``, ``timing/shift/SS/hold.rpt``) and their
+``final.v`` in the release 1.3 run's build.
 
 Flat timing of the whole block with the partitions linked in
 (``make flat-timing`` and ``make eco-credit31-flat-timing``):
@@ -322,7 +324,7 @@ Not run or unchecked
   share of the ECO netlist on the run's build (above); in a working build,
   the testbench in four states on the patched RTL (12 of 12, at
   ``9a18e5f``) and ``make check-xstate`` with ``XSTATE_RTL`` set to the
-  patched copies (XSTATE PASS, at ``8f72089``). Neither is a step of ``make
-  signoff``.
+  patched copies (XSTATE PASS, at ``8f72089``). None of these is a step of
+  ``make signoff``.
 - The latest edge of a setting's latency, as in release 1.2 (it needs a
   metastable first flop).
