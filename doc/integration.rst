@@ -355,7 +355,7 @@ Open items
      - state in release 1.3
    * - top static drop (``ingress_packer:ir``, and
        ``ingress_packer_eco_credit31:ir`` for release 1.3's ECO top)
-     - Open in ``signoff/pending``. At both tops 2.94% on VDD and 2.92% on
+     - Open in ``tb/pending``. At both tops 2.94% on VDD and 2.92% on
        VSS against 2.5% at the macros' Liberty power in the sustained
        workload, 1.81% and 1.86% at the specification's macro powers. The
        whole block solved flat (``make ir-flat``, ``make

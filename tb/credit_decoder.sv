@@ -10,7 +10,7 @@ module credit_decoder (
 
   import ingress_packer_tb_pkg::*;
 
-  localparam int CREDIT_MAX = 15;
+  localparam int CREDIT_MAX = 31;
 
   // Settings that a run may change
   int  depth[4] = '{8, 8, 8, 8};
@@ -28,6 +28,14 @@ module credit_decoder (
   // The design's credit count as this side expects it
   int  outstanding[4];
   int  extra_credits[4];
+
+  // The design's counters, rebuilt three cycles late, when the bus shows
+  // whether the port had a grant in the cycle of a credit. Only then can a
+  // credit at the maximum be told refused or used.
+  int     counter[4];
+  bit     credit_taken[8][4];
+  longint refused_credits[4];
+  longint credits_with_grant_at_maximum[4];
 
   longint cycle = 0;
   longint reset_low_cycle = 0;
@@ -63,6 +71,9 @@ module credit_decoder (
       owed[p] = depth[p];
       outstanding[p] = 0;
       extra_credits[p] = 0;
+      counter[p] = 0;
+      refused_credits[p] = 0;
+      credits_with_grant_at_maximum[p] = 0;
       words[p] = 0;
       credits_accepted[p] = 0;
       slot_phase[p] = -1;
@@ -71,6 +82,7 @@ module credit_decoder (
       bus_history[i] = -1;
       for (int p = 0; p < 4; p++) begin
         credit_history[i][p] = 0;
+        credit_taken[i][p] = 0;
       end
     end
   end
@@ -130,7 +142,9 @@ module credit_decoder (
 
   // Sample the bus and the credits the design saw in this cycle
   always @(posedge clk_core) begin
+    int granted;
     cycle = cycle + 1;
+    granted = -1;
 
     if (core_rst_n !== 1'b1 && pin_high) begin
       reset_low_cycle = cycle;
@@ -142,11 +156,11 @@ module credit_decoder (
     pin_high = (core_rst_n === 1'b1);
 
     for (int p = 0; p < 4; p++) begin
+      credit_taken[cycle % 8][p] = 0;
       if (credit_return[p] === 1'b1 && !credit_refused(cycle)) begin
-        if (outstanding[p] < CREDIT_MAX) begin
-          outstanding[p]++;
-          credits_accepted[p]++;
-        end
+        outstanding[p]++;
+        credits_accepted[p]++;
+        credit_taken[cycle % 8][p] = 1;
       end
     end
 
@@ -164,8 +178,10 @@ module credit_decoder (
         fail($sformatf("out_valid high in cycle %0d (port %0d word %0d), core_rst_n low in cycles %0d to %0d", cycle,
                        p, words[p], reset_low_cycle, reset_high_cycle > reset_low_cycle ? reset_high_cycle - 1 : cycle));
       end else if (outstanding[p] <= 0) begin
+        granted = p;
         fail($sformatf("port %0d word in cycle %0d without a credit", p, cycle));
       end else begin
+        granted = p;
         outstanding[p]--;
         words[p]++;
         if (logging) begin
@@ -179,6 +195,29 @@ module credit_decoder (
       end
     end
 
+    // Counters as of the grant that this bus cycle shows
+    if (cycle > 3) begin
+      for (int p = 0; p < 4; p++) begin
+        bit credit;
+        bit grant;
+        credit = credit_taken[(cycle - 3) % 8][p];
+        grant = granted == p;
+        if (credit && !grant && counter[p] == CREDIT_MAX) begin
+          outstanding[p]--;
+          credits_accepted[p]--;
+          refused_credits[p]++;
+        end else begin
+          if (credit && grant && counter[p] == CREDIT_MAX) begin
+            credits_with_grant_at_maximum[p]++;
+          end
+          counter[p] = counter[p] + int'(credit) - int'(grant);
+          if (counter[p] < 0) begin
+            counter[p] = 0;
+          end
+        end
+      end
+    end
+
     // Core reset clears the decoder's credit side with the pin
     if (core_rst_n !== 1'b1) begin
       for (int p = 0; p < 4; p++) begin
@@ -187,6 +226,7 @@ module credit_decoder (
         release_cycle[p].delete();
         if (cycle >= reset_low_cycle + 3) begin
           outstanding[p] = 0;
+          counter[p] = 0;
         end
       end
     end

@@ -51,7 +51,7 @@ counts each macro at its Liberty power (5.5 mW a slice, 5.1 mW a lane FIFO
 in the sustained workload) and has no setting that counts it at the
 specification's 2 mW and 3 mW. At the Liberty power the ECO top's drop is
 2.94% on VDD and 2.92% on VSS against its 2.5% share, worst at the slices.
-The item stands in [signoff/pending](signoff/pending) with a reason that
+The item stands in [tb/pending](tb/pending) with a reason that
 starts with `tool:`, and the flat solve stands in for it: the whole block,
 with the partitions' grids in place and each macro at the specification's
 power, reads 1.43% on VDD and 1.55% on VSS (2.91% and 2.86% at Liberty
