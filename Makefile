@@ -190,9 +190,6 @@ include scripts/checks.mk
 -include scripts/flat.mk
 include scripts/ir.mk
 include scripts/picture.mk
-include eco/credit31.mk
-include eco/credit31_layout.mk
-include eco/credit31_signoff.mk
 
 # ---------------------------------------------------------------------------
 # Testbench in four states, every run of design.json
@@ -335,8 +332,6 @@ handoff-ingress_packer: $(IP)/final/done $(IP_VIEWS_OWN)/done $(IP)/handoff_sdc/
 
 # The partition is built and signed off first, because the top is placed and
 # timed with its views and its sign-off needs the partition's passing run.
-# The credit31 ECO comes after the release levels, as it starts from the
-# routed top and is judged with the partition's run.
 # Every step runs even when an earlier one fails, and the verdicts are listed
 # at the end.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
@@ -344,9 +339,7 @@ SIGNOFF_FLAGS ?=
 
 SIGNOFF_STEPS := eco-port_deskew final-port_deskew views-final-port_deskew signoff-port_deskew \
 	eco-ingress_packer final-ingress_packer signoff-ingress_packer ir-spec ir-flat \
-	check-targets-final scan-shift flat-timing handoff \
-	eco-credit31-layout eco-credit31-equivalence eco-credit31-signoff eco-credit31-ir-spec eco-credit31-ir-flat \
-	eco-credit31-clock-targets eco-credit31-scan eco-credit31-flat-timing eco-credit31-views eco-credit31-handoff
+	check-targets-final scan-shift flat-timing handoff
 
 .PHONY: signoff check-targets-final
 

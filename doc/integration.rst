@@ -60,20 +60,22 @@ verdict of each level stands in the README.
      - ``port_deskew.pin_order.tsv``
      - ``ingress_packer.pin_order.tsv``
 
-Release 1.3 hands over the top after the ``credit31`` ECO (31 credits per
-port, Interfaces). ``make signoff`` rebuilds release 1.2's levels, then runs
-the ECO on the routed top and collects its views into
-``build/handoff_eco_credit31/ingress_packer/`` by the same step and check.
-The partition's views in ``build/handoff/port_deskew/`` are release 1.2's and
-serve release 1.3 unchanged. Of the top's views, the GDS, netlist, SPEF and
-Liberty files change with the ECO's cells and wires: the Liberty files keep
-the same pins and arcs with other values. The ECO changes no port, pin or
-outline. The pin order is the routed top's file, and the abstract must equal
-the release top's to the byte, or the hand-off step stops. The written SDC
-files name another register as the port delays' ``-reference_pin`` (in the
-release 1.3 run ``u_overflow_crossing.pending[3]`` in place of
+Release 1.3 handed over the top after the ``credit31`` ECO (31 credits per
+port, Interfaces). At its commit (``20ee71f``) ``make signoff`` rebuilt
+release 1.2's levels, then ran the ECO on the routed top and collected its
+views into ``build/handoff_eco_credit31/ingress_packer/`` by the same step
+and check. The partition's views in ``build/handoff/port_deskew/`` were
+release 1.2's and served release 1.3 unchanged. Of the top's views, the GDS,
+netlist, SPEF and Liberty files changed with the ECO's cells and wires, and
+the Liberty files kept the same pins and arcs with other values. The ECO
+changed no port, pin or outline. The pin order was the routed top's file, and
+the abstract had to equal the release top's to the byte, or the hand-off step
+stopped. The written SDC files named another register as the port delays'
+``-reference_pin`` (``u_overflow_crossing.pending[3]`` in place of
 ``u_read_scheduler.read_pointer[3][1]``), because the procedure picks it
-again on the ECO's layout, whose registers differ (see below).
+again on each layout, whose registers differ (see below). From release 2.0
+the RTL counts 31 credits itself, and ``make signoff`` builds and hands over
+both levels with no ECO step on the top.
 
 The corners are SS 0.63 V 100 C (slow), TT and FF (fast). The GDS, netlist
 and SPEF are those of the routed database after the ECO stage
@@ -358,8 +360,8 @@ Open items
      - Open in ``tb/pending``. At both tops 2.94% on VDD and 2.92% on
        VSS against 2.5% at the macros' Liberty power in the sustained
        workload, 1.81% and 1.86% at the specification's macro powers. The
-       whole block solved flat (``make ir-flat``, ``make
-       eco-credit31-ir-flat``) reads 1.43% and 1.55% against 3% at the
+       whole block solved flat (``make ir-flat``, run on both tops in
+       release 1.3) reads 1.43% and 1.55% against 3% at the
        specification's powers, and stands in. The block is therefore not
        signed off, and ``signoff run --release`` was not run.
    * - macro views

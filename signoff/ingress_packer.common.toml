@@ -1,4 +1,4 @@
-# Settings of the top that its ECO configurations share
+# Settings of the top shared by its sign-off configuration
 
 [[mode]]
 name = "func"

@@ -36,11 +36,14 @@ the routed top by a scripted stage (246 cells added, 136 removed, none moved
 or resized, the partitions, clock trunk and grid untouched;
 [picture](runs/ingress_packer_eco_credit31.png)) and judged it
 with its own sign-off configuration
-([signoff/ingress_packer_eco_credit31.toml](signoff/ingress_packer_eco_credit31.toml)),
-which includes the locked limits, a `[frozen]` table and the ECO's cell-count
-goals. Equivalence proves the ECO netlist equal to the patched RTL. The
-frozen RTL, testbench and scripts still rebuild release 1.2 exactly; the
-change is `eco/credit31/rtl.patch` and `tb.patch`, applied to copies.
+(`signoff/ingress_packer_eco_credit31.toml` at that commit), which
+includes the locked limits, a `[frozen]` table and the ECO's cell-count
+goals. Equivalence proves the ECO netlist equal to the patched RTL. At that
+commit the frozen RTL, testbench and scripts still rebuilt release 1.2
+exactly, and the change was a patch of the RTL and one of the testbench,
+applied to copies. Since `8b3253c` the RTL under `rtl/` counts 31 credits
+itself and the testbench under `tb/` is the patched one, so HEAD builds both
+levels from the sources with no ECO step on the top.
 
 **The block is not signed off.** The partition `port_deskew` ends in
 **SIGNOFF PASS** (28 checks) and serves release 1.3 unchanged. The ECO top
@@ -67,6 +70,21 @@ run, with release 1.2's verdict and figures to the last digit (SIGNOFF OPEN,
 ([record](runs/release_1.2.rst)), whose levels this run rebuilt byte for
 byte.
 
+### Rebuilding a release
+
+Releases 1.2 and 1.3 are rebuilt from their own commits, `1966e93` for 1.2
+and `20ee71f` for 1.3. Clone the repository, check out the release's commit
+and run `make signoff SIGNOFF_FLAGS=--record` with an empty `build/`:
+
+    git clone <repository> ipk && cd ipk
+    git checkout 20ee71f
+    make signoff SIGNOFF_FLAGS=--record
+
+Release 1.3's ECO stage and its sign-off configuration exist only in its own
+commit, so HEAD cannot rebuild release 1.3's top. If `build/` is a link to a
+cache folder, that folder must be empty too, because stages are only redone
+when the content of their inputs changes.
+
 **RTL freeze.** The RTL under `rtl/` was frozen at `0288009`. One change
 came after, with its reason in the commit (`3eb15f2`): a lane now drops its
 lock when `SILENT_LIMIT` is written below its current silent count, which the
@@ -76,7 +94,8 @@ testbench showed it did not, against design review R6.
 
 Every figure is from the release 1.3 run at `20ee71f` unless the row names
 another source. The top's figures are the ECO top's (release 1.3's top);
-release 1.2's are in its [record](runs/release_1.2.rst). Figures that rest
+release 1.2's are in its [record](runs/release_1.2.rst). The `eco-credit31-*`
+steps in the last column are release 1.3's and run only at `20ee71f`. Figures that rest
 on the lane FIFO or slice macros use their
 typical-only views and are estimates.
 
@@ -124,11 +143,11 @@ file outside its folder. Each SDC there is written by the timer from the
 routed database, with every port budget fixed to its reference pin, so that it
 reads in a plain OpenSTA or OpenROAD session, and is read back without the
 sign-off command with the same slack at every endpoint. Release 1.3's top
-is the ECO top, whose views `make eco-credit31-handoff`, the last step of
-`make signoff`, collects by the same step and check into
-`build/handoff_eco_credit31/ingress_packer/`; it changes no port, pin or
-outline, and the step stops unless its abstract equals the release top's.
-The partition's views in `build/handoff/port_deskew/` serve both releases. The
+was the ECO top. At `20ee71f` its views were collected by the same step and
+check into `build/handoff_eco_credit31/ingress_packer/`, and the step stopped
+unless its abstract equalled the release top's, because the ECO changed no
+port, pin or outline. The partition's views in `build/handoff/port_deskew/`
+served releases 1.2 and 1.3 alike. The
 [integration notes](doc/integration.rst) list each view and where it comes
 from, and give the outline, pins, blockages, bump grid, clock entry, resets,
 ring, scan chains, drop share and open items. The core clock trunk is planned
@@ -160,21 +179,16 @@ sign-off command on the partition and then on the top, the top's drop with
 the macros at the specification's powers (`make ir-spec`), the whole block's
 drop solved flat (`make ir-flat`), and the project's own checks
 (`check-targets` on the routed netlists, `scan-shift`, `flat-timing`) and
-`make handoff` (see Hand-off). Then it goes on with the credit31 ECO (`eco/`): the
-ECO's layout stage on the routed top, its equivalence with the patched RTL,
-its own sign-off, drop, clock, scan, flat timing and hand-off steps
-(`build/handoff_eco_credit31/`). It lists a verdict for every step and took
-261 minutes for the release 1.3 run (159 for release 1.2, without the
-ECO). `SIGNOFF_FLAGS=--record`
+`make handoff` (see Hand-off). It lists a verdict for every step. The
+release 1.2 run took 159 minutes, and the release 1.3 run, which went on
+with the credit31 ECO on the routed top, took 261. `SIGNOFF_FLAGS=--record`
 writes the sign-off figures to `runs/signoff.csv`.
 
 Other targets: `make final-port_deskew`, `make final-ingress_packer` and the
 stages before them (`flow/*/targets.mk`, `flow/*/post.mk`), `make
 bench-four-state` (every testbench run in four states), `make model` (the
 Murphi models, outside CI), `make check-targets`, `make
-picture-trunk-ingress_packer` (the trunk picture above), `make
-eco-credit31-bench-four-state` (the patched testbench in four states on the
-patched RTL), `make eco-credit31-picture` (the ECO's picture in `runs/`).
+picture-trunk-ingress_packer` (the trunk picture above).
 
 Required tools: the machine's `signoff` command (the project's sign-off:
 only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
@@ -191,12 +205,11 @@ folder. Stages are redone when the content of their inputs changes.
 |---|---|
 | `doc/` | specification, interfaces, floorplan, trunk plan, design review, protocol models, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `design.json`, `designs/` | self-checking top testbench and the level descriptions |
+| `tb/`, `design.json`, `designs/` | self-checking top testbench, the open-item list (`tb/pending`) and the level descriptions |
 | `model/` | word-level reference model and the Murphi models |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | floorplan generators, grid, scan, placement, clock tree and routing scripts |
 | `scripts/` | the project's own target checks |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | run table, run records and layout pictures |
-| `eco/` | functional ECOs: patches of the frozen RTL and testbench, and their make stages |
 | `tools/` | tool-specific make include, synthesis script and versions |
