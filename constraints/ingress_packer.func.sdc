@@ -110,6 +110,15 @@ set_false_path -setup -from [get_ports scan_in_*]
 set_false_path -setup -to [get_ports scan_out_*]
 
 # Resets
+# The reset pins have no launch clock. Each gets a zero input delay on the
+# clock its synchronizer samples on, so that the first stage's D pin counts as
+# constrained, and the path delay below stays the only bound.
+set_input_delay -clock clk_core 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+for {set lane 0} {$lane < 16} {incr lane} {
+    set_input_delay -clock rx_clk_$lane 0 [get_ports rx_rst_n_$lane]
+}
+
 # core_rst_n and ring_rst_n are asynchronous and only reach the first stage of
 # their reset synchronizers in the clock root. One core period bounds the wire.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]

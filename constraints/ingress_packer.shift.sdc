@@ -72,6 +72,9 @@ set_false_path -through $partition_inputs
 # Resets
 # The resets stay asynchronous in shift. Each only reaches the first stage of
 # its reset synchronizer, whose output scan_mode holds off.
+# Zero input delay on scan_clk, which clocks every synchronizer here, only
+# gives the pins a clock. The path delay is their bound.
+set_input_delay -clock scan_clk 0 [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]
 # No hold check on an asynchronous input
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n rx_rst_n_*}]

@@ -106,6 +106,10 @@ set_false_path -setup -to [get_ports scan_out_*]
 
 # Lane resets
 foreach lane {0 1 2 3} {
+    # Zero input delay on the lane clock, which the synchronizer samples on,
+    # only gives the asynchronous pin a clock. The path delay is its bound.
+    set_input_delay -clock rx_clk_$lane 0 [get_ports rx_rst_n_$lane]
+
     # rx_rst_n is asynchronous and only reaches the first stage of its lane's
     # reset synchronizer. One core period bounds its wire.
     set_max_delay 1000 -ignore_clock_latency -from [get_ports rx_rst_n_$lane]

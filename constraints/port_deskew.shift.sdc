@@ -58,6 +58,9 @@ set deselected_flops [get_cells -filter "ref_name =~ SDFH* && name !~ u_rx_reset
 set_false_path -to [get_pins -of_objects $deselected_flops -filter "lib_pin_name == D"]
 
 # Lane resets
+# Zero input delay on scan_clk only gives the pins a clock, as in function mode
+set_input_delay -clock scan_clk 0 [get_ports rx_rst_n_*]
+
 foreach lane {0 1 2 3} {
     # rx_rst_n stays asynchronous in shift. It only reaches the first stage of
     # the lane reset synchronizer, whose output scan_mode holds off.

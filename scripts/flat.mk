@@ -83,6 +83,8 @@ check-flat-selftest:
 		--out $(SELFTEST)/flat_scan_enable_off.tsv $(CASES)/flat_scan_enable_off.txt)
 	$(call expect,fail,flat_shift_lane_timed,^FLAT FAIL,$(PYTHON) scripts/flat_summary.py \
 		--out $(SELFTEST)/flat_shift_lane_timed.tsv $(CASES)/flat_shift_lane_timed.txt)
+	$(call expect,fail,flat_unconstrained_resets,^FLAT FAIL func FF: 18 input ports missing,$(PYTHON) scripts/flat_summary.py \
+		--out $(SELFTEST)/flat_unconstrained_resets.tsv $(CASES)/flat_unconstrained_resets.txt)
 	$(call expect,pass,flat_met,^FLAT PASS,$(PYTHON) scripts/flat_summary.py \
 		--out $(SELFTEST)/flat_met.tsv --expect func_FF -- $(CASES)/flat_met.txt)
 	$(call expect,pass,flat_shift_met,^FLAT PASS,$(PYTHON) scripts/flat_summary.py \

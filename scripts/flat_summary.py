@@ -62,6 +62,9 @@ FREE = {
     "checks": re.compile(r".*"),
 }
 TO_NS = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0}
+# The constraint check's counts that must be zero
+UNCONSTRAINED = re.compile(r"^Warning: There (?:is|are) (\d+) (input ports? missing set_input_delay|"
+                           r"output ports? missing set_output_delay|unconstrained endpoints?)\.$")
 
 
 class ReportError(Exception):
@@ -105,6 +108,7 @@ def read_report(path):
     slacks = {name: [] for name in PATH_SECTIONS}
     failing_at = {}
     worst = {"setup": [], "hold": []}
+    unconstrained = {}
     for name, entries in sections.items():
         patterns = FIGURES.get(name, {})
         for number, line in entries:
@@ -133,6 +137,10 @@ def read_report(path):
                     figures[key] = found.group(1)
                     break
             else:
+                count = UNCONSTRAINED.match(line)
+                if count and name == "checks":
+                    unconstrained[count.group(2)] = int(count.group(1))
+                    continue
                 if name in FREE and FREE[name].match(line):
                     continue
                 raise ReportError(f"{path}:{number}: unparsed line {line!r}")
@@ -179,6 +187,7 @@ def read_report(path):
         "failing_at": failing_at,
         "unannotated": int(figures["unannotated"]),
         "scan_enable_off": int(figures["scan_enable_off"]),
+        "unconstrained": unconstrained,
         "worst": worst,
         "scale": scale,
     }
@@ -192,6 +201,9 @@ def verdict(row):
         problems.append(f"{session}: {row['unannotated']} loaded drivers have no parasitics")
     if row["scan_enable_off"]:
         problems.append(f"{session}: {row['scan_enable_off']} scan flops do not see the mode's scan enable")
+    for what, count in sorted(row["unconstrained"].items()):
+        if count:
+            problems.append(f"{session}: {count} {what}")
     for name in ("setup_ns", "hold_ns", "lane_input_hold_ns"):
         if row[name] is not None and row[name] < 0:
             problems.append(f"{session}: {name[:-3].replace('_', ' ')} {row[name]:.4f} ns")

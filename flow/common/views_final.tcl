@@ -6,10 +6,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
+
+# The parasitics go in ahead of the constraints, so that the reference pins
+# of the port budgets are picked on the extracted wires.
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::views_without_drivers 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
 # A level with a view for each mode carries the mode in the library name.
