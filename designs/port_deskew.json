@@ -3,6 +3,7 @@
   "files": [
     "rtl/ipk_pkg.sv",
     "rtl/common/clock_mux.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/common/synchronizer.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/fakeregfile_128x64.sv",
@@ -89,7 +90,6 @@
   "bench": {
     "top": "ingress_packer_tb",
     "files": [
-      "rtl/common/clock_gate.sv",
       "rtl/common/fakeregfile_64x64.sv",
       "rtl/common/slice_ram.sv",
       "rtl/ingress_packer/event_crossing.sv",

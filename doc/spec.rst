@@ -200,15 +200,11 @@ address, and the SRAM read into the output register. A credit therefore reaches
 5. The bus carries one word per cycle, so each port granted ahead adds one
 cycle and four credits at once put the last word out after 6 cycles.
 
-Release 1.3 raises the credit counter maximum from 15 to 31 per port, since
-the FEC decoder's input buffer now holds 31 words per port. The change is made
-as a functional ECO on release 1.2's routed top, not by a new synthesis and
-layout: ``rtl/`` and the testbench stay as release 1.2 built them, and
-``eco/credit31/rtl.patch`` and ``eco/credit31/tb.patch`` are applied to copies.
-Each counter gains a fifth bit. A credit at 31 with no grant is refused and
-sets ``TOP_ERROR[p]`` as one at 15 did, and reset value, grant order,
-latencies and the bus are unchanged. The ECO stage, its checks and its figures
-are in runs/eco_credit31.rst.
+Release 1.3 raised the credit counter maximum from 15 to 31 per port, since
+the FEC decoder's input buffer now holds 31 words per port. It was made as a
+functional ECO on release 1.2's routed top (runs/eco_credit31.rst). From
+release 2.0 the RTL counts to 31 itself. Each counter has five bits, and a
+credit at 31 with no grant is refused and sets ``TOP_ERROR[p]``.
 
 Floorplan
 ---------
@@ -335,6 +331,19 @@ the gate. The cluster gate is enabled cycle by cycle by ``core_reset``, by a
 write in this cycle (the slot port's ``pack_valid`` with its registered slot
 and room) or by a read requested in this cycle (a port with a word and a
 credit), decoded at the gate.
+
+Below these regional gates, each macro clock pin runs only in the cycles
+that use it, to save the macros' clock power (1.345 pJ an edge whether or not
+the macro is accessed). The slices' ``wclk`` pins share one write gate,
+enabled by the cluster gate's write term ``|(pack_valid & slot_room)``, and
+their ``rclk`` pins share one read gate, enabled by its read term
+``|(port_has_word & (credit_available | credit_in))``. Both terms omit the
+reset mask, so they are supersets of the slices' ``wen`` and ``ren``, which
+still mask the access, and the RTL asserts that each enable implies its
+gate's. Each lane FIFO's ``rclk`` has its own gate in the partition, enabled by
+that FIFO's ``ren`` exactly, while ``wclk`` stays free because a lane writes
+every cycle. The gates are clock gate cells with ``scan_en`` as test enable,
+and the credit-to-``out_valid`` latency stays 3 cycles.
 
 The partition gates sit in the gate bank at the root. The cluster gate and its
 decode cells are placed at the cluster tap, close to the partitions'

@@ -1,4 +1,4 @@
-// Regional clock gate on one kit ICG cell
+// Clock gate on one kit ICG cell
 
 module clock_gate (
   input  logic clk,

@@ -1,7 +1,8 @@
 // One 64-bit slice of the output FIFO
 
 module slice_ram (
-  input  logic        clk,
+  input  logic        wclk,
+  input  logic        rclk,
   input  logic        wen,
   input  logic [5:0]  waddr,
   input  logic [63:0] wdata,
@@ -15,10 +16,10 @@ module slice_ram (
     .wmask_in  ({64{1'b1}}),
     .waddr_in  (waddr),
     .wen_in    (wen),
-    .wclk      (clk),
+    .wclk      (wclk),
     .raddr_in  (raddr),
     .ren_in    (ren),
-    .rclk      (clk),
+    .rclk      (rclk),
     .rdata_out (rdata)
   );
 

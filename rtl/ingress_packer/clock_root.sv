@@ -3,7 +3,8 @@
 // the gates. A partition gate opens while its port is enabled and all four of
 // its lanes are locked, and every opening and closing is wrapped in a
 // four-cycle core_restart window with the gate open. The cluster gate is
-// decoded every cycle from the write slot and the read requests.
+// decoded every cycle from the write slot and the read requests, and its write
+// and read terms also go out to the slices' own gates in output_fifo.
 
 module clock_root (
   input  logic        clk_core,
@@ -26,6 +27,8 @@ module clock_root (
   output logic        clk_free,
   output logic [3:0]  clk_port,
   output logic        clk_cluster,
+  output logic        cluster_write,
+  output logic        cluster_read,
   output logic        clk_ring,
   output logic        core_reset,
   output logic        core_reset_next,
@@ -152,9 +155,6 @@ module clock_root (
   end
 
   // Cluster gate, decoded at the gate
-  logic cluster_write;
-  logic cluster_read;
-
   // The slot is taken before its reset mask, which core_reset covers here
   assign cluster_write = |(pack_valid & slot_room);
   assign cluster_read = |(port_has_word & (credit_available | credit_in));

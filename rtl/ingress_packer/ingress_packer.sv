@@ -118,6 +118,8 @@ module ingress_packer (
   logic          clk_free;
   logic [3:0]    clk_port;
   logic          clk_cluster;
+  logic          cluster_write;
+  logic          cluster_read;
   logic          clk_ring;
   logic          core_reset;
   logic          core_reset_next;
@@ -181,6 +183,8 @@ module ingress_packer (
     .clk_free         (clk_free),
     .clk_port         (clk_port),
     .clk_cluster      (clk_cluster),
+    .cluster_write    (cluster_write),
+    .cluster_read     (cluster_read),
     .clk_ring         (clk_ring),
     .core_reset       (core_reset),
     .core_reset_next  (core_reset_next),
@@ -416,7 +420,10 @@ module ingress_packer (
 
   // Slice cluster
   output_fifo u_output_fifo (
-    .clk           (clk_cluster),
+    .clk               (clk_cluster),
+    .scan_en           (scan_en),
+    .write_gate_enable (cluster_write),
+    .read_gate_enable  (cluster_read),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),
@@ -424,6 +431,12 @@ module ingress_packer (
     .read_address  (read_address),
     .read_data     (read_data)
   );
+
+`ifndef SYNTHESIS
+  // Each slice enable must lie within its gate's enable
+  slice_write_gated: assert property (@(posedge clk_free) write_enable |-> cluster_write);
+  slice_read_gated: assert property (@(posedge clk_free) read_enable |-> cluster_read);
+`endif
 
   // Read side
   read_scheduler u_read_scheduler (

@@ -118,6 +118,7 @@ module port_deskew (
     .waddr (write_address[0]),
     .wdata (write_data[0]),
     .rclk  (clk_core),
+    .scan_en (scan_en),
     .ren   (read_enable[0]),
     .raddr (read_address[0]),
     .rdata (read_data[0])
@@ -164,6 +165,7 @@ module port_deskew (
     .waddr (write_address[1]),
     .wdata (write_data[1]),
     .rclk  (clk_core),
+    .scan_en (scan_en),
     .ren   (read_enable[1]),
     .raddr (read_address[1]),
     .rdata (read_data[1])
@@ -210,6 +212,7 @@ module port_deskew (
     .waddr (write_address[2]),
     .wdata (write_data[2]),
     .rclk  (clk_core),
+    .scan_en (scan_en),
     .ren   (read_enable[2]),
     .raddr (read_address[2]),
     .rdata (read_data[2])
@@ -256,6 +259,7 @@ module port_deskew (
     .waddr (write_address[3]),
     .wdata (write_data[3]),
     .rclk  (clk_core),
+    .scan_en (scan_en),
     .ren   (read_enable[3]),
     .raddr (read_address[3]),
     .rdata (read_data[3])
