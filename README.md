@@ -22,6 +22,16 @@ slices with the core clock trunk, its gates and taps
 ([routed top](runs/ingress_packer_route.png), [routed
 partition](runs/port_deskew_route.png)).
 
+## Release 2.0 (in progress)
+
+Release 2.0 clocks each macro pin only in the cycles that use it: the slices'
+`wclk` and `rclk` get a write gate and a read gate below the cluster gate, and
+each lane FIFO's `rclk` gets a read gate in the partition (doc/spec.rst). The
+RTL counts to 31 credits itself, and the release 1.3 testbench is locked under
+`tb/`. HEAD has the RTL, constraint and flow-check changes, but neither level
+has been rebuilt from it yet, so HEAD has no layout figures and is not signed
+off. The figures below are release 1.3's, from its own commit.
+
 ## Release 1.3
 
 Release 1.3 is commit `20ee71f`. Its figures come from one run of `make
