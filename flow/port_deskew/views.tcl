@@ -7,12 +7,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
-
-# Parasitics ahead of the constraints, as for the routed views
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 set ::views_without_drivers 1
 read_sdc $::env(PROJECT_DIR)/constraints/port_deskew.func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 
 set corner $::env(CORNERS)
 set out $::env(LEVEL_BUILD)/views

@@ -424,12 +424,12 @@ module ingress_packer (
     .scan_en           (scan_en),
     .write_gate_enable (cluster_write),
     .read_gate_enable  (cluster_read),
-    .write_enable  (write_enable),
-    .write_address (write_address),
-    .write_data    (write_data),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (read_data)
+    .write_enable      (write_enable),
+    .write_address     (write_address),
+    .write_data        (write_data),
+    .read_enable       (read_enable),
+    .read_address      (read_address),
+    .read_data         (read_data)
   );
 
 `ifndef SYNTHESIS

@@ -113,15 +113,15 @@ module port_deskew (
   );
 
   lane_fifo_ram u_fifo0 (
-    .wclk  (rx_clock[0]),
-    .wen   (write_enable[0]),
-    .waddr (write_address[0]),
-    .wdata (write_data[0]),
-    .rclk  (clk_core),
+    .wclk    (rx_clock[0]),
+    .wen     (write_enable[0]),
+    .waddr   (write_address[0]),
+    .wdata   (write_data[0]),
+    .rclk    (clk_core),
     .scan_en (scan_en),
-    .ren   (read_enable[0]),
-    .raddr (read_address[0]),
-    .rdata (read_data[0])
+    .ren     (read_enable[0]),
+    .raddr   (read_address[0]),
+    .rdata   (read_data[0])
   );
 
   // Lane 1
@@ -160,15 +160,15 @@ module port_deskew (
   );
 
   lane_fifo_ram u_fifo1 (
-    .wclk  (rx_clock[1]),
-    .wen   (write_enable[1]),
-    .waddr (write_address[1]),
-    .wdata (write_data[1]),
-    .rclk  (clk_core),
+    .wclk    (rx_clock[1]),
+    .wen     (write_enable[1]),
+    .waddr   (write_address[1]),
+    .wdata   (write_data[1]),
+    .rclk    (clk_core),
     .scan_en (scan_en),
-    .ren   (read_enable[1]),
-    .raddr (read_address[1]),
-    .rdata (read_data[1])
+    .ren     (read_enable[1]),
+    .raddr   (read_address[1]),
+    .rdata   (read_data[1])
   );
 
   // Lane 2
@@ -207,15 +207,15 @@ module port_deskew (
   );
 
   lane_fifo_ram u_fifo2 (
-    .wclk  (rx_clock[2]),
-    .wen   (write_enable[2]),
-    .waddr (write_address[2]),
-    .wdata (write_data[2]),
-    .rclk  (clk_core),
+    .wclk    (rx_clock[2]),
+    .wen     (write_enable[2]),
+    .waddr   (write_address[2]),
+    .wdata   (write_data[2]),
+    .rclk    (clk_core),
     .scan_en (scan_en),
-    .ren   (read_enable[2]),
-    .raddr (read_address[2]),
-    .rdata (read_data[2])
+    .ren     (read_enable[2]),
+    .raddr   (read_address[2]),
+    .rdata   (read_data[2])
   );
 
   // Lane 3
@@ -254,15 +254,15 @@ module port_deskew (
   );
 
   lane_fifo_ram u_fifo3 (
-    .wclk  (rx_clock[3]),
-    .wen   (write_enable[3]),
-    .waddr (write_address[3]),
-    .wdata (write_data[3]),
-    .rclk  (clk_core),
+    .wclk    (rx_clock[3]),
+    .wen     (write_enable[3]),
+    .waddr   (write_address[3]),
+    .wdata   (write_data[3]),
+    .rclk    (clk_core),
     .scan_en (scan_en),
-    .ren   (read_enable[3]),
-    .raddr (read_address[3]),
-    .rdata (read_data[3])
+    .ren     (read_enable[3]),
+    .raddr   (read_address[3]),
+    .rdata   (read_data[3])
   );
 
   // Deskew
