@@ -29,7 +29,7 @@ route-ingress_packer: $(IP)/route/done
 final-ingress_packer: $(IP)/final/done
 picture-route-ingress_packer: $(IP)/route.png
 
-IP_POST_SCRIPTS := $(IP_FLOW)/post_config.mk $(IP_FLOW)/clock_report.tcl flow/common/stage_timing.tcl scripts/write_clock_arrivals.tcl
+IP_POST_SCRIPTS := $(IP_FLOW)/post_config.mk $(IP_FLOW)/clock_report.tcl flow/common/gate_enables.tcl flow/common/stage_timing.tcl scripts/write_clock_arrivals.tcl
 
 # Trunk, leaf trees, tap padding, and repair at both corners
 $(IP)/cts.inputs: FORCE $(IP)/place/done $(IP_VIEWS_FINAL)/done

@@ -35,4 +35,5 @@ proc report_clock_spread {arrivals_file report_file} {
     puts [exec cat $report_file]
 }
 
+source $::env(PROJECT_DIR)/flow/common/gate_enables.tcl
 source $::env(PROJECT_DIR)/flow/common/stage_timing.tcl

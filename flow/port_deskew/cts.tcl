@@ -47,16 +47,42 @@ proc net_driver_xy {net} {
 # net above the nearest leaf of its clock, so the macro is clocked at the
 # depth of the registers around it. Hung straight on a leaf, the pin's load
 # made that leaf 37 ps late at SS where two macros met on one leaf.
+#
+# A lane FIFO's read clock pin is driven by its read gate, which takes the
+# place of that pin's buffer: the gate stands beside the pin and is fed from
+# the same net. It is taken in the super low Vt form at five times drive,
+# about 53 ps at SS into the pin from an 80 ps slew, where the kit's RVT gate
+# at twice drive takes about 120 ps. The eight times drive gate is faster
+# (34 ps) but its clock pin is 5.9 fF against 2.2 fF: the four of them on
+# the net above the deskew controller's leaves made those leaves the block's
+# latest sinks, 53 ps of spread at SS in the first placed tree.
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set read_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set pin_registers [dict create]
 foreach detached $::detached_clock_pins {
     lassign $detached inst_name pin net_name
-    set iterm [[$block findInst $inst_name] findITerm $pin]
-    if {$pin eq "CLK"} {
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin]
+    set gate ""
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        # The read gate: placed by its macro's read clock pin
+        set gate $inst
+        set macro_pin ""
+        foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                set macro_pin $load
+            }
+        }
+        if {$macro_pin eq ""} {
+            utl::error FLW 946 "Read gate $inst_name drives no macro pin."
+        }
+        lassign [lrange [$macro_pin getAvgXY] 1 2] x y
+    } elseif {$pin eq "CLK"} {
         dict lappend pin_registers $net_name $iterm
         continue
+    } else {
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
     }
-    lassign [lrange [$iterm getAvgXY] 1 2] x y
     set nearest ""
     foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
         lassign [net_driver_xy $leaf] leaf_x leaf_y
@@ -74,6 +100,14 @@ foreach detached $::detached_clock_pins {
     }
     if {$parent eq "" || $parent eq "NULL"} {
         utl::error FLW 945 "Leaf [$nearest getName] of $inst_name/$pin has no buffer above it."
+    }
+    if {$gate ne ""} {
+        $gate swapMaster $read_gate_master
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        $iterm connect $parent
+        utl::info FLW 947 "$inst_name as [$read_gate_master getName] beside [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName], from [$parent getName]."
+        continue
     }
     set name "[string map {. _} $inst_name]_${pin}_buffer"
     set buffer [odb::dbInst_create $block $macro_buffer $name]
@@ -136,3 +170,4 @@ estimate_parasitics -placement
 
 report_clock_spread $out/clock_arrivals.tsv $out/clock.txt
 report_stage_timing $out/timing.txt
+report_gate_enables $out/gate_enables.txt

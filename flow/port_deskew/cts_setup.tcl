@@ -24,14 +24,18 @@ foreach port {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 scan_clk} {
 # Sinks kept off the tree
 # The tree builder puts macros on a tree of their own, clocked well apart
 # from the registers, so the lane FIFO clock pins are taken off here and
-# hung on the register tree after it is built. The lane pin registers get
-# a shallow branch of their own after the tree for the same reason as the
-# lane budgets: they are timed from the rx_clk pin.
+# hung on the register tree after it is built. A read clock pin comes from
+# its FIFO's read gate, so the gate's clock pin is taken off in its place,
+# and the gate is hung on the tree beside its macro. The lane pin registers
+# get a shallow branch of their own after the tree for the same reason as
+# the lane budgets: they are timed from the rx_clk pin.
 set ::detached_clock_pins {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock]} {
-        set pins {wclk rclk}
+        set pins {wclk}
+    } elseif {[regexp {^u_fifo[0-3]\.u_read_gate\.u_icg$} $name]} {
+        set pins {CLK}
     } elseif {[regexp {^u_lane[0-3]\.rx_(valid|data)_pin} $name]} {
         set pins {CLK}
     } else {

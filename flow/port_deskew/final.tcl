@@ -12,3 +12,4 @@ foreach corner $::env(CORNERS) {
 
 report_stage_timing $out/timing.txt
 report_clock_spread $out/clock_arrivals.tsv $out/clock.txt
+report_gate_enables $out/gate_enables.txt

@@ -19,7 +19,7 @@ picture-route-port_deskew: $(PD)/route.png
 # Clock tree, with setup and hold repair at both corners, then hold in shift
 $(PD)/cts.inputs: FORCE $(PD)/place/done
 	$(call content_stamp,$(PD)/placed.odb $(PD_FUNC) constraints/port_deskew.shift.sdc $(PD_FLOW)/config.mk \
-		$(PD_FLOW)/cts_setup.tcl $(PD_FLOW)/cts.tcl flow/common/cts_shift.tcl $(PD_FLOW)/clock_report.tcl flow/common/stage_timing.tcl \
+		$(PD_FLOW)/cts_setup.tcl $(PD_FLOW)/cts.tcl flow/common/cts_shift.tcl $(PD_FLOW)/clock_report.tcl flow/common/gate_enables.tcl flow/common/stage_timing.tcl \
 		scripts/write_clock_arrivals.tcl,)
 
 $(PD)/cts/done: $(PD)/cts.inputs
@@ -36,7 +36,7 @@ $(PD)/cts/done: $(PD)/cts.inputs
 # step fails on one) and timing is nearly met.
 $(PD)/grt.inputs: FORCE $(PD)/cts/done
 	$(call content_stamp,$(PD)/cts.odb $(PD_FLOW)/config.mk $(PD_FLOW)/route_setup.tcl $(PD_FLOW)/route.tcl \
-		$(PD_FLOW)/clock_report.tcl flow/common/stage_timing.tcl,)
+		$(PD_FLOW)/clock_report.tcl flow/common/gate_enables.tcl flow/common/stage_timing.tcl,)
 
 $(PD)/grt/done: $(PD)/grt.inputs
 	@rm -rf $(PD)/grt && mkdir -p $(PD)/grt
@@ -70,7 +70,7 @@ $(PD)/route/done: $(PD)/route.inputs
 # Extraction, final timing, DEF, netlist and GDS
 # The lane FIFO macros ship no layout, so the GDS keeps them as empty cells.
 $(PD)/final.inputs: FORCE $(PD)/eco/done
-	$(call content_stamp,$(PD)/eco.odb $(PD_FLOW)/config.mk $(PD_FLOW)/final.tcl $(PD_FLOW)/clock_report.tcl flow/common/stage_timing.tcl,)
+	$(call content_stamp,$(PD)/eco.odb $(PD_FLOW)/config.mk $(PD_FLOW)/final.tcl $(PD_FLOW)/clock_report.tcl flow/common/gate_enables.tcl flow/common/stage_timing.tcl,)
 
 $(PD)/final/done: $(PD)/final.inputs
 	@rm -rf $(PD)/final && mkdir -p $(PD)/final
