@@ -221,25 +221,50 @@ foreach port {3 2 1 0} {
 # gate clocked some 350 ps before them. The gate and its decode are moved to
 # the cluster tap instead, out of the clock root group, and the free trunk
 # runs to its clock pin.
+#
+# Below the cluster gate the slices' write clock pins and read clock pins have
+# a gate each. The slice pins, the sinks of the branch, are the loads of those
+# gates, and any other load of the cluster gate.
 set gate [dict get $gates cluster]
 set gate_net [[$gate findITerm GCLK] getNet]
+set slice_gates {}
 set slice_pins {}
 set slice_x {}
 set slice_y {}
 foreach iterm [$gate_net getITerms] {
-  if {![$iterm isOutputSignal]} {
-    lappend slice_pins $iterm
-    lappend slice_x [lindex [$iterm getAvgXY] 1]
-    lappend slice_y [lindex [$iterm getAvgXY] 2]
+  if {[$iterm isOutputSignal]} {
+    continue
   }
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend slice_gates [$iterm getInst]
+    set loads {}
+    foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend loads $load
+      }
+    }
+  } else {
+    set loads [list $iterm]
+  }
+  foreach load $loads {
+    lappend slice_pins $load
+    lappend slice_x [lindex [$load getAvgXY] 1]
+    lappend slice_y [lindex [$load getAvgXY] 2]
+  }
+}
+if {[llength $slice_gates] != 2} {
+  utl::error FLW 957 "Expected a write gate and a read gate below the cluster gate, found [llength $slice_gates]."
 }
 set cluster_x [expr {([tcl::mathfunc::min {*}$slice_x] + [tcl::mathfunc::max {*}$slice_x]) / 2}]
 set tap_net [add_line cluster $bank_net $bank_x $cluster_x [trunk_row $row]]
 move_sinks [list [$gate findITerm CLK]] $tap_net
 lappend ::trunk_nets $tap_net
 set gate_y [expr {[trunk_row $row] + $::row_height}]
-set decode [list $gate]
+set decode [list $gate {*}$slice_gates]
 set frontier [list [$gate findITerm ENA]]
+foreach slice_gate $slice_gates {
+  lappend frontier [$slice_gate findITerm ENA]
+}
 while {$frontier ne ""} {
   set iterm [lindex $frontier 0]
   set frontier [lrange $frontier 1 end]
@@ -266,7 +291,17 @@ foreach inst $decode {
   }
   $inst setLocation [expr {round($cluster_x)}] [expr {round($gate_y)}]
 }
-utl::info FLW 955 "Cluster gate and [expr {[llength $decode] - 1}] decode cells moved to the cluster."
+# The slice gates stand one row above the cluster gate, west and east of it,
+# in the super low Vt form at five times drive like the partition's read
+# gates: each drives the root of its slice tree.
+set slice_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set side -1
+foreach slice_gate $slice_gates {
+  $slice_gate swapMaster $slice_gate_master
+  $slice_gate setLocation [expr {round($cluster_x + $side * 2 * $dbu)}] [expr {round($gate_y + $::row_height)}]
+  set side 1
+}
+utl::info FLW 955 "Cluster gate, [llength $slice_gates] slice gates and [expr {[llength $decode] - 1 - [llength $slice_gates]}] decode cells moved to the cluster."
 
 # The cluster gate's test enable
 # The constraints hold scan_en in every mode, so no repair sees the slew of
@@ -356,7 +391,10 @@ foreach iterm [$ring_source getITerms] {
   }
 }
 set ring_nets [lsort -unique $ring_nets]
-set tree_nets [list [[dict get $::tap_nets cluster] getName] [[dict get $::tap_nets free] getName] \
+# The cluster gate's own net reaches only the two slice gates beside it, so
+# the slice trees start below those gates.
+set slice_nets [lmap slice_gate $slice_gates {[[$slice_gate findITerm GCLK] getNet] getName}]
+set tree_nets [list {*}$slice_nets [[dict get $::tap_nets free] getName] \
   [[dict get $::tap_nets root] getName] {*}$ring_nets]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
 utl::info FLW 954 "Trees on: $tree_nets"
