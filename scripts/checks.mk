@@ -13,6 +13,11 @@ TOP_DEF ?= build/ingress_packer/$(CHECK_LAYOUT).def
 CLOCK_ARRIVALS ?= build/ingress_packer/clock_arrivals.tsv
 CLOCK_TAP_PLAN ?= flow/ingress_packer/clock_taps.tsv
 GATE_ENABLES ?= build/ingress_packer/final/gate_enables.txt.tsv
+PARTITION_GATE_ENABLES ?= build/port_deskew/final/gate_enables.txt.tsv
+# Clock gates of each level: the top's four port gates, the cluster gate and
+# the slices' write and read gates; the partition's four lane FIFO read gates
+TOP_GATES := 7
+PARTITION_GATES := 4
 TOP_FLOORPLAN ?= build/ingress_packer/floorplan/floorplan.mk
 XSTATE_RTL ?= rtl/ipk_pkg.sv $(sort $(wildcard rtl/common/*.sv) $(wildcard rtl/port_deskew/*.sv) \
 	$(wildcard rtl/ingress_packer/*.sv))
@@ -40,7 +45,9 @@ check-clock-targets:
 	$(call run_check,clock_targets,$(PYTHON) scripts/clock_targets.py $(CLOCK_ARRIVALS) --plan $(CLOCK_TAP_PLAN))
 
 check-gate-enables:
-	$(call run_check,gate_enables,$(PYTHON) scripts/gate_enables.py $(GATE_ENABLES))
+	$(call run_check,gate_enables_top,$(PYTHON) scripts/gate_enables.py $(GATE_ENABLES) --gates $(TOP_GATES))
+	$(call run_check,gate_enables_partition,$(PYTHON) scripts/gate_enables.py $(PARTITION_GATE_ENABLES) \
+		--gates $(PARTITION_GATES))
 
 # Sign-off's power sources against the bump grid of the built outline
 check-power-sources:
@@ -99,11 +106,14 @@ check-scripts-selftest:
 	$(call expect,fail,handoff_sourcing,^FAIL handoff.*tiny.func.sdc:11: source /opt/signoff/sdc.tcl. a file outside the folder,$(call HANDOFF_CHECK,handoff_sourcing))
 	@$(call HANDOFF_CASE,handoff_include,sed -i '1i `include "../cells.v"' tiny.v)
 	$(call expect,fail,handoff_include,^FAIL handoff.*tiny.v:1: .include ../cells.v. a file outside the folder,$(call HANDOFF_CHECK,handoff_include))
-	$(call expect,pass,gate_enables_met,^PASS gate_enables: 5 gates,$(PYTHON) scripts/gate_enables.py $(CASES)/gate_enables_met.tsv)
+	$(call expect,pass,gate_enables_met,^PASS gate_enables: .*: 5 gates,$(PYTHON) scripts/gate_enables.py \
+		$(CASES)/gate_enables_met.tsv --gates 5)
+	$(call expect,fail,gate_enables_gate_missing,^FAIL gate_enables: .* lists 5 gates. expected 7,$(PYTHON) scripts/gate_enables.py \
+		$(CASES)/gate_enables_met.tsv --gates 7)
 	$(call expect,fail,gate_enables_hold_missed,^FAIL gate_enables: u_clock_root.u_cluster_gate.u_icg setup,$(PYTHON) scripts/gate_enables.py \
-		$(CASES)/gate_enables_hold_missed.tsv)
+		$(CASES)/gate_enables_hold_missed.tsv --gates 5)
 	$(call expect,fail,gate_enables_unreadable,^FAIL gate_enables: unreadable row 6,$(PYTHON) scripts/gate_enables.py \
-		$(CASES)/gate_enables_unreadable.tsv)
+		$(CASES)/gate_enables_unreadable.tsv --gates 5)
 	$(call expect,fail,power_sources_other_die,^FAIL power_sources,$(PYTHON) scripts/power_sources.py \
 		--floorplan $(CASES)/power_sources_other_die.mk --config signoff/ingress_packer.common.toml)
 	$(call expect,fail,gated_share_ungated,^FAIL gated_share,$(PYTHON) scripts/gated_share.py \
