@@ -161,3 +161,16 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # than its bring-up (gates closed until lock) and drain.
 from_ns = "sustained_from_ns"
 to_ns = "sustained_to_ns"
+
+# Power goals of release 2.0, the project's own. Each lane FIFO's read clock
+# pin is gated on its reads, so the macros' power in the sustained window
+# falls from release 1.3's 20.4 mW toward the 18.6 mW that the Liberty gives
+# for reads in 83% of cycles; the bounds keep 0.2 mW over that estimate for
+# the gates' own power and the signal pins.
+[[goal]]
+figure = "macro_power_mw"
+max = 18.8
+
+[[goal]]
+figure = "power_mw"
+max = 35.0
