@@ -10,7 +10,8 @@ the routed top called for, and R11 to R15 come from the review of the revision
 after the first full pass (outline at 54%, port buffers, trunk and drop). R16
 to R19 come from the review of a proposal to divide the drop limit again after
 release 1.1, which was withdrawn. The shares stay 0.5% in a partition and 2.5%
-at the top.
+at the top. R20 to R24 come from the review of the macro clock gates of
+release 2.0 (architecture, section on the revision at release 2.0).
 
 Each row names what covers it: a testbench run (``+test=NAME``), a run of
 ``make model`` (run names as in Protocol models), one of the project's check
@@ -335,3 +336,52 @@ routing, and those rows stay open until then.
        by a whole drop check.
      - ``make ir-liberty`` against sign-off's ``ir`` on the routed top
        (runs/closure_power.rst)
+   * - R20
+     - The gate's delay was added to the worst insertion but not to the skew:
+       if the gated macro pins are the latest sinks, the block's spread grows
+       from 67.0 to about 92 ps, about 109 ps with a tap 30 ps off plan, and
+       an RVT gate driving a lane FIFO's ``rclk`` directly (about 110 ps at
+       SS) puts a far lane FIFO near 620 ps.
+     - serious
+     - Every new gate is an SLVT gate at five times drive (about 53 ps into a
+       macro pin at SS). In the partition each read gate takes the place of
+       its read pin's buffer beside the macro, fed from the same net of the
+       register tree; at the top the two slice gates stand beside the cluster
+       gate and the slice trees start below them, and the tap balance counts
+       both gates in the cluster's leaf. Insertion and skew were read on the
+       first placed tree against the plan (at most 560 ps, 45 ps within a
+       level).
+     - ``make check-clock-targets`` on the tree and routed builds, the trunk
+       plan's routed comparison (tap error), sign-off's clock checks
+   * - R21
+     - Registering the read decision a cycle earlier, the fallback for a late
+       read gate enable, gives 4 cycles from credit to ``out_valid``, which
+       the interface and the locked testbench refuse, and puts the third of
+       three simultaneous credits at cycle 6.
+     - serious
+     - No fallback: the read gate takes the cluster decode's read term
+       ``|(port_has_word & (credit_available | credit_in))`` without the reset
+       mask, a superset of ``read_enable`` whose sources already meet setup at
+       the cluster gate, and the latency stays 3 cycles.
+     - locked testbench ``+test=credit_stall``, ``make check-gate-enables``
+   * - R22
+     - The lane FIFO's read enable was taken as the end of the lane pointer
+       loop; it is a shallow decode of registers.
+     - minor
+     - Its slack to the read gate is read from the partition's gate enable
+       report at the tree stage and on the routed partition.
+     - ``make check-gate-enables`` (partition report)
+   * - R23
+     - The saving was given as 8.5% of the top's power; it is 8.6% (21.95 of
+       255.81 mW).
+     - minor
+     - Corrected; the measured saving is in ``runs/power_recovery.rst``.
+     - ``runs/power_recovery.rst``
+   * - R24
+     - The power table left out the signal pins' 0.013 pJ a transition and the
+       new gates' own power.
+     - minor
+     - Both are in the sign-off power report of each instance, which gives
+       the macros' and the gates' power before and after.
+     - sign-off's ``power/instances.tsv`` of both levels before and after
+       (``runs/power_recovery.rst``)

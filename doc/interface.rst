@@ -390,8 +390,8 @@ edge. A grant uses one credit.
    * - credit counter after reset
      - 0
    * - credit counter maximum
-     - 31 per port (release 1.3, the ``credit31`` ECO; 15 in release 1.2 and
-       earlier)
+     - 31 per port (in the RTL since release 2.0; release 1.3 reached 31 by
+       the ``credit31`` ECO on the routed top; 15 in release 1.2 and earlier)
    * - credit at the maximum
      - A credit that would take the counter past 31 (counter at 31, a credit in
        the register and no grant for that port in that cycle) is ignored and
