@@ -261,12 +261,15 @@ move_sinks [list [$gate findITerm CLK]] $tap_net
 lappend ::trunk_nets $tap_net
 set gate_y [expr {[trunk_row $row] + $::row_height}]
 set decode [list $gate {*}$slice_gates]
-set frontier [list [$gate findITerm ENA]]
-foreach slice_gate $slice_gates {
-  lappend frontier [$slice_gate findITerm ENA]
-}
+# The search also takes the last logic cell in front of the enable's
+# buffers, which combines the decode's terms, without going past it. It
+# starts from the cluster gate alone: searched from the slice gates too, it
+# took the read term's inverter to the cluster and left the cell combining
+# the terms 90 um away, so the enable crossed that distance twice (+7.6 ps at
+# SS on the routed top, against +159.1 ps with this search).
+set frontier [list [list [$gate findITerm ENA] 1]]
 while {$frontier ne ""} {
-  set iterm [lindex $frontier 0]
+  lassign [lindex $frontier 0] iterm buffers_only
   set frontier [lrange $frontier 1 end]
   set driver [driver_iterm [$iterm getNet]]
   if {$driver eq ""} {
@@ -274,14 +277,21 @@ while {$frontier ne ""} {
   }
   set inst [$driver getInst]
   set master [$inst getMaster]
-  set local [expr {[string match u_clock_root.* [$inst getName]] || [regexp {^(BUF|INV)} [$master getName]]}]
-  if {[$master isBlock] || [$master isSequential] || $inst in $decode || !$local || [fed_by_port $inst]} {
+  set buffer [regexp {^(BUF|INV)} [$master getName]]
+  set local [expr {[string match u_clock_root.* [$inst getName]] || $buffer}]
+  if {[$master isBlock] || [$master isSequential] || $inst in $decode || [fed_by_port $inst]} {
+    continue
+  }
+  if {!$local && !$buffers_only} {
     continue
   }
   lappend decode $inst
+  if {!$local} {
+    continue
+  }
   foreach input [$inst getITerms] {
     if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      lappend frontier $input
+      lappend frontier [list $input [expr {$buffers_only && $buffer}]]
     }
   }
 }
