@@ -85,6 +85,12 @@ check-flat-selftest:
 		--out $(SELFTEST)/flat_shift_lane_timed.tsv $(CASES)/flat_shift_lane_timed.txt)
 	$(call expect,fail,flat_unconstrained_resets,^FLAT FAIL func FF: 18 input ports missing,$(PYTHON) scripts/flat_summary.py \
 		--out $(SELFTEST)/flat_unconstrained_resets.tsv $(CASES)/flat_unconstrained_resets.txt)
+	$(call expect,pass,flat_shift_excepted,^FLAT PASS,$(PYTHON) scripts/flat_summary.py \
+		--out $(SELFTEST)/flat_shift_excepted.tsv --expect shift_FF -- $(CASES)/flat_shift_excepted.txt)
+	$(call expect,fail,flat_shift_unconstrained_other,^FLAT FAIL shift FF: 1 unconstrained endpoint,$(PYTHON) scripts/flat_summary.py \
+		--out $(SELFTEST)/flat_shift_unconstrained_other.tsv $(CASES)/flat_shift_unconstrained_other.txt)
+	$(call expect,fail,flat_shift_unconstrained_unnamed,^FLAT FAIL.*4 unconstrained endpoints counted but 1 named,$(PYTHON) scripts/flat_summary.py \
+		--out $(SELFTEST)/flat_shift_unconstrained_unnamed.tsv $(CASES)/flat_shift_unconstrained_unnamed.txt)
 	$(call expect,pass,flat_met,^FLAT PASS,$(PYTHON) scripts/flat_summary.py \
 		--out $(SELFTEST)/flat_met.tsv --expect func_FF -- $(CASES)/flat_met.txt)
 	$(call expect,pass,flat_shift_met,^FLAT PASS,$(PYTHON) scripts/flat_summary.py \

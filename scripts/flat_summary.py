@@ -67,6 +67,21 @@ UNCONSTRAINED = re.compile(r"^Warning: There (?:is|are) (\d+) (input ports? miss
                            r"output ports? missing set_output_delay|unconstrained endpoints?)\.$")
 
 
+# Endpoints that the shift constraints leave without a check on purpose.
+# In shift the partitions' functional inputs (lane data and valid, ring
+# inputs, resets) reach only registers whose D pins are not timed there:
+# constraints/ingress_packer.shift.sdc cuts every path through them, because
+# the partition's view can't tell them from its scan inputs. Linked in flat,
+# those registers' D pins have no constrained path left, and the constraint
+# check counts them as unconstrained. Only these names may be; any other
+# unconstrained endpoint, and any in function mode, fails.
+EXCEPTED = {
+    "shift": re.compile(r"^u_port\d/(u_lane\d\.rx_(data|valid)_pin(\[\d+\])?"
+                        r"|u_ring_node\.(ring_out_(addr|node|write|valid|ack)(\[\d+\])?|reload_pending))"
+                        r"\$_\w+_/D$"),
+}
+
+
 class ReportError(Exception):
     pass
 
@@ -109,7 +124,9 @@ def read_report(path):
     failing_at = {}
     worst = {"setup": [], "hold": []}
     unconstrained = {}
+    endpoints = []
     for name, entries in sections.items():
+        listing = False
         patterns = FIGURES.get(name, {})
         for number, line in entries:
             if not line:
@@ -140,7 +157,12 @@ def read_report(path):
                 count = UNCONSTRAINED.match(line)
                 if count and name == "checks":
                     unconstrained[count.group(2)] = int(count.group(1))
+                    listing = count.group(2).startswith("unconstrained endpoint")
                     continue
+                if name == "checks" and listing and re.match(r"^\S+$", line):
+                    endpoints.append(line)
+                    continue
+                listing = False
                 if name in FREE and FREE[name].match(line):
                     continue
                 raise ReportError(f"{path}:{number}: unparsed line {line!r}")
@@ -170,6 +192,16 @@ def read_report(path):
         if not ranks:
             raise ReportError(f"{path}: no worst {check} path")
 
+    # Unconstrained endpoints that the mode's constraints cut on purpose are
+    # counted apart; the check names each one, so the names must add up.
+    count = sum(n for what, n in unconstrained.items() if what.startswith("unconstrained endpoint"))
+    if count and len(endpoints) != count:
+        raise ReportError(f"{path}: {count} unconstrained endpoints counted but {len(endpoints)} named")
+    excepted = [pin for pin in endpoints if mode in EXCEPTED and EXCEPTED[mode].match(pin)]
+    for what in list(unconstrained):
+        if what.startswith("unconstrained endpoint"):
+            unconstrained[what] -= len(excepted)
+
     scale = TO_NS[figures["time"]]
     return {
         "mode": mode,
@@ -188,6 +220,7 @@ def read_report(path):
         "unannotated": int(figures["unannotated"]),
         "scan_enable_off": int(figures["scan_enable_off"]),
         "unconstrained": unconstrained,
+        "excepted_endpoints": len(excepted),
         "worst": worst,
         "scale": scale,
     }
@@ -217,6 +250,10 @@ def verdict(row):
 def lane_hold(row):
     """Lane input hold slack for the table, or a dash where no lane path is timed."""
     return "-" if row["lane_input_hold_ns"] is None else f"{row['lane_input_hold_ns']:.4f}"
+
+
+def unconstrained_endpoints(row):
+    return sum(n for what, n in row["unconstrained"].items() if what.startswith("unconstrained endpoint"))
 
 
 def main():
@@ -254,7 +291,9 @@ def main():
               f"{row['setup_violations']} endpoints), hold {row['hold_ns']:.4f} ns (TNS {row['hold_tns_ns']:.3f}, "
               f"{row['hold_violations']} endpoints), lane input hold {lane_hold(row)} ns "
               f"({row['lane_failing']} endpoints failing), scan input hold {row['scan_input_hold_ns']:.4f} ns, "
-              f"scan output hold {row['scan_output_hold_ns']:.4f} ns")
+              f"scan output hold {row['scan_output_hold_ns']:.4f} ns, "
+              f"unconstrained endpoints {unconstrained_endpoints(row)}, "
+              f"excepted by the mode's constraints {row['excepted_endpoints']}")
         for check in ("setup", "hold"):
             for entry in row["worst"][check]:
                 print(f"  worst {check} {entry['rank']}: {entry['slack'] * row['scale']:.4f} ns from {entry['from']} "
