@@ -147,3 +147,24 @@ check-scripts-selftest:
 	$(call expect,fail,flat_def_no_partition,^FAIL flat_def: u_part is a tiny_part. which has neither,$(PYTHON) scripts/flat_def.py \
 		--top $(CASES)/ir_flat_top.def --top-power $(CASES)/ir_flat_top.tsv --lef $(CASES)/ir_flat_cells.lef \
 		--def-out $(SELFTEST)/flat_def_no_partition.def --power-out $(SELFTEST)/flat_def_no_partition.tsv)
+
+# Power of each macro and clock gate before and after the macro clock gates
+# (runs/power_recovery.rst). By default the tables are made again from the
+# excerpts kept in runs/power_recovery/. To take them from sign-off runs, set
+# the four reports and figures, and PR_EXCERPTS=1 to rewrite the excerpts.
+PR := runs/power_recovery
+PR_PD_BEFORE ?= $(PR)/port_deskew_before.tsv
+PR_PD_AFTER ?= $(PR)/port_deskew_after.tsv
+PR_PD_BEFORE_FIGURES ?= $(PR)/port_deskew_before_figures.json
+PR_PD_AFTER_FIGURES ?= $(PR)/port_deskew_after_figures.json
+PR_IP_BEFORE ?= $(PR)/ingress_packer_before.tsv
+PR_IP_AFTER ?= $(PR)/ingress_packer_after.tsv
+
+.PHONY: power-recovery
+power-recovery:
+	$(PYTHON) scripts/power_recovery.py --out $(PR)/tables.rst $(if $(PR_EXCERPTS),--excerpts $(PR)) \
+		--level port_deskew $(PR_PD_BEFORE) $(PR_PD_AFTER) \
+		--figures port_deskew $(PR_PD_BEFORE_FIGURES) $(PR_PD_AFTER_FIGURES) \
+		--macros port_deskew 'u_fifo\d\.u_ram' --gates port_deskew '.*u_icg' \
+		--level ingress_packer $(PR_IP_BEFORE) $(PR_IP_AFTER) \
+		--macros ingress_packer 'u_output_fifo\.gen_slice\[\d+\]\.u_slice\.u_ram' --gates ingress_packer '.*u_icg'

@@ -52,6 +52,11 @@ def read_figures(path):
     return {name: float(figures[name]) for name in FIGURES}
 
 
+def natural(name):
+    """Sort key that puts gen_slice[2] before gen_slice[10]."""
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def table(title, header, rows):
     out = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -93,7 +98,7 @@ def main():
         for level, pattern in args.macros:
             if level != name:
                 continue
-            names = sorted(instance for instance in after if re.fullmatch(pattern, instance))
+            names = sorted((instance for instance in after if re.fullmatch(pattern, instance)), key=natural)
             if not names:
                 raise CheckError(f"{name}: no instance matches {pattern} in {after_tsv}")
             for instance in names:
@@ -112,7 +117,7 @@ def main():
         for level, pattern in args.gates:
             if level != name:
                 continue
-            names = sorted(instance for instance in after if re.fullmatch(pattern, instance))
+            names = sorted((instance for instance in after if re.fullmatch(pattern, instance)), key=natural)
             if not names:
                 raise CheckError(f"{name}: no gate matches {pattern} in {after_tsv}")
             for instance in names:
@@ -124,6 +129,11 @@ def main():
         lines += table(f"{name}: each clock gate (mW)", ["instance", "cell", "before", "after"], rows)
 
         if args.excerpts:
+            if name in figures:
+                for when, values in (("before", before_figures), ("after", after_figures)):
+                    with open(f"{args.excerpts}/{name}_{when}_figures.json", "w") as out:
+                        json.dump({"figures": values}, out, indent=1, sort_keys=True)
+                        out.write("\n")
             for when, source in (("before", before_tsv), ("after", after_tsv)):
                 with open(source) as table_in, open(f"{args.excerpts}/{name}_{when}.tsv", "w") as table_out:
                     for number, line in enumerate(table_in):
