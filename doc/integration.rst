@@ -60,22 +60,18 @@ verdict of each level stands in the README.
      - ``port_deskew.pin_order.tsv``
      - ``ingress_packer.pin_order.tsv``
 
-Release 1.3 handed over the top after the ``credit31`` ECO (31 credits per
-port, Interfaces). At its commit (``20ee71f``) ``make signoff`` rebuilt
-release 1.2's levels, then ran the ECO on the routed top and collected its
-views into ``build/handoff_eco_credit31/ingress_packer/`` by the same step
-and check. The partition's views in ``build/handoff/port_deskew/`` were
-release 1.2's and served release 1.3 unchanged. Of the top's views, the GDS,
-netlist, SPEF and Liberty files changed with the ECO's cells and wires, and
-the Liberty files kept the same pins and arcs with other values. The ECO
-changed no port, pin or outline. The pin order was the routed top's file, and
-the abstract had to equal the release top's to the byte, or the hand-off step
-stopped. The written SDC files named another register as the port delays'
-``-reference_pin`` (``u_overflow_crossing.pending[3]`` in place of
-``u_read_scheduler.read_pointer[3][1]``), because the procedure picks it
-again on each layout, whose registers differ (see below). From release 2.0
-the RTL counts 31 credits itself, and ``make signoff`` builds and hands over
-both levels with no ECO step on the top.
+Release 2.0 (commit ``901dcaf``) hands over both levels from one build of
+the RTL, which counts 31 credits itself and gates each macro clock pin on its
+accesses; ``make signoff`` collects both levels' views into
+``build/handoff/`` with no ECO step on the top. The ports, pins, outline and
+pin order are release 1.3's: the gates are inside each level. The
+partition's views changed with its layout (the lane FIFO read gates), and so
+did every view of the top. Release 1.3 had handed over the top after the
+``credit31`` ECO, collected at ``20ee71f`` into
+``build/handoff_eco_credit31/ingress_packer/``. The written SDC files name
+the register that the procedure picks on each layout as the port delays'
+``-reference_pin`` (see below), so that name may differ from one release to
+the next.
 
 The corners are SS 0.63 V 100 C (slow), TT and FF (fast). The GDS, netlist
 and SPEF are those of the routed database after the ECO stage
@@ -321,17 +317,19 @@ partitions' M6 power pins. The static drop limit of 3% per rail is shared as
 
 Power for the drop is taken over the workload's sustained traffic, without
 its bring-up and drain. The sign-off drop analysis counts each macro at its
-Liberty power in that window (about 5.5 mW for a slice and 5.1 mW for a lane
-FIFO), where the specification takes 2 mW and 3 mW. At the Liberty power the
-top's drop is 2.94% on VDD and 2.92% on VSS, worst at the slices, and at the
-specification's powers it is 1.81% and 1.86%, worst at the partitions
-(``make ir-spec``). The partition's own drop is 0.233%. ``make ir-flat``
+Liberty power in that window (about 4.6 mW for a slice and 4.7 mW for a lane
+FIFO in release 2.0, whose macro clocks run only on accesses; 5.5 mW and
+5.1 mW in release 1.3), where the specification takes 2 mW and 3 mW. In the
+release 2.0 run (runs/release_2.0.rst), at the Liberty power the top's drop
+is 2.509% on VDD and 2.490% on VSS, worst at the slices, and at the
+specification's powers it is 1.80% and 1.85%, worst at the partitions
+(``make ir-spec``). The partition's own drop is 0.178%. ``make ir-flat``
 solves the whole block at once, with the partitions' grids and cells in
-place, and reads 1.43% on VDD and 1.55% on VSS against 3% at the specification's powers
-(2.91% and 2.86% at Liberty power, release 1.2 run, runs/release_1.2.rst).
-Release 1.3's ECO top reads the same to the printed digit: 2.94% and 2.92%
-at Liberty power, 1.81% and 1.86% at the specification's powers, 1.43% and
-1.55% solved flat (release 1.3 run, runs/release_1.3.rst). A chip grid with another bump pitch or phase changes
+place, and reads 1.40% on VDD and 1.50% on VSS against 3% at the
+specification's powers (2.48% and 2.43% at Liberty power, not judged).
+Release 1.3's figures were 2.94% and 2.92% at Liberty power, 1.81% and 1.86%
+at the specification's powers and 1.43% and 1.55% solved flat
+(runs/release_1.3.rst). A chip grid with another bump pitch or phase changes
 the top's share and must be checked again.
 
 Macro views
@@ -354,16 +352,15 @@ Open items
    :widths: 30 70
 
    * - item
-     - state in release 1.3
-   * - top static drop (``ingress_packer:ir``, and
-       ``ingress_packer_eco_credit31:ir`` for release 1.3's ECO top)
-     - Open in ``tb/pending``. At both tops 2.94% on VDD and 2.92% on
-       VSS against 2.5% at the macros' Liberty power in the sustained
-       workload, 1.81% and 1.86% at the specification's macro powers. The
-       whole block solved flat (``make ir-flat``, run on both tops in
-       release 1.3) reads 1.43% and 1.55% against 3% at the
+     - state in release 2.0
+   * - top static drop (``ingress_packer:ir``)
+     - Open in ``tb/pending``. 2.509% on VDD against 2.5% at the macros'
+       Liberty power in the sustained workload (VSS 2.490%, which passes),
+       1.80% and 1.85% at the specification's macro powers. The whole block
+       solved flat (``make ir-flat``) reads 1.40% and 1.50% against 3% at the
        specification's powers, and stands in. The block is therefore not
-       signed off, and ``signoff run --release`` was not run.
+       signed off, and ``signoff run --release`` was run on the partition
+       alone (SIGNOFF PASS).
    * - macro views
      - Both register files have a typical view only. Their timing is derated
        by 10%, and every figure through them is an estimate (see Macro

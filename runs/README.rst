@@ -228,6 +228,30 @@ rests on their typical-only views (estimates).
      - 0
      - 0 (deck clean)
      - 113.6 x 97.7 / 516.8 x 172.3 um, 246 cells added, 136 removed
+   * - `port_deskew tree with the lane FIFO read gates, eight against five times drive <release_2.0.rst>`_
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - clk_core spread at SS 53.2 against 37.0 ps
+   * - `ingress_packer routed, where the cluster enable's decode stands (three builds) <release_2.0.rst>`_
+     - detailed route
+     - +7.6 / +37.4 / +94.3
+     - 0
+     - +23.3 / +26.0 / +23.5
+     - not read
+     - 0 (router)
+     - cluster gate enable +7.6 / +63.0 / +159.1 ps
+   * - `release 2.0, make signoff from a clean checkout, macro clock gates <release_2.0.rst>`_
+     - partition SIGNOFF PASS (and with --release), top SIGNOFF OPEN (28 pass, the static drop, ``tool:``), 901dcaf
+     - +145.6 / +95.9 (sign-off)
+     - 0
+     - +13.0 / +23.4 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 113.6 x 97.7 / 516.8 x 172.3 um; 34.14 / 232.55 mW
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came.
