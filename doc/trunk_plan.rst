@@ -43,7 +43,9 @@ the free branch ends in two leaves. Each line has a row of its own.
      - gate bank net
      - cluster gate at the middle of the cluster
      - 229 um
-     - cluster gate and a tree of 38 buffers over the 32 slice clock pins
+     - cluster gate, and from release 2.0 the slices' write and read gates
+       beside it, each with a tree over its 16 slice clock pins (before: a
+       tree of 38 buffers over the 32 pins)
    * - F, strip
      - gate bank net
      - middle of the strip registers
@@ -91,7 +93,26 @@ cluster gate and its decode cells at the cluster tap, where its clock arrives
 at about 360 ps and the partitions' ``pack_valid`` pins are at most 175 um
 away. The gate stays in the netlist where the RTL puts it, and only its place
 changes. This costs no cycle of credit latency, unlike the registered decode
-that was held in reserve.
+that was held in reserve. From release 2.0 the search for the decode also
+takes the last logic cell in front of the enable's buffers, which combines
+the write and read terms, so that the enable no longer runs out to that cell
+and back (+159.1 ps at SS in the release 2.0 run, +67.2 ps in release 1.3).
+
+Slice gates (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Below the cluster gate the slices' write clock pins and read clock pins each
+have a gate, enabled by that cycle's write term and by the cluster decode's
+read term. Both stand one row above the cluster gate, SLVT at five times
+drive, and the tree builder starts a tree below each. The tap balance counts
+both gates in the cluster's leaf, so the cluster's sinks are balanced with
+the other branches' and the gates add nothing to the block's skew. The taps
+keep their plan. The cluster's leaf grew from about 164 to 189.3 ps at the
+tree stage, so its tap now lands earlier than planned: 307.4 ps at the tree
+and 316.8 ps routed against 330 in the release 2.0 run, within the 30 ps
+that the plan allows. Each lane FIFO's read gate sits in the partition
+beside its macro and takes the place of that pin's buffer, so the
+partition's leaf is unchanged in plan (157.1 ps at the release run's tree).
 
 Budget to the far partition
 ---------------------------
