@@ -82,6 +82,11 @@ EXCEPTED = {
 }
 
 
+def endpoint_count(unconstrained):
+    """Unconstrained endpoints among the constraint check's counts (singular or plural wording)."""
+    return sum(n for what, n in unconstrained.items() if what.startswith("unconstrained endpoint"))
+
+
 class ReportError(Exception):
     pass
 
@@ -194,11 +199,11 @@ def read_report(path):
 
     # Unconstrained endpoints that the mode's constraints cut on purpose are
     # counted apart; the check names each one, so the names must add up.
-    count = sum(n for what, n in unconstrained.items() if what.startswith("unconstrained endpoint"))
+    count = endpoint_count(unconstrained)
     if count and len(endpoints) != count:
         raise ReportError(f"{path}: {count} unconstrained endpoints counted but {len(endpoints)} named")
     excepted = [pin for pin in endpoints if mode in EXCEPTED and EXCEPTED[mode].match(pin)]
-    for what in list(unconstrained):
+    for what in unconstrained:
         if what.startswith("unconstrained endpoint"):
             unconstrained[what] -= len(excepted)
 
@@ -252,10 +257,6 @@ def lane_hold(row):
     return "-" if row["lane_input_hold_ns"] is None else f"{row['lane_input_hold_ns']:.4f}"
 
 
-def unconstrained_endpoints(row):
-    return sum(n for what, n in row["unconstrained"].items() if what.startswith("unconstrained endpoint"))
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="timing.txt of each session")
@@ -292,7 +293,7 @@ def main():
               f"{row['hold_violations']} endpoints), lane input hold {lane_hold(row)} ns "
               f"({row['lane_failing']} endpoints failing), scan input hold {row['scan_input_hold_ns']:.4f} ns, "
               f"scan output hold {row['scan_output_hold_ns']:.4f} ns, "
-              f"unconstrained endpoints {unconstrained_endpoints(row)}, "
+              f"unconstrained endpoints {endpoint_count(row['unconstrained'])}, "
               f"excepted by the mode's constraints {row['excepted_endpoints']}")
         for check in ("setup", "hold"):
             for entry in row["worst"][check]:

@@ -57,6 +57,19 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
+def matching(instances, patterns, level, what, path):
+    """Instances of the later report that a level's patterns name, each pattern naming one at least."""
+    names = []
+    for pattern_level, pattern in patterns:
+        if pattern_level != level:
+            continue
+        found = sorted((instance for instance in instances if re.fullmatch(pattern, instance)), key=natural)
+        if not found:
+            raise CheckError(f"{level}: no {what} matches {pattern} in {path}")
+        names += found
+    return names
+
+
 def table(title, header, rows):
     out = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -95,36 +108,24 @@ def main():
 
         rows = []
         total_old = total_new = 0.0
-        for level, pattern in args.macros:
-            if level != name:
-                continue
-            names = sorted((instance for instance in after if re.fullmatch(pattern, instance)), key=natural)
-            if not names:
-                raise CheckError(f"{name}: no instance matches {pattern} in {after_tsv}")
-            for instance in names:
-                if instance not in before:
-                    raise CheckError(f"{name}: {instance} is not in {before_tsv}")
-                used.add(instance)
-                old, new = before[instance][1], after[instance][1]
-                total_old += old
-                total_new += new
-                rows.append([f"``{instance}``", after[instance][0], f"{old:.4f}", f"{new:.4f}", f"{old - new:+.4f}"])
+        for instance in matching(after, args.macros, name, "instance", after_tsv):
+            if instance not in before:
+                raise CheckError(f"{name}: {instance} is not in {before_tsv}")
+            used.add(instance)
+            old, new = before[instance][1], after[instance][1]
+            total_old += old
+            total_new += new
+            rows.append([f"``{instance}``", after[instance][0], f"{old:.4f}", f"{new:.4f}", f"{old - new:+.4f}"])
         rows.append(["all listed", "", f"{total_old:.4f}", f"{total_new:.4f}", f"{total_old - total_new:+.4f}"])
         lines += table(f"{name}: each macro (mW)", ["instance", "cell", "before", "after", "drop"], rows)
 
         rows = []
         total_new = 0.0
-        for level, pattern in args.gates:
-            if level != name:
-                continue
-            names = sorted((instance for instance in after if re.fullmatch(pattern, instance)), key=natural)
-            if not names:
-                raise CheckError(f"{name}: no gate matches {pattern} in {after_tsv}")
-            for instance in names:
-                used.add(instance)
-                old = f"{before[instance][1]:.4f}" if instance in before else "none"
-                total_new += after[instance][1]
-                rows.append([f"``{instance}``", after[instance][0], old, f"{after[instance][1]:.4f}"])
+        for instance in matching(after, args.gates, name, "gate", after_tsv):
+            used.add(instance)
+            old = f"{before[instance][1]:.4f}" if instance in before else "none"
+            total_new += after[instance][1]
+            rows.append([f"``{instance}``", after[instance][0], old, f"{after[instance][1]:.4f}"])
         rows.append(["all listed", "", "", f"{total_new:.4f}"])
         lines += table(f"{name}: each clock gate (mW)", ["instance", "cell", "before", "after"], rows)
 
