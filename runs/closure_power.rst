@@ -273,3 +273,48 @@ The top's sign-off item still misses its 2.5% share at Liberty power and the
 flat solve passes 3% at the specification's powers, so ``ingress_packer:ir``
 stays in signoff/pending with the new figures, and ``make ir-flat`` stands in
 for it. The grid was not changed.
+
+Release 2.1: the slices' M5 straps
+----------------------------------
+
+Release 2.0's top (``901dcaf``) read 2.509% on VDD at slice 7 and 2.490% on
+VSS at slice 4, with the macros at their Liberty power in the sustained
+window. Its slices' own M5 straps were 0.312 um wide, and the earlier trials
+on the placed top had ranked 0.504 um straps 0.06 points better on VDD.
+Both wider straps were built on release 2.0's partition and its synthesized
+top, from the floorplan to the final stage, and judged with
+``signoff run signoff/ingress_packer.toml --only power,ir``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - slices' M5 straps
+     - VDD
+     - VSS
+     - timing in the flow (setup / hold)
+   * - 0.312 um, 0.12 um apart (release 2.0, sign-off)
+     - 2.509%
+     - 2.490%
+     - +94.3 / +23.5 ps at the final stage
+   * - 0.408 um, 0.192 um apart
+     - not run
+     - not run
+     - -286.4 ps setup at global route, stopped there
+   * - 0.504 um, 0.096 um apart
+     - 2.4927%
+     - 2.4934%
+     - +29.6 / +15.9 ps at the final stage
+
+With the 0.408 um straps the worst placed slack was -723.8 ps (-104.0 in
+release 2.0), global routing left 4.4% of the die above capacity and the
+write buses to the slices missed setup by up to 286 ps, so the flow stopped
+before detailed routing. With the 0.504 um straps the placed slack was -588.9
+ps, repair after the tree brought it to -5.4 ps at global route and +29.6 ps
+at the final stage, and the top routed with no violation. Why the 0.408 um
+build fared worse was not traced. Both rails pass, with 0.05 mV left on VSS.
+The same build's sign-off groups timing, layout and decks
+(``--only timing,layout,decks``) all passed, with setup +45.4 ps at SS and
+hold +15.0 ps at FF in function mode (+95.9 and +23.4 ps in release 2.0) and
+a clean deck. The grid was built with the 0.504 um straps for release 2.1,
+and the ``ingress_packer:ir`` row left tb/pending.

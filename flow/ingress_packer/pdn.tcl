@@ -64,15 +64,15 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Their VDD and VSS are M4 bars across the whole macro. Each slice gets its
 # own M5 straps at a 1.2 um pitch over the bars, as the lane FIFOs in the
 # partition do, and its own M7 straps at 2.176 um, which meet the top's M6
-# straps over the slice in five times as many via stacks as the top's M7
-# alone and take the current straight up to the M8 mesh. M6 over the slices
-# stays the bus's. The M5 straps are 0.504 um wide and 0.096 um apart, which
-# leaves the slices' M5 to the grid. At 0.312 um the top missed its drop share
-# by 0.009 points at a slice, and at 0.408 um with 0.192 um gaps the placer
-# crowded the bus around the slices (runs/closure_power.rst). The outer pairs
-# stay 0.25 um or more inside the pin edge, and the grid's halo stays inside
-# the rows' halo, which is 2 um at the sides and two rows above and below.
-# With these the slices' drop fell from 25 to 17.5 mV at Liberty power.
+# straps over the slice in five times as many via stacks as the top's M7 alone
+# and take the current straight up to the M8 mesh. M6 over the slices stays
+# the bus's. The M5 straps are 0.504 um wide and 0.096 um apart, which leaves
+# the slices' M5 to the grid. At 0.312 um the top missed its drop share by
+# 0.009 points at a slice, and at 0.408 um with 0.192 um gaps the write buses
+# missed setup by 286 ps at global route (runs/closure_power.rst). The outer
+# pairs stay 0.25 um or more inside the pin edge, and the grid's halo stays
+# inside the rows' halo, which is 2 um at the sides and two rows above and
+# below. With these the slices' drop fell from 25 to 17.5 mV at Liberty power.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 0.5 2.0 0.5}
 add_pdn_stripe -grid slices -layer M5 -width 0.504 -spacing 0.096 -pitch 1.2 -offset 0.6
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 2.176 -offset 0.6
