@@ -301,11 +301,11 @@ on the VDD strap next to its centre and a VSS bump on the VSS strap.
 configuration from the floorplan's figures, and ``make check-power-sources``
 fails when the two differ.
 
-Each slice has its own M5 straps (0.312 um wide, 1.2 um pitch) over its M4
-power bars and its own M7 straps (2.176 um pitch) over the slice. The M7
-straps meet the top's M6 straps over the slice in five times as many via
-stacks as the top's M7 alone and carry the current straight up to the mesh,
-so M6 over the slices stays the bus's.
+Each slice has its own M5 straps (0.504 um wide with 0.096 um gaps, 1.2 um
+pitch) over its M4 power bars and its own M7 straps (2.176 um pitch) over the
+slice. The M7 straps meet the top's M6 straps over the slice in five times
+as many via stacks as the top's M7 alone and carry the current straight up
+to the mesh, so M6 over the slices stays the bus's.
 
 The grid was designed against the static drop over the slice cluster and the
 partitions, with the macros at their Liberty power. The M5 straps are closer
@@ -314,11 +314,12 @@ in the channels between them draw their current along the M2 rails to the
 nearest M5 strap, and at 5.4 um that run left 20 mV of drop at the cluster's
 clock buffers. The steps are recorded in runs/closure_power.rst.
 
-The drop is taken at the power of the workload's sustained traffic. There the
-top reads 2.94% on VDD and 2.92% on VSS at the macros' Liberty power, over its
-2.5% share, and 1.81% and 1.86% at the specification's macro powers. Solved
-flat with the partitions' grids in place (``make ir-flat``), the block reads
-1.43% on VDD and 1.55% on VSS against 3% at the specification's powers.
+The drop is taken at the power of the workload's sustained traffic. In the
+release 2.1 run (runs/release_2.1.rst) the top reads 2.4927% on VDD and
+2.4934% on VSS at the macros' Liberty power, within its 2.5% share by 0.05 mV
+on VSS, and 1.80% and 1.85% at the specification's macro powers. Solved flat
+with the partitions' grids in place (``make ir-flat``), the block reads 1.54%
+on VDD and 1.52% on VSS against 3% at the specification's powers.
 
 Two via rules differ from the kit's LEF. The deck wants 45 nm between V6 cuts
 where the LEF allows 34, so M6 to M7 vias have a cut pitch of 0.34 x 0.08 um.

@@ -252,6 +252,30 @@ rests on their typical-only views (estimates).
      - 0
      - 0 (deck clean)
      - 113.6 x 97.7 / 516.8 x 172.3 um; 34.14 / 232.55 mW
+   * - `ingress_packer, slices' M5 straps 0.408 um with 0.192 um gaps, on release 2.0's build <closure_power.rst>`_
+     - global route (stopped)
+     - -723.8 placed, -286.4 global route
+     - -82510 (global route)
+     - not read
+     - 4.4% of the die over capacity
+     - not run
+     - drop not run
+   * - `ingress_packer, slices' M5 straps 0.504 um with 0.096 um gaps, on release 2.0's build <closure_power.rst>`_
+     - detailed route; sign-off ``--only power,ir`` and ``--only timing,layout,decks``
+     - -588.9 placed, -5.4 global route, +29.6 final, +45.4 (sign-off)
+     - 0 (final)
+     - +15.9 final, +15.0 (sign-off)
+     - not read
+     - 0 (router), 0 (deck)
+     - drop 2.4927% VDD, 2.4934% VSS at Liberty power
+   * - `release 2.1, make signoff from a clean checkout, wider slice straps <release_2.1.rst>`_
+     - partition and top SIGNOFF PASS (and with --release), a14641a
+     - +145.6 / +45.4 (sign-off)
+     - 0
+     - +13.0 / +15.0 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 113.6 x 97.7 / 516.8 x 172.3 um; 34.14 / 233.52 mW
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came.

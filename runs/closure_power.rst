@@ -318,3 +318,9 @@ The same build's sign-off groups timing, layout and decks
 hold +15.0 ps at FF in function mode (+95.9 and +23.4 ps in release 2.0) and
 a clean deck. The grid was built with the 0.504 um straps for release 2.1,
 and the ``ingress_packer:ir`` row left tb/pending.
+
+The release 2.1 run (``make signoff`` in a clean clone of ``a14641a``,
+runs/release_2.1.rst) rebuilt both levels from the sources with these straps
+and repeats the figures above: 2.4927% on VDD and 2.4934% on VSS, +29.6 ps
+setup and +15.9 ps hold at the final stage, +45.4 ps and +15.0 ps at
+sign-off, where both levels end in SIGNOFF PASS.

@@ -2,19 +2,19 @@ name,figure,value
 ingress_packer,bench_port_gbps,212.5
 ingress_packer,bench_sustained_from_ns,1103.5
 ingress_packer,bench_sustained_to_ns,8843.5
-ingress_packer,cell_area_um2,3212.27
+ingress_packer,cell_area_um2,3351.81
 ingress_packer,core_area_um2,87536.9
 ingress_packer,die_area_um2,89020.5
 ingress_packer,excepted_endpoints,2777
 ingress_packer,exceptions,23
-ingress_packer,hold_slack_ns,0.023364
+ingress_packer,hold_slack_ns,0.014971
 ingress_packer,max_delays_ns,1
 ingress_packer,period_ns,1
-ingress_packer,power_mw,232.552
-ingress_packer,setup_slack_ns,0.095889
+ingress_packer,power_mw,233.525
+ingress_packer,setup_slack_ns,0.04544
 ingress_packer,synth_cells,5203
 ingress_packer,timed_endpoints,9923
-ingress_packer,wire_length_um,799628
+ingress_packer,wire_length_um,810389
 ingress_packer_eco_credit31,bench_port_gbps,212.5
 ingress_packer_eco_credit31,bench_sustained_from_ns,1103.5
 ingress_packer_eco_credit31,bench_sustained_to_ns,8843.5

@@ -22,38 +22,46 @@ slices with the core clock trunk, its gates and taps
 ([routed top](runs/ingress_packer_route.png), [routed
 partition](runs/port_deskew_route.png)).
 
+## Release 2.1
+
+Release 2.1 is commit `a14641a`. Its figures come from one run of `make
+signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty
+`build/`, which took 84 minutes, every one of its 13 steps passing (record:
+[runs/release_2.1.rst](runs/release_2.1.rst)). It is release 2.0 with wider
+M5 straps over the output FIFO slices in the top's grid (0.504 um with 0.096
+um gaps, in place of 0.312 um), so that the top's static drop meets its 2.5%
+share with the macros at their Liberty power
+([drop record](runs/closure_power.rst)). The RTL, the testbench, the
+constraints and the partition are release 2.0's.
+
+**The block is signed off.** The partition `port_deskew` ends in **SIGNOFF
+PASS** (28 checks) and the top `ingress_packer` in **SIGNOFF PASS** (29
+checks, `levels` and `goals` among them) in the run; `signoff run --release`
+on the run's build ends in **SIGNOFF PASS** at both levels (30 checks at
+the top, 29 at the partition). The top's drop reads 2.4927% on
+VDD and 2.4934% on VSS against 2.5% at the macros' Liberty power in the
+sustained workload, which leaves 0.05 mV on VSS, and 1.80% and 1.85% at the
+specification's macro powers; solved flat, the whole block reads 1.54% and
+1.52% against 3%. `tb/pending` is empty. Flat timing across the hierarchy,
+the clock targets with every gate enable, the scan flush, the drop solves
+and the hand-off pass. Against release 2.0 the top keeps +45.4 ps of setup
+at SS in place of +95.9 ps (its worst path is a scan stitch that the ECO
+stage buffered for slew) and +15.0 ps of hold at FF in place of +23.4 ps.
+
 ## Release 2.0
 
-Release 2.0 is commit `901dcaf`. Its figures come from one run of `make
-signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty
-`build/`, which took 159 minutes, every one of its 13 steps passing (record:
-[runs/release_2.0.rst](runs/release_2.0.rst)). It clocks each macro pin only
-in the cycles that use it: the slices' `wclk` and `rclk` have a write gate and
-a read gate below the cluster gate, and each lane FIFO's `rclk` has a read
-gate beside its macro (doc/spec.rst). The RTL counts 31 credits itself, the
-release 1.3 testbench is locked under `tb/`, and both levels are built from
-the RTL with no ECO of the function. Against release 1.3 the partition draws
-34.14 mW in place of 36.11 (its macros 18.64 in place of 20.47) and the top
-232.55 mW in place of 255.81, in the workload's sustained window
-([power record](runs/power_recovery.rst)); the project's own power goals
-(at most 35.0, 18.8 and 236 mW) are met.
-
-**The block is not signed off.** The partition `port_deskew` ends in
-**SIGNOFF PASS** (28 checks) and in **SIGNOFF PASS** with `--release` (29
-checks). The top `ingress_packer` ends in **SIGNOFF OPEN**: 28 checks pass,
-`levels` and `goals` among them, and one stays open, the top's static drop.
-The sign-off command counts each macro at its Liberty power (4.6 mW a slice
-and 4.7 mW a lane FIFO in the sustained workload now) and has no setting that
-counts it at the specification's 2 mW and 3 mW. At the Liberty power the
-top's drop is 2.509% on VDD against its 2.5% share, worst at a slice, and
-2.490% on VSS, which passes. The item stands in [tb/pending](tb/pending) with
-a reason that starts with `tool:`, and the flat solve stands in for it: the
-whole block, with the partitions' grids in place and each macro at the
-specification's power, reads 1.40% on VDD and 1.50% on VSS (2.48% and 2.43%
-at Liberty power, not judged) against 3% per rail. Because an item is open,
-`signoff run --release` was not run on the top. Flat timing across the
-hierarchy, the clock targets with every gate enable, the scan flush, the
-drop solves and the hand-off pass.
+Release 2.0 is commit `901dcaf` ([record](runs/release_2.0.rst)). It clocks
+each macro pin only in the cycles that use it: the slices' `wclk` and `rclk`
+have a write gate and a read gate below the cluster gate, and each lane
+FIFO's `rclk` has a read gate beside its macro (doc/spec.rst). The RTL counts
+31 credits itself, the release 1.3 testbench is locked under `tb/`, and both
+levels are built from the RTL with no ECO of the function. Against release
+1.3 the partition draws 34.14 mW in place of 36.11 (its macros 18.64 in place
+of 20.47) and the top 232.55 mW in place of 255.81, in the workload's
+sustained window ([power record](runs/power_recovery.rst)). Its partition
+ended in SIGNOFF PASS (and PASS with `--release`) and its top in SIGNOFF OPEN
+on the static drop alone, 2.509% on VDD against the 2.5% share at the
+macros' Liberty power, with a `tool:` row in `tb/pending`.
 
 ## Release 1.3
 
@@ -67,11 +75,12 @@ VSS at Liberty power), as release 1.2's top did.
 ### Rebuilding a release
 
 Each release is rebuilt from its own commit: `1966e93` for 1.2, `20ee71f`
-for 1.3 and `901dcaf` for 2.0. Clone the repository, check out the release's
-commit and run `make signoff SIGNOFF_FLAGS=--record` with an empty `build/`:
+for 1.3, `901dcaf` for 2.0 and `a14641a` for 2.1. Clone the repository,
+check out the release's commit and run `make signoff SIGNOFF_FLAGS=--record`
+with an empty `build/`:
 
     git clone <repository> ipk && cd ipk
-    git checkout 901dcaf
+    git checkout a14641a
     make signoff SIGNOFF_FLAGS=--record
 
 Release 1.3's ECO stage and its sign-off configuration exist only in its own
@@ -89,8 +98,8 @@ the RTL again, for the reason that release 1.3's sign-off power report gives
 
 ## Targets
 
-Every figure is from the release 2.0 run at `901dcaf` unless the row names
-another source; release 1.3's are in its [record](runs/release_1.3.rst).
+Every figure is from the release 2.1 run at `a14641a` unless the row names
+another source; release 2.0's are in its [record](runs/release_2.0.rst).
 Figures that rest on the lane FIFO or slice macros use their typical-only
 views and are estimates.
 
@@ -102,30 +111,30 @@ views and are estimates.
 | line and branch coverage | at least 90% each | 100% and 97.5% (partition), 100% and 98.0% (top) | sign-off `coverage` |
 | mutants caught, all / control logic | at least 85% / 70% | 100% / 95% (partition), 96.7% / 95% (top; two survivors listed in the record) | sign-off `mutants` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release` 29 | `make signoff`; `signoff run --release` on the run's build |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass (`levels`, `goals` among them), the static drop open (`tool:`) | `make signoff` |
-| power, sustained window (the project's goals) | partition at most 35.0 mW, its macros at most 18.8 mW; top at most 236 mW | 34.14 / 18.64 mW; 232.55 mW | sign-off `power`, `goals` |
-| setup, every mode and corner | no negative slack | +145.6 ps partition, +95.9 ps top | sign-off `slack` |
-| hold, every mode and corner | no negative slack | +13.0 ps partition, +23.4 ps top | sign-off `slack` |
-| flat timing, function mode, SS and FF | no negative slack, no unconstrained endpoint | setup +96.0 ps at SS, hold +13.1 ps at FF, lane inputs +40.8 ps at FF; 0 unconstrained | `make flat-timing` |
-| flat timing, scan shift, SS and FF | no negative slack | hold +30.1 ps at SS, +6.7 ps at FF; setup +800.1 ps; 1092 D pins excepted by the shift constraints, none other unconstrained | `make flat-timing` |
-| clock slew at TT | at most 60 ps | 39.8 ps partition, 35.7 ps top | sign-off `electrical` |
-| clk_core insertion, pin to every flop and macro | at most 600 ps (560 planned) | 554.7 ps routed, 532.6 ps at the placed tree | `make check-targets-final` (`check-clock-targets`) |
-| clk_core skew across the block | at most 100 ps | 64.9 ps | same |
-| clk_core skew within the top, within a partition | at most 80 ps (45 planned) | 38.6 ps (worst level, `u_port0`) | same |
-| routed tap arrivals against the trunk plan | within 30 ps | at most 23.6 ps off (`u_port3`) | same |
-| clock gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +431.0 / +263.8 ps, cluster gate +159.1 / +249.1 ps, slice gates +273.7 / +196.6 ps, lane FIFO read gates +267.6 / +102.7 ps | `check-gate-enables` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`levels` and `goals` among them); with `--release` 30 | `make signoff`; `signoff run --release` on the run's build |
+| power, sustained window (the project's goals) | partition at most 35.0 mW, its macros at most 18.8 mW; top at most 236 mW | 34.14 / 18.64 mW; 233.52 mW | sign-off `power`, `goals` |
+| setup, every mode and corner | no negative slack | +145.6 ps partition, +45.4 ps top | sign-off `slack` |
+| hold, every mode and corner | no negative slack | +13.0 ps partition, +15.0 ps top | sign-off `slack` |
+| flat timing, function mode, SS and FF | no negative slack, no unconstrained endpoint | setup +45.6 ps at SS, hold +13.1 ps at FF, lane inputs +40.8 ps at FF; 0 unconstrained | `make flat-timing` |
+| flat timing, scan shift, SS and FF | no negative slack | hold +41.7 ps at SS, +13.1 ps at FF; setup +796.1 ps; 1092 D pins excepted by the shift constraints, none other unconstrained | `make flat-timing` |
+| clock slew at TT | at most 60 ps | 39.8 ps partition, 29.4 ps top | sign-off `electrical` |
+| clk_core insertion, pin to every flop and macro | at most 600 ps (560 planned) | 542.0 ps routed, 532.1 ps at the placed tree | `make check-targets-final` (`check-clock-targets`) |
+| clk_core skew across the block | at most 100 ps | 63.5 ps | same |
+| clk_core skew within the top, within a partition | at most 80 ps (45 planned) | 44.7 ps (worst level, the top) | same |
+| routed tap arrivals against the trunk plan | within 30 ps | at most 22.5 ps off (`trunk_free_tap`) | same |
+| clock gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +423.4 / +266.7 ps, cluster gate +113.2 / +227.9 ps, slice gates +264.5 / +162.3 ps, lane FIFO read gates +267.6 / +102.7 ps | `check-gate-enables` |
 | rx_clk insertion and skew per lane | at most 350 / 80 ps | 188.8 / 76.9 ps | `check-clock-targets` |
 | clk_core flops behind a clock gate | at least 85% | 94.99% of 24,340 | `check-gated-share` |
-| SLVT share of cells | at most 32% | 6.42% | `check-vt-share` |
+| SLVT share of cells | at most 32% | 7.67% | `check-vt-share` |
 | partition utilization, routed | 54% within one point | 53.69% | `check-channel-width` |
 | outline area, partition / top | 10,400 to 11,900 / 84,000 to 95,000 um2 | 11,105 / 89,021 um2 | sign-off `goals` |
 | channels between partitions | at most 12 um | 11.376 um | `check-channel-width` |
 | static IR drop, partition share, sustained workload | at most 0.5% | 0.178% | sign-off `ir` |
-| static IR drop, top share, sustained workload | at most 2.5% | 2.509% (VDD) and 2.490% (VSS) at the macros' Liberty power; 1.80% and 1.85% at the specification's macro powers | sign-off `ir` (open, `tool:`); `make ir-spec` |
-| static IR drop, whole block solved flat, sustained workload | at most 3% per rail | 1.40% (VDD) and 1.50% (VSS) at the specification's macro powers; 2.48% and 2.43% at the macros' Liberty power, not judged | `make ir-flat` (stands in for the top's `ir`) |
+| static IR drop, top share, sustained workload | at most 2.5% | 2.4927% (VDD) and 2.4934% (VSS) at the macros' Liberty power; 1.80% and 1.85% at the specification's macro powers | sign-off `ir`; `make ir-spec` |
+| static IR drop, whole block solved flat, sustained workload | at most 3% per rail | 1.54% (VDD) and 1.52% (VSS) at the specification's macro powers; 2.47% and 2.44% at the macros' Liberty power, not judged | `make ir-flat` |
 | DRC and LVS, both levels | clean | clean at both levels (the deck on sampled windows) | sign-off `drc`, `lvs` |
 | scan chains flush, routed netlists | every chain | 12 of 12 partition, 51 of 51 top | `make scan-shift` |
-| no control output unknown after reset | none | none; the testbench passes 12 of 12 runs in four states | `make check-xstate`, `make bench-four-state`, both on the release RTL outside the run |
+| no control output unknown after reset | none | none; the testbench passes 12 of 12 runs in four states | `make check-xstate` (in CI), `make bench-four-state`, both at the release commit outside the run |
 | planned cells, partition / top | about 24,000 / 5,200 | 20,752 / 5,203 synthesized | sign-off `size` |
 
 ## Hand-off
@@ -137,8 +146,8 @@ routed netlist, SPEF for each corner, SDC for both modes and pin order under
 file outside its folder. Each SDC there is written by the timer from the
 routed database, with every port budget fixed to its reference pin, so that it
 reads in a plain OpenSTA or OpenROAD session, and is read back without the
-sign-off command with the same slack at every endpoint. In release 2.0 both
-levels' views come from the release run's own build; release 1.3's top was
+sign-off command with the same slack at every endpoint. Since release 2.0
+both levels' views come from the release run's own build; release 1.3's top was
 an ECO top whose views the step collected at `20ee71f` into
 `build/handoff_eco_credit31/ingress_packer/`. The
 [integration notes](doc/integration.rst) list each view and where it comes
@@ -147,7 +156,7 @@ ring, scan chains, drop share and open items. The core clock trunk is planned
 in the [trunk plan](doc/trunk_plan.rst), and its routed taps, insertion, skew
 and gate enable slacks are in the release records
 ([1.2](runs/release_1.2.rst), [1.3](runs/release_1.3.rst),
-[2.0](runs/release_2.0.rst)). The
+[2.0](runs/release_2.0.rst), [2.1](runs/release_2.1.rst)). The
 picture at the head of this page is the trunk alone over the floorplan
 (`make picture-trunk-ingress_packer`).
 
@@ -174,8 +183,9 @@ the macros at the specification's powers (`make ir-spec`), the whole block's
 drop solved flat (`make ir-flat`), and the project's own checks
 (`check-targets` on the routed netlists, `scan-shift`, `flat-timing`) and
 `make handoff` (see Hand-off). It lists a verdict for every step. The
-release 2.0 run took 159 minutes on this machine; release 1.3's, which went
-on with the credit31 ECO on the routed top, took 261. `SIGNOFF_FLAGS=--record`
+release 2.1 run took 84 minutes on the present host with 6 threads; on the
+host before it release 2.0's took 159 and release 1.3's, which went on with
+the credit31 ECO on the routed top, 261. `SIGNOFF_FLAGS=--record`
 writes the sign-off figures to `runs/signoff.csv`.
 
 Other targets: `make final-port_deskew`, `make final-ingress_packer` and the
