@@ -69,8 +69,8 @@ inside each level. The partition is release 2.0's. The top differs from
 release 2.0 in its grid alone (wider M5 straps over the slices), so its
 placement, routing and every view of it are new. Release 2.0 (``901dcaf``)
 had changed the partition's views with its layout (the lane FIFO read
-gates), and every view of the top. Release 1.3 had handed over the top after the
-``credit31`` ECO, collected at ``20ee71f`` into
+gates), and every view of the top. Release 1.3 had handed over the top after
+the ``credit31`` ECO, collected at ``20ee71f`` into
 ``build/handoff_eco_credit31/ingress_packer/``. The written SDC files name
 the register that the procedure picks on each layout as the port delays'
 ``-reference_pin`` (see below), so that name may differ from one release to
@@ -333,8 +333,9 @@ against 3% at the specification's powers (2.47% and 2.44% at Liberty power,
 not judged). Release 2.0, with 0.312 um straps over the slices, read 2.509%
 and 2.490% at Liberty power, over the share on VDD (runs/release_2.0.rst).
 Because so little is left on VSS, any change to the top's grid or placement
-near the slices, or to the slices' power, must be checked again. A chip grid with another bump pitch or phase changes
-the top's share and must be checked again.
+near the slices, or to the slices' power, must be checked again. A chip grid
+with another bump pitch or phase changes the top's share and must be checked
+again.
 
 Macro views
 -----------
