@@ -128,22 +128,24 @@ take it away, and the drop must be checked again on any change to the top.
      - 0 / 0
 
 The partition's figures are release 2.0's to the digit: its sources and flow
-did not change. The top's worst setup
-path is a scan input: ``u_clock_root.u_lock_sync.stage2[10]`` to the ``SI``
-pin of ``u_read_scheduler.out_data[870]`` (+45.4 ps at SS), then the
-``wen_in`` pins of slices 14 and 15 from port 3's gearbox (+92.4 ps in the
-flat run). In the flow the routed top stood at +82.9 ps before the ECO stage
-and +29.6 ps after it (``build/ingress_packer/eco/summary.txt``; release
-2.0's final stage read +94.3 ps). Before the stage that scan stitch, from
-the clock root's lock synchronizer to the read scheduler's output register,
-had a slew of 529 ps at the ``SI`` pin against 290 ps. The stage repaired it
-and 17 router violations; the stitch now carries nine ``BUFx2`` slew buffers
-after eight ``SL`` rebuffers, and it is the worst setup path in the flow and
-at sign-off. A scan order that kept this stitch short would give the margin
-back. runs/closure_power.rst gives the placement and global-route figures of
-the strap change. The top's power is 0.97 mW above release 2.0's, all in its
-own standard cells (the macros draw the same 210.07 mW); the goal of at most
-236 mW holds.
+did not change. The top's worst setup path is a scan input:
+``u_clock_root.u_lock_sync.stage2[10]`` to the ``SI`` pin of
+``u_read_scheduler.out_data[870]`` (+45.4 ps at SS), then the ``wen_in``
+pins of slices 14 and 15 from port 3's gearbox (+92.4 ps in the flat run).
+In the flow the routed top stood at +82.9 ps before the ECO stage and +29.6
+ps after it (``build/ingress_packer/eco/summary.txt``; release 2.0's final
+stage read +94.3 ps). Before the stage that scan stitch, from the clock
+root's lock synchronizer to the read scheduler's output register, had a slew
+of 529 ps at the ``SI`` pin against 290 ps. The two flops stand at (16.3,
+93.4) and (345.4, 155.8) um in ``final.def``, about 390 um apart, so the
+scan order crosses two thirds of the die's width in one stitch. The stage
+repaired it and 17 router violations; the stitch now carries nine ``BUFx2``
+slew buffers after eight ``SL`` rebuffers, and it is the worst setup path in
+the flow and at sign-off. A scan order that kept this stitch short would
+give the margin back. runs/closure_power.rst gives the placement and
+global-route figures of the strap change. The top's power is 0.97 mW above
+release 2.0's, all in its own standard cells (the macros draw the same
+210.07 mW); the goal of at most 236 mW holds.
 
 Mutants that survived the top's testbench (the command samples them; the
 numbers are the run's, and the same as release 2.0's):
