@@ -141,7 +141,7 @@ of 529 ps at the ``SI`` pin against 290 ps. The two flops stand at (16.3,
 scan order crosses two thirds of the die's width in one stitch. The stage
 repaired it and 17 router violations; the stitch now carries nine ``BUFx2``
 slew buffers after eight ``SL`` rebuffers, and it is the worst setup path in
-the flow and at sign-off. A scan order that kept this stitch short would
+the flow and at sign-off. A scan order that kept this stitch short might
 give the margin back. runs/closure_power.rst gives the placement and
 global-route figures of the strap change. The top's power is 0.97 mW above
 release 2.0's, all in its own standard cells (the macros draw the same
