@@ -323,4 +323,7 @@ The release 2.1 run (``make signoff`` in a clean clone of ``a14641a``,
 runs/release_2.1.rst) rebuilt both levels from the sources with these straps
 and repeats the figures above: 2.4927% on VDD and 2.4934% on VSS, +29.6 ps
 setup and +15.9 ps hold at the final stage, +45.4 ps and +15.0 ps at
-sign-off, where both levels end in SIGNOFF PASS.
+sign-off, where both levels end in SIGNOFF PASS. Its routed top is drawn in
+``runs/ingress_packer_route.png``. No picture of either trial build was kept:
+both ran on a host that was replaced before the release run, and their
+builds went with it.

@@ -13,11 +13,12 @@ gaps, where release 2.0 had 0.312 um straps with 0.12 um gaps
 (``flow/ingress_packer/pdn.tcl``, runs/closure_power.rst, section "Release
 2.1: the slices' M5 straps"). The RTL, the testbench, the constraints and the
 partition's flow are release 2.0's. Between the two commits the other files
-that changed are documents, the power record's script
-(``scripts/power_recovery.py``, which no sign-off step runs), a shared helper
-in ``scripts/flat_summary.py`` and ``scripts/checks.mk`` that the flat timing
-step uses, and ``tb/pending``, which is empty: the top's static drop now
-passes its share and its row was removed.
+that changed are documents, the power record's script and its make target
+(``scripts/power_recovery.py`` and ``power-recovery`` in
+``scripts/checks.mk``, which no sign-off step runs), a shared helper in
+``scripts/flat_summary.py``, which the flat timing step uses, and
+``tb/pending``, which is empty: the top's static drop now passes its share
+and its row was removed.
 
 Steps
 -----
