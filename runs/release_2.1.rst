@@ -268,18 +268,19 @@ Other project checks on the routed netlists:
 The slice read-address trunk's hold buffers
 -------------------------------------------
 
-Release 1.3's record asked that the hold buffers on the slice read-address
-trunk be kept off the setup path where the layout allows. They were read
-again on the routed top of the 0.504 um strap build (probe B in
-runs/closure_power.rst, whose final-stage figures, +29.56 ps setup and
+The timing record (runs/closure_timing.rst) found hold buffers of the slice
+read-address trunk on its setup path, delaying slices that need no hold.
+They were read again on the routed top of the 0.504 um strap trial
+(runs/closure_power.rst, whose final-stage figures, +29.56 ps setup and
 +15.92 ps hold, this run repeats), with the flow's timer at SS and FF. Every
 slice's ``raddr_in`` pin keeps at least +104.7 ps of setup at SS (the worst
 is slice 15 ``raddr_in[2]``). Each bit's setup path still passes through at
 least one shared hold buffer of 18 to 22 ps: slices 0 to 4 through two or
-three (up to about 112 ps), with +63 to +101 ps of hold at FF, and slices 12
-to 15 through one, with +150 to +201 ps of hold at FF that they do not need.
-The trunk does not limit the design, so the buffers were left as the flow
-placed them. The scripts of that reading were not kept in the project.
+three (up to about 112 ps), with +63 to +101 ps of hold slack at FF, and
+slices 12 to 15 through one, with +150 to +201 ps of hold slack at FF, so
+they would keep their hold without it. The trunk does not limit the design,
+so the buffers were left as the flow placed them. The scripts of that
+reading were not kept in the project.
 
 Flat timing
 -----------
