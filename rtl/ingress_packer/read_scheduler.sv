@@ -76,9 +76,11 @@ module read_scheduler (
     end
   end
 
-  // Grants stop one cycle before core_reset rises. No read then lands while
-  // out_valid is held low, so out_data keeps the last word delivered.
-  assign request = port_has_word & (credit_available | credit_in) & {4{~core_reset_next}};
+  // Grants stop one cycle before core_reset rises and stay off while it is
+  // high, also for a reset of one cycle, where core_reset_next falls before the
+  // counters are cleared. No read then lands while out_valid is held low, so
+  // out_data keeps the last word delivered.
+  assign request = port_has_word & (credit_available | credit_in) & {4{~(core_reset_next | core_reset)}};
 
   // Round robin. The grant is worked out for each of the four priority
   // orders and the one-hot priority register picks one, which keeps the
