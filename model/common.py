@@ -11,6 +11,7 @@ GEARBOX_DEPTH = 2
 OUTPUT_FIFO_DEPTH = 16
 CREDIT_MAX = 15
 RESTART_WINDOW = 4
+CLOSING_WINDOW = 100
 
 
 def marker_word(logical_lane):

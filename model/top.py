@@ -2,8 +2,8 @@
 
 from collections import deque
 
-from .common import (CREDIT_MAX, GEARBOX_DEPTH, OUTPUT_FIFO_DEPTH, PORTS,
-                     RESTART_WINDOW, Settings)
+from .common import (CLOSING_WINDOW, CREDIT_MAX, GEARBOX_DEPTH, OUTPUT_FIFO_DEPTH,
+                     PORTS, RESTART_WINDOW, Settings)
 from .partition import Partition
 
 
@@ -102,7 +102,7 @@ class IngressPacker:
             self.opening[port] = RESTART_WINDOW
             self.closing[port] = 0
         if not condition and self.enabled[port]:
-            self.closing[port] = RESTART_WINDOW
+            self.closing[port] = CLOSING_WINDOW
         self.enabled[port] = condition
         restart = self.opening[port] > 0 or self.closing[port] > 0
         self.opening[port] = max(self.opening[port] - 1, 0)

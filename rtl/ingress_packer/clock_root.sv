@@ -2,9 +2,11 @@
 // reset synchronizers, and every register here sits on the free branch beside
 // the gates. A partition gate opens while its port is enabled and all four of
 // its lanes are locked, and every opening and closing is wrapped in a
-// four-cycle core_restart window with the gate open. The cluster gate is
-// decoded every cycle from the write slot and the read requests, and its write
-// and read terms also go out to the slices' own gates in output_fifo.
+// core_restart window with the gate open: 4 cycles when it opens and 100, ten
+// ring_clk cycles, when it closes, so that the partition's last status push
+// reaches the ring before its clock stops. The cluster gate is decoded every
+// cycle from the write slot and the read requests, and its write and read
+// terms also go out to the slices' own gates in output_fifo.
 
 module clock_root (
   input  logic        clk_core,
@@ -38,7 +40,8 @@ module clock_root (
   output logic [3:0]  lanes_locked
 );
 
-  localparam logic [2:0] RESTART_CYCLES = 3'd4;
+  localparam logic [6:0] OPENING_CYCLES = 7'd4;
+  localparam logic [6:0] CLOSING_CYCLES = 7'd100;
 
   // Scan clock muxes
   clock_mux u_core_mux (
@@ -101,9 +104,9 @@ module clock_root (
     logic       locked;
     logic       active;
     logic       open_steady;
-    logic [2:0] window;
+    logic [6:0] window;
     logic       open_next;
-    logic [2:0] window_next;
+    logic [6:0] window_next;
     logic       restart;
     logic       enable;
 
@@ -118,27 +121,27 @@ module clock_root (
     always_comb begin
       window_next = window;
       open_next = open_steady;
-      if (window != 3'd0) begin
-        window_next = window - 3'd1;
-        if (window == 3'd1) begin
+      if (window != 7'd0) begin
+        window_next = window - 7'd1;
+        if (window == 7'd1) begin
           open_next = active;
         end
       end else if (active != open_steady) begin
-        window_next = RESTART_CYCLES;
+        window_next = open_steady ? CLOSING_CYCLES : OPENING_CYCLES;
       end
     end
 
     always_ff @(posedge clk_free) begin
       if (core_reset) begin
-        window <= RESTART_CYCLES;
+        window <= OPENING_CYCLES;
         open_steady <= 1'b0;
         restart <= 1'b1;
         enable <= 1'b1;
       end else begin
         window <= window_next;
         open_steady <= open_next;
-        restart <= window_next != 3'd0;
-        enable <= (window_next != 3'd0) | open_next;
+        restart <= window_next != 7'd0;
+        enable <= (window_next != 7'd0) | open_next;
       end
     end
 
