@@ -142,9 +142,9 @@ from = ["u_status_push.push_alignment", "u_status_push.push_lane_map", "u_status
 reason = "the core loads the snapshot only while request and acknowledge are both low, and the ring takes it a cycle after its synchronized request rises"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_deskew.state_acquire", "u_deskew.state_locked"]
-reason = "acquiring and aligned are slow levels read by software"
+scheme = "qualified"
+from = ["u_status_push.push_state"]
+reason = "the acquiring and aligned pair is loaded into the snapshot together, only while request and acknowledge are both low, and the ring takes both bits on one edge a cycle after its synchronized request rises, so a read returns a state the controller was in"
 
 # Scan
 [[inserted]]

@@ -354,6 +354,7 @@ module port_deskew (
   logic [7:0]       push_realigns;
   logic [7:0]       push_drops;
   logic [7:0]       push_errors;
+  logic [1:0]       push_state;
 
   status_push u_status_push (
     .clk             (clk_core),
@@ -365,6 +366,8 @@ module port_deskew (
     .error_event     (error_event),
     .lane_map        (lane_map),
     .skew            (skew),
+    .acquiring       (acquiring),
+    .aligned         (aligned),
     .push_ack        (push_ack),
     .push_request    (push_request),
     .push_alignment  (push_alignment),
@@ -373,7 +376,8 @@ module port_deskew (
     .push_restarts   (push_restarts),
     .push_realigns   (push_realigns),
     .push_drops      (push_drops),
-    .push_errors     (push_errors)
+    .push_errors     (push_errors),
+    .push_state      (push_state)
   );
 
   // Register ring
@@ -397,8 +401,6 @@ module port_deskew (
     .lock_config     (lock_config),
     .silent_limit    (silent_limit),
     .lane_lock       (lane_lock),
-    .aligned         (aligned),
-    .acquiring       (acquiring),
     .push_request    (push_request),
     .push_alignment  (push_alignment),
     .push_lane_map   (push_lane_map),
@@ -407,6 +409,7 @@ module port_deskew (
     .push_realigns   (push_realigns),
     .push_drops      (push_drops),
     .push_errors     (push_errors),
+    .push_state      (push_state),
     .push_ack        (push_ack)
   );
 

@@ -4,8 +4,9 @@
 // packet addressed here reads or writes the ring-domain registers below and
 // leaves with ack set. Settings live only here and reach the lane and core
 // logic as held words qualified by a change toggle, and status arrives as
-// synchronized levels or as snapshots pushed from the core, so an access
-// never waits on another clock.
+// synchronized lane lock levels or as snapshots pushed from the core, so an
+// access never waits on another clock. The controller's acquiring and aligned
+// bits come in the snapshot, so that a read returns a state it was in.
 
 module ring_node
   import ipk_pkg::*;
@@ -34,8 +35,6 @@ module ring_node
 
   // Status, asynchronous
   input  logic [3:0]  lane_lock,
-  input  logic        aligned,
-  input  logic        acquiring,
   input  logic        push_request,
   input  logic        push_alignment,
   input  logic [7:0]  push_lane_map,
@@ -44,24 +43,18 @@ module ring_node
   input  logic [7:0]  push_realigns,
   input  logic [7:0]  push_drops,
   input  logic [7:0]  push_errors,
+  input  logic [1:0]  push_state,
   output logic        push_ack
 );
 
   // Synchronizers
   logic [3:0] lane_lock_sync;
-  logic [1:0] state_sync;
   logic       push_request_sync;
 
   synchronizer #(.WIDTH(4)) u_lock_sync (
     .clk (ring_clk),
     .d   (lane_lock),
     .q   (lane_lock_sync)
-  );
-
-  synchronizer #(.WIDTH(2)) u_state_sync (
-    .clk (ring_clk),
-    .d   ({acquiring, aligned}),
-    .q   (state_sync)
   );
 
   synchronizer #(.WIDTH(1)) u_push_sync (
@@ -89,6 +82,7 @@ module ring_node
   logic [7:0]  error;
   logic [15:0] restart_count;
   logic [15:0] realign_count;
+  logic [1:0]  controller_state;
 
   assign execute = ring_in_valid & ~ring_in_ack & (ring_in_node == 3'd0);
   assign write_access = execute & ring_in_write;
@@ -103,7 +97,7 @@ module ring_node
       ADDR_MARKER_INTERVAL: read_value = {16'd0, marker_interval};
       ADDR_LOCK_CONFIG: read_value = {18'd0, lock_config};
       ADDR_SILENT_LIMIT: read_value = {16'd0, silent_limit};
-      ADDR_LOCK_STATUS: read_value = {26'd0, state_sync, lane_lock_sync};
+      ADDR_LOCK_STATUS: read_value = {26'd0, controller_state, lane_lock_sync};
       ADDR_LANE_MAP: read_value = {24'd0, lane_map};
       ADDR_SKEW: read_value = skew;
       ADDR_DROP_COUNT: read_value = drop_count;
@@ -178,6 +172,7 @@ module ring_node
   logic [7:0]  taken_realigns;
   logic [7:0]  taken_drops;
   logic [7:0]  taken_errors;
+  logic [1:0]  taken_state;
   logic [32:0] drop_sum;
   logic [16:0] restart_sum;
   logic [16:0] realign_sum;
@@ -191,6 +186,7 @@ module ring_node
       taken_realigns <= push_realigns;
       taken_drops <= push_drops;
       taken_errors <= push_errors;
+      taken_state <= push_state;
     end
   end
 
@@ -208,6 +204,7 @@ module ring_node
       error <= 8'd0;
       restart_count <= 16'd0;
       realign_count <= 16'd0;
+      controller_state <= 2'd0;
     end else begin
       push_taken <= push_arrived;
       if (push_taken & taken_alignment) begin
@@ -224,6 +221,7 @@ module ring_node
       if (push_taken) begin
         restart_count <= restart_sum[16] ? 16'hFFFF : restart_sum[15:0];
         realign_count <= realign_sum[16] ? 16'hFFFF : realign_sum[15:0];
+        controller_state <= taken_state;
       end
 
       if (write_access & (ring_in_addr == ADDR_ERROR)) begin

@@ -1,8 +1,9 @@
-// Core-side status sender: event counts and alignment results to the ring.
+// Core-side status sender: event counts, alignment results and the
+// controller's state to the ring.
 //
 // Events are counted here while a push is in flight. Once the request and
-// the returned acknowledge are both low, the counts and the last alignment
-// results go into a snapshot and the request rises. The ring takes the
+// the returned acknowledge are both low, the counts, the last alignment
+// results and the controller's state go into a snapshot and the request rises. The ring takes the
 // snapshot a cycle after it sees the request, and its synchronized request
 // comes back as the acknowledge, so the snapshot never changes while the ring
 // may be taking it and no ring access waits on the core clock.
@@ -18,6 +19,8 @@ module status_push (
   input  logic [7:0]  error_event,
   input  logic [7:0]  lane_map,
   input  logic [31:0] skew,
+  input  logic        acquiring,
+  input  logic        aligned,
 
   input  logic        push_ack,
   output logic        push_request,
@@ -27,7 +30,8 @@ module status_push (
   output logic [7:0]  push_restarts,
   output logic [7:0]  push_realigns,
   output logic [7:0]  push_drops,
-  output logic [7:0]  push_errors
+  output logic [7:0]  push_errors,
+  output logic [1:0]  push_state
 );
 
   logic       push_ack_sync;
@@ -99,6 +103,7 @@ module status_push (
       push_realigns <= pending_realigns;
       push_drops <= pending_drops;
       push_errors <= pending_errors;
+      push_state <= {acquiring, aligned};
     end
   end
 
