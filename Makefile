@@ -231,7 +231,7 @@ check-scan-placed: $(PD)/place/done
 
 CI_STEPS := model-test check-scripts-selftest check-xstate check-invariants \
 	synth-port_deskew place-port_deskew check-port_deskew equivalence-port_deskew check-scan-placed check-flat-selftest \
-	early-port_deskew early-ingress_packer function-port_deskew function-ingress_packer
+	early-port_deskew early-ingress_packer check-ingress_packer function-port_deskew function-ingress_packer
 
 # Every step runs in its own make, reports one line and its time, and make ci
 # fails if any step failed.

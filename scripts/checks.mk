@@ -135,6 +135,14 @@ check-scripts-selftest:
 		$(CASES)/clock_arrivals_unreadable.tsv --plan $(CASES)/clock_taps.tsv)
 	$(call expect,pass,clock_targets,^PASS clock_targets,$(PYTHON) scripts/clock_targets.py \
 		$(CASES)/clock_arrivals.tsv --plan $(CASES)/clock_taps.tsv)
+	$(call expect,pass,top_pins,^PASS top_pins,$(PYTHON) flow/check_top_pins.py --def $(CASES)/top_pins.def \
+		--partition-lef $(CASES)/top_pins_partition.lef)
+	@sed 's/\(- ring_out_[^;]*PLACED ( \)200 /\1516600 /' $(CASES)/top_pins.def > $(SELFTEST)/top_pins_ring_east.def
+	$(call expect,fail,top_pins_ring_east,ring_out_valid: on the east edge,$(PYTHON) flow/check_top_pins.py \
+		--def $(SELFTEST)/top_pins_ring_east.def --partition-lef $(CASES)/top_pins_partition.lef)
+	@sed 's/\(- ring_clk [^;]*PLACED ( 200 \)[0-9]*/\160000/' $(CASES)/top_pins.def > $(SELFTEST)/top_pins_ring_high.def
+	$(call expect,fail,top_pins_ring_high,ring_clk: 60.00 um from the SW corner,$(PYTHON) flow/check_top_pins.py \
+		--def $(SELFTEST)/top_pins_ring_high.def --partition-lef $(CASES)/top_pins_partition.lef)
 	@printf '%s\n' $(CASES)/xstate_bad.sv tests/xstate/xstate_tb.sv > $(SELFTEST)/xstate_bad.f
 	$(call expect,fail,xstate_bad,^XSTATE FAIL,$(call four_state_simulation,$(SELFTEST)/xstate_bad.f,xstate_tb,1))
 	$(call expect,fail,invariants_wrong,DONE .FAIL,sby -f -d $(SELFTEST)/invariants_wrong $(CASES)/deskew_control_invariants.sby wrong)

@@ -59,7 +59,7 @@ PIN_WIDTH = 0.024
 PIN_LENGTH = 0.4
 PIN_SIZE = {"M4": (PIN_LENGTH, PIN_WIDTH), "M5": (PIN_WIDTH, PIN_LENGTH)}
 CORNER_PIN_PITCH = 4 * M4_PITCH
-CORNER_PINS = ["clk_core", "core_rst_n", "ring_clk", "ring_rst_n", "ring_in_*",
+CORNER_PINS = ["clk_core", "core_rst_n", "ring_clk", "ring_rst_n", "ring_in_*", "ring_out_*",
                "scan_clk", "scan_mode", "scan_en", "scan_in_*", "scan_out_*"]
 CONTROL_PINS = ["out_valid", "out_port*", "credit_return*"]
 
@@ -241,18 +241,6 @@ def write_tcl(floorplan, path):
         "foreach name $control {",
         "  placed_pin $name north M5 [expr {$west + ($index + 0.5) * $pitch}] %.4f" % (die[3] - PIN_LENGTH / 2),
         "  incr index",
-        "}",
-        "",
-        "# The ring leaves on the east edge, each ring_out pin at the height of the",
-        "# last partition's own, since ring_out is that partition's output.",
-        "set last [dict get $partitions 3]",
-        "foreach name [ports_matching ring_out_*] {",
-        "  set iterm [$last findITerm $name]",
-        "  if {$iterm eq \"NULL\"} {",
-        "    error \"u_port3 has no pin $name\"",
-        "  }",
-        "  set box [$iterm getBBox]",
-        "  placed_pin $name east M4 %.4f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]" % (die[2] - PIN_LENGTH / 2),
         "}",
         "",
         "# Clock, reset, ring and scan pins up the west edge from the SW corner",

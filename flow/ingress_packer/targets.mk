@@ -51,7 +51,8 @@ $(IP)/synth/done: $(IP)/synth.inputs
 # Floorplan and power grid
 $(IP)/floorplan.inputs: FORCE $(IP)/synth/done
 	$(call content_stamp,$(IP)/synth.v $(IP_PARTITION)/port_deskew.lef $(IP_FLOW)/config.mk \
-		$(IP_FLOW)/floorplan.py $(IP_FLOW)/pdn.tcl $(IP_FLOW)/pdn_clearance.tcl flow/common/scan_swap.tcl,$(IP_THREADS))
+		$(IP_FLOW)/floorplan.py $(IP_FLOW)/pdn.tcl $(IP_FLOW)/pdn_clearance.tcl flow/common/scan_swap.tcl \
+		$(IP_FLOW)/floorplan_def.tcl,$(IP_THREADS))
 
 $(IP)/floorplan/done: $(IP)/floorplan.inputs
 	@rm -rf $(IP)/floorplan && mkdir -p $(IP)/floorplan
@@ -60,8 +61,15 @@ $(IP)/floorplan/done: $(IP)/floorplan.inputs
 		--slice-lef $(IP_SLICE_LEF) --out-dir $(IP)/floorplan | tee $(IP)/floorplan/plan.txt
 	$(ip_flow) do-floorplan
 	cp $(IP_RESULTS)/2_floorplan.odb $(IP)/floorplan.odb
+	$(ip_flow) run RUN_SCRIPT=$(CURDIR)/$(IP_FLOW)/floorplan_def.tcl RUN_LOG_NAME_STEM=floorplan_def \
+		FLOORPLAN_DEF=$(abspath $(IP))/floorplan.def
 	$(call stop_clock,$(IP)/floorplan)
 	@touch $@
+
+# Pin edges of the floorplan
+.PHONY: check-ingress_packer
+check-ingress_packer: $(IP)/floorplan/done
+	$(PYTHON) flow/check_top_pins.py --def $(IP)/floorplan.def --partition-lef $(IP_PARTITION)/port_deskew.lef
 
 # Global placement, repair at the slow corner and legalization
 $(IP)/place.inputs: FORCE $(IP)/floorplan/done
