@@ -1,9 +1,11 @@
 // Core-side status sender: event counts, alignment results and the
 // controller's state to the ring.
 //
-// Events are counted here while a push is in flight. Once the request and
-// the returned acknowledge are both low, the counts, the last alignment
-// results and the controller's state go into a snapshot and the request rises. The ring takes the
+// Events are counted here while a push is in flight, and the lane map and
+// skew are kept from the last alignment whose lane numbers were a permutation.
+// Once the request and the returned acknowledge are both low, the counts, those
+// alignment results and the controller's state go into a snapshot and the
+// request rises. The ring takes the
 // snapshot a cycle after it sees the request, and its synchronized request
 // comes back as the acknowledge, so the snapshot never changes while the ring
 // may be taking it and no ring access waits on the core clock.
@@ -34,18 +36,20 @@ module status_push (
   output logic [1:0]  push_state
 );
 
-  logic       push_ack_sync;
-  logic       idle;
-  logic       alignment_seen;
-  logic       restart_seen;
-  logic       realign_seen;
-  logic       drop_seen;
-  logic [7:0] error_seen;
-  logic       pending_alignment;
-  logic [7:0] pending_restarts;
-  logic [7:0] pending_realigns;
-  logic [7:0] pending_drops;
-  logic [7:0] pending_errors;
+  logic        push_ack_sync;
+  logic        idle;
+  logic        alignment_seen;
+  logic        restart_seen;
+  logic        realign_seen;
+  logic        drop_seen;
+  logic [7:0]  error_seen;
+  logic        pending_alignment;
+  logic [7:0]  pending_restarts;
+  logic [7:0]  pending_realigns;
+  logic [7:0]  pending_drops;
+  logic [7:0]  pending_errors;
+  logic [7:0]  aligned_lane_map;
+  logic [31:0] aligned_skew;
 
   synchronizer #(.WIDTH(1)) u_ack_sync (
     .clk (clk),
@@ -79,6 +83,19 @@ module status_push (
     end
   end
 
+  // The controller also loads its lane map and skew at a release whose lane
+  // numbers are not a permutation, so the ones sent are taken a cycle after
+  // each alignment.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      aligned_lane_map <= 8'd0;
+      aligned_skew <= 32'd0;
+    end else if (alignment_seen) begin
+      aligned_lane_map <= lane_map;
+      aligned_skew <= skew;
+    end
+  end
+
   // A core reset withdraws the request but leaves the snapshot as it is,
   // because the ring may already hold the request in its synchronizer and
   // take the snapshot after the reset. A new snapshot waits for the
@@ -97,8 +114,8 @@ module status_push (
   always_ff @(posedge clk) begin
     if (idle & ~core_reset) begin
       push_alignment <= pending_alignment;
-      push_lane_map <= lane_map;
-      push_skew <= skew;
+      push_lane_map <= aligned_lane_map;
+      push_skew <= aligned_skew;
       push_restarts <= pending_restarts;
       push_realigns <= pending_realigns;
       push_drops <= pending_drops;
