@@ -521,7 +521,10 @@ edge needs a metastable first flop, which RTL simulation does not produce, so
 it is not observed.
 
 Status registers are copies in the ring domain and follow the lane and core
-logic within 10 ``ring_clk`` cycles. The counts are exact. A core reset drops
+logic within 10 ``ring_clk`` cycles, also when the partition's gate closes
+after the event. The counts are exact. The aligned and acquiring bits of
+``LOCK_STATUS`` come over together with the counts, so a read returns a state
+the controller was in. A core reset drops
 the core events counted since the last push, while a push already in flight may
 still be counted, and no event is ever counted twice. A refused credit sets its
 ``TOP_ERROR`` bit within about 4 ``ring_clk`` cycles, and further refused
@@ -649,8 +652,9 @@ Gate opening and closing
 Partition ``p``'s clock gate is open while ``core_reset`` is high, during its
 restart window, and while ``PORT_ENABLE[p]`` is set with all four of its lanes
 locked. When that last condition rises the gate opens and ``core_restart`` is
-high for the next 4 cycles. When it falls ``core_restart`` is high for 4 cycles
-and the gate closes after them. The outcome of a window is the condition at
+high for the next 4 cycles. When it falls ``core_restart`` is high for 100
+cycles and the gate closes after them, so that the partition's status reaches
+the ring first. The outcome of a window is the condition at
 its end, so a condition that changes back within the window leaves the gate as
 it was, after one restart. A restart clears the partition's gearbox, so a
 closed partition does not hold ``pack_valid`` high.
@@ -681,8 +685,8 @@ levels. In the table, the pin is first sampled low at the edge ending cycle
      - ``core_reset`` is high by cycle a+3. The ``clk_core`` registers of
        the top are cleared by the end of cycle a+3 and each partition's by the
        end of cycle a+4. ``pack_slot`` is 0 by cycle a+3 and ``out_valid`` by
-       cycle a+4. No read is granted from cycle a+2 on, so ``out_data``
-       keeps the last word delivered.
+       cycle a+4. No read is granted from cycle a+2 until ``core_reset``
+       falls, so ``out_data`` keeps the last word delivered.
      - ``core_reset`` is low from cycle r+3. A credit or a word move in cycle
        r+3 is accepted.
      - Output FIFOs, credit counters, scheduler, calendar, ``out_port``,

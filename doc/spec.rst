@@ -127,14 +127,20 @@ partition finds its address by its place on the ring, so the four copies stay
 identical. Settings live only in ring-domain registers. The lane and core logic
 take a new value through a synchronized change toggle, and the core logic
 reloads all settings at the end of each restart. Status is pushed into
-ring-domain copies: ``status_push`` counts the core's events, copies the counts
-and the last alignment into a snapshot and raises a request, and the ring side
+ring-domain copies: ``status_push`` counts the core's events, copies the counts,
+the last alignment and the controller's acquiring and aligned bits into a
+snapshot and raises a request, and the ring side
 takes the snapshot one cycle after its synchronized request rises and returns
 that request as the acknowledge. The core loads a new snapshot only while
 request and acknowledge are both low, so a snapshot never changes while the
 ring may be taking it, even across a core reset. A snapshot carries up to 255
 events of each kind, far more than can happen in one round trip, so the counts
-are exact. The top's credit errors reach ``TOP_ERROR`` through
+are exact. Because the two state bits travel in one snapshot, a read of
+``LOCK_STATUS`` never shows a state between ACQUIRE and LOCKED that the
+controller was not in. A push needs the partition's clock on the core side, so
+a partition gate that closes first holds ``core_restart`` high for 100 cycles,
+ten ring cycles, which lets the last snapshot reach the ring before the clock
+stops. The top's credit errors reach ``TOP_ERROR`` through
 ``event_crossing``, a request and acknowledge handshake that merges the events
 arriving while a request is in flight. No ring access ever waits on a lane or
 core clock, which may be gated off.
@@ -327,7 +333,8 @@ gated against the required 85% (estimate from the RTL's registers).
 Partition gate ``p`` is enabled by ``core_reset``, by its restart window, or by
 ``PORT_ENABLE[p]`` with all four of its lanes locked (lane lock synchronized at
 the root). That condition changes slowly, so it comes from a register beside
-the gate. The cluster gate is enabled cycle by cycle by ``core_reset``, by a
+the gate. The restart window lasts 4 cycles when the gate opens and 100 when it
+closes, so that the partition's last status push completes. The cluster gate is enabled cycle by cycle by ``core_reset``, by a
 write in this cycle (the slot port's ``pack_valid`` with its registered slot
 and room) or by a read requested in this cycle (a port with a word and a
 credit), decoded at the gate.
@@ -415,8 +422,9 @@ false path for hold) and uses a two-flop synchronizer or a qualified word.
      - held value qualified by a synchronized change toggle
    * - partition status
      - ``rx_clk`` and ``clk_core``, ``ring_clk``
-     - levels through synchronizers, counts and alignment results as a
-       snapshot qualified by a request and acknowledge
+     - lane lock levels through synchronizers; counts, alignment results and
+       the controller's state bits as a snapshot qualified by a request and
+       acknowledge
    * - credit errors
      - ``clk_core``, ``ring_clk``
      - request and acknowledge, events merged while one is in flight
@@ -500,8 +508,9 @@ regional gates are held open so that the partitions see it. After its release
 each partition gate stays open for a 4-cycle restart window and then closes
 unless its port is enabled with all four lanes locked. ``clock_root`` also
 gives the scheduler the synchronizer's output one cycle before ``core_reset``
-itself, so grants stop a cycle before the reset reaches the output register,
-and no read lands while ``out_valid`` is held low. ``out_port`` is cleared, and
+itself. The scheduler grants no read while either is high, so grants stop a
+cycle before the reset reaches the output register, also for a reset of one
+cycle, and no read lands while ``out_valid`` is held low. ``out_port`` is cleared, and
 ``out_data`` has no reset and keeps the last word read. The lanes and the ring
 keep running, so lane lock, the settings and the ring's status copies survive,
 and each enabled port acquires again from its next markers. Words held
