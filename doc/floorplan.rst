@@ -255,18 +255,13 @@ Top pins
      - in the middle of the central channel of the cluster, in the order
        ``out_valid``, ``out_port``, ``credit_return``
    * - ``clk_core``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
-       ``ring_in_*``, ``scan_*``
+       ``ring_in_*``, ``ring_out_*``, ``scan_*``
      - west
      - M4
      - up from the southwest corner at 0.192 um pitch, in the order
        ``clk_core``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
-       ``ring_in_*``, ``scan_clk``, ``scan_mode``, ``scan_en``,
-       ``scan_in_*``, ``scan_out_*``
-   * - ``ring_out_*``
-     - east
-     - M4
-     - each at the height of ``u_port3``'s own ``ring_out`` pin, since
-       ``ring_out`` is that partition's output
+       ``ring_in_*``, ``ring_out_*``, ``scan_clk``, ``scan_mode``,
+       ``scan_en``, ``scan_in_*``, ``scan_out_*``
 
 The ring thus enters at the west edge and leaves at the east edge. Returned
 to the west edge, its 44 output wires ran 500 um back under the partitions.

@@ -5,8 +5,8 @@ Integration notes
 takes sixteen 64-bit SerDes lanes on its south edge, four for each of four
 200GbE ports, and delivers each port's deskewed stream as 1024-bit words on
 one credit-controlled bus on its north edge, toward the FEC decoder. Software
-reaches it over a register ring that enters at the southwest corner and
-leaves on the east edge. Inside, four copies of the hardened partition ``port_deskew`` stand in
+reaches it over a register ring that enters and leaves at the southwest
+corner. Inside, four copies of the hardened partition ``port_deskew`` stand in
 a row along the south edge, and the top holds the clock root, the output FIFO
 and the read scheduler. The block is built in ASAP7 for 1.0 GHz. Its outline is
 516.78 x 172.26 um (89,021 um2), with the partitions at 113.616 x 97.74 um.
