@@ -298,7 +298,7 @@ a read with every lane held                still counts, so each period passes e
 room in the output FIFO                    from the registered count, before this cycle's
                                            grant
 a credit at the maximum                    ignored when count + credit - grant would pass 15
-restart and the gearbox                    an internal restart drops the partial word only,
-                                           while ``core_restart`` and ``core_reset`` clear the
-                                           whole gearbox
+restart and the gearbox                    every restart clears the partial word, the entries
+                                           and the output register, after a move in that cycle
+                                           completes
 =========================================  ===================================================

@@ -27,7 +27,7 @@ class Gearbox:
     def valid(self):
         return self.output is not None
 
-    def edge(self, column, slot, discard_partial=False, clear=False):
+    def edge(self, column, slot, clear=False):
         transferred = None
         if slot and self.output is not None:
             transferred = self.output
@@ -40,9 +40,6 @@ class Gearbox:
             return transferred
         if self.output is None and self.entries:
             self.output = self.entries.popleft()
-        if discard_partial:
-            self.partial = []
-            return transferred
 
         # A completed word with no free entry is dropped whole, so the
         # deskew never waits for the top.
@@ -84,11 +81,12 @@ class Partition:
 
     def edge(self, cycle, pack_slot, core_restart=False):
         """One clk_core edge. Returns the word handed to the top, or None."""
+        # Every restart clears the whole gearbox once a move in that cycle
+        # has completed.
         transferred = self.gearbox.edge(
             self.crossbar,
             pack_slot,
-            discard_partial=self.deskew.state == RESTART,
-            clear=core_restart,
+            clear=core_restart or self.deskew.state == RESTART,
         )
         column = self.deskew.edge(cycle, core_restart)
 
