@@ -827,6 +827,9 @@ design does, and the last column names the testbench run that checks it.
      - The lane drops lock at once, in the ``rx_clk`` cycle after the new
        limit reaches the lane logic. The count does not start again at the
        write, so the silent cycles before it count against the new limit.
+       The count compared on edge N holds the ``rx_valid`` samples up to
+       edge N - 3, so with the new limit first used on edge 4 the lane keeps
+       its lock only if edge 1 samples a word.
      - ``+test=lock_loss`` with ``+silent_limit_below_count``,
        ``+test=ring_gated``
    * - The shortest legal ``MARKER_INTERVAL``
