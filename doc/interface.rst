@@ -275,7 +275,9 @@ Each lane looks for its markers on its own clock:
   its lock while the deskew controller realigns it.
 * ``SILENT_LIMIT`` consecutive ``rx_clk`` cycles with ``rx_valid`` low drop
   lock.
-* A lane that loses lock hunts again from its next marker.
+* A lane that loses lock hunts again from its next marker. Where silence
+  drops lock, the word sampled two ``rx_clk`` edges before ``lane_lock``
+  falls is not searched.
 
 ``lane_lock[l]`` changes within 3 ``rx_clk_l`` cycles of the edge that samples
 the deciding word. Each valid word, markers included, is written into the lane
