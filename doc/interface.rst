@@ -379,9 +379,9 @@ The top keeps one credit counter per port. A credit register samples
 grants at most one port, chosen round robin among the ports that have a word
 readable in the FIFO and a credit (a counter above 0 or a credit in the
 register). After a grant to port ``p`` the priority order is ``p+1``, ``p+2``,
-``p+3``, ``p``, modulo 4. The grant reads the word from the sixteen slices at
-the edge ending the grant cycle, and the output register loads it at the next
-edge. A grant uses one credit.
+``p+3``, ``p``, modulo 4. After a core reset it is 0, 1, 2, 3. The grant reads
+the word from the sixteen slices at the edge ending the grant cycle, and the
+output register loads it at the next edge. A grant uses one credit.
 
 .. list-table::
    :header-rows: 1
