@@ -695,8 +695,10 @@ levels. In the table, the pin is first sampled low at the edge ending cycle
        each deskew controller and gearbox, gate enables (held open during
        reset).
    * - ``ring_rst_n``
-     - ``ring_reset`` is high by cycle a+3. Each ring node then drops the
-       packets it receives, and ``ring_out_valid`` is 0 by cycle a+4.
+     - ``ring_reset`` is high from cycle a+3 to cycle r+2, so a packet on
+       ``ring_in`` from cycle a-1 to cycle r+2 is lost and an earlier one
+       returns. Each ring node drops the packets it receives while
+       ``ring_reset`` is high, and ``ring_out_valid`` is 0 by cycle a+4.
      - A packet on ``ring_in`` in cycle r+3 is executed.
      - The ring registers return to their reset values, and packets in flight
        are lost.
