@@ -722,8 +722,8 @@ Each reset alone has these effects beyond its own domain:
   logic take the new values like any write. ``PORT_ENABLE`` becomes 0, so all
   four partition gates close after their restart windows and no port delivers
   new words until software enables it again. Words already in the output FIFO
-  still leave against credits. A lane whose marker interval changed loses
-  lock.
+  still leave against credits. A lane whose new interval no longer meets its
+  stream's markers loses lock after ``UNLOCK_COUNT`` missed windows.
 * A lane reset clears that lane's lock, so its port restarts and its gate
   closes. The other lanes and ports run on. When the lane locks again, the
   port acquires from a new marker. A lane reset during acquisition has the
