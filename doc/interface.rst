@@ -551,7 +551,8 @@ Values outside the ranges given are not supported.
      - rw
      - 16384
      - [15:0] ``I``, words per marker period including the marker, 16 to
-       65535.
+       65535. Written only while the port is disabled. Otherwise the port's
+       output is undefined until it next aligns.
    * - 0x01
      - ``LOCK_CONFIG``
      - rw
