@@ -654,8 +654,11 @@ marker column, and a marker period ends in one of three ways:
   finds every marker early.
 
 A hit or a realignment clears the miss count, and ``MISS_LIMIT`` consecutive
-misses restart the controller. A marker found more than ``DRIFT_LIMIT`` columns
-from the expected column (and not at it) restarts it at once.
+misses restart the controller. A lane's ``UNLOCK_COUNT``-th missed window and
+the controller's ``MISS_LIMIT``-th miss may fall in one marker period. Which
+one restarts the port first is free, so ``ERROR[7]`` may or may not be set.
+One restart is counted. A marker found more than ``DRIFT_LIMIT`` columns
+from the expected column (and not at it) restarts the controller at once.
 
 A period whose markers all come early is a miss rather than a realignment,
 because a slip of one lane leaves the other lanes' markers in place. Only a
