@@ -660,7 +660,9 @@ cycles and the gate closes after them, so that the partition's status reaches
 the ring first. The outcome of a window is the condition at
 its end, so a condition that changes back within the window leaves the gate as
 it was, after one restart. A restart clears the partition's gearbox, so a
-closed partition does not hold ``pack_valid`` high.
+closed partition does not hold ``pack_valid`` high. With all four lanes
+locked, the controller starts acquiring 15 to 23 ``clk_core`` cycles after
+edge W of the ``PORT_ENABLE`` write that opens the gate.
 
 After a core reset every gate is open, and ``core_restart`` is high during the
 reset and in cycles r+3 to r+6 after its release (Resets). From cycle r+7 a

@@ -555,6 +555,21 @@ jumps when it is reloaded, and a writer that samples it while its Gray code
 changes can report a false overrun up to about 7 cycles later, so the
 controller waits out that time before it acquires.
 
+When a ``PORT_ENABLE`` write opens the gate of a port whose lanes are locked,
+the root's synchronizer takes the enable on ``clk_core`` edges 1 and 2 after
+edge W (counted as in Interfaces, Register ring), and the restart window starts
+on edge 3. The partition is clocked again from edge 4 and sees ``core_restart``
+on edges 4 to 7, so with no other cause the controller leaves RESTART on edge
+15. A lane FIFO that filled while the gate was closed keeps its overrun high
+until the free pointer has been reloaded from the current write pointer, which
+the partition's pointer synchronizer and registers complete on edge 7, and has
+passed the writer's synchronizer. The overrun then falls on the third
+``rx_clk`` edge after edge 7, at most 3.62 ns later, and the controller sees it
+high for the last time on edge 11 or 12. RESTART then ends on edge 19 or 20. A
+metastable first flop in the enable, free pointer or overrun synchronizer adds
+at most one edge each, which gives edge 23 at the latest. Without a metastable
+flop, as in RTL simulation, the latest is edge 20.
+
 These events restart the controller from ACQUIRE or LOCKED:
 
 .. list-table::
