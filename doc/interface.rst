@@ -576,13 +576,15 @@ Values outside the ranges given are not supported.
      - ro
      - 0
      - [2l+1:2l] logical lane number of physical lane ``l``, from the last
-       alignment. A core reset leaves it.
+       alignment whose lane numbers were a permutation. A core reset leaves
+       it.
    * - 0x0A
      - ``SKEW``
      - ro
      - 0
-     - [8l+7:8l] skew of physical lane ``l`` at the last alignment, in words
-       ahead of the latest lane. A core reset leaves it.
+     - [8l+7:8l] skew of physical lane ``l``, in words ahead of the latest
+       lane, from the last alignment whose lane numbers were a permutation. A
+       core reset leaves it.
    * - 0x0B
      - ``DROP_COUNT``
      - rw1c-any
@@ -606,9 +608,12 @@ Values outside the ranges given are not supported.
      - 0
      - [15:0] realignments in lock, saturating.
 
-``SKEW`` counts column reads. With the lane clocks in phase it gives the skew
-in words exactly, and with their phases apart it may be one word off either
-way, because a read waits until the slowest lane's word is visible. For
+``SKEW`` counts column reads, and a column is read only when every lane not
+yet held has a word, so it gives each lane's offset in words of its stream.
+That equals the skew when no lane had ``rx_valid`` low during the acquisition:
+exactly with the lane clocks in phase, and up to one word off either way with
+their phases apart, because a read waits until the slowest lane's word is
+visible. For
 example, with the clocks in phase and lane 2 arriving 37 words behind lane 0
 and 5 behind lanes 1 and 3, ``SKEW`` reads 37 for lane 0, 5 for lanes 1 and 3,
 and 0 for lane 2. ``RESTART_COUNT`` counts the restarts that a deskew error or

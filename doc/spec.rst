@@ -615,8 +615,8 @@ with its read pointer at the flagged address + 1 and keeps its flag. This
 undoes the read that left before the flag was seen. The other lanes read on.
 When all four flags are set, all four lanes are released together:
 
-* The four marker lane numbers are captured for the crossbar and
-  ``LANE_MAP``. If they are not a permutation, the controller restarts.
+* The four marker lane numbers are captured for the crossbar. If they are
+  not a permutation, the controller restarts.
 * For each lane, ``SKEW`` records the column reads between the read that
   returned its marker and the read that returned the last one.
 * The next column read is payload column 1 of the marker period, and the
