@@ -263,8 +263,12 @@ Top pins
        ``ring_in_*``, ``ring_out_*``, ``scan_clk``, ``scan_mode``,
        ``scan_en``, ``scan_in_*``, ``scan_out_*``
 
-The ring thus enters at the west edge and leaves at the east edge. Returned
-to the west edge, its 44 output wires ran 500 um back under the partitions.
+The ring thus enters and leaves at the southwest corner. Its 44 output wires
+come from ``u_port3``'s east edge, and each has a fixed buffer at the top of
+the east column and another at the top of the west column, so that the wire
+returns through the strip. Left to the placer, their repair buffers went down
+both columns toward the band under the partitions, which is closed to the
+router at both ends, and global routing overflowed there.
 
 Clock root
 ~~~~~~~~~~

@@ -115,3 +115,77 @@ foreach bterm [$block getBTerms] {
     -location [list $x $y] -buffer_name ${stem}_buffer -net_name ${stem}_buffered]
   set_dont_touch $buffer
 }
+
+# Ring outputs
+# ring_out leaves u_port3 on its east edge and the top at the SW corner. Each
+# bit gets a buffer at the top of the east column and one at the top of the
+# west column, fixed there, so the wire runs through the strip. Left to the
+# placer, the repair chains went down both columns into the band under the
+# partitions, whose ends are closed to the router.
+proc pack_buffers {nets master x_low x_high y_high suffix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [$master getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y_high && [$box xMin] < $x_high && [$box xMax] > $x_low} {
+      lappend rows [list [$box yMin] [$row getOrient] [expr {max([$box xMin], $x_low)}] [expr {min([$box xMax], $x_high)}]]
+    }
+  }
+  set rows [lsort -integer -decreasing -index 0 $rows]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set taken [fixed_spans $x_low 0 $x_high $y_high]
+  set placed {}
+  foreach row $rows {
+    lassign $row row_y orient row_west row_east
+    set x [expr {$row_west + (($site - ($row_west % $site)) % $site)}]
+    while {[llength $nets] > 0} {
+      set x [free_x $taken $row_y $x $width $site]
+      if {$x + $width > $row_east} {
+        break
+      }
+      set nets [lassign $nets net]
+      set name [$net getName]
+      set stem [string map {[ _ ] {}} $name]
+      set buffer [insert_buffer -net $name -buffer_cell [$master getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]] \
+        -buffer_name ${stem}_${suffix} -net_name ${stem}_${suffix}_net]
+      set inst [$block findInst [get_full_name $buffer]]
+      $inst setOrient $orient
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      set_dont_touch $buffer
+      lappend placed $inst
+      set x [expr {$x + $width}]
+    }
+  }
+  if {[llength $nets] > 0} {
+    utl::error FLW 964 "[llength $nets] ring output buffers found no room below y [expr {$y_high / double($dbu)}] um"
+  }
+  return $placed
+}
+
+set last [$block findInst u_port3]
+set first [$block findInst u_port0]
+if {$last eq "NULL" || $first eq "NULL"} {
+  utl::error FLW 965 "u_port0 or u_port3 not found"
+}
+set ring_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match ring_out_* [$bterm getName]]} {
+    lappend ring_nets [$bterm getNet]
+  }
+}
+set ring_top [[$last getBBox] yMax]
+set west_ring [pack_buffers $ring_nets $lane_buffer [$core xMin] [[$first getBBox] xMin] $ring_top west_buffer]
+set ring_nets {}
+foreach inst $west_ring {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend ring_nets [$iterm getNet]
+    }
+  }
+}
+set east_ring [pack_buffers $ring_nets $lane_buffer [[$last getBBox] xMax] [$core xMax] $ring_top east_buffer]
+utl::info FLW 966 "[llength $west_ring] ring output buffers at the top of the west column, [llength $east_ring] of the east column."
