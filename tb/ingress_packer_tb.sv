@@ -2496,8 +2496,9 @@ module ingress_packer_tb;
     for (int p = 0; p < 4; p++) begin
       void'(ring.send(p + 1, 1, SILENT_LIMIT, 32'd3000));
     end
+    // Each gate closes at the end of its 100-cycle closing window, 1 us on scan_clk
     ring.write(0, PORT_ENABLE, 32'h0);
-    wait_ns(200.0);
+    wait_ns(1100.0);
     ring.expect_read(0, PORT_STATUS, 32'hFF, 32'hF0, "PORT_STATUS on scan_clk after the ports are disabled");
 
     // The reset synchronizers hold every reset off while scan_mode is high.
