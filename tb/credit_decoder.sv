@@ -218,16 +218,20 @@ module credit_decoder (
       end
     end
 
-    // Core reset clears the decoder's credit side with the pin
+    // Core reset clears the decoder's credit side with the pin. The design's
+    // counters are cleared from cycle a+3 to r+2, which a pulse shorter than
+    // four cycles puts after the pin has risen again.
     if (core_rst_n !== 1'b1) begin
       for (int p = 0; p < 4; p++) begin
         free_entries[p] = depth[p];
         owed[p] = depth[p];
         release_cycle[p].delete();
-        if (cycle >= reset_low_cycle + 3) begin
-          outstanding[p] = 0;
-          counter[p] = 0;
-        end
+      end
+    end
+    if (cycle >= reset_low_cycle + 3 && (reset_high_cycle < reset_low_cycle || cycle <= reset_high_cycle + 2)) begin
+      for (int p = 0; p < 4; p++) begin
+        outstanding[p] = 0;
+        counter[p] = 0;
       end
     end
 

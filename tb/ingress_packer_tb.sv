@@ -1319,7 +1319,10 @@ module ingress_packer_tb;
     stall_lane_at(p, lane, marker);
   endtask
 
-  // Core reset alone: lanes and ring run on, every port acquires again
+  // Core reset alone: lanes and ring run on, every port acquires again. Short
+  // pulses of each length follow.
+  localparam int RESET_PULSES = 4;
+
   task automatic test_core_reset();
     default_settings();
     permute_maps();
@@ -1376,7 +1379,70 @@ module ingress_packer_tb;
     end
     ring.expect_read(0, PORT_ENABLE, 32'hF, 32'hF, "PORT_ENABLE kept");
     ring.expect_read(0, TOP_ERROR, 32'hF, 32'h0, "TOP_ERROR");
+
+    for (int length = 1; length <= 4; length++) begin
+      for (int k = 0; k < RESET_PULSES; k++) begin
+        reset_pulse(length, k);
+      end
+      note($sformatf("%0d core_rst_n pulses of %0d cycles done", RESET_PULSES, length));
+    end
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.drops_allowed[p] = 0;
+    end
+    wait_words(4'hF, 20, 3000.0, "traffic after the core_rst_n pulses");
     finish_traffic(4'hF);
+  endtask
+
+  // Short core_rst_n pulses while every port delivers, with words waiting in
+  // its output FIFO and credits in hand. The credits are held back for a
+  // while so that the FIFOs fill, and the pulse comes a few cycles after they
+  // flow again, with the bus busy in every cycle. No read may be granted from
+  // cycle a+2, so out_data keeps the last word delivered (the scoreboard
+  // checks it in every cycle), and out_valid stays low from a+4 to r+6,
+  // while the partitions restart.
+  task automatic reset_pulse(int length, int offset);
+    longint low_cycle;
+    longint high_cycle;
+    string what;
+    what = $sformatf("core_rst_n pulse %0d of %0d cycles", offset, length);
+    decoder.hold_all(1);
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.drops_allowed[p] = 1;
+    end
+    repeat (150 + 5 * offset) @(posedge clk_core);
+    @(negedge clk_core);
+    decoder.hold_all(0);
+    repeat (8 + offset) @(negedge clk_core);
+
+    for (int c = 0; c < 4; c++) begin
+      if (decoder.bus_history[(decoder.cycle - c) % 8] < 0) begin
+        fail($sformatf("%s: bus idle in cycle %0d just ahead of the pulse, so no read was waiting", what,
+                       decoder.cycle - c));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (decoder.outstanding[p] < 1) begin
+        fail($sformatf("%s: port %0d holds no credit ahead of the pulse", what, p));
+      end
+      scoreboard.expect_realign(p);
+    end
+
+    core_rst_n <= 0;
+    repeat (length) @(negedge clk_core);
+    core_rst_n <= 1;
+    core_step();
+    low_cycle = decoder.reset_low_cycle;
+    high_cycle = decoder.cycle;
+    if (high_cycle - low_cycle != length || decoder.reset_high_cycle != high_cycle) begin
+      fail($sformatf("%s: core_rst_n sampled low in cycles %0d to %0d", what, low_cycle, decoder.reset_high_cycle - 1));
+    end
+    while (decoder.cycle < high_cycle + 6) begin
+      core_step();
+      if (decoder.cycle >= low_cycle + 4 && decoder.bus_history[decoder.cycle % 8] >= 0) begin
+        fail($sformatf("%s: out_valid high in cycle a+%0d", what, decoder.cycle - low_cycle));
+      end
+    end
+    wait_words(4'hF, 4, 3000.0, $sformatf("traffic after %s", what));
   endtask
 
   // Ring reset alone: packets in flight are lost, settings return to reset

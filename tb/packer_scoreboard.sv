@@ -215,13 +215,44 @@ module packer_scoreboard (
   endfunction
 
   // The bus holds its last word while out_valid is low, also through a core
-  // reset, which may only clear out_port
+  // reset. The reset may only clear out_port, from cycle a to cycle r+3 (its
+  // registers are cleared by the end of a+3, and core_reset is low from r+3),
+  // which a pulse of one cycle puts after the pin has risen again.
   logic [1:0]    held_port;
   logic [1023:0] held_data;
   bit            holding = 0;
+  longint        reset_low_cycle = 0;
+  longint        reset_high_cycle = -1;
+  bit            pin_high = 0;
+
+  function automatic bit port_clear_allowed();
+    if (reset_high_cycle < reset_low_cycle) begin
+      return 1;
+    end
+    return cycle <= reset_high_cycle + 3;
+  endfunction
+
+  function automatic string reset_place();
+    if (reset_high_cycle < reset_low_cycle) begin
+      return $sformatf(", cycle a+%0d of a core reset still held", cycle - reset_low_cycle);
+    end
+    if (cycle <= reset_high_cycle + 16) begin
+      return $sformatf(", cycle a+%0d of a core_rst_n pulse of %0d cycles", cycle - reset_low_cycle,
+                       reset_high_cycle - reset_low_cycle);
+    end
+    return "";
+  endfunction
 
   always @(posedge clk_core) begin
     cycle = cycle + 1;
+    if (core_rst_n !== 1'b1 && pin_high) begin
+      reset_low_cycle = cycle;
+    end
+    if (core_rst_n === 1'b1 && !pin_high) begin
+      reset_high_cycle = cycle;
+    end
+    pin_high = (core_rst_n === 1'b1);
+
     if (enabled && out_valid === 1'b1) begin
       check_word(int'(out_port), out_data);
       words[out_port]++;
@@ -229,11 +260,18 @@ module packer_scoreboard (
       held_port = out_port;
       held_data = out_data;
       holding = 1;
-    end else if (enabled && holding && core_rst_n !== 1'b1 && out_port === 2'd0) begin
-      held_port = 2'd0;
-    end else if (enabled && holding && (out_port !== held_port || out_data !== held_data)) begin
-      fail($sformatf("out_port or out_data changed in cycle %0d with out_valid low", cycle));
+    end else if (enabled && holding && out_data !== held_data) begin
+      fail($sformatf("out_data changed in cycle %0d with out_valid low%s: lane0 %016h (%s), last word delivered lane0 %016h",
+                     cycle, reset_place(), out_data[63:0], identify(out_data[63:0]), held_data[63:0]));
       holding = 0;
+    end else if (enabled && holding && out_port !== held_port) begin
+      if (out_port === 2'd0 && port_clear_allowed()) begin
+        held_port = 2'd0;
+      end else begin
+        fail($sformatf("out_port changed from %0d to %0d in cycle %0d with out_valid low%s", held_port, out_port,
+                       cycle, reset_place()));
+        holding = 0;
+      end
     end
   end
 
