@@ -446,6 +446,17 @@ module ingress_packer_tb;
     #0.05;
   endtask
 
+  // Just past a ring edge. A packet queued then is on ring_in in the cycle
+  // that next_ring_in_cycle gives, and node n executes it n cycles later.
+  task automatic ring_step();
+    @(posedge ring_clk);
+    #0.05;
+  endtask
+
+  function automatic longint next_ring_in_cycle();
+    return ring.cycle + 1 + longint'(ring.send_queue.size());
+  endfunction
+
   task automatic wait_ns(real time_ns);
     #(time_ns);
   endtask
@@ -1839,7 +1850,87 @@ module ingress_packer_tb;
       ring.expect_read(p + 1, ERROR, 32'hFF, 32'h00, $sformatf("port %0d ERROR after a lane lost lock", p));
       ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, $sformatf("port %0d LOCK_STATUS after a lane relocked", p));
     end
+
+    restart_at_close(2, 1);
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.expect_realign(p);
+    end
+    enable_ports(4'hF);
+    wait_words(4'hF, 10, 4000.0, "traffic after the restart at a closing gate");
     finish_traffic(4'hF);
+  endtask
+
+  // A restart counted just before a gate closes. The port is enabled alone
+  // with a LOCK_COUNT of 1 and a SILENT_LIMIT of 64, and one lane falls
+  // silent for good. It unlocks, the port restarts and the gate closes.
+  // LOCK_STATUS and RESTART_COUNT are read in turn in every ring cycle. The
+  // ring shows the unlock only after the restart has happened, so from 10
+  // ring cycles after the first read that shows it RESTART_COUNT must read
+  // one more, and it must still do so a microsecond later.
+  localparam int SILENCE_READS = 60;
+
+  task automatic restart_at_close(int p, int l);
+    int tags[SILENCE_READS];
+    int restarts;
+    int unlocked_at;
+    int counted_at;
+    string what;
+    what = $sformatf("port %0d with lane %0d silent", p, 4 * p + l);
+    enable_ports(4'(1 << p));
+    void'(ring.send(p + 1, 1, LOCK_CONFIG, LOCK_CONFIG_FAST));
+    void'(ring.send(p + 1, 1, SILENT_LIMIT, 32'd64));
+    ring.drain();
+    settle();
+    wait_words(4'(1 << p), 10, 3000.0, $sformatf("port %0d enabled alone", p));
+    read_counter(p, RESTART_COUNT, restarts);
+
+    lanes[4 * p + l].mute = 1;
+    ring_step();
+    for (int k = 0; k < SILENCE_READS; k++) begin
+      tags[k] = ring.send(p + 1, 0, (k % 2 == 0) ? LOCK_STATUS : RESTART_COUNT, '0);
+    end
+    ring.drain();
+
+    // Cycles counted from the first read's arrival at the node
+    unlocked_at = -1;
+    counted_at = -1;
+    for (int k = 0; k < SILENCE_READS; k++) begin
+      logic [31:0] value;
+      value = ring.read_value[tags[k]];
+      if (k % 2 == 0 && unlocked_at < 0 && value[l] === 1'b0) begin
+        unlocked_at = k;
+      end
+      if (k % 2 == 1) begin
+        if (counted_at < 0 && value[15:0] === 16'(restarts + 1)) begin
+          counted_at = k;
+        end
+        if (value[15:0] !== 16'(restarts) && value[15:0] !== 16'(restarts + 1)) begin
+          fail($sformatf("%s: RESTART_COUNT reads %0d, expected %0d or %0d", what, value[15:0], restarts, restarts + 1));
+        end else if (unlocked_at >= 0 && k >= unlocked_at + 10 && value[15:0] !== 16'(restarts + 1)) begin
+          fail($sformatf("%s: RESTART_COUNT reads %0d %0d ring cycles after LOCK_STATUS showed the unlock, expected %0d",
+                         what, value[15:0], k - unlocked_at, restarts + 1));
+          break;
+        end
+      end
+    end
+    if (unlocked_at < 0) begin
+      fail($sformatf("%s: LOCK_STATUS shows the lane locked %0d ring cycles after it fell silent", what, SILENCE_READS));
+    end else begin
+      note($sformatf("%s: LOCK_STATUS shows the unlock in ring cycle %0d, RESTART_COUNT the restart in cycle %0d",
+                     what, unlocked_at, counted_at));
+    end
+    ring.expect_read(0, PORT_STATUS, 32'h11 << p, 32'h0, {what, ": PORT_STATUS gate and lock bits"});
+    wait_ns(1000.0);
+    ring.expect_read(p + 1, RESTART_COUNT, 32'hFFFF, 32'(restarts + 1), {what, ": RESTART_COUNT a microsecond later"});
+    ring.expect_read(0, PORT_STATUS, 32'h11 << p, 32'h0, {what, ": PORT_STATUS gate and lock bits a microsecond later"});
+
+    // The lane back, then the port's own settings
+    scoreboard.expect_realign(p);
+    lanes[4 * p + l].mute = 0;
+    wait_words(4'(1 << p), 4, 4000.0, {what, ": traffic after the lane came back"});
+    void'(ring.send(p + 1, 1, LOCK_CONFIG, lock_config_of[p]));
+    void'(ring.send(p + 1, 1, SILENT_LIMIT, 32'(silent_limit_of[p])));
+    ring.drain();
   endtask
 
   // Markers corrupted in lock, lanes that lose lock, a silent lane, a stalled
@@ -2384,7 +2475,129 @@ module ingress_packer_tb;
       fifo_limit(3);
     join
     wait_words(4'hF, 20, 3000.0, "traffic after the lane FIFO limit");
+
+    drops_at_close(1);
+    for (int p = 0; p < 4; p++) begin
+      if (p != 1) begin
+        scoreboard.expect_realign(p);
+      end
+    end
+    enable_ports(4'hF);
+    wait_words(4'hF, 20, 3000.0, "traffic after the drop counts at a closing gate");
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.drops_allowed[p] = 0;
+    end
+    wait_words(4'hF, 20, 3000.0, "traffic at the end without drops");
     finish_traffic(4'hF);
+  endtask
+
+  // Drops counted just before a gate closes. The port is enabled alone, and
+  // its decoder buffers one word and returns each credit 4 cycles after it,
+  // so the gearbox drops words all the time. The port is then disabled, and
+  // its gate opened again for four ring cycles, too short for an alignment,
+  // a word or a drop. The last drop comes within a ring cycle of the
+  // disabling write, so DROP_COUNT must be final 11 ring cycles after it, and
+  // the short opening must leave it as it was.
+  localparam int CLOSE_REPEATS = 10;
+  localparam int CLOSE_READS = 14;
+  localparam real CLOSE_WAIT_NS = 500.0;
+
+  task automatic drops_at_close(int p);
+    logic [31:0] closed_count;
+    logic [31:0] reopened_count;
+    int latest_change;
+    real deadline;
+    string what;
+    enable_ports(4'(1 << p));
+
+    // One-word buffer, once the credits in hand are used up
+    decoder.hold[p] = 1;
+    deadline = $realtime + 2000.0;
+    while ((decoder.outstanding[p] != 0 || decoder.release_cycle[p].size() != 0) && $realtime < deadline) begin
+      @(posedge clk_core);
+    end
+    if (decoder.outstanding[p] != 0) begin
+      fail($sformatf("port %0d kept %0d credits with its decoder holding them back", p, decoder.outstanding[p]));
+    end
+    decoder.depth[p] = 1;
+    decoder.free_entries[p] = 1;
+    decoder.owed[p] = 1;
+    decoder.latency_min = 4;
+    decoder.latency_max = 4;
+    scoreboard.drops_allowed[p] = 1;
+    decoder.hold[p] = 0;
+
+    latest_change = p + 1;
+    for (int k = 0; k < CLOSE_REPEATS; k++) begin
+      int tags[CLOSE_READS];
+      longint dropped;
+      what = $sformatf("port %0d closing %0d", p, k);
+
+      // Drops seen on the bus, so the output FIFO is full again
+      dropped = scoreboard.dropped_words[p];
+      deadline = $realtime + 2000.0;
+      while (scoreboard.dropped_words[p] == dropped && $realtime < deadline) begin
+        @(posedge clk_core);
+      end
+      if (scoreboard.dropped_words[p] == dropped) begin
+        fail($sformatf("%s: no drop within 2 us", what));
+      end
+      wait_ns(13.0 * k);
+
+      // Disable, with DROP_COUNT read in each ring cycle after the write
+      ring_step();
+      enabled_mask[p] = 0;
+      void'(ring.send(0, 1, PORT_ENABLE, 32'(enabled_mask)));
+      for (int j = 0; j < CLOSE_READS; j++) begin
+        tags[j] = ring.send(p + 1, 0, DROP_COUNT, '0);
+      end
+      ring.drain();
+      wait_ns(CLOSE_WAIT_NS);
+      ring.read(p + 1, DROP_COUNT, closed_count);
+      ring.expect_read(0, PORT_STATUS, 32'h1 << p, 32'h0, {what, ": PORT_STATUS gate bit after disabling"});
+      for (int j = 0; j < CLOSE_READS; j++) begin
+        int after;
+        after = j + 1 + p + 1;
+        if (ring.read_value[tags[j]] !== closed_count) begin
+          if (after > latest_change) begin
+            latest_change = after;
+          end
+          if (after >= 11) begin
+            fail($sformatf("%s: DROP_COUNT reads %0d %0d ring cycles after the disabling write and %0d at %0.0f ns",
+                           what, ring.read_value[tags[j]], after, closed_count, CLOSE_WAIT_NS));
+          end
+        end
+      end
+
+      // Enabled in four consecutive ring cycles and disabled in the fifth
+      ring_step();
+      for (int j = 0; j < 4; j++) begin
+        void'(ring.send(0, 1, PORT_ENABLE, 32'(1 << p)));
+      end
+      void'(ring.send(0, 1, PORT_ENABLE, 32'h0));
+      ring.drain();
+      wait_ns(CLOSE_WAIT_NS);
+      ring.read(p + 1, DROP_COUNT, reopened_count);
+      ring.expect_read(0, PORT_STATUS, 32'h1 << p, 32'h0, {what, ": PORT_STATUS gate bit after the short opening"});
+      if (reopened_count !== closed_count) begin
+        fail($sformatf("%s: DROP_COUNT reads %0d after the gate opened for four ring cycles, %0d before",
+                       what, reopened_count, closed_count));
+      end
+
+      // Back to traffic with drops
+      scoreboard.expect_realign(p);
+      mark_words();
+      set_port_enable(p, 1);
+      wait_words(4'(1 << p), 8, 3000.0, $sformatf("%s: traffic after enabling", what), 1);
+    end
+    note($sformatf("port %0d: DROP_COUNT read its final value from ring cycle %0d after the disabling write on, in %0d closings",
+                   p, latest_change + 1, CLOSE_REPEATS));
+
+    decoder.latency_min = 0;
+    decoder.latency_max = 2;
+    decoder.depth[p] = 8;
+    decoder.free_entries[p] += 7;
+    decoder.owed[p] += 7;
   endtask
 
   // Lane FIFO limit. One lane of the port pauses after column C, so the
