@@ -264,9 +264,9 @@ Top pins
        ``scan_en``, ``scan_in_*``, ``scan_out_*``
 
 The ring thus enters and leaves at the southwest corner. Its 44 output wires
-come from ``u_port3``'s east edge, and each has a fixed buffer at the top of
-the east column and another at the top of the west column, so that the wire
-returns through the strip. Left to the placer, their repair buffers went down
+come from ``u_port3``'s east edge, and each has a fixed buffer at each end of
+the strip, 12 um over the partitions, so that the wire returns through the
+strip above the trunk rows. Left to the placer, their repair buffers went down
 both columns toward the band under the partitions, which is closed to the
 router at both ends, and global routing overflowed there.
 

@@ -118,24 +118,24 @@ foreach bterm [$block getBTerms] {
 
 # Ring outputs
 # ring_out leaves u_port3 on its east edge and the top at the SW corner. Each
-# bit gets a buffer at the top of the east column and one at the top of the
-# west column, fixed there, so the wire runs through the strip. Left to the
+# bit gets a buffer at each end of the strip, fixed 12 um over the partitions,
+# so the wire runs through the strip clear of the trunk rows. Left to the
 # placer, the repair chains went down both columns into the band under the
 # partitions, whose ends are closed to the router.
-proc pack_buffers {nets master x_low x_high y_high suffix} {
+proc pack_buffers {nets master x_low x_high y_low suffix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set width [$master getWidth]
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $y_high && [$box xMin] < $x_high && [$box xMax] > $x_low} {
+    if {[$box yMin] >= $y_low && [$box xMin] < $x_high && [$box xMax] > $x_low} {
       lappend rows [list [$box yMin] [$row getOrient] [expr {max([$box xMin], $x_low)}] [expr {min([$box xMax], $x_high)}]]
     }
   }
-  set rows [lsort -integer -decreasing -index 0 $rows]
+  set rows [lsort -integer -increasing -index 0 $rows]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
-  set taken [fixed_spans $x_low 0 $x_high $y_high]
+  set taken [fixed_spans $x_low $y_low $x_high [[$block getCoreArea] yMax]]
   set placed {}
   foreach row $rows {
     lassign $row row_y orient row_west row_east
@@ -161,7 +161,7 @@ proc pack_buffers {nets master x_low x_high y_high suffix} {
     }
   }
   if {[llength $nets] > 0} {
-    utl::error FLW 964 "[llength $nets] ring output buffers found no room below y [expr {$y_high / double($dbu)}] um"
+    utl::error FLW 964 "[llength $nets] ring output buffers found no room above y [expr {$y_low / double($dbu)}] um"
   }
   return $placed
 }
@@ -177,8 +177,8 @@ foreach bterm [$block getBTerms] {
     lappend ring_nets [$bterm getNet]
   }
 }
-set ring_top [[$last getBBox] yMax]
-set west_ring [pack_buffers $ring_nets $lane_buffer [$core xMin] [[$first getBBox] xMin] $ring_top west_buffer]
+set ring_row [expr {[[$last getBBox] yMax] + 12 * $dbu}]
+set west_ring [pack_buffers $ring_nets $lane_buffer [$core xMin] [[$first getBBox] xMin] $ring_row west_buffer]
 set ring_nets {}
 foreach inst $west_ring {
   foreach iterm [$inst getITerms] {
@@ -187,5 +187,5 @@ foreach inst $west_ring {
     }
   }
 }
-set east_ring [pack_buffers $ring_nets $lane_buffer [[$last getBBox] xMax] [$core xMax] $ring_top east_buffer]
-utl::info FLW 966 "[llength $west_ring] ring output buffers at the top of the west column, [llength $east_ring] of the east column."
+set east_ring [pack_buffers $ring_nets $lane_buffer [[$last getBBox] xMax] [$core xMax] $ring_row east_buffer]
+utl::info FLW 966 "[llength $west_ring] ring output buffers at the west end of the strip, [llength $east_ring] at its east end."
