@@ -11,7 +11,9 @@ after the first full pass (outline at 54%, port buffers, trunk and drop). R16
 to R19 come from the review of a proposal to divide the drop limit again after
 release 1.1, which was withdrawn. The shares stay 0.5% in a partition and 2.5%
 at the top. R20 to R24 come from the review of the macro clock gates of
-release 2.0 (architecture, section on the revision at release 2.0).
+release 2.0 (architecture, section on the revision at release 2.0). R25 to
+R29 are faults of release 2.1 shown by directed cases after it was signed
+off, and are mended in release 2.2.
 
 Each row names what covers it: a testbench run (``+test=NAME``), a run of
 ``make model`` (run names as in Protocol models), one of the project's check
@@ -385,3 +387,45 @@ routing, and those rows stay open until then.
        the macros' and the gates' power before and after.
      - sign-off's ``power/instances.tsv`` of both levels before and after
        (``runs/power_recovery.rst``)
+   * - R25
+     - A restart, drop or error counted in the last cycles before a partition
+       gate closes waits in ``status_push`` until the gate opens again, because
+       the push's round trip needs several ``ring_clk`` cycles of the core
+       clock and the gate closed 4 cycles after its condition fell.
+       ``RESTART_COUNT`` missed a lane's loss of lock until the lane relocked.
+     - serious
+     - A closing window holds the gate open with ``core_restart`` high for
+       100 cycles, ten ``ring_clk`` cycles, which covers the last push.
+     - ``+test=lane_reset`` (restart count as the gate closes),
+       ``+test=credit_stall`` (drop count over short enable pulses)
+   * - R26
+     - A ``core_rst_n`` pulse of one cycle lets a read be granted in cycle
+       a+3, since the requests were masked with ``core_reset_next`` alone,
+       and ``out_data`` changes while ``out_valid`` is 0.
+     - serious
+     - The requests are masked with ``core_reset`` as well.
+     - ``+test=core_reset`` (pulses of 1 to 4 cycles)
+   * - R27
+     - ``LOCK_STATUS`` bits 5 and 4 crossed through one synchronizer each, and
+       on the step from ACQUIRE to LOCKED a read could return 11 or 00, a
+       state the controller was never in.
+     - minor
+     - The pair travels in the status snapshot, and the partition's crossing
+       entry is a qualified one with a reason for the pair.
+     - sign-off ``crossings`` (RTL simulation cannot show the fault)
+   * - R28
+     - A valid alignment followed within one push round trip by a release
+       whose lane numbers are not a permutation sent the invalid lane map and
+       skew to ``LANE_MAP`` and ``SKEW``.
+     - minor
+     - ``status_push`` keeps the lane map and skew taken after each valid
+       alignment and sends that copy.
+     - not covered by a testbench run
+   * - R29
+     - The top's ring outputs left on the east edge, about 0.5 mm from the
+       other ring pins, while the switch plans its ring from the southwest
+       corner.
+     - serious
+     - ``ring_out_*`` follow ``ring_in_*`` up the west edge from the corner,
+       with a fixed buffer for each bit at each end of the strip.
+     - ``make check-ingress_packer`` (CI), sign-off ``route``
