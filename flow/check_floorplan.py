@@ -24,7 +24,7 @@ EPSILON = 1e-6
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
 MACRO = "fakeregfile_128x64"
 CLOCKS = {"clk_core", "ring_clk", "rx_clk_0", "rx_clk_1", "rx_clk_2", "rx_clk_3"}
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|TIE|fakeregfile)")
 
 

@@ -26,7 +26,7 @@ def is_buffer(cell_type):
 
 
 def is_inverter(cell_type):
-    return cell_type.startswith("INV")
+    return cell_type.startswith(("INV", "CKINV"))
 
 
 class Design:
