@@ -59,6 +59,8 @@ def read_def(path):
         if not name:
             fail(f"unparsed pin entry: {entry.strip()[:80]}")
         name = name.group(1).replace("\\", "")
+        if re.search(r"\+\s+(?:SPECIAL|USE\s+(?:POWER|GROUND))", entry):
+            continue
         place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         if not place:
             fail(f"pin {name} is not placed")
