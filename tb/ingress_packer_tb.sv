@@ -1457,8 +1457,11 @@ module ingress_packer_tb;
   endtask
 
   // Ring reset alone: packets in flight are lost, settings return to reset
+  localparam int RING_IN_CORE_TRIALS = 12;
+
   task automatic test_ring_reset();
     longint target[4];
+    int arrived;
     int lost_tag;
     int first_tag;
     int after_tag;
@@ -1587,6 +1590,19 @@ module ingress_packer_tb;
     for (int k = 0; k < 6; k++) begin
       reset_after_alignment(10.0 * k);
     end
+
+    // Ring resets while a core reset holds the status pushes
+    arrived = 0;
+    for (int k = 0; k < RING_IN_CORE_TRIALS; k++) begin
+      ring_reset_in_core_reset(k % 4, 5.0 * k, arrived);
+    end
+    note($sformatf("alignment on the ring before the ring reset in %0d of %0d trials", arrived, RING_IN_CORE_TRIALS));
+
+    // Too few alignments on the ring leave the sweep without a case
+    if (arrived < RING_IN_CORE_TRIALS / 2) begin
+      fail($sformatf("alignment on the ring before the ring reset in only %0d of %0d trials", arrived,
+                     RING_IN_CORE_TRIALS));
+    end
     for (int p = 0; p < 4; p++) begin
       scoreboard.expect_realign(p);
     end
@@ -1656,6 +1672,58 @@ module ingress_packer_tb;
     expect_no_alignment({"just after a ", what});
     wait_ns(300.0);
     expect_no_alignment({"300 ns after a ", what});
+    configure_all();
+    wait_lanes_locked(4'hF, 3000.0);
+  endtask
+
+  // Ring reset while a core reset holds the status pushes back. The ring
+  // takes a push about every four ring cycles and only the one after an
+  // alignment carries it, so a ring reset in mid-traffic seldom falls between
+  // that push and the next. A core reset stops the pushes and leaves the ring
+  // with the last snapshot it took. Port p alone is enabled, core_rst_n falls
+  // delay_ns after its first word, and the ring reset follows once status has
+  // settled. LANE_MAP and SKEW must then read 0, and still 0 after the core
+  // reset, because no port aligns with PORT_ENABLE at 0.
+  task automatic ring_reset_in_core_reset(int p, real delay_ns, inout int arrived);
+    string what;
+    longint words;
+    real deadline;
+    logic [31:0] value;
+    what = $sformatf("ring reset in a core reset %0.0f ns after port %0d's first word", delay_ns, p);
+
+    scoreboard.expect_realign(p);
+    words = scoreboard.words[p];
+    set_port_enable(p, 1);
+    deadline = $realtime + 3000.0;
+    while (scoreboard.words[p] == words && $realtime < deadline) begin
+      @(posedge clk_core);
+    end
+    if (scoreboard.words[p] == words) begin
+      fail($sformatf("port %0d did not align within 3 us", p));
+    end
+    wait_ns(delay_ns);
+    @(negedge clk_core);
+    core_rst_n <= 0;
+    settle();
+
+    // The core reset may drop the alignment before its push
+    ring.read(p + 1, LANE_MAP, value);
+    if (value == expected_map(p)) begin
+      arrived++;
+    end
+
+    @(negedge ring_clk);
+    ring_rst_n <= 0;
+    repeat (3) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n <= 1;
+    repeat (3) @(posedge ring_clk);
+    expect_no_alignment({"just after a ", what});
+    @(negedge clk_core);
+    core_rst_n <= 1;
+    enabled_mask = 4'h0;
+    wait_ns(150.0);
+    expect_no_alignment({"150 ns after a ", what});
     configure_all();
     wait_lanes_locked(4'hF, 3000.0);
   endtask
