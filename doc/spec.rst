@@ -773,7 +773,9 @@ together take under 40 s.
        a lane that pauses after the marker must again be ignored.
    * - ``+test=core_reset``
      - ``core_rst_n`` alone in mid-traffic, with a credit and a word in the
-       first cycle after release.
+       first cycle after release. Then pulses of 1 to 4 cycles, four of each,
+       while every port delivers, with ``out_data`` held whenever
+       ``out_valid`` is 0.
    * - ``+test=ring_reset``
      - ``ring_rst_n`` alone in mid-traffic, with a ring access in the first
        cycle after release, and ``LANE_MAP`` and ``SKEW`` reading 0 after it.
@@ -781,13 +783,17 @@ together take under 40 s.
        disabled 0 to 50 ns after its first word, so that one lands between an
        alignment push and the next. ``LANE_MAP`` and ``SKEW`` must read 0 right
        after each reset and 300 ns later, and the new alignment after the
-       ports are enabled again.
+       ports are enabled again. Last, twelve ring resets inside a core reset
+       that starts 0 to 55 ns after one port's first word, after which
+       ``LANE_MAP`` and ``SKEW`` must read 0 at every port.
    * - ``+test=lane_reset``
      - One ``rx_rst_n_N`` alone in mid-traffic and during acquisition, with a
        word in the first cycle after release. Every lane then loses lock to
        exactly ``UNLOCK_COUNT`` corrupted markers and must relock exactly
        ``LOCK_COUNT`` periods after the next marker (port 0 at an odd
-       interval of 127).
+       interval of 127). Last, a lane of port 2 falls silent, and
+       ``RESTART_COUNT`` must show the restart within 10 ``ring_clk`` cycles
+       of ``LOCK_STATUS`` showing the unlock, while the gate closes.
    * - ``+test=lock_loss``
      - Single corrupted markers in lock, which must not restart the port.
        Lane 3 of each port then stalls right after a marker while the other
@@ -810,7 +816,10 @@ together take under 40 s.
        (3 cycles uncontended, one more for each port ahead), a credit for a
        port with no word and a credit at the maximum. At the end one lane of
        each port pauses, the other lanes must take 120 more words without an
-       overrun, and a lane sent 122 words ahead must overrun alone.
+       overrun, and a lane sent 122 words ahead must overrun alone. Last, a
+       port that drops words all the time is disabled, and ``DROP_COUNT``
+       must not change when the port is enabled for four ``ring_clk``
+       cycles, in ten repetitions.
    * - ``+test=ring_gated``
      - A ring write to a disabled, gated port, then enable, relock and
        read-back, with the ring still answering for the partitions beyond.
