@@ -276,6 +276,30 @@ rests on their typical-only views (estimates).
      - 0
      - 0 (deck clean)
      - 113.6 x 97.7 / 516.8 x 172.3 um; 34.14 / 233.52 mW
+   * - `ingress_packer, ring outputs at the southwest corner, no fixed buffers <release_2.2.rst>`_
+     - global route (stopped)
+     - not read
+     - not read
+     - not read
+     - 132 tracks on 117 edges, at the band's closed ends
+     - not run
+     - same outline
+   * - `ingress_packer, ring output buffers at the tops of the columns <release_2.2.rst>`_
+     - detailed route, working ``make signoff`` (top FAIL on a testbench run that followed the old closing window)
+     - +49.6 final, +45.8 global route
+     - 0
+     - +31.3 final
+     - 0 (3,859 tracks over the adjusted capacity, every edge with free tracks)
+     - 0 (router)
+     - ``trunk_free_tap`` 40.5 ps early against its plan (limit 30), skew 92.6 ps
+   * - `release 2.2, make signoff from a clean checkout, status at gate close, reset mask, state pair, ring pins <release_2.2.rst>`_
+     - partition and top SIGNOFF PASS (and with --release), d96c911
+     - +155.5 / +38.0 (sign-off)
+     - 0
+     - +12.4 / +26.2 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 113.6 x 98.3 / 516.8 x 172.3 um; 34.20 / 231.41 mW
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came.
