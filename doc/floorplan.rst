@@ -314,11 +314,11 @@ nearest M5 strap, and at 5.4 um that run left 20 mV of drop at the cluster's
 clock buffers. The steps are recorded in runs/closure_power.rst.
 
 The drop is taken at the power of the workload's sustained traffic. In the
-release 2.1 run (runs/release_2.1.rst) the top reads 2.4927% on VDD and
-2.4934% on VSS at the macros' Liberty power, within its 2.5% share by 0.05 mV
-on VSS, and 1.80% and 1.85% at the specification's macro powers. Solved flat
-with the partitions' grids in place (``make ir-flat``), the block reads 1.54%
-on VDD and 1.52% on VSS against 3% at the specification's powers.
+release 2.2 run (runs/release_2.2.rst) the top reads 2.4677% on VDD and
+2.479% on VSS at the macros' Liberty power, within its 2.5% share by 0.15 mV
+on VSS, and 1.80% and 1.84% at the specification's macro powers. Solved flat
+with the partitions' grids in place (``make ir-flat``), the block reads 1.40%
+on VDD and 1.43% on VSS against 3% at the specification's powers.
 
 Two via rules differ from the kit's LEF. The deck wants 45 nm between V6 cuts
 where the LEF allows 34, so M6 to M7 vias have a cut pitch of 0.34 x 0.08 um.

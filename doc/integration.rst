@@ -60,14 +60,15 @@ verdict of each level stands in the README.
      - ``port_deskew.pin_order.tsv``
      - ``ingress_packer.pin_order.tsv``
 
-Release 2.1 (commit ``a14641a``) hands over both levels from one build of
-the RTL, which counts 31 credits itself and gates each macro clock pin on its
-accesses; ``make signoff`` collects both levels' views into
+Release 2.2 (commit ``d96c911``) hands over both levels from one build of
+the RTL; ``make signoff`` collects both levels' views into
 ``build/handoff/`` with no ECO step on the top. Both levels end in SIGNOFF
-PASS. The ports, pins, outline and pin order are release 1.3's: the gates are
-inside each level. The partition is release 2.0's. The top differs from
-release 2.0 in its grid alone (wider M5 straps over the slices), so its
-placement, routing and every view of it are new. Release 2.0 (``901dcaf``)
+PASS. The ports and the outline are release 1.3's. The top's pin order
+differs from release 2.1's in the 44 ring outputs alone, which now leave up
+the west edge from the southwest corner after ``ring_in_*``, where release
+2.1 had them on the east edge. Both levels' RTL changed (runs/release_2.2.rst),
+so every view of both is new. Release 2.1 (``a14641a``) had changed only the
+top's grid (wider M5 straps over the slices). Release 2.0 (``901dcaf``)
 had changed the partition's views with its layout (the lane FIFO read
 gates), and every view of the top. Release 1.3 had handed over the top after
 the ``credit31`` ECO, collected at ``20ee71f`` into
@@ -323,13 +324,13 @@ its bring-up and drain. The sign-off drop analysis counts each macro at its
 Liberty power in that window (about 4.6 mW for a slice and 4.7 mW for a lane
 FIFO since release 2.0, whose macro clocks run only on accesses; 5.5 mW and
 5.1 mW in release 1.3), where the specification takes 2 mW and 3 mW. In the
-release 2.1 run (runs/release_2.1.rst), at the Liberty power the top's drop
-is 2.4927% on VDD and 2.4934% on VSS, worst at slices 7 and 4, which passes
-the 2.5% share with 0.05 mV left on VSS; at the specification's powers it is
-1.80% and 1.85%, worst at the partitions (``make ir-spec``). The partition's
-own drop is 0.178%. ``make ir-flat`` solves the whole block at once, with the
-partitions' grids and cells in place, and reads 1.54% on VDD and 1.52% on VSS
-against 3% at the specification's powers (2.47% and 2.44% at Liberty power,
+release 2.2 run (runs/release_2.2.rst), at the Liberty power the top's drop
+is 2.4677% on VDD and 2.479% on VSS, worst at slices 7 and 4, which passes
+the 2.5% share with 0.15 mV left on VSS; at the specification's powers it is
+1.80% and 1.84%, worst at the partitions (``make ir-spec``). The partition's
+own drop is 0.191%. ``make ir-flat`` solves the whole block at once, with the
+partitions' grids and cells in place, and reads 1.40% on VDD and 1.43% on VSS
+against 3% at the specification's powers (2.44% and 2.42% at Liberty power,
 not judged). Release 2.0, with 0.312 um straps over the slices, read 2.509%
 and 2.490% at Liberty power, over the share on VDD (runs/release_2.0.rst).
 Because so little is left on VSS, any change to the top's grid or placement
@@ -357,12 +358,12 @@ Open items
    :widths: 30 70
 
    * - item
-     - state in release 2.1
+     - state in release 2.2
    * - top static drop (``ingress_packer:ir``)
-     - Closed in release 2.1: 2.4927% on VDD and 2.4934% on VSS against 2.5%
-       at the macros' Liberty power in the sustained workload, with wider M5
-       straps over the slices. Release 2.0 missed it on VDD (2.509%). The
-       margin on VSS is 0.05 mV.
+     - Closed in release 2.1 with wider M5 straps over the slices, and met in
+       release 2.2: 2.4677% on VDD and 2.479% on VSS against 2.5% at the
+       macros' Liberty power in the sustained workload. Release 2.0 missed it
+       on VDD (2.509%). The margin on VSS is 0.15 mV.
    * - macro views
      - Both register files have a typical view only. Their timing is derated
        by 10%, and every figure through them is an estimate (see Macro

@@ -22,31 +22,42 @@ slices with the core clock trunk, its gates and taps
 ([routed top](runs/ingress_packer_route.png), [routed
 partition](runs/port_deskew_route.png)).
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 is commit `a14641a`. Its figures come from one run of `make
+Release 2.2 is commit `d96c911`. Its figures come from one run of `make
 signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty
-`build/`, which took 84 minutes, every one of its 13 steps passing (record:
-[runs/release_2.1.rst](runs/release_2.1.rst)). It is release 2.0 with wider
-M5 straps over the output FIFO slices in the top's grid (0.504 um with 0.096
-um gaps, in place of 0.312 um), so that the top's static drop meets its 2.5%
-share with the macros at their Liberty power
-([drop record](runs/closure_power.rst)). The RTL, the testbench, the
-constraints and the partition are release 2.0's.
+`build/`, which took 55 minutes, every one of its 13 steps passing (record:
+[runs/release_2.2.rst](runs/release_2.2.rst)). It mends five faults of
+release 2.1 (design review R25 to R29): a partition gate now stays open for a
+100-cycle closing window, so that status counted as it closes reaches the
+ring registers; the read scheduler grants nothing while `core_reset` is high,
+also for a one-cycle `core_rst_n` pulse; the `LOCK_STATUS` state bits and
+the last valid alignment's `LANE_MAP` and `SKEW` travel in the status
+snapshot; and the ring outputs leave at the southwest corner with the other
+ring pins, which CI now checks with every top pin's edge. The testbench checks
+the first two in its `core_reset`, `lane_reset` and `credit_stall` runs,
+which fail on release 2.1's RTL.
 
 **The block is signed off.** The partition `port_deskew` ends in **SIGNOFF
 PASS** (28 checks) and the top `ingress_packer` in **SIGNOFF PASS** (29
-checks, `levels` and `goals` among them) in the run; `signoff run --release`
-on the run's build ends in **SIGNOFF PASS** at both levels (30 checks at
-the top, 29 at the partition). The top's drop reads 2.4927% on
-VDD and 2.4934% on VSS against 2.5% at the macros' Liberty power in the
-sustained workload, which leaves 0.05 mV on VSS, and 1.80% and 1.85% at the
-specification's macro powers; solved flat, the whole block reads 1.54% and
-1.52% against 3%. `tb/pending` is empty. Flat timing across the hierarchy,
-the clock targets with every gate enable, the scan flush, the drop solves
-and the hand-off pass. Against release 2.0 the top keeps +45.4 ps of setup
-at SS in place of +95.9 ps (its worst path is a scan stitch that the ECO
-stage buffered for slew) and +15.0 ps of hold at FF in place of +23.4 ps.
+checks, `levels` and `goals` among them) in the run; `signoff run --release` on the run's build ends in **SIGNOFF
+PASS** at both levels (30 checks at the top, 29 at the partition). The top's
+drop reads 2.4677% on VDD and 2.479% on VSS against 2.5% at the macros'
+Liberty power in the sustained workload, which leaves 0.15 mV on VSS, and
+1.80% and 1.84% at the specification's macro powers; solved flat, the whole
+block reads 1.40% and 1.43% against 3%. `tb/pending` is empty. Flat timing
+across the hierarchy, the clock targets with every gate enable, the scan
+flush, the drop solves and the hand-off pass. The top keeps +38.0 ps of setup
+at SS (its worst path is the new reset mask, from `core_reset` to the slices'
+read enable) and +26.2 ps of hold at FF.
+
+## Release 2.1
+
+Release 2.1 is commit `a14641a` ([record](runs/release_2.1.rst)): release 2.0
+with wider M5 straps over the output FIFO slices in the top's grid, so that
+the top's static drop met its 2.5% share at the macros' Liberty power
+([drop record](runs/closure_power.rst)). Both levels ended in SIGNOFF PASS,
+and with `--release`.
 
 ## Release 2.0
 
@@ -75,12 +86,12 @@ VSS at Liberty power), as release 1.2's top did.
 ### Rebuilding a release
 
 Each release is rebuilt from its own commit: `1966e93` for 1.2, `20ee71f`
-for 1.3, `901dcaf` for 2.0 and `a14641a` for 2.1. Clone the repository,
+for 1.3, `901dcaf` for 2.0, `a14641a` for 2.1 and `d96c911` for 2.2. Clone the repository,
 check out the release's commit and run `make signoff SIGNOFF_FLAGS=--record`
 with an empty `build/`:
 
     git clone <repository> ipk && cd ipk
-    git checkout a14641a
+    git checkout d96c911
     make signoff SIGNOFF_FLAGS=--record
 
 Release 1.3's ECO stage and its sign-off configuration exist only in its own
@@ -94,12 +105,15 @@ lock when `SILENT_LIMIT` is written below its current silent count, which the
 testbench showed it did not, against design review R6. Release 2.0 changed
 the RTL again, for the reason that release 1.3's sign-off power report gives
 (every macro clock pin toggling in every cycle): the credit counter counts to
-31 in the RTL (`8b3253c`) and the macro clock gates (`572e7ec`).
+31 in the RTL (`8b3253c`) and the macro clock gates (`572e7ec`). Release
+2.2 changed it for the faults R25 to R28 of the design review: the closing
+window (`b1cd211`), the reset mask (`6e61e56`), the state pair in the
+snapshot (`ba50ad1`) and the lane map and skew copy (`2ab5b79`).
 
 ## Targets
 
-Every figure is from the release 2.1 run at `a14641a` unless the row names
-another source; release 2.0's are in its [record](runs/release_2.0.rst).
+Every figure is from the release 2.2 run at `d96c911` unless the row names
+another source; release 2.1's are in its [record](runs/release_2.1.rst).
 Figures that rest on the lane FIFO or slice macros use their typical-only
 views and are estimates.
 
@@ -108,34 +122,35 @@ views and are estimates.
 | port throughput (`FIGURE port_gbps`) | at least 212.5 Gb/s | 212.50048 | testbench `+test=workload` in the top's sign-off |
 | credit to `out_valid`, uncontended | at most 5 cycles | 3 | testbench `+test=credit_stall` |
 | testbench runs at both levels | every run passes | 21 of 21 (partition), 33 of 33 (top; all 12 runs also on its synthesized and routed netlists) | sign-off `bench`, `gatesim` |
-| line and branch coverage | at least 90% each | 100% and 97.5% (partition), 100% and 98.0% (top) | sign-off `coverage` |
-| mutants caught, all / control logic | at least 85% / 70% | 100% / 95% (partition), 96.7% / 95% (top; two survivors listed in the record) | sign-off `mutants` |
+| line and branch coverage | at least 90% each | 100% and 97.5% (partition), 100% and 98.1% (top) | sign-off `coverage` |
+| mutants caught, all / control logic | at least 85% / 70% | 100% / 95% (partition), 96.7% / 90% (top; three survivors listed in the record, one of which a later testbench check catches) | sign-off `mutants` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release` 29 | `make signoff`; `signoff run --release` on the run's build |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`levels` and `goals` among them); with `--release` 30 | `make signoff`; `signoff run --release` on the run's build |
-| power, sustained window (the project's goals) | partition at most 35.0 mW, its macros at most 18.8 mW; top at most 236 mW | 34.14 / 18.64 mW; 233.52 mW | sign-off `power`, `goals` |
-| setup, every mode and corner | no negative slack | +145.6 ps partition, +45.4 ps top | sign-off `slack` |
-| hold, every mode and corner | no negative slack | +13.0 ps partition, +15.0 ps top | sign-off `slack` |
-| flat timing, function mode, SS and FF | no negative slack, no unconstrained endpoint | setup +45.6 ps at SS, hold +13.1 ps at FF, lane inputs +40.8 ps at FF; 0 unconstrained | `make flat-timing` |
-| flat timing, scan shift, SS and FF | no negative slack | hold +41.7 ps at SS, +13.1 ps at FF; setup +796.1 ps; 1092 D pins excepted by the shift constraints, none other unconstrained | `make flat-timing` |
-| clock slew at TT | at most 60 ps | 39.8 ps partition, 29.4 ps top | sign-off `electrical` |
-| clk_core insertion, pin to every flop and macro | at most 600 ps (560 planned) | 542.0 ps routed, 532.1 ps at the placed tree | `make check-targets-final` (`check-clock-targets`) |
-| clk_core skew across the block | at most 100 ps | 63.5 ps | same |
-| clk_core skew within the top, within a partition | at most 80 ps (45 planned) | 44.7 ps (worst level, the top) | same |
-| routed tap arrivals against the trunk plan | within 30 ps | at most 22.5 ps off (`trunk_free_tap`) | same |
-| clock gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +423.4 / +266.7 ps, cluster gate +113.2 / +227.9 ps, slice gates +264.5 / +162.3 ps, lane FIFO read gates +267.6 / +102.7 ps | `check-gate-enables` |
-| rx_clk insertion and skew per lane | at most 350 / 80 ps | 188.8 / 76.9 ps | `check-clock-targets` |
-| clk_core flops behind a clock gate | at least 85% | 94.99% of 24,340 | `check-gated-share` |
-| SLVT share of cells | at most 32% | 7.67% | `check-vt-share` |
-| partition utilization, routed | 54% within one point | 53.69% | `check-channel-width` |
-| outline area, partition / top | 10,400 to 11,900 / 84,000 to 95,000 um2 | 11,105 / 89,021 um2 | sign-off `goals` |
+| power, sustained window (the project's goals) | partition at most 35.0 mW, its macros at most 18.8 mW; top at most 236 mW | 34.20 / 18.63 mW; 231.41 mW | sign-off `power`, `goals` |
+| setup, every mode and corner | no negative slack | +155.5 ps partition, +38.0 ps top | sign-off `slack` |
+| hold, every mode and corner | no negative slack | +12.4 ps partition, +26.2 ps top | sign-off `slack` |
+| flat timing, function mode, SS and FF | no negative slack, no unconstrained endpoint | setup +38.0 ps at SS, hold +13.0 ps at FF, lane inputs +42.4 ps at FF; 0 unconstrained | `make flat-timing` |
+| flat timing, scan shift, SS and FF | no negative slack | hold +48.8 ps at SS, +11.3 ps at FF; setup +786.1 ps; 1092 D pins excepted by the shift constraints, none other unconstrained | `make flat-timing` |
+| clock slew at TT | at most 60 ps | 37.6 ps partition, 30.6 ps top | sign-off `electrical` |
+| clk_core insertion, pin to every flop and macro | at most 600 ps (560 planned) | 548.5 ps routed, 556.2 ps at the placed tree | `make check-targets-final` (`check-clock-targets`) |
+| clk_core skew across the block | at most 100 ps | 55.7 ps | same |
+| clk_core skew within the top, within a partition | at most 80 ps (45 planned) | 34.7 ps (worst level, `u_port0`) | same |
+| routed tap arrivals against the trunk plan | within 30 ps | at most 23.2 ps off (`u_port3`) | same |
+| clock gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +453.1 / +262.1 ps, cluster gate +55.6 / +245.6 ps, slice gates at least +143.6 / +184.0 ps, lane FIFO read gates at least +262.2 / +101.0 ps | `check-gate-enables` |
+| rx_clk insertion and skew per lane | at most 350 / 80 ps | 165.8 / 39.1 ps | `check-clock-targets` |
+| clk_core flops behind a clock gate | at least 85% | 94.96% of 24,524 | `check-gated-share` |
+| SLVT share of cells | at most 32% | 4.91% | `check-vt-share` |
+| partition utilization, routed | 54% within one point | 53.66% | `check-channel-width` |
+| outline area, partition / top | 10,400 to 11,900 / 84,000 to 95,000 um2 | 11,166 / 89,021 um2 | sign-off `goals` |
 | channels between partitions | at most 12 um | 11.376 um | `check-channel-width` |
-| static IR drop, partition share, sustained workload | at most 0.5% | 0.178% | sign-off `ir` |
-| static IR drop, top share, sustained workload | at most 2.5% | 2.4927% (VDD) and 2.4934% (VSS) at the macros' Liberty power; 1.80% and 1.85% at the specification's macro powers | sign-off `ir`; `make ir-spec` |
-| static IR drop, whole block solved flat, sustained workload | at most 3% per rail | 1.54% (VDD) and 1.52% (VSS) at the specification's macro powers; 2.47% and 2.44% at the macros' Liberty power, not judged | `make ir-flat` |
+| core clock and ring pins | at the southwest corner | all 92 (`clk_core`, resets, `ring_clk`, `ring_in_*`, `ring_out_*`) on the west edge within 25 um of the corner | `make check-ingress_packer` (in CI) |
+| static IR drop, partition share, sustained workload | at most 0.5% | 0.191% | sign-off `ir` |
+| static IR drop, top share, sustained workload | at most 2.5% | 2.4677% (VDD) and 2.479% (VSS) at the macros' Liberty power; 1.80% and 1.84% at the specification's macro powers | sign-off `ir`; `make ir-spec` |
+| static IR drop, whole block solved flat, sustained workload | at most 3% per rail | 1.40% (VDD) and 1.43% (VSS) at the specification's macro powers; 2.44% and 2.42% at the macros' Liberty power, not judged | `make ir-flat` |
 | DRC and LVS, both levels | clean | clean at both levels (the deck on sampled windows) | sign-off `drc`, `lvs` |
 | scan chains flush, routed netlists | every chain | 12 of 12 partition, 51 of 51 top | `make scan-shift` |
 | no control output unknown after reset | none | none; the testbench passes 12 of 12 runs in four states | `make check-xstate` (in CI), `make bench-four-state`, both at the release commit outside the run |
-| planned cells, partition / top | about 24,000 / 5,200 | 20,752 / 5,203 synthesized | sign-off `size` |
+| planned cells, partition / top | about 24,000 / 5,200 | 20,821 / 5,308 synthesized | sign-off `size` |
 
 ## Hand-off
 
@@ -156,7 +171,8 @@ ring, scan chains, drop share and open items. The core clock trunk is planned
 in the [trunk plan](doc/trunk_plan.rst), and its routed taps, insertion, skew
 and gate enable slacks are in the release records
 ([1.2](runs/release_1.2.rst), [1.3](runs/release_1.3.rst),
-[2.0](runs/release_2.0.rst), [2.1](runs/release_2.1.rst)). The
+[2.0](runs/release_2.0.rst), [2.1](runs/release_2.1.rst),
+[2.2](runs/release_2.2.rst)). The
 picture at the head of this page is the trunk alone over the floorplan
 (`make picture-trunk-ingress_packer`).
 
@@ -183,9 +199,9 @@ the macros at the specification's powers (`make ir-spec`), the whole block's
 drop solved flat (`make ir-flat`), and the project's own checks
 (`check-targets` on the routed netlists, `scan-shift`, `flat-timing`) and
 `make handoff` (see Hand-off). It lists a verdict for every step. The
-release 2.1 run took 84 minutes on the present host with 6 threads; on the
-host before it release 2.0's took 159 and release 1.3's, which went on with
-the credit31 ECO on the routed top, 261. `SIGNOFF_FLAGS=--record`
+release 2.2 run took 55 minutes with 6 threads. The runs of earlier releases
+took 84 minutes (2.1), 159 (2.0) and 261 (1.3, which went on with the
+credit31 ECO on the routed top) on other hosts. `SIGNOFF_FLAGS=--record`
 writes the sign-off figures to `runs/signoff.csv`.
 
 Other targets: `make final-port_deskew`, `make final-ingress_packer` and the
