@@ -137,10 +137,10 @@ ring may be taking it, even across a core reset. A snapshot carries up to 255
 events of each kind, far more than can happen in one round trip, so the counts
 are exact. Because the two state bits travel in one snapshot, a read of
 ``LOCK_STATUS`` never shows a state between ACQUIRE and LOCKED that the
-controller was not in. A push needs the partition's clock on the core side, so
-a partition gate that closes first holds ``core_restart`` high for 100 cycles,
-ten ring cycles, which lets the last snapshot reach the ring before the clock
-stops. The top's credit errors reach ``TOP_ERROR`` through
+controller was not in. A push needs the partition's clock on the core side,
+so a closing gate's restart window (Clock gating) is long enough, ten ring
+cycles, for the last snapshot to reach the ring before the clock stops. The
+top's credit errors reach ``TOP_ERROR`` through
 ``event_crossing``, a request and acknowledge handshake that merges the events
 arriving while a request is in flight. No ring access ever waits on a lane or
 core clock, which may be gated off.
