@@ -1621,7 +1621,7 @@ module ingress_packer_tb;
   // aligns again. Pushes follow one another about every 40 ns, so we sweep
   // the time from the first word to the disabling write in steps of 10 ns.
   // The ports take turns, which keeps their writes apart.
-  task automatic align_and_gate_off(int p, real delay_ns);
+  task automatic enable_until_first_word(int p);
     longint words;
     real deadline;
     scoreboard.expect_realign(p);
@@ -1634,8 +1634,21 @@ module ingress_packer_tb;
     if (scoreboard.words[p] == words) begin
       fail($sformatf("port %0d did not align within 3 us", p));
     end
+  endtask
+
+  task automatic align_and_gate_off(int p, real delay_ns);
+    enable_until_first_word(p);
     wait_ns(delay_ns);
     set_port_enable(p, 0);
+  endtask
+
+  task automatic ring_reset_pulse(int cycles);
+    @(negedge ring_clk);
+    ring_rst_n <= 0;
+    repeat (cycles) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n <= 1;
+    repeat (3) @(posedge ring_clk);
   endtask
 
   task automatic expect_no_alignment(string what);
@@ -1663,12 +1676,7 @@ module ingress_packer_tb;
     end
     wait_ns(100.0);
 
-    @(negedge ring_clk);
-    ring_rst_n <= 0;
-    repeat (6) @(posedge ring_clk);
-    @(negedge ring_clk);
-    ring_rst_n <= 1;
-    repeat (3) @(posedge ring_clk);
+    ring_reset_pulse(6);
     expect_no_alignment({"just after a ", what});
     wait_ns(300.0);
     expect_no_alignment({"300 ns after a ", what});
@@ -1686,21 +1694,10 @@ module ingress_packer_tb;
   // reset, because no port aligns with PORT_ENABLE at 0.
   task automatic ring_reset_in_core_reset(int p, real delay_ns, inout int arrived);
     string what;
-    longint words;
-    real deadline;
     logic [31:0] value;
     what = $sformatf("ring reset in a core reset %0.0f ns after port %0d's first word", delay_ns, p);
 
-    scoreboard.expect_realign(p);
-    words = scoreboard.words[p];
-    set_port_enable(p, 1);
-    deadline = $realtime + 3000.0;
-    while (scoreboard.words[p] == words && $realtime < deadline) begin
-      @(posedge clk_core);
-    end
-    if (scoreboard.words[p] == words) begin
-      fail($sformatf("port %0d did not align within 3 us", p));
-    end
+    enable_until_first_word(p);
     wait_ns(delay_ns);
     @(negedge clk_core);
     core_rst_n <= 0;
@@ -1712,12 +1709,7 @@ module ingress_packer_tb;
       arrived++;
     end
 
-    @(negedge ring_clk);
-    ring_rst_n <= 0;
-    repeat (3) @(posedge ring_clk);
-    @(negedge ring_clk);
-    ring_rst_n <= 1;
-    repeat (3) @(posedge ring_clk);
+    ring_reset_pulse(3);
     expect_no_alignment({"just after a ", what});
     @(negedge clk_core);
     core_rst_n <= 1;
