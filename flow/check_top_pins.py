@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import Def, Lef
+
 # Clock, reset and ring pins lie within this distance of the SW corner,
 # measured along the edge.
 CORNER_REACH = 25.0
@@ -27,55 +29,6 @@ def fail(message):
     sys.exit(1)
 
 
-def section(text, name):
-    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (name, name), text, re.S | re.M)
-    if not match:
-        fail(f"no {name} section")
-    return match.group(1)
-
-
-def read_def(path):
-    text = Path(path).read_text()
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
-    if not units or not die:
-        fail(f"{path}: no units or die area")
-    scale = float(units.group(1))
-    die = tuple(int(value) / scale for value in die.groups())
-
-    partitions = {}
-    for entry in section(text, "COMPONENTS").split(";"):
-        match = re.match(r"\s*-\s+u_port(\d+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
-                         entry, re.S)
-        if match:
-            port, master, x, y, orientation = match.groups()
-            partitions[int(port)] = (master, int(x) / scale, int(y) / scale, orientation)
-
-    pins = {}
-    for entry in section(text, "PINS").split(";"):
-        if not entry.strip():
-            continue
-        name = re.match(r"\s*-\s+(\S+)", entry)
-        if not name:
-            fail(f"unparsed pin entry: {entry.strip()[:80]}")
-        name = name.group(1).replace("\\", "")
-        if re.search(r"\+\s+(?:SPECIAL|USE\s+(?:POWER|GROUND))", entry):
-            continue
-        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-        if not place:
-            fail(f"pin {name} is not placed")
-        pins[name] = (int(place.group(1)) / scale, int(place.group(2)) / scale)
-    return die, partitions, pins
-
-
-def lef_size(path, master):
-    match = re.search(r"MACRO\s+%s\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)" % re.escape(master),
-                      Path(path).read_text(), re.S)
-    if not match:
-        fail(f"{path}: no SIZE for {master}")
-    return float(match.group(1)), float(match.group(2))
-
-
 def edge_of(die, x, y):
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
     side = min(distances, key=distances.get)
@@ -90,16 +43,30 @@ def main():
     parser.add_argument("--partition-lef", required=True)
     args = parser.parse_args()
 
-    die, partitions, pins = read_def(args.def_file)
-    if sorted(partitions) != [0, 1, 2, 3]:
-        fail(f"expected placed u_port0 to u_port3, found {sorted(partitions)}")
+    layout = Def(args.def_file)
+    die = layout.die
+    declared = re.search(r"^PINS\s+(\d+)\s*;", Path(args.def_file).read_text(), re.M)
+    if not declared or int(declared.group(1)) != len(layout.pins):
+        fail(f"read {len(layout.pins)} pins of the {declared.group(1) if declared else 'missing'} the PINS section declares")
+    pins = {}
+    for name, pin in layout.pins.items():
+        if pin["net"] in ("VDD", "VSS"):
+            continue
+        if pin["location"] is None:
+            fail(f"pin {name} is not placed")
+        pins[name] = pin["location"]
     missing = [name for name in REQUIRED if name not in pins]
     if missing:
         fail(f"no pin {', '.join(missing)}")
 
+    lef = Lef([args.partition_lef])
     spans = {}
-    for port, (master, x, _, orientation) in partitions.items():
-        width, height = lef_size(args.partition_lef, master)
+    for port in range(4):
+        master, location = layout.components.get(f"u_port{port}", (None, None))
+        if location is None or master not in lef.size:
+            fail(f"u_port{port} is not a placed block of the given LEF")
+        x, _, orientation = location
+        width, height = lef.size[master]
         if orientation in ("E", "W", "FE", "FW"):
             width = height
         spans[port] = (x, x + width)
