@@ -6,8 +6,10 @@ Release 2.2 is commit ``d96c911``. It was built and judged by one run of
 an empty ``build/``, which took 55 minutes (3312 s, 6 threads). Every figure
 below comes from that run unless a line says otherwise. The commits after it
 change documents, the layout pictures, ``runs/signoff.csv`` as the run wrote
-it, and the testbench's ``ring_reset`` run (``404412b``, see the mutants
-below), which the run did not include.
+it, the testbench's ``ring_reset`` run (``404412b``, see the mutants below,
+and a rearrangement of that run's tasks with the same edges), and CI's top
+pin check, which now reads the DEF with the floorplan check's reader. No
+step of ``make signoff`` runs that check, and the run included neither.
 
 Release 2.2 mends four faults of release 2.1 that directed cases showed after
 it was signed off, and one that came up while the documents were checked
