@@ -297,7 +297,7 @@ a read with every lane held                still counts, so each period passes e
                                            ``INTERVAL`` - 1 columns
 room in the output FIFO                    from the registered count, before this cycle's
                                            grant
-a credit at the maximum                    ignored when count + credit - grant would pass 15
+a credit at the maximum                    ignored when count + credit - grant would pass 31
 restart and the gearbox                    every restart clears the partial word, the entries
                                            and the output register, after a move in that cycle
                                            completes
