@@ -150,7 +150,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
 
 # Status is pushed into the ring as a snapshot and a request, which the ring
 # takes after the request's synchronizer, so the bound keeps the snapshot ahead.
-# The deskew state goes over as two slow levels through synchronizers.
+# core_reset reaches the ring node's synchronizer as a level.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
 # No hold check between unrelated clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ring_clk]

@@ -13,7 +13,8 @@ release 1.1, which was withdrawn. The shares stay 0.5% in a partition and 2.5%
 at the top. R20 to R24 come from the review of the macro clock gates of
 release 2.0 (architecture, section on the revision at release 2.0). R25 to
 R29 are faults of release 2.1 shown by directed cases after it was signed
-off, and are mended in release 2.2.
+off, and are mended in release 2.2. R30 is such a fault of release 2.2,
+mended in release 2.3.
 
 Each row names what covers it: a testbench run (``+test=NAME``), a run of
 ``make model`` (run names as in Protocol models), one of the project's check
@@ -429,3 +430,17 @@ routing, and those rows stay open until then.
      - ``ring_out_*`` follow ``ring_in_*`` up the west edge from the corner,
        with a fixed buffer for each bit at each end of the strip.
      - ``make check-ingress_packer`` (CI), sign-off ``route``
+   * - R30
+     - ``LOCK_STATUS`` bits 5 and 4 kept the state from before a core reset.
+       ``status_push`` loads no snapshot while ``core_reset`` is high, and
+       after a short reset the gate of a disabled port closed at cycle r+7,
+       before the first new snapshot, so the copy kept the aligned state
+       until the port was enabled again.
+     - serious
+     - The ring node holds its copy of the pair at 00 while a synchronized
+       copy of ``core_reset`` is high, and the restart window after a core
+       reset lasts 100 cycles, as a closing one does. Running the push
+       handshake through the reset instead would leave it with no defined
+       start, since only the reset clears the request.
+     - ``+test=core_reset`` (reads during a long reset, and closings around
+       short ones)

@@ -571,6 +571,7 @@ Values outside the ranges given are not supported.
      - ro
      - 0
      - [3:0] ``lane_lock``, [4] aligned (controller in lock), [5] acquiring.
+       Bits 5:4 read 00 while the core is in reset.
    * - 0x09
      - ``LANE_MAP``
      - ro
@@ -670,8 +671,9 @@ locked, the controller starts acquiring 15 to 23 ``clk_core`` cycles after
 edge W of the ``PORT_ENABLE`` write that opens the gate.
 
 After a core reset every gate is open, and ``core_restart`` is high during the
-reset and in cycles r+3 to r+6 after its release (Resets). From cycle r+7 a
-gate stays open only if its port is enabled with all four lanes locked.
+reset and in cycles r+3 to r+102 after its release (Resets), a closing window
+because the gate may close at its end. From cycle r+103 a gate stays open only
+if its port is enabled with all four lanes locked.
 
 Resets
 ------
@@ -698,7 +700,8 @@ levels. In the table, the pin is first sampled low at the edge ending cycle
        cycle a+4. No read is granted from cycle a+2 until ``core_reset``
        falls, so ``out_data`` keeps the last word delivered.
      - ``core_reset`` is low from cycle r+3. A credit or a word move in cycle
-       r+3 is accepted.
+       r+3 is accepted. ``core_restart`` stays high until cycle r+102, and a
+       port acquires again from cycle r+103.
      - Output FIFOs, credit counters, scheduler, calendar, ``out_port``,
        each deskew controller and gearbox, gate enables (held open during
        reset).
@@ -721,7 +724,8 @@ state they reach is cleared. The clocks must run while a reset pin is low.
 Each reset alone has these effects beyond its own domain:
 
 * A core reset leaves lane lock, the lane FIFO writers and every ring register
-  as they were, ``LANE_MAP`` and ``SKEW`` included. Every word held in the
+  as they were, ``LANE_MAP`` and ``SKEW`` included, while ``LOCK_STATUS``
+  bits 5:4 follow the cleared controller. Every word held in the
   core domain is lost. Each enabled port with its lanes locked acquires again
   and resumes with a new word, which starts with payload column 1 of a marker
   period. Credits from cycle a to cycle r+2 are lost, so the decoder resets
@@ -820,7 +824,7 @@ design does, and the last column names the testbench run that checks it.
      - Port 0's slot comes first, in cycle r+3 (the first cycle with
        ``core_reset`` low), and port ``p`` then has every cycle r+3+p+4k. No
        word moves in the first slots, because each partition restarts until
-       cycle r+6 and starts its gearbox empty.
+       cycle r+102 and starts its gearbox empty.
      - every run, ``+test=core_reset``
    * - ``scan_mode`` 1 with ``scan_en`` 0
      - Every flop runs on ``scan_clk`` through the root and lane clock muxes,

@@ -127,23 +127,24 @@ partition finds its address by its place on the ring, so the four copies stay
 identical. Settings live only in ring-domain registers. The lane and core logic
 take a new value through a synchronized change toggle, and the core logic
 reloads all settings at the end of each restart. Status is pushed into
-ring-domain copies: ``status_push`` counts the core's events, copies the counts,
-the last alignment and the controller's acquiring and aligned bits into a
-snapshot and raises a request, and the ring side
-takes the snapshot one cycle after its synchronized request rises and returns
-that request as the acknowledge. The core loads a new snapshot only while
-request and acknowledge are both low, so a snapshot never changes while the
-ring may be taking it, even across a core reset. A snapshot carries up to 255
-events of each kind, far more than can happen in one round trip, so the counts
-are exact. Because the two state bits travel in one snapshot, a read of
-``LOCK_STATUS`` never shows a state between ACQUIRE and LOCKED that the
-controller was not in. A push needs the partition's clock on the core side,
-so a closing gate's restart window (Clock gating) is long enough, ten ring
-cycles, for the last snapshot to reach the ring before the clock stops. The
-top's credit errors reach ``TOP_ERROR`` through
-``event_crossing``, a request and acknowledge handshake that merges the events
-arriving while a request is in flight. No ring access ever waits on a lane or
-core clock, which may be gated off.
+ring-domain copies: ``status_push`` counts the core's events, copies the
+counts, the last alignment and the controller's acquiring and aligned bits into
+a snapshot and raises a request, and the ring side takes the snapshot one cycle
+after its synchronized request rises and returns that request as the
+acknowledge. The core loads a new snapshot only while request and acknowledge
+are both low, so a snapshot never changes while the ring may be taking it, even
+across a core reset. A snapshot carries up to 255 events of each kind, far more
+than can happen in one round trip, so the counts are exact. Because the two
+state bits travel in one snapshot, a read of ``LOCK_STATUS`` never shows a
+state between ACQUIRE and LOCKED that the controller was not in. No snapshot is
+loaded during a core reset, so the ring node also takes ``core_reset`` through
+a synchronizer of its own and holds its copy of the pair at 00 while it is
+high. A push needs the partition's clock on the core side, so a closing gate's
+restart window (Clock gating) is long enough, ten ring cycles, for the last
+snapshot to reach the ring before the clock stops. The top's credit errors
+reach ``TOP_ERROR`` through ``event_crossing``, a request and acknowledge
+handshake that merges the events arriving while a request is in flight. No ring
+access ever waits on a lane or core clock, which may be gated off.
 
 Sizes and margins
 -----------------
@@ -334,10 +335,11 @@ Partition gate ``p`` is enabled by ``core_reset``, by its restart window, or by
 ``PORT_ENABLE[p]`` with all four of its lanes locked (lane lock synchronized at
 the root). That condition changes slowly, so it comes from a register beside
 the gate. The restart window lasts 4 cycles when the gate opens and 100 when it
-closes, so that the partition's last status push completes. The cluster gate is enabled cycle by cycle by ``core_reset``, by a
-write in this cycle (the slot port's ``pack_valid`` with its registered slot
-and room) or by a read requested in this cycle (a port with a word and a
-credit), decoded at the gate.
+closes or after a core reset, so that the partition's last status push
+completes before the clock stops. The cluster gate is enabled cycle by cycle by
+``core_reset``, by a write in this cycle (the slot port's ``pack_valid`` with
+its registered slot and room) or by a read requested in this cycle (a port with
+a word and a credit), decoded at the gate.
 
 Below these regional gates, each macro clock pin runs only in the cycles
 that use it, to save the macros' clock power (1.345 pJ an edge whether or not
@@ -505,17 +507,20 @@ Resets).
 
 A core reset clears the whole core domain of both levels. While it lasts, all
 regional gates are held open so that the partitions see it. After its release
-each partition gate stays open for a 4-cycle restart window and then closes
-unless its port is enabled with all four lanes locked. ``clock_root`` also
-gives the scheduler the synchronizer's output one cycle before ``core_reset``
-itself. The scheduler grants no read while either is high, so grants stop a
-cycle before the reset reaches the output register, also for a reset of one
-cycle, and no read lands while ``out_valid`` is held low. ``out_port`` is cleared, and
-``out_data`` has no reset and keeps the last word read. The lanes and the ring
-keep running, so lane lock, the settings and the ring's status copies survive,
-and each enabled port acquires again from its next markers. Words held
-anywhere in the core domain are lost, which is why the decoder's credit side
-resets with it.
+each partition gate stays open for a 100-cycle restart window, as long as a
+closing one, and then closes unless its port is enabled with all four lanes
+locked. The last push of a port whose gate closes then carries the restarted
+controller's state. ``clock_root`` also gives the scheduler the synchronizer's
+output one cycle before ``core_reset`` itself. The scheduler grants no read
+while either is high, so grants stop a cycle before the reset reaches the
+output register, also for a reset of one cycle, and no read lands while
+``out_valid`` is held low. ``out_port`` is cleared, and ``out_data`` has no
+reset and keeps the last word read. The lanes and the ring keep running, so
+lane lock, the settings and the ring's status copies survive, and each enabled
+port acquires again from its next markers. The one exception is the
+controller's state in ``LOCK_STATUS``, which reads 00 during the reset as the
+controller does. Words held anywhere in the core domain are lost, which is why
+the decoder's credit side resets with it.
 
 A ring reset returns the ring registers to their reset values. The other
 domains take the default settings like any write, and ``PORT_ENABLE`` at 0
@@ -884,3 +889,4 @@ Both misses were settled in the revision that followed. The partition is now
 sized for the growth from its synthesized to its routed cells and held to 54%
 on the routed database (Floorplan), and the cluster gate and its decode are
 placed at the cluster tap (Clock gating).
+

@@ -142,6 +142,11 @@ from = ["u_status_push.push_alignment", "u_status_push.push_lane_map", "u_status
 reason = "the core loads the snapshot only while request and acknowledge are both low, and the ring takes it a cycle after its synchronized request rises"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_reset"]
+reason = "the core reset is a level of at least one clk_core cycle, which the ring node takes only to hold its copy of the controller state at 00 while the core is in reset. A pulse shorter than a ring_clk cycle may be missed, and the first push after the reset then carries the state"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_status_push.push_state"]
 reason = "the acquiring and aligned pair is loaded into the snapshot together, only while request and acknowledge are both low, and the ring takes both bits on one edge a cycle after its synchronized request rises, so a read returns a state the controller was in"

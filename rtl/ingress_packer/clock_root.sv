@@ -3,10 +3,11 @@
 // the gates. A partition gate opens while its port is enabled and all four of
 // its lanes are locked, and every opening and closing is wrapped in a
 // core_restart window with the gate open: 4 cycles when it opens and 100, ten
-// ring_clk cycles, when it closes, so that the partition's last status push
-// reaches the ring before its clock stops. The cluster gate is decoded every
-// cycle from the write slot and the read requests, and its write and read
-// terms also go out to the slices' own gates in output_fifo.
+// ring_clk cycles, when it closes or may close, as after a core reset, so that
+// the partition's last status push reaches the ring before its clock stops.
+// The cluster gate is decoded every cycle from the write slot and the read
+// requests, and its write and read terms also go out to the slices' own gates
+// in output_fifo.
 
 module clock_root (
   input  logic        clk_core,
@@ -133,7 +134,7 @@ module clock_root (
 
     always_ff @(posedge clk_free) begin
       if (core_reset) begin
-        window <= OPENING_CYCLES;
+        window <= CLOSING_CYCLES;
         open_steady <= 1'b0;
         restart <= 1'b1;
         enable <= 1'b1;

@@ -384,6 +384,7 @@ module port_deskew (
   ring_node u_ring_node (
     .ring_clk        (ring_clk),
     .ring_reset      (ring_reset),
+    .core_reset      (core_reset),
     .ring_in_valid   (ring_in_valid),
     .ring_in_write   (ring_in_write),
     .ring_in_ack     (ring_in_ack),

@@ -6,13 +6,15 @@
 // logic as held words qualified by a change toggle, and status arrives as
 // synchronized lane lock levels or as snapshots pushed from the core, so an
 // access never waits on another clock. The controller's acquiring and aligned
-// bits come in the snapshot, so that a read returns a state it was in.
+// bits come in the snapshot, so that a read returns a state it was in, and
+// read 00 while the core is in reset, as the cleared controller does.
 
 module ring_node
   import ipk_pkg::*;
 (
   input  logic        ring_clk,
   input  logic        ring_reset,
+  input  logic        core_reset,
 
   input  logic        ring_in_valid,
   input  logic        ring_in_write,
@@ -50,6 +52,7 @@ module ring_node
   // Synchronizers
   logic [3:0] lane_lock_sync;
   logic       push_request_sync;
+  logic       core_reset_sync;
 
   synchronizer #(.WIDTH(4)) u_lock_sync (
     .clk (ring_clk),
@@ -61,6 +64,12 @@ module ring_node
     .clk (ring_clk),
     .d   (push_request),
     .q   (push_request_sync)
+  );
+
+  synchronizer #(.WIDTH(1)) u_core_reset_sync (
+    .clk (ring_clk),
+    .d   (core_reset),
+    .q   (core_reset_sync)
   );
 
   // The synchronized request goes straight back as the acknowledge. The
@@ -221,6 +230,13 @@ module ring_node
       if (push_taken) begin
         restart_count <= restart_sum[16] ? 16'hFFFF : restart_sum[15:0];
         realign_count <= realign_sum[16] ? 16'hFFFF : realign_sum[15:0];
+      end
+
+      // No push arrives while the core is in reset, and one taken in its
+      // first cycles may still carry the state from before it.
+      if (core_reset_sync) begin
+        controller_state <= 2'd0;
+      end else if (push_taken) begin
         controller_state <= taken_state;
       end
 
