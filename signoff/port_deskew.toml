@@ -144,6 +144,7 @@ reason = "the core loads the snapshot only while request and acknowledge are bot
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_reset"]
+to = ["u_ring_node.u_core_reset_sync.stage1"]
 reason = "the core reset is a level of at least one clk_core cycle, which the ring node takes only to hold its copy of the controller state at 00 while the core is in reset. A pulse shorter than a ring_clk cycle may be missed, and the first push after the reset then carries the state"
 
 [[crossing]]
