@@ -752,7 +752,12 @@ together take under 40 s.
        ``LANE_MAP`` and ``SKEW`` are read after every alignment.
    * - ``+test=skew_small``
      - Static skews of 0, 1 and 2 words with read bubbles (``rx_valid``
-       gaps), one value per port.
+       gaps), one value per port. Then 17 ``core_rst_n`` pulses of 1 to 4
+       cycles, each just after the ``PORT_ENABLE`` bits of the four aligned
+       ports are cleared in consecutive ring cycles, so that about 32 of the
+       68 closings come 0 to 23 cycles after their write. Once the gates have
+       closed, every port's ``LOCK_STATUS`` must read 0x0F, and again 3 us
+       after the last closing.
    * - ``+test=skew_large``
      - Static skews of 50 and 100 words at a 1,024-word interval, with
        acquisition armed between the lanes' markers, so the timeout restarts
@@ -780,7 +785,9 @@ together take under 40 s.
      - ``core_rst_n`` alone in mid-traffic, with a credit and a word in the
        first cycle after release. Then pulses of 1 to 4 cycles, four of each,
        while every port delivers, with ``out_data`` held whenever
-       ``out_valid`` is 0.
+       ``out_valid`` is 0. Last, core resets of 1 and 3 us with one port
+       enabled, during which ``LOCK_STATUS`` of every port must read 0x0F
+       from 10 ``ring_clk`` cycles after cycle a+4 on.
    * - ``+test=ring_reset``
      - ``ring_rst_n`` alone in mid-traffic, with a ring access in the first
        cycle after release, and ``LANE_MAP`` and ``SKEW`` reading 0 after it.

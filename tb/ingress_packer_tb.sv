@@ -357,6 +357,29 @@ module ingress_packer_tb;
     ring.write(0, PORT_ENABLE, 32'(mask));
   endtask
 
+  // Ports added one write at a time, each once it is away from its own
+  // markers, which comes sooner than a moment that suits them all
+  task automatic add_ports(logic [3:0] mask);
+    logic [3:0] ready;
+    real deadline;
+    deadline = $realtime + 5000.0;
+    while ((mask & ~enabled_mask) != 4'h0) begin
+      ready = 4'h0;
+      for (int p = 0; p < 4; p++) begin
+        ready[p] = mask[p] && !enabled_mask[p] && between_markers(p);
+      end
+      if (ready != 4'h0) begin
+        enabled_mask |= ready;
+        void'(ring.send(0, 1, PORT_ENABLE, 32'(enabled_mask)));
+      end else if ($realtime > deadline) begin
+        fail($sformatf("no moment away from the markers of ports %b within 5 us", mask & ~enabled_mask));
+        break;
+      end
+      @(posedge ring_clk);
+    end
+    ring.drain();
+  endtask
+
   // One port on or off, the others as they are
   task automatic set_port_enable(int p, bit on);
     real deadline;
@@ -946,6 +969,7 @@ module ingress_packer_tb;
     for (int p = 0; p < 4; p++) begin
       check_clean_port(p, $sformatf("port %0d", p));
     end
+    status_at_close_sweep();
     finish_traffic(4'hF);
   endtask
 
@@ -1401,6 +1425,17 @@ module ingress_packer_tb;
       scoreboard.drops_allowed[p] = 0;
     end
     wait_words(4'hF, 20, 3000.0, "traffic after the core_rst_n pulses");
+
+    // LOCK_STATUS in long core resets
+    status_in_core_reset(1, 1000.0);
+    status_in_core_reset(3, 3000.0);
+
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.expect_realign(p);
+    end
+    mark_words();
+    enable_ports(4'hF);
+    wait_words(4'hF, 20, 3000.0, "traffic after the core resets with one port enabled", 1);
     finish_traffic(4'hF);
   endtask
 
@@ -1409,7 +1444,7 @@ module ingress_packer_tb;
   // while so that the FIFOs fill, and the pulse comes a few cycles after they
   // flow again, with the bus busy in every cycle. No read may be granted from
   // cycle a+2, so out_data keeps the last word delivered (the scoreboard
-  // checks it in every cycle), and out_valid stays low from a+4 to r+6,
+  // checks it in every cycle), and out_valid stays low from a+4 to r+102,
   // while the partitions restart.
   task automatic reset_pulse(int length, int offset);
     longint low_cycle;
@@ -1447,13 +1482,228 @@ module ingress_packer_tb;
     if (high_cycle - low_cycle != length || decoder.reset_high_cycle != high_cycle) begin
       fail($sformatf("%s: core_rst_n sampled low in cycles %0d to %0d", what, low_cycle, decoder.reset_high_cycle - 1));
     end
-    while (decoder.cycle < high_cycle + 6) begin
+    while (decoder.cycle < high_cycle + 102) begin
       core_step();
       if (decoder.cycle >= low_cycle + 4 && decoder.bus_history[decoder.cycle % 8] >= 0) begin
-        fail($sformatf("%s: out_valid high in cycle a+%0d", what, decoder.cycle - low_cycle));
+        fail($sformatf("%s: out_valid high in cycle a+%0d (r+%0d)", what, decoder.cycle - low_cycle,
+                       decoder.cycle - high_cycle));
+        break;
       end
     end
     wait_words(4'hF, 4, 3000.0, $sformatf("traffic after %s", what));
+  endtask
+
+  // LOCK_STATUS of all four ports, read back to back
+  task automatic read_lock_status(output logic [31:0] value[4]);
+    int tags[4];
+    for (int p = 0; p < 4; p++) begin
+      tags[p] = ring.send(p + 1, 0, LOCK_STATUS, '0);
+    end
+    ring.drain();
+    for (int p = 0; p < 4; p++) begin
+      value[p] = ring.read_value[tags[p]] & 32'h3F;
+    end
+  endtask
+
+  // LOCK_STATUS through a long core reset with port p alone enabled. No
+  // status push leaves a core held in reset, yet bits 5:4 of every port must
+  // read 00 from 10 ring cycles after cycle a+4 until the release. Every read
+  // returns before core_rst_n rises, because the restart after it shows 00
+  // as well and would hide a late one.
+  task automatic status_in_core_reset(int p, real low_ns);
+    string what;
+    real release_ns;
+    int reads;
+    logic [31:0] value[4];
+    int wrong[4];
+    logic [31:0] first_wrong[4];
+    what = $sformatf("core reset of %0.0f ns with port %0d alone enabled", low_ns, p);
+    scoreboard.expect_realign(p);
+    mark_words();
+    enable_ports(4'(1 << p));
+    wait_words(4'(1 << p), 4, 3000.0, {"words ahead of a ", what}, 1);
+    settle();
+    ring.expect_read(p + 1, LOCK_STATUS, 32'h3F, 32'h1F, {"LOCK_STATUS ahead of a ", what});
+
+    @(negedge clk_core);
+    scoreboard.expect_realign(p);
+    core_rst_n <= 0;
+    @(posedge clk_core);
+    release_ns = $realtime + low_ns;
+    wait_ns(4.0 * core_period_ns + 10.0 * ring_period_ns);
+
+    // Reads every 100 to 300 ns
+    reads = 0;
+    for (int q = 0; q < 4; q++) begin
+      wrong[q] = 0;
+    end
+    while ($realtime + 100.0 < release_ns) begin
+      read_lock_status(value);
+      reads++;
+      for (int q = 0; q < 4; q++) begin
+        if (value[q] !== 32'h0F) begin
+          if (wrong[q] == 0) begin
+            first_wrong[q] = value[q];
+          end
+          wrong[q]++;
+        end
+      end
+      wait_ns(100.0 + 50.0 * (reads % 5));
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (wrong[q] > 0) begin
+        fail($sformatf("port %0d LOCK_STATUS reads 0x%02h in %0d of %0d reads during a %s, expected 0x0F from 10 ring cycles after cycle a+4",
+                       q, first_wrong[q], wrong[q], reads, what));
+      end
+    end
+    if (reads < 3) begin
+      fail($sformatf("only %0d LOCK_STATUS reads during a %s", reads, what));
+    end
+
+    // Release and realignment
+    if ($realtime < release_ns) begin
+      wait_ns(release_ns - $realtime);
+    end
+    @(negedge clk_core);
+    core_rst_n <= 1;
+    note($sformatf("%0d LOCK_STATUS reads of every port during a %s", reads, what));
+    wait_words(4'(1 << p), 4, 3000.0, {"words after a ", what});
+  endtask
+
+  // LOCK_STATUS of ports whose gates close around a short core reset. All
+  // four ports align, and four writes in consecutive ring cycles clear their
+  // PORT_ENABLE bits one at a time, starting with port `first`. core_rst_n is
+  // first sampled low on core edge delay + 1 after W of the last write, so
+  // each port sees the pulse at its own distance from its W, about 10 cycles
+  // apart. The four status pushes run in step, so one write for all four
+  // would repeat a single case. Once every gate has closed, each port must
+  // show a restarted controller, 0x0F. A closed partition sends no further
+  // push, so the reading 10 ring cycles after PORT_STATUS shows the gates
+  // closed is final.
+  task automatic status_at_close(int first, int delay, int length, inout int closings[2], inout int stale[2]);
+    string what;
+    int order[4];
+    logic [3:0] mask;
+    longint origin_cycle;
+    longint w_cycle;
+    longint w_fs[4];
+    longint low_fs;
+    longint low_cycle;
+    longint distance[4];
+    logic [31:0] value[4];
+    logic [31:0] gates;
+    bit aligned;
+    int late;
+    real deadline;
+    what = $sformatf("core_rst_n pulse of %0d cycles", length);
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.expect_realign(p);
+      order[p] = (first + p) % 4;
+    end
+
+    // Aligned ports
+    mark_words();
+    add_ports(4'hF);
+    wait_words(4'hF, 2, 3000.0, {"alignment ahead of a ", what}, 1);
+    deadline = $realtime + 10.0 * ring_period_ns + 100.0;
+    do begin
+      read_lock_status(value);
+      aligned = 1;
+      for (int p = 0; p < 4; p++) begin
+        aligned &= value[p] === 32'h1F;
+      end
+    end while (!aligned && $realtime < deadline);
+    for (int p = 0; p < 4; p++) begin
+      if (value[p] !== 32'h1F) begin
+        fail($sformatf("port %0d LOCK_STATUS reads 0x%02h after its alignment, expected 0x1F", p, value[p]));
+      end
+    end
+
+    // Writes and pulse placed on the core edge grid. The pin changes a
+    // quarter cycle ahead of the edge that must sample it, so that no core
+    // edge falls between the bench's step and its change.
+    core_step();
+    core_origin_fs = now_fs() - 50_000;
+    origin_cycle = decoder.cycle;
+    ring_step();
+    w_cycle = next_ring_in_cycle();
+    mask = 4'hF;
+    for (int k = 0; k < 4; k++) begin
+      mask[order[k]] = 0;
+      w_fs[k] = now_fs() - 50_000 + (w_cycle + k - ring.cycle) * ring_cycle_fs();
+      void'(ring.send(0, 1, PORT_ENABLE, 32'(mask)));
+    end
+    enabled_mask = 4'h0;
+    low_fs = core_edge_after(w_fs[3]) + delay * core_cycle_fs() - core_cycle_fs() / 4;
+    low_cycle = origin_cycle + (low_fs - core_origin_fs) / core_cycle_fs() + 1;
+    for (int k = 0; k < 4; k++) begin
+      distance[k] = (low_fs + core_cycle_fs() / 4 - core_edge_after(w_fs[k])) / core_cycle_fs();
+    end
+    wait_ns(real'(low_fs - now_fs()) * 1.0e-6);
+    core_rst_n <= 0;
+    wait_ns(real'(length) * core_period_ns);
+    core_rst_n <= 1;
+    core_step();
+    core_step();
+    if (decoder.reset_low_cycle != low_cycle || decoder.reset_high_cycle - decoder.reset_low_cycle != length) begin
+      fail($sformatf("%s: core_rst_n sampled low in cycles %0d to %0d, expected %0d to %0d", what,
+                     decoder.reset_low_cycle, decoder.reset_high_cycle - 1, low_cycle, low_cycle + length - 1));
+    end
+
+    // Gates closed, then the final status
+    deadline = $realtime + 1000.0;
+    ring.read(0, PORT_STATUS, gates);
+    while (gates[3:0] !== 4'h0 && $realtime < deadline) begin
+      ring.read(0, PORT_STATUS, gates);
+    end
+    if (gates[3:0] !== 4'h0) begin
+      fail($sformatf("%s: PORT_STATUS 0x%02h 1 us later, gates still open", what, gates));
+    end
+    settle();
+    read_lock_status(value);
+    for (int k = 0; k < 4; k++) begin
+      late = distance[k] >= 24;
+      closings[late]++;
+      if (value[order[k]] !== 32'h0F) begin
+        stale[late]++;
+        fail($sformatf("port %0d LOCK_STATUS reads 0x%02h with its gate closed, after a %s first sampled %0d cycles after its PORT_ENABLE bit was cleared, expected 0x0F",
+                       order[k], value[order[k]], what, distance[k]));
+      end
+    end
+    note($sformatf("%s, %0d to %0d cycles after the PORT_ENABLE writes, gates closed", what, distance[3], distance[0]));
+  endtask
+
+  // Pulses 0 to 13 cycles after the last write put about 32 closings 0 to
+  // 23 cycles after their own W. Three more pulses come late in the closing
+  // window or after it, and the last closings are read again 3 us later.
+  task automatic status_at_close_sweep();
+    int closings[2] = '{0, 0};
+    int stale[2] = '{0, 0};
+    logic [31:0] value[4];
+    for (int delay = 0; delay < 14; delay++) begin
+      status_at_close(delay % 4, delay, 1 + delay % 4, closings, stale);
+    end
+    for (int delay = 50; delay <= 100; delay += 25) begin
+      status_at_close(delay % 4, delay, 1 + delay % 4, closings, stale);
+    end
+    note($sformatf("LOCK_STATUS stale behind a closed gate in %0d of %0d closings 0 to 23 cycles after W and %0d of %0d later ones",
+                   stale[0], closings[0], stale[1], closings[1]));
+
+    wait_ns(3000.0);
+    read_lock_status(value);
+    for (int p = 0; p < 4; p++) begin
+      if (value[p] !== 32'h0F) begin
+        fail($sformatf("port %0d LOCK_STATUS reads 0x%02h 3 us after its gate closed, expected 0x0F", p, value[p]));
+      end
+    end
+
+    // Traffic again
+    for (int p = 0; p < 4; p++) begin
+      scoreboard.expect_realign(p);
+    end
+    mark_words();
+    enable_ports(4'hF);
+    wait_words(4'hF, 20, 3000.0, "traffic after the gate closings", 1);
   endtask
 
   // Ring reset alone: packets in flight are lost, settings return to reset
