@@ -442,5 +442,5 @@ routing, and those rows stay open until then.
        reset lasts 100 cycles, as a closing one does. Running the push
        handshake through the reset instead would leave it with no defined
        start, since only the reset clears the request.
-     - ``+test=core_reset`` (reads during a long reset, and closings around
-       short ones)
+     - ``+test=core_reset`` (reads during long resets), ``+test=skew_small``
+       (closings around short pulses)
