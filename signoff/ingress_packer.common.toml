@@ -105,6 +105,13 @@ scheme = "synchroniser"
 from = ["u_overflow_crossing.request"]
 reason = "four-phase request for a credit error, held until acknowledged"
 
+[[crossing]]
+scheme = "other"
+from = ["u_clock_root.core_reset"]
+to = ["u_port*.core_reset"]
+modes = ["func"]
+reason = "core_reset also reaches each partition's ring node, whose two-flop synchronizer on ring_clk is checked at the partition's level, where it only holds the copy of the controller state at 00 during a core reset"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
