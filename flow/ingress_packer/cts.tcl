@@ -41,12 +41,11 @@ proc sink_arrival {branch} {
 
 # Padding
 # Every branch is padded toward the latest one with small buffers in front of
-# its tap driver, while the branch is short by more than three quarters of the
-# last buffer's step. The first pad, at the end of a long trunk line, adds 25
-# to 34 ps and the next ones about 26. A pad that would leave its branch
-# further past the latest than it was short comes out again, because the
-# detailed route makes the trunk's own taps later still (7 to 15 ps in the
-# first routed top).
+# its tap driver while it is short of it. The first pad, at the end of a long
+# trunk line, adds 25 to 42 ps and the next ones about 26. A pad that would
+# leave its branch further past the latest than it was short comes out again,
+# because the detailed route makes the trunk's own taps later still (7 to 15
+# ps in the first routed top).
 set target 0
 dict for {branch tap} $::branch_taps {
   set target [expr {max($target, [sink_arrival $branch])}]
@@ -59,10 +58,9 @@ dict for {branch tap} $::branch_taps {
   dict set before $branch [sink_arrival $branch]
   set driver trunk_${branch}_tap
   lassign [[[ord::get_db_block] findInst $driver] getLocation] x y
-  set step 30.0
   set count 0
   set short [expr {$target - [sink_arrival $branch]}]
-  while {$short > 0.75 * $step && $count < 24} {
+  while {$short > 0 && $count < 24} {
     unset_dont_touch [get_cells $driver]
     global_route -start_incremental
     set pad [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $driver/A] \
@@ -92,7 +90,6 @@ dict for {branch tap} $::branch_taps {
       estimate_parasitics -global_routing
       break
     }
-    set step [expr {max(4.0, $short - $now)}]
     set short $now
     incr count
   }
