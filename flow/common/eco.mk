@@ -21,7 +21,8 @@ ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/stage_t
 # placement did, and clears them ahead of the fill.
 IP_ECO_SETTINGS := ECO_PLACE_SETUP_TCL=$(CURDIR)/flow/ingress_packer/eco_bands.tcl \
 	ECO_FILL_SETUP_TCL=$(CURDIR)/flow/ingress_packer/fill_setup.tcl
-IP_ECO_SCRIPTS := flow/ingress_packer/eco_bands.tcl flow/ingress_packer/fill_setup.tcl flow/ingress_packer/bands.tcl
+IP_ECO_SCRIPTS := flow/ingress_packer/eco_bands.tcl flow/ingress_packer/fill_setup.tcl flow/ingress_packer/bands.tcl \
+	flow/ingress_packer/tap_trim.tcl flow/ingress_packer/clock_taps.tsv
 
 .PHONY: eco-port_deskew eco-ingress_packer
 
@@ -29,14 +30,15 @@ eco-port_deskew: $(PD)/eco/done
 eco-ingress_packer: $(IP)/eco/done
 
 # $(call eco_stage,level folder,flow command,results folder,setup ps,hold ps,shift constraints,
-#   output port hold margin in shift, or 0 for the round's own, the level's own settings)
+#   output port hold margin in shift, or 0 for the round's own, the level's own settings,
+#   input database, or routed.odb)
 # The ECO's database replaces the flow's 5_route.odb, which the final stage
 # reads, only once both sessions have passed.
 define eco_stage
 	@rm -rf $(1)/eco && mkdir -p $(1)/eco
 	$(call start_clock,$(1)/eco)
 	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_INPUT=$(abspath $(1))/routed.odb ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS) $(8)
+		ECO_INPUT=$(abspath $(1))/$(or $(9),routed.odb) ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS) $(8)
 	$(2) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_repair \
 		ECO_INPUT=$(abspath $(1))/eco.odb ECO_SDC=$(6) ECO_REPORTS=$(abspath $(1))/eco/shift \
 		ECO_SETUP_PS=$(4) ECO_HOLD_PS=$(5) ECO_HOLD_MARGIN_PS=$(SHIFT_ECO_HOLD_MARGIN_PS) \
@@ -58,5 +60,8 @@ $(IP)/eco.inputs: FORCE $(IP)/route/done
 	$(call content_stamp,$(IP)/routed.odb $(IP_POST_SCRIPTS) constraints/ingress_packer.shift.sdc \
 		$(ECO_SCRIPTS) $(IP_ECO_SCRIPTS),$(IP_ECO_SETUP_PS) $(IP_ECO_HOLD_PS) $(SHIFT_ECO_HOLD_MARGIN_PS) $(IP_SHIFT_PORT_HOLD_MARGIN_PS) $(ECO_SLEW_LIMIT_PS))
 
+# The top's trunk taps are trimmed against the plan first, on the routed wires.
 $(IP)/eco/done: $(IP)/eco.inputs
-	$(call eco_stage,$(IP),$(ip_post_flow),$(IP_RESULTS),$(IP_ECO_SETUP_PS),$(IP_ECO_HOLD_PS),$(CURDIR)/constraints/ingress_packer.shift.sdc,$(IP_SHIFT_PORT_HOLD_MARGIN_PS),$(IP_ECO_SETTINGS))
+	$(ip_post_flow) run RUN_SCRIPT=$(CURDIR)/flow/ingress_packer/tap_trim.tcl RUN_LOG_NAME_STEM=5_4_tap_trim \
+		TRIM_INPUT=$(abspath $(IP))/routed.odb TRIM_OUTPUT=$(abspath $(IP))/trimmed.odb
+	$(call eco_stage,$(IP),$(ip_post_flow),$(IP_RESULTS),$(IP_ECO_SETUP_PS),$(IP_ECO_HOLD_PS),$(CURDIR)/constraints/ingress_packer.shift.sdc,$(IP_SHIFT_PORT_HOLD_MARGIN_PS),$(IP_ECO_SETTINGS),trimmed.odb)
