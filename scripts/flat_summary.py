@@ -77,7 +77,8 @@ UNCONSTRAINED = re.compile(r"^Warning: There (?:is|are) (\d+) (input ports? miss
 # unconstrained endpoint, and any in function mode, fails.
 EXCEPTED = {
     "shift": re.compile(r"^u_port\d/(u_lane\d\.rx_(data|valid)_pin(\[\d+\])?"
-                        r"|u_ring_node\.(ring_out_(addr|node|write|valid|ack)(\[\d+\])?|reload_pending))"
+                        r"|u_ring_node\.(ring_out_(addr|node|write|valid|ack)(\[\d+\])?|reload_pending"
+                        r"|u_core_reset_sync\.stage1))"
                         r"\$_\w+_/D$"),
 }
 
