@@ -169,6 +169,11 @@ the planned sink arrival of every branch. The global route's estimate of the
 long trunk lines differs from the detailed route by -25 to +11 ps between
 builds (its estimate takes the trunk's wires at the least width), while the
 pads and short lines come out as estimated, so the plan allows 15 ps for it.
+A tap that still lands more than 20 ps off its plan after the detailed route
+is trimmed at the start of the ECO stage (``tap_trim.tcl``): its branch's pads
+are swapped one at a time to the super low Vt flavour when it is late, or to
+the regular Vt one when it is early. The flavours share one footprint, so no
+wire changes. A swap moved a tap by 5 to 11 ps in the release 2.3 run.
 The worst insertion is then planned at 494 + 31 + 10 (a pad's residue) + 15 =
 550 ps, against 600 ps.
 

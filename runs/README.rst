@@ -300,6 +300,30 @@ rests on their typical-only views (estimates).
      - 0
      - 0 (deck clean)
      - 113.6 x 98.3 / 516.8 x 172.3 um; 34.20 / 231.41 mW
+   * - `release candidate, make signoff from a clean checkout at 8d29ee8 (stopped in the top's sign-off) <release_2.3.rst>`_
+     - partition SIGNOFF PASS; top routed, crossings FAIL (no entry for ``core_reset`` into the partitions)
+     - +161.3 / +17.7 (partition sign-off / top global route)
+     - 0
+     - +12.5 / +30.9
+     - 0
+     - 0 (router)
+     - ``u_port1`` tap 45.2 ps early against its plan (limit 30), skew 100.5 ps (limit 100)
+   * - `ingress_packer, pad while short, working build <release_2.3.rst>`_
+     - detailed route
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0 (router)
+     - root tap 30.9 ps late, ``u_port1`` 22.8 ps early, skew 78.7 ps
+   * - `release 2.3, make signoff from a clean checkout at 3d41a27, LOCK_STATUS in core resets, tap trim <release_2.3.rst>`_
+     - partition and top SIGNOFF PASS; flat-timing FAIL (4 shift endpoints), PASS at e932e1e
+     - +161.3 / +99.8 (sign-off)
+     - 0
+     - +12.5 / +6.0 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - 113.6 x 98.3 / 516.8 x 172.3 um; 34.21 / 231.59 mW; taps within 19.9 ps, skew 69.1 ps
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came.

@@ -22,34 +22,50 @@ slices with the core clock trunk, its gates and taps
 ([routed top](runs/ingress_packer_route.png), [routed
 partition](runs/port_deskew_route.png)).
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 is commit `d96c911`. Its figures come from one run of `make
-signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty
-`build/`, which took 55 minutes, every one of its 13 steps passing (record:
-[runs/release_2.2.rst](runs/release_2.2.rst)). It mends five faults of
-release 2.1 (design review R25 to R29): a partition gate now stays open for a
-100-cycle closing window, so that status counted as it closes reaches the
-ring registers; the read scheduler grants nothing while `core_reset` is high,
-also for a one-cycle `core_rst_n` pulse; the `LOCK_STATUS` state bits and
-the last valid alignment's `LANE_MAP` and `SKEW` travel in the status
-snapshot; and the ring outputs leave at the southwest corner with the other
-ring pins, which CI now checks with every top pin's edge. The testbench checks
-the first two in its `core_reset`, `lane_reset` and `credit_stall` runs,
-which fail on release 2.1's RTL.
+Release 2.3 is commit `e932e1e`. Its figures come from one run of `make
+signoff SIGNOFF_FLAGS=--record` in a clean clone of `3d41a27` with an empty
+`build/`, which took 166 minutes (record:
+[runs/release_2.3.rst](runs/release_2.3.rst)). Twelve of its 13 steps
+passed. `flat-timing` failed on four shift-mode endpoints, the new
+synchronizers' first stages, which the check's list of excepted endpoints
+lacked. `e932e1e` adds them to that list and changes nothing else that the
+run reads, and `make flat-timing` at `e932e1e` on the run's build passes.
+
+The release mends a fault of release 2.2 (design review R30): `LOCK_STATUS` bits 5:4 kept the state from before a
+core reset, both while the reset lasted and behind a gate that closed just
+after a short one. Each partition's ring node now holds its copy of the pair
+at 00 while a synchronized copy of `core_reset` is high, and the restart
+window after a core reset lasts 100 cycles, as a closing one does
+(`core_restart` is high until cycle r+102). The testbench checks both cases in
+its `core_reset` and `skew_small` runs, which fail on release 2.2's RTL. The
+new layout also needed two changes to the top's trunk: its tree stage pads a
+branch while it is short of the latest at all, and its ECO stage trims any tap
+more than 20 ps off the plan by swapping pad Vt flavours, which share a
+footprint. The reference model now has the specification's gearbox depth of 3
+and credit maximum of 31.
 
 **The block is signed off.** The partition `port_deskew` ends in **SIGNOFF
 PASS** (28 checks) and the top `ingress_packer` in **SIGNOFF PASS** (29
-checks, `levels` and `goals` among them) in the run; `signoff run --release` on the run's build ends in **SIGNOFF
-PASS** at both levels (30 checks at the top, 29 at the partition). The top's
-drop reads 2.4677% on VDD and 2.479% on VSS against 2.5% at the macros'
-Liberty power in the sustained workload, which leaves 0.15 mV on VSS, and
-1.80% and 1.84% at the specification's macro powers; solved flat, the whole
-block reads 1.40% and 1.43% against 3%. `tb/pending` is empty. Flat timing
-across the hierarchy, the clock targets with every gate enable, the scan
-flush, the drop solves and the hand-off pass. The top keeps +38.0 ps of setup
-at SS (its worst path is the new reset mask, from `core_reset` to the slices'
-read enable) and +26.2 ps of hold at FF.
+checks, `levels` and `goals` among them) in the run. `signoff run --release`
+was not run for this release. The top's drop reads 2.4606% on VDD and 2.4751%
+on VSS against 2.5% at the macros' Liberty power in the sustained workload,
+and 1.80% and 1.84% at the specification's macro powers. Solved flat, the
+whole block reads 1.30% and 1.39% against 3%. `tb/pending` is empty. Flat
+timing across the hierarchy (at `e932e1e`), the clock targets with every gate enable, the scan flush, the drop solves and the
+hand-off pass. The top keeps +99.8 ps of setup at SS and +6.0 ps of hold
+at FF.
+
+## Release 2.2
+
+Release 2.2 is commit `d96c911` ([record](runs/release_2.2.rst)). It mends
+five faults of release 2.1 (design review R25 to R29): a 100-cycle closing
+window for each partition gate, the read scheduler's reset mask for a
+one-cycle `core_rst_n` pulse, the `LOCK_STATUS` state bits and the last valid
+alignment's `LANE_MAP` and `SKEW` in the status snapshot, and the ring
+outputs at the southwest corner. Both levels ended in SIGNOFF PASS, and with
+`--release`.
 
 ## Release 2.1
 
@@ -86,12 +102,12 @@ VSS at Liberty power), as release 1.2's top did.
 ### Rebuilding a release
 
 Each release is rebuilt from its own commit: `1966e93` for 1.2, `20ee71f`
-for 1.3, `901dcaf` for 2.0, `a14641a` for 2.1 and `d96c911` for 2.2. Clone the repository,
-check out the release's commit and run `make signoff SIGNOFF_FLAGS=--record`
-with an empty `build/`:
+for 1.3, `901dcaf` for 2.0, `a14641a` for 2.1, `d96c911` for 2.2 and
+`e932e1e` for 2.3. Clone the repository, check out the release's commit and
+run `make signoff SIGNOFF_FLAGS=--record` with an empty `build/`:
 
     git clone <repository> ipk && cd ipk
-    git checkout d96c911
+    git checkout e932e1e
     make signoff SIGNOFF_FLAGS=--record
 
 Release 1.3's ECO stage and its sign-off configuration exist only in its own
@@ -108,12 +124,14 @@ the RTL again, for the reason that release 1.3's sign-off power report gives
 31 in the RTL (`8b3253c`) and the macro clock gates (`572e7ec`). Release
 2.2 changed it for the faults R25 to R28 of the design review: the closing
 window (`b1cd211`), the reset mask (`6e61e56`), the state pair in the
-snapshot (`ba50ad1`) and the lane map and skew copy (`2ab5b79`).
+snapshot (`ba50ad1`) and the lane map and skew copy (`2ab5b79`). Release 2.3
+changed it for R30: the ring node's hold of the state pair during a core reset
+and the closing-length window after a core reset (`d4049f0`).
 
 ## Targets
 
-Every figure is from the release 2.2 run at `d96c911` unless the row names
-another source; release 2.1's are in its [record](runs/release_2.1.rst).
+Every figure is from the release 2.3 run at `3d41a27` unless the row names
+another source; release 2.2's are in its [record](runs/release_2.2.rst).
 Figures that rest on the lane FIFO or slice macros use their typical-only
 views and are estimates.
 
@@ -123,34 +141,34 @@ views and are estimates.
 | credit to `out_valid`, uncontended | at most 5 cycles | 3 | testbench `+test=credit_stall` |
 | testbench runs at both levels | every run passes | 21 of 21 (partition), 33 of 33 (top; all 12 runs also on its synthesized and routed netlists) | sign-off `bench`, `gatesim` |
 | line and branch coverage | at least 90% each | 100% and 97.5% (partition), 100% and 98.1% (top) | sign-off `coverage` |
-| mutants caught, all / control logic | at least 85% / 70% | 100% / 95% (partition), 96.7% / 90% (top; three survivors listed in the record, one of which a later testbench check catches) | sign-off `mutants` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release` 29 | `make signoff`; `signoff run --release` on the run's build |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`levels` and `goals` among them); with `--release` 30 | `make signoff`; `signoff run --release` on the run's build |
-| power, sustained window (the project's goals) | partition at most 35.0 mW, its macros at most 18.8 mW; top at most 236 mW | 34.20 / 18.63 mW; 231.41 mW | sign-off `power`, `goals` |
-| setup, every mode and corner | no negative slack | +155.5 ps partition, +38.0 ps top | sign-off `slack` |
-| hold, every mode and corner | no negative slack | +12.4 ps partition, +26.2 ps top | sign-off `slack` |
-| flat timing, function mode, SS and FF | no negative slack, no unconstrained endpoint | setup +38.0 ps at SS, hold +13.0 ps at FF, lane inputs +42.4 ps at FF; 0 unconstrained | `make flat-timing` |
-| flat timing, scan shift, SS and FF | no negative slack | hold +48.8 ps at SS, +11.3 ps at FF; setup +786.1 ps; 1092 D pins excepted by the shift constraints, none other unconstrained | `make flat-timing` |
-| clock slew at TT | at most 60 ps | 37.6 ps partition, 30.6 ps top | sign-off `electrical` |
-| clk_core insertion, pin to every flop and macro | at most 600 ps (560 planned) | 548.5 ps routed, 556.2 ps at the placed tree | `make check-targets-final` (`check-clock-targets`) |
-| clk_core skew across the block | at most 100 ps | 55.7 ps | same |
-| clk_core skew within the top, within a partition | at most 80 ps (45 planned) | 34.7 ps (worst level, `u_port0`) | same |
-| routed tap arrivals against the trunk plan | within 30 ps | at most 23.2 ps off (`u_port3`) | same |
-| clock gate enables, setup at SS / hold at FF | no negative slack | G0 to G3 at least +453.1 / +262.1 ps, cluster gate +55.6 / +245.6 ps, slice gates at least +143.6 / +184.0 ps, lane FIFO read gates at least +262.2 / +101.0 ps | `check-gate-enables` |
-| rx_clk insertion and skew per lane | at most 350 / 80 ps | 165.8 / 39.1 ps | `check-clock-targets` |
+| mutants caught, all / control logic | at least 85% / 70% | 100% / 95% (partition), 93.3% / 95% (top; three survivors listed in the record, one of which, 24, still needs a check) | sign-off `mutants` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` not run for 2.3 | `make signoff` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`levels` and `goals` among them); `--release` not run for 2.3 | `make signoff` |
+| power, sustained window (the project's goals) | partition at most 35.0 mW, its macros at most 18.8 mW; top at most 236 mW | 34.21 / 18.63 mW; 231.59 mW | sign-off `power`, `goals` |
+| setup, every mode and corner | no negative slack | +161.3 ps partition, +99.8 ps top | sign-off `slack` |
+| hold, every mode and corner | no negative slack | +12.5 ps partition, +6.0 ps top | sign-off `slack` |
+| flat timing, function mode, SS and FF | no negative slack, no unconstrained endpoint | setup +105.1 ps at SS, hold +4.6 ps at FF, lane inputs +42.7 ps at FF; 0 unconstrained | `make flat-timing` (at `e932e1e` on the run's build, see the record) |
+| flat timing, scan shift, SS and FF | no negative slack | hold +41.4 ps at SS, +4.6 ps at FF; setup +800.1 ps; 1096 D pins excepted by the shift constraints, none other unconstrained | same |
+| clock slew at TT | at most 60 ps | 41.1 ps partition, 39.4 ps top | sign-off `electrical` |
+| clk_core insertion, pin to every flop and macro | at most 600 ps (560 planned) | 551.3 ps routed, 558.1 ps at the placed tree | `make check-targets-final` (`check-clock-targets`) |
+| clk_core skew across the block | at most 100 ps | 69.1 ps | same |
+| clk_core skew within the top, within a partition | at most 80 ps (45 planned) | 37.8 ps (worst level, `u_port0`) | same |
+| routed tap arrivals against the trunk plan | within 30 ps | at most 19.9 ps off (root tap, after the ECO stage's trim) | same |
+| clock gate enables, setup at SS / hold at FF | no negative slack | top's seven gates at least +157.9 / +210.6 ps, lane FIFO read gates at least +252.6 / +107.3 ps | `check-gate-enables` |
+| rx_clk insertion and skew per lane | at most 350 / 80 ps | 167.7 / 35.3 ps | `check-clock-targets` |
 | clk_core flops behind a clock gate | at least 85% | 94.96% of 24,524 | `check-gated-share` |
-| SLVT share of cells | at most 32% | 4.91% | `check-vt-share` |
-| partition utilization, routed | 54% within one point | 53.66% | `check-channel-width` |
+| SLVT share of cells | at most 32% | 5.48% | `check-vt-share` |
+| partition utilization, routed | 54% within one point | 53.55% | `check-channel-width` |
 | outline area, partition / top | 10,400 to 11,900 / 84,000 to 95,000 um2 | 11,166 / 89,021 um2 | sign-off `goals` |
 | channels between partitions | at most 12 um | 11.376 um | `check-channel-width` |
 | core clock and ring pins | at the southwest corner | all 92 (`clk_core`, resets, `ring_clk`, `ring_in_*`, `ring_out_*`) on the west edge within 25 um of the corner | `make check-ingress_packer` (in CI) |
-| static IR drop, partition share, sustained workload | at most 0.5% | 0.191% | sign-off `ir` |
-| static IR drop, top share, sustained workload | at most 2.5% | 2.4677% (VDD) and 2.479% (VSS) at the macros' Liberty power; 1.80% and 1.84% at the specification's macro powers | sign-off `ir`; `make ir-spec` |
-| static IR drop, whole block solved flat, sustained workload | at most 3% per rail | 1.40% (VDD) and 1.43% (VSS) at the specification's macro powers; 2.44% and 2.42% at the macros' Liberty power, not judged | `make ir-flat` |
+| static IR drop, partition share, sustained workload | at most 0.5% | 0.216% | sign-off `ir` |
+| static IR drop, top share, sustained workload | at most 2.5% | 2.4606% (VDD) and 2.4751% (VSS) at the macros' Liberty power; 1.80% and 1.84% at the specification's macro powers | sign-off `ir`; `make ir-spec` |
+| static IR drop, whole block solved flat, sustained workload | at most 3% per rail | 1.30% (VDD) and 1.39% (VSS) at the specification's macro powers; 2.43% and 2.42% at the macros' Liberty power, not judged | `make ir-flat` |
 | DRC and LVS, both levels | clean | clean at both levels (the deck on sampled windows) | sign-off `drc`, `lvs` |
 | scan chains flush, routed netlists | every chain | 12 of 12 partition, 51 of 51 top | `make scan-shift` |
-| no control output unknown after reset | none | none; the testbench passes 12 of 12 runs in four states | `make check-xstate` (in CI), `make bench-four-state`, both at the release commit outside the run |
-| planned cells, partition / top | about 24,000 / 5,200 | 20,821 / 5,308 synthesized | sign-off `size` |
+| no control output unknown after reset | none | none; the testbench passes 12 of 12 runs in four states | `make check-xstate` (in CI), `make bench-four-state` at `8d29ee8` (the same RTL and testbench) outside the run |
+| planned cells, partition / top | about 24,000 / 5,200 | 20,822 / 5,307 synthesized | sign-off `size` |
 
 ## Hand-off
 
@@ -172,7 +190,7 @@ in the [trunk plan](doc/trunk_plan.rst), and its routed taps, insertion, skew
 and gate enable slacks are in the release records
 ([1.2](runs/release_1.2.rst), [1.3](runs/release_1.3.rst),
 [2.0](runs/release_2.0.rst), [2.1](runs/release_2.1.rst),
-[2.2](runs/release_2.2.rst)). The
+[2.2](runs/release_2.2.rst), [2.3](runs/release_2.3.rst)). The
 picture at the head of this page is the trunk alone over the floorplan
 (`make picture-trunk-ingress_packer`).
 
@@ -199,9 +217,9 @@ the macros at the specification's powers (`make ir-spec`), the whole block's
 drop solved flat (`make ir-flat`), and the project's own checks
 (`check-targets` on the routed netlists, `scan-shift`, `flat-timing`) and
 `make handoff` (see Hand-off). It lists a verdict for every step. The
-release 2.2 run took 55 minutes with 6 threads. The runs of earlier releases
-took 84 minutes (2.1), 159 (2.0) and 261 (1.3, which went on with the
-credit31 ECO on the routed top) on other hosts. `SIGNOFF_FLAGS=--record`
+release 2.3 run took 166 minutes with 6 threads (sign-off at 4). The runs of earlier
+releases took 55 minutes (2.2), 84 (2.1), 159 (2.0) and 261 (1.3, which went
+on with the credit31 ECO on the routed top) on other hosts. `SIGNOFF_FLAGS=--record`
 writes the sign-off figures to `runs/signoff.csv`.
 
 Other targets: `make final-port_deskew`, `make final-ingress_packer` and the
