@@ -57,6 +57,12 @@ timing across the hierarchy (at `e932e1e`), the clock targets with every gate en
 hand-off pass. The top keeps +99.8 ps of setup at SS and +6.0 ps of hold
 at FF.
 
+Open after 2.3: no clean run has yet passed all 13 steps at `e932e1e`
+(`flat-timing` passed there on the `3d41a27` run's build), `signoff run
+--release` was not run, the top's mutant survivor 24 (an alignment in the
+cycle a status push starts) has no testbench check yet, and the top's hold
+margin fell from +26.2 to +6.0 ps at FF for a cause not traced.
+
 ## Release 2.2
 
 Release 2.2 is commit `d96c911` ([record](runs/release_2.2.rst)). It mends
