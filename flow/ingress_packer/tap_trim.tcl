@@ -21,15 +21,16 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(TRIM_OUTPUT).spef
 }
 
-# Branches and their planned tap arrivals
-set branch_taps [dict create port0 u_port0/clk_core port1 u_port1/clk_core port2 u_port2/clk_core \
-  port3 u_port3/clk_core cluster trunk_cluster_tap/Y free trunk_free_tap/Y root trunk_root_tap/Y]
-set plan [dict create]
+# Planned tap arrivals, each with the branch whose pads feed it
+set plan {}
 set table [open $::env(TAP_PLAN)]
 gets $table
 while {[gets $table line] >= 0} {
   lassign [split $line \t] tap planned
-  dict set plan $tap $planned
+  if {![regexp {^u_(port\d)/clk_core$|^trunk_(\w+)_tap/Y$} $tap -> port trunk_branch]} {
+    utl::error FLW 969 "$::env(TAP_PLAN): tap $tap belongs to no trunk branch."
+  }
+  lappend plan [list $port$trunk_branch $tap $planned]
 }
 close $table
 
@@ -39,8 +40,8 @@ set window 20.0
 set block [ord::get_db_block]
 set db [ord::get_db]
 puts [format "%-10s %9s %9s %9s  %s" branch plan_ps before_ps after_ps swapped]
-dict for {branch tap} $branch_taps {
-  set planned [dict get $plan $tap]
+foreach entry $plan {
+  lassign $entry branch tap planned
   set before [expr {[clock_arrival $tap slow] - $planned}]
   set error $before
   set swapped {}
