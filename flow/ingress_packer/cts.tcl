@@ -43,9 +43,11 @@ proc sink_arrival {branch} {
 # Every branch is padded toward the latest one with small buffers in front of
 # its tap driver while it is short of it. The first pad, at the end of a long
 # trunk line, adds 25 to 42 ps and the next ones about 26. A pad that would
-# leave its branch further past the latest than it was short comes out again,
-# because the detailed route makes the trunk's own taps later still (7 to 15
-# ps in the first routed top).
+# leave its branch further past the latest than it was short comes out again.
+# The detailed route later moves each tap against this stage's estimate, by
+# -29 to +17 ps between the routed tops so far, and the ECO stage's tap trim
+# (tap_trim.tcl) swaps pad Vt flavours at any tap left more than 20 ps off
+# the plan.
 set target 0
 dict for {branch tap} $::branch_taps {
   set target [expr {max($target, [sink_arrival $branch])}]
