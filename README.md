@@ -46,7 +46,8 @@ more than 20 ps off the plan by swapping pad Vt flavours, which share a
 footprint. The reference model now has the specification's gearbox depth of 3
 and credit maximum of 31.
 
-**The block is signed off.** The partition `port_deskew` ends in **SIGNOFF
+**The block is not signed off**: no one run of `make signoff` from a clean
+checkout has passed all 13 steps at one commit. In the run, the partition `port_deskew` ends in **SIGNOFF
 PASS** (28 checks) and the top `ingress_packer` in **SIGNOFF PASS** (29
 checks, `levels` and `goals` among them) in the run. `signoff run --release`
 was not run for this release. The top's drop reads 2.4606% on VDD and 2.4751%
@@ -116,8 +117,9 @@ run `make signoff SIGNOFF_FLAGS=--record` with an empty `build/`:
     git checkout e932e1e
     make signoff SIGNOFF_FLAGS=--record
 
-Release 1.3's ECO stage and its sign-off configuration exist only in its own
-commit, so HEAD cannot rebuild release 1.3's top. If `build/` is a link to a
+Release 1.3's ECO scripts, patches and sign-off configuration stay in
+[eco/credit31/](eco/credit31/README.rst), outside the build and CI. They run
+at `20ee71f`, so HEAD cannot rebuild release 1.3's top. If `build/` is a link to a
 cache folder, that folder must be empty too, because stages are only redone
 when the content of their inputs changes.
 
