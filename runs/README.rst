@@ -324,6 +324,14 @@ rests on their typical-only views (estimates).
      - 0
      - 0 (deck clean)
      - 113.6 x 98.3 / 516.8 x 172.3 um; 34.21 / 231.59 mW; taps within 19.9 ps, skew 69.1 ps
+   * - `release 2.3, make signoff from a clean checkout at 5e50cca, then --release at both levels <release_2.3.rst>`_
+     - all 13 steps PASS; partition and top SIGNOFF PASS, and with ``--release``
+     - +161.3 / +99.8 (sign-off)
+     - 0
+     - +12.5 / +6.0 (sign-off)
+     - 0
+     - 0 (deck clean)
+     - final DEF of each level byte for byte the 3d41a27 run's
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` run and is
 committed as it came.

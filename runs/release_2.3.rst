@@ -1,28 +1,26 @@
 Release 2.3
 ===========
 
-Release 2.3 is commit ``e932e1e``. Its figures come from one run of ``make
-signoff SIGNOFF_FLAGS=--record`` in a clean clone of ``3d41a27``, with an
-empty ``build/``, which took 166 minutes (9932 s, 6 threads, sign-off at 4).
-Every figure below comes from that run unless a line says otherwise. Twelve
-of its 13 steps passed. ``flat-timing`` failed on four endpoints in shift
-mode, the first stages of the new ``core_reset`` synchronizers, which the
-flat check's list of endpoints that the shift constraints leave untimed on
-purpose did not name:
+Release 2.3 is commit ``5e50cca``. It was built and judged by one run of
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of that commit, with
+an empty ``build/``, which took 170 minutes (10198 s, 6 threads, sign-off at
+4). Every step of the run passed, and ``signoff run --release`` then passed at
+both levels on its build. Every figure below comes from that run unless a line
+says otherwise. The commits after ``5e50cca`` change documents and ``runs/``
+only.
 
-.. code-block:: text
-
-   shift SS: ... unconstrained endpoints 4, excepted by the mode's constraints 1092
-   FLAT FAIL shift SS: 4 unconstrained endpoints
-   FLAT FAIL shift FF: 4 unconstrained endpoints
-
-In shift the top's constraints cut every path through the partitions'
-functional inputs, ``core_reset`` among them, so these D pins have no
-constrained path left, as for the other ring node registers in that list.
-``e932e1e`` adds them to the list (``scripts/flat_summary.py``, which no
-other step reads), and ``make flat-timing`` at ``e932e1e`` on the run's
-build then passed (``FLAT PASS 4 sessions, every slack met``, 1096 excepted).
-The commits after ``e932e1e`` change documents and ``runs/`` only.
+An earlier run from a clean clone, of ``3d41a27``, passed both sign-offs and
+failed ``flat-timing`` on four shift-mode endpoints, the first stages of the
+new ``core_reset`` synchronizers, which the flat check's list of endpoints
+that the shift constraints leave untimed on purpose did not name. In shift
+the top's constraints cut every path through the partitions' functional
+inputs, ``core_reset`` among them, so these D pins have no constrained path
+left, as for the other ring node registers in that list. ``e932e1e`` adds
+them to the list (``scripts/flat_summary.py``). The commits between
+``3d41a27`` and ``5e50cca`` change that list, the tap trim's source of its
+branch names, a comment of the trunk's tree stage, documents, and the credit31
+ECO's files, which went back into the tree in ``eco/credit31/`` outside the
+build. The final DEF of each level is byte for byte that run's.
 
 Release 2.3 mends one fault of release 2.2 (design review R30). Since 2.2 the
 acquiring and aligned bits of ``LOCK_STATUS`` reach the ring only in the
@@ -109,19 +107,25 @@ Steps
 
 .. code-block:: text
 
-   eco-port_deskew            PASS    108 s
-   final-port_deskew          PASS     20 s
-   views-final-port_deskew    PASS     44 s
-   signoff-port_deskew        PASS   2044 s
-   eco-ingress_packer         PASS    416 s
-   final-ingress_packer       PASS     64 s
-   signoff-ingress_packer     PASS   4828 s
-   ir-spec                    PASS    401 s
-   ir-flat                    PASS   1752 s
-   check-targets-final        PASS     13 s
-   scan-shift                 PASS     11 s
-   flat-timing                FAIL    133 s
-   handoff                    PASS     98 s
+   eco-port_deskew            PASS    144 s
+   final-port_deskew          PASS     25 s
+   views-final-port_deskew    PASS     61 s
+   signoff-port_deskew        PASS   2409 s
+   eco-ingress_packer         PASS    432 s
+   final-ingress_packer       PASS     49 s
+   signoff-ingress_packer     PASS   4907 s
+   ir-spec                    PASS    368 s
+   ir-flat                    PASS   1591 s
+   check-targets-final        PASS     11 s
+   scan-shift                 PASS     10 s
+   flat-timing                PASS    106 s
+   handoff                    PASS     85 s
+
+The first two steps build their level from the RTL (synthesis to the ECO
+stage). The rows that the run wrote to ``runs/signoff.csv`` equal the
+committed ones. The layout pictures made from this run's build (``make
+picture-route-ingress_packer picture-route-port_deskew
+picture-trunk-ingress_packer``) are byte for byte the ones in ``runs/``.
 
 Sign-off
 --------
@@ -131,11 +135,18 @@ Sign-off
    SIGNOFF PASS port_deskew: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ingress_packer: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-``signoff run --release`` was not run on this build. The top's sign-off took
-80 minutes at 4 threads on this host, most of it in the mutant and deck
-checks, and a release check of both levels would have taken about two hours
-more. The ``record`` item of each level was therefore not compared against
-``runs/signoff.csv``, which this run wrote.
+Both levels pass, so ``signoff run signoff/NAME.toml -j 8 --release`` was
+run on the same build, each into a folder of its own
+(``build/release/NAME``): the partition in 1252 s, started while the run's
+``ir-flat`` step went on, and the top in 2527 s after the run. With
+``--release`` the ``record`` item compares the run's figures with
+``runs/signoff.csv`` as the ``--record`` run wrote it:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed   (each level)
+   SIGNOFF PASS port_deskew: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ingress_packer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The top's static drop at the macros' Liberty power in the sustained window:
 
@@ -201,6 +212,27 @@ The top's worst setup path moved from the reset mask (+38.0 ps in 2.2) to a
 credit input, at +99.8 ps. Its worst hold fell from +26.2 to +6.0 ps, on the
 write data from ``u_port2`` into slice 15 at FF. The VSS drop has 0.025 points
 (0.17 mV) left.
+
+The hold path, from the top's sign-off report at FF (``func`` mode):
+
+.. code-block:: text
+
+   u_port2/clk_core (port2 tap)                          212.5 ps
+   u_port2/pack_data[992], the partition's view          +137.0 ps
+   write mux and buffer to slice 15 wdata_in[32]          +37.3 ps   arrival 386.8 ps
+   trunk_cluster_tap/Y (three BUFx4 pads in its branch)   232.0 ps
+   cluster gate, write gate, three tree levels           +102.3 ps   slice 15 wclk 334.3 ps
+   uncertainty +10.0, pessimism removed -13.5, macro hold +50.0 ps    required 380.8 ps
+
+The routed taps are checked against the plan at SS, where the cluster tap
+(337.4 ps) comes 15.6 ps before ``u_port2``'s (353.0 ps). At FF it comes 19.5
+ps after it, so the slices' write clock gains 35 ps on the partitions' launch
+between the two corners, and the path keeps 6.0 ps over the macro's hold time
+of 50 ps. The top's hold repair aims at 15 ps on its estimate
+(``HOLD_SLACK_MARGIN``); flat timing reads the same path at +4.6 ps. Release
+2.2's record does not give its tap arrivals at FF, so how much of the fall
+from +26.2 ps came from the trunk and how much from the new placement was not
+measured.
 
 Testbench
 ---------
@@ -268,10 +300,11 @@ Other steps
    PASS gate_enables: build/port_deskew/final/gate_enables.txt.tsv: 4 gates, worst setup 252.6 ps at SS, worst hold 107.3 ps at FF
    SCAN PASS: 12 chains flushed with 852 shifts
    SCAN PASS: 51 chains flushed with 852 shifts
-   func SS: setup 0.1051 ns, hold 0.0414 ns, lane input hold 0.0727 ns      (flat-timing at e932e1e)
+   func SS: setup 0.1051 ns, hold 0.0414 ns, lane input hold 0.0727 ns      (flat-timing)
    func FF: setup 0.2830 ns, hold 0.0046 ns, lane input hold 0.0427 ns
-   shift SS: setup 0.8001 ns, hold 0.0414 ns
-   shift FF: setup 0.9033 ns, hold 0.0046 ns
+   shift SS: setup 0.8001 ns, hold 0.0414 ns, excepted by the mode's constraints 1096
+   shift FF: setup 0.9033 ns, hold 0.0046 ns, excepted by the mode's constraints 1096
+   FLAT PASS 4 sessions, every slack met
    PASS handoff ingress_packer: 15 files, 2300 pins north 1031 east 0 south 1072 west 197
 
 The global-route stage's own clock report, which only informs, put the root
@@ -279,9 +312,8 @@ tap 105.9 ps late and the insertion at 618.7 ps on its estimate after that
 stage's repairs. After the detailed route the root tap was 30.9 ps late,
 before the trim.
 
-``make bench-four-state`` at ``8d29ee8``, outside the run (the testbench and
-RTL are the same at ``3d41a27``): the testbench passes 12 of 12 runs in four
-states. ``make check-xstate`` passes.
+``make bench-four-state`` at ``5e50cca``, outside the run: the testbench
+passes 12 of 12 runs in four states. ``make check-xstate`` passes.
 
 CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed 15 of 15
-steps at ``3d41a27``, and at ``259258c`` on this host before the work.
+steps at ``5e50cca``.

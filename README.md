@@ -24,45 +24,41 @@ partition](runs/port_deskew_route.png)).
 
 ## Release 2.3
 
-Release 2.3 is commit `e932e1e`. Its figures come from one run of `make
-signoff SIGNOFF_FLAGS=--record` in a clean clone of `3d41a27` with an empty
-`build/`, which took 166 minutes (record:
-[runs/release_2.3.rst](runs/release_2.3.rst)). Twelve of its 13 steps
-passed. `flat-timing` failed on four shift-mode endpoints, the new
-synchronizers' first stages, which the check's list of excepted endpoints
-lacked. `e932e1e` adds them to that list and changes nothing else that the
-run reads, and `make flat-timing` at `e932e1e` on the run's build passes.
+Release 2.3 is commit `5e50cca`. It was built and judged by one run of
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit with an
+empty `build/`, which took 170 minutes, and every one of its 13 steps passed
+(record: [runs/release_2.3.rst](runs/release_2.3.rst)).
 
-The release mends a fault of release 2.2 (design review R30): `LOCK_STATUS` bits 5:4 kept the state from before a
-core reset, both while the reset lasted and behind a gate that closed just
-after a short one. Each partition's ring node now holds its copy of the pair
-at 00 while a synchronized copy of `core_reset` is high, and the restart
-window after a core reset lasts 100 cycles, as a closing one does
-(`core_restart` is high until cycle r+102). The testbench checks both cases in
-its `core_reset` and `skew_small` runs, which fail on release 2.2's RTL. The
-new layout also needed two changes to the top's trunk: its tree stage pads a
-branch while it is short of the latest at all, and its ECO stage trims any tap
-more than 20 ps off the plan by swapping pad Vt flavours, which share a
-footprint. The reference model now has the specification's gearbox depth of 3
-and credit maximum of 31.
+The release mends a fault of release 2.2 (design review R30): `LOCK_STATUS`
+bits 5:4 kept the state from before a core reset, both while the reset lasted
+and behind a gate that closed just after a short one. Each partition's ring
+node now holds its copy of the pair at 00 while a synchronized copy of
+`core_reset` is high, and the restart window after a core reset lasts 100
+cycles, as a closing one does (`core_restart` is high until cycle r+102). The
+testbench checks both cases in its `core_reset` and `skew_small` runs, which
+fail on release 2.2's RTL. The new layout also needed two changes to the top's
+trunk: its tree stage pads a branch while it is short of the latest at all,
+and its ECO stage trims any tap more than 20 ps off the plan by swapping pad
+Vt flavours, which share a footprint. The reference model now has the
+specification's gearbox depth of 3 and credit maximum of 31.
 
-**The block is not signed off**: no one run of `make signoff` from a clean
-checkout has passed all 13 steps at one commit. In the run, the partition `port_deskew` ends in **SIGNOFF
+**The block is signed off.** The partition `port_deskew` ends in **SIGNOFF
 PASS** (28 checks) and the top `ingress_packer` in **SIGNOFF PASS** (29
-checks, `levels` and `goals` among them) in the run. `signoff run --release`
-was not run for this release. The top's drop reads 2.4606% on VDD and 2.4751%
+checks, `levels` and `goals` among them) in the run, and `signoff run
+--release` on the run's build passes at both levels (29 and 30 checks,
+`record` among them). The top's drop reads 2.4606% on VDD and 2.4751%
 on VSS against 2.5% at the macros' Liberty power in the sustained workload,
 and 1.80% and 1.84% at the specification's macro powers. Solved flat, the
 whole block reads 1.30% and 1.39% against 3%. `tb/pending` is empty. Flat
-timing across the hierarchy (at `e932e1e`), the clock targets with every gate enable, the scan flush, the drop solves and the
-hand-off pass. The top keeps +99.8 ps of setup at SS and +6.0 ps of hold
-at FF.
+timing across the hierarchy, the clock targets with every gate enable, the
+scan flush, the drop solves and the hand-off pass. The top keeps +99.8 ps of
+setup at SS and +6.0 ps of hold at FF.
 
-Open after 2.3: no clean run has yet passed all 13 steps at `e932e1e`
-(`flat-timing` passed there on the `3d41a27` run's build), `signoff run
---release` was not run, the top's mutant survivor 24 (an alignment in the
-cycle a status push starts) has no testbench check yet, and the top's hold
-margin fell from +26.2 to +6.0 ps at FF for a cause not traced.
+Open after 2.3: the top's mutant survivor 24 (an alignment in the cycle a
+status push starts) has no testbench check yet, and the top's hold margin of
++6.0 ps at FF rests on the cluster branch's tap coming 19.5 ps after
+`u_port2`'s at FF, while the taps are planned and checked at SS, where it
+comes 15.6 ps before it (the record traces the path).
 
 ## Release 2.2
 
@@ -110,11 +106,11 @@ VSS at Liberty power), as release 1.2's top did.
 
 Each release is rebuilt from its own commit: `1966e93` for 1.2, `20ee71f`
 for 1.3, `901dcaf` for 2.0, `a14641a` for 2.1, `d96c911` for 2.2 and
-`e932e1e` for 2.3. Clone the repository, check out the release's commit and
+`5e50cca` for 2.3. Clone the repository, check out the release's commit and
 run `make signoff SIGNOFF_FLAGS=--record` with an empty `build/`:
 
     git clone <repository> ipk && cd ipk
-    git checkout e932e1e
+    git checkout 5e50cca
     make signoff SIGNOFF_FLAGS=--record
 
 Release 1.3's ECO scripts, patches and sign-off configuration stay in
@@ -138,7 +134,7 @@ and the closing-length window after a core reset (`d4049f0`).
 
 ## Targets
 
-Every figure is from the release 2.3 run at `3d41a27` unless the row names
+Every figure is from the release 2.3 run at `5e50cca` unless the row names
 another source; release 2.2's are in its [record](runs/release_2.2.rst).
 Figures that rest on the lane FIFO or slice macros use their typical-only
 views and are estimates.
@@ -150,12 +146,12 @@ views and are estimates.
 | testbench runs at both levels | every run passes | 21 of 21 (partition), 33 of 33 (top; all 12 runs also on its synthesized and routed netlists) | sign-off `bench`, `gatesim` |
 | line and branch coverage | at least 90% each | 100% and 97.5% (partition), 100% and 98.1% (top) | sign-off `coverage` |
 | mutants caught, all / control logic | at least 85% / 70% | 100% / 95% (partition), 93.3% / 95% (top; three survivors listed in the record, one of which, 24, still needs a check) | sign-off `mutants` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` not run for 2.3 | `make signoff` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`levels` and `goals` among them); `--release` not run for 2.3 | `make signoff` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release` 29 | `make signoff`, `signoff run --release` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`levels` and `goals` among them); with `--release` 30 | `make signoff`, `signoff run --release` |
 | power, sustained window (the project's goals) | partition at most 35.0 mW, its macros at most 18.8 mW; top at most 236 mW | 34.21 / 18.63 mW; 231.59 mW | sign-off `power`, `goals` |
 | setup, every mode and corner | no negative slack | +161.3 ps partition, +99.8 ps top | sign-off `slack` |
 | hold, every mode and corner | no negative slack | +12.5 ps partition, +6.0 ps top | sign-off `slack` |
-| flat timing, function mode, SS and FF | no negative slack, no unconstrained endpoint | setup +105.1 ps at SS, hold +4.6 ps at FF, lane inputs +42.7 ps at FF; 0 unconstrained | `make flat-timing` (at `e932e1e` on the run's build, see the record) |
+| flat timing, function mode, SS and FF | no negative slack, no unconstrained endpoint | setup +105.1 ps at SS, hold +4.6 ps at FF, lane inputs +42.7 ps at FF; 0 unconstrained | `make flat-timing` |
 | flat timing, scan shift, SS and FF | no negative slack | hold +41.4 ps at SS, +4.6 ps at FF; setup +800.1 ps; 1096 D pins excepted by the shift constraints, none other unconstrained | same |
 | clock slew at TT | at most 60 ps | 41.1 ps partition, 39.4 ps top | sign-off `electrical` |
 | clk_core insertion, pin to every flop and macro | at most 600 ps (560 planned) | 551.3 ps routed, 558.1 ps at the placed tree | `make check-targets-final` (`check-clock-targets`) |
@@ -175,7 +171,7 @@ views and are estimates.
 | static IR drop, whole block solved flat, sustained workload | at most 3% per rail | 1.30% (VDD) and 1.39% (VSS) at the specification's macro powers; 2.43% and 2.42% at the macros' Liberty power, not judged | `make ir-flat` |
 | DRC and LVS, both levels | clean | clean at both levels (the deck on sampled windows) | sign-off `drc`, `lvs` |
 | scan chains flush, routed netlists | every chain | 12 of 12 partition, 51 of 51 top | `make scan-shift` |
-| no control output unknown after reset | none | none; the testbench passes 12 of 12 runs in four states | `make check-xstate` (in CI), `make bench-four-state` at `8d29ee8` (the same RTL and testbench) outside the run |
+| no control output unknown after reset | none | none; the testbench passes 12 of 12 runs in four states | `make check-xstate` (in CI), `make bench-four-state` at `5e50cca` outside the run |
 | planned cells, partition / top | about 24,000 / 5,200 | 20,822 / 5,307 synthesized | sign-off `size` |
 
 ## Hand-off
@@ -220,14 +216,14 @@ levels.
 `make signoff` builds both levels from the sources to GDS, with the ECO stage
 on each routed database (`flow/common/eco.tcl`: sizing, buffering and hold
 cells in function mode and in scan shift, with incremental routing), runs the
-sign-off command on the partition and then on the top, the top's drop with
-the macros at the specification's powers (`make ir-spec`), the whole block's
-drop solved flat (`make ir-flat`), and the project's own checks
-(`check-targets` on the routed netlists, `scan-shift`, `flat-timing`) and
-`make handoff` (see Hand-off). It lists a verdict for every step. The
-release 2.3 run took 166 minutes with 6 threads (sign-off at 4). The runs of earlier
-releases took 55 minutes (2.2), 84 (2.1), 159 (2.0) and 261 (1.3, which went
-on with the credit31 ECO on the routed top) on other hosts. `SIGNOFF_FLAGS=--record`
+sign-off command on the partition and then on the top, the top's drop with the
+macros at the specification's powers (`make ir-spec`), the whole block's drop
+solved flat (`make ir-flat`), and the project's own checks (`check-targets` on
+the routed netlists, `scan-shift`, `flat-timing`) and `make handoff` (see
+Hand-off). It lists a verdict for every step. The release 2.3 run took 170
+minutes with 6 threads (sign-off at 4). The runs of earlier releases took 55
+minutes (2.2), 84 (2.1), 159 (2.0) and 261 (1.3, which went on with the
+credit31 ECO on the routed top) on other hosts. `SIGNOFF_FLAGS=--record`
 writes the sign-off figures to `runs/signoff.csv`.
 
 Other targets: `make final-port_deskew`, `make final-ingress_packer` and the
