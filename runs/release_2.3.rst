@@ -18,9 +18,9 @@ inputs, ``core_reset`` among them, so these D pins have no constrained path
 left, as for the other ring node registers in that list. ``e932e1e`` adds
 them to the list (``scripts/flat_summary.py``). The commits between
 ``3d41a27`` and ``5e50cca`` change that list, the tap trim's source of its
-branch names, a comment of the trunk's tree stage, documents, and the credit31
-ECO's files, which went back into the tree in ``eco/credit31/`` outside the
-build. The final DEF of each level is byte for byte that run's.
+branch names, a comment of the trunk's tree stage, documents, the records
+and pictures in ``runs/``, and the credit31 ECO's files, which went back into
+the tree in ``eco/credit31/`` outside the build. The final DEF of each level is byte for byte that run's.
 
 Release 2.3 mends one fault of release 2.2 (design review R30). Since 2.2 the
 acquiring and aligned bits of ``LOCK_STATUS`` reach the ring only in the
