@@ -12,15 +12,16 @@ only.
 An earlier run from a clean clone, of ``3d41a27``, passed both sign-offs and
 failed ``flat-timing`` on four shift-mode endpoints, the first stages of the
 new ``core_reset`` synchronizers, which the flat check's list of endpoints
-that the shift constraints leave untimed on purpose did not name. In shift
-the top's constraints cut every path through the partitions' functional
-inputs, ``core_reset`` among them, so these D pins have no constrained path
-left, as for the other ring node registers in that list. ``e932e1e`` adds
-them to the list (``scripts/flat_summary.py``). The commits between
-``3d41a27`` and ``5e50cca`` change that list, the tap trim's source of its
-branch names, a comment of the trunk's tree stage, documents, the records
-and pictures in ``runs/``, and the credit31 ECO's files, which went back into
-the tree in ``eco/credit31/`` outside the build. The final DEF of each level is byte for byte that run's.
+that the shift constraints leave untimed on purpose did not name. In shift the
+top's constraints cut every path through the partitions' functional inputs,
+``core_reset`` among them, so these D pins have no constrained path left, as
+for the other ring node registers in that list. ``e932e1e`` adds them to the
+list (``scripts/flat_summary.py``). The commits between ``3d41a27`` and
+``5e50cca`` change that list, the tap trim's source of its branch names, a
+comment of the trunk's tree stage, documents, the records and pictures in
+``runs/``, and the credit31 ECO's files, which went back into the tree in
+``eco/credit31/`` outside the build. The final DEF of each level is byte for
+byte that run's.
 
 Release 2.3 mends one fault of release 2.2 (design review R30). Since 2.2 the
 acquiring and aligned bits of ``LOCK_STATUS`` reach the ring only in the
@@ -209,11 +210,11 @@ The top's static drop at the macros' Liberty power in the sustained window:
      - 0 / 0
 
 The top's worst setup path moved from the reset mask (+38.0 ps in 2.2) to a
-credit input, at +99.8 ps. Its worst hold fell from +26.2 to +6.0 ps, on the
-write data from ``u_port2`` into slice 15 at FF. The VSS drop has 0.025 points
-(0.17 mV) left.
+credit input, at +99.8 ps. The VSS drop has 0.025 points (0.17 mV) left.
 
-The hold path, from the top's sign-off report at FF (``func`` mode):
+The top's worst hold fell from +26.2 to +6.0 ps, on the write data from
+``u_port2`` into slice 15, from the top's sign-off report at FF (``func``
+mode):
 
 .. code-block:: text
 
@@ -316,4 +317,5 @@ before the trim.
 passes 12 of 12 runs in four states. ``make check-xstate`` passes.
 
 CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed 15 of 15
-steps at ``5e50cca``.
+steps at ``5e50cca`` and at ``11e8bd3``, the commit that first named this
+run.
